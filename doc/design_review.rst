@@ -1,0 +1,216 @@
+.. ============================================================
+.. design_review.rst  Review findings of the WDC plan
+.. ============================================================
+
+==================
+WDC Design Review
+==================
+
+1 Findings
+==========
+
+The plan of the block was reviewed before any design work by working concrete
+cases through it. Findings R1 to R15 come from that review, and S1 to S6 from a
+second reading of the plan. Every case held for the plan as it then stood. The
+table below gives each failing case, its severity, the fix or the reason for
+none, and the test or run that covers it. Bench runs are named by their
+plusargs, and a test marked planned does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 8 31 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The last tile of a group took its length from the next group's base,
+       which the dispatch did not carry. Tile 31 then fetched about 1 MB into a
+       2 KB buffer and the block stopped, for 64 of the 2,048 tiles.
+     - Serious
+     - Each coarse-index entry holds its group's length, which ends the
+       group's last tile. The first tile of a group has offset 0, a second
+       fine-index read fetches an offset from the next word, and a length of
+       0, over 67 units or below zero is a format error.
+     - test=formats, tiles 31, 32, 39 and 2047 and a corrupted index entry
+       (planned)
+   * - R2
+     - One 26-beat tile returned back to back filled the 4-beat fill FIFO at
+       beat 8, while the full flag reached RREADY 2 to 3 cycles late with 3
+       beats in pipeline registers, so beats were lost. RREADY decoded from
+       RID was also a pin-to-pin path of 170 ps.
+     - Serious
+     - A credit counter per engine at the top's read register,
+       ``m_axi_rready`` from a flop with a two-entry skid buffer, a credit
+       from each engine per drained beat, and a skid buffer or credits wherever
+       a valid/ready interface passes a pipeline register.
+     - test=axi, back-to-back beats to one engine and random valid and ready
+       gaps with a no-loss assertion (planned). Sign-off timing of the port
+       budgets.
+   * - R3
+     - Eight engines fetching in step wait for 208 beats behind 100 cycles of
+       latency, end near cycle 308 and stay in step at about 27 weights per
+       cycle.
+     - Serious
+     - One 64-byte burst per engine every 8 cycles, oldest fetch first, so
+       the engines settle 32 cycles apart. If the cycle-level model falls
+       short, a filling buffer also takes the tile after next.
+     - The cycle-level model of fetch and decode, then test=workload with
+       ``weights_per_cycle`` at 32 or more (planned)
+   * - R4
+     - A write posted into an asynchronous FIFO in the 5 to 7.5 ns before
+       the hclk side saw ``rst_n`` got OKAY and was then cleared. With
+       ``hresetn`` alone the write pointer jumped to zero, not a Gray step, and
+       the clk side could apply a stale entry.
+     - Serious
+     - A non-posted handshake for every clk-domain access, HREADYOUT low until
+       the clk side acknowledges, ERROR for an access that meets a clk reset,
+       each side's reset synchronized into the other, and minimum reset
+       lengths that clear the handshake.
+     - test=resets, each reset alone during index loads and status reads and
+       an access in the first cycle after each reset (planned)
+   * - R5
+     - With tck stopped and ``trst_n`` low at power-up, synchronous-reset TAP
+       flops kept their power-up values, so BIST could start during traffic
+       and overwrite the fine index. A start left high ran BIST again after
+       ``rst_n``, and start and the 40 status bits crossed with no
+       synchronizer.
+     - Serious
+     - TAP flops cleared asynchronously by ``trst_n`` and kept off the chains,
+       start through a two-flop synchronizer acting on its rising edge with the
+       edge register reset to 1, done synchronized into tck and qualifying the
+       fail bits, request ports closed during BIST, and ``index_invalid`` set
+       by BIST.
+     - test=jtag, BIST with tck stopped during ``trst_n`` and BIST followed by
+       ``rst_n`` (planned). The four-state reset simulation and sign-off's
+       crossings check.
+   * - R6
+     - The first clk edge in reset cleared the clock-gate enables, so gated
+       flops with a synchronous reset saw no edge and kept their power-up
+       values.
+     - Serious
+     - The synchronized reset is ORed into every clock-gate enable.
+     - Sign-off's gate-level runs from random starts and the four-state reset
+       simulation (planned)
+   * - R7
+     - VDD and VSS on two 50 um grids offset by 25 um put bumps 35 um apart,
+       against the 50 um pitch. A legal array halves each rail's bumps, and the
+       drop of a stock mesh rises to near 3.7%.
+     - Serious
+     - One 50 um array alternating VDD and VSS, bumps fed as pad footprints on
+       M9, an M8 and M9 mesh sized from that map, and the limit shared as 0.3%
+       in the engine and 2.1% in the top.
+     - Sign-off's IR check at both levels with the workload's power (planned)
+   * - R8
+     - An outline set at 56% on the first placement ends near 65% to 74%
+       after SRAM-input hold buffers (about 2,100 cells), scan hold buffers,
+       the clock tree and repair.
+     - Serious
+     - Utilization is measured on the routed layout by the project's own
+       script, and the first placement starts near 47%.
+     - The utilization script on the routed engine and the floorplan check in
+       continuous integration (planned)
+   * - R9
+     - The four lanes complete a word in the same cycle, which is four writes
+       to a single-port macro.
+     - Minor
+     - A second packing register per lane and four consecutive writes.
+     - test=workload, cycles per tile (planned)
+   * - R10
+     - Reorder writes take a quarter of the port, so one return port carries
+       at most 0.75 beat a cycle while its engine decodes.
+     - Minor
+     - The specification states that 32 weights per cycle needs three or more
+       clusters requesting, and the workload uses all four.
+     - test=workload (planned)
+   * - R11
+     - A stream was said to fit in under half a buffer, but a raw stream is
+       1,040 bytes and a coded one can reach 1,072.
+     - Minor
+     - Text corrected. No unit relies on half a buffer.
+     - test=formats, raw tiles (planned)
+   * - R12
+     - Requests carry only a tile number, so the table select had no source.
+     - Minor
+     - Bit 0 of each BASE entry is the group's table select, and layers start
+       on group boundaries.
+     - test=traffic, two layers with different tables in flight (planned)
+   * - R13
+     - A configuration write and a lookup can meet on the single-port
+       fine-index SRAM.
+     - Minor
+     - Lookups win and the gathered word waits. The outcome is stated in WDC
+       Interface, section 6.3.
+     - test=traffic, index writes during traffic (planned)
+   * - R14
+     - A cluster holding its ready low could hold all 32 slots, and an
+       engine's return streamer stuck on it delayed the other clusters.
+     - Minor
+     - At most 16 slots per cluster, and a read pointer per slot so that the
+       streamer serves another released slot.
+     - test=traffic, one cluster's ready held low (planned)
+   * - R15
+     - Choosing the engine count by area was proposed.
+     - Minor
+     - None. The requirements give no absolute area, and the count is set to
+       come nearest 209,000 cells.
+     - The cell counts of the first synthesis (planned)
+   * - S1
+     - Each substream of a tile holds 96 escapes of 19 bits, then 160
+       one-bit codes, 7.75 bits per weight, so the tile is stored coded. The
+       lanes then need 76 bits a cycle against the port's 64, the shortfall
+       reaches 1,152 bits against 512 bits of lane FIFOs, and lanes that must
+       take a symbol every cycle decode stale bits.
+     - Serious
+     - All four lanes stall together when any lacks a complete symbol, and the
+       encoder stores raw any tile that would stall.
+     - test=formats, such a tile through the encoder and a hand-built
+       stalling tile decoded correctly (planned)
+   * - S2
+     - Stalled clusters hold all 32 slots with layer B tiles, and a layer A
+       request waits in its port queue, where no engine knows its table
+       select. Copy 0 reads unused, software loads layer C into it, and the
+       tile is decoded with the wrong table without an error.
+     - Serious
+     - ``table_busy`` is formed at the top and counts every queued request
+       against both copies.
+     - test=traffic, that sequence with ``table_busy[0]`` read as 1 (planned)
+   * - S3
+     - ``hresetn`` alone falls just before a clk edge while a coarse-index
+       write is in the clk side of the crossing. The asynchronously asserted
+       reset clears the address and data flops but not the strobe, so entry 0
+       is overwritten with 0.
+     - Serious
+     - Each side's image of the other reset is synchronized on both edges, the
+       crossing's data registers are held until the other side has seen the
+       handshake fall, and the minimum reset lengths count these
+       synchronizers.
+     - test=resets, each reset in each cycle of a transfer between clocks and
+       from random start states (planned)
+   * - S4
+     - Layer A fills groups 0 to 31 and layer B groups 32 to 63. Layer C,
+       loaded elsewhere into groups 0 to 31, takes tile 1023's length from
+       ``base[32]``, over 67 units, and a valid tile returns a format error.
+     - Serious
+     - Each coarse-index entry holds its group's length (GLEN), which ends the
+       group's last tile.
+     - test=traffic, layers at unrelated addresses (planned)
+   * - S5
+     - The BIST enable, a scan flop, was held by case analysis in capture, so
+       its select paths through four macros' multiplexers were never timed at
+       1.0 GHz, although launch-off-capture patterns toggle it.
+     - Serious
+     - The BIST enable is held only in mbist, and is timed at 1.0 GHz in func
+       and capture.
+     - Sign-off timing in capture mode (planned)
+   * - S6
+     - A BIST start with a finished tile held in a reorder buffer and another
+       in decode overwrote both, and the cluster later received BIST
+       background as weights with ``ret<c>_err`` low.
+     - Serious
+     - A BIST start closes the request ports, lets every accepted tile
+       return, and starts the memory tests only when the block is empty.
+     - test=jtag, BIST started with tiles in flight and one cluster's ready
+       low (planned)

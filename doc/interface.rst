@@ -1,0 +1,749 @@
+.. ============================================================
+.. interface.rst  Ports, registers and ordering rules of the WDC
+.. ============================================================
+
+=============
+WDC Interface
+=============
+
+1 Top ports
+===========
+
+The top ``wdc_top`` has the ports listed below by interface. ``c`` is the
+cluster number, 0 to 3. Pin edges are given in WDC Specification, section 9.3,
+and timing budgets in section 13. The data format of tiles and streams is given
+in WDC Specification, section 2.
+
+1.1 Request ports
+-----------------
+
+Each cluster has one request port, listed below.
+
+====================  =====  =====  =====  ====================================
+Port                  Dir    Width  Clock  Function
+====================  =====  =====  =====  ====================================
+``req<c>_valid``      in     1      clk    A request is presented
+``req<c>_tile``       in     11     clk    Tile number, 0 to 2047
+``req<c>_ready``      out    1      clk    The port can take a request
+====================  =====  =====  =====  ====================================
+
+1.2 Return ports
+----------------
+
+Each cluster has one return port, listed below.
+
+====================  =====  =====  =====  ====================================
+Port                  Dir    Width  Clock  Function
+====================  =====  =====  =====  ====================================
+``ret<c>_valid``      out    1      clk    A return beat is presented
+``ret<c>_data``       out    128    clk    16 weights of the tile
+``ret<c>_last``       out    1      clk    Beat 63 of the tile
+``ret<c>_err``        out    1      clk    The tile is an error tile
+``ret<c>_ready``      in     1      clk    The cluster takes the beat
+====================  =====  =====  =====  ====================================
+
+1.3 AXI4 read master
+--------------------
+
+The AXI4 read master has the following ports. It has no write channels.
+
+=====================  =====  =====  =====  ===================================
+Port                   Dir    Width  Clock  Function
+=====================  =====  =====  =====  ===================================
+``m_axi_arid``         out    4      clk    Engine number, 0 to 7
+``m_axi_araddr``       out    32     clk    Byte address, 64-byte aligned
+                                            except a tile's first burst
+``m_axi_arlen``        out    8      clk    Beats minus 1, 0 to 3
+``m_axi_arsize``       out    3      clk    3'b100 (16 bytes)
+``m_axi_arburst``      out    2      clk    2'b01 (INCR)
+``m_axi_arcache``      out    4      clk    4'b0011
+``m_axi_arprot``       out    3      clk    3'b000
+``m_axi_arvalid``      out    1      clk    Address valid
+``m_axi_arready``      in     1      clk    Address taken
+``m_axi_rid``          in     4      clk    Engine number of the beat
+``m_axi_rdata``        in     128    clk    Stream data, byte ``j`` in bits
+                                            ``[8j+7:8j]``
+``m_axi_rresp``        in     2      clk    Any value but OKAY makes the tile
+                                            an error tile
+``m_axi_rlast``        in     1      clk    Last beat of a burst
+``m_axi_rvalid``       in     1      clk    Beat valid
+``m_axi_rready``       out    1      clk    Beat taken, driven by a flop
+=====================  =====  =====  =====  ===================================
+
+1.4 AHB-Lite slave
+------------------
+
+The AHB-Lite slave has the following ports.
+
+=====================  =====  =====  =====  ===================================
+Port                   Dir    Width  Clock  Function
+=====================  =====  =====  =====  ===================================
+``s_ahb_hsel``         in     1      hclk   Slave select
+``s_ahb_haddr``        in     32     hclk   Byte address, decoded on bits
+                                            13 to 2
+``s_ahb_htrans``       in     2      hclk   Transfer type
+``s_ahb_hwrite``       in     1      hclk   Write
+``s_ahb_hsize``        in     3      hclk   Must be 3'b010 (word)
+``s_ahb_hburst``       in     3      hclk   Ignored
+``s_ahb_hprot``        in     4      hclk   Ignored
+``s_ahb_hwdata``       in     32     hclk   Write data
+``s_ahb_hready``       in     1      hclk   Previous transfer complete
+``s_ahb_hreadyout``    out    1      hclk   This slave's transfer complete
+``s_ahb_hrdata``       out    32     hclk   Read data
+``s_ahb_hresp``        out    1      hclk   0 OKAY, 1 ERROR
+=====================  =====  =====  =====  ===================================
+
+1.5 JTAG
+--------
+
+The JTAG ports are listed below.
+
+=====================  =====  =====  =====  ===================================
+Port                   Dir    Width  Clock  Function
+=====================  =====  =====  =====  ===================================
+``tck``                in     1             Test clock, at most 50 MHz
+``tms``                in     1      tck    Test mode select
+``tdi``                in     1      tck    Test data in
+``tdo``                out    1      tck    Test data out, changes on the
+                                            falling edge of tck
+``trst_n``             in     1             Asynchronous TAP reset, active low
+=====================  =====  =====  =====  ===================================
+
+1.6 Test
+--------
+
+The scan and test-mode ports are listed below. Their use is given in WDC
+Integration Notes, section 6.
+
+=====================  =====  =====  =========  ===============================
+Port                   Dir    Width  Clock      Function
+=====================  =====  =====  =========  ===============================
+``scan_en``            in     1                 Scan shift enable, and the test
+                                                enable of every clock gate
+``test_mode``          in     1                 Bypasses the reset
+                                                synchronizers
+``scan_in``            in     56     clk, hclk  Chain inputs. Port ``6e+k`` is
+                                                engine ``e``'s chain ``k``,
+                                                48 to 55 the top's chains
+``scan_out``           out    56     clk, hclk  Chain outputs, numbered as
+                                                ``scan_in``
+=====================  =====  =====  =========  ===============================
+
+1.7 Clocks and resets
+---------------------
+
+The clock and reset ports are listed below. Their minimum reset lengths are
+given in WDC Specification, section 6.5.
+
+=====================  =====  =====  ==========================================
+Port                   Dir    Width  Function
+=====================  =====  =====  ==========================================
+``clk``                in     1      1.0 GHz core and memory-controller clock
+``rst_n``              in     1      clk-domain reset, active low, shared with
+                                     the memory controller
+``hclk``               in     1      400 MHz AHB clock
+``hresetn``            in     1      hclk-domain reset, active low
+=====================  =====  =====  ==========================================
+
+2 Port operation
+================
+
+2.1 Request ports
+-----------------
+
+A request is accepted at a rising clk edge where ``req<c>_valid`` and
+``req<c>_ready`` are both high. Once raised, ``req<c>_valid`` stays high and
+``req<c>_tile`` stays stable until the request is accepted. ``req<c>_ready``
+comes from a flop and does not depend on ``req<c>_valid``. It is low while the
+port's two-entry queue is full, while the clk domain is in reset, and from the
+start of a BIST request until the BIST run ends.
+
+A cluster can have up to 16 tiles dispatched and 2 more in its queue. Its
+tiles are returned in the order of acceptance.
+
+2.2 Return ports
+----------------
+
+A beat is transferred at a rising clk edge where ``ret<c>_valid`` and
+``ret<c>_ready`` are both high. While ``ret<c>_valid`` is high and the beat is
+not taken, the data, ``ret<c>_last`` and ``ret<c>_err`` stay stable. Every tile
+is 64 beats in the order 0 to 63, and ``ret<c>_last`` is high on beat 63
+only. ``ret<c>_err`` has the same value on all 64 beats of a tile.
+``ret<c>_valid`` may fall between beats of a tile and between tiles.
+
+``ret<c>_ready`` may be held low for any time. It delays only the tiles of its
+own cluster, which hold at most 16 reorder slots.
+
+2.3 AXI4 read master
+--------------------
+
+Every burst is INCR with 16-byte beats, 1 to 4 beats long. Bursts after a
+tile's first are aligned to 64 bytes, and no burst crosses a 64-byte boundary,
+so none crosses a 4 KB boundary. ARID is the engine number, and the master
+issues at most one burst for each engine every 8 cycles. ``m_axi_arvalid``
+stays high with a stable address until ``m_axi_arready`` is high.
+
+Each engine has at most one fetch in flight, so at most 18 bursts are
+outstanding for one ID and 144 in all. A controller that accepts fewer slows
+the fetches but loses nothing. Beats of one ID must return in order, as AXI
+requires, and beats of different IDs may be interleaved.
+``m_axi_rready`` may fall at any time, whenever the engine of the next beat
+has no free fill-FIFO entry. No beat is dropped. During reset
+``m_axi_arvalid`` and ``m_axi_rready`` are low.
+
+2.4 AHB-Lite slave
+------------------
+
+The slave accepts 32-bit transfers only, and ignores ``haddr[1:0]``,
+``hburst`` and ``hprot``. IDLE and BUSY transfers get a zero-wait OKAY. A
+transfer to an address outside the register map, or with ``hsize`` other than
+word, gets an ERROR response. An ERROR response takes two cycles, the first
+with ``hreadyout`` low and ``hresp`` high and the second with both high.
+
+The ID register answers without wait states. Every access to a clk-domain
+register is non-posted. ``hreadyout`` stays low until the clk side
+acknowledges, so a read returns the value sampled in the clk domain when the
+clk side takes the read, and a write has taken effect in the clk domain when
+its response ends (for FINE and TABLE writes see section 6). With both clocks
+running, such an access takes about 4 to 6 wait states and at most 16 hclk
+cycles.
+
+3 Engine ports
+==============
+
+The engine ``wdc_engine`` has one clock, ``clk``, and every input and output is
+registered inside it. Its ports are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 7 7 68
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - Clock
+   * - ``rst_n``
+     - in
+     - 1
+     - The top's synchronized clk reset, active low, passed through two flops
+       inside the engine
+   * - ``dsp_valid``
+     - in
+     - 1
+     - One dispatch
+   * - ``dsp_tile``
+     - in
+     - 11
+     - Tile number
+   * - ``dsp_base``
+     - in
+     - 28
+     - Group base in 16-byte units
+   * - ``dsp_glen``
+     - in
+     - 12
+     - Group length in units
+   * - ``dsp_tsel``
+     - in
+     - 1
+     - Code-table copy
+   * - ``dsp_slot``
+     - in
+     - 2
+     - Reorder slot, always free
+   * - ``fch_ar_valid``
+     - out
+     - 1
+     - The head of the engine's burst queue is valid
+   * - ``fch_ar_addr``
+     - out
+     - 28
+     - Burst start in 16-byte units
+   * - ``fch_ar_len``
+     - out
+     - 2
+     - Beats minus 1
+   * - ``fch_ar_pop``
+     - in
+     - 1
+     - Pulse, the top took the head burst
+   * - ``fch_r_valid``
+     - in
+     - 1
+     - A read beat for this engine (RID decoded at the top)
+   * - ``fch_r_data``
+     - in
+     - 128
+     - Read data, broadcast to all engines
+   * - ``fch_r_err``
+     - in
+     - 1
+     - The beat's response was not OKAY
+   * - ``fch_r_last``
+     - in
+     - 1
+     - Last beat of the burst
+   * - ``sts_credit``
+     - out
+     - 1
+     - Pulse, one fill-FIFO beat drained
+   * - ``sts_done``
+     - out
+     - 4
+     - Per slot, a finished tile is held. Cleared when its last beat is sent
+   * - ``sts_idle``
+     - out
+     - 1
+     - No tile is queued, fetched, decoded or held
+   * - ``rel_beat``
+     - in
+     - 4
+     - Per slot, a pulse requests one more return beat of that slot
+   * - ``ret_valid``
+     - out
+     - 1
+     - A return beat
+   * - ``ret_slot``
+     - out
+     - 2
+     - Its slot
+   * - ``ret_data``
+     - out
+     - 128
+     - Beat data
+   * - ``ret_last``
+     - out
+     - 1
+     - Beat 63 of the tile
+   * - ``ret_err``
+     - out
+     - 1
+     - The tile is an error tile (every beat)
+   * - ``cfg_valid``
+     - in
+     - 1
+     - One configuration write
+   * - ``cfg_sel``
+     - in
+     - 1
+     - 0 fine index, 1 code table
+   * - ``cfg_addr``
+     - in
+     - 10
+     - Fine index, FINE word number ``w`` (0 to 1023). Code table,
+       ``{copy, word[4:0]}`` in bits 5 to 0
+   * - ``cfg_data``
+     - in
+     - 32
+     - Write data
+   * - ``bist_start``
+     - in
+     - 1
+     - Pulse, run March C- on the four macros
+   * - ``bist_done``
+     - out
+     - 1
+     - Set when the run ends, cleared by the next start or by reset
+   * - ``bist_fail``
+     - out
+     - 4
+     - Per macro (0 fine index, 1 reorder buffer, 2 input buffer 0, 3 input
+       buffer 1), valid while ``bist_done`` is high
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - Test controls
+   * - ``scan_in``
+     - in
+     - 6
+     - Chain inputs
+   * - ``scan_out``
+     - out
+     - 6
+     - Chain outputs, each behind a lockup latch
+
+The top pops an engine's head burst at most once every 8 cycles, and the
+engine updates its head within 3 cycles of a pop. The top starts each engine
+with 4 credits and sends a beat only against a credit. The return streamer
+serves the slots that have pending beat requests, round robin, one beat a cycle
+at most, and reorder writes win the port over its reads.
+
+4 Registers
+===========
+
+4.1 Register map
+----------------
+
+The registers are listed below by byte address, decoded on ``haddr[13:0]``.
+Write-only registers read 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 11 12 10 16 34
+
+   * - Address
+     - Name
+     - Access
+     - Domain
+     - After reset
+     - Content
+   * - 0x0000
+     - ID
+     - RO
+     - hclk
+     - 0x5744_4301
+     - Block identifier
+   * - 0x0004
+     - STATUS
+     - RO, W1C
+     - clk
+     - 0x00FF_0001
+     - Section 4.2
+   * - 0x0100 to 0x01FC
+     - BASE[g]
+     - RW
+     - clk
+     - 0
+     - Group base and table select, ``g = (addr - 0x100)/4``
+   * - 0x0200 to 0x02FC
+     - GLEN[g]
+     - RW
+     - clk
+     - 0
+     - Group length, ``g = (addr - 0x200)/4``
+   * - 0x1000 to 0x1FFC
+     - FINE[w]
+     - WO
+     - clk
+     - none
+     - Fine-index offsets, ``w = (addr - 0x1000)/4``
+   * - 0x2000 to 0x207C
+     - TABLE0[w]
+     - WO
+     - clk
+     - 0
+     - Code-table copy 0, ``w = (addr - 0x2000)/4``
+   * - 0x2080 to 0x20FC
+     - TABLE1[w]
+     - WO
+     - clk
+     - 0
+     - Code-table copy 1, ``w = (addr - 0x2080)/4``
+
+Writes to ID are ignored with OKAY. The values after reset are those read once
+the domain has left reset (``rst_n`` for the clk domain, ``hresetn`` for the
+hclk domain). The fine-index SRAM is not reset.
+
+4.2 STATUS
+----------
+
+STATUS has the following fields. A write of 1 to a W1C bit clears it, and a
+write of 0 or to any other bit has no effect. When a set and a clear meet in
+one cycle, the bit is set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 10 10 52
+
+   * - Bits
+     - Field
+     - Access
+     - After reset
+     - Meaning
+   * - 0
+     - index_invalid
+     - W1C
+     - 1
+     - Set by ``rst_n`` and by every BIST start. Software clears it after
+       loading the whole fine index. It is a status bit only and does not stop
+       requests.
+   * - 1
+     - bist_busy
+     - RO
+     - 0
+     - From the BIST start until the run ends, drain included
+   * - 2
+     - bist_done
+     - RO
+     - 0
+     - Set when every engine has finished its run. Cleared by the next BIST
+       start and by ``rst_n``
+   * - 5:4
+     - table_busy
+     - RO
+     - 0
+     - Bit ``c`` is 1 while any request sits in a request queue or the
+       dispatch pipeline, or while any dispatched tile with table select ``c``
+       has not sent its last beat at its return port
+   * - 8
+     - tile_error_seen
+     - W1C
+     - 0
+     - Set when the first beat of an error tile is transferred at any return
+       port
+   * - 23:16
+     - engine_idle
+     - RO
+     - 0xFF
+     - Bit ``e`` is engine ``e``'s ``sts_idle``. Bits of absent engines read 0
+   * - others
+     -
+     - RO
+     - 0
+     -
+
+4.3 BASE and GLEN
+-----------------
+
+Each group ``g`` (0 to 63) has one BASE and one GLEN register, with the fields
+below. Unlisted bits read 0.
+
+=========  =========  =====  ===============================================
+Register   Bits       Reset  Meaning
+=========  =========  =====  ===============================================
+BASE[g]    31:4       0      Group base, byte address bits 31 to 4
+BASE[g]    0          0      Table select, the code-table copy of the group
+GLEN[g]    11:0       0      Group length in 16-byte units
+=========  =========  =====  ===============================================
+
+After ``rst_n`` every GLEN is 0, so the last tile of every group is a format
+error until its GLEN is loaded.
+
+4.4 FINE
+--------
+
+FINE[w] (``w`` 0 to 1023) holds ``offset[2w]`` in bits 15 to 0 and
+``offset[2w+1]`` in bits 31 to 16. The group ``g`` uses words ``16g`` to
+``16g+15``. Each write is broadcast to every engine.
+
+The engines gather the words into 128-bit SRAM words. Each engine holds the
+last word written at each position ``k = w%4`` for ``k`` = 0 to 2. A write with
+``k`` = 3 writes SRAM word ``w/4`` from the three held words and its own data,
+with position ``k`` in bits ``[32k+31:32k]``. Writes at positions 0 to 2 change
+nothing in the SRAM by themselves, and the held words are kept after use. Words
+``4i`` to ``4i+3`` must therefore be written in that order. The held words are
+cleared by ``rst_n``.
+
+4.5 TABLE
+---------
+
+TABLE0 and TABLE1 hold one code-table copy each, 32 words per copy, with the
+fields below. The meaning of the fields is given in WDC Specification, section
+2.3. Words 12 to 15 are ignored.
+
+=========  ==========  ===================================================
+Word       Bits        Field
+=========  ==========  ===================================================
+0 to 10    11:0        ``limit[L]``, with ``L`` = word + 1
+0 to 10    22:16       ``first_index[L]``, with ``L`` = word + 1
+11         10:0        Escape code, left-justified in 11 bits
+11         19:16       ``esc_len``, 1 to 11
+16 to 31   8j+7:8j     ``symbol[4(word - 16) + j]``, ``j`` = 0 to 3
+=========  ==========  ===================================================
+
+Both copies are 0 after ``rst_n``, so every coded tile is malformed until its
+table is loaded. Raw tiles need no table.
+
+5 TAP
+=====
+
+5.1 Instructions
+----------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads
+4'b0001, and Test-Logic-Reset selects IDCODE. The instructions are listed
+below.
+
+==============  ======  ===========  ==========================================
+Instruction     Code    DR length    Data register
+==============  ======  ===========  ==========================================
+IDCODE          0001    32           0x15DC_0001, read only
+MBIST_CTRL      1000    1            BIST start bit
+MBIST_STATUS    1001    40           BIST done and fail bits, read only
+BYPASS          1111    1            Bypass, captures 0
+(all others)            1            Bypass, captures 0
+==============  ======  ===========  ==========================================
+
+Data registers shift least significant bit first, from ``tdi`` towards
+``tdo``. ``tdo`` changes on the falling edge of tck and is 0 outside the
+Shift-IR and Shift-DR states. Test-Logic-Reset, entered through ``trst_n`` or
+five rising tck edges with ``tms`` high, clears the start bit.
+
+5.2 MBIST_CTRL
+--------------
+
+Capture-DR loads the present start bit, and Update-DR sets it to the shifted
+value. A BIST run is requested by a rising edge of the start bit, so the bit is
+written 0 and then 1. A rising edge while ``bist_busy`` is 1 is ignored. The
+sequence of a run is given in WDC Specification, section 12.3.
+
+5.3 MBIST_STATUS
+----------------
+
+Capture-DR loads the fields below. Update-DR has no effect.
+
+=========  ===================================================================
+Bits       Field
+=========  ===================================================================
+7:0        Done, bit ``e`` for engine ``e``
+39:8       Fail, engine ``e`` macro ``m`` at bit ``8 + 4e + m`` (``m`` 0 fine
+           index, 1 reorder buffer, 2 input buffer 0, 3 input buffer 1)
+=========  ===================================================================
+
+The done bits read 0 from the BIST start until the run ends, and a fail bit
+reads 0 while its engine's done bit is 0. A Capture-DR 4 or more tck cycles
+after the Update-DR that raised the start bit already sees the done bits
+cleared. Bits of absent engines read 0, and ``rst_n`` clears the done bits.
+
+6 Shared resources and ordering
+===============================
+
+This section gives the outcome wherever two requests can meet on one address
+or resource, or states that their order is free.
+
+6.1 Several clusters
+--------------------
+
+The scheduler dispatches at most one request a cycle, round robin among the
+clusters whose queue head can be dispatched. A head can be dispatched when its
+cluster holds fewer than 16 slots and an engine has a free slot. Within a
+cluster the tiles are returned in request order. The order between clusters is
+free.
+
+Two clusters can hold slots in one engine at the same time. The engine fetches
+and decodes its tiles in dispatch order, whatever their clusters, and its
+return streamer serves the slots with pending beat requests round robin. A
+cluster that holds its ready low therefore delays only its own tiles, and
+another cluster's tile in the same engine is returned at up to 0.75 beat a
+cycle while the engine decodes.
+
+6.2 The same tile requested twice
+---------------------------------
+
+Every accepted request is a separate tile. A tile requested twice, by one
+cluster or by two, is fetched, decoded and returned once for each request, each
+copy in its own cluster's order. The two requests may be served by different
+engines. If the index and tables are not changed in between, both copies are
+equal.
+
+6.3 Fine-index writes against lookups
+-------------------------------------
+
+A lookup and a gathered write can meet on an engine's single-port fine-index
+SRAM. The lookup wins and the write waits, at most 8 cycles. SRAM word ``i`` of
+every engine is written at most 32 clk cycles after the AHB response of the
+write of FINE word ``4i+3``.
+
+A request accepted 32 or more clk cycles after that response is looked up with
+the new word. For a request accepted earlier, the order is free, and the
+lookup sees the old or the new word. The lookup of tile ``t`` with
+``t%8 == 7`` and ``t%32 != 31`` reads two SRAM words, and may see one old and
+one new. A tile looked up with a mix of old and new entries may be fetched with
+a wrong start or length, and then returns wrong weights or an error tile.
+Software therefore rewrites the entries of a group only while none of its tiles
+is requested or in flight.
+
+6.4 Code-table writes against tiles in flight
+---------------------------------------------
+
+A TABLE write reaches every engine's copy at most 32 clk cycles after its AHB
+response. The lanes read the table while they decode, and keep no copy of it
+per tile. A tile whose table select is ``c`` and that is decoded while copy
+``c`` is written has undefined weights and may be an error tile. It is still
+returned as 64 beats in its place, and the block goes on.
+
+``table_busy[c]`` tells software when copy ``c`` may be written. A STATUS read
+that returns ``table_busy[c]`` = 0 shows that, in the clk cycle when the read
+was sampled, no request was queued or in the dispatch pipeline and no
+dispatched tile with select ``c`` had yet to send its last beat. Copy ``c`` is
+written only after such a read, and while no tile of a group with select ``c``
+is requested until the write is complete. A tile accepted 32 or more clk
+cycles after the last TABLE write's response decodes with the new table.
+Requests in the queues count against both copies, so under continuous
+requests ``table_busy`` reads 1 for both copies.
+
+6.5 Coarse-index writes against dispatch
+----------------------------------------
+
+A request reads its group's BASE and GLEN entry when it is dispatched. A BASE
+or GLEN write takes effect in the clk domain before its AHB response ends. A
+request accepted after that response is dispatched with the new value. For a
+request accepted earlier, the order is free, because it may wait in its queue.
+BASE and GLEN are separate registers, so a dispatch between the two writes of
+one group uses one new and one old value. Software therefore rewrites a group's
+entry only while none of its tiles is requested or queued. The table select of
+a dispatched tile is the one read at its dispatch.
+
+6.6 Read channel
+----------------
+
+The engines share the AR and R channels. Among the engines with a burst ready
+and outside their 8-cycle gap, the master issues the burst of the oldest fetch.
+R beats are routed by RID. A beat is taken only when its engine has a credit,
+so ``m_axi_rready`` falls while the next beat's engine has none, and beats of
+other engines wait behind it. No beat is lost.
+
+6.7 AHB access during each reset
+--------------------------------
+
+The following table gives the outcome of an AHB access during each reset. A
+clk-domain register is any register but ID.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Condition
+     - ID register
+     - clk-domain register
+   * - ``rst_n`` low, or less than 14 ns after it rises (until the hclk side
+       sees the clk side running)
+     - OKAY, served
+     - ERROR, no effect
+   * - ``rst_n`` falls while an access waits for the clk side
+     -
+     - ERROR within 4 hclk cycles. The clk registers are at their reset values
+       afterwards, whether or not a write was performed
+   * - ``hresetn`` low
+     - Not taken, OKAY
+     - Not taken, OKAY
+   * - Address phase sampled before the fourth rising hclk edge after
+       ``hresetn`` rises
+     - Not taken, OKAY, reads 0
+     - Not taken, OKAY, reads 0
+   * - ``hresetn`` falls while an access waits for the clk side
+     - No response (the master is in reset too)
+     - A write already taken by the clk side is completed whole, otherwise it
+       is dropped
+   * - ``trst_n`` low
+     - Served
+     - Served
+
+6.8 BIST start with tiles in flight
+-----------------------------------
+
+A BIST start with tiles in flight closes the request ports and lets every
+accepted tile finish. Tiles in the request queues are dispatched, and every
+accepted tile is fetched, decoded and returned intact in its cluster's order.
+BIST starts only when the block is empty. A request presented during the drain
+or the run waits, with ``req<c>_ready`` low, and is accepted once the run has
+ended.
+
+During ``bist_busy``, STATUS, BASE, GLEN and TABLE accesses are served as
+usual. A FINE write may be lost and does not disturb BIST, since the fine index
+is loaded again after the run. ``rst_n`` during a run ends it, clears
+``bist_busy`` and leaves ``bist_done`` at 0.
+
+6.9 Error tiles
+---------------
+
+An error tile (WDC Specification, section 2.6) takes its place in its
+cluster's order and its reorder slot like any other tile. It is returned as 64
+beats of zero with ``ret<c>_err`` high on every beat, and it sets
+``tile_error_seen``. A tile with a format error of its fetch length is not
+fetched. A tile with an AXI error response is fetched to its end before it is
+returned.

@@ -1,0 +1,960 @@
+.. ============================================================
+.. specification.rst  Specification of the WDC weight decompressor
+.. ============================================================
+
+=========================================
+WDC Weight Decompressor Specification
+=========================================
+
+1 Design
+========
+
+The WDC block serves 32x32 INT8 weight tiles to the compute array of an edge
+NPU. Tiles are stored in LPDDR5 as canonical-Huffman streams. A compute tile
+requests a tile by its number, in any order, and receives the 1,024 decoded
+weights as 64 beats of 128 bits. Requests arrive on four ports, one for each
+cluster of four compute tiles, and every cluster receives its tiles in the
+order in which it requested them.
+
+The streams are fetched over an AXI4 read master, decoded by eight engine
+partitions and returned through the top. Each engine decodes one tile at a
+time with four decode lanes of one weight per cycle, so eight engines sustain
+32 weights per cycle. Tables, index and status are reached over an AHB-Lite
+slave, and memory BIST is started and read through an IEEE 1149.1 TAP.
+
+The block is built in ASAP7 at 1.0 GHz as two hardened levels. The top holds
+logic only and all 32 SRAM macros are inside the engines. The following table
+gives the planned size of each level. Cell counts are estimates and are
+corrected after the first synthesis.
+
+=========  =========  ================  ======  =============  ===============
+Level      Instances  Cells (estimate)  Macros  Signal layers  Sign-off name
+=========  =========  ================  ======  =============  ===============
+Engine     8          24,000            4       M1 to M6       ``wdc_engine``
+Top        1          17,000            none    M1 to M7       ``wdc_top``
+=========  =========  ================  ======  =============  ===============
+
+The engine count is the top's parameter ``NUM_ENGINES`` (6 to 8). It is set
+after the first synthesis to the value whose total comes nearest 209,000 cells,
+and this specification assumes 8. With 6 engines the sustained rate is 24
+weights per cycle. M8 and M9 carry the power grid.
+
+2 Data format
+=============
+
+2.1 Tiles and return beats
+--------------------------
+
+A tile is 1,024 INT8 weights in row-major order, so weight ``n`` is row
+``n/32``, column ``n%32``. Return beat ``b`` (0 to 63) carries weights
+``16b`` to ``16b+15``, with weight ``16b+i`` in bits ``[8i+7:8i]``. A tile is
+split into four substreams. Substream ``k`` (0 to 3) holds rows ``8k`` to
+``8k+7``, which are weights ``256k`` to ``256k+255`` and beats ``16k`` to
+``16k+15``.
+
+2.2 Stream layout
+-----------------
+
+A tile's stream is a whole number of 16-byte units and starts on a 16-byte
+boundary. Byte ``j`` of a unit is bits ``[8j+7:8j]`` of its AXI beat. In an
+input buffer, word ``2u`` holds bytes 0 to 7 of unit ``u`` and word ``2u+1``
+bytes 8 to 15, with byte ``j`` of a word in bits ``[8j+7:8j]``.
+
+Unit 0 is the header, laid out as in the following table. Every header bit not
+listed must be 0.
+
+==========  ==========================================================
+Bytes       Content
+==========  ==========================================================
+0 to 1      ``len0``, length of substream 0 in bits (little-endian)
+2 to 3      ``len1``
+4 to 5      ``len2``
+6 to 7      ``len3``
+8, bit 0    Raw flag
+==========  ==========================================================
+
+Substream 0 starts at byte 16. Substream ``k+1`` starts at the first 8-byte
+boundary after the last bit of substream ``k``, so
+``start[k+1] = start[k] + 8*ceil(len_k/64)``. The stream ends at the first
+16-byte boundary after substream 3. A substream is read MSB first, byte by
+byte, so bit 7 of its first byte is its first bit. A lane therefore
+byte-swaps each 64-bit word into its window.
+
+A raw tile has the raw flag set, every ``len_k`` equal to 2,048 and every
+weight stored as its 8-bit value. Its stream is 1,040 bytes (65 units). A raw
+substream declared shorter than 2,048 bits is malformed, and bits after its
+256th byte are ignored.
+
+2.3 Code table and symbol decoding
+----------------------------------
+
+Each layer has a canonical Huffman code over 65 symbols, the 64 values of its
+table and one escape. Codes are 1 to 11 bits long. An escape code is followed
+by an 8-bit literal, MSB first. The block holds two table copies, and every
+group of 32 tiles names its copy (section 2.5).
+
+A copy is described by three sets of values. ``limit[L]`` for ``L`` = 1 to 11
+is a 12-bit value (0 to 2,048) that is the first left-justified 11-bit value
+that is not a code of length ``L`` or less. ``limit[0]`` is 0 and the limits do
+not decrease. ``first_index[L]`` is the 7-bit index of the first code of length
+``L``. The escape code is given left-justified in 11 bits with its length
+``esc_len``. The symbols are 64 values of 8 bits. The word layout of a copy is
+given in WDC Interface, section 4.5.
+
+One coded symbol is decoded as follows:
+
+1. ``w`` is the next 11 bits of the substream, left-justified. Bits past
+   ``len_k`` read as 0.
+2. The length ``L`` is the smallest ``L`` with ``w < limit[L]``. If
+   ``w >= limit[11]`` the tile is malformed.
+3. If the top ``esc_len`` bits of ``w`` equal the top ``esc_len`` bits of the
+   left-justified escape code, the symbol is an escape. The window then advances by ``esc_len + 8`` bits and the weight is
+   the literal.
+4. Otherwise ``index = first_index[L] + ((w - limit[L-1]) >> (11 - L))``,
+   taken modulo 128, the window advances by ``L`` bits and the weight is
+   ``symbol[index]``. An index over 63 is malformed.
+
+A substream holds exactly 256 symbols. Bits between the end of its 256th
+symbol and ``len_k`` are ignored. A substream whose symbols end past ``len_k``
+is malformed.
+
+2.4 Encoder rules
+-----------------
+
+A tile is stored raw when its coded stream would be longer than the 65-unit raw
+stream, which is the case above 8 bits per weight. A tile is also stored raw
+when, in some substream, the first ``k`` symbols use more than ``16k + 64``
+bits for some ``k`` from 1 to 256. The input buffer's port delivers 16 bits a
+cycle to each lane, so a tile that obeys this rule never stalls the lanes
+(section 4). The decoder still decodes a tile that breaks the rule, correctly
+and with stalls.
+
+The smallest tile is 144 bytes (9 units), a header and four substreams of 256
+one-bit codes. A coded tile is at most 65 units.
+
+2.5 Addressing and fetch length
+-------------------------------
+
+Tile ``t`` belongs to group ``g = t/32``. The coarse index holds, for each of
+the 64 groups, the base ``base[g]`` in 16-byte units (28 bits, byte address
+bits 31 to 4), the table select ``tsel[g]`` and the group length ``glen[g]`` in
+units (12 bits, at most 32 x 67 = 2,144). The fine index holds a 16-bit offset
+``offset[t]`` in units for each of the 2,048 tiles.
+
+The stream of tile ``t`` starts at byte ``16*base[g] + 16*offset[t]``, taken
+modulo 2\ :sup:`32`. Its fetch length in units is
+``offset[t+1] - offset[t]``, except for the last tile of a group
+(``t%32 == 31``), whose length is ``glen[g] - offset[t]``. Each group's entry
+therefore describes its own layer's data, and groups of different layers may
+lie anywhere in memory. The first tile of every group must have offset 0. The
+block does not check this.
+
+A fetch length of 0, one over 67 units, or a subtraction that goes negative is
+a format error. Such a tile is not fetched. A fetch longer than the stream is
+allowed up to 67 units, and the bytes after the stream are ignored. Every tile
+of a group uses the table copy ``tsel[g]``, so a layer starts on a group
+boundary.
+
+2.6 Errors
+----------
+
+Each of the following makes a tile an error tile:
+
+- a format error of the fetch length (section 2.5),
+- an AXI read response other than OKAY on any beat of its fetch,
+- a nonzero reserved header bit, or a raw substream shorter than 2,048 bits,
+- a stream whose substreams end past the fetched length,
+- an invalid code (``w >= limit[11]``, or an index over 63),
+- a substream whose symbols end past its declared length.
+
+An error tile is returned as 64 beats of zero with ``ret<c>_err`` high on every
+beat, in its place in the cluster's order. A fetch that receives an error
+response runs to its end.
+
+3 Units
+=======
+
+3.1 Top
+-------
+
+The top contains the following units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - Request ports (4)
+     - One valid/ready port per cluster, each with a two-entry queue.
+   * - Scheduler
+     - Takes one request a cycle, round robin among the clusters whose queue
+       head can be dispatched. It dispatches to the engine with the fewest
+       occupied reorder slots that has a free slot (the lowest engine number
+       among equals) and records the engine and slot in the cluster's order
+       queue.
+   * - Coarse index
+     - 64 entries of base, table select and group length, in flops. The
+       entry of the tile's group is read at dispatch.
+   * - Order queues (4)
+     - The request order of each cluster, 16 entries each. A cluster holds
+       at most 16 reorder slots, so a cluster that stops taking its tiles
+       leaves at least 16 slots to the others.
+   * - Return paths (4)
+     - Pull the beats of the tile at the head of each order queue from its
+       engine, one request per beat, and carry them to the cluster's port.
+   * - AXI read master
+     - Issues the engines' bursts, oldest fetch first, at most one burst per
+       engine every 8 cycles, with ARID equal to the engine number. Read beats
+       are routed by RID against a credit counter per engine, and
+       ``m_axi_rready`` comes from a flop with a two-entry skid buffer.
+   * - AHB-Lite slave
+     - Registers, coarse index, fine-index loads and code-table loads, on
+       hclk.
+   * - Configuration crossing
+     - Non-posted request and acknowledge handshake between hclk and clk
+       for every access to a clk-domain register (section 6.3).
+   * - Status
+     - Forms ``table_busy``, ``engine_idle``, the BIST state and the error
+       flag for the STATUS register.
+   * - BIST control
+     - Closes the request ports, waits until the block is empty, starts the
+       engines' memory BIST and reopens the ports (section 12.3).
+   * - TAP
+     - IEEE 1149.1 controller on tck with IDCODE, BYPASS, MBIST_CTRL and
+       MBIST_STATUS, in flops cleared asynchronously by ``trst_n``.
+   * - Reset synchronizers
+     - One per clock domain, with a bypass in test mode.
+
+A request is dispatched when its cluster holds fewer than 16 slots and an
+engine has a free slot. The top dispatches only into free slots, so an engine's
+dispatch queue never overflows. A slot is occupied from dispatch until the last
+beat of its tile has left the engine.
+
+``table_busy[c]`` is formed at the top. It is set while any request sits in a
+request queue or the dispatch pipeline, because its table select is not known
+there, and while any dispatched tile whose table select is ``c`` has not sent
+its last beat at its return port.
+
+The request, dispatch, release and return protocol is model-checked at two
+clusters, two engines and two slots each, for order, loss, duplication and
+deadlock. Its findings, and the rules it settles, are given in the document
+that accompanies the model.
+
+3.2 Engine
+----------
+
+Each engine contains the following units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Function
+   * - Dispatch queue
+     - Holds up to four dispatched tiles (tile number, base, group length,
+       table select and slot), one for each reorder slot. Tiles are fetched
+       and decoded in dispatch order.
+   * - Fine-index lookup
+     - Reads the fine-index SRAM, with a second read when the next offset lies
+       in the next word, and forms the start address and fetch length.
+       Lookups take priority over configuration writes.
+   * - Fetch generator
+     - Splits a fetch into bursts of 1 to 4 beats aligned to 64 bytes, so no
+       burst crosses a 4 KB boundary and none passes the tile's end, and
+       writes the returned beats into the free input buffer.
+   * - Fill FIFO
+     - Four 128-bit beats, written at one beat a cycle and drained at 64 bits
+       a cycle. Each drained beat returns a credit to the top, which starts
+       each engine with 4 credits.
+   * - Input buffers (2)
+     - Ping-pong 256x64 SRAMs, one filled while the other is decoded.
+   * - Header parser
+     - Reads the next tile's header and sets each lane's start address while
+       the current tile ends.
+   * - Decode lanes (4)
+     - One weight per cycle each, one substream each (section 4).
+   * - Code table
+     - Two copies in flops, read by all four lanes. A configuration write
+       names its copy.
+   * - Reorder buffer
+     - One 256x128 SRAM with four slots of 64 words. The lanes' words, which
+       complete in the same cycle, are written in four consecutive cycles from
+       a second packing register per lane.
+   * - Return streamer
+     - Reads the beats that the top requests, round robin among slots, one
+       beat a cycle at most, with a read pointer per slot.
+   * - Memory BIST
+     - March C- on the engine's four macros.
+
+Fine-index writes arrive as 32-bit words and are gathered four at a time into
+one 128-bit SRAM word. The ordering rules of every shared resource are given in
+WDC Interface, section 6.
+
+4 Decode lane
+=============
+
+The lane's loop holds the bit window and takes one symbol each cycle. The top
+11 bits of the window are compared with the 11 left-justified limits in
+parallel, and with the escape code at the same time. The thermometer result is
+turned into a one-hot length, and the one-hot length (plus 8 on an escape)
+selects the shifted window directly, without a binary barrel shifter. Only the
+compare, the select and the shift are inside the loop. The symbol index and
+the table lookup follow in the next stage. A raw tile shifts by 8 in every
+cycle.
+
+The window is refilled from a two-entry 64-bit lane FIFO. The input buffer's
+single port serves the four lane FIFOs in round robin, so each lane receives
+64 bits every 4 cycles.
+
+The four lanes advance in lockstep. When any lane's window does not hold the
+whole of its next symbol, all four lanes stall in that cycle. The stall
+decision is kept out of the loop. A lane may decide it by comparing its count
+of valid bits with 19 (the longest symbol, an 11-bit escape and its literal)
+and with the bits left in its substream, provided that its window and FIFO
+then hold enough bits for a tile that obeys the encoder rule never to stall.
+Because the lanes stall together, their 16-weight words complete in the same
+cycle and the reorder writes keep their fixed pattern. A tile that obeys the encoder rule of section 2.4 decodes in 256
+cycles without a stall, and any other tile takes 256 cycles plus its stalls.
+
+The lanes change from one tile to the next without a lost cycle. The next
+tile's header is parsed and its first words are loaded into the lane FIFOs
+while the current tile ends, provided that its fetch is complete by then.
+
+5 Memories
+==========
+
+Every macro is reached through a wrapper that holds the BIST multiplexer and
+registers the read data, which is valid two clock edges after the address is
+presented. The macros are single-port and have no write mask. The following
+table lists the macros of one engine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 20 48
+
+   * - Macro
+     - Count
+     - Use
+     - Access
+   * - fakeram_256x128
+     - 1
+     - Fine index
+     - Word ``i`` holds offsets ``8i`` to ``8i+7``, offset ``8i+j`` in bits
+       ``[16j+15:16j]``. Lookups win the port and a gathered write waits.
+   * - fakeram_256x128
+     - 1
+     - Reorder buffer
+     - Word ``64s+b`` holds beat ``b`` of slot ``s``. Writes win over the
+       return streamer's reads.
+   * - fakeram_256x64
+     - 2
+     - Input buffers
+     - Two 64-bit writes for each 128-bit beat. The decoder owns a buffer's
+       port from the start of its tile to its release.
+
+Memory BIST writes every macro, so a BIST run sets ``index_invalid`` in STATUS
+and the fine index must be loaded again after it. The tiles in the reorder and
+input buffers are returned before BIST starts (section 12.3).
+
+6 Clocks, resets and modes
+==========================
+
+6.1 Clocks
+----------
+
+The block has three clocks, listed below with their period in each mode. SDC
+clock names equal the port names, and the engine has only clk.
+
+=====  ======  ======  =======  ======  =================  ================
+Clock  func    shift   capture  mbist   Setup uncertainty  Hold uncertainty
+=====  ======  ======  =======  ======  =================  ================
+clk    1.0 ns  10 ns   1.0 ns   1.0 ns  30 ps              10 ps
+hclk   2.5 ns  10 ns   2.5 ns   2.5 ns  75 ps              10 ps
+tck    20 ns   20 ns   20 ns    20 ns   75 ps              10 ps
+=====  ======  ======  =======  ======  =================  ================
+
+clk is the CK rate of the LPDDR5-8000 channel and runs the request, return and
+AXI ports. hclk is the AHB-Lite fabric clock and tck the JTAG clock. The three
+clocks are asynchronous in func, capture and mbist. In shift, clk and hclk are
+driven by the tester in phase, and chain paths between them pass through
+lockup latches.
+
+6.2 Modes
+---------
+
+The modes are set by case analysis as in the following table. The BIST enable
+is a flop in each engine. It is held only in mbist, because it changes in
+functional operation and in launch-off-capture patterns, so its select paths
+and both multiplexer inputs are timed at 1.0 GHz in func and capture.
+
+=======  =========  ===========  ===========
+Mode     scan_en    test_mode    BIST enable
+=======  =========  ===========  ===========
+func     0          0            free
+shift    1          1            free
+capture  0          1            free
+mbist    0          0            1
+=======  =========  ===========  ===========
+
+6.3 Reset structure
+-------------------
+
+Each domain has its own active-low reset input (``rst_n`` for clk,
+``hresetn`` for hclk, ``trst_n`` for tck). The following rules hold:
+
+- Each of ``rst_n`` and ``hresetn`` passes through one reset synchronizer,
+  asserted at once and released on its own clock. Its logic leaves reset at
+  the third rising edge after the input rises, or the fourth when the input
+  rises inside the setup window of the first. In test mode the synchronizer
+  is bypassed and the tester drives the reset.
+- Every engine receives the top's synchronized clk reset and passes it
+  through two flops of its own, so the engines leave reset two cycles after
+  the top's clk logic.
+- Every flop of the clk and hclk domains has a synchronous reset, because no
+  ASAP7 scan flop has an asynchronous one. The reset synchronizers are the
+  exception.
+- The synchronized reset is ORed into every clock-gate enable, so that gated
+  flops are clocked while in reset.
+- The TAP's flops are cleared asynchronously by ``trst_n``, because JTAG is
+  often idle with tck stopped.
+
+The configuration crossing follows these rules:
+
+- Each side receives the other domain's synchronized reset through a two-flop
+  synchronizer, so that both its assertion and its release are synchronous to
+  the receiving clock. No reset is asserted asynchronously into a running
+  domain.
+- Such a synchronizer reads as "other side in reset" while its own domain is
+  in reset, so that after any reset each side waits until it sees the other
+  side running.
+- The crossing's request and acknowledge state on each side is cleared by its
+  own domain's reset and by the synchronized image of the other's.
+- The data that one side samples from the other (address, write data and the
+  write flag on the hclk side, read data on the clk side) is held while its
+  request or acknowledge is raised. Its own domain's reset clears it only
+  after that reset has lasted longer than the other side takes to see the
+  request or acknowledge fall (3 hclk cycles on the hclk side, 10 clk cycles
+  on the clk side). A reset of the sending side therefore never changes the
+  data while the receiving side samples it, and a reset of minimum length
+  (section 6.5) still clears it.
+
+BIST start crosses from tck to clk through a two-flop synchronizer and acts on
+its rising edge. The edge register resets to 1, so a start left high does not
+start BIST again after ``rst_n``. The done state crosses back to tck through a
+synchronizer and qualifies the fail bits.
+
+6.4 Reset of one domain
+-----------------------
+
+No port accepts a transfer while the logic behind it is in reset. The following
+table gives what a reset of one domain alone does.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 30 28
+
+   * - Reset
+     - Cleared
+     - Ports while in reset
+     - Other domains
+   * - ``rst_n``
+     - All clk logic of the top and the engines, which includes the request
+       queues, scheduler, order queues, return paths, AXI master, coarse
+       index, code tables, STATUS, the crossing's clk side and BIST
+       control. Accepted tiles are lost. SRAM contents stay, and
+       ``index_invalid`` is set.
+     - ``req<c>_ready``, ``ret<c>_valid``, ``m_axi_arvalid`` and
+       ``m_axi_rready`` are low. AHB accesses to clk-domain registers end with
+       ERROR, and the ID register answers.
+     - An AHB access waiting for the clk side ends with ERROR. A BIST run
+       stops and its done bits read 0. The TAP is not affected.
+   * - ``hresetn``
+     - The AHB slave and the crossing's hclk side. The clk side clears its
+       crossing state through its synchronizer.
+     - HREADYOUT is high, HRESP is OKAY and no transfer is taken.
+     - The clk domain runs on with all its state. A clk-domain write that the
+       clk side has already taken is completed whole, and one it has not taken
+       is dropped.
+   * - ``trst_n``
+     - The TAP. The instruction becomes IDCODE and the MBIST_CTRL start bit
+       becomes 0.
+     - ``tdo`` is 0.
+     - None. A BIST run goes on to its end and its result stays readable.
+
+The request ports open only when every engine has left reset, at most 8 clk
+cycles after ``rst_n`` rises. After ``rst_n`` rises, clk-domain AHB accesses
+end with ERROR until the hclk side sees the clk side running, at most 14 ns
+later, and are served after that. An AHB transfer whose address phase is
+sampled before the fourth rising hclk edge after ``hresetn`` rises is not
+taken. It completes with OKAY, has no effect and a read returns 0. The TAP
+works from the first rising tck edge after ``trst_n`` rises. The resets may be
+asserted and released in any order.
+
+6.5 Minimum reset lengths
+-------------------------
+
+Each reset must be long enough to clear every pipeline and handshake behind
+it. A synchronizer stage counts one cycle, one more cycle allows for the phase
+of an asynchronous input, and one more is the edge that clears the flops. The
+following table derives the minimum low time of each reset input at the
+functional clock rates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 66 22
+
+   * - Reset
+     - What it must clear, in order
+     - Minimum low time
+   * - ``rst_n``
+     - The hclk side sees the clk reset through its two-flop synchronizer,
+       ends a waiting access and drops its request (4 hclk cycles, 10 ns).
+       The dropped request then passes the clk side's two-flop synchronizer
+       before the clk side leaves reset (4 clk cycles, 4 ns). The engines'
+       two reset flops and their clearing edge (4 clk cycles) run in the same
+       time.
+     - 14 clk cycles (14 ns)
+   * - ``hresetn``
+     - The clk side sees the hclk reset through its two-flop synchronizer,
+       completes or drops the access and lowers its acknowledge (4 clk
+       cycles, 4 ns). The lowered acknowledge then passes the hclk side's
+       two-flop synchronizer before the hclk side leaves reset (4 hclk cycles,
+       10 ns).
+     - 6 hclk cycles (15 ns)
+   * - ``trst_n``
+     - The TAP's flops clear asynchronously and need no clock. One tck period
+       leaves margin over the clear pulse of any flop.
+     - 20 ns, with tck running or stopped
+
+``trst_n`` is released with ``tms`` high, so that the TAP stays in
+Test-Logic-Reset whatever the phase of tck. At power-up all three resets are
+held low for at least these times, with clk and hclk running.
+
+7 Latency
+=========
+
+The path from a request to the first AXI read address is budgeted as follows,
+without contention.
+
+=====  ==================================================================
+Cycle  Step
+=====  ==================================================================
+0      Request accepted into the port queue
+1      Cluster arbitration, engine choice, read of the coarse-index entry
+2      Dispatch register at the top
+3      Engine input register, fine-index SRAM read
+4      SRAM data registered, 16-bit offset selected
+5      Start address added
+6      First burst formed, engine output register
+7      AR request registered at the top
+8      AR arbitration, ``m_axi_arvalid`` asserted
+=====  ==================================================================
+
+The limit is 11 cycles, so 3 cycles remain for later pipeline registers. The
+first burst runs from the start to the next 64-byte boundary and cannot pass
+the end of a valid tile, which is at least 9 units long. The second fine-index
+read, when needed, only completes the fetch length and adds no cycle to this
+path. An error tile is not fetched and has no read address.
+
+8 Throughput
+============
+
+An engine decodes a buffered tile in 256 cycles. While it does, the next tile
+is fetched into the other buffer, so the fetch (memory latency, transfer and
+queueing) must finish within 256 cycles. The testbench models the memory
+controller with a fixed latency of 100 cycles and up to one beat a cycle.
+
+At 3 bits per weight, with header and padding, a tile is about 26 beats. Eight
+engines then need 8 x 26 / 256 = 0.81 beat a cycle, or 104 of the 128 bits a
+cycle of the read channel.
+
+An engine's input buffer takes 64 bits a cycle, so the AXI master paces each
+engine at one 64-byte burst every 8 cycles, and the read channel stays full
+only when two or more engines fetch. If all eight engines fetched in step and
+shared the channel evenly, 8 x 26 = 208 beats after 100 cycles of latency would
+end near cycle 308, and the engines would stay in step at about 27 weights per
+cycle. Oldest-fetch-first issue breaks that symmetry, and the engines settle
+about 256 / 8 = 32 cycles apart. The steady state is confirmed by the
+cycle-level model of fetch and decode (for its result, see model/README.rst).
+Should it fall short, a filling buffer also takes the tile after next when
+both fit in its 2,048 bytes.
+
+A return port carries at most 0.75 beat a cycle while its engine decodes,
+because reorder writes take a quarter of the reorder buffer's port. Four ports
+at 32 weights per cycle need 0.5 beat a cycle each, and three need 0.67. The
+block therefore reaches 32 weights per cycle with at least three clusters
+requesting, and the workload uses all four.
+
+9 Floorplan
+===========
+
+9.1 Engine
+----------
+
+The engine outline is derived from its macros and its cell area. The macro
+area is given below.
+
+===============  ===================  =====  ================
+Macro            Size                 Count  Area
+===============  ===================  =====  ================
+fakeram_256x128  16.72 x 84.0 um      2      2,808.96 um2
+fakeram_256x64   16.72 x 42.0 um      2      1,404.48 um2
+Total                                 4      4,213.44 um2
+===============  ===================  =====  ================
+
+The cell area is estimated at an average of 0.15 um2 a cell. This figure is an
+estimate for a mix of about one scan flop (SDFHx1, 0.36 um2) to three logic
+cells (0.08 um2 on average), and it is corrected after the first synthesis.
+The 24,000 cells of an engine then take 3,600 um2.
+
+Utilization is the standard-cell area (clock tree, repair buffers and taps
+included, fill and decap excluded) over the core area less the macros,
+measured on the routed layout by the project's own script. The engine may not
+exceed 56% there. Hold buffers at the SRAM inputs, the clock tree and repair
+add 15% to 30% of cell area after the first placement, so the first placement
+starts near 47%. The outline follows in four steps:
+
+1. The free area at 47% is 3,600 / 0.47 = 7,660 um2.
+2. The core area is 7,660 + 4,213 = 11,873 um2.
+3. The macros stand upright and are 84.0 um tall (one 256x128, or two 256x64
+   stacked). A band of 16 um along the interface edge holds the port
+   registers, so the height is 84.0 + 16.0 = 100 um.
+4. The width is 11,873 / 100 = 118.7 um, rounded up to 120 um.
+
+The engine is therefore 120 x 100 um. Its free area is 12,000 - 4,213 =
+7,787 um2, so the first placement is at 3,600 / 7,787 = 46%, and 56% holds on
+the routed layout for a growth of up to 21% (4,360 um2). The outline is
+confirmed on the first routed engine and fixed at RTL freeze.
+
+In R0 the interface edge is the north edge and faces the spine. The macros
+stand flush with the south edge, and their pins, which lie on one long edge,
+face the logic they serve. The following table gives their places.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - Macro
+     - Place (x, um)
+     - Orientation
+   * - Input buffer 0 and 1
+     - 0.0 to 16.72, stacked
+     - Mirrored about the y axis, pins facing east
+   * - Fine index
+     - about 68.5 to 85.2
+     - R0, pins facing west towards the lookup and the lanes
+   * - Reorder buffer
+     - 103.28 to 120.0
+     - R0, pins facing west towards the packing registers
+
+About 52 um between the input buffers and the fine index hold the lanes, the
+lane FIFOs, the code table and the header parser. About 18 um between the fine
+index and the reorder buffer hold the packing registers and the return
+streamer. The dispatch queue, fetch generator, fill FIFO and port registers sit
+in the 16 um band.
+
+9.2 Top
+-------
+
+The top holds the engines in two rows of four. A horizontal spine between the
+rows holds the scheduler, the coarse index, the AXI master, the return paths
+and the clock trunk. A west column holds the AHB slave, the crossing, the TAP
+and the reset synchronizers. Strips of rows along the north and south edges
+hold the port registers and buffers. The outline follows from the engine's:
+
+1. The width is 35 um of west column, 4 x 120 um of engines, 3 x 10 um of
+   channels and a 5 um east strip, 550 um in all.
+2. The height is a 7.5 um south strip, a 100 um engine row, the 40 um spine,
+   a 100 um engine row and a 7.5 um north strip, 255 um in all.
+
+The top is 550 x 255 um (0.140 mm2), a ratio of 2.16. The following table gives
+the engine places.
+
+========  ================  ======  ===========
+Engine    x (um)            y (um)  Orientation
+========  ================  ======  ===========
+E0 to E3  35 + 130e         7.5     R0
+E4 to E7  35 + 130(e - 4)   147.5   MX
+========  ================  ======  ===========
+
+The north row is mirrored about the x axis, so every engine's interface edge
+faces the spine. Cluster ``c``'s request and return pins lie above engine
+column ``c``. The channels between engines are 10 um wide and hold only
+buffers.
+
+The spine's width is set by wiring. The buses that run its full length are the
+four return paths (4 x 132 wires), the read-data broadcast (about 136) and the
+configuration broadcast (44), about 710 wires, against 833 M4 and 625 M6 tracks
+in 40 um. Each return path is an AND-OR bus along the spine with one pipeline
+register midway, so 4 x 128 wires, not 8 x 128, run along it. Read data is
+registered at the south edge and broadcast along the spine with one register
+stage in each half. Every valid/ready interface that passes a pipeline register
+has a skid buffer or credits. Top signals cross the engine rows on M7, which the
+engines leave free.
+
+The top's 17,000 cells take about 2,550 um2, about 6% of the 44,250 um2 outside
+the engines. Its area is set by the engines and the buses, not by its cells.
+
+9.3 Pins
+--------
+
+The pins are placed by edge as follows.
+
+=====  ================================================================
+Edge   Pins
+=====  ================================================================
+North  Request and return ports, cluster ``c`` above engine column ``c``
+South  AXI read master, ``clk`` and ``rst_n``
+West   AHB-Lite, ``hclk``, ``hresetn``, JTAG, ``scan_en``, ``test_mode``,
+       ``scan_in``, ``scan_out``
+=====  ================================================================
+
+The engine's pins are all on its interface edge, except its supply pins.
+
+10 Clock structure
+==================
+
+The ``clk`` pin is on the south edge in the channel between E1 and E2
+(x about 290 um). A trunk runs north through that channel to the spine and
+along the spine to the eight engine clock pins and the top's leaf clusters.
+Each engine has its own tree, with the SRAM clock pins on the register tree.
+The top's flops are balanced to the engines' internal latency, taken from the
+engines' timing views. ``hclk`` and ``tck`` enter on the west edge and have
+small trees in the west column.
+
+Clock gates (ICGx1, test enable on ``scan_en``) gate the lanes, the shadow
+copy of the code table and the reorder logic. No multicycle path is used inside
+a clock domain.
+
+11 Power grid and IR drop
+=========================
+
+Both levels have M1 and M2 rails and straps on M5 (vertical) and M6
+(horizontal). The M5 straps also cross the macros' M4 supply bars. The engine's
+supply pins are its M6 straps. The top adds an M8 and M9 mesh over the whole
+block, with via stacks to M6 through M7.
+
+Bumps form one array at a 50 um pitch over the block, alternating VDD and VSS,
+so each rail's bumps are 70.7 um apart on the diagonal. Over 550 x 255 um the
+array has 11 columns (x = 25 + 50i) and 5 rows (y = 27.5 + 50j), 55 bumps,
+with VDD where ``i + j`` is even (28 VDD, 27 VSS). Each bump is fed to the
+analysis as its pad footprint on the M9 straps.
+
+The static IR-drop limit is 3% per rail at 1.25 times full-load power, where
+full load is all eight engines decoding at the sustained rate. Drop scales
+with current, so the limit is 2.4% at full load. The two levels' drops add,
+and the limit is shared as follows.
+
+======  ==============================  ======================
+Level   Path                            Limit at full load
+======  ==============================  ======================
+Engine  M6 supply pins to the cells     0.3%
+Top     Bumps to the engines' M6 pins   2.1%
+======  ==============================  ======================
+
+Full load is estimated at about 240 mW, with 3 mW for each 256x64 and 5 mW for
+each 256x128 (128 mW for the 32 macros). This is 1.7 W/mm2 on average. With
+each rail's bumps 70.7 um apart, the top's share needs a dense and wide M8 and
+M9 mesh sized from the bump map. This is the main power-grid risk.
+
+12 Test
+=======
+
+12.1 Scan
+---------
+
+Each engine has 6 scan chains and the top has 8. Chains are stitched by
+placement after the first global placement, and each chain is within 10% of
+its level's mean length. Engine ``e``'s chain ``k`` is on ``scan_in`` and
+``scan_out`` port ``6e + k`` (0 to 47), and the top's chains on ports 48 to 55.
+
+Every engine chain ends in a lockup latch before its scan output, because it
+leaves the partition. A top chain that changes between clk and hclk passes
+through a lockup latch at the change. A lockup latch is open while its clock is
+low and takes the clock of the flop before it. The reset synchronizer flops and
+the TAP are not on chains, and no chain ends on the first stage of a
+synchronizer.
+
+The expected chain lengths are derived from the following flop estimates,
+which are corrected after the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Engine unit
+     - Flops
+     - Basis
+   * - Port registers
+     - 410
+     - Every engine input and output
+   * - Dispatch queue, lookup, fetch generator
+     - 560
+     - 4 x 54-bit entries, gather word, addresses
+   * - Fill FIFO and lane FIFOs
+     - 1,060
+     - 4 x 128 and 4 x 2 x 64 bits
+   * - Header parser and lanes
+     - 920
+     - Lengths, starts, windows, decode stage
+   * - Packing registers
+     - 1,020
+     - 4 lanes x 2 x 128 bits
+   * - Code table
+     - 1,470
+     - 2 x (11 x 19 + 15 + 64 x 8 bits)
+   * - Reorder, streamer, BIST, control
+     - 540
+     - Slot pointers, read pipeline, March state
+   * - Engine total
+     - about 6,000
+     - 6 chains of about 1,000 (900 to 1,100)
+
+The top's estimate is given in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Top unit
+     - Flops
+     - Basis
+   * - Coarse index
+     - 2,620
+     - 64 x (28 + 1 + 12 bits)
+   * - Return paths
+     - 3,200
+     - 4 x 132 bits x about 6 stages and entries
+   * - AXI master
+     - 1,100
+     - Read register, broadcast stages, skid buffer, AR side
+   * - Request ports, scheduler, order queues
+     - 600
+     - Queues, dispatch register, 4 x 16 x 5 bits
+   * - AHB slave, crossing, status
+     - 480
+     - Address, data, handshake, configuration broadcast
+   * - Top total
+     - about 8,000
+     - 8 chains of about 1,000 (900 to 1,100)
+
+Both levels thus have chains of about 1,000 flops, and a scan load takes about
+1,000 shift cycles, 10 us at 100 MHz. In shift, clk and hclk run in phase at
+100 MHz from the tester and ``test_mode`` bypasses the reset synchronizers.
+Launch-off-capture runs at 1.0 GHz with ``scan_en`` low.
+
+12.2 TAP
+--------
+
+The TAP provides IDCODE, BYPASS, MBIST_CTRL and MBIST_STATUS. Its instructions
+and data registers are given in WDC Interface, section 5.
+
+12.3 Memory BIST
+----------------
+
+Each engine runs March C- on its four macros in parallel at 1.0 GHz, with
+solid backgrounds of all zeros and all ones. March C- makes 10 operations a
+word, 2,560 a macro, so a run takes about 2.6 us. The sequence is:
+
+1. The MBIST_CTRL start bit rises. Its rising edge, after the synchronizer,
+   closes the request ports and sets ``index_invalid`` and ``bist_busy``. It
+   clears ``bist_done`` and masks the done bits of MBIST_STATUS.
+2. Accepted tiles are decoded and returned as usual. When the request queues,
+   the dispatch pipeline, every engine (``sts_idle``) and every return path
+   are empty, the top pulses ``bist_start`` to every engine.
+3. When every engine reports ``bist_done``, the request ports reopen,
+   ``bist_busy`` falls and ``bist_done`` is set. The fail bits are then valid.
+
+A cluster that holds its return ready low delays the start until it takes its
+tiles. ``rst_n`` ends a run.
+
+13 Timing
+=========
+
+Setup and hold are closed in all four modes at the slow corner (SS, 0.63 V,
+100 C) and hold also at the fast corner (FF), with extracted parasitics and 5%
+on-chip variation. The port budgets below count from the mean clock arrival at
+the registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 16 36
+
+   * - Ports
+     - Clock
+     - Input, output
+     - Note
+   * - ``req<c>_*``
+     - clk
+     - 0.5 ns, 0.5 ns
+     -
+   * - ``ret<c>_*``
+     - clk
+     - 0.5 ns, 0.5 ns
+     - Distant compute tiles
+   * - ``m_axi_*``
+     - clk
+     - 0.4 ns, 0.4 ns
+     -
+   * - ``s_ahb_*``
+     - hclk
+     - 1.1 ns, 1.1 ns
+     -
+   * - ``tms``, ``tdi``
+     - tck
+     - 10 ns
+     - Launched by the tester on the falling edge
+   * - ``tdo``
+     - tck
+     - 5 ns
+     - Launched on the falling edge, so 5 ns remain inside
+   * - ``scan_in``, ``scan_out``
+     - clk, hclk
+     - 4 ns, 4 ns
+     - Shift mode only, against the clock of the chain's end
+   * - ``scan_en``, ``test_mode``, ``trst_n``
+     -
+     - none
+     - Held in each mode, or asynchronous
+
+Every functional output of the top is driven by a flop, ``m_axi_rready``
+included. Every path between clock domains ends in a two-flop synchronizer or
+in a register qualified by one, and is bounded to 1.0 ns with no hold check. The raw reset
+inputs are bounded in the same way. SLVT cells are at most 25% of each level's
+cells.
+
+14 Sign-off
+===========
+
+Each level is signed off by the ``signoff`` command with its own
+configuration, ``signoff/wdc_engine.toml`` and ``signoff/wdc_top.toml``. Each
+includes its level's locked limits file and has four modes (func, shift,
+capture and mbist). The engine is tested where it stands, by the top's
+testbench, and its power is that of the top's workload run.
+
+The testbench prints two figures, which the top's limits hold to the
+specification:
+
+- ``FIGURE weights_per_cycle``, printed by the workload run, is the number of
+  weights out of all engines over a steady-state window of whole tiles,
+  divided by the window's cycles. It is held at 32 or more.
+- ``FIGURE request_latency_cycles`` is the largest uncontended latency from an
+  accepted request to ``m_axi_arvalid``. It is held at 11 or less.
+
+The following targets are measured by the project's own scripts, because the
+command does not measure them:
+
+- routed engine utilization of at most 56% (section 9.1),
+- SLVT share of at most 25% per level,
+- chain balance within 10% of each level's mean,
+- scan shift simulation through every chain on the final netlists,
+- memory BIST pass for each of the 32 macros in simulation of the final
+  netlist,
+- a four-state simulation in which no control output is unknown after reset,
+- flat timing across the hierarchy in every mode at both corners.
+
+A further script in continuous integration holds the placed design and the
+flow's settings to this floorplan and to the scan targets (utilization,
+keep-outs, pin sides, macro orientation, chains and routing layers).
