@@ -1,0 +1,96 @@
+# ============================================================
+# tools.mk  Synthesis, layout and equivalence tool commands
+# ============================================================
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+THREADS      ?= 8
+BUILD_DIR    ?= build
+CPUS         ?= 0-7
+PIN_CPUS      = taskset -c $(CPUS)
+
+SYNTH  = $(PIN_CPUS) gatesyn
+EQUIV  = $(PIN_CPUS) eqcheck
+
+# Stages up to the scan swap run under --no-guess, which stops at anything
+# dropped or guessed, such as a constraint whose object matches nothing.
+# The engine's scan outputs are tied low until the chains are stitched, so
+# its view has no arc to them (STA-9716). Placement judges unconstrained
+# endpoints itself (STA-9764 passes here), and runs without the end checks,
+# which take the gated clocks' pulse widths before the tree is built.
+LAYOUT_CHECKED = $(PIN_CPUS) laypnr --no-guess --allow 'STA-9716:scan_out,STA-9764' -exit
+LAYOUT         = $(PIN_CPUS) laypnr -exit
+
+# ------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------
+RTL_SOURCES    ?= rtl/wdc_pkg.sv $(filter-out rtl/wdc_pkg.sv,$(wildcard rtl/*.sv))
+ENGINE_SOURCES ?= $(RTL_SOURCES)
+TOP_SOURCES    ?= $(RTL_SOURCES)
+
+SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Share by which SLVT twins count as larger; set so that SLVT stays under 25% of cells
+LEAK_PRICE ?= 0.04
+
+# ------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------
+SYNTH_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(THREADS) SYNTH_LEAK_PRICE=$(LEAK_PRICE)
+
+$(BUILD_DIR)/wdc_engine/synth.v: $(ENGINE_SOURCES) constraints/wdc_engine.sdc tools/synth.tcl
+	mkdir -p $(@D)
+	$(SYNTH_ENV) SYNTH_TOP=wdc_engine SYNTH_OUT=$(@D) SYNTH_SOURCES="$(ENGINE_SOURCES)" \
+	  SYNTH_SDC=constraints/wdc_engine.sdc SYNTH_MACRO_LIBS="$(SRAM_LIBS)" SYNTH_BLACKBOXES="" \
+	  $(SYNTH) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; false; }
+	grep -E 'FLOW-040' $(@D)/synth.log
+
+# The top reads the placed engine's timing view in place of its RTL
+$(BUILD_DIR)/wdc_top/synth.v: $(TOP_SOURCES) constraints/wdc_top.sdc tools/synth.tcl $(BUILD_DIR)/wdc_engine/views/wdc_engine_SS.lib
+	mkdir -p $(@D)
+	$(SYNTH_ENV) SYNTH_TOP=wdc_top SYNTH_OUT=$(@D) SYNTH_SOURCES="$(TOP_SOURCES)" \
+	  SYNTH_SDC=constraints/wdc_top.sdc SYNTH_MACRO_LIBS="$(BUILD_DIR)/wdc_engine/views/wdc_engine_SS.lib" \
+	  SYNTH_BLACKBOXES="wdc_engine" \
+	  $(SYNTH) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; false; }
+	grep -E 'FLOW-040' $(@D)/synth.log
+
+# ------------------------------------------------------------
+# Equivalence of the engine's placed netlist with the RTL
+# ------------------------------------------------------------
+# eqcheck refuses paths through links and inputs in its working folder,
+# so it runs in the real build folder with the inputs one folder below.
+# Scan flops are compared with scan_en held low.
+SS_LIBS = $(foreach vt,RVT LVT SLVT,\
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+EQ_LIBS = $(SS_LIBS) $(SRAM_LIBS)
+EQ_DIR  = $(realpath $(BUILD_DIR))/wdc_engine/eqcheck
+comma  := ,
+
+$(BUILD_DIR)/wdc_engine/equivalence.pass: $(BUILD_DIR)/wdc_engine/placed.odb
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(SYNTH) ref --top wdc_engine $(addprefix --lib ,$(EQ_LIBS)) --threads $(THREADS) \
+	  -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.findings $(ENGINE_SOURCES) > $(EQ_DIR)/ref.log 2>&1 \
+	  || { tail -20 $(EQ_DIR)/ref.log; false; }
+	cp $(BUILD_DIR)/wdc_engine/placed.v $(EQ_DIR)/in/net.v
+	cp -r $(BUILD_DIR)/wdc_engine/stages $(EQ_DIR)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'wdc_engine'"; \
+	  echo "verilog_design2_top: 'wdc_engine'"; \
+	  echo "liberty_files: [$(subst $() ,$(comma) ,$(strip $(EQ_LIBS)))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: 1200"; } > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQUIV) --config job.yaml > eqcheck.log 2>&1 || { tail -30 eqcheck.log; false; }
+	tail -3 $(EQ_DIR)/eqcheck.log
+	touch $@
