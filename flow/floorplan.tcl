@@ -1,0 +1,186 @@
+# ============================================================
+# floorplan.tcl  Outline, macros, pins and taps of one level
+# ============================================================
+
+set design  $::env(DESIGN)
+set results $::env(RESULTS)
+
+source flow/libraries.tcl
+source flow/$design.cfg.tcl
+set_thread_count $::env(THREADS)
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+read_libraries
+read_verilog $results/synth.v
+link_design $design
+read_sdc constraints/$design.sdc
+source $platform/setRC.tcl
+
+set block   [ord::get_db_block]
+set site_w  0.054
+set row_h   0.27
+
+# ------------------------------------------------------------
+# Instances found by query
+# ------------------------------------------------------------
+# Macros are found by master class, each role by its name pattern.
+proc find_macro {pattern} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+            lappend found $inst
+        }
+    }
+    if {![llength $found]} {
+        error "floorplan: no macro matches $pattern"
+    }
+    return $found
+}
+
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+        set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+}
+puts [format "floorplan: standard-cell area %.1f um2" $cell_area]
+
+# ============================================================
+# Engine partition
+# ============================================================
+if {$design eq "wdc_engine"} {
+
+    set fine_index [find_macro $fine_index_macro]
+    set reorder    [find_macro $reorder_macro]
+    set buffer0    [find_macro $input_buffer0]
+    set buffer1    [find_macro $input_buffer1]
+
+    set tall_master  [$fine_index getMaster]
+    set short_master [$buffer0 getMaster]
+    set macro_w   [ord::dbu_to_microns [$tall_master getWidth]]
+    set tall_h    [ord::dbu_to_microns [$tall_master getHeight]]
+    set short_h   [ord::dbu_to_microns [$short_master getHeight]]
+
+    # Area: the cells at the target utilization, plus three SRAM columns
+    # and their keep-outs on the sides that face the logic (both sides of
+    # the fine index)
+    set keepout     [expr {$macro_halo + $pin_side_keepout}]
+    set macro_area  [expr {(3 * ($macro_w + $keepout) + $keepout) * ($tall_h + $macro_halo)}]
+    set engine_area [expr {$cell_area / $target_utilization + $macro_area}]
+
+    # Shape: the top is 4 w + top_extra_w wide and 2 h + top_extra_h high,
+    # and its aspect ratio a gives 2a h^2 + (a top_extra_h - top_extra_w) h = 4 area
+    set linear  [expr {$top_aspect * $top_extra_h - $top_extra_w}]
+    set core_h  [expr {(-$linear + sqrt($linear * $linear + 32.0 * $top_aspect * $engine_area)) / (4.0 * $top_aspect)}]
+    set core_h  [expr {max($core_h, max($tall_h, 2 * $short_h) + $interface_band)}]
+    set rows    [expr {int(ceil($core_h / $row_h))}]
+    set sites   [expr {int(ceil($engine_area / ($rows * $row_h) / $site_w))}]
+
+    initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space 0
+    source $platform/openRoad/make_tracks.tcl
+
+    set core [$block getCoreArea]
+    set x0   [ord::dbu_to_microns [$core xMin]]
+    set y0   [ord::dbu_to_microns [$core yMin]]
+    set x1   [ord::dbu_to_microns [$core xMax]]
+    set y1   [ord::dbu_to_microns [$core yMax]]
+    puts [format "floorplan: engine core %.2f x %.2f um" [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+
+    # Input buffers stacked on the west edge, mirrored so their pins face east
+    place_macro -macro_name [$buffer0 getName] -location [list $x0 $y0] -orientation MY
+    place_macro -macro_name [$buffer1 getName] -location [list $x0 [expr {$y0 + $short_h}]] -orientation MY
+
+    # Reorder buffer on the east edge, pins facing west to the reorder logic
+    set reorder_x [expr {$x1 - $macro_w}]
+    place_macro -macro_name [$reorder getName] -location [list $reorder_x $y0] -orientation R0
+
+    # Fine index between the lanes and the reorder logic, pins facing west
+    set span_x0    [expr {$x0 + $macro_w}]
+    set span       [expr {$reorder_x - $span_x0 - $macro_w}]
+    set fine_x     [expr {$span_x0 + round($lane_share * $span / $site_w) * $site_w}]
+    place_macro -macro_name [$fine_index getName] -location [list $fine_x $y0] -orientation R0
+}
+
+# ============================================================
+# Top level
+# ============================================================
+if {$design eq "wdc_top"} {
+
+    set engines {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "wdc_engine"} {
+            lappend engines [$inst getName]
+        }
+    }
+    set engines [lsort -dictionary $engines]
+    if {[llength $engines] != 8} {
+        error "floorplan: [llength $engines] engine instances, 8 expected"
+    }
+    set engine_master [[$block findInst [lindex $engines 0]] getMaster]
+    set engine_w [ord::dbu_to_microns [$engine_master getWidth]]
+    set engine_h [ord::dbu_to_microns [$engine_master getHeight]]
+
+    # Outline from the engine array, the spine, the west column and the edge strips
+    set core_w [expr {$west_column + 4 * $engine_w + 3 * $channel + $east_strip}]
+    set core_h [expr {$south_strip + 2 * $engine_h + $spine + $north_strip}]
+    set sites  [expr {int(ceil($core_w / $site_w))}]
+    set rows   [expr {int(ceil($core_h / $row_h))}]
+
+    initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space 0
+    source $platform/openRoad/make_tracks.tcl
+    puts [format "floorplan: top core %.2f x %.2f um" [expr {$sites * $site_w}] [expr {$rows * $row_h}]]
+
+    # Engines 0 to 3 in the south row (R0) and 4 to 7 in the north row,
+    # mirrored about x so that every interface edge faces the spine.
+    # Places are snapped to whole rows so both orientations stay on track.
+    # Columns step by whole sites, so no channel grows past its width.
+    set south_y [expr {ceil($south_strip / $row_h) * $row_h}]
+    set north_y [expr {ceil(($south_strip + $engine_h + $spine) / $row_h) * $row_h}]
+    set west_x  [expr {ceil($west_column / $site_w) * $site_w}]
+    set step    [expr {floor(($engine_w + $channel) / $site_w) * $site_w}]
+    foreach name $engines {
+        regexp {(\d+)\D*$} $name -> index
+        set column [expr {$index % 4}]
+        set x [expr {$west_x + $column * $step}]
+        if {$index < 4} {
+            place_macro -macro_name $name -location [list $x $south_y] -orientation R0
+        } else {
+            place_macro -macro_name $name -location [list $x $north_y] -orientation MX
+        }
+    }
+
+    # Cluster c's request and return pins lie above engine column c
+    foreach cluster {0 1 2 3} {
+        set column [[$block findInst [lindex $engines $cluster]] getBBox]
+        set x0 [ord::dbu_to_microns [$column xMin]]
+        set x1 [ord::dbu_to_microns [$column xMax]]
+        set_io_pin_constraint -region top:$x0-$x1 \
+            -pin_names [get_ports [list req${cluster}_* ret${cluster}_*]]
+    }
+}
+
+# ------------------------------------------------------------
+# Pins by edge
+# ------------------------------------------------------------
+set die_w [ord::dbu_to_microns [[$block getDieArea] dx]]
+set die_h [ord::dbu_to_microns [[$block getDieArea] dy]]
+foreach {edge from to patterns} $pin_groups {
+    set edge_length [expr {$edge in {top bottom} ? $die_w : $die_h}]
+    set_io_pin_constraint -region $edge:[expr {$from * $edge_length}]-[expr {$to * $edge_length}] \
+        -pin_names [get_ports $patterns]
+}
+place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers
+
+# ------------------------------------------------------------
+# Taps and endcaps
+# ------------------------------------------------------------
+# Rows stop short of the macros: wider at the sides, where the SRAM pins
+# need room for the router to reach them on M4
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x [expr {$macro_halo + $pin_side_keepout}] -halo_width_y $macro_halo
+
+write_db $results/floorplan.odb

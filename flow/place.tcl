@@ -1,0 +1,188 @@
+# ============================================================
+# place.tcl  Timing-driven placement of one level
+# ============================================================
+
+set design  $::env(DESIGN)
+set results $::env(RESULTS)
+
+source flow/libraries.tcl
+source flow/$design.cfg.tcl
+set_thread_count $::env(THREADS)
+
+read_db $results/scan.odb
+read_libraries
+read_sdc constraints/$design.sdc
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+
+# ------------------------------------------------------------
+# Checks before placement
+# ------------------------------------------------------------
+# Every endpoint is timed in the mode that the flow closes, but for the
+# ports that the level's settings list as waiting for the scan chains
+check_setup -verbose -unconstrained_endpoints > $results/unconstrained.rpt
+set unconstrained {}
+set report [open $results/unconstrained.rpt]
+foreach line [split [read $report] \n] {
+    if {![regexp {^\s+(\S+)$} $line -> endpoint]} continue
+    set waiting 0
+    foreach pattern $unstitched_ports {
+        if {[string match $pattern $endpoint]} {
+            set waiting 1
+        }
+    }
+    if {!$waiting} {
+        lappend unconstrained $endpoint
+    }
+}
+close $report
+if {[llength $unconstrained]} {
+    error "place: [llength $unconstrained] unconstrained endpoints, first [lindex $unconstrained 0]"
+}
+
+# Every macro is fixed inside the core, in an orientation that keeps it
+# upright, and overlaps no other macro
+set core   [$block getCoreArea]
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        error "place: macro [$inst getName] is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+        error "place: macro [$inst getName] lies outside the core"
+    }
+    if {[$inst getOrient] ni {R0 MX MY R180}} {
+        error "place: macro [$inst getName] is turned to [$inst getOrient]"
+    }
+    foreach other $macros {
+        if {$other eq $inst} continue
+        set obox [$other getBBox]
+        if {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax] && [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
+            error "place: macros [$inst getName] and [$other getName] overlap"
+        }
+    }
+}
+
+# ------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------
+global_placement -timing_driven -density $place_density
+
+# ------------------------------------------------------------
+# Port registers into the interface band
+# ------------------------------------------------------------
+# A port register takes an input port at D or drives an output port from
+# QN, directly or through buffers and inverters. Those that global
+# placement left below the band are moved up to its lower edge, and
+# detailed placement legalizes them there.
+proc port_registers {net depth} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        set inst   [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isSequential] && [[$iterm getMTerm] getName] in {D QN}} {
+            lappend found $inst
+        } elseif {$depth > 0 && [regexp {^(BUF|INV)} [$master getName]]} {
+            foreach other [$inst getITerms] {
+                set other_net [$other getNet]
+                if {$other_net ne "NULL" && $other_net ne $net && ![$other_net isSpecial]} {
+                    lappend found {*}[port_registers $other_net [expr {$depth - 1}]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+if {[info exists interface_band]} {
+    set band_y0 [expr {[$core yMax] - [ord::microns_to_dbu $interface_band]}]
+    set registers {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk scan_en}} continue
+        lappend registers {*}[port_registers [$bterm getNet] 3]
+    }
+    set moved 0
+    foreach inst [lsort -unique $registers] {
+        lassign [$inst getLocation] x y
+        if {$y < $band_y0} {
+            $inst setLocation $x [expr {$band_y0 + [ord::microns_to_dbu 1.0]}]
+            incr moved
+        }
+    }
+    puts "place: [llength [lsort -unique $registers]] port registers, $moved moved into the interface band"
+}
+
+estimate_parasitics -placement
+repair_design
+
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+repair_timing -setup -skip_pin_swap
+detailed_placement
+
+# Hold is repaired on ideal clocks here, mostly at input ports and SRAM
+# inputs, and again after the clock tree
+estimate_parasitics -placement
+repair_timing -hold
+detailed_placement
+check_placement -verbose
+
+# ------------------------------------------------------------
+# Supplies
+# ------------------------------------------------------------
+global_connect
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+# ------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -fields {slew cap fanout} > $results/placed_setup.rpt
+report_checks -path_delay max -group_path_count 20 -format end >> $results/placed_setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $results/placed_limits.rpt
+
+# Utilization: standard cells over the core less the macros
+set cell_area  0.0
+set macro_area 0.0
+set cell_count 0
+set slvt_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+        if {[$master getType] eq "CORE"} {
+            incr cell_count
+            if {[string match *_SL [$master getName]]} {
+                incr slvt_count
+            }
+        }
+    }
+}
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+puts [format "place: utilization %.1f%% (cells %.1f um2, core %.1f um2, macros %.1f um2)" \
+    [expr {100.0 * $cell_area / ($core_area - $macro_area)}] $cell_area $core_area $macro_area]
+puts [format "place: %d cells, %d SLVT (%.1f%%)" $cell_count $slvt_count [expr {100.0 * $slvt_count / $cell_count}]]
+
+write_db  $results/placed.odb
+write_def $results/placed.def
+write_verilog $results/placed.v

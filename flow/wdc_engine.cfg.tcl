@@ -1,0 +1,78 @@
+# ============================================================
+# wdc_engine.cfg.tcl  Engine partition layout settings
+# ============================================================
+
+set macro_lefs [list $platform/lef/fakeram_256x128.lef $platform/lef/fakeram_256x64.lef]
+set macro_libs [list $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/fakeram_256x64.lib]
+
+# ------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------
+# The core area is set by the cell area at the first-placement
+# utilization, and its shape by the top's aspect ratio, with the engines
+# in two rows of four beside the west column (35), three channels (10)
+# and the east strip (5), and around the spine (40) and the north and
+# south strips (7.5 each).
+set target_utilization 0.47
+set top_aspect         2.0
+set top_extra_w        70.0
+set top_extra_h        55.0
+set interface_band     16.0
+set macro_halo         2.16
+set pin_side_keepout   3.0
+
+# Macro instances by role
+set fine_index_macro  {u_fine_index*}
+set reorder_macro     {u_reorder*}
+set input_buffer0     {u_inbuf0*}
+set input_buffer1     {u_inbuf1*}
+
+# Share of the free span between the input buffers and the reorder
+# buffer that lies west of the fine index (the decode lanes)
+set lane_share 0.62
+
+# ------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------
+# All signal pins are on the north edge, which faces the spine at the top.
+# Groups run west to east in the order of the data flow below them.
+set pin_hor_layers M4
+set pin_ver_layers M5
+set pin_groups {
+    top  0.02 0.36  {fch_* sts_credit}
+    top  0.36 0.64  {clk rst_n dsp_* cfg_* bist_* scan_* test_mode}
+    top  0.64 0.98  {rel_* ret_* sts_done* sts_idle}
+}
+
+# ------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------
+# M5 and M6 straps also cross the SRAMs' M4 supply bars. The M6 straps
+# are the partition's supply pins, which the top reaches by via stacks.
+set supply_pins    {M6}
+set m5_strap_width 0.12
+set m5_strap_pitch 2.7
+set m6_strap_width 0.288
+set m6_strap_pitch 5.4
+
+# ------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------
+# Every engine flop goes on a chain
+set scan_exclude {}
+
+# Outputs that carry no path until the chains are stitched
+set unstitched_ports {}
+
+# ------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------
+set signal_layers   M2-M6
+set clock_layers    M4-M6
+set place_density   0.62
+
+# ------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------
+# Resolution in um per pixel
+set picture_resolution 0.1

@@ -1,0 +1,478 @@
+# ============================================================
+# check_floorplan.tcl  Placed layout against floorplan and scan targets
+# ============================================================
+set design $::env(DESIGN)
+set def    $::env(DEF)
+
+source flow/libraries.tcl
+source flow/$design.cfg.tcl
+
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+}
+read_def $def
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+
+# ------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------
+# Level       utilization  chains  top signal layer  supply pin layer
+set targets {
+    wdc_engine  {56.0         6       M6                M6}
+    wdc_top     {none         8       M7                M9}
+}
+lassign [dict get $targets $design] max_utilization chain_count top_layer supply_layer
+set max_channel     10.0
+set chain_tolerance 0.10
+
+set failures 0
+proc result {state item text} {
+    puts [format "%-4s %-22s %s" $state $item $text]
+    if {$state eq "FAIL"} {
+        incr ::failures
+    }
+}
+
+proc microns {value} {
+    ord::dbu_to_microns $value
+}
+
+set core   [$block getCoreArea]
+set core_x0 [microns [$core xMin]]
+set core_y0 [microns [$core yMin]]
+set core_x1 [microns [$core xMax]]
+set core_y1 [microns [$core yMax]]
+
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+
+# ============================================================
+# Utilization
+# ============================================================
+# Standard cells (taps, buffers and clock tree included, fill and decap
+# excluded) over the core less the macros
+set cell_area  0.0
+set macro_area 0.0
+set unplaced   0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    if {[string match FILLER* [$master getName]] || [string match DECAP* [$master getName]]} continue
+    set cell_area [expr {$cell_area + $area}]
+    if {![$inst isPlaced]} {
+        incr unplaced
+    }
+}
+set core_area   [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0)}]
+set utilization [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
+if {$unplaced} {
+    result FAIL placement "$unplaced cells are not placed"
+}
+if {$max_utilization eq "none"} {
+    result PASS utilization [format "%.1f%% (no limit at this level)" $utilization]
+} elseif {$utilization <= $max_utilization} {
+    result PASS utilization [format "%.1f%% of the core less macros, limit %.1f%%" $utilization $max_utilization]
+} else {
+    result FAIL utilization [format "%.1f%% of the core less macros, limit %.1f%%" $utilization $max_utilization]
+}
+
+# ============================================================
+# Macros: orientation, places and keep-outs
+# ============================================================
+proc macro_named {pattern} {
+    foreach inst $::macros {
+        if {[string match $pattern [$inst getName]]} {
+            return $inst
+        }
+    }
+    return ""
+}
+
+proc expect_macro {item inst orients edges} {
+    if {$inst eq ""} {
+        result FAIL $item "macro not found"
+        return
+    }
+    set box [$inst getBBox]
+    set faults {}
+    if {[$inst getOrient] ni $orients} {
+        lappend faults "orientation [$inst getOrient], expected [join $orients { or }]"
+    }
+    foreach edge $edges {
+        set gap [dict get [list \
+            west  [expr {[microns [$box xMin]] - $::core_x0}] \
+            east  [expr {$::core_x1 - [microns [$box xMax]]}] \
+            south [expr {[microns [$box yMin]] - $::core_y0}] \
+            north [expr {$::core_y1 - [microns [$box yMax]]}]] $edge]
+        if {abs($gap) > 0.001} {
+            lappend faults [format "%.3f um from the %s edge" $gap $edge]
+        }
+    }
+    if {[llength $faults]} {
+        result FAIL $item "[$inst getName]: [join $faults {, }]"
+    } else {
+        result PASS $item "[$inst getName] [$inst getOrient], flush with [join $edges { and }]"
+    }
+}
+
+if {$design eq "wdc_engine"} {
+    # Pins face the logic: input buffers mirrored (pins east), the others upright (pins west)
+    expect_macro input_buffer0 [macro_named $input_buffer0]    {MY} {west south}
+    expect_macro input_buffer1 [macro_named $input_buffer1]    {MY} {west}
+    expect_macro reorder_buffer [macro_named $reorder_macro]   {R0} {east south}
+    expect_macro fine_index    [macro_named $fine_index_macro] {R0} {south}
+
+    set fine  [macro_named $fine_index_macro]
+    set lanes_x0 [microns [[[macro_named $input_buffer0] getBBox] xMax]]
+    set fine_x0  [microns [[$fine getBBox] xMin]]
+    set fine_x1  [microns [[$fine getBBox] xMax]]
+    set rob_x0   [microns [[[macro_named $reorder_macro] getBBox] xMin]]
+    if {$lanes_x0 < $fine_x0 && $fine_x1 < $rob_x0} {
+        result PASS fine_index_column [format "lanes %.1f um wide, reorder logic %.1f um wide" \
+            [expr {$fine_x0 - $lanes_x0}] [expr {$rob_x0 - $fine_x1}]]
+    } else {
+        result FAIL fine_index_column "the fine index does not stand between the lanes and the reorder logic"
+    }
+}
+
+if {$design eq "wdc_top"} {
+    set engines {}
+    foreach inst $macros {
+        if {[[$inst getMaster] getName] eq "wdc_engine"} {
+            lappend engines [$inst getName]
+        }
+    }
+    set engines [lsort -dictionary $engines]
+    if {[llength $engines] != 8} {
+        result FAIL engine_array "[llength $engines] engines, 8 expected"
+    }
+    set rows {}
+    foreach name $engines {
+        set inst [$block findInst $name]
+        regexp {(\d+)\D*$} $name -> index
+        set expected [expr {$index < 4 ? "R0" : "MX"}]
+        if {[$inst getOrient] ne $expected} {
+            result FAIL engine_orientation "$name is [$inst getOrient], expected $expected"
+        }
+        dict lappend rows [expr {$index < 4 ? "south" : "north"}] $inst
+    }
+    set widest 0.0
+    dict for {row insts} $rows {
+        set boxes [lsort -real -index 0 [lmap inst $insts { list [microns [[$inst getBBox] xMin]] [microns [[$inst getBBox] xMax]] }]]
+        for {set i 1} {$i < [llength $boxes]} {incr i} {
+            set channel [expr {[lindex $boxes $i 0] - [lindex $boxes [expr {$i - 1}] 1]}]
+            set widest [expr {max($widest, $channel)}]
+        }
+    }
+    if {$widest <= $max_channel + 0.001} {
+        result PASS engine_array [format "south row R0, north row MX, widest channel %.2f um" $widest]
+    } else {
+        result FAIL engine_array [format "widest channel %.2f um, limit %.1f um" $widest $max_channel]
+    }
+}
+
+# Keep-outs: no standard cell within the halo of a macro
+set intruders 0
+set halo_x [ord::microns_to_dbu [expr {$macro_halo + $pin_side_keepout}]]
+set halo_y [ord::microns_to_dbu $macro_halo]
+foreach macro $macros {
+    set box [$macro getBBox]
+    set x0 [expr {[$box xMin] - $halo_x}]
+    set x1 [expr {[$box xMax] + $halo_x}]
+    set y0 [expr {[$box yMin] - $halo_y}]
+    set y1 [expr {[$box yMax] + $halo_y}]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} continue
+        set cell [$inst getBBox]
+        if {[$cell xMin] < $x1 && $x0 < [$cell xMax] && [$cell yMin] < $y1 && $y0 < [$cell yMax]} {
+            incr intruders
+        }
+    }
+}
+if {$intruders} {
+    result FAIL keep_outs "$intruders standard cells inside macro keep-outs"
+} else {
+    result PASS keep_outs [format "none inside %.2f um (sides) and %.2f um (ends) of %d macros" \
+        [expr {$macro_halo + $pin_side_keepout}] $macro_halo [llength $macros]]
+}
+
+# ============================================================
+# Pins
+# ============================================================
+proc pin_edge {bterm} {
+    set box [$bterm getBBox]
+    set x [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2}]
+    set y [expr {([microns [$box yMin]] + [microns [$box yMax]]) / 2}]
+    set die [$::block getDieArea]
+    set gaps [list \
+        west  [expr {$x - [microns [$die xMin]]}] \
+        east  [expr {[microns [$die xMax]] - $x}] \
+        south [expr {$y - [microns [$die yMin]]}] \
+        north [expr {[microns [$die yMax]] - $y}]]
+    set edge ""
+    set least 1e9
+    foreach {name gap} $gaps {
+        if {$gap < $least} {
+            set least $gap
+            set edge $name
+        }
+    }
+    list $edge $x
+}
+
+# Edge of each signal pin by its name
+if {$design eq "wdc_engine"} {
+    set pin_rules {
+        *  north
+    }
+} else {
+    set pin_rules {
+        req*          north
+        ret*          north
+        m_axi_*       south
+        clk           south
+        rst_n         south
+        s_ahb_*       west
+        hclk          west
+        hresetn       west
+        tck           west
+        tms           west
+        tdi           west
+        tdo           west
+        trst_n        west
+        scan_*        west
+        test_mode     west
+    }
+}
+
+set misplaced {}
+set checked 0
+set bad_layers {}
+set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[[$bterm getNet] isSpecial]} continue
+    lassign [pin_edge $bterm] edge x
+    set expected ""
+    foreach {pattern rule_edge} $pin_rules {
+        if {[string match $pattern $name]} {
+            set expected $rule_edge
+            break
+        }
+    }
+    if {$expected eq ""} {
+        lappend misplaced "$name (no rule)"
+        continue
+    }
+    incr checked
+    if {$edge ne $expected} {
+        lappend misplaced "$name on $edge"
+    }
+    foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] {
+            if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+                lappend bad_layers $name
+            }
+        }
+    }
+    # Cluster c's request and return pins above engine column c
+    if {$design eq "wdc_top" && [regexp {^(?:req|ret)(\d)_} $name -> cluster]} {
+        set column [$block findInst [lindex $engines $cluster]]
+        set box [$column getBBox]
+        if {$x < [microns [$box xMin]] || $x > [microns [$box xMax]]} {
+            lappend misplaced "$name not above engine column $cluster"
+        }
+    }
+}
+if {[llength $misplaced]} {
+    result FAIL pin_sides "[llength $misplaced] of $checked pins misplaced, first [lindex $misplaced 0]"
+} else {
+    result PASS pin_sides "$checked signal pins on their edges"
+}
+
+# ============================================================
+# Layers
+# ============================================================
+# Pins and signal wires stay at or under the level's top layer, the flow's
+# layer settings agree with it, and the supply pins are on their layer.
+set wire_faults 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    foreach shape [$wire getShapes] {
+        if {[$shape isVia]} continue
+        if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
+            incr wire_faults
+        }
+    }
+}
+set flow_top [lindex [split $signal_layers -] 1]
+set clock_top [lindex [split $clock_layers -] 1]
+set layer_faults {}
+if {[llength $bad_layers]} {
+    lappend layer_faults "[llength $bad_layers] pins above $top_layer"
+}
+if {$wire_faults} {
+    lappend layer_faults "$wire_faults wire shapes above $top_layer"
+}
+foreach setting [list $flow_top $clock_top] {
+    if {[[$tech findLayer $setting] getRoutingLevel] > $top_level} {
+        lappend layer_faults "flow routes up to $setting"
+    }
+}
+set supply_faults 0
+foreach net {VDD VSS} {
+    set found 0
+    foreach bterm [[$block findNet $net] getBTerms] {
+        foreach pin [$bterm getBPins] {
+            foreach box [$pin getBoxes] {
+                if {[[$box getTechLayer] getName] eq $supply_layer} {
+                    set found 1
+                }
+            }
+        }
+    }
+    if {!$found} {
+        lappend layer_faults "no $net pin on $supply_layer"
+    }
+}
+if {[llength $layer_faults]} {
+    result FAIL routing_layers [join $layer_faults {, }]
+} else {
+    result PASS routing_layers "signals up to $top_layer (flow $signal_layers, clock $clock_layers), supply pins on $supply_layer"
+}
+
+# ============================================================
+# Interface band
+# ============================================================
+# Engine port registers lie in the band along the interface edge
+if {$design eq "wdc_engine"} {
+    set band_y0 [ord::microns_to_dbu [expr {$core_y1 - $interface_band}]]
+    proc port_registers {net depth} {
+        set found {}
+        foreach iterm [$net getITerms] {
+            set inst   [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isSequential] && [[$iterm getMTerm] getName] in {D QN}} {
+                lappend found $inst
+            } elseif {$depth > 0 && [regexp {^(BUF|INV)} [$master getName]]} {
+                foreach other [$inst getITerms] {
+                    set other_net [$other getNet]
+                    if {$other_net ne "NULL" && $other_net ne $net && ![$other_net isSpecial]} {
+                        lappend found {*}[port_registers $other_net [expr {$depth - 1}]]
+                    }
+                }
+            }
+        }
+        return $found
+    }
+    set registers {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk scan_en}} continue
+        lappend registers {*}[port_registers [$bterm getNet] 3]
+    }
+    set registers [lsort -unique $registers]
+    set outside 0
+    set deepest 0.0
+    foreach inst $registers {
+        if {[[$inst getBBox] yMin] < $band_y0} {
+            incr outside
+            set deepest [expr {max($deepest, [microns [expr {$band_y0 - [[$inst getBBox] yMin]}]])}]
+        }
+    }
+    if {$outside} {
+        result FAIL interface_band [format "%d of %d port registers below the %.1f um band, deepest %.1f um" \
+            $outside [llength $registers] $interface_band $deepest]
+    } else {
+        result PASS interface_band "[llength $registers] port registers in the $interface_band um band"
+    }
+}
+
+# ============================================================
+# Scan chains
+# ============================================================
+# A chain runs from a scan input through SI pins, and through buffers and
+# lockup latches between them, to a scan output. Until the chains are
+# stitched no scan input reaches an SI pin.
+proc scan_loads {net depth} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+            lappend found $inst
+        } elseif {$depth > 0 && [regexp {^(BUF|INV|DLL)} $master]} {
+            foreach other [$inst getITerms] {
+                if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+                    lappend found {*}[scan_loads [$other getNet] [expr {$depth - 1}]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SI] ne "NULL"} {
+        incr scan_flops
+    }
+}
+set lengths {}
+foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]]} continue
+    set next [scan_loads [$bterm getNet] 4]
+    set length 0
+    set seen {}
+    while {[llength $next] == 1 && [lindex $next 0] ni $seen} {
+        set inst [lindex $next 0]
+        lappend seen $inst
+        incr length
+        set next [scan_loads [[$inst findITerm QN] getNet] 4]
+    }
+    if {$length} {
+        lappend lengths $length
+    }
+}
+
+if {$scan_flops == 0} {
+    result FAIL chains "no scan flop in the layout"
+} elseif {![llength $lengths]} {
+    result SKIP chains "$scan_flops scan flops, not stitched yet (chains are stitched after the first global placement)"
+} else {
+    set mean [expr {[tcl::mathop::+ {*}$lengths] / double([llength $lengths])}]
+    set spread 0.0
+    foreach length $lengths {
+        set spread [expr {max($spread, abs($length - $mean) / $mean)}]
+    }
+    set on_chains [tcl::mathop::+ {*}$lengths]
+    set text [format "%d chains (%d expected), %d of %d scan flops, mean %.0f, largest deviation %.1f%% (limit %.0f%%)" \
+        [llength $lengths] $chain_count $on_chains $scan_flops $mean [expr {100 * $spread}] [expr {100 * $chain_tolerance}]]
+    if {[llength $lengths] == $chain_count && $spread <= $chain_tolerance && $on_chains == $scan_flops} {
+        result PASS chains $text
+    } else {
+        result FAIL chains $text
+    }
+}
+
+# ------------------------------------------------------------
+# Verdict
+# ------------------------------------------------------------
+if {$failures} {
+    puts "check_floorplan $design: FAIL ($failures)"
+    exit 1
+}
+puts "check_floorplan $design: PASS"
