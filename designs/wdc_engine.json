@@ -1,0 +1,97 @@
+{
+ "top": "wdc_engine",
+ "files": [
+  "rtl/wdc_pkg.sv",
+  "rtl/wdc_clock_gate.sv",
+  "rtl/wdc_code_table.sv",
+  "rtl/wdc_decode.sv",
+  "rtl/wdc_eng_dispatch.sv",
+  "rtl/wdc_eng_fetch.sv",
+  "rtl/wdc_eng_fill.sv",
+  "rtl/wdc_eng_lookup.sv",
+  "rtl/wdc_eng_slots.sv",
+  "rtl/wdc_engine.sv",
+  "rtl/wdc_fill_fifo.sv",
+  "rtl/wdc_hdr_parser.sv",
+  "rtl/wdc_lane.sv",
+  "rtl/wdc_lane_fifo.sv",
+  "rtl/wdc_mbist.sv",
+  "rtl/wdc_reorder.sv",
+  "rtl/wdc_sram_256x128.sv",
+  "rtl/wdc_sram_256x64.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk",
+   "period_ns": 1.0,
+   "target_ns": 1.0
+  }
+ ],
+ "reset": {
+  "port": "rst_n",
+  "active": "low",
+  "sync": true
+ },
+ "bench": {
+  "top": "wdc_tb",
+  "files": [
+   "rtl/wdc_pkg.sv",
+   "rtl/wdc_ahb_slave.sv",
+   "rtl/wdc_axi_master.sv",
+   "rtl/wdc_bist_ctrl.sv",
+   "rtl/wdc_cfg_crossing.sv",
+   "rtl/wdc_coarse_index.sv",
+   "rtl/wdc_order_queue.sv",
+   "rtl/wdc_req_port.sv",
+   "rtl/wdc_reset_sync.sv",
+   "rtl/wdc_return_path.sv",
+   "rtl/wdc_scheduler.sv",
+   "rtl/wdc_sync.sv",
+   "rtl/wdc_tap.sv",
+   "rtl/wdc_top.sv",
+   "rtl/wdc_top_regs.sv",
+   "tb/wdc_tb_pkg.sv",
+   "tb/wdc_tb.sv",
+   "tb/wdc_tb_ahb_master.sv",
+   "tb/wdc_tb_jtag_driver.sv",
+   "tb/wdc_tb_memory.sv",
+   "tb/wdc_tb_request_driver.sv",
+   "tb/wdc_tb_return_driver.sv",
+   "tb/wdc_tb_scoreboard.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 40,
+  "instance": "dut.g_engine[0].u_engine",
+  "plusargs": [
+   "+test=workload",
+   "+test=latency",
+   "+test=formats",
+   "+test=axi",
+   "+test=resets",
+   "+test=jtag",
+   "+test=traffic"
+  ]
+ },
+ "spec": "doc/specification.rst",
+ "model": "model/tile_codec.py",
+ "macros": [
+  "fakeram_256x128",
+  "fakeram_256x64"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": null,
+  "sdc": [
+   "constraints/wdc_engine.sdc"
+  ]
+ },
+ "goal": null,
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}
