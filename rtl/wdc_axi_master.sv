@@ -43,6 +43,13 @@ module wdc_axi_master #(
 
   import wdc_pkg::*;
 
+  localparam int CREDIT_BITS  = $clog2(FILL_CREDITS + 1);
+
+  // Engines stand in two rows, and each half of the spine serves the
+  // western or the eastern columns of both rows
+  localparam int ROW_ENGINES  = (NUM_ENGINES + 1) / 2;
+  localparam int WEST_COLUMNS = (ROW_ENGINES + 1) / 2;
+
   logic [NUM_ENGINES-1:0][27:0]            request_addr_q;
   logic [NUM_ENGINES-1:0][1:0]             request_len_q;
   logic [NUM_ENGINES-1:0]                  fetch_open_q;
@@ -70,9 +77,13 @@ module wdc_axi_master #(
   logic [32:0]                             ar_skid_q;
   logic [32:0]                             ar_new;
   logic [1:0]                              ar_count_q;
+  logic [1:0]                              ar_count_left;
   logic                                    ar_valid_q;
+  logic                                    ar_taken_q;
+  logic                                    ar_refill;
+  logic                                    ar_room;
   logic                                    load;
-  logic                                    ar_accept;
+  logic [NUM_ENGINES-1:0]                  issue;
   logic [27:0]                             grant_addr;
   logic [1:0]                              grant_len;
   logic [2:0]                              head_engine;
@@ -88,7 +99,7 @@ module wdc_axi_master #(
   logic [14:0]                             ended_low_q;
   logic [27:0]                             ended_addr;
   logic [NUM_ENGINES-1:0]                  credit_ok_q;
-  logic [NUM_ENGINES-1:0][2:0]             credit_q;
+  logic [NUM_ENGINES-1:0][CREDIT_BITS-1:0] credit_q;
   logic [NUM_ENGINES-1:0]                  credit_return_q;
   logic [NUM_ENGINES-1:0]                  credit_take;
   logic [1:0]                              skid_count_q;
@@ -102,7 +113,9 @@ module wdc_axi_master #(
   logic                                    rready_q;
   logic                                    accept;
   logic                                    skid_pop;
-  logic [1:0]                              skid_count_next;
+  logic [1:0]                              count_if_beat;
+  logic [1:0]                              count_if_none;
+  logic [NUM_ENGINES-1:0]                  west_half;
   logic [1:0][NUM_ENGINES-1:0]             half_valid_q;
   logic [1:0][127:0]                       half_data_q;
   logic [1:0]                              half_err_q;
@@ -132,7 +145,7 @@ module wdc_axi_master #(
     for (int e = 0; e < NUM_ENGINES; e++) begin
       settled[e]         = (settle_q[e] == 3'd0);
       continuing_next[e] = fetch_open_q[e] & (fch_ar_addr[e] == next_addr_q[e]);
-      if (load && grant[e]) begin
+      if (issue[e]) begin
         ranked_next[e] = 1'b0;
       end else if (request_valid_q[e] && settled[e]) begin
         ranked_next[e] = 1'b1;
@@ -156,7 +169,7 @@ module wdc_axi_master #(
     end else begin
       for (int e = 0; e < NUM_ENGINES; e++) begin
         eligible_q[e] <= fch_ar_valid[e] & ~leaving[e] & (pace_q[e] <= 3'd1)
-                       & ~(load & grant[e]) & (~queued_q[e] | leaving[e]);
+                       & ~issue[e] & (~queued_q[e] | leaving[e]);
       end
     end
   end
@@ -206,8 +219,9 @@ module wdc_axi_master #(
   // Address queue
   // ----------------------------------------------------------
   // Two entries with the head in a fixed register that drives the
-  // channel, so that the grant depends on the queue's own state and not
-  // on the late arready input.
+  // channel. The late arready input only lowers arvalid and sets the
+  // taken flag. The queue acts on the flag a cycle later, so arvalid
+  // stays low for one cycle after every handshake.
   always_comb begin
     grant_addr = '0;
     grant_len  = '0;
@@ -217,15 +231,21 @@ module wdc_axi_master #(
     end
   end
 
-  assign any_grant   = (winner != '0);
-  assign load        = any_grant & (ar_count_q != 2'd2);
-  assign head_engine = ar_head_q[32:30];
-  assign ar_accept   = ar_valid_q & m_axi_arready;
-  assign ar_new      = {grant_engine, grant_len, grant_addr};
+  assign any_grant     = (winner != '0);
+  assign ar_count_left = ar_count_q - 2'(ar_taken_q);
+  assign ar_room       = (ar_count_left != 2'd2);
+  assign load          = any_grant & ar_room;
+  assign ar_refill     = load | (ar_count_left != 2'd0);
+  assign head_engine   = ar_head_q[32:30];
+  assign ar_new        = {grant_engine, grant_len, grant_addr};
+
+  // Per engine the grant alone implies any_grant, so the wide OR stays
+  // off the engine's own updates
+  assign issue = grant & {NUM_ENGINES{ar_room}};
 
   always_comb begin
     for (int e = 0; e < NUM_ENGINES; e++) begin
-      leaving[e] = ar_accept & (head_engine == 3'(e));
+      leaving[e] = ar_taken_q & (head_engine == 3'(e));
     end
   end
 
@@ -234,13 +254,14 @@ module wdc_axi_master #(
       ar_head_q <= '0;
       ar_skid_q <= '0;
     end else begin
-      if (ar_accept && ar_count_q == 2'd2) begin
+      // A free entry is written every cycle, so that the grant reaches
+      // only the data and the count, not the enables
+      if (ar_taken_q && ar_count_q == 2'd2) begin
         ar_head_q <= ar_skid_q;
-      end else if (load && (ar_count_q == 2'd0 || ar_accept)) begin
+      end else if (ar_count_left == 2'd0) begin
         ar_head_q <= ar_new;
       end
-      // Written whenever it may be needed, so arready stays off its enable
-      if (load && ar_count_q == 2'd1) begin
+      if (ar_count_left == 2'd1) begin
         ar_skid_q <= ar_new;
       end
     end
@@ -250,14 +271,11 @@ module wdc_axi_master #(
     if (reset) begin
       ar_count_q <= '0;
       ar_valid_q <= 1'b0;
+      ar_taken_q <= 1'b0;
     end else begin
-      if (load & ~ar_accept) begin
-        ar_count_q <= ar_count_q + 2'd1;
-        ar_valid_q <= 1'b1;
-      end else if (ar_accept & ~load) begin
-        ar_count_q <= ar_count_q - 2'd1;
-        ar_valid_q <= (ar_count_q == 2'd2);
-      end
+      ar_count_q <= ar_count_left + 2'(load);
+      ar_valid_q <= ar_valid_q ? ~m_axi_arready : ar_refill;
+      ar_taken_q <= ar_valid_q & m_axi_arready;
     end
   end
 
@@ -315,14 +333,15 @@ module wdc_axi_master #(
       older_q      <= '0;
     end else begin
       for (int e = 0; e < NUM_ENGINES; e++) begin
-        pop_q[e] <= load & grant[e];
-        if (load && grant[e]) begin
+        pop_q[e] <= issue[e];
+        if (issue[e]) begin
           queued_q[e] <= 1'b1;
-        end else if (ar_accept && head_engine == 3'(e)) begin
+        end else if (leaving[e]) begin
           queued_q[e] <= 1'b0;
         end
-        if (ar_accept && head_engine == 3'(e)) begin
-          pace_q[e] <= 3'(BURST_GAP - 2);
+        // The taken flag is a cycle late, so the count starts one lower
+        if (leaving[e]) begin
+          pace_q[e] <= 3'(BURST_GAP - 3);
         end else if (pace_q[e] != 3'd0) begin
           pace_q[e] <= pace_q[e] - 3'd1;
         end
@@ -331,7 +350,7 @@ module wdc_axi_master #(
           next_addr_q[e]  <= ended_addr;
         end
         ranked_q[e] <= ranked_next[e];
-        if (load && grant[e]) begin
+        if (issue[e]) begin
           settle_q[e] <= 3'd4;
         end else if (!settled[e]) begin
           settle_q[e] <= settle_q[e] - 3'd1;
@@ -354,8 +373,8 @@ module wdc_axi_master #(
   // ----------------------------------------------------------
   // While rready is high the entry at the write pointer is free, so the
   // beat is written there without waiting for the late rvalid, which
-  // only moves the pointer. The engine of each entry is kept one-hot for
-  // the credit check.
+  // only moves the pointer and picks one of two precomputed counts. The
+  // engine of each entry is kept one-hot for the credit check.
   assign accept = m_axi_rvalid & rready_q;
 
   // A beat with an ID that was never issued has no one-hot bit and is
@@ -371,14 +390,8 @@ module wdc_axi_master #(
   assign skid_pop    = (skid_count_q != 2'd0)
                      & (((head_onehot & credit_ok_q) != '0) | (head_onehot == '0));
 
-  always_comb begin
-    skid_count_next = skid_count_q;
-    if (accept & ~skid_pop) begin
-      skid_count_next = skid_count_q + 2'd1;
-    end else if (skid_pop & ~accept) begin
-      skid_count_next = skid_count_q - 2'd1;
-    end
-  end
+  assign count_if_beat = skid_count_q + 2'd1 - 2'(skid_pop);
+  assign count_if_none = skid_count_q - 2'(skid_pop);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -405,8 +418,8 @@ module wdc_axi_master #(
       if (skid_pop) begin
         skid_read_pointer_q <= ~skid_read_pointer_q;
       end
-      skid_count_q <= skid_count_next;
-      rready_q     <= (skid_count_next != 2'd2);
+      skid_count_q <= accept ? count_if_beat : count_if_none;
+      rready_q     <= accept ? (count_if_beat != 2'd2) : (count_if_none != 2'd2);
     end
   end
 
@@ -426,16 +439,16 @@ module wdc_axi_master #(
       credit_return_q <= '0;
       credit_ok_q     <= '1;
       for (int e = 0; e < NUM_ENGINES; e++) begin
-        credit_q[e] <= 3'(FILL_CREDITS);
+        credit_q[e] <= CREDIT_BITS'(FILL_CREDITS);
       end
     end else begin
       credit_return_q <= sts_credit;
       for (int e = 0; e < NUM_ENGINES; e++) begin
         if (credit_take[e] & ~credit_return_q[e]) begin
-          credit_q[e]    <= credit_q[e] - 3'd1;
-          credit_ok_q[e] <= (credit_q[e] != 3'd1);
+          credit_q[e]    <= credit_q[e] - CREDIT_BITS'(1);
+          credit_ok_q[e] <= (credit_q[e] != CREDIT_BITS'(1));
         end else if (credit_return_q[e] & ~credit_take[e]) begin
-          credit_q[e]    <= credit_q[e] + 3'd1;
+          credit_q[e]    <= credit_q[e] + CREDIT_BITS'(1);
           credit_ok_q[e] <= 1'b1;
         end
       end
@@ -445,6 +458,11 @@ module wdc_axi_master #(
   // ----------------------------------------------------------
   // Broadcast register in each half of the spine
   // ----------------------------------------------------------
+  always_comb begin
+    for (int e = 0; e < NUM_ENGINES; e++) begin
+      west_half[e] = (e % ROW_ENGINES < WEST_COLUMNS);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -455,7 +473,7 @@ module wdc_axi_master #(
     end else begin
       for (int h = 0; h < 2; h++) begin
         for (int e = 0; e < NUM_ENGINES; e++) begin
-          half_valid_q[h][e] <= credit_take[e] & ((e % 4) / 2 == h);
+          half_valid_q[h][e] <= credit_take[e] & (west_half[e] == (h == 0));
         end
         if (skid_pop) begin
           half_data_q[h] <= head_beat[127:0];
@@ -468,10 +486,10 @@ module wdc_axi_master #(
 
   always_comb begin
     for (int e = 0; e < NUM_ENGINES; e++) begin
-      fch_r_valid[e] = half_valid_q[(e % 4) / 2][e];
-      fch_r_data[e]  = half_data_q[(e % 4) / 2];
-      fch_r_err[e]   = half_err_q[(e % 4) / 2];
-      fch_r_last[e]  = half_last_q[(e % 4) / 2];
+      fch_r_valid[e] = west_half[e] ? half_valid_q[0][e] : half_valid_q[1][e];
+      fch_r_data[e]  = west_half[e] ? half_data_q[0] : half_data_q[1];
+      fch_r_err[e]   = west_half[e] ? half_err_q[0] : half_err_q[1];
+      fch_r_last[e]  = west_half[e] ? half_last_q[0] : half_last_q[1];
     end
   end
 

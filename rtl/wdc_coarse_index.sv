@@ -16,7 +16,10 @@ module wdc_coarse_index (
   input  logic [5:0]  read_group,
   output logic [27:0] read_base,
   output logic        read_tsel,
-  output logic [11:0] read_glen
+  output logic [11:0] read_glen,
+
+  // Table selects for the request ports
+  output logic [63:0] group_tsel
 );
 
   localparam int GROUPS = 64;
@@ -48,5 +51,11 @@ module wdc_coarse_index (
   assign read_base = base_q[read_group];
   assign read_tsel = tsel_q[read_group];
   assign read_glen = glen_q[read_group];
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_tsel[g] = tsel_q[g];
+    end
+  end
 
 endmodule

@@ -74,6 +74,9 @@ module wdc_engine
   // Chains are stitched after placement
   assign scan_out = '0;
 
+  // test_mode is unused. The reset bypass is at the top, and rst_n is
+  // already synchronous to clk when it reaches the reset flops above.
+
   // ----------------------------------------------------------
   // Input registers
   // ----------------------------------------------------------

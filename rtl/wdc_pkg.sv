@@ -33,7 +33,7 @@ package wdc_pkg;
   localparam int SLOT_COUNT     = 4;
   localparam int CLUSTER_COUNT  = 4;
   localparam int CLUSTER_SLOTS  = 16;
-  localparam int FILL_CREDITS   = 4;
+  localparam int FILL_CREDITS   = 6;
   localparam int BURST_GAP      = 8;
   localparam int ENGINE_CHAINS  = 6;
   localparam int TOP_CHAINS     = 8;

@@ -7,6 +7,7 @@ module wdc_return_path #(
 ) (
   input  logic                            clk,
   input  logic                            reset,
+  input  logic                            scan_en,
 
   // Head of the cluster's order queue
   input  logic                            head_valid,
@@ -166,11 +167,18 @@ module wdc_return_path #(
   logic         head_valid_q;
   logic [129:0] arrive_beat;
   logic [129:0] head_if_pop;
-  logic [129:0] head_if_hold;
+  logic [129:0] store_head;
+  logic         head_load;
+  logic         head_clk;
   logic         to_head_if_pop;
   logic         to_head_if_hold;
   logic         stored_if_pop;
   logic         stored_if_hold;
+  logic [2:0]   write_pointer_if_pop;
+  logic [2:0]   write_pointer_if_hold;
+  logic [2:0]   read_pointer_if_pop;
+  logic [2:0]   store_count_if_pop;
+  logic [2:0]   store_count_if_hold;
 
   assign arrive_beat        = {arrive_err, arrive_last, arrive_data};
   assign fifo_pop           = head_valid_q & ret_ready;
@@ -178,13 +186,30 @@ module wdc_return_path #(
   assign write_pointer_step = (write_pointer_q == 3'(STORE_DEPTH - 1)) ? 3'd0 : write_pointer_q + 3'd1;
   assign read_pointer_step  = (read_pointer_q == 3'(STORE_DEPTH - 1)) ? 3'd0 : read_pointer_q + 3'd1;
 
-  // ret_ready arrives late, so both outcomes are formed ahead of it
+  // ret_ready arrives late, so both outcomes are formed ahead of it and
+  // it only picks one. It needs no qualifier: the store is empty while
+  // the head is, and then both outcomes are the same.
   assign to_head_if_pop  = arrive & store_empty;
   assign to_head_if_hold = arrive & store_empty & ~head_valid_q;
   assign stored_if_pop   = arrive & ~to_head_if_pop;
   assign stored_if_hold  = arrive & ~to_head_if_hold;
-  assign head_if_pop     = store_empty ? arrive_beat : store_q[read_pointer_q];
-  assign head_if_hold    = head_valid_q ? head_q : arrive_beat;
+  assign head_if_pop     = store_empty ? arrive_beat : store_head;
+
+  assign write_pointer_if_pop  = stored_if_pop ? write_pointer_step : write_pointer_q;
+  assign write_pointer_if_hold = stored_if_hold ? write_pointer_step : write_pointer_q;
+  assign read_pointer_if_pop   = store_empty ? read_pointer_q : read_pointer_step;
+  assign store_count_if_pop    = store_count_q + 3'(stored_if_pop) - 3'(!store_empty);
+  assign store_count_if_hold   = store_count_q + 3'(stored_if_hold);
+
+  // Pointer values past the last entry select nothing
+  always_comb begin
+    store_head = '0;
+    for (int i = 0; i < STORE_DEPTH; i++) begin
+      if (read_pointer_q == 3'(i)) begin
+        store_head = store_q[i];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -196,13 +221,31 @@ module wdc_return_path #(
     end
   end
 
+  // The head data register loads only when the port takes its beat or
+  // the head is empty. It sits behind a clock gate, so that ret_ready
+  // reaches one gate enable instead of 130 data multiplexers.
+  assign head_load = ret_ready | ~head_valid_q | reset;
+
+  wdc_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (reset) begin
+      head_q <= '0;
+    end else begin
+      head_q <= head_if_pop;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      head_q       <= '0;
       head_valid_q <= 1'b0;
     end else begin
-      head_q       <= fifo_pop ? head_if_pop : head_if_hold;
-      head_valid_q <= fifo_pop ? (~store_empty | arrive) : (head_valid_q | arrive);
+      head_valid_q <= ret_ready ? (~store_empty | arrive) : (head_valid_q | arrive);
     end
   end
 
@@ -213,39 +256,33 @@ module wdc_return_path #(
       store_count_q   <= '0;
       fifo_pop_q      <= 1'b0;
     end else begin
-      fifo_pop_q <= fifo_pop;
-      if (fifo_pop) begin
-        if (stored_if_pop) begin
-          write_pointer_q <= write_pointer_step;
-        end
-        if (!store_empty) begin
-          read_pointer_q <= read_pointer_step;
-        end
-        store_count_q <= store_count_q + 3'(stored_if_pop) - 3'(!store_empty);
-      end else begin
-        if (stored_if_hold) begin
-          write_pointer_q <= write_pointer_step;
-        end
-        store_count_q <= store_count_q + 3'(stored_if_hold);
-      end
+      fifo_pop_q      <= fifo_pop;
+      write_pointer_q <= ret_ready ? write_pointer_if_pop : write_pointer_if_hold;
+      read_pointer_q  <= ret_ready ? read_pointer_if_pop : read_pointer_q;
+      store_count_q   <= ret_ready ? store_count_if_pop : store_count_if_hold;
     end
   end
 
   // Last beat of a freed tile not yet taken at the port
   logic last_pending_q;
+  logic error_seen_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       last_pending_q <= 1'b0;
-    end else if (free) begin
-      last_pending_q <= 1'b1;
-    end else if (fifo_pop && head_q[128]) begin
-      last_pending_q <= 1'b0;
+      error_seen_q   <= 1'b0;
+    end else begin
+      if (free) begin
+        last_pending_q <= 1'b1;
+      end else if (fifo_pop && head_q[128]) begin
+        last_pending_q <= 1'b0;
+      end
+      error_seen_q <= fifo_pop & head_q[129];
     end
   end
 
   assign last_pending = last_pending_q;
-  assign error_seen   = fifo_pop & head_q[129];
+  assign error_seen   = error_seen_q;
 
   assign ret_valid = head_valid_q;
   assign ret_data  = head_q[127:0];

@@ -11,8 +11,9 @@ module wdc_scheduler #(
   // Request port heads
   input  logic [3:0]                    head_valid,
   input  logic [3:0][10:0]              head_tile,
+  input  logic [3:0]                    head_tsel,
   output logic [3:0]                    head_pop,
-  input  logic                          ports_busy,
+  input  logic [1:0]                    tables_queued,
 
   // Order queues
   input  logic [3:0]                    order_full,
@@ -36,7 +37,6 @@ module wdc_scheduler #(
   output logic [5:0]                    index_next_group,
   input  logic [27:0]                   index_base,
   input  logic [11:0]                   index_glen,
-  input  logic                          index_tsel,
 
   // Dispatch
   output logic [NUM_ENGINES-1:0]        dsp_valid,
@@ -240,12 +240,16 @@ module wdc_scheduler #(
   logic [2:0]  select_engine_q;
   logic [1:0]  select_slot_q;
   logic [3:0]  select_cluster_q;
+  logic        select_tsel_q;
   logic [10:0] granted_tile;
+  logic        granted_tsel;
 
   always_comb begin
     granted_tile = '0;
+    granted_tsel = 1'b0;
     for (int c = 0; c < 4; c++) begin
       granted_tile = granted_tile | ({11{cluster_grant[c]}} & head_tile[c]);
+      granted_tsel = granted_tsel | (cluster_grant[c] & head_tsel[c]);
     end
   end
 
@@ -256,11 +260,13 @@ module wdc_scheduler #(
       select_engine_q <= '0;
       select_slot_q    <= '0;
       select_cluster_q <= '0;
+      select_tsel_q    <= 1'b0;
       round_robin_q    <= '0;
       stale_q          <= '0;
     end else begin
       select_valid_q   <= dispatch_fire;
       select_cluster_q <= dispatch_fire ? cluster_grant : 4'd0;
+      select_tsel_q    <= granted_tsel;
       stale_q          <= {stale_q[0], dispatch_fire};
       if (dispatch_fire) begin
         select_tile_q   <= granted_tile;
@@ -306,7 +312,7 @@ module wdc_scheduler #(
         dsp_tile_q <= select_tile_q;
         dsp_base_q <= index_base;
         dsp_glen_q <= index_glen;
-        dsp_tsel_q <= index_tsel;
+        dsp_tsel_q <= select_tsel_q;
         dsp_slot_q <= select_slot_q;
       end
     end
@@ -334,7 +340,7 @@ module wdc_scheduler #(
       slot_stale_q <= free_mask | (slot_stale_q & sts_done);
       for (int e = 0; e < NUM_ENGINES; e++) begin
         if (select_valid_q && select_engine_q == 3'(e)) begin
-          slot_tsel_q[e][select_slot_q] <= index_tsel;
+          slot_tsel_q[e][select_slot_q] <= select_tsel_q;
         end
       end
     end
@@ -345,9 +351,26 @@ module wdc_scheduler #(
   // ----------------------------------------------------------
   // Table status
   // ----------------------------------------------------------
-  // A freed tile counts until its last beat is taken at the port, with
-  // the table select that its slot held.
+  // A request counts against its own copy from acceptance: in its port
+  // queue, in the arbitration register, in its slot, and after its slot
+  // is freed until its last beat is taken at the port. The slot's select
+  // is written a cycle after the slot is taken, while the arbitration
+  // register still counts the request. The ports register their own
+  // term, so every term reaches the status with the same delay.
   logic [3:0] pending_tsel_q;
+  logic [3:0] freed_tsel;
+
+  // Engine numbers past the last engine select nothing
+  always_comb begin
+    freed_tsel = '0;
+    for (int c = 0; c < 4; c++) begin
+      for (int e = 0; e < NUM_ENGINES; e++) begin
+        if (free_engine[c] == 3'(e)) begin
+          freed_tsel[c] = slot_tsel_q[e][free_slot[c]];
+        end
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -355,19 +378,20 @@ module wdc_scheduler #(
     end else begin
       for (int c = 0; c < 4; c++) begin
         if (free_valid[c]) begin
-          pending_tsel_q[c] <= slot_tsel_q[free_engine[c]][free_slot[c]];
+          pending_tsel_q[c] <= freed_tsel[c];
         end
       end
     end
   end
 
   logic [1:0] table_busy_q;
-  logic       unknown_select;
   logic [1:0] known_select;
 
   always_comb begin
-    unknown_select = ports_busy | select_valid_q;
-    known_select   = '0;
+    known_select = '0;
+    if (select_valid_q) begin
+      known_select[select_tsel_q] = 1'b1;
+    end
     for (int c = 0; c < 4; c++) begin
       if (last_pending[c]) begin
         known_select[pending_tsel_q[c]] = 1'b1;
@@ -386,11 +410,11 @@ module wdc_scheduler #(
     if (reset) begin
       table_busy_q <= '0;
     end else begin
-      table_busy_q <= known_select | {2{unknown_select}};
+      table_busy_q <= known_select;
     end
   end
 
-  assign table_busy    = table_busy_q;
+  assign table_busy    = table_busy_q | tables_queued;
   assign pipeline_busy = select_valid_q | (dsp_valid_q != '0);
 
 endmodule

@@ -3,7 +3,7 @@
 // ============================================================
 
 module wdc_top #(
-  parameter int NUM_ENGINES = 8
+  parameter int NUM_ENGINES = 6
 ) (
   // Clocks and resets
   input  logic         clk,
@@ -88,8 +88,8 @@ module wdc_top #(
   // Scan
   input  logic         scan_en,
   input  logic         test_mode,
-  input  logic [55:0]  scan_in,
-  output logic [55:0]  scan_out
+  input  logic [6*NUM_ENGINES+7:0] scan_in,
+  output logic [6*NUM_ENGINES+7:0] scan_out
 );
 
   localparam int NE = NUM_ENGINES;
@@ -172,8 +172,12 @@ module wdc_top #(
   logic [3:0][10:0]  port_tile;
   logic [3:0]        head_valid;
   logic [3:0][10:0]  head_tile;
+  logic [3:0]        head_tsel;
   logic [3:0]        head_pop;
   logic [3:0]        port_busy;
+  logic [3:0][1:0]   port_tables;
+  logic [1:0]        tables_queued;
+  logic [63:0]       group_tsel;
   logic              ports_open;
 
   assign port_valid = {req3_valid, req2_valid, req1_valid, req0_valid};
@@ -185,18 +189,23 @@ module wdc_top #(
 
   for (genvar c = 0; c < 4; c++) begin : g_port
     wdc_req_port u_port (
-      .clk        (clk),
-      .reset      (reset),
-      .open       (ports_open & engines_running_q[2]),
-      .req_valid  (port_valid[c]),
-      .req_ready  (port_ready[c]),
-      .req_tile   (port_tile[c]),
-      .head_valid (head_valid[c]),
-      .head_tile  (head_tile[c]),
-      .head_pop   (head_pop[c]),
-      .busy       (port_busy[c])
+      .clk           (clk),
+      .reset         (reset),
+      .open          (ports_open & engines_running_q[2]),
+      .req_valid     (port_valid[c]),
+      .req_ready     (port_ready[c]),
+      .req_tile      (port_tile[c]),
+      .group_tsel    (group_tsel),
+      .head_valid    (head_valid[c]),
+      .head_tile     (head_tile[c]),
+      .head_tsel     (head_tsel[c]),
+      .head_pop      (head_pop[c]),
+      .busy          (port_busy[c]),
+      .tables_queued (port_tables[c])
     );
   end
+
+  assign tables_queued = port_tables[0] | port_tables[1] | port_tables[2] | port_tables[3];
 
   // ==========================================================
   // Scheduler and coarse index
@@ -232,8 +241,9 @@ module wdc_top #(
     .reset            (reset),
     .head_valid       (head_valid),
     .head_tile        (head_tile),
+    .head_tsel        (head_tsel),
     .head_pop         (head_pop),
-    .ports_busy       (port_busy != 4'd0),
+    .tables_queued    (tables_queued),
     .order_full       (order_full),
     .order_push       (order_push),
     .order_engine     (order_engine),
@@ -249,7 +259,6 @@ module wdc_top #(
     .index_next_group (schedule_group),
     .index_base       (index_base),
     .index_glen       (index_glen),
-    .index_tsel       (index_tsel),
     .dsp_valid        (dsp_valid),
     .dsp_tile         (dsp_tile),
     .dsp_base         (dsp_base),
@@ -285,7 +294,8 @@ module wdc_top #(
     .read_group  (index_group),
     .read_base   (index_base),
     .read_tsel   (index_tsel),
-    .read_glen   (index_glen)
+    .read_glen   (index_glen),
+    .group_tsel  (group_tsel)
   );
 
   // ==========================================================
@@ -322,6 +332,7 @@ module wdc_top #(
     wdc_return_path #(.NUM_ENGINES(NE)) u_return_path (
       .clk           (clk),
       .reset         (reset),
+      .scan_en       (scan_en),
       .head_valid    (order_head_valid[c]),
       .head_engine   (order_head_engine[c]),
       .head_slot     (order_head_slot[c]),
@@ -596,12 +607,9 @@ module wdc_top #(
   end
 
   // ==========================================================
-  // Scan outputs of absent engines and of the top's own chains
+  // Scan outputs of the top's own chains
   // ==========================================================
   // The top's chains are stitched after placement.
-  if (NE < 8) begin : g_absent
-    assign scan_out[47:6 * NE] = '0;
-  end
-  assign scan_out[55:48] = '0;
+  assign scan_out[6 * NE +: 8] = '0;
 
 endmodule
