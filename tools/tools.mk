@@ -24,8 +24,10 @@ LAYOUT         = $(PIN_CPUS) laypnr -exit
 # ------------------------------------------------------------
 # Sources
 # ------------------------------------------------------------
+# The engine reads only its own files, as its design description lists
+# them, so that a change at the top does not rebuild it
 RTL_SOURCES    ?= rtl/wdc_pkg.sv $(filter-out rtl/wdc_pkg.sv,$(wildcard rtl/*.sv))
-ENGINE_SOURCES ?= $(RTL_SOURCES)
+ENGINE_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/wdc_engine.json"))["files"]))')
 TOP_SOURCES    ?= $(RTL_SOURCES)
 
 SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
@@ -59,7 +61,10 @@ $(BUILD_DIR)/wdc_top/synth.v: $(TOP_SOURCES) constraints/wdc_top.sdc tools/synth
 # ------------------------------------------------------------
 # eqcheck refuses paths through links and inputs in its working folder,
 # so it runs in the real build folder with the inputs one folder below.
-# Scan flops are compared with scan_en held low.
+# Scan flops are compared with scan_en held low. An x in the reference
+# (such as a read past the end of an array) stops the target at once,
+# since the proof would otherwise search to its time limit. Constant x
+# defaults of the reference's own case multiplexers are not such values.
 SS_LIBS = $(foreach vt,RVT LVT SLVT,\
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
@@ -75,6 +80,8 @@ $(BUILD_DIR)/wdc_engine/equivalence.pass: $(BUILD_DIR)/wdc_engine/placed.odb
 	$(SYNTH) ref --top wdc_engine $(addprefix --lib ,$(EQ_LIBS)) --threads $(THREADS) \
 	  -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.findings $(ENGINE_SOURCES) > $(EQ_DIR)/ref.log 2>&1 \
 	  || { tail -20 $(EQ_DIR)/ref.log; false; }
+	! grep -E '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/ref.findings | grep -v '^x Const ' \
+	  || { echo "the RTL leaves values open (above), which the proof cannot pair"; false; }
 	cp $(BUILD_DIR)/wdc_engine/placed.v $(EQ_DIR)/in/net.v
 	cp -r $(BUILD_DIR)/wdc_engine/stages $(EQ_DIR)/in/stages
 	{ echo "input_paths:"; \
@@ -94,3 +101,7 @@ $(BUILD_DIR)/wdc_engine/equivalence.pass: $(BUILD_DIR)/wdc_engine/placed.odb
 	cd $(EQ_DIR) && $(EQUIV) --config job.yaml > eqcheck.log 2>&1 || { tail -30 eqcheck.log; false; }
 	tail -3 $(EQ_DIR)/eqcheck.log
 	touch $@
+
+equiv-wdc_engine: $(BUILD_DIR)/wdc_engine/equivalence.pass
+
+.PHONY: equiv-wdc_engine
