@@ -21,10 +21,10 @@ LEVELS = wdc_engine wdc_top
 SIGNOFF = signoff run -j $(THREADS)
 
 bench-signoff:
-	$(SIGNOFF) signoff/wdc_top.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/bench
+	$(PIN_CPUS) $(SIGNOFF) signoff/wdc_top.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/bench
 
 early-%:
-	$(SIGNOFF) signoff/$*.toml --early $(EARLY_INPUT_$*) --out $(BUILD_DIR)/signoff/early_$*
+	$(PIN_CPUS) $(SIGNOFF) signoff/$*.toml --early $(EARLY_INPUT_$*) --out $(BUILD_DIR)/signoff/early_$*
 
 signoff-%:
 	$(SIGNOFF) signoff/$*.toml --out $(BUILD_DIR)/signoff/$*
@@ -34,7 +34,7 @@ signoff: signoff-wdc_engine signoff-wdc_top
 # ------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------
-test: model-check bench-signoff ci-flow
+test: model-check bench-signoff ci-flow early-wdc_engine early-wdc_top
 
 help:
 	@echo "make test      checks run on every landing"

@@ -99,6 +99,7 @@
  "spec": "doc/specification.rst",
  "model": "model/tile_codec.py",
  "macros": [
+  "wdc_engine",
   "fakeram_256x128",
   "fakeram_256x64"
  ],

@@ -17,6 +17,7 @@ read_libraries
 set timing_view 1
 read_sdc constraints/$design.sdc
 source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
 file mkdir $results/views

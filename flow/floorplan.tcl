@@ -40,14 +40,21 @@ proc find_macro {pattern} {
     return $found
 }
 
-set cell_area 0.0
+# Cell area of the netlist, and what the scan twins will add to it
+set cell_area   0.0
+set scan_growth 0.0
+set db [ord::get_db]
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isBlock]} {
-        set cell_area [expr {$cell_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} continue
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    set cell_area [expr {$cell_area + $area}]
+    if {[dict exists $scan_twins [$master getName]]} {
+        set twin [$db findMaster [dict get $scan_twins [$master getName]]]
+        set scan_growth [expr {$scan_growth + [ord::dbu_to_microns [$twin getWidth]] * [ord::dbu_to_microns [$twin getHeight]] - $area}]
     }
 }
-puts [format "floorplan: standard-cell area %.1f um2" $cell_area]
+puts [format "floorplan: standard-cell area %.1f um2, scan twins add %.1f um2" $cell_area $scan_growth]
 
 # ============================================================
 # Engine partition
@@ -65,20 +72,20 @@ if {$design eq "wdc_engine"} {
     set tall_h    [ord::dbu_to_microns [$tall_master getHeight]]
     set short_h   [ord::dbu_to_microns [$short_master getHeight]]
 
-    # Area: the cells at the target utilization, plus three SRAM columns
-    # and their keep-outs on the sides that face the logic (both sides of
-    # the fine index)
-    set keepout     [expr {$macro_halo + $pin_side_keepout}]
-    set macro_area  [expr {(3 * ($macro_w + $keepout) + $keepout) * ($tall_h + $macro_halo)}]
-    set engine_area [expr {$cell_area / $target_utilization + $macro_area}]
+    # Height: the tall SRAM, or both input buffers stacked, and the interface band
+    set core_h [expr {max($tall_h, 2 * $short_h) + $interface_band}]
+    set rows   [expr {int(ceil($core_h / $row_h))}]
 
-    # Shape: the top is 4 w + top_extra_w wide and 2 h + top_extra_h high,
-    # and its aspect ratio a gives 2a h^2 + (a top_extra_h - top_extra_w) h = 4 area
-    set linear  [expr {$top_aspect * $top_extra_h - $top_extra_w}]
-    set core_h  [expr {(-$linear + sqrt($linear * $linear + 32.0 * $top_aspect * $engine_area)) / (4.0 * $top_aspect)}]
-    set core_h  [expr {max($core_h, max($tall_h, 2 * $short_h) + $interface_band)}]
-    set rows    [expr {int(ceil($core_h / $row_h))}]
-    set sites   [expr {int(ceil($engine_area / ($rows * $row_h) / $site_w))}]
+    # Width: the placed cells at the target utilization beside the macros
+    set macro_area 0.0
+    foreach macro [concat $fine_index $reorder $buffer0 $buffer1] {
+        set master [$macro getMaster]
+        set macro_area [expr {$macro_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    }
+    set placed_area [expr {($cell_area + $scan_growth) * $placement_growth}]
+    set core_w [expr {($placed_area / $target_utilization + $macro_area) / ($rows * $row_h)}]
+    set sites  [expr {int(ceil($core_w / $site_w))}]
+    puts [format "floorplan: placed cells estimated at %.1f um2, macros %.1f um2" $placed_area $macro_area]
 
     initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space 0
     source $platform/openRoad/make_tracks.tcl
@@ -117,16 +124,24 @@ if {$design eq "wdc_top"} {
         }
     }
     set engines [lsort -dictionary $engines]
-    if {[llength $engines] != 8} {
-        error "floorplan: [llength $engines] engine instances, 8 expected"
+    if {[llength $engines] != $engine_count} {
+        error "floorplan: [llength $engines] engine instances, $engine_count expected"
     }
+    set columns [expr {$engine_count / 2}]
     set engine_master [[$block findInst [lindex $engines 0]] getMaster]
     set engine_w [ord::dbu_to_microns [$engine_master getWidth]]
     set engine_h [ord::dbu_to_microns [$engine_master getHeight]]
 
-    # Outline from the engine array, the spine, the west column and the edge strips
-    set core_w [expr {$west_column + 4 * $engine_w + 3 * $channel + $east_strip}]
-    set core_h [expr {$south_strip + 2 * $engine_h + $spine + $north_strip}]
+    # Engine places: rows start on whole rows, so both orientations stay on
+    # track, and columns step by whole sites, so no channel grows past its width
+    set south_y [expr {ceil($south_strip / $row_h) * $row_h}]
+    set north_y [expr {ceil(($south_y + $engine_h + $spine) / $row_h) * $row_h}]
+    set west_x  [expr {ceil($west_column / $site_w) * $site_w}]
+    set step    [expr {floor(($engine_w + $channel) / $site_w) * $site_w}]
+
+    # Outline from the engine array, the west column and the edge strips
+    set core_w [expr {$west_x + ($columns - 1) * $step + $engine_w + $east_strip}]
+    set core_h [expr {$north_y + $engine_h + $north_strip}]
     set sites  [expr {int(ceil($core_w / $site_w))}]
     set rows   [expr {int(ceil($core_h / $row_h))}]
 
@@ -134,30 +149,26 @@ if {$design eq "wdc_top"} {
     source $platform/openRoad/make_tracks.tcl
     puts [format "floorplan: top core %.2f x %.2f um" [expr {$sites * $site_w}] [expr {$rows * $row_h}]]
 
-    # Engines 0 to 3 in the south row (R0) and 4 to 7 in the north row,
-    # mirrored about x so that every interface edge faces the spine.
-    # Places are snapped to whole rows so both orientations stay on track.
-    # Columns step by whole sites, so no channel grows past its width.
-    set south_y [expr {ceil($south_strip / $row_h) * $row_h}]
-    set north_y [expr {ceil(($south_strip + $engine_h + $spine) / $row_h) * $row_h}]
-    set west_x  [expr {ceil($west_column / $site_w) * $site_w}]
-    set step    [expr {floor(($engine_w + $channel) / $site_w) * $site_w}]
+    # The first row of engines is in the south (R0), the second in the north,
+    # mirrored about x so that every interface edge faces the spine
     foreach name $engines {
         regexp {(\d+)\D*$} $name -> index
-        set column [expr {$index % 4}]
-        set x [expr {$west_x + $column * $step}]
-        if {$index < 4} {
+        set x [expr {$west_x + ($index % $columns) * $step}]
+        if {$index < $columns} {
             place_macro -macro_name $name -location [list $x $south_y] -orientation R0
         } else {
             place_macro -macro_name $name -location [list $x $north_y] -orientation MX
         }
     }
 
-    # Cluster c's request and return pins lie above engine column c
+    # The four clusters' request and return pins share the north edge over
+    # the engine columns, a quarter of the array each, in cluster order
+    set array_x0 [ord::dbu_to_microns [[[$block findInst [lindex $engines 0]] getBBox] xMin]]
+    set array_x1 [ord::dbu_to_microns [[[$block findInst [lindex $engines [expr {$columns - 1}]]] getBBox] xMax]]
+    set quarter  [expr {($array_x1 - $array_x0) / 4.0}]
     foreach cluster {0 1 2 3} {
-        set column [[$block findInst [lindex $engines $cluster]] getBBox]
-        set x0 [ord::dbu_to_microns [$column xMin]]
-        set x1 [ord::dbu_to_microns [$column xMax]]
+        set x0 [expr {$array_x0 + $cluster * $quarter}]
+        set x1 [expr {$x0 + $quarter}]
         set_io_pin_constraint -region top:$x0-$x1 \
             -pin_names [get_ports [list req${cluster}_* ret${cluster}_*]]
     }

@@ -77,6 +77,19 @@ timing-%: $(BUILD_DIR)/%/placed.odb flow/report_timing.tcl
 	done
 
 # ------------------------------------------------------------
+# Inputs of the early sign-off runs
+# ------------------------------------------------------------
+# Each level is judged on its placed DEF. The top's run also reads the
+# engine's LEF and its three timing views.
+EARLY_INPUT_wdc_engine = $(BUILD_DIR)/wdc_engine/placed.def
+EARLY_INPUT_wdc_top    = $(BUILD_DIR)/wdc_top/placed.def
+
+early-wdc_engine: $(EARLY_INPUT_wdc_engine)
+early-wdc_top: $(EARLY_INPUT_wdc_top) engine-views
+
+early-inputs: $(EARLY_INPUT_wdc_engine) $(EARLY_INPUT_wdc_top) engine-views
+
+# ------------------------------------------------------------
 # Entry points
 # ------------------------------------------------------------
 engine-placed: $(BUILD_DIR)/wdc_engine/placed.def check-floorplan-wdc_engine
@@ -86,7 +99,7 @@ top-placed: $(BUILD_DIR)/wdc_top/placed.def check-floorplan-wdc_top
 # equivalence of its placed netlist with the RTL. The stages stop on an
 # unconstrained endpoint, a constraint that matches nothing, an illegal
 # macro or an unconnected supply.
-ci-flow: engine-placed $(BUILD_DIR)/wdc_engine/equivalence.pass
+ci-flow: engine-placed equiv-wdc_engine check-floorplan-fault
 
-.PHONY: engine-views engine-placed top-placed ci-flow check-floorplan-fault
+.PHONY: engine-views engine-placed top-placed ci-flow check-floorplan-fault early-inputs
 .SECONDARY:

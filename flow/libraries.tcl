@@ -37,6 +37,16 @@ set dont_use_cells {
     SDF*_ASAP7_75t_* ICG*_ASAP7_75t_*
 }
 
+# Scan twins of the flops that synthesis may use
+set scan_twins {
+    DFFHQNx1_ASAP7_75t_R  SDFHx1_ASAP7_75t_R
+    DFFHQNx1_ASAP7_75t_L  SDFHx1_ASAP7_75t_L
+    DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+    DFFLQNx1_ASAP7_75t_R  SDFLx1_ASAP7_75t_R
+    DFFLQNx1_ASAP7_75t_L  SDFLx1_ASAP7_75t_L
+    DFFLQNx1_ASAP7_75t_SL SDFLx1_ASAP7_75t_SL
+}
+
 proc read_libraries {} {
     foreach lib [concat $::cell_libs $::macro_libs] {
         read_liberty $lib

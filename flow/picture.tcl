@@ -14,4 +14,11 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $results/placed.def
 
-save_image -resolution $picture_resolution $results/placed.png
+# Cells and macros without the power grid, which would hide them. The
+# detailed view draws cells that are narrower than a pixel.
+save_image -width $picture_width \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option [list "Misc/Detailed view" true] \
+    -display_option [list "Misc/Instances/Names" $picture_names] \
+    $results/placed.png

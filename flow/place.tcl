@@ -22,19 +22,33 @@ set block [ord::get_db_block]
 # Checks before placement
 # ------------------------------------------------------------
 # Every endpoint is timed in the mode that the flow closes, but for the
-# ports that the level's settings list as waiting for the scan chains
+# outputs that a macro pin drives which the level's settings list as
+# waiting for the scan chains
+proc waits_for_chains {endpoint} {
+    set bterm [$::block findBTerm $endpoint]
+    if {$bterm eq "NULL"} {
+        return 0
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {![[[$iterm getInst] getMaster] isBlock] || ![$iterm isOutputSignal]} continue
+        foreach pattern $::unstitched_pins {
+            if {[string match $pattern [[$iterm getMTerm] getName]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
 check_setup -verbose -unconstrained_endpoints > $results/unconstrained.rpt
 set unconstrained {}
+set waiting 0
 set report [open $results/unconstrained.rpt]
 foreach line [split [read $report] \n] {
     if {![regexp {^\s+(\S+)$} $line -> endpoint]} continue
-    set waiting 0
-    foreach pattern $unstitched_ports {
-        if {[string match $pattern $endpoint]} {
-            set waiting 1
-        }
-    }
-    if {!$waiting} {
+    if {[waits_for_chains $endpoint]} {
+        incr waiting
+    } else {
         lappend unconstrained $endpoint
     }
 }
@@ -42,6 +56,7 @@ close $report
 if {[llength $unconstrained]} {
     error "place: [llength $unconstrained] unconstrained endpoints, first [lindex $unconstrained 0]"
 }
+puts "place: $waiting unconstrained scan outputs wait for the engine chains"
 
 # Every macro is fixed inside the core, in an orientation that keeps it
 # upright, and overlaps no other macro
@@ -82,8 +97,8 @@ global_placement -timing_driven -density $place_density
 # ------------------------------------------------------------
 # A port register takes an input port at D or drives an output port from
 # QN, directly or through buffers and inverters. Those that global
-# placement left below the band are moved up to its lower edge, and
-# detailed placement legalizes them there.
+# placement left below the band are moved to the middle of its depth,
+# so that legalization beside the macros' keep-outs leaves them inside.
 proc port_registers {net depth} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -110,15 +125,16 @@ if {[info exists interface_band]} {
         if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk scan_en}} continue
         lappend registers {*}[port_registers [$bterm getNet] 3]
     }
+    set registers [lsort -unique $registers]
     set moved 0
-    foreach inst [lsort -unique $registers] {
+    foreach inst $registers {
         lassign [$inst getLocation] x y
         if {$y < $band_y0} {
-            $inst setLocation $x [expr {$band_y0 + [ord::microns_to_dbu 1.0]}]
+            $inst setLocation $x [expr {$band_y0 + [ord::microns_to_dbu [expr {$interface_band / 2}]]}]
             incr moved
         }
     }
-    puts "place: [llength [lsort -unique $registers]] port registers, $moved moved into the interface band"
+    puts "place: [llength $registers] port registers, $moved moved into the interface band"
 }
 
 estimate_parasitics -placement

@@ -14,6 +14,7 @@ read_db $results/placed.odb
 read_libraries
 read_sdc constraints/$design.sdc
 source $platform/setRC.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement
 
 set report $results/timing_$mode.rpt

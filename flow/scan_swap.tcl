@@ -20,21 +20,13 @@ set db    [ord::get_db]
 # Each plain flop becomes its scan twin under the same instance name,
 # with SE on scan_en. Until the chains are stitched by placement, SI
 # takes the flop's own output, so shift holds every flop.
-set twins {
-    DFFHQNx1_ASAP7_75t_R  SDFHx1_ASAP7_75t_R
-    DFFHQNx1_ASAP7_75t_L  SDFHx1_ASAP7_75t_L
-    DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
-    DFFLQNx1_ASAP7_75t_R  SDFLx1_ASAP7_75t_R
-    DFFLQNx1_ASAP7_75t_L  SDFLx1_ASAP7_75t_L
-    DFFLQNx1_ASAP7_75t_SL SDFLx1_ASAP7_75t_SL
-}
 set scan_enable [[$block findBTerm scan_en] getNet]
 
 set swapped 0
 set kept    0
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
-    if {![dict exists $twins $master_name]} continue
+    if {![dict exists $scan_twins $master_name]} continue
     set name [$inst getName]
     set excluded 0
     foreach pattern $scan_exclude {
@@ -54,7 +46,7 @@ foreach inst [$block getInsts] {
     set group [$inst getGroup]
     odb::dbInst_destroy $inst
 
-    set twin [odb::dbInst_create $block [$db findMaster [dict get $twins $master_name]] $name]
+    set twin [odb::dbInst_create $block [$db findMaster [dict get $scan_twins $master_name]] $name]
     foreach pin {D CLK QN} {
         [$twin findITerm $pin] connect [dict get $nets $pin]
     }

@@ -8,15 +8,13 @@ set macro_libs [list $platform/lib/NLDM/fakeram_256x128.lib $platform/lib/NLDM/f
 # ------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------
-# The core area is set by the cell area at the first-placement
-# utilization, and its shape by the top's aspect ratio, with the engines
-# in two rows of four beside the west column (35), three channels (10)
-# and the east strip (5), and around the spine (40) and the north and
-# south strips (7.5 each).
+# The engine is low and wide, so that two rows of three keep the top near
+# 2:1. Its height is the tall SRAM (or the two input buffers stacked) and
+# the interface band. Its width gives the placed cells 47% of the core
+# less the macros: the synthesized cells with their scan twins, and 5%
+# more for taps and repair buffers.
 set target_utilization 0.47
-set top_aspect         2.0
-set top_extra_w        70.0
-set top_extra_h        55.0
+set placement_growth   1.05
 set interface_band     16.0
 set macro_halo         2.16
 set pin_side_keepout   3.0
@@ -61,8 +59,8 @@ set m6_strap_pitch 5.4
 # Every engine flop goes on a chain
 set scan_exclude {}
 
-# Outputs that carry no path until the chains are stitched
-set unstitched_ports {}
+# Macro pins whose outputs carry no path until the chains are stitched
+set unstitched_pins {}
 
 # ------------------------------------------------------------
 # Placement
@@ -74,5 +72,6 @@ set place_density   0.62
 # ------------------------------------------------------------
 # Picture
 # ------------------------------------------------------------
-# Resolution in um per pixel
-set picture_resolution 0.1
+# Width in pixels, and whether macros carry their names
+set picture_width 720
+set picture_names true

@@ -9,22 +9,23 @@ set macro_libs   [list $engine_views/wdc_engine_$corner.lib]
 # ------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------
-# Engines in two rows of four; the spine between the rows holds the
+# Engines in two rows of three. The spine between the rows holds the
 # scheduler, the coarse index, the AXI master and the return paths.
-set west_column   35.0
-set channel       10.0
-set spine         40.0
-set north_strip    7.5
-set south_strip    7.5
-set east_strip     5.0
-set macro_halo     1.08
-set pin_side_keepout 0.0
+set engine_count      6
+set west_column      35.0
+set channel          10.0
+set spine            40.0
+set north_strip       7.5
+set south_strip       7.5
+set east_strip        5.0
+set macro_halo        1.08
+set pin_side_keepout  0.0
 
 # ------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------
-# Request and return pins go above their engine column (set in the
-# floorplan); these groups take the other edges.
+# Request and return pins share the north edge over the engine columns
+# (set in the floorplan); these groups take the other edges.
 set pin_hor_layers M4
 set pin_ver_layers M5
 set pin_groups {
@@ -58,8 +59,9 @@ set mesh_cut_pitch  0.114
 # Reset synchronizers and the TAP stay off the chains
 set scan_exclude {*reset_sync* *u_tap*}
 
-# The engine chains reach these outputs only once they are stitched
-set unstitched_ports {scan_out*}
+# Scan outputs driven by these engine pins carry no path until the
+# engine chains are stitched
+set unstitched_pins {scan_out*}
 
 # ------------------------------------------------------------
 # Placement
@@ -71,5 +73,6 @@ set place_density   0.55
 # ------------------------------------------------------------
 # Picture
 # ------------------------------------------------------------
-# Resolution in um per pixel
-set picture_resolution 0.4
+# Width in pixels, and whether macros carry their names
+set picture_width 720
+set picture_names false

@@ -27,6 +27,7 @@ set targets {
 lassign [dict get $targets $design] max_utilization chain_count top_layer supply_layer
 set max_channel     10.0
 set chain_tolerance 0.10
+set top_aspect      {1.8 2.3}
 
 set failures 0
 proc result {state item text} {
@@ -85,6 +86,39 @@ if {$max_utilization eq "none"} {
     result PASS utilization [format "%.1f%% of the core less macros, limit %.1f%%" $utilization $max_utilization]
 } else {
     result FAIL utilization [format "%.1f%% of the core less macros, limit %.1f%%" $utilization $max_utilization]
+}
+
+# ============================================================
+# Outline
+# ============================================================
+set core_w [expr {$core_x1 - $core_x0}]
+set core_h [expr {$core_y1 - $core_y0}]
+set tallest 0.0
+foreach inst $macros {
+    set tallest [expr {max($tallest, [microns [[$inst getMaster] getHeight]])}]
+}
+
+# The engine is as high as its macros and the interface band, within a row
+if {$design eq "wdc_engine"} {
+    set expected_h [expr {$tallest + $interface_band}]
+    set text [format "%.2f x %.2f um, height %.2f um expected" $core_w $core_h $expected_h]
+    if {$core_h >= $expected_h - 0.001 && $core_h < $expected_h + 0.27} {
+        result PASS outline $text
+    } else {
+        result FAIL outline $text
+    }
+}
+
+# The top is about 2:1
+if {$design eq "wdc_top"} {
+    lassign $top_aspect least most
+    set aspect [expr {$core_w / $core_h}]
+    set text [format "%.2f x %.2f um, ratio %.2f (%.1f to %.1f)" $core_w $core_h $aspect $least $most]
+    if {$aspect >= $least && $aspect <= $most} {
+        result PASS outline $text
+    } else {
+        result FAIL outline $text
+    }
 }
 
 # ============================================================
@@ -154,32 +188,62 @@ if {$design eq "wdc_top"} {
         }
     }
     set engines [lsort -dictionary $engines]
-    if {[llength $engines] != 8} {
-        result FAIL engine_array "[llength $engines] engines, 8 expected"
+    set columns [expr {$engine_count / 2}]
+
+    # Two rows: the first engines in the south (R0), the rest in the north (MX)
+    set faults {}
+    if {[llength $engines] != $engine_count} {
+        lappend faults "[llength $engines] engines, $engine_count expected"
     }
     set rows {}
     foreach name $engines {
         set inst [$block findInst $name]
         regexp {(\d+)\D*$} $name -> index
-        set expected [expr {$index < 4 ? "R0" : "MX"}]
+        set row [expr {$index < $columns ? "south" : "north"}]
+        set expected [expr {$row eq "south" ? "R0" : "MX"}]
         if {[$inst getOrient] ne $expected} {
-            result FAIL engine_orientation "$name is [$inst getOrient], expected $expected"
+            lappend faults "$name is [$inst getOrient], expected $expected"
         }
-        dict lappend rows [expr {$index < 4 ? "south" : "north"}] $inst
+        dict lappend rows $row $inst
     }
+
+    # Channels between the columns, and the spine between the rows
     set widest 0.0
+    set row_y {}
     dict for {row insts} $rows {
         set boxes [lsort -real -index 0 [lmap inst $insts { list [microns [[$inst getBBox] xMin]] [microns [[$inst getBBox] xMax]] }]]
         for {set i 1} {$i < [llength $boxes]} {incr i} {
             set channel [expr {[lindex $boxes $i 0] - [lindex $boxes [expr {$i - 1}] 1]}]
             set widest [expr {max($widest, $channel)}]
         }
+        set y0 [lmap inst $insts { microns [[$inst getBBox] yMin] }]
+        set y1 [lmap inst $insts { microns [[$inst getBBox] yMax] }]
+        if {[llength [lsort -unique $y0]] != 1} {
+            lappend faults "the $row row is not aligned"
+        }
+        dict set row_y $row [list [lindex $y0 0] [lindex $y1 0]]
     }
-    if {$widest <= $max_channel + 0.001} {
-        result PASS engine_array [format "south row R0, north row MX, widest channel %.2f um" $widest]
+    if {$widest > $max_channel + 0.001} {
+        lappend faults [format "widest channel %.2f um, limit %.1f um" $widest $max_channel]
+    }
+    set spine_width 0.0
+    if {[dict exists $row_y south] && [dict exists $row_y north]} {
+        set spine_width [expr {[lindex [dict get $row_y north] 0] - [lindex [dict get $row_y south] 1]}]
+    }
+    if {$spine_width < $spine} {
+        lappend faults [format "spine %.2f um, %.1f um expected" $spine_width $spine]
+    }
+    if {[llength $faults]} {
+        result FAIL engine_array [join $faults {, }]
     } else {
-        result FAIL engine_array [format "widest channel %.2f um, limit %.1f um" $widest $max_channel]
+        result PASS engine_array [format "%d engines in two rows of %d, south R0, north MX, widest channel %.2f um, spine %.2f um" \
+            [llength $engines] $columns $widest $spine_width]
     }
+
+    # Quarters of the engine array's span along the north edge, one for each cluster
+    set array_x0 [microns [[[$block findInst [lindex $engines 0]] getBBox] xMin]]
+    set array_x1 [microns [[[$block findInst [lindex $engines [expr {$columns - 1}]]] getBBox] xMax]]
+    set quarter  [expr {($array_x1 - $array_x0) / 4.0}]
 }
 
 # Keep-outs: no standard cell within the halo of a macro
@@ -286,12 +350,11 @@ foreach bterm [$block getBTerms] {
             }
         }
     }
-    # Cluster c's request and return pins above engine column c
+    # Cluster c's request and return pins in quarter c of the engine array
     if {$design eq "wdc_top" && [regexp {^(?:req|ret)(\d)_} $name -> cluster]} {
-        set column [$block findInst [lindex $engines $cluster]]
-        set box [$column getBBox]
-        if {$x < [microns [$box xMin]] || $x > [microns [$box xMax]]} {
-            lappend misplaced "$name not above engine column $cluster"
+        set x0 [expr {$array_x0 + $cluster * $quarter}]
+        if {$x < $x0 - 0.001 || $x > $x0 + $quarter + 0.001} {
+            lappend misplaced "$name outside quarter $cluster of the engine array"
         }
     }
 }
@@ -381,7 +444,7 @@ if {$design eq "wdc_engine"} {
     set registers {}
     foreach bterm [$block getBTerms] {
         if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk scan_en}} continue
-        lappend registers {*}[port_registers [$bterm getNet] 3]
+        lappend registers {*}[port_registers [$bterm getNet] 6]
     }
     set registers [lsort -unique $registers]
     set outside 0
@@ -445,6 +508,23 @@ foreach bterm [$block getBTerms] {
     }
     if {$length} {
         lappend lengths $length
+    }
+}
+
+# The top brings every engine chain and its own chains to ports
+if {$design eq "wdc_top"} {
+    set scan_ports 0
+    foreach bterm [$block getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+            incr scan_ports
+        }
+    }
+    set engine_chains  [lindex [dict get $targets wdc_engine] 1]
+    set expected_ports [expr {$engine_chains * $engine_count + $chain_count}]
+    if {$scan_ports == $expected_ports} {
+        result PASS scan_ports "$scan_ports scan outputs, $engine_chains for each of $engine_count engines and $chain_count for the top"
+    } else {
+        result FAIL scan_ports "$scan_ports scan outputs, $expected_ports expected"
     }
 }
 

@@ -142,7 +142,7 @@ var
   bist       : bist_t;
 
 -- ------------------------------------------------------------
--- Helpers
+-- Shared functions
 -- ------------------------------------------------------------
 
 function held_slots(c : cluster_t) : 0..ENGINES*SLOTS;
