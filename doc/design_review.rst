@@ -11,10 +11,13 @@ WDC Design Review
 
 The plan of the block was reviewed before any design work by working concrete
 cases through it. Findings R1 to R15 come from that review, and S1 to S6 from a
-second reading of the plan. Every case held for the plan as it then stood. The
-table below gives each failing case, its severity, the fix or the reason for
-none, and the test or run that covers it. Bench runs are named by their
-plusargs, and a test marked planned does not exist yet.
+second reading of the plan. A1 was found by reasoning from the cell counts of
+the first synthesis, which changed the engine count. Every case held for the
+design as it then stood. The table below gives each failing case, its
+severity, the fix or the reason for none, and the test or run that covers it.
+Testbench runs are named by their plusargs (``+test=NAME``). The protocol
+model is run by ``make model`` and the throughput model by ``make
+throughput``. A check marked planned has no run yet.
 
 .. list-table::
    :header-rows: 1
@@ -34,8 +37,8 @@ plusargs, and a test marked planned does not exist yet.
        group's last tile. The first tile of a group has offset 0, a second
        fine-index read fetches an offset from the next word, and a length of
        0, over 67 units or below zero is a format error.
-     - test=formats, tiles 31, 32, 39 and 2047 and a corrupted index entry
-       (planned)
+     - test=formats, tiles 31, 32, 39 and 2047, corrupted index entries and
+       a corrupted group length
    * - R2
      - One 26-beat tile returned back to back filled the 4-beat fill FIFO at
        beat 8, while the full flag reached RREADY 2 to 3 cycles late with 3
@@ -46,19 +49,20 @@ plusargs, and a test marked planned does not exist yet.
        ``m_axi_rready`` from a flop with a two-entry skid buffer, a credit
        from each engine per drained beat, and a skid buffer or credits wherever
        a valid/ready interface passes a pipeline register.
-     - test=axi, back-to-back beats to one engine and random valid and ready
-       gaps with a no-loss assertion (planned). Sign-off timing of the port
-       budgets.
+     - test=axi, bursts held and returned back to back to one engine, random
+       ``arready`` and ``rvalid`` gaps and a check that no beat is lost.
+       Sign-off timing of the port budgets (planned)
    * - R3
      - Eight engines fetching in step wait for 208 beats behind 100 cycles of
        latency, end near cycle 308 and stay in step at about 27 weights per
        cycle.
      - Serious
-     - One 64-byte burst per engine every 8 cycles, oldest fetch first, so
-       the engines settle 32 cycles apart. If the cycle-level model falls
-       short, a filling buffer also takes the tile after next.
-     - The cycle-level model of fetch and decode, then test=workload with
-       ``weights_per_cycle`` at 32 or more (planned)
+     - One 64-byte burst per engine every 8 cycles, oldest fetch first. The
+       throughput model then showed that engines started apart lose decode
+       cycles with a 4-beat fill FIFO, and that a second tile per buffer makes
+       it worse. The fill FIFO holds six beats with six credits.
+     - The throughput model (run 002 of the run records). test=workload,
+       ``weights_per_cycle``
    * - R4
      - A write posted into an asynchronous FIFO in the 5 to 7.5 ns before
        the hclk side saw ``rst_n`` got OKAY and was then cleared. With
@@ -69,8 +73,9 @@ plusargs, and a test marked planned does not exist yet.
        the clk side acknowledges, ERROR for an access that meets a clk reset,
        each side's reset synchronized into the other, and minimum reset
        lengths that clear the handshake.
-     - test=resets, each reset alone during index loads and status reads and
-       an access in the first cycle after each reset (planned)
+     - test=resets, each reset alone during traffic and index writes, each
+       reset at its minimum length, and an access in the first cycle after
+       each reset
    * - R5
      - With tck stopped and ``trst_n`` low at power-up, synchronous-reset TAP
        flops kept their power-up values, so BIST could start during traffic
@@ -84,16 +89,17 @@ plusargs, and a test marked planned does not exist yet.
        fail bits, request ports closed during BIST, and ``index_invalid`` set
        by BIST.
      - test=jtag, BIST with tck stopped during ``trst_n`` and BIST followed by
-       ``rst_n`` (planned). The four-state reset simulation and sign-off's
-       crossings check.
+       ``rst_n`` with the start bit left high. The four-state reset simulation
+       and sign-off's crossings check (planned)
    * - R6
      - The first clk edge in reset cleared the clock-gate enables, so gated
        flops with a synchronous reset saw no edge and kept their power-up
        values.
      - Serious
      - The synchronized reset is ORed into every clock-gate enable.
-     - Sign-off's gate-level runs from random starts and the four-state reset
-       simulation (planned)
+     - Every testbench run with ``+verilator+rand+reset+2``, from random
+       values. Sign-off's gate-level runs from random starts and the
+       four-state reset simulation (planned)
    * - R7
      - VDD and VSS on two 50 um grids offset by 25 um put bumps 35 um apart,
        against the 50 um pitch. A legal array halves each rail's bumps, and the
@@ -110,53 +116,54 @@ plusargs, and a test marked planned does not exist yet.
      - Serious
      - Utilization is measured on the routed layout by the project's own
        script, and the first placement starts near 47%.
-     - The utilization script on the routed engine and the floorplan check in
-       continuous integration (planned)
+     - The floorplan check in continuous integration, which holds the placed
+       engine to 56%. The utilization script on the routed engine (planned)
    * - R9
      - The four lanes complete a word in the same cycle, which is four writes
        to a single-port macro.
      - Minor
      - A second packing register per lane and four consecutive writes.
-     - test=workload, cycles per tile (planned)
+     - test=workload, cycles per tile
    * - R10
      - Reorder writes take a quarter of the port, so one return port carries
        at most 0.75 beat a cycle while its engine decodes.
      - Minor
-     - The specification states that 32 weights per cycle needs three or more
-       clusters requesting, and the workload uses all four.
-     - test=workload (planned)
+     - The specification states how many clusters the sustained rate needs,
+       and the workload uses all four.
+     - test=workload
    * - R11
      - A stream was said to fit in under half a buffer, but a raw stream is
        1,040 bytes and a coded one can reach 1,072.
      - Minor
      - Text corrected. No unit relies on half a buffer.
-     - test=formats, raw tiles (planned)
+     - test=formats, raw tiles
    * - R12
      - Requests carry only a tile number, so the table select had no source.
      - Minor
      - Bit 0 of each BASE entry is the group's table select, and layers start
        on group boundaries.
-     - test=traffic, two layers with different tables in flight (planned)
+     - test=formats, two layers with different tables in flight
    * - R13
      - A configuration write and a lookup can meet on the single-port
        fine-index SRAM.
      - Minor
      - Lookups win and the gathered word waits. The outcome is stated in WDC
        Interface, section 6.3.
-     - test=traffic, index writes during traffic (planned)
+     - test=traffic, FINE writes during traffic
    * - R14
      - A cluster holding its ready low could hold all 32 slots, and an
        engine's return streamer stuck on it delayed the other clusters.
      - Minor
      - At most 16 slots per cluster, and a read pointer per slot so that the
        streamer serves another released slot.
-     - test=traffic, one cluster's ready held low (planned)
+     - test=traffic, one cluster held while the others run and its 18-tile
+       limit. The protocol model with one cluster frozen
    * - R15
      - Choosing the engine count by area was proposed.
      - Minor
      - None. The requirements give no absolute area, and the count is set to
        come nearest 209,000 cells.
-     - The cell counts of the first synthesis (planned)
+     - The cell counts of the first synthesis (run 001 of the run records)
    * - S1
      - Each substream of a tile holds 96 escapes of 19 bits, then 160
        one-bit codes, 7.75 bits per weight, so the tile is stored coded. The
@@ -165,18 +172,24 @@ plusargs, and a test marked planned does not exist yet.
        take a symbol every cycle decode stale bits.
      - Serious
      - All four lanes stall together when any lacks a complete symbol, and the
-       encoder stores raw any tile that would stall.
-     - test=formats, such a tile through the encoder and a hand-built
-       stalling tile decoded correctly (planned)
+       encoder stores raw any tile that would stall. Lane FIFOs of three words
+       for the current tile and four for the next keep every tile that obeys
+       the encoder's rule from stalling.
+     - test=formats, the lane-stall tile (96 escapes and then 160 one-bit
+       codes in each lane) decoded correctly with stalls. The reference model's self-test of the encoder rules (``make
+       model-check``)
    * - S2
      - Stalled clusters hold all 32 slots with layer B tiles, and a layer A
        request waits in its port queue, where no engine knows its table
        select. Copy 0 reads unused, software loads layer C into it, and the
        tile is decoded with the wrong table without an error.
      - Serious
-     - ``table_busy`` is formed at the top and counts every queued request
-       against both copies.
-     - test=traffic, that sequence with ``table_busy[0]`` read as 1 (planned)
+     - Each request's table select is read in the cycle after its
+       acceptance and carried to the engine. ``table_busy`` is formed at the
+       top and counts every accepted request against its own copy until its
+       last beat has left the port.
+     - test=traffic, ``table_busy`` with a held tile and with a request
+       waiting for a slot
    * - S3
      - ``hresetn`` alone falls just before a clk edge while a coarse-index
        write is in the clk side of the crossing. The asynchronously asserted
@@ -187,8 +200,9 @@ plusargs, and a test marked planned does not exist yet.
        crossing's data registers are held until the other side has seen the
        handshake fall, and the minimum reset lengths count these
        synchronizers.
-     - test=resets, each reset in each cycle of a transfer between clocks and
-       from random start states (planned)
+     - test=resets, ``hresetn`` and ``rst_n`` alone in each clk cycle of a
+       BASE write, with the write found whole or dropped and no other entry
+       changed. Random start states with ``+verilator+rand+reset+2``
    * - S4
      - Layer A fills groups 0 to 31 and layer B groups 32 to 63. Layer C,
        loaded elsewhere into groups 0 to 31, takes tile 1023's length from
@@ -196,7 +210,8 @@ plusargs, and a test marked planned does not exist yet.
      - Serious
      - Each coarse-index entry holds its group's length (GLEN), which ends the
        group's last tile.
-     - test=traffic, layers at unrelated addresses (planned)
+     - test=traffic, layers in groups 0 to 5 and 58 to 63 each ended by its
+       own GLEN. test=formats, a corrupted group length
    * - S5
      - The BIST enable, a scan flop, was held by case analysis in capture, so
        its select paths through four macros' multiplexers were never timed at
@@ -204,13 +219,27 @@ plusargs, and a test marked planned does not exist yet.
      - Serious
      - The BIST enable is held only in mbist, and is timed at 1.0 GHz in func
        and capture.
-     - Sign-off timing in capture mode (planned)
+     - Placed timing of the engine in capture mode. Sign-off timing in capture
+       mode (planned)
    * - S6
      - A BIST start with a finished tile held in a reorder buffer and another
        in decode overwrote both, and the cluster later received BIST
        background as weights with ``ret<c>_err`` low.
      - Serious
      - A BIST start closes the request ports, lets every accepted tile
-       return, and starts the memory tests only when the block is empty.
-     - test=jtag, BIST started with tiles in flight and one cluster's ready
-       low (planned)
+       return, and starts the memory tests only when the block is empty,
+       decided from the top's own state.
+     - test=jtag, BIST started while a finished tile waits for ready and
+       while two requests are dispatched. The protocol model's memory-test
+       checks
+   * - A1
+     - The first synthesis counted 32,419 cells in an engine and 31,650 in the
+       top. Eight engines then total 291,000 cells, 39% over the 209,000
+       cells committed for the block in the die plan.
+     - Serious
+     - ``NUM_ENGINES`` is 6, the count whose total comes nearest 209,000
+       cells, with 24 macros and 24 weights per cycle. The floorplan has two
+       rows of three engines. The throughput goal of 32 weights per cycle
+       assumes eight engines and stays open.
+     - Run 001 of the run records. The floorplan check in continuous
+       integration (six engines, mirrored north row)

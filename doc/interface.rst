@@ -50,7 +50,7 @@ The AXI4 read master has the following ports. It has no write channels.
 =====================  =====  =====  =====  ===================================
 Port                   Dir    Width  Clock  Function
 =====================  =====  =====  =====  ===================================
-``m_axi_arid``         out    4      clk    Engine number, 0 to 7
+``m_axi_arid``         out    4      clk    Engine number, 0 to 5
 ``m_axi_araddr``       out    32     clk    Byte address, 64-byte aligned
                                             except a tile's first burst
 ``m_axi_arlen``        out    8      clk    Beats minus 1, 0 to 3
@@ -112,8 +112,9 @@ Port                   Dir    Width  Clock  Function
 1.6 Test
 --------
 
-The scan and test-mode ports are listed below. Their use is given in WDC
-Integration Notes, section 6.
+The scan and test-mode ports are listed below. The scan ports are
+``scan_in[6*NUM_ENGINES+7:0]`` and ``scan_out[6*NUM_ENGINES+7:0]``, 44 bits
+with six engines. Their use is given in WDC Integration Notes, section 6.
 
 =====================  =====  =====  =========  ===============================
 Port                   Dir    Width  Clock      Function
@@ -122,10 +123,11 @@ Port                   Dir    Width  Clock      Function
                                                 enable of every clock gate
 ``test_mode``          in     1                 Bypasses the reset
                                                 synchronizers
-``scan_in``            in     56     clk, hclk  Chain inputs. Port ``6e+k`` is
-                                                engine ``e``'s chain ``k``,
-                                                48 to 55 the top's chains
-``scan_out``           out    56     clk, hclk  Chain outputs, numbered as
+``scan_in``            in     44     clk        Chain inputs. Port ``6e+k``
+                                                (0 to 35) is engine ``e``'s
+                                                chain ``k``, 36 to 43 the
+                                                top's chains
+``scan_out``           out    44     clk        Chain outputs, numbered as
                                                 ``scan_in``
 =====================  =====  =====  =========  ===============================
 
@@ -155,7 +157,8 @@ A request is accepted at a rising clk edge where ``req<c>_valid`` and
 ``req<c>_ready`` are both high. Once raised, ``req<c>_valid`` stays high and
 ``req<c>_tile`` stays stable until the request is accepted. ``req<c>_ready``
 comes from a flop and does not depend on ``req<c>_valid``. It is low while the
-port's two-entry queue is full, while the clk domain is in reset, and from the
+port's two-entry queue is full, while the clk domain is in reset and until
+every engine has left reset (WDC Specification, section 6.4), and from the
 start of a BIST request until the BIST run ends.
 
 A cluster can have up to 16 tiles dispatched and 2 more in its queue. Its
@@ -179,17 +182,21 @@ own cluster, which hold at most 16 reorder slots.
 
 Every burst is INCR with 16-byte beats, 1 to 4 beats long. Bursts after a
 tile's first are aligned to 64 bytes, and no burst crosses a 64-byte boundary,
-so none crosses a 4 KB boundary. ARID is the engine number, and the master
-issues at most one burst for each engine every 8 cycles. ``m_axi_arvalid``
-stays high with a stable address until ``m_axi_arready`` is high.
+so none crosses a 4 KB boundary. ARID is the engine number, 0 to 5.
+``m_axi_arvalid`` stays high with a stable address until ``m_axi_arready`` is
+high, and is low for at least one cycle after each handshake, so the master
+issues at most one address every two cycles. It issues at most one burst for
+each engine every 8 cycles, counted between the handshakes.
 
-Each engine has at most one fetch in flight, so at most 18 bursts are
-outstanding for one ID and 144 in all. A controller that accepts fewer slows
+Each engine has at most two fetches in flight, one for each input buffer, and a
+fetch of 67 units takes at most 18 bursts. At most 36 bursts are therefore
+outstanding for one ID and 216 in all. A controller that accepts fewer slows
 the fetches but loses nothing. Beats of one ID must return in order, as AXI
-requires, and beats of different IDs may be interleaved.
-``m_axi_rready`` may fall at any time, whenever the engine of the next beat
-has no free fill-FIFO entry. No beat is dropped. During reset
-``m_axi_arvalid`` and ``m_axi_rready`` are low.
+requires, and beats of different IDs may be interleaved. A beat whose RID
+names no engine (6 to 15) is taken and dropped, so that it cannot block the
+channel. ``m_axi_rready`` may fall at any time, whenever the engine of the
+next beat has no free fill-FIFO entry. No beat of an issued burst is dropped.
+During reset ``m_axi_arvalid`` and ``m_axi_rready`` are low.
 
 2.4 AHB-Lite slave
 ------------------
@@ -206,7 +213,8 @@ acknowledges, so a read returns the value sampled in the clk domain when the
 clk side takes the read, and a write has taken effect in the clk domain when
 its response ends (for FINE and TABLE writes see section 6). With both clocks
 running, such an access takes about 4 to 6 wait states and at most 16 hclk
-cycles.
+cycles. The edges after ``hresetn`` at which the slave takes its first transfer
+are given in WDC Specification, section 6.4.
 
 3 Engine ports
 ==============
@@ -368,7 +376,11 @@ registered inside it. Its ports are listed below.
 
 The top pops an engine's head burst at most once every 8 cycles, and the
 engine updates its head within 3 cycles of a pop. The top starts each engine
-with 4 credits and sends a beat only against a credit. The return streamer
+with 6 credits, one for each fill-FIFO beat, and sends a beat only against a
+credit. The top takes a slot's ``sts_done`` as a new tile's only after it has
+seen the flag low once since the slot was freed, and requests the beats of a
+cluster's next tile only after the last beat of its current tile has
+arrived (WDC Specification, section 3.1). The return streamer
 serves the slots that have pending beat requests, round robin, one beat a cycle
 at most, and reorder writes win the port over its reads.
 
@@ -401,7 +413,7 @@ Write-only registers read 0.
      - STATUS
      - RO, W1C
      - clk
-     - 0x00FF_0001
+     - 0x003F_0001
      - Section 4.2
    * - 0x0100 to 0x01FC
      - BASE[g]
@@ -476,20 +488,23 @@ one cycle, the bit is set.
      - table_busy
      - RO
      - 0
-     - Bit ``c`` is 1 while any request sits in a request queue or the
-       dispatch pipeline, or while any dispatched tile with table select ``c``
-       has not sent its last beat at its return port
+     - Bit ``c`` is 1 while any accepted request or dispatched tile whose
+       table select is ``c`` has not been fully returned. A request counts
+       from the second clk edge after its acceptance to the first clk edge
+       after its last beat has been transferred at its return port
+       (section 6.4)
    * - 8
      - tile_error_seen
      - W1C
      - 0
-     - Set when the first beat of an error tile is transferred at any return
-       port
+     - Set one clk cycle after the first beat of an error tile is
+       transferred at any return port
    * - 23:16
      - engine_idle
      - RO
-     - 0xFF
-     - Bit ``e`` is engine ``e``'s ``sts_idle``. Bits of absent engines read 0
+     - 0x3F
+     - Bit ``e`` is engine ``e``'s ``sts_idle``, registered. Bits 22 and 23
+       belong to absent engines and read 0
    * - others
      -
      - RO
@@ -597,7 +612,8 @@ Bits       Field
 The done bits read 0 from the BIST start until the run ends, and a fail bit
 reads 0 while its engine's done bit is 0. A Capture-DR 4 or more tck cycles
 after the Update-DR that raised the start bit already sees the done bits
-cleared. Bits of absent engines read 0, and ``rst_n`` clears the done bits.
+cleared. Done bits 7:6 and fail bits 39:32 belong to engines 6 and 7, which
+are absent, and read 0. ``rst_n`` clears the done bits.
 
 6 Shared resources and ordering
 ===============================
@@ -656,27 +672,34 @@ per tile. A tile whose table select is ``c`` and that is decoded while copy
 ``c`` is written has undefined weights and may be an error tile. It is still
 returned as 64 beats in its place, and the block goes on.
 
-``table_busy[c]`` tells software when copy ``c`` may be written. A STATUS read
-that returns ``table_busy[c]`` = 0 shows that, in the clk cycle when the read
-was sampled, no request was queued or in the dispatch pipeline and no
-dispatched tile with select ``c`` had yet to send its last beat. Copy ``c`` is
-written only after such a read, and while no tile of a group with select ``c``
-is requested until the write is complete. A tile accepted 32 or more clk
-cycles after the last TABLE write's response decodes with the new table.
-Requests in the queues count against both copies, so under continuous
-requests ``table_busy`` reads 1 for both copies.
+``table_busy[c]`` tells software when copy ``c`` may be written. Each
+request's table select is read from its group's BASE entry in the cycle after
+its acceptance and is kept with the request, so a request counts only against
+its own copy. A STATUS read that returns ``table_busy[c]`` = 0 shows that, at
+the clk edge when the read was sampled, no request with select ``c`` that was
+accepted two or more cycles earlier was still queued, dispatched, decoded or
+being returned. Copy ``c`` is written only after such a read, and while no tile
+of a group with select ``c`` is requested until the write is complete. A tile
+accepted 32 or more clk cycles after the last TABLE write's response decodes
+with the new table. Requests of groups with the other select do not hold copy
+``c`` busy, so one layer can run without pause while the next is loaded into
+the other copy.
 
 6.5 Coarse-index writes against dispatch
 ----------------------------------------
 
-A request reads its group's BASE and GLEN entry when it is dispatched. A BASE
-or GLEN write takes effect in the clk domain before its AHB response ends. A
-request accepted after that response is dispatched with the new value. For a
-request accepted earlier, the order is free, because it may wait in its queue.
-BASE and GLEN are separate registers, so a dispatch between the two writes of
-one group uses one new and one old value. Software therefore rewrites a group's
-entry only while none of its tiles is requested or queued. The table select of
-a dispatched tile is the one read at its dispatch.
+A request reads its group's table select from BASE in the cycle after its
+acceptance, and its group's base and GLEN when it is dispatched. A BASE or GLEN
+write takes effect in the clk domain before its AHB response ends, and a
+request accepted after that response uses the new values. For a request
+accepted earlier, the table select is the one in force in the cycle after its
+acceptance. For its base and group length the order is free, because it may
+wait in its queue. A request whose group's table select is rewritten while it
+is queued keeps the select that it read, and keeps the old copy busy until it
+has returned. BASE and GLEN are separate registers, so a dispatch between the
+two writes of one group uses one new and one old value. Software therefore
+rewrites a group's entry only while none of its tiles is requested or
+queued.
 
 6.6 Read channel
 ----------------
@@ -711,10 +734,19 @@ clk-domain register is any register but ID.
    * - ``hresetn`` low
      - Not taken, OKAY
      - Not taken, OKAY
-   * - Address phase sampled before the fourth rising hclk edge after
+   * - Address phase at the first or second rising hclk edge after
        ``hresetn`` rises
      - Not taken, OKAY, reads 0
      - Not taken, OKAY, reads 0
+   * - Address phase at the third rising hclk edge after ``hresetn`` rises
+     - Taken or not, by the phase of the release. If not taken, OKAY and
+       reads 0
+     - Taken or not, by the phase of the release. If not taken, OKAY and
+       reads 0
+   * - Address phase at the fourth rising hclk edge after ``hresetn`` rises
+       or later
+     - Taken
+     - Taken
    * - ``hresetn`` falls while an access waits for the clk side
      - No response (the master is in reset too)
      - A write already taken by the clk side is completed whole, otherwise it

@@ -27,7 +27,7 @@ clusters, two engines and two reorder slots per engine. Two clusters then
 compete for one engine, and one cluster spreads its tiles over two
 engines that can finish in either order.
 
-The protocol is the one of the interface specification. The top owns slot
+The protocol is the one of WDC Interface, section 3. The top owns slot
 allocation and dispatches only into free slots. The engine raises
 ``sts_done`` for a slot when its tile is complete. The return path of the
 cluster pulls the beats of the tile at the head of its order queue with
@@ -405,7 +405,7 @@ with an empty port queue, so that cluster does not hold up the other.
 --------------------------
 
 The following points are not fixed by the plan and were decided for the
-models. The specification and the RTL must follow them.
+models. WDC Specification, section 3.1, and the RTL follow them.
 
 * A ``rel_beat`` for a slot whose ``sts_done`` the engine has not raised,
   or past its last beat, is a protocol error and is asserted in the
@@ -454,8 +454,8 @@ model.
 5. One cluster stalled with a shared engine. Cluster 0 holds
    ``ret_ready`` low with finished tiles in every engine. Clusters 1 to 3
    run traffic, and every one of their tiles must return, including those
-   in engines that hold a tile of cluster 0. This is design review case
-   R14.
+   in engines that hold a tile of cluster 0. This is finding R14 of WDC
+   Design Review, section 1.
 6. Cap. Cluster 0 requests 20 tiles with ``ret_ready`` low. The top must
    grant 16, fill the port queue with two more and then hold
    ``req0_ready`` low while the other clusters are served. An assertion checks that no cluster holds more than 16

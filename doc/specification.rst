@@ -16,28 +16,35 @@ weights as 64 beats of 128 bits. Requests arrive on four ports, one for each
 cluster of four compute tiles, and every cluster receives its tiles in the
 order in which it requested them.
 
-The streams are fetched over an AXI4 read master, decoded by eight engine
+The streams are fetched over an AXI4 read master, decoded by six engine
 partitions and returned through the top. Each engine decodes one tile at a
-time with four decode lanes of one weight per cycle, so eight engines sustain
-32 weights per cycle. Tables, index and status are reached over an AHB-Lite
+time with four decode lanes of one weight per cycle, so six engines sustain
+24 weights per cycle. Tables, index and status are reached over an AHB-Lite
 slave, and memory BIST is started and read through an IEEE 1149.1 TAP.
 
 The block is built in ASAP7 at 1.0 GHz as two hardened levels. The top holds
-logic only and all 32 SRAM macros are inside the engines. The following table
-gives the planned size of each level. Cell counts are estimates and are
-corrected after the first synthesis.
+logic only, and all 24 SRAM macros are inside the engines. The following table
+gives the size of each level from the synthesis of the present RTL.
 
-=========  =========  ================  ======  =============  ===============
-Level      Instances  Cells (estimate)  Macros  Signal layers  Sign-off name
-=========  =========  ================  ======  =============  ===============
-Engine     8          24,000            4       M1 to M6       ``wdc_engine``
-Top        1          17,000            none    M1 to M7       ``wdc_top``
-=========  =========  ================  ======  =============  ===============
+=========  =========  ==========  ======  =============  ===============
+Level      Instances  Cells       Macros  Signal layers  Sign-off name
+=========  =========  ==========  ======  =============  ===============
+Engine     6          32,900      4       M1 to M6       ``wdc_engine``
+Top        1          36,400      none    M1 to M7       ``wdc_top``
+=========  =========  ==========  ======  =============  ===============
+
+M8 and M9 carry the power grid.
 
 The engine count is the top's parameter ``NUM_ENGINES`` (6 to 8). It is set
-after the first synthesis to the value whose total comes nearest 209,000 cells,
-and this specification assumes 8. With 6 engines the sustained rate is 24
-weights per cycle. M8 and M9 carry the power grid.
+to the value whose total cell count comes nearest 209,000 cells, the size
+committed for the block. The first synthesis counted 32,419 cells in an engine
+and 31,650 in the top with eight engines (run 001 of the run records). The
+totals are therefore 291,000 cells with eight engines, 258,600 with seven and
+226,200 with six, and ``NUM_ENGINES`` is 6. The present counts give the same
+choice (about 234,000 cells with six engines). Six engines at four weights per cycle
+each are a configuration that the block's requirements allow. The throughput
+goal of 32 weights per cycle in the sign-off limits assumes eight engines and
+stays open (section 14).
 
 2 Data format
 =============
@@ -108,8 +115,8 @@ One coded symbol is decoded as follows:
 2. The length ``L`` is the smallest ``L`` with ``w < limit[L]``. If
    ``w >= limit[11]`` the tile is malformed.
 3. If the top ``esc_len`` bits of ``w`` equal the top ``esc_len`` bits of the
-   left-justified escape code, the symbol is an escape. The window then advances by ``esc_len + 8`` bits and the weight is
-   the literal.
+   left-justified escape code, the symbol is an escape. The window then
+   advances by ``esc_len + 8`` bits and the weight is the literal.
 4. Otherwise ``index = first_index[L] + ((w - limit[L-1]) >> (11 - L))``,
    taken modulo 128, the window advances by ``L`` bits and the weight is
    ``symbol[index]``. An index over 63 is malformed.
@@ -124,10 +131,10 @@ is malformed.
 A tile is stored raw when its coded stream would be longer than the 65-unit raw
 stream, which is the case above 8 bits per weight. A tile is also stored raw
 when, in some substream, the first ``k`` symbols use more than ``16k + 64``
-bits for some ``k`` from 1 to 256. The input buffer's port delivers 16 bits a
-cycle to each lane, so a tile that obeys this rule never stalls the lanes
-(section 4). The decoder still decodes a tile that breaks the rule, correctly
-and with stalls.
+bits for some ``k`` from 1 to 256, literals included. This is the lane-supply
+rule. The input buffer's port delivers 16 bits a cycle to each lane, and a
+tile that obeys the rule decodes without a stall. The decoder also decodes a
+tile that breaks the rule, correctly but with stalls (section 4).
 
 The smallest tile is 144 bytes (9 units), a header and four substreams of 256
 one-bit codes. A coded tile is at most 65 units.
@@ -151,9 +158,11 @@ block does not check this.
 
 A fetch length of 0, one over 67 units, or a subtraction that goes negative is
 a format error. Such a tile is not fetched. A fetch longer than the stream is
-allowed up to 67 units, and the bytes after the stream are ignored. Every tile
-of a group uses the table copy ``tsel[g]``, so a layer starts on a group
-boundary.
+allowed up to 67 units, and the bytes after the stream are ignored.
+
+Every tile of a group uses the table copy ``tsel[g]``, so a layer starts on a
+group boundary. A request takes ``tsel[g]`` in the cycle after its acceptance,
+and ``base[g]`` and ``glen[g]`` when it is dispatched (section 3.1).
 
 2.6 Errors
 ----------
@@ -186,7 +195,9 @@ The top contains the following units.
    * - Unit
      - Function
    * - Request ports (4)
-     - One valid/ready port per cluster, each with a two-entry queue.
+     - One valid/ready port per cluster, each with a two-entry queue. The
+       table select of each queued request is read from the coarse index in
+       the cycle after acceptance and kept with the request.
    * - Scheduler
      - Takes one request a cycle, round robin among the clusters whose queue
        head can be dispatched. It dispatches to the engine with the fewest
@@ -194,20 +205,22 @@ The top contains the following units.
        among equals) and records the engine and slot in the cluster's order
        queue.
    * - Coarse index
-     - 64 entries of base, table select and group length, in flops. The
-       entry of the tile's group is read at dispatch.
+     - 64 entries of base, table select and group length, in flops. The base
+       and group length of the tile's group are read at dispatch.
    * - Order queues (4)
      - The request order of each cluster, 16 entries each. A cluster holds
        at most 16 reorder slots, so a cluster that stops taking its tiles
-       leaves at least 16 slots to the others.
+       leaves at least 8 slots to the others.
    * - Return paths (4)
      - Pull the beats of the tile at the head of each order queue from its
-       engine, one request per beat, and carry them to the cluster's port.
+       engine, one request per beat, and carry them over an AND-OR bus to an
+       8-beat output FIFO at the cluster's port.
    * - AXI read master
      - Issues the engines' bursts, oldest fetch first, at most one burst per
-       engine every 8 cycles, with ARID equal to the engine number. Read beats
-       are routed by RID against a credit counter per engine, and
-       ``m_axi_rready`` comes from a flop with a two-entry skid buffer.
+       engine every 8 cycles and at most one address every two cycles, with
+       ARID equal to the engine number. Read beats are routed by RID against
+       a credit counter per engine, and ``m_axi_rready`` comes from a flop
+       with a two-entry skid buffer.
    * - AHB-Lite slave
      - Registers, coarse index, fine-index loads and code-table loads, on
        hclk.
@@ -229,17 +242,33 @@ The top contains the following units.
 A request is dispatched when its cluster holds fewer than 16 slots and an
 engine has a free slot. The top dispatches only into free slots, so an engine's
 dispatch queue never overflows. A slot is occupied from dispatch until the last
-beat of its tile has left the engine.
+beat of its tile has arrived at the return path.
 
-``table_busy[c]`` is formed at the top. It is set while any request sits in a
-request queue or the dispatch pipeline, because its table select is not known
-there, and while any dispatched tile whose table select is ``c`` has not sent
-its last beat at its return port.
+Each request's table select is read from the coarse index in the cycle after
+its acceptance. It is carried through the port queue and the dispatch to the
+engine, which decodes the tile with that copy. ``table_busy[c]`` is set while
+any accepted request or dispatched tile whose select is ``c`` has not been
+fully returned, which is until its last beat has left its return port. If
+software rewrites the table select of a BASE entry while requests of that
+group are queued, those requests keep the select that they read, and the old
+copy stays busy until they have returned. Their base and group length are
+still read at dispatch.
 
 The request, dispatch, release and return protocol is model-checked at two
 clusters, two engines and two slots each, for order, loss, duplication and
-deadlock. Its findings, and the rules it settles, are given in the document
-that accompanies the model.
+deadlock. The checks settle the following rules, and WDC Tile Protocol Model
+Checks, section 7, gives the failing cases behind them:
+
+- A freed slot takes a new tile's ``sts_done`` only after the top has seen
+  the slot's ``sts_done`` low once. Until then the top masks the flag, so that
+  a late clear is never taken for the next tile.
+- A return path pulls one tile at a time. The beats of the next tile in its
+  order queue are requested only after the last beat of the current tile has
+  arrived, so at most one engine drives a cluster's bus.
+- The BIST drain is decided from the top's own state. The request queues,
+  the arbitration and dispatch registers, the order queues and the return
+  paths' output FIFOs must all be empty. Every engine must also report
+  ``sts_idle``.
 
 3.2 Engine
 ----------
@@ -262,12 +291,12 @@ Each engine contains the following units.
        Lookups take priority over configuration writes.
    * - Fetch generator
      - Splits a fetch into bursts of 1 to 4 beats aligned to 64 bytes, so no
-       burst crosses a 4 KB boundary and none passes the tile's end, and
-       writes the returned beats into the free input buffer.
+       burst crosses a 4 KB boundary and none passes the tile's end. A fetch
+       starts when an input buffer is free.
    * - Fill FIFO
-     - Four 128-bit beats, written at one beat a cycle and drained at 64 bits
-       a cycle. Each drained beat returns a credit to the top, which starts
-       each engine with 4 credits.
+     - Six 128-bit beats, written at one beat a cycle and drained at 64 bits
+       a cycle into the filling input buffer. Each drained beat returns a
+       credit to the top, which starts each engine with 6 credits.
    * - Input buffers (2)
      - Ping-pong 256x64 SRAMs, one filled while the other is decoded.
    * - Header parser
@@ -288,6 +317,11 @@ Each engine contains the following units.
    * - Memory BIST
      - March C- on the engine's four macros.
 
+The fill FIFO holds six beats because four lose decode cycles once the engines
+start apart. A backlog in the memory then puts one engine's bursts back to
+back, that engine runs out of credits, and its waiting beat holds the read
+channel for every engine (run 002 of the run records).
+
 Fine-index writes arrive as 32-bit words and are gathered four at a time into
 one 128-bit SRAM word. The ordering rules of every shared resource are given in
 WDC Interface, section 6.
@@ -304,23 +338,25 @@ compare, the select and the shift are inside the loop. The symbol index and
 the table lookup follow in the next stage. A raw tile shifts by 8 in every
 cycle.
 
-The window is refilled from a two-entry 64-bit lane FIFO. The input buffer's
-single port serves the four lane FIFOs in round robin, so each lane receives
-64 bits every 4 cycles.
+Each lane has a three-entry FIFO of 64-bit words for its current tile and a
+four-entry FIFO for the next tile. The current tile's buffer serves the four
+current-tile FIFOs in round robin, so each lane receives 64 bits every 4
+cycles. The other buffer's port fills the next-tile FIFOs while the current
+tile ends. When the next tile starts, the window takes the first two words of
+its FIFO and the current-tile FIFO the other two. The lanes therefore change
+from one tile to the next without a lost cycle, provided that the next tile's
+fetch is complete by then.
 
-The four lanes advance in lockstep. When any lane's window does not hold the
-whole of its next symbol, all four lanes stall in that cycle. The stall
-decision is kept out of the loop. A lane may decide it by comparing its count
-of valid bits with 19 (the longest symbol, an 11-bit escape and its literal)
-and with the bits left in its substream, provided that its window and FIFO
-then hold enough bits for a tile that obeys the encoder rule never to stall.
-Because the lanes stall together, their 16-weight words complete in the same
-cycle and the reorder writes keep their fixed pattern. A tile that obeys the encoder rule of section 2.4 decodes in 256
-cycles without a stall, and any other tile takes 256 cycles plus its stalls.
-
-The lanes change from one tile to the next without a lost cycle. The next
-tile's header is parsed and its first words are loaded into the lane FIFOs
-while the current tile ends, provided that its fetch is complete by then.
+The four lanes advance in lockstep. Each lane flags, one cycle ahead, whether
+its window will still hold 19 bits (the longest symbol, an 11-bit escape and
+its literal) after the present symbol, counted as 19 bits. When any lane's
+flag is low, all four lanes stall in the next cycle, so the stall decision is
+kept out of the loop. Because the lanes stall together, their 16-weight words
+complete in the same cycle and the reorder writes keep their fixed pattern. A
+tile that obeys the lane-supply rule of section 2.4 decodes in 256 cycles
+without a stall, and any other tile takes 256 cycles plus its stalls. With the
+two-entry lane FIFOs first planned, a tile that obeys the rule could still
+stall for 4 cycles, which the present depths remove.
 
 5 Memories
 ==========
@@ -328,7 +364,7 @@ while the current tile ends, provided that its fetch is complete by then.
 Every macro is reached through a wrapper that holds the BIST multiplexer and
 registers the read data, which is valid two clock edges after the address is
 presented. The macros are single-port and have no write mask. The following
-table lists the macros of one engine.
+table lists the macros of one engine, 24 in the block.
 
 .. list-table::
    :header-rows: 1
@@ -404,11 +440,12 @@ mbist    0          0            1
 Each domain has its own active-low reset input (``rst_n`` for clk,
 ``hresetn`` for hclk, ``trst_n`` for tck). The following rules hold:
 
-- Each of ``rst_n`` and ``hresetn`` passes through one reset synchronizer,
-  asserted at once and released on its own clock. Its logic leaves reset at
-  the third rising edge after the input rises, or the fourth when the input
-  rises inside the setup window of the first. In test mode the synchronizer
-  is bypassed and the tester drives the reset.
+- Each of ``rst_n`` and ``hresetn`` passes through one two-flop reset
+  synchronizer, asserted at once and released on its own clock. Its logic is
+  in reset at the first two rising edges after the input rises and leaves
+  reset at the third, or at the fourth when the input rises inside the setup
+  window of the first. In test mode the synchronizer is bypassed and the
+  tester drives the reset.
 - Every engine receives the top's synchronized clk reset and passes it
   through two flops of its own, so the engines leave reset two cycles after
   the top's clk logic.
@@ -483,14 +520,20 @@ table gives what a reset of one domain alone does.
      - ``tdo`` is 0.
      - None. A BIST run goes on to its end and its result stays readable.
 
-The request ports open only when every engine has left reset, at most 8 clk
-cycles after ``rst_n`` rises. After ``rst_n`` rises, clk-domain AHB accesses
+The request ports open only when every engine has left reset. The first six
+rising clk edges after ``rst_n`` rises never accept a request, the eighth and
+later accept one whenever the port's queue has room, and the seventh depends
+on the phase of the release. After ``rst_n`` rises, clk-domain AHB accesses
 end with ERROR until the hclk side sees the clk side running, at most 14 ns
-later, and are served after that. An AHB transfer whose address phase is
-sampled before the fourth rising hclk edge after ``hresetn`` rises is not
-taken. It completes with OKAY, has no effect and a read returns 0. The TAP
-works from the first rising tck edge after ``trst_n`` rises. The resets may be
-asserted and released in any order.
+later, and are served after that.
+
+The AHB slave takes a transfer only when its hclk logic is out of reset. The
+first two rising hclk edges after ``hresetn`` rises never take a transfer, the
+fourth and later always do, and the third depends on the phase of the release.
+A transfer whose address phase falls on an edge that does not take it
+completes with OKAY, has no effect and a read returns 0. The TAP works from
+the first rising tck edge after ``trst_n`` rises. The resets may be asserted
+and released in any order.
 
 6.5 Minimum reset lengths
 -------------------------
@@ -553,10 +596,11 @@ Cycle  Step
 =====  ==================================================================
 
 The limit is 11 cycles, so 3 cycles remain for later pipeline registers. The
-first burst runs from the start to the next 64-byte boundary and cannot pass
-the end of a valid tile, which is at least 9 units long. The second fine-index
-read, when needed, only completes the fetch length and adds no cycle to this
-path. An error tile is not fetched and has no read address.
+RTL takes 10 cycles, as the testbench's latency run measures. The first burst
+runs from the start to the next 64-byte boundary and cannot pass the end of a
+valid tile, which is at least 9 units long. The second fine-index read, when
+needed, only completes the fetch length and adds no cycle to this path. An
+error tile is not fetched and has no read address.
 
 8 Throughput
 ============
@@ -566,26 +610,26 @@ is fetched into the other buffer, so the fetch (memory latency, transfer and
 queueing) must finish within 256 cycles. The testbench models the memory
 controller with a fixed latency of 100 cycles and up to one beat a cycle.
 
-At 3 bits per weight, with header and padding, a tile is about 26 beats. Eight
-engines then need 8 x 26 / 256 = 0.81 beat a cycle, or 104 of the 128 bits a
-cycle of the read channel.
+At 3 bits per weight, with header and padding, a tile is about 26 beats. Six
+engines then need 6 x 26 / 256 = 0.61 beat a cycle, or 78 of the 128 bits a
+cycle of the read channel. The address channel carries at most one burst every
+two cycles, up to two beats a cycle, so it does not limit the rate.
 
 An engine's input buffer takes 64 bits a cycle, so the AXI master paces each
 engine at one 64-byte burst every 8 cycles, and the read channel stays full
-only when two or more engines fetch. If all eight engines fetched in step and
-shared the channel evenly, 8 x 26 = 208 beats after 100 cycles of latency would
-end near cycle 308, and the engines would stay in step at about 27 weights per
-cycle. Oldest-fetch-first issue breaks that symmetry, and the engines settle
-about 256 / 8 = 32 cycles apart. The steady state is confirmed by the
-cycle-level model of fetch and decode (for its result, see model/README.rst).
-Should it fall short, a filling buffer also takes the tile after next when
-both fit in its 2,048 bytes.
+only when two or more engines fetch. Among the engines ready to issue, the
+master takes the burst of the oldest fetch. The cycle-level model of
+fetch, decode and return gives 23.998 to 24.000 weights per cycle with six
+engines, for every start skew tried (0, 8, 32 and 50 cycles), with the six-beat
+fill FIFO and six credits (run 002 of the run records and WDC Reference Model
+and Test Cases, section 4). The few lost cycles fall in the start-up of
+engines that start together.
 
 A return port carries at most 0.75 beat a cycle while its engine decodes,
-because reorder writes take a quarter of the reorder buffer's port. Four ports
-at 32 weights per cycle need 0.5 beat a cycle each, and three need 0.67. The
-block therefore reaches 32 weights per cycle with at least three clusters
-requesting, and the workload uses all four.
+because reorder writes take a quarter of the reorder buffer's port. At 24
+weights per cycle, four ports need 0.375 beat a cycle each and two need 0.75.
+The block therefore reaches its rate with at least two clusters requesting, and
+the workload uses all four.
 
 9 Floorplan
 ===========
@@ -593,8 +637,8 @@ requesting, and the workload uses all four.
 9.1 Engine
 ----------
 
-The engine outline is derived from its macros and its cell area. The macro
-area is given below.
+The engine is wide and low. Its height is set by its macros and the interface
+band, and its width by its cell area. The macro area is given below.
 
 ===============  ===================  =====  ================
 Macro            Size                 Count  Area
@@ -604,29 +648,27 @@ fakeram_256x64   16.72 x 42.0 um      2      1,404.48 um2
 Total                                 4      4,213.44 um2
 ===============  ===================  =====  ================
 
-The cell area is estimated at an average of 0.15 um2 a cell. This figure is an
-estimate for a mix of about one scan flop (SDFHx1, 0.36 um2) to three logic
-cells (0.08 um2 on average), and it is corrected after the first synthesis.
-The 24,000 cells of an engine then take 3,600 um2.
-
 Utilization is the standard-cell area (clock tree, repair buffers and taps
 included, fill and decap excluded) over the core area less the macros,
 measured on the routed layout by the project's own script. The engine may not
 exceed 56% there. Hold buffers at the SRAM inputs, the clock tree and repair
 add 15% to 30% of cell area after the first placement, so the first placement
-starts near 47%. The outline follows in four steps:
+starts near 47%. The outline follows from the synthesized netlist in five
+steps:
 
-1. The free area at 47% is 3,600 / 0.47 = 7,660 um2.
-2. The core area is 7,660 + 4,213 = 11,873 um2.
-3. The macros stand upright and are 84.0 um tall (one 256x128, or two 256x64
+1. The standard-cell area is 5,203 um2. The scan flops that replace the
+   plain flops add 600 um2, and taps and repair buffers are allowed 5% more,
+   so the placed cells take 6,093 um2.
+2. The free area at 47% is 6,093 / 0.47 = 12,964 um2.
+3. The core area is 12,964 + 4,213 = 17,177 um2.
+4. The macros stand upright and are 84.0 um tall (one 256x128, or two 256x64
    stacked). A band of 16 um along the interface edge holds the port
-   registers, so the height is 84.0 + 16.0 = 100 um.
-4. The width is 11,873 / 100 = 118.7 um, rounded up to 120 um.
+   registers, so the height is 100 um, or 100.17 um in whole rows.
+5. The width is 17,177 / 100.17 = 171.5 um in whole sites.
 
-The engine is therefore 120 x 100 um. Its free area is 12,000 - 4,213 =
-7,787 um2, so the first placement is at 3,600 / 7,787 = 46%, and 56% holds on
-the routed layout for a growth of up to 21% (4,360 um2). The outline is
-confirmed on the first routed engine and fixed at RTL freeze.
+The engine is therefore 171.5 x 100.2 um. Its first placement measured 47.0%,
+and 56% holds on the routed layout for a growth of up to 19% (7,261 um2). The
+outline is confirmed on the first routed engine and fixed at RTL freeze.
 
 In R0 the interface edge is the north edge and faces the spine. The macros
 stand flush with the south edge, and their pins, which lie on one long edge,
@@ -643,59 +685,66 @@ face the logic they serve. The following table gives their places.
      - 0.0 to 16.72, stacked
      - Mirrored about the y axis, pins facing east
    * - Fine index
-     - about 68.5 to 85.2
+     - about 91.9 to 108.7
      - R0, pins facing west towards the lookup and the lanes
    * - Reorder buffer
-     - 103.28 to 120.0
+     - 154.8 to 171.5
      - R0, pins facing west towards the packing registers
 
-About 52 um between the input buffers and the fine index hold the lanes, the
-lane FIFOs, the code table and the header parser. About 18 um between the fine
-index and the reorder buffer hold the packing registers and the return
-streamer. The dispatch queue, fetch generator, fill FIFO and port registers sit
-in the 16 um band.
+About 75 um between the input buffers and the fine index hold the lanes, the
+lane FIFOs, the code table and the header parser, which is 62% of the free
+width. About 46 um between the fine index and the reorder buffer hold the
+packing registers and the return streamer. The dispatch queue, fetch
+generator, fill FIFO and port registers sit in the 16 um band.
+
+All signal pins are on the north edge, in three groups from west to east in the
+order of the data flow below them. The fetch and credit pins take 2% to 36% of
+the edge width, the clock, reset, dispatch, configuration, BIST and scan pins
+36% to 64%, and the release, return and slot-status pins 64% to 98%.
 
 9.2 Top
 -------
 
-The top holds the engines in two rows of four. A horizontal spine between the
+The top holds the engines in two rows of three. A horizontal spine between the
 rows holds the scheduler, the coarse index, the AXI master, the return paths
 and the clock trunk. A west column holds the AHB slave, the crossing, the TAP
 and the reset synchronizers. Strips of rows along the north and south edges
 hold the port registers and buffers. The outline follows from the engine's:
 
-1. The width is 35 um of west column, 4 x 120 um of engines, 3 x 10 um of
-   channels and a 5 um east strip, 550 um in all.
-2. The height is a 7.5 um south strip, a 100 um engine row, the 40 um spine,
-   a 100 um engine row and a 7.5 um north strip, 255 um in all.
+1. The width is a 35.0 um west column, two engine steps of 181.5 um (an
+   engine and a 10 um channel, rounded down to whole sites), the last engine
+   of 171.5 um and a 5 um east strip, 574.6 um in all.
+2. The height is a 7.6 um south strip, a 100.2 um engine row, the 40 um
+   spine (40.2 um in whole rows), a 100.2 um engine row and a 7.5 um north
+   strip, 255.7 um in all.
 
-The top is 550 x 255 um (0.140 mm2), a ratio of 2.16. The following table gives
-the engine places.
+The top is 574.6 x 255.7 um (0.147 mm2), a ratio of 2.25. The following table
+gives the engine places.
 
-========  ================  ======  ===========
-Engine    x (um)            y (um)  Orientation
-========  ================  ======  ===========
-E0 to E3  35 + 130e         7.5     R0
-E4 to E7  35 + 130(e - 4)   147.5   MX
-========  ================  ======  ===========
+========  =================  ======  ===========
+Engine    x (um)             y (um)  Orientation
+========  =================  ======  ===========
+E0 to E2  35.0 + 181.5e      7.6     R0
+E3 to E5  35.0 + 181.5(e-3)  148.0   MX
+========  =================  ======  ===========
 
 The north row is mirrored about the x axis, so every engine's interface edge
-faces the spine. Cluster ``c``'s request and return pins lie above engine
-column ``c``. The channels between engines are 10 um wide and hold only
+faces the spine. The channels between engines are 9.99 um wide and hold only
 buffers.
 
 The spine's width is set by wiring. The buses that run its full length are the
 four return paths (4 x 132 wires), the read-data broadcast (about 136) and the
 configuration broadcast (44), about 710 wires, against 833 M4 and 625 M6 tracks
 in 40 um. Each return path is an AND-OR bus along the spine with one pipeline
-register midway, so 4 x 128 wires, not 8 x 128, run along it. Read data is
+register midway, so 4 x 128 wires, not 6 x 128, run along it. Read data is
 registered at the south edge and broadcast along the spine with one register
-stage in each half. Every valid/ready interface that passes a pipeline register
-has a skid buffer or credits. Top signals cross the engine rows on M7, which the
+stage in each half, which serves the western or the eastern engine columns of
+both rows. Every valid/ready interface that passes a pipeline register has a
+skid buffer or credits. Top signals cross the engine rows on M7, which the
 engines leave free.
 
-The top's 17,000 cells take about 2,550 um2, about 6% of the 44,250 um2 outside
-the engines. Its area is set by the engines and the buses, not by its cells.
+The top's placed cells take 7,283 um2, 17% of the 43,830 um2 outside the
+engines. Its area is set by the engines and the buses, not by its cells.
 
 9.3 Pins
 --------
@@ -705,10 +754,13 @@ The pins are placed by edge as follows.
 =====  ================================================================
 Edge   Pins
 =====  ================================================================
-North  Request and return ports, cluster ``c`` above engine column ``c``
-South  AXI read master, ``clk`` and ``rst_n``
-West   AHB-Lite, ``hclk``, ``hresetn``, JTAG, ``scan_en``, ``test_mode``,
-       ``scan_in``, ``scan_out``
+North  Request and return ports. Cluster ``c`` takes quarter ``c`` of the
+       width of the engine array, in cluster order from west to east
+South  AXI read master over 10% to 95% of the edge, ``clk`` and ``rst_n``
+       at 45% to 55%
+West   JTAG (5% to 35% of the edge from its south end), AHB-Lite with
+       ``hclk`` and ``hresetn`` (35% to 60%), ``scan_en``, ``test_mode``,
+       ``scan_in`` and ``scan_out`` (60% to 98%)
 =====  ================================================================
 
 The engine's pins are all on its interface edge, except its supply pins.
@@ -716,17 +768,25 @@ The engine's pins are all on its interface edge, except its supply pins.
 10 Clock structure
 ==================
 
-The ``clk`` pin is on the south edge in the channel between E1 and E2
-(x about 290 um). A trunk runs north through that channel to the spine and
-along the spine to the eight engine clock pins and the top's leaf clusters.
-Each engine has its own tree, with the SRAM clock pins on the register tree.
-The top's flops are balanced to the engines' internal latency, taken from the
-engines' timing views. ``hclk`` and ``tck`` enter on the west edge and have
-small trees in the west column.
+The ``clk`` pin is near the middle of the south edge (x about 258 to 316 um),
+below engine E1. A trunk runs north from it to the spine and along the spine
+to the six engine clock pins and the top's leaf clusters. Each engine has its
+own tree, with the SRAM clock pins on the register tree. The top's flops are
+balanced to the engines' internal latency, taken from the engines' timing
+views. ``hclk`` and ``tck`` enter on the west edge and have small trees in the
+west column.
 
-Clock gates (ICGx1, test enable on ``scan_en``) gate the lanes, the shadow
-copy of the code table and the reorder logic. No multicycle path is used inside
-a clock domain.
+Clock gates (ICGx1, test enable on ``scan_en``) are placed as follows:
+
+- In each engine, 110 gates serve the lane windows, decode stages and packing
+  registers, the lane FIFO entries, the code-table words and the reorder
+  logic.
+- In the top, each of the four return paths has one gate on the head register
+  of its output FIFO. Its enable is ``ret<c>_ready``, or an empty head, so
+  that the late ``ret<c>_ready`` input reaches one gate enable and not 130
+  data multiplexers.
+
+No multicycle path is used inside a clock domain.
 
 11 Power grid and IR drop
 =========================
@@ -734,18 +794,19 @@ a clock domain.
 Both levels have M1 and M2 rails and straps on M5 (vertical) and M6
 (horizontal). The M5 straps also cross the macros' M4 supply bars. The engine's
 supply pins are its M6 straps. The top adds an M8 and M9 mesh over the whole
-block, with via stacks to M6 through M7.
+block, 1.6 um straps at a 10 um pitch, with via stacks to M6 through M7.
 
 Bumps form one array at a 50 um pitch over the block, alternating VDD and VSS,
-so each rail's bumps are 70.7 um apart on the diagonal. Over 550 x 255 um the
-array has 11 columns (x = 25 + 50i) and 5 rows (y = 27.5 + 50j), 55 bumps,
-with VDD where ``i + j`` is even (28 VDD, 27 VSS). Each bump is fed to the
-analysis as its pad footprint on the M9 straps.
+so each rail's bumps are 70.7 um apart on the diagonal. Over 574.6 x 255.7 um
+the array is centred on the outline with 11 columns (x = 37.3 + 50i) and 5
+rows (y = 27.8 + 50j), 55 bumps, with VDD where ``i + j`` is even (28 VDD,
+27 VSS). Each bump is fed to the analysis as its pad footprint on the M9
+straps.
 
 The static IR-drop limit is 3% per rail at 1.25 times full-load power, where
-full load is all eight engines decoding at the sustained rate. Drop scales
-with current, so the limit is 2.4% at full load. The two levels' drops add,
-and the limit is shared as follows.
+full load is all six engines decoding at the sustained rate. Drop scales with
+current, so the limit is 2.4% at full load. The two levels' drops add, and the
+limit is shared as follows.
 
 ======  ==============================  ======================
 Level   Path                            Limit at full load
@@ -754,10 +815,14 @@ Engine  M6 supply pins to the cells     0.3%
 Top     Bumps to the engines' M6 pins   2.1%
 ======  ==============================  ======================
 
-Full load is estimated at about 240 mW, with 3 mW for each 256x64 and 5 mW for
-each 256x128 (128 mW for the 32 macros). This is 1.7 W/mm2 on average. With
-each rail's bumps 70.7 um apart, the top's share needs a dense and wide M8 and
-M9 mesh sized from the bump map. This is the main power-grid risk.
+Full load is estimated as follows. The 24 macros count 3 mW for each 256x64
+and 5 mW for each 256x128, 96 mW in all. The logic is counted at 0.54 uW a
+cell at full activity, the rate of the first estimate, so the 234,000 cells of
+six engines and the top take about 125 mW. Full load is therefore about
+220 mW, or 1.5 W/mm2 on average. With each rail's bumps 70.7 um apart, the
+top's share needs a dense and wide M8 and M9 mesh sized from the bump map.
+This is the main power-grid risk. The figure is an estimate until sign-off's
+power analysis of the workload replaces it.
 
 12 Test
 =======
@@ -765,10 +830,11 @@ M9 mesh sized from the bump map. This is the main power-grid risk.
 12.1 Scan
 ---------
 
-Each engine has 6 scan chains and the top has 8. Chains are stitched by
-placement after the first global placement, and each chain is within 10% of
-its level's mean length. Engine ``e``'s chain ``k`` is on ``scan_in`` and
-``scan_out`` port ``6e + k`` (0 to 47), and the top's chains on ports 48 to 55.
+Each engine has 6 scan chains and the top has 8, 44 in all. Chains are
+stitched by placement after the first global placement, and each chain is
+within 10% of its level's mean length. Engine ``e``'s chain ``k`` is on
+``scan_in`` and ``scan_out`` port ``6e + k`` (0 to 35), and the top's chains
+on ports 36 to 43.
 
 Every engine chain ends in a lockup latch before its scan output, because it
 leaves the partition. A top chain that changes between clk and hclk passes
@@ -777,73 +843,20 @@ low and takes the clock of the flop before it. The reset synchronizer flops and
 the TAP are not on chains, and no chain ends on the first stage of a
 synchronizer.
 
-The expected chain lengths are derived from the following flop estimates,
-which are corrected after the first synthesis.
+The chain lengths follow from the flops that the scan swap places on chains,
+as given below.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 40
+=======  =============  ======  ===========  ===============
+Level    Chained flops  Chains  Mean length  Allowed range
+=======  =============  ======  ===========  ===============
+Engine   8,224          6       1,371        1,234 to 1,508
+Top      9,844          8       1,231        1,108 to 1,353
+=======  =============  ======  ===========  ===============
 
-   * - Engine unit
-     - Flops
-     - Basis
-   * - Port registers
-     - 410
-     - Every engine input and output
-   * - Dispatch queue, lookup, fetch generator
-     - 560
-     - 4 x 54-bit entries, gather word, addresses
-   * - Fill FIFO and lane FIFOs
-     - 1,060
-     - 4 x 128 and 4 x 2 x 64 bits
-   * - Header parser and lanes
-     - 920
-     - Lengths, starts, windows, decode stage
-   * - Packing registers
-     - 1,020
-     - 4 lanes x 2 x 128 bits
-   * - Code table
-     - 1,470
-     - 2 x (11 x 19 + 15 + 64 x 8 bits)
-   * - Reorder, streamer, BIST, control
-     - 540
-     - Slot pointers, read pipeline, March state
-   * - Engine total
-     - about 6,000
-     - 6 chains of about 1,000 (900 to 1,100)
-
-The top's estimate is given in the same way.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 40
-
-   * - Top unit
-     - Flops
-     - Basis
-   * - Coarse index
-     - 2,620
-     - 64 x (28 + 1 + 12 bits)
-   * - Return paths
-     - 3,200
-     - 4 x 132 bits x about 6 stages and entries
-   * - AXI master
-     - 1,100
-     - Read register, broadcast stages, skid buffer, AR side
-   * - Request ports, scheduler, order queues
-     - 600
-     - Queues, dispatch register, 4 x 16 x 5 bits
-   * - AHB slave, crossing, status
-     - 480
-     - Address, data, handshake, configuration broadcast
-   * - Top total
-     - about 8,000
-     - 8 chains of about 1,000 (900 to 1,100)
-
-Both levels thus have chains of about 1,000 flops, and a scan load takes about
-1,000 shift cycles, 10 us at 100 MHz. In shift, clk and hclk run in phase at
-100 MHz from the tester and ``test_mode`` bypasses the reset synchronizers.
-Launch-off-capture runs at 1.0 GHz with ``scan_en`` low.
+A scan load takes about 1,371 shift cycles, 13.7 us at 100 MHz. In shift, clk
+and hclk run in phase at 100 MHz from the tester and ``test_mode`` bypasses
+the reset synchronizers. Launch-off-capture runs at 1.0 GHz with ``scan_en``
+low.
 
 12.2 TAP
 --------
@@ -855,15 +868,18 @@ and data registers are given in WDC Interface, section 5.
 ----------------
 
 Each engine runs March C- on its four macros in parallel at 1.0 GHz, with
-solid backgrounds of all zeros and all ones. March C- makes 10 operations a
-word, 2,560 a macro, so a run takes about 2.6 us. The sequence is:
+solid backgrounds of all zeros and all ones, so all 24 macros are tested at
+once. March C- makes 10 operations a word, 2,560 a macro, so a run takes about
+2.6 us. The sequence is:
 
 1. The MBIST_CTRL start bit rises. Its rising edge, after the synchronizer,
    closes the request ports and sets ``index_invalid`` and ``bist_busy``. It
    clears ``bist_done`` and masks the done bits of MBIST_STATUS.
-2. Accepted tiles are decoded and returned as usual. When the request queues,
-   the dispatch pipeline, every engine (``sts_idle``) and every return path
-   are empty, the top pulses ``bist_start`` to every engine.
+2. Accepted tiles are decoded and returned as usual. The top decides the
+   drain from its own state (section 3.1). When the request queues, the
+   arbitration and dispatch registers, the order queues and the return paths
+   are empty and every engine reports ``sts_idle``, the top pulses
+   ``bist_start`` to every engine.
 3. When every engine reports ``bist_done``, the request ports reopen,
    ``bist_busy`` falls and ``bist_done`` is set. The fail bits are then valid.
 
@@ -880,7 +896,7 @@ the registers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 14 16 36
+   :widths: 30 12 22 36
 
    * - Ports
      - Clock
@@ -893,7 +909,7 @@ the registers.
    * - ``ret<c>_*``
      - clk
      - 0.5 ns, 0.5 ns
-     - Distant compute tiles
+     - Distant compute tiles. ``ret<c>_ready`` ends at a clock-gate enable
    * - ``m_axi_*``
      - clk
      - 0.4 ns, 0.4 ns
@@ -911,9 +927,10 @@ the registers.
      - 5 ns
      - Launched on the falling edge, so 5 ns remain inside
    * - ``scan_in``, ``scan_out``
-     - clk, hclk
-     - 4 ns, 4 ns
-     - Shift mode only, against the clock of the chain's end
+     - clk
+     - 4 ns, 4 ns in shift. 0.2 ns, 0.2 ns in func, capture and mbist
+     - 20% of the clk period outside shift, where the chain ends still reach
+       the ports through their lockup latches
    * - ``scan_en``, ``test_mode``, ``trst_n``
      -
      - none
@@ -921,9 +938,9 @@ the registers.
 
 Every functional output of the top is driven by a flop, ``m_axi_rready``
 included. Every path between clock domains ends in a two-flop synchronizer or
-in a register qualified by one, and is bounded to 1.0 ns with no hold check. The raw reset
-inputs are bounded in the same way. SLVT cells are at most 25% of each level's
-cells.
+in a register qualified by one, and is bounded to 1.0 ns with no hold check.
+The raw reset inputs are bounded in the same way. SLVT cells are at most 25%
+of each level's cells.
 
 14 Sign-off
 ===========
@@ -939,7 +956,9 @@ specification:
 
 - ``FIGURE weights_per_cycle``, printed by the workload run, is the number of
   weights out of all engines over a steady-state window of whole tiles,
-  divided by the window's cycles. It is held at 32 or more.
+  divided by the window's cycles. The limits hold it at 32 or more, which
+  assumes eight engines. Six engines reach at most 24, so this goal stays
+  open and is listed as a miss with that reason.
 - ``FIGURE request_latency_cycles`` is the largest uncontended latency from an
   accepted request to ``m_axi_arvalid``. It is held at 11 or less.
 
@@ -949,8 +968,8 @@ command does not measure them:
 - routed engine utilization of at most 56% (section 9.1),
 - SLVT share of at most 25% per level,
 - chain balance within 10% of each level's mean,
-- scan shift simulation through every chain on the final netlists,
-- memory BIST pass for each of the 32 macros in simulation of the final
+- scan shift simulation through all 44 chains on the final netlists,
+- memory BIST pass for each of the 24 macros in simulation of the final
   netlist,
 - a four-state simulation in which no control output is unknown after reset,
 - flat timing across the hierarchy in every mode at both corners.
