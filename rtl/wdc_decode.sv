@@ -60,6 +60,7 @@ module wdc_decode
   logic                  ctx_raw_q    [2];
   logic [3:0][15:0]      ctx_length_q [2];
   logic [3:0][7:0]       ctx_start_q  [2];
+  logic [7:0]            ctx_words_q  [2];
   logic                  ctx_err_q    [2];
   logic [1:0]            waiting;
   logic [1:0]            preload;
@@ -135,17 +136,20 @@ module wdc_decode
   logic [1:0][63:0]      ib_rdata;
   logic [1:0]            ib_ce_q;
   logic [1:0][7:0]       ib_addr_q;
+  logic [1:0][7:0]       issue_addr;
+  logic [1:0]            issue_fetched;
   logic [1:0]            hdr_issue;
   logic [1:0]            lane_issue;
   logic [1:0]            run_port;
   logic [1:0]            preload_port;
   logic [1:0]            run_issue;
   logic [1:0]            preload_issue;
-  logic [1:0]            tag_valid_q [3];
-  logic [1:0]            tag_hdr_q   [3];
-  logic [1:0]            tag_word_q  [3];
-  logic [1:0]            tag_next_q  [3];
-  logic [1:0][1:0]       tag_lane_q  [3];
+  logic [1:0]            tag_valid_q   [3];
+  logic [1:0]            tag_hdr_q     [3];
+  logic [1:0]            tag_word_q    [3];
+  logic [1:0]            tag_next_q    [3];
+  logic [1:0][1:0]       tag_lane_q    [3];
+  logic [1:0]            tag_fetched_q [3];
   logic [1:0]            tag_kill;
   logic [3:0][7:0]       cur_addr;
   logic [3:0]            cur_want;
@@ -262,12 +266,14 @@ module wdc_decode
         ctx_raw_q[b]    <= 1'b0;
         ctx_length_q[b] <= '0;
         ctx_start_q[b]  <= '0;
+        ctx_words_q[b]  <= '0;
         ctx_err_q[b]    <= 1'b0;
       end else begin
         if (par_start && (job_buf == 1'(b))) begin
           ctx_state_q[b] <= CTX_HEADER;
           ctx_slot_q[b]  <= job_slot;
           ctx_tsel_q[b]  <= job_tsel;
+          ctx_words_q[b] <= {job_units, 1'b0};
         end else if (par_done && (par_buf_q == 1'(b))) begin
           ctx_state_q[b] <= CTX_PARSED;
         end else if (next_start && (cand == 1'(b))) begin
@@ -482,11 +488,14 @@ module wdc_decode
     end
   end
 
+  // A lane reads ahead past its substream. A word beyond the
+  // fetched length was never written, so it enters the FIFO as
+  // zero padding and can't steer the window's length compare.
   always_comb begin
     cur_push  = '0;
     next_push = '0;
-    cur_data  = ib_rdata[0];
-    next_data = ib_rdata[0];
+    cur_data  = '0;
+    next_data = '0;
     for (int b = 0; b < 2; b++) begin
       for (int k = 0; k < 4; k++) begin
         if (tag_valid_q[2][b] && !tag_hdr_q[2][b] && (tag_lane_q[2][b] == 2'(k))) begin
@@ -495,11 +504,24 @@ module wdc_decode
         end
       end
       if (tag_valid_q[2][b] && !tag_hdr_q[2][b] && !tag_next_q[2][b]) begin
-        cur_data = ib_rdata[b];
+        cur_data = ib_rdata[b] & {64{tag_fetched_q[2][b]}};
       end
       if (tag_valid_q[2][b] && !tag_hdr_q[2][b] && tag_next_q[2][b]) begin
-        next_data = ib_rdata[b];
+        next_data = ib_rdata[b] & {64{tag_fetched_q[2][b]}};
       end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      if (hdr_issue[b]) begin
+        issue_addr[b] = par_rd_addr;
+      end else if (run_port[b]) begin
+        issue_addr[b] = cur_addr[phase_q];
+      end else begin
+        issue_addr[b] = next_addr[phase_q];
+      end
+      issue_fetched[b] = (issue_addr[b] < ctx_words_q[b]);
     end
   end
 
@@ -509,14 +531,8 @@ module wdc_decode
         ib_ce_q[b]   <= 1'b0;
         ib_addr_q[b] <= '0;
       end else begin
-        ib_ce_q[b] <= hdr_issue[b] || lane_issue[b];
-        if (hdr_issue[b]) begin
-          ib_addr_q[b] <= par_rd_addr;
-        end else if (run_port[b]) begin
-          ib_addr_q[b] <= cur_addr[phase_q];
-        end else begin
-          ib_addr_q[b] <= next_addr[phase_q];
-        end
+        ib_ce_q[b]   <= hdr_issue[b] || lane_issue[b];
+        ib_addr_q[b] <= issue_addr[b];
       end
     end
   end
@@ -526,24 +542,27 @@ module wdc_decode
     for (int b = 0; b < 2; b++) begin
       if (reset || tag_kill[b]) begin
         for (int t = 0; t < 3; t++) begin
-          tag_valid_q[t][b] <= 1'b0;
-          tag_hdr_q[t][b]   <= 1'b0;
-          tag_word_q[t][b]  <= 1'b0;
-          tag_next_q[t][b]  <= 1'b0;
-          tag_lane_q[t][b]  <= '0;
+          tag_valid_q[t][b]   <= 1'b0;
+          tag_hdr_q[t][b]     <= 1'b0;
+          tag_word_q[t][b]    <= 1'b0;
+          tag_next_q[t][b]    <= 1'b0;
+          tag_lane_q[t][b]    <= '0;
+          tag_fetched_q[t][b] <= 1'b0;
         end
       end else begin
-        tag_valid_q[0][b] <= hdr_issue[b] || lane_issue[b];
-        tag_hdr_q[0][b]   <= hdr_issue[b];
-        tag_word_q[0][b]  <= par_rd_addr[0];
-        tag_next_q[0][b]  <= preload_port[b];
-        tag_lane_q[0][b]  <= phase_q;
+        tag_valid_q[0][b]   <= hdr_issue[b] || lane_issue[b];
+        tag_hdr_q[0][b]     <= hdr_issue[b];
+        tag_word_q[0][b]    <= par_rd_addr[0];
+        tag_next_q[0][b]    <= preload_port[b];
+        tag_lane_q[0][b]    <= phase_q;
+        tag_fetched_q[0][b] <= issue_fetched[b];
         for (int t = 1; t < 3; t++) begin
-          tag_valid_q[t][b] <= tag_valid_q[t-1][b];
-          tag_hdr_q[t][b]   <= tag_hdr_q[t-1][b];
-          tag_word_q[t][b]  <= tag_word_q[t-1][b];
-          tag_next_q[t][b]  <= tag_next_q[t-1][b];
-          tag_lane_q[t][b]  <= tag_lane_q[t-1][b];
+          tag_valid_q[t][b]   <= tag_valid_q[t-1][b];
+          tag_hdr_q[t][b]     <= tag_hdr_q[t-1][b];
+          tag_word_q[t][b]    <= tag_word_q[t-1][b];
+          tag_next_q[t][b]    <= tag_next_q[t-1][b];
+          tag_lane_q[t][b]    <= tag_lane_q[t-1][b];
+          tag_fetched_q[t][b] <= tag_fetched_q[t-1][b];
         end
       end
     end
