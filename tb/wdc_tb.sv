@@ -617,6 +617,9 @@ module wdc_tb;
     trst_n = 1'b1;
   endtask
 
+  // Branches still running, one counter for each fork in the bench
+  int branches_left [8];
+
   // Every reset at its minimum length from a random state, tck stopped.
   // The resets start high and fall, so that a clear which acts on the
   // falling edge in simulation also acts with tck stopped.
@@ -625,6 +628,7 @@ module wdc_tb;
     hresetn = 1'b0;
     trst_n  = 1'b0;
     clocks_running = 1;
+    branches_left[0] = 3;
     fork
       begin
         repeat (RESET_CLK_CYCLES) @(negedge clk);
@@ -632,17 +636,21 @@ module wdc_tb;
         rst_n = 1'b1;
         rst_n_rise_time  = $realtime;
         rst_n_rise_cycle = scoreboard.cycle;
+        branches_left[0]--;
       end
       begin
         repeat (RESET_HCLK_CYCLES) @(negedge hclk);
         hresetn = 1'b1;
         hresetn_rise_time = $realtime;
+        branches_left[0]--;
       end
       begin
         #(RESET_TCK_TIME);
         trst_n = 1'b1;
+        branches_left[0]--;
       end
-    join
+    join_none
+    wait (branches_left[0] == 0);
     memory.checking = 1;
     ahb.checking    = 1;
     find_engines();
@@ -964,34 +972,40 @@ module wdc_tb;
   endtask
 
   // hresetn alone while the index is rewritten and status is read
+  // Locals of reset_hclk_in_traffic, static because forked branches read them
+  int          reset_hclk_in_traffic_delay;
+  logic [31:0] reset_hclk_in_traffic_data;
+  int          reset_hclk_in_traffic_outcome;
+
   task automatic reset_hclk_in_traffic();
-    int          delay;
-    logic [31:0] data;
-    int          outcome;
     background_traffic(12);
-    delay = 100 + $urandom_range(400);
+    reset_hclk_in_traffic_delay = 100 + $urandom_range(400);
+    branches_left[1] = 2;
     fork
       begin
         for (int pass = 0; pass < 8 && hresetn !== 1'b0; pass++) begin
           foreach (reset_tiles[index]) begin
             for (int word = reset_tiles[index] / 8 * 4; word < reset_tiles[index] / 8 * 4 + 4; word++) begin
-              ahb.write_word(ADDRESS_FINE + 4 * word, fine_value[word], outcome);
+              ahb.write_word(ADDRESS_FINE + 4 * word, fine_value[word], reset_hclk_in_traffic_outcome);
               if (hresetn === 1'b0)
                 break;
             end
             if (hresetn === 1'b0)
               break;
-            ahb.read_word(ADDRESS_STATUS, data, outcome);
+            ahb.read_word(ADDRESS_STATUS, reset_hclk_in_traffic_data, reset_hclk_in_traffic_outcome);
             if (hresetn === 1'b0)
               break;
           end
         end
+        branches_left[1]--;
       end
       begin
-        wait_clk(delay);
+        wait_clk(reset_hclk_in_traffic_delay);
         pulse_hresetn(RESET_HCLK_CYCLES);
+        branches_left[1]--;
       end
-    join
+    join_none
+    wait (branches_left[1] == 0);
     check_access_after_hresetn("resets hresetn in traffic");
     write_fine_groups(reset_tiles);
     wait_drain("resets hresetn in traffic");
@@ -1014,47 +1028,56 @@ module wdc_tb;
   endfunction
 
   // hresetn in each clk cycle of a BASE write: the write is whole or dropped
+  // Locals of hresetn_in_each_cycle, static because forked branches read them
+  int          hresetn_in_each_cycle_neighbours [3];
+  int          hresetn_in_each_cycle_group;
+  logic [31:0] hresetn_in_each_cycle_old_value;
+  logic [31:0] hresetn_in_each_cycle_new_value;
+  logic [31:0] hresetn_in_each_cycle_data;
+  int          hresetn_in_each_cycle_outcome;
+  int          hresetn_in_each_cycle_after_outcome;
+  int          hresetn_in_each_cycle_step;
+
   task automatic hresetn_in_each_cycle();
-    int          neighbours [3];
-    int          group;
-    logic [31:0] old_value;
-    logic [31:0] new_value;
-    logic [31:0] data;
-    int          outcome;
-    int          after_outcome;
-    group = free_group();
-    neighbours = '{GROUPS - 1, 1, GROUPS - group};
-    for (int step = 0; step < CROSSING_STEPS; step++) begin
-      old_value     = design_base[group];
-      new_value     = {4'h0, 24'(step + 1), 4'h0} ^ {old_value[31:4], 4'h0};
-      outcome       = -1;
-      after_outcome = -1;
-      data          = '1;
+    hresetn_in_each_cycle_group = free_group();
+    hresetn_in_each_cycle_neighbours = '{GROUPS - 1, 1, GROUPS - hresetn_in_each_cycle_group};
+    for (hresetn_in_each_cycle_step = 0; hresetn_in_each_cycle_step < CROSSING_STEPS; hresetn_in_each_cycle_step++) begin
+      hresetn_in_each_cycle_old_value     = design_base[hresetn_in_each_cycle_group];
+      hresetn_in_each_cycle_new_value     = {4'h0, 24'(hresetn_in_each_cycle_step + 1), 4'h0} ^ {hresetn_in_each_cycle_old_value[31:4], 4'h0};
+      hresetn_in_each_cycle_outcome       = -1;
+      hresetn_in_each_cycle_after_outcome = -1;
+      hresetn_in_each_cycle_data          = '1;
+      branches_left[2] = 2;
       fork
-        ahb.write_word(ADDRESS_BASE + 4 * group, new_value, outcome);
         begin
-          wait_clk(step);
-          pulse_hresetn(RESET_HCLK_CYCLES);
-          ahb.read_word(ADDRESS_BASE + 4 * group, data, after_outcome);
+          ahb.write_word(ADDRESS_BASE + 4 * hresetn_in_each_cycle_group, hresetn_in_each_cycle_new_value, hresetn_in_each_cycle_outcome);
+          branches_left[2]--;
         end
-      join
-      if (after_outcome != 0 || data != 32'h0)
-        fail($sformatf("resets: BASE read in the first cycle after hresetn (cycle %0d) gives outcome %0d, %08h",
-                       step, after_outcome, data));
+        begin
+          wait_clk(hresetn_in_each_cycle_step);
+          pulse_hresetn(RESET_HCLK_CYCLES);
+          ahb.read_word(ADDRESS_BASE + 4 * hresetn_in_each_cycle_group, hresetn_in_each_cycle_data, hresetn_in_each_cycle_after_outcome);
+          branches_left[2]--;
+        end
+      join_none
+      wait (branches_left[2] == 0);
+      if (hresetn_in_each_cycle_after_outcome != 0 || hresetn_in_each_cycle_data != 32'h0)
+        fail($sformatf("resets: BASE read in the first cycle after hresetn (cycle %0d) gives hresetn_in_each_cycle_outcome %0d, %08h",
+                       hresetn_in_each_cycle_step, hresetn_in_each_cycle_after_outcome, hresetn_in_each_cycle_data));
       reset_guard();
-      ahb.read_okay(ADDRESS_BASE + 4 * group, data);
-      if (data != old_value && data != new_value)
+      ahb.read_okay(ADDRESS_BASE + 4 * hresetn_in_each_cycle_group, hresetn_in_each_cycle_data);
+      if (hresetn_in_each_cycle_data != hresetn_in_each_cycle_old_value && hresetn_in_each_cycle_data != hresetn_in_each_cycle_new_value)
         fail($sformatf("resets: BASE[%0d] reads %08h after hresetn in cycle %0d, neither %08h nor %08h",
-                       group, data, step, old_value, new_value));
-      if (outcome == 0 && data != new_value)
-        fail($sformatf("resets: write acknowledged before hresetn in cycle %0d was lost", step));
-      design_base[group] = data;
-      foreach (neighbours[index]) begin
+                       hresetn_in_each_cycle_group, hresetn_in_each_cycle_data, hresetn_in_each_cycle_step, hresetn_in_each_cycle_old_value, hresetn_in_each_cycle_new_value));
+      if (hresetn_in_each_cycle_outcome == 0 && hresetn_in_each_cycle_data != hresetn_in_each_cycle_new_value)
+        fail($sformatf("resets: write acknowledged before hresetn in cycle %0d was lost", hresetn_in_each_cycle_step));
+      design_base[hresetn_in_each_cycle_group] = hresetn_in_each_cycle_data;
+      foreach (hresetn_in_each_cycle_neighbours[index]) begin
         int other;
-        other = (group + neighbours[index]) % GROUPS;
-        ahb.read_okay(ADDRESS_BASE + 4 * other, data);
-        if (data != (design_base[other] & 32'hFFFF_FFF1))
-          fail($sformatf("resets: BASE[%0d] changed to %08h by hresetn in cycle %0d", other, data, step));
+        other = (hresetn_in_each_cycle_group + hresetn_in_each_cycle_neighbours[index]) % GROUPS;
+        ahb.read_okay(ADDRESS_BASE + 4 * other, hresetn_in_each_cycle_data);
+        if (hresetn_in_each_cycle_data != (design_base[other] & 32'hFFFF_FFF1))
+          fail($sformatf("resets: BASE[%0d] changed to %08h by hresetn in cycle %0d", other, hresetn_in_each_cycle_data, hresetn_in_each_cycle_step));
       end
     end
   endtask
@@ -1063,61 +1086,72 @@ module wdc_tb;
   // The hclk side may see the clk side running before 14 ns have passed,
   // so an access in the first cycle after rst_n ends with ERROR and no
   // effect, or with OKAY and its effect.
+  // Locals of rst_n_in_each_cycle, static because forked branches read them
+  int          rst_n_in_each_cycle_early_okay;
+  int          rst_n_in_each_cycle_group;
+  logic [31:0] rst_n_in_each_cycle_new_value;
+  logic [31:0] rst_n_in_each_cycle_data;
+  int          rst_n_in_each_cycle_outcome;
+  int          rst_n_in_each_cycle_after_outcome;
+  int          rst_n_in_each_cycle_step;
+
   task automatic rst_n_in_each_cycle();
-    int          early_okay;
-    int          group;
-    logic [31:0] new_value;
-    logic [31:0] data;
-    int          outcome;
-    int          after_outcome;
-    group = free_group();
-    early_okay = 0;
-    for (int step = 0; step < CROSSING_STEPS; step++) begin
-      new_value     = {4'h1, 24'(step + 1), 4'h0};
-      outcome       = -1;
-      after_outcome = -1;
+    rst_n_in_each_cycle_group = free_group();
+    rst_n_in_each_cycle_early_okay = 0;
+    for (rst_n_in_each_cycle_step = 0; rst_n_in_each_cycle_step < CROSSING_STEPS; rst_n_in_each_cycle_step++) begin
+      rst_n_in_each_cycle_new_value     = {4'h1, 24'(rst_n_in_each_cycle_step + 1), 4'h0};
+      rst_n_in_each_cycle_outcome       = -1;
+      rst_n_in_each_cycle_after_outcome = -1;
+      branches_left[3] = 2;
       fork
-        ahb.write_word(ADDRESS_BASE + 4 * group, new_value, outcome);
         begin
-          wait_clk(step);
-          pulse_rst_n(RESET_CLK_CYCLES);
-          ahb.write_word(ADDRESS_BASE + 4 * group, {~new_value[31:4], 4'h0}, after_outcome);
+          ahb.write_word(ADDRESS_BASE + 4 * rst_n_in_each_cycle_group, rst_n_in_each_cycle_new_value, rst_n_in_each_cycle_outcome);
+          branches_left[3]--;
         end
-      join
-      if (outcome < 0)
-        fail($sformatf("resets: AHB write did not end around rst_n in cycle %0d", step));
-      if (after_outcome != 0 && after_outcome != 1)
+        begin
+          wait_clk(rst_n_in_each_cycle_step);
+          pulse_rst_n(RESET_CLK_CYCLES);
+          ahb.write_word(ADDRESS_BASE + 4 * rst_n_in_each_cycle_group, {~rst_n_in_each_cycle_new_value[31:4], 4'h0}, rst_n_in_each_cycle_after_outcome);
+          branches_left[3]--;
+        end
+      join_none
+      wait (branches_left[3] == 0);
+      if (rst_n_in_each_cycle_outcome < 0)
+        fail($sformatf("resets: AHB write did not end around rst_n in cycle %0d", rst_n_in_each_cycle_step));
+      if (rst_n_in_each_cycle_after_outcome != 0 && rst_n_in_each_cycle_after_outcome != 1)
         fail($sformatf("resets: write in the first cycle after rst_n (cycle %0d) ended with %0d",
-                       step, after_outcome));
+                       rst_n_in_each_cycle_step, rst_n_in_each_cycle_after_outcome));
       reset_guard();
-      ahb.read_okay(ADDRESS_BASE + 4 * group, data);
-      if (after_outcome == 1 && data != 32'h0)
+      ahb.read_okay(ADDRESS_BASE + 4 * rst_n_in_each_cycle_group, rst_n_in_each_cycle_data);
+      if (rst_n_in_each_cycle_after_outcome == 1 && rst_n_in_each_cycle_data != 32'h0)
         fail($sformatf("resets: BASE[%0d] reads %08h after rst_n in cycle %0d and an ERROR write, not its reset value",
-                       group, data, step));
-      if (after_outcome == 0 && data != {~new_value[31:4], 4'h0})
+                       rst_n_in_each_cycle_group, rst_n_in_each_cycle_data, rst_n_in_each_cycle_step));
+      if (rst_n_in_each_cycle_after_outcome == 0 && rst_n_in_each_cycle_data != {~rst_n_in_each_cycle_new_value[31:4], 4'h0})
         fail($sformatf("resets: BASE[%0d] reads %08h after an OKAY write in the first cycle after rst_n (cycle %0d)",
-                       group, data, step));
-      if (after_outcome == 0)
-        early_okay++;
-      if (after_outcome == 0)
-        design_base[group] = data;
-      write_register(ADDRESS_BASE + 4 * group, new_value, 1);
-      ahb.read_okay(ADDRESS_BASE + 4 * group, data);
-      if (data != new_value)
-        fail($sformatf("resets: BASE[%0d] reads %08h after a write once rst_n ended", group, data));
+                       rst_n_in_each_cycle_group, rst_n_in_each_cycle_data, rst_n_in_each_cycle_step));
+      if (rst_n_in_each_cycle_after_outcome == 0)
+        rst_n_in_each_cycle_early_okay++;
+      if (rst_n_in_each_cycle_after_outcome == 0)
+        design_base[rst_n_in_each_cycle_group] = rst_n_in_each_cycle_data;
+      write_register(ADDRESS_BASE + 4 * rst_n_in_each_cycle_group, rst_n_in_each_cycle_new_value, 1);
+      ahb.read_okay(ADDRESS_BASE + 4 * rst_n_in_each_cycle_group, rst_n_in_each_cycle_data);
+      if (rst_n_in_each_cycle_data != rst_n_in_each_cycle_new_value)
+        fail($sformatf("resets: BASE[%0d] reads %08h after a write once rst_n ended", rst_n_in_each_cycle_group, rst_n_in_each_cycle_data));
     end
     clear_design_copy();
-    design_base[group] = new_value;
+    design_base[rst_n_in_each_cycle_group] = rst_n_in_each_cycle_new_value;
     check_coarse_index("resets after rst_n");
     note($sformatf("resets: %0d of %0d writes in the first cycle after rst_n ended with OKAY",
-                   early_okay, CROSSING_STEPS));
+                   rst_n_in_each_cycle_early_okay, CROSSING_STEPS));
   endtask
 
+  // Locals of run_resets, static because forked branches read them
+  logic [31:0] run_resets_data;
+  int          run_resets_outcome;
+  logic [63:0] run_resets_captured;
+  bit          run_resets_unused;
+
   task automatic run_resets();
-    logic [31:0] data;
-    int          outcome;
-    logic [63:0] captured;
-    bit          unused;
 
     load_case(case_name);
     for (int index = 0; index < 12; index++)
@@ -1133,18 +1167,24 @@ module wdc_tb;
 
     // rst_n alone
     rst_n_in_each_cycle();
+    branches_left[4] = 2;
     fork
-      pulse_rst_n(200);
+      begin
+        pulse_rst_n(200);
+        branches_left[4]--;
+      end
       begin
         wait_clk(60);
-        ahb.read_word(ADDRESS_BASE, data, outcome);
-        if (outcome != 1)
+        ahb.read_word(ADDRESS_BASE, run_resets_data, run_resets_outcome);
+        if (run_resets_outcome != 1)
           fail("resets: BASE access during rst_n not answered with ERROR");
-        ahb.read_okay(ADDRESS_ID, data);
-        if (data != AHB_ID_VALUE)
+        ahb.read_okay(ADDRESS_ID, run_resets_data);
+        if (run_resets_data != AHB_ID_VALUE)
           fail("resets: ID not served during rst_n");
+        branches_left[4]--;
       end
-    join
+    join_none
+    wait (branches_left[4] == 0);
     check_status_after_reset("resets long rst_n");
 
     // rst_n in mid-traffic, a request held through its end
@@ -1152,15 +1192,21 @@ module wdc_tb;
     background_traffic(8);
     wait_clk(300 + $urandom_range(300));
     requests.paused[0] = 1;
+    branches_left[5] = 2;
     fork
-      pulse_rst_n(RESET_CLK_CYCLES);
+      begin
+        pulse_rst_n(RESET_CLK_CYCLES);
+        branches_left[5]--;
+      end
       begin
         wait_clk(2);
         scoreboard.ignore_next[0]++;
         request(0, reset_tiles[0]);
         requests.paused[0] = 0;
+        branches_left[5]--;
       end
-    join
+    join_none
+    wait (branches_left[5] == 0);
     while (scoreboard.accepted[0] == 0 || scoreboard.last_accept_cycle[0] <= rst_n_rise_cycle) begin
       @(posedge clk);
       if (scoreboard.cycle > rst_n_rise_cycle + 100)
@@ -1172,9 +1218,9 @@ module wdc_tb;
     wait_drain("resets request after rst_n");
 
     // The tile taken with the cleared index may have set tile_error_seen
-    read_status(data);
-    if ((data & ~32'h0000_0100) != {8'h00, engine_mask, 16'h0001})
-      fail($sformatf("resets: STATUS reads %08h after rst_n in traffic", data));
+    read_status(run_resets_data);
+    if ((run_resets_data & ~32'h0000_0100) != {8'h00, engine_mask, 16'h0001})
+      fail($sformatf("resets: STATUS reads %08h after rst_n in traffic", run_resets_data));
     configure(reset_tiles);
     background_traffic(6);
     wait_drain("resets after rst_n");
@@ -1186,33 +1232,44 @@ module wdc_tb;
     jtag.reset_by_tms();
     background_traffic(6);
     wait_clk(200);
-    jtag.step(1'b1, 1'b0, unused);
-    jtag.step(1'b0, 1'b0, unused);
+    jtag.step(1'b1, 1'b0, run_resets_unused);
+    jtag.step(1'b0, 1'b0, run_resets_unused);
     for (int index = 0; index < 12; index++)
-      jtag.step(1'b0, 1'b0, unused);
+      jtag.step(1'b0, 1'b0, run_resets_unused);
     pulse_trst_n();
-    jtag.step(1'b0, 1'b0, unused);
-    jtag.shift_data(32, 64'h0, captured);
-    if (captured[31:0] != JTAG_IDCODE)
-      fail($sformatf("resets: IDCODE %08h in the first cycles after trst_n", captured[31:0]));
+    jtag.step(1'b0, 1'b0, run_resets_unused);
+    jtag.shift_data(32, 64'h0, run_resets_captured);
+    if (run_resets_captured[31:0] != JTAG_IDCODE)
+      fail($sformatf("resets: IDCODE %08h in the first cycles after trst_n", run_resets_captured[31:0]));
     wait_drain("resets trst_n in traffic");
     note("resets: trst_n alone done");
 
     // All three together at their minimum lengths in mid-traffic
     background_traffic(8);
     wait_clk(250 + $urandom_range(200));
+    branches_left[6] = 3;
     fork
-      pulse_rst_n(RESET_CLK_CYCLES);
-      pulse_hresetn(RESET_HCLK_CYCLES);
-      pulse_trst_n();
-    join
+      begin
+        pulse_rst_n(RESET_CLK_CYCLES);
+        branches_left[6]--;
+      end
+      begin
+        pulse_hresetn(RESET_HCLK_CYCLES);
+        branches_left[6]--;
+      end
+      begin
+        pulse_trst_n();
+        branches_left[6]--;
+      end
+    join_none
+    wait (branches_left[6] == 0);
     wait_drain("resets together");
     check_status_after_reset("resets together");
     configure(reset_tiles);
     jtag.reset_by_tms();
-    jtag.shift_data(32, 64'h0, captured);
-    if (captured[31:0] != JTAG_IDCODE)
-      fail($sformatf("resets: IDCODE %08h after all resets", captured[31:0]));
+    jtag.shift_data(32, 64'h0, run_resets_captured);
+    if (run_resets_captured[31:0] != JTAG_IDCODE)
+      fail($sformatf("resets: IDCODE %08h after all resets", run_resets_captured[31:0]));
     background_traffic(6);
     wait_drain("resets after all resets");
     note("resets: all resets together done");
@@ -1290,100 +1347,103 @@ module wdc_tb;
     end while (status[bit_index] != value);
   endtask
 
+  // Locals of run_jtag, static because forked branches read them
+  logic [3:0]  run_jtag_bypass_codes [3];
+  logic [63:0] run_jtag_captured;
+  logic [31:0] run_jtag_status;
+  logic [7:0]  run_jtag_done;
+  logic [31:0] run_jtag_failed;
+  int unsigned run_jtag_chosen [$];
+  longint      run_jtag_accepted_before;
+  longint      run_jtag_last_busy_cycle;
+  int          run_jtag_offset;
+
   task automatic run_jtag();
-    logic [3:0]  bypass_codes [3];
-    logic [63:0] captured;
-    logic [31:0] status;
-    logic [7:0]  done;
-    logic [31:0] failed;
-    int unsigned chosen [$];
-    longint      accepted_before;
-    longint      last_busy_cycle;
 
     load_case(case_name);
     idle_check   = 0;
-    bypass_codes = '{IR_BYPASS, 4'b0101, 4'b0000};
+    run_jtag_bypass_codes = '{IR_BYPASS, 4'b0101, 4'b0000};
     start_bit    = 0;
     for (int index = 0; index < 12; index++)
-      chosen.push_back(pick(good_tiles));
+      run_jtag_chosen.push_back(pick(good_tiles));
 
     // tck stayed stopped through trst_n: no BIST may have started
     wait_clk(100);
-    read_status(status);
-    if (status[STATUS_BIST_BUSY] || status[STATUS_BIST_DONE])
-      fail("jtag: BIST busy or done after power-up with tck stopped");
-    configure(chosen);
-    request_random(3, chosen);
+    read_status(run_jtag_status);
+    if (run_jtag_status[STATUS_BIST_BUSY] || run_jtag_status[STATUS_BIST_DONE])
+      fail("jtag: BIST busy or run_jtag_done after power-up with tck stopped");
+    configure(run_jtag_chosen);
+    request_random(3, run_jtag_chosen);
     wait_drain("jtag traffic before tck starts");
 
     // IDCODE from Test-Logic-Reset, the IR capture value and BYPASS
     jtag.running  = 1;
     jtag.checking = 1;
     jtag.idle(1);
-    jtag.shift_data(32, 64'h0, captured);
-    if (captured[31:0] != JTAG_IDCODE)
-      fail($sformatf("jtag: IDCODE %08h after trst_n, expected %08h", captured[31:0], JTAG_IDCODE));
+    jtag.shift_data(32, 64'h0, run_jtag_captured);
+    if (run_jtag_captured[31:0] != JTAG_IDCODE)
+      fail($sformatf("jtag: IDCODE %08h after trst_n, expected %08h", run_jtag_captured[31:0], JTAG_IDCODE));
     jtag.load_instruction(IR_IDCODE);
-    jtag.shift_data(32, 64'h0, captured);
-    if (captured[31:0] != JTAG_IDCODE)
-      fail($sformatf("jtag: IDCODE %08h by instruction", captured[31:0]));
-    foreach (bypass_codes[index]) begin
+    jtag.shift_data(32, 64'h0, run_jtag_captured);
+    if (run_jtag_captured[31:0] != JTAG_IDCODE)
+      fail($sformatf("jtag: IDCODE %08h by instruction", run_jtag_captured[31:0]));
+    foreach (run_jtag_bypass_codes[index]) begin
       logic [3:0] code;
-      code = bypass_codes[index];
+      code = run_jtag_bypass_codes[index];
       jtag.load_instruction(code);
-      jtag.shift_data(17, 64'h1_A5C3, captured);
-      if (captured[16:0] != {16'hA5C3, 1'b0})
-        fail($sformatf("jtag: instruction %04b does not act as BYPASS (%05h)", code, captured[16:0]));
+      jtag.shift_data(17, 64'h1_A5C3, run_jtag_captured);
+      if (run_jtag_captured[16:0] != {16'hA5C3, 1'b0})
+        fail($sformatf("jtag: instruction %04b does not act as BYPASS (%05h)", code, run_jtag_captured[16:0]));
     end
     jtag.idle(8);
-    read_bist_status(done, failed);
-    if (done != 8'h00)
-      fail($sformatf("jtag: BIST done bits %02h before any BIST", done));
+    read_bist_status(run_jtag_done, run_jtag_failed);
+    if (run_jtag_done != 8'h00)
+      fail($sformatf("jtag: BIST run_jtag_done bits %02h before any BIST", run_jtag_done));
 
     // BIST with the request ports closed until it ends
     start_bist();
     wait_status_bit(STATUS_BIST_BUSY, 1, 20, "jtag BIST start");
     scoreboard.fetch_checking = 0;
     scoreboard.ignore_next[3] = 1;
-    accepted_before = scoreboard.accepted[3];
-    request(3, chosen[0]);
-    read_status(status);
-    if (!status[STATUS_INDEX_INVALID])
+    run_jtag_accepted_before = scoreboard.accepted[3];
+    request(3, run_jtag_chosen[0]);
+    read_status(run_jtag_status);
+    if (!run_jtag_status[STATUS_INDEX_INVALID])
       fail("jtag: index_invalid not set by BIST start");
-    last_busy_cycle = scoreboard.cycle;
-    for (int poll = 0; status[STATUS_BIST_BUSY]; poll++) begin
-      read_status(status);
-      if (status[STATUS_BIST_BUSY])
-        last_busy_cycle = scoreboard.cycle;
+    run_jtag_last_busy_cycle = scoreboard.cycle;
+    for (int poll = 0; run_jtag_status[STATUS_BIST_BUSY]; poll++) begin
+      read_status(run_jtag_status);
+      if (run_jtag_status[STATUS_BIST_BUSY])
+        run_jtag_last_busy_cycle = scoreboard.cycle;
       if (poll > 4000)
         fail("jtag: bist_busy stays set");
     end
-    if (!status[STATUS_BIST_DONE])
+    if (!run_jtag_status[STATUS_BIST_DONE])
       fail("jtag: bist_done not set when bist_busy clears");
     wait_bist_done("jtag BIST");
     wait_drain("jtag request held over BIST");
-    if (scoreboard.accepted[3] != accepted_before + 1)
+    if (scoreboard.accepted[3] != run_jtag_accepted_before + 1)
       fail("jtag: request held over BIST not taken after it");
-    if (scoreboard.last_accept_cycle[3] + BIST_STATUS_SLACK < last_busy_cycle)
+    if (scoreboard.last_accept_cycle[3] + BIST_STATUS_SLACK < run_jtag_last_busy_cycle)
       fail($sformatf("jtag: request taken in cycle %0d while BIST was busy until %0d",
-                     scoreboard.last_accept_cycle[3], last_busy_cycle));
-    configure(chosen);
-    request_random(3, chosen);
+                     scoreboard.last_accept_cycle[3], run_jtag_last_busy_cycle));
+    configure(run_jtag_chosen);
+    request_random(3, run_jtag_chosen);
     wait_drain("jtag traffic after BIST");
 
     // BIST followed by rst_n with start left high: no second run
     pulse_rst_n(RESET_CLK_CYCLES);
     check_status_after_reset("jtag BIST then rst_n");
     for (int poll = 0; poll < 10; poll++) begin
-      read_status(status);
-      if (status[STATUS_BIST_BUSY] || status[STATUS_BIST_DONE])
+      read_status(run_jtag_status);
+      if (run_jtag_status[STATUS_BIST_BUSY] || run_jtag_status[STATUS_BIST_DONE])
         fail("jtag: BIST runs again after rst_n with start left high");
     end
-    read_bist_status(done, failed);
-    if (done != 8'h00)
-      fail($sformatf("jtag: done bits %02h after rst_n", done));
-    configure(chosen);
-    request_random(4, chosen);
+    read_bist_status(run_jtag_done, run_jtag_failed);
+    if (run_jtag_done != 8'h00)
+      fail($sformatf("jtag: run_jtag_done bits %02h after rst_n", run_jtag_done));
+    configure(run_jtag_chosen);
+    request_random(4, run_jtag_chosen);
     wait_drain("jtag traffic after BIST and rst_n");
 
     // rst_n in the middle of a run ends it
@@ -1393,33 +1453,33 @@ module wdc_tb;
     pulse_rst_n(RESET_CLK_CYCLES);
     check_status_after_reset("jtag rst_n during BIST");
     wait_clk(300);
-    read_status(status);
-    if (status[STATUS_BIST_BUSY] || status[STATUS_BIST_DONE])
+    read_status(run_jtag_status);
+    if (run_jtag_status[STATUS_BIST_BUSY] || run_jtag_status[STATUS_BIST_DONE])
       fail("jtag: BIST resumes after rst_n ended it");
-    read_bist_status(done, failed);
-    if (done != 8'h00)
-      fail($sformatf("jtag: done bits %02h after rst_n during BIST", done));
-    configure(chosen);
+    read_bist_status(run_jtag_done, run_jtag_failed);
+    if (run_jtag_done != 8'h00)
+      fail($sformatf("jtag: run_jtag_done bits %02h after rst_n during BIST", run_jtag_done));
+    configure(run_jtag_chosen);
 
     // Review case 6: BIST start while a finished tile waits for ready
     returns.mode[0] = 2;
-    request(0, chosen[1]);
-    request(1, chosen[2]);
+    request(0, run_jtag_chosen[1]);
+    request(1, run_jtag_chosen[2]);
     wait (ret_valid[0] === 1'b1);
-    request(2, chosen[3]);
+    request(2, run_jtag_chosen[3]);
     wait_clk(5);
     start_bist();
     wait_status_bit(STATUS_BIST_BUSY, 1, 20, "jtag drain before BIST");
     wait_clk(300);
-    read_bist_status(done, failed);
-    if (done != 8'h00)
+    read_bist_status(run_jtag_done, run_jtag_failed);
+    if (run_jtag_done != 8'h00)
       fail("jtag: BIST ran while a finished tile was held");
     returns.mode[0] = 0;
     wait_drain("jtag tile held over BIST start");
     wait_bist_done("jtag BIST after drain");
-    read_status(status);
-    if (!status[STATUS_INDEX_INVALID] || !status[STATUS_BIST_DONE] || status[STATUS_BIST_BUSY])
-      fail($sformatf("jtag: STATUS %08h after BIST", status));
+    read_status(run_jtag_status);
+    if (!run_jtag_status[STATUS_INDEX_INVALID] || !run_jtag_status[STATUS_BIST_DONE] || run_jtag_status[STATUS_BIST_BUSY])
+      fail($sformatf("jtag: STATUS %08h after BIST", run_jtag_status));
 
     // Five tms-high edges clear the start bit
     jtag.reset_by_tms();
@@ -1428,25 +1488,31 @@ module wdc_tb;
 
     // Protocol model case 3: the start meets the dispatch of two requests,
     // moved over the cycles from acceptance to the engine
-    configure(chosen);
-    for (int offset = 0; offset < 8; offset += 5) begin
+    configure(run_jtag_chosen);
+    for (run_jtag_offset = 0; run_jtag_offset < 8; run_jtag_offset += 5) begin
       write_start_bit(1'b0);
       jtag.load_instruction(IR_MBIST_CTRL);
-      jtag.shift_data(1, 64'h1, captured, 1);
+      jtag.shift_data(1, 64'h1, run_jtag_captured, 1);
       start_bit = 1;
+      branches_left[7] = 2;
       fork
-        jtag.update();
+        begin
+          jtag.update();
+          branches_left[7]--;
+        end
         begin
           @(negedge tck);
-          #(real'(8 - offset) * clk_period);
-          request(offset % CLUSTERS, chosen[4]);
-          request(offset % CLUSTERS, chosen[5]);
+          #(real'(8 - run_jtag_offset) * clk_period);
+          request(run_jtag_offset % CLUSTERS, run_jtag_chosen[4]);
+          request(run_jtag_offset % CLUSTERS, run_jtag_chosen[5]);
+          branches_left[7]--;
         end
-      join
-      wait_drain($sformatf("jtag BIST start %0d cycles after two requests", offset));
-      if (offset == 0) begin
+      join_none
+      wait (branches_left[7] == 0);
+      wait_drain($sformatf("jtag BIST start %0d cycles after two requests", run_jtag_offset));
+      if (run_jtag_offset == 0) begin
         wait_bist_done("jtag BIST behind two requests");
-        configure(chosen);
+        configure(run_jtag_chosen);
       end
     end
 
@@ -1460,11 +1526,11 @@ module wdc_tb;
     jtag.idle(1);
     write_start_bit(1'b0);
     wait_bist_done("jtag BIST over trst_n");
-    read_status(status);
-    if (status[STATUS_BIST_BUSY] || !status[STATUS_BIST_DONE])
-      fail($sformatf("jtag: STATUS %08h after a run over trst_n", status));
-    configure(chosen);
-    request_random(4, chosen);
+    read_status(run_jtag_status);
+    if (run_jtag_status[STATUS_BIST_BUSY] || !run_jtag_status[STATUS_BIST_DONE])
+      fail($sformatf("jtag: STATUS %08h after a run over trst_n", run_jtag_status));
+    configure(run_jtag_chosen);
+    request_random(4, run_jtag_chosen);
     wait_drain("jtag traffic at the end");
     print_run_cycles();
   endtask
