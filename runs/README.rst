@@ -1,0 +1,29 @@
+..
+   ============================================================
+   README.rst  Run table of the WDC block
+   ============================================================
+
+=========
+Run Table
+=========
+
+Each run that decided something has a record in this folder. The table
+gives the stage each run reached and its main figures. Timing is at SS with
+5% OCV and the specification's uncertainties, in the func mode unless the
+record says otherwise.
+
+=====  ==========  ===========  ==========  =========  ==========  ==========  ========  =====  ===================
+Run    Commit      Level        Stage       WNS (ps)   TNS (ps)    Hold (ps)   Overflow  DRC    Cell area (um2)
+=====  ==========  ===========  ==========  =========  ==========  ==========  ========  =====  ===================
+001    3f67dee     wdc_engine   synthesis   n/a        n/a         n/a         n/a       n/a    9,216 (with macros)
+001    3f67dee     wdc_top      synthesis   n/a        n/a         n/a         n/a       n/a    4,714
+002    9902584     model        throughput  n/a        n/a         n/a         n/a       n/a    n/a
+003    f105142     wdc_engine   placement   +52.1      0           +36.6       n/a       n/a    n/a
+003    f105142     wdc_top      placement   -18.1      -355.9      +26.6       n/a       n/a    n/a
+003    01c606b     wdc_engine   placement   +40.6      0           +36.3       n/a       n/a    n/a
+003    01c606b     wdc_top      placement   +34.1      0           +47.1       n/a       n/a    n/a
+=====  ==========  ===========  ==========  =========  ==========  ==========  ========  =====  ===================
+
+Overflow and DRC are counted from global and detailed routing, which the
+runs above did not reach. The first two rows of run 003 are the eight-engine
+placement that preceded the change to six engines.
