@@ -208,7 +208,11 @@ module wdc_eng_lookup
       end
 
       if (index_write) begin
-        write_data_q[32*index_word[1:0] +: 32] <= index_data;
+        for (int i = 0; i < 4; i++) begin
+          if (index_word[1:0] == 2'(i)) begin
+            write_data_q[32*i +: 32] <= index_data;
+          end
+        end
         if (index_word[1:0] == 2'd3) begin
           write_pending_q <= 1'b1;
           write_addr_q    <= index_word[9:2];
