@@ -52,13 +52,13 @@
    "rtl/wdc_top.sv",
    "rtl/wdc_top_regs.sv",
    "tb/wdc_tb_pkg.sv",
-   "tb/wdc_tb.sv",
+   "tb/wdc_tb_memory.sv",
    "tb/wdc_tb_ahb_master.sv",
    "tb/wdc_tb_jtag_driver.sv",
-   "tb/wdc_tb_memory.sv",
    "tb/wdc_tb_request_driver.sv",
    "tb/wdc_tb_return_driver.sv",
-   "tb/wdc_tb_scoreboard.sv"
+   "tb/wdc_tb_scoreboard.sv",
+   "tb/wdc_tb.sv"
   ],
   "inc": [],
   "data": [
@@ -71,10 +71,11 @@
    "+test=latency",
    "+test=formats",
    "+test=axi",
-   "+test=resets",
+   "+test=resets +verilator+rand+reset+2",
    "+test=jtag",
    "+test=traffic"
-  ]
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/specification.rst",
  "model": "model/tile_codec.py",

@@ -73,13 +73,13 @@
   "top": "wdc_tb",
   "files": [
    "tb/wdc_tb_pkg.sv",
-   "tb/wdc_tb.sv",
+   "tb/wdc_tb_memory.sv",
    "tb/wdc_tb_ahb_master.sv",
    "tb/wdc_tb_jtag_driver.sv",
-   "tb/wdc_tb_memory.sv",
    "tb/wdc_tb_request_driver.sv",
    "tb/wdc_tb_return_driver.sv",
-   "tb/wdc_tb_scoreboard.sv"
+   "tb/wdc_tb_scoreboard.sv",
+   "tb/wdc_tb.sv"
   ],
   "inc": [],
   "data": [
@@ -91,10 +91,11 @@
    "+test=latency",
    "+test=formats",
    "+test=axi",
-   "+test=resets",
+   "+test=resets +verilator+rand+reset+2",
    "+test=jtag",
    "+test=traffic"
-  ]
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/specification.rst",
  "model": "model/tile_codec.py",

@@ -1660,14 +1660,16 @@ module wdc_tb;
     // Review case 2: a request waiting for a slot keeps both copies busy
     returns.mode[1] = 2;
     returns.mode[2] = 2;
-    for (int index = 0; index < 16; index++) begin
-      request(1, pick(table_tiles[1]));
-      request(2, pick(table_tiles[1]));
-    end
+    // Cluster 1 reaches its cap before cluster 2 asks, since round robin
+    // would otherwise share the slots evenly between the two
     target[1] = scoreboard.accepted[1] + CLUSTER_SLOTS;
+    for (int index = 0; index < 16; index++)
+      request(1, pick(table_tiles[1]));
+    wait_accepted(1, target[1]);
     target[2] = scoreboard.accepted[2]
                 + (4 * engine_count - CLUSTER_SLOTS + 2 < 16 ? 4 * engine_count - CLUSTER_SLOTS + 2 : 16);
-    wait_accepted(1, target[1]);
+    for (int index = 0; index < 16; index++)
+      request(2, pick(table_tiles[1]));
     wait_accepted(2, target[2]);
     wait_clk(100);
     returned_before = scoreboard.returned[0];
