@@ -105,3 +105,9 @@ $(BUILD_DIR)/wdc_engine/equivalence.pass: $(BUILD_DIR)/wdc_engine/placed.odb
 equiv-wdc_engine: $(BUILD_DIR)/wdc_engine/equivalence.pass
 
 .PHONY: equiv-wdc_engine
+
+# ------------------------------------------------------------
+# Layout options of this tool alone
+# ------------------------------------------------------------
+# The layout scripts call these for settings that OpenROAD names otherwise
+LAYOUT_HOOKS = tools/layout_hooks.tcl
