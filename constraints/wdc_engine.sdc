@@ -118,8 +118,11 @@ set_output_delay {*}$outside -min 0            [get_ports {bist_done bist_fail*}
 
 # Scan chains: in the modes other than shift the chain ends still pass a
 # lockup latch to the outputs, so the outside gets a fifth of the period.
-set scan_outside [expr {$mode eq "shift" ? $outside_max : 0.2 * $clk_period}]
-set_input_delay  {*}$outside -max $scan_outside [get_ports scan_in*]
-set_input_delay  {*}$outside -min $outside_min  [get_ports scan_in*]
-set_output_delay {*}$outside -max $scan_outside [get_ports scan_out*]
-set_output_delay {*}$outside -min 0             [get_ports scan_out*]
+# In shift a chain's end leaves its lockup latch on the falling edge, so
+# the outside of a scan output gets 40% of the period.
+set scan_in_outside  [expr {$mode eq "shift" ? $outside_max : 0.2 * $clk_period}]
+set scan_out_outside [expr {$mode eq "shift" ? 0.40 * $clk_period : 0.2 * $clk_period}]
+set_input_delay  {*}$outside -max $scan_in_outside  [get_ports scan_in*]
+set_input_delay  {*}$outside -min $outside_min      [get_ports scan_in*]
+set_output_delay {*}$outside -max $scan_out_outside [get_ports scan_out*]
+set_output_delay {*}$outside -min 0                 [get_ports scan_out*]

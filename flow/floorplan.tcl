@@ -73,7 +73,7 @@ if {$design eq "wdc_engine"} {
     set short_h   [ord::dbu_to_microns [$short_master getHeight]]
 
     # Height: the tall SRAM, or both input buffers stacked, and the interface band
-    set core_h [expr {max($tall_h, 2 * $short_h) + $interface_band}]
+    set core_h [expr {max($tall_h, 2 * $short_h + $macro_stack_gap) + $interface_band}]
     set rows   [expr {int(ceil($core_h / $row_h))}]
 
     # Width: the placed cells at the target utilization beside the macros
@@ -87,7 +87,7 @@ if {$design eq "wdc_engine"} {
     set sites  [expr {int(ceil($core_w / $site_w))}]
     puts [format "floorplan: placed cells estimated at %.1f um2, macros %.1f um2" $placed_area $macro_area]
 
-    initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space 0
+    initialize_floorplan -site asap7sc7p5t -rows $rows -sites $sites -core_space $core_margin
     source $platform/openRoad/make_tracks.tcl
 
     set core [$block getCoreArea]
@@ -99,7 +99,7 @@ if {$design eq "wdc_engine"} {
 
     # Input buffers stacked on the west edge, mirrored so their pins face east
     place_macro -macro_name [$buffer0 getName] -location [list $x0 $y0] -orientation MY
-    place_macro -macro_name [$buffer1 getName] -location [list $x0 [expr {$y0 + $short_h}]] -orientation MY
+    place_macro -macro_name [$buffer1 getName] -location [list $x0 [expr {$y0 + $short_h + $macro_stack_gap}]] -orientation MY
 
     # Reorder buffer on the east edge, pins facing west to the reorder logic
     set reorder_x [expr {$x1 - $macro_w}]
@@ -184,7 +184,18 @@ foreach {edge from to patterns} $pin_groups {
     set_io_pin_constraint -region $edge:[expr {$from * $edge_length}]-[expr {$to * $edge_length}] \
         -pin_names [get_ports $patterns]
 }
-place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers
+# Pins on the north and south edges keep clear of the M5 strap pairs that
+# the grid draws there later, with two tracks to spare
+set strap_pair [expr {2 * $m5_strap_width + $m5_strap_spacing}]
+set clearance  0.1
+set excluded   {}
+set core_x0   [ord::dbu_to_microns [[$block getCoreArea] xMin]]
+for {set x [expr {$core_x0 + $m5_strap_offset}]} {$x < $die_w} {set x [expr {$x + $m5_strap_pitch}]} {
+    foreach edge {top bottom} {
+        lappend excluded -exclude $edge:[expr {max(0.0, $x - $clearance)}]-[expr {min($die_w, $x + $strap_pair + $clearance)}]
+    }
+}
+place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers {*}$excluded
 
 # ------------------------------------------------------------
 # Taps and endcaps

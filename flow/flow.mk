@@ -89,6 +89,116 @@ early-wdc_top: $(EARLY_INPUT_wdc_top) engine-views
 
 early-inputs: $(EARLY_INPUT_wdc_engine) $(EARLY_INPUT_wdc_top) engine-views
 
+# ============================================================
+# Stages after placement (outside CI)
+# ============================================================
+# The engine goes on from its placed database. The top starts again from
+# its netlist in a folder of its own, on the routed engine's abstract and
+# timing views, since the placed engine's abstract blocks its whole area
+# on every layer that it uses, pins included.
+ROUTED_ENGINE = $(BUILD_DIR)/wdc_engine/handoff
+LATE_ENV      = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) ENGINE_VIEWS=$(ROUTED_ENGINE) LAYOUT_HOOKS=$(LAYOUT_HOOKS)
+
+LAYOUT_DIR_wdc_engine = $(BUILD_DIR)/wdc_engine
+LAYOUT_DIR_wdc_top    = $(BUILD_DIR)/wdc_top/final_layout
+
+# $(1) level, $(2) stage script, $(3) tool command
+run_late = $(LATE_ENV) DESIGN=$(1) RESULTS=$(@D) $(3) flow/$(2).tcl \
+	> $(@D)/$(2).log 2>&1 || { tail -40 $(@D)/$(2).log; false; }
+
+TOP_LATE = $(LAYOUT_DIR_wdc_top)
+TOP_INPUTS = flow/libraries.tcl flow/wdc_top.cfg.tcl constraints/wdc_top.sdc
+
+$(TOP_LATE)/synth.v: $(BUILD_DIR)/wdc_top/synth.v
+	mkdir -p $(@D) && cp $< $@
+
+$(TOP_LATE)/floorplan.odb: $(TOP_LATE)/synth.v flow/floorplan.tcl $(TOP_INPUTS) $(ROUTED_ENGINE)/wdc_engine.lef \
+                           $(ROUTED_ENGINE)/wdc_engine_SS.lib $(ROUTED_ENGINE)/wdc_engine_FF.lib
+	$(call run_late,wdc_top,floorplan,$(LAYOUT_CHECKED))
+
+$(TOP_LATE)/pdn.odb: $(TOP_LATE)/floorplan.odb flow/pdn.tcl $(TOP_INPUTS)
+	$(call run_late,wdc_top,pdn,$(LAYOUT_CHECKED))
+
+$(TOP_LATE)/scan.odb: $(TOP_LATE)/pdn.odb flow/scan_swap.tcl $(TOP_INPUTS)
+	$(call run_late,wdc_top,scan_swap,$(LAYOUT_CHECKED))
+
+$(TOP_LATE)/placed.odb: $(TOP_LATE)/scan.odb flow/place.tcl $(TOP_INPUTS)
+	$(call run_late,wdc_top,place,$(LAYOUT))
+
+# Scan, clock tree, routing and the sign-off files of one level
+define late_rules
+$(2)/stitched.odb: $(2)/placed.odb flow/scan_stitch.tcl $(3)
+	$$(call run_late,$(1),scan_stitch,$$(LAYOUT))
+
+$(2)/cts.odb: $(2)/stitched.odb flow/cts.tcl $(3)
+	$$(call run_late,$(1),cts,$$(LAYOUT))
+
+$(2)/grouted.odb: $(2)/cts.odb flow/global_route.tcl $(3)
+	$$(call run_late,$(1),global_route,$$(LAYOUT))
+
+$(2)/routed.odb: $(2)/grouted.odb flow/detail_route.tcl $(3)
+	$$(call run_late,$(1),detail_route,$$(LAYOUT))
+
+$(2)/routed.def: $(2)/routed.odb ;
+
+$(2)/final.v: $(2)/routed.odb flow/final.tcl $(3)
+	$$(call run_late,$(1),final,$$(LAYOUT))
+
+$(2)/final.spef $(2)/final.sdc: $(2)/final.v ;
+
+$(2)/final.gds: $(2)/routed.def flow/stream_gds.py $$(filter %.gds,$$(GDS_CELLS_$(1)))
+	QT_QPA_PLATFORM=offscreen $$(PIN_CPUS) klayout -zz -r flow/stream_gds.py \
+	  -rd design_def=$$< -rd out=$$@ -rd top=$(1) -rd tech=$$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$$(GDS_LEF_$(1))" -rd layouts="$$(GDS_CELLS_$(1))" -rd empty='fakeram_.*' \
+	  > $(2)/stream_gds.log 2>&1 || { tail -20 $(2)/stream_gds.log; false; }
+
+# Hand-off views, one session a corner, from the SDC without its driving
+# cells. The LEF comes with the slow corner's view.
+$(2)/handoff/$(1)_%.lib: $(2)/final.spef flow/handoff.tcl
+	mkdir -p $$(@D)
+	$$(LATE_ENV) DESIGN=$(1) RESULTS=$(2) CORNER=$$* $$(LAYOUT) flow/handoff.tcl \
+	  > $(2)/handoff_$$*.log 2>&1 || { tail -40 $(2)/handoff_$$*.log; false; }
+
+$(2)/handoff/$(1).lef: $(2)/handoff/$(1)_SS.lib ;
+
+$(2)/handoff/$(1).%: $(2)/final.%
+	mkdir -p $$(@D) && cp $$< $$@
+
+handoff-$(1): $(addprefix $(2)/handoff/$(1),.gds .lef _SS.lib _TT.lib _FF.lib .v .spef .sdc)
+
+# Routed timing from the extracted SPEF, every mode at SS and FF, one
+# session each
+timing-routed-$(1): $(2)/final.spef flow/report_timing.tcl
+	for corner in SS FF; do for mode in $$(MODES); do \
+	  $$(LATE_ENV) DESIGN=$(1) RESULTS=$(2) SIGNOFF_MODE=$$$$mode CORNER=$$$$corner STAGE=routed $$(LAYOUT) flow/report_timing.tcl \
+	    > $(2)/timing_routed_$$$${mode}_$$$$corner.log 2>&1 || { tail -20 $(2)/timing_routed_$$$${mode}_$$$$corner.log; exit 1; }; \
+	  echo "$(1) $$$$mode $$$$corner: `grep -h -E '^(worst slack|tns)' $(2)/timing_routed_$$$${mode}_$$$$corner.rpt | tr '\n' ' '`"; \
+	done; done
+endef
+
+# ------------------------------------------------------------
+# GDS merge
+# ------------------------------------------------------------
+# Cells stay instances, from the kit's layouts and, at the top, the
+# routed engine's GDS. The SRAMs have no layout in the kit.
+CELL_GDS = $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+CELL_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+           $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+GDS_LEF_wdc_engine   = $(CELL_LEF) $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+GDS_LEF_wdc_top      = $(CELL_LEF) $(ROUTED_ENGINE)/wdc_engine.lef
+GDS_CELLS_wdc_engine = $(CELL_GDS)
+GDS_CELLS_wdc_top    = $(CELL_GDS) $(ROUTED_ENGINE)/wdc_engine.gds
+
+$(eval $(call late_rules,wdc_engine,$(LAYOUT_DIR_wdc_engine),flow/libraries.tcl flow/wdc_engine.cfg.tcl constraints/wdc_engine.sdc))
+$(eval $(call late_rules,wdc_top,$(LAYOUT_DIR_wdc_top),$(TOP_INPUTS)))
+
+# ------------------------------------------------------------
+# IR-drop sources of the top
+# ------------------------------------------------------------
+$(TOP_LATE)/power_sources.toml: $(TOP_LATE)/routed.odb flow/power_sources.tcl flow/wdc_top.cfg.tcl
+	$(LATE_ENV) DESIGN=wdc_top RESULTS=$(@D) $(LAYOUT) flow/power_sources.tcl \
+	  > $(@D)/power_sources.log 2>&1 || { tail -20 $(@D)/power_sources.log; false; }
+
 # ------------------------------------------------------------
 # Entry points
 # ------------------------------------------------------------
@@ -101,5 +211,10 @@ top-placed: $(BUILD_DIR)/wdc_top/placed.def check-floorplan-wdc_top
 # macro or an unconnected supply.
 ci-flow: engine-placed equiv-wdc_engine check-floorplan-fault
 
-.PHONY: engine-views engine-placed top-placed ci-flow check-floorplan-fault early-inputs
+# Both levels to GDS and their hand-off views, the engine first
+engine-routed: $(LAYOUT_DIR_wdc_engine)/final.gds handoff-wdc_engine
+top-routed: $(LAYOUT_DIR_wdc_top)/final.gds handoff-wdc_top $(TOP_LATE)/power_sources.toml
+
+.PHONY: engine-views engine-placed top-placed ci-flow check-floorplan-fault early-inputs engine-routed top-routed \
+        handoff-wdc_engine handoff-wdc_top timing-routed-wdc_engine timing-routed-wdc_top
 .SECONDARY:

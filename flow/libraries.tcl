@@ -17,15 +17,19 @@ set cell_lefs [list \
 # ------------------------------------------------------------
 # Liberty, three threshold flavours
 # ------------------------------------------------------------
-set cell_libs {}
-foreach vt {RVT LVT SLVT} {
-    lappend cell_libs \
-        $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
-        $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
-        $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
-        $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
-        $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+proc cell_libraries {corner} {
+    set libs {}
+    foreach vt {RVT LVT SLVT} {
+        lappend libs \
+            $::platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+            $::platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+            $::platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+            $::platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+            $::platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+    }
+    return $libs
 }
+set cell_libs [cell_libraries $corner]
 
 # Cells that layout must not add: thin and fractional drives, as in the
 # kit's own flow, flops without a scan twin, and scan flops and clock
@@ -47,8 +51,40 @@ set scan_twins {
     DFFLQNx1_ASAP7_75t_SL SDFLx1_ASAP7_75t_SL
 }
 
+# Cells that the scan and clock stages add
+set lockup_cell        DLLx1_ASAP7_75t_R
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_inverter INVx4_ASAP7_75t_R
+set scan_out_buffer    BUFx2_ASAP7_75t_R
+set clock_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set clock_root_buffer  BUFx16f_ASAP7_75t_R
+set filler_cells {}
+foreach flavour {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend filler_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
+
 proc read_libraries {} {
     foreach lib [concat $::cell_libs $::macro_libs] {
         read_liberty $lib
     }
+}
+
+# Slow and fast corners in one session, for the repair in the tree and
+# routing stages
+proc read_corner_libraries {corners} {
+    define_corners {*}$corners
+    foreach corner $corners {
+        foreach lib [concat [cell_libraries $corner] [macro_libraries $corner]] {
+            read_liberty -corner $corner $lib
+        }
+    }
+}
+
+# Options that only the layout tool takes come from its hook file
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
+    source $::env(LAYOUT_HOOKS)
+} else {
+    proc cts_skew_options {skew} { return {} }
 }

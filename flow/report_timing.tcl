@@ -1,5 +1,5 @@
 # ============================================================
-# report_timing.tcl  Placed timing of one level in one mode
+# report_timing.tcl  Timing of one level in one mode and corner
 # ============================================================
 
 set design  $::env(DESIGN)
@@ -10,14 +10,24 @@ source flow/libraries.tcl
 source flow/$design.cfg.tcl
 set_thread_count $::env(THREADS)
 
-read_db $results/placed.odb
+# Placed layouts are estimated, routed ones read their extracted SPEF
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "placed"}]
+read_db $results/$stage.odb
 read_libraries
+if {$stage ne "placed"} {
+    set ::clock_tree_built 1
+}
 read_sdc constraints/$design.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-estimate_parasitics -placement
+if {$stage eq "routed"} {
+    read_spef $results/final.spef
+    set report $results/timing_routed_${mode}_$corner.rpt
+} else {
+    estimate_parasitics -placement
+    set report $results/timing_$mode.rpt
+}
 
-set report $results/timing_$mode.rpt
 report_worst_slack -max > $report
 report_tns -max >> $report
 report_worst_slack -min >> $report

@@ -4,7 +4,10 @@
 
 set engine_views $::env(ENGINE_VIEWS)
 set macro_lefs   [list $engine_views/wdc_engine.lef]
-set macro_libs   [list $engine_views/wdc_engine_$corner.lib]
+proc macro_libraries {corner} {
+    return [list $::engine_views/wdc_engine_$corner.lib]
+}
+set macro_libs   [macro_libraries $corner]
 
 # ------------------------------------------------------------
 # Floorplan
@@ -13,7 +16,7 @@ set macro_libs   [list $engine_views/wdc_engine_$corner.lib]
 # scheduler, the coarse index, the AXI master and the return paths.
 set engine_count      6
 set west_column      35.0
-set channel          10.0
+set channel           9.9
 set spine            40.0
 set north_strip       7.5
 set south_strip       7.5
@@ -39,19 +42,32 @@ set pin_groups {
 # ------------------------------------------------------------
 # Power grid
 # ------------------------------------------------------------
-# The top's own rows get the engine's straps; the M8 and M9 mesh covers
-# the whole block and reaches the engines' M6 pins by via stacks.
-set supply_pins     {M9}
-set m5_strap_width  0.12
-set m5_strap_pitch  2.7
-set m6_strap_width  0.288
-set m6_strap_pitch  5.4
-set mesh_width      1.6
-set mesh_spacing    1.0
-set mesh_pitch      10.0
-set mesh_offset     2.0
-set stack_cut_pitch {0.34 0.08}
-set mesh_cut_pitch  0.114
+# The top's own rows get the engine's straps. M7 straps join them and the
+# engines' M6 pins to the M8 and M9 mesh, which covers the whole block.
+set supply_pins      {M9}
+set m5_strap_width   0.12
+set m5_strap_spacing 0.072
+set m5_strap_pitch   2.7
+set m5_strap_offset  0.3
+set m6_strap_width   0.288
+set m6_strap_pitch   5.4
+set m7_strap_width   0.544
+set m7_strap_spacing 0.2
+set m7_strap_pitch   10.0
+set m7_strap_offset  7.0
+set mesh_width       1.6
+set mesh_spacing     1.0
+set mesh_pitch       10.0
+set mesh_offset      2.0
+set stack_cut_pitch  {0.34 0.08}
+set mesh_cut_pitch   0.114
+
+# Bumps for the IR analysis: the array's pitch, the pad's width, and the
+# step of the feed points along each strap under a pad
+set bump_layer      M9
+set bump_pitch      50.0
+set bump_pad        16.0
+set bump_point_step 2.0
 
 # ------------------------------------------------------------
 # Scan
@@ -63,12 +79,51 @@ set scan_exclude {*reset_sync* *u_tap*}
 # engine chains are stitched
 set unstitched_pins {scan_out*}
 
+# The top's own chains follow the engines' six each on the scan ports
+set scan_chains        8
+set scan_port_first    [expr {6 * $engine_count}]
+set scan_band          3.0
+set scan_enable_fanout 24
+
 # ------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------
 set signal_layers   M2-M7
 set clock_layers    M4-M7
 set place_density   0.55
+
+# ------------------------------------------------------------
+# Clock tree and repair
+# ------------------------------------------------------------
+# The trunk's tap buffers are delayed in steps of one delay buffer (about
+# clock_delay_step ps at SS) until the top's registers meet the engines'.
+# The hclk tree is delayed in the same steps to clk's registers.
+# Hold on the long routes of the top read about 57 ps worse extracted
+# than on global routes, so the repair there keeps that margin.
+set repair_corners          {SS FF}
+set clock_wire_layer        M5
+set other_clock_ports       {hclk tck}
+set clock_tap_buffer        BUFx12_ASAP7_75t_R
+set clock_delay_buffer      BUFx4_ASAP7_75t_R
+set clock_delay_step        20
+set clock_delay_limit       16
+set phase_clock_ports       {hclk}
+set clock_phase_delay_limit 32
+set clock_cluster_size      20
+set clock_cluster_diameter  30
+set clock_skew_limit        30
+set hold_margin             5
+set route_hold_margin       60
+
+# ------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------
+# Share of each layer's tracks that global routing leaves to the detailed
+# router. The north strip over clusters 2 and 3, where their return
+# buses leave the channel between two engines, has kept up to five tracks
+# of overflow, which the detailed router is then left to clear.
+set route_adjustments    {M2 0.20 M3-M7 0.10}
+set route_allow_overflow 1
 
 # ------------------------------------------------------------
 # Picture

@@ -149,7 +149,8 @@ proc expect_macro {item inst orients edges} {
             east  [expr {$::core_x1 - [microns [$box xMax]]}] \
             south [expr {[microns [$box yMin]] - $::core_y0}] \
             north [expr {$::core_y1 - [microns [$box yMax]]}]] $edge]
-        if {abs($gap) > 0.001} {
+        # A macro's origin sits on the M4 pin grid, so flush is within a track
+        if {$gap < -0.001 || $gap > 0.048} {
             lappend faults [format "%.3f um from the %s edge" $gap $edge]
         }
     }
