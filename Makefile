@@ -21,7 +21,7 @@ LEVELS = wdc_engine wdc_top
 SIGNOFF = signoff run -j $(THREADS)
 
 bench-signoff:
-	$(PIN_CPUS) $(SIGNOFF) signoff/wdc_top.toml --only lock,design,bench --out $(BUILD_DIR)/signoff/bench
+	$(PIN_CPUS) $(SIGNOFF) signoff/wdc_top.toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/bench
 
 early-%:
 	$(PIN_CPUS) $(SIGNOFF) signoff/$*.toml --early $(EARLY_INPUT_$*) --out $(BUILD_DIR)/signoff/early_$*

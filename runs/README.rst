@@ -22,8 +22,10 @@ Run    Commit      Level        Stage       WNS (ps)   TNS (ps)    Hold (ps)   O
 003    f105142     wdc_top      placement   -18.1      -355.9      +26.6       n/a       n/a    n/a
 003    01c606b     wdc_engine   placement   +40.6      0           +36.3       n/a       n/a    n/a
 003    01c606b     wdc_top      placement   +34.1      0           +47.1       n/a       n/a    n/a
+005    see 005     wdc_engine   routed      +35.3      0           +9.1        1 edge    0      n/a
+005    see 005     wdc_top      routed      -446       -56,900     +0.2        0         0      n/a
 =====  ==========  ===========  ==========  =========  ==========  ==========  ========  =====  ===================
 
-Overflow and DRC are counted from global and detailed routing, which the
-runs above did not reach. The first two rows of run 003 are the eight-engine
+Overflow and DRC are counted from global and detailed routing. Hold in the
+routed rows is the worst of SS and FF in func mode. The first two rows of run 003 are the eight-engine
 placement that preceded the change to six engines.

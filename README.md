@@ -12,26 +12,28 @@ times, four SRAM macros each) and `wdc_top`.
 
 The picture shows the placed top (run 003), drawn by `flow/picture.tcl`.
 
-**Status: not signed off.** Both levels are placed at 1.0 GHz with positive
-slack. Clock trees, routing, GDS and the full sign-off run are the next stage.
+**Status: not signed off.** Both levels are routed to GDS. The engine meets
+setup and hold at SS and FF and passes the sign-off slack and electrical
+checks (run 005); the top misses setup by 446 ps. No whole sign-off run has
+been made yet.
 
 ## Targets and results
 
 Figures come from the run records in `runs/` (the run is named in each row) and
-from the testbench runs of `make test` at commit `69ac6ad`. Timing before the
+from the testbench runs of `make test`. Timing before the
 clock tree is with ideal clocks at SS, 5% OCV and the specification's
 uncertainties.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Setup at SS, all four modes | >= 0 ps | engine +40.6 ps, top +34.1 ps (placed) | run 003 | placed only |
-| Hold at SS and FF | >= 0 ps | engine +36.3 ps, top +47.1 ps (placed, SS) | run 003 | open: FF and post-tree not run |
-| SLVT share per level | <= 25% | engine 1.5%, top 4.5% | run 003 | met at placement |
+| Setup at SS, all four modes | >= 0 ps | engine +35.3 ps routed; top -446 ps routed | run 005 | engine met, top open |
+| Hold at SS and FF | >= 0 ps | engine +25.2 / +9.1 ps; top shift -8.1 / -21.1 ps | run 005 | engine met, top open |
+| SLVT share per level | <= 25% | engine 0.4%, top 9.5% (routed) | run 005 | met |
 | Request to `m_axi_arvalid` | <= 11 cycles | 10 cycles | bench `+test=latency` | met |
 | Sustained weights per cycle | >= 32 | 24.06 (six engines) | bench `+test=workload` | open (engine count) |
-| Engine utilization, routed | 56% | 47.0% at first placement | run 003 | open: not routed |
-| Top outline | about 2:1 | 574.6 x 255.7 um (2.25:1) | run 003 | met at floorplan |
-| Scan chains | 6 per engine, 8 top, within 10% | not stitched | | open |
+| Engine utilization, routed | 56% | 50.9% | run 005 | open: outline to shrink |
+| Top outline | about 2:1 | 578.0 x 256.8 um (2.25:1) | run 005 | met |
+| Scan chains | 6 per engine, 8 top, within 10% | 1374 to 1375 and 1230 to 1231 flops; shift not simulated | run 005 | open: shift simulation |
 | BIST on every macro | pass on final netlist | 24 of 24 pass in RTL simulation | bench `+test=jtag` | open: netlist |
 | Static IR drop | <= 3% at 1.25x load | not run | | open |
 | Cells per level | engine 48,000, top 34,000 | engine 32,931, top 36,381 with six engine instances | run 003 | engine met |
@@ -61,7 +63,7 @@ weights per cycle assumes eight engines and is listed in `signoff/pending`.
 ## Building and testing
 
 The test command is `make test`. It runs the reference model's self-test, the
-sign-off command on the testbench (`signoff run --only lock,design,bench`), the
+sign-off command on the testbench and its mutants (`signoff run --only lock,design,bench,mutants`), the
 engine's flow through placement with its floorplan check and an equivalence
 proof of the placed netlist, and `signoff run --early` on both levels. It takes
 about 20 minutes on 8 threads.
