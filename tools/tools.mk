@@ -40,7 +40,7 @@ LEAK_PRICE ?= 0.04
 # ------------------------------------------------------------
 SYNTH_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(THREADS) SYNTH_LEAK_PRICE=$(LEAK_PRICE)
 
-$(BUILD_DIR)/wdc_engine/synth.v: $(ENGINE_SOURCES) constraints/wdc_engine.sdc tools/synth.tcl
+$(BUILD_DIR)/wdc_engine/synth.v: $(call src,$(ENGINE_SOURCES) constraints/wdc_engine.sdc tools/synth.tcl)
 	mkdir -p $(@D)
 	$(SYNTH_ENV) SYNTH_TOP=wdc_engine SYNTH_OUT=$(@D) SYNTH_SOURCES="$(ENGINE_SOURCES)" \
 	  SYNTH_SDC=constraints/wdc_engine.sdc SYNTH_MACRO_LIBS="$(SRAM_LIBS)" SYNTH_BLACKBOXES="" \
@@ -48,7 +48,7 @@ $(BUILD_DIR)/wdc_engine/synth.v: $(ENGINE_SOURCES) constraints/wdc_engine.sdc to
 	grep -E 'FLOW-040' $(@D)/synth.log
 
 # The top reads the placed engine's timing view in place of its RTL
-$(BUILD_DIR)/wdc_top/synth.v: $(TOP_SOURCES) constraints/wdc_top.sdc tools/synth.tcl $(BUILD_DIR)/wdc_engine/views/wdc_engine_SS.lib
+$(BUILD_DIR)/wdc_top/synth.v: $(call src,$(TOP_SOURCES) constraints/wdc_top.sdc tools/synth.tcl) $(BUILD_DIR)/wdc_engine/views/wdc_engine_SS.lib
 	mkdir -p $(@D)
 	$(SYNTH_ENV) SYNTH_TOP=wdc_top SYNTH_OUT=$(@D) SYNTH_SOURCES="$(TOP_SOURCES)" \
 	  SYNTH_SDC=constraints/wdc_top.sdc SYNTH_MACRO_LIBS="$(BUILD_DIR)/wdc_engine/views/wdc_engine_SS.lib" \
@@ -111,3 +111,4 @@ equiv-wdc_engine: $(BUILD_DIR)/wdc_engine/equivalence.pass
 # ------------------------------------------------------------
 # The layout scripts call these for settings that OpenROAD names otherwise
 LAYOUT_HOOKS = tools/layout_hooks.tcl
+LAYOUT_HOOKS_STAMP = $(call src,$(LAYOUT_HOOKS))
