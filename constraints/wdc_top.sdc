@@ -59,6 +59,11 @@ set_timing_derate -late  1.05 -net_delay
 set_case_analysis [dict get {func 0 shift 1 capture 0 mbist 0} $mode] [get_ports scan_en]
 set_case_analysis [dict get {func 0 shift 1 capture 1 mbist 0} $mode] [get_ports test_mode]
 
+# The tester holds both resets high through launch and capture
+if {$mode eq "capture"} {
+    set_case_analysis 1 [get_ports {rst_n hresetn}]
+}
+
 # ============================================================
 # Clock crossings
 # ============================================================
@@ -147,11 +152,30 @@ set_input_delay  {*}$outside_clk -min 0            [get_ports scan_in*]
 set_output_delay {*}$outside_clk -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$outside_clk -min 0            [get_ports scan_out*]
 
+if {$mode ne "shift"} {
+    # The tester strobes scan_out only in shift, and its first strobe after
+    # a capture edge comes one shift period (ten clk periods) later, so
+    # the chain ends have ten cycles to reach the ports outside shift.
+    # Hold stays at the launch edge.
+    set_multicycle_path -setup 10 -to [get_ports scan_out*]
+    set_multicycle_path -hold 9 -to [get_ports scan_out*]
+}
+
 # ============================================================
 # Resets
 # ============================================================
 # rst_n, hresetn and trst_n are asserted at any time and released through
 # synchronizers (the TAP is cleared directly), so every path from them is
-# bounded to one clk period without a hold check.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n hresetn trst_n}]
-set_false_path -hold -from [get_ports {rst_n hresetn trst_n}]
+# bounded to one clk period without a hold check. In shift the tester
+# drives the bypassed rst_n and hresetn in step with clk and hclk.
+if {$mode eq "shift"} {
+    set_input_delay {*}$outside_clk  -max 4000 [get_ports rst_n]
+    set_input_delay {*}$outside_clk  -min 0    [get_ports rst_n]
+    set_input_delay {*}$outside_hclk -max 4000 [get_ports hresetn]
+    set_input_delay {*}$outside_hclk -min 0    [get_ports hresetn]
+    set async_resets [get_ports trst_n]
+} else {
+    set async_resets [get_ports {rst_n hresetn trst_n}]
+}
+set_max_delay 1000 -ignore_clock_latency -from $async_resets
+set_false_path -hold -from $async_resets

@@ -10,6 +10,7 @@ source flow/$design.cfg.tcl
 set_thread_count $::env(THREADS)
 
 read_db $results/stitched.odb
+layout_tool_settings
 read_corner_libraries $repair_corners
 read_sdc constraints/$design.sdc
 source $platform/setRC.tcl
@@ -37,19 +38,30 @@ proc new_buffer {name master x y} {
     return $buffer
 }
 
+# One delay buffer in front of a clock buffer
+proc delay_input {buffer name} {
+    set input [$buffer findITerm A]
+    set net   [$input getNet]
+    set delay [new_buffer $name $::clock_delay_buffer {*}[$buffer getLocation]]
+    $input disconnect
+    [$delay findITerm A] connect $net
+    $input connect [[$delay findITerm Y] getNet]
+    estimate_parasitics -placement
+}
+
 # ============================================================
 # Engine: one register tree with the SRAMs on it
 # ============================================================
 # The tree builder would put the SRAMs on a macro tree of their own, which
 # clocks them well apart from their registers. Their clock pins are taken
-# off before the tree is built and each joins the leaf net of the register
-# tree nearest to it.
+# off before the tree is built, and each joins the leaf net nearest to it
+# of the tree below its own clock net, ungated or gated.
 if {$design eq "wdc_engine"} {
     set sram_clocks {}
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
         set pin [$inst findITerm $sram_clock_pin]
-        lappend sram_clocks $pin [$pin getNet]
+        lappend sram_clocks $pin [[$pin getNet] getName]
         $pin disconnect
     }
 
@@ -58,13 +70,11 @@ if {$design eq "wdc_engine"} {
         -sink_clustering_max_diameter $clock_cluster_diameter \
         {*}[cts_skew_options $clock_skew_limit]
 
-    # Leaf nets: nets of the ungated tree that reach flop clock pins directly
-    proc ungated {net} {
+    # Net at the root of a leaf net, through the tree's buffers, or an
+    # empty name where the tree inverts on the way
+    proc tree_root {net} {
         set inverted 0
         for {set depth 0} {$depth < 32} {incr depth} {
-            if {[llength [$net getBTerms]]} {
-                return [expr {!$inverted}]
-            }
             set next "NULL"
             foreach iterm [$net getITerms] {
                 if {![$iterm isOutputSignal]} continue
@@ -75,13 +85,14 @@ if {$design eq "wdc_engine"} {
                 }
             }
             if {$next eq "NULL"} {
-                return 0
+                return [expr {$inverted ? "" : [$net getName]}]
             }
             set net $next
         }
-        return 0
+        return ""
     }
 
+    # Leaf nets: nets of a tree that reach flop clock pins directly
     set leaves {}
     foreach net [$block getNets] {
         set driver "NULL"
@@ -93,29 +104,41 @@ if {$design eq "wdc_engine"} {
                 set leaf 1
             }
         }
-        if {$leaf && $driver ne "NULL" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]] && [ungated $net]} {
-            lappend leaves $net $driver
+        if {$leaf && $driver ne "NULL"} {
+            lappend leaves $net $driver [tree_root $net]
         }
     }
-    puts "cts: [expr {[llength $leaves] / 2}] leaf nets on the ungated tree"
+    puts "cts: [expr {[llength $leaves] / 3}] leaf nets"
 
+    # Each SRAM gets a buffer of its own beside its clock pin, fed from the
+    # net above the nearest leaf buffer, so that it is clocked with that
+    # leaf's registers and leaves their edges sharp
+    set number 0
     foreach {pin root} $sram_clocks {
-        lassign [location $pin] pin_x pin_y
+        set box   [$pin getBBox]
+        set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
         set best     "NULL"
         set distance 0
-        foreach {net driver} $leaves {
+        foreach {net driver leaf_root} $leaves {
+            if {$leaf_root ne $root} continue
             lassign [location $driver] x y
             set length [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
             if {$best eq "NULL" || $length < $distance} {
-                set best     $net
+                set best     $driver
                 set distance $length
             }
         }
         if {$best eq "NULL"} {
-            error "cts: no register leaf for [[$pin getInst] getName]"
+            error "cts: no register leaf below $root for [[$pin getInst] getName]"
         }
-        $pin connect $best
-        puts [format "cts: %s clock on %s, driver %.1f um away" [[$pin getInst] getName] [$best getName] [ord::dbu_to_microns $distance]]
+        set parent [[[$best getInst] findITerm A] getNet]
+        set buffer [new_buffer sram_clock_$number $sram_clock_buffer $pin_x $pin_y]
+        [$buffer findITerm A] connect $parent
+        $pin connect [[$buffer findITerm Y] getNet]
+        puts [format "cts: %s clock beside its pin, fed from %s below %s, leaf driver %.1f um away" \
+            [[$pin getInst] getName] [$parent getName] $root [ord::dbu_to_microns $distance]]
+        incr number
     }
 }
 
@@ -167,11 +190,20 @@ if {$design eq "wdc_top"} {
     set port_y [[$block getCoreArea] yMin]
     set root   [new_buffer clock_trunk_root $clock_root_buffer $port_x $port_y]
     [$root findITerm A] connect $clock_net
-    set centre [new_buffer clock_trunk_spine $clock_root_buffer $port_x $spine_y]
+    # The spine buffer stands midway between the outer columns, so that
+    # its wires to them are of equal length
+    set column_x {}
+    foreach x [dict keys $columns] {
+        set box [[lindex [dict get $columns $x] 0] getBBox]
+        lappend column_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    }
+    set spine_x [expr {([tcl::mathfunc::min {*}$column_x] + [tcl::mathfunc::max {*}$column_x]) / 2}]
+    set centre [new_buffer clock_trunk_spine $clock_root_buffer $spine_x $spine_y]
     [$centre findITerm A] connect [[$root findITerm Y] getNet]
 
     set taps     {}
     set tap_x    {}
+    set column_buffers {}
     set index 0
     foreach x [lsort -integer [dict keys $columns]] {
         set column_engines [dict get $columns $x]
@@ -182,6 +214,7 @@ if {$design eq "wdc_top"} {
         foreach engine $column_engines {
             [$engine findITerm clk] connect [[$column findITerm Y] getNet]
         }
+        lappend column_buffers $column
         set tap [new_buffer clock_tap_$index $clock_tap_buffer $middle $spine_y]
         [$tap findITerm A] connect [[$column findITerm Y] getNet]
         lappend taps $tap
@@ -189,8 +222,12 @@ if {$design eq "wdc_top"} {
         incr index
     }
 
-    # Registers and clock gates go to the tap of the nearest column
+    # Registers go to the tap of the nearest column. Clock gates stay off
+    # the taps' trees until these are built: the tree builder would hang
+    # them at the leaves, and their own trees would then come on top of a
+    # full tap tree.
     set tap_registers [dict create]
+    set gates {}
     foreach iterm $sinks {
         set inst [$iterm getInst]
         if {[[$inst getMaster] isBlock]} continue
@@ -201,23 +238,34 @@ if {$design eq "wdc_top"} {
                 set nearest $index
             }
         }
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend gates $iterm $nearest
+            continue
+        }
         $iterm connect [[[lindex $taps $nearest] findITerm Y] getNet]
         if {[$inst findITerm SI] ne "NULL"} {
             dict lappend tap_registers $nearest "[$inst getName]/[[$iterm getMTerm] getName]"
         }
     }
 
+    # Registers behind each clock gate
+    set gate_registers [dict create]
+    foreach {iterm index} $gates {
+        set gate [$iterm getInst]
+        foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+            if {[$load isInputSignal]} {
+                dict lappend gate_registers [$gate getName] "[[$load getInst] getName]/[[$load getMTerm] getName]"
+            }
+        }
+    }
+
     # Trees on the taps, the nets behind the clock gates and the other clocks
     set tree_nets {}
     foreach tap $taps {
-        set net [[$tap findITerm Y] getNet]
-        lappend tree_nets [$net getName]
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {[string match ICG* [[$inst getMaster] getName]]} {
-                lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
-            }
-        }
+        lappend tree_nets [[[$tap findITerm Y] getNet] getName]
+    }
+    foreach {iterm index} $gates {
+        lappend tree_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
     }
     foreach port $other_clock_ports {
         lappend tree_nets [[[$block findBTerm $port] getNet] getName]
@@ -274,6 +322,41 @@ if {$design eq "wdc_top"} {
         return [expr {$sum / [llength $pins]}]
     }
 
+    # Each clock gate hangs on a feeder from its column buffer, ahead of
+    # the tap and its delays, since its own tree comes on top
+    set feeders {}
+    set number 0
+    foreach {iterm index} $gates {
+        set tap    [lindex $taps $index]
+        set feeder [new_buffer clock_gate_feeder_$number $clock_tap_buffer {*}[$tap getLocation]]
+        [$feeder findITerm A] connect [[[lindex $column_buffers $index] findITerm Y] getNet]
+        $iterm connect [[$feeder findITerm Y] getNet]
+        lappend feeders $feeder
+        incr number
+    }
+    estimate_parasitics -placement
+
+    # The column buffers are delayed until all engines are clocked
+    # together with the latest column
+    proc column_arrival {column} {
+        return [get_property [get_pins [$column getName]/Y] arrival_max_rise]
+    }
+    set latest 0.0
+    foreach column $column_buffers {
+        set latest [expr {max($latest, [column_arrival $column])}]
+    }
+    set index 0
+    foreach column $column_buffers {
+        set added 0
+        while {[column_arrival $column] < $latest - $clock_delay_step / 2 && $added < $clock_delay_limit} {
+            delay_input $column clock_trunk_column_${index}_delay_$added
+            incr added
+        }
+        puts [format "cts: column %d, %d delay buffers, engines clocked at %.0f ps, latest column at %.0f ps" \
+            $index $added [column_arrival $column] $latest]
+        incr index
+    }
+
     set index 0
     foreach tap $taps {
         set engine_pins {}
@@ -291,18 +374,41 @@ if {$design eq "wdc_top"} {
             set target [expr {[mean_arrival $engine_pins] + $engine_latency}]
             set have   [mean_arrival $register_pins]
             if {$have >= $target - $clock_delay_step / 2 || $added >= $clock_delay_limit} break
-            set input [$tap findITerm A]
-            set net   [$input getNet]
-            set delay [new_buffer clock_tap_${index}_delay_$added $clock_delay_buffer {*}[$tap getLocation]]
-            $input disconnect
-            [$delay findITerm A] connect $net
-            $input connect [[$delay findITerm Y] getNet]
+            delay_input $tap clock_tap_${index}_delay_$added
             incr added
-            estimate_parasitics -placement
         }
         puts [format "cts: tap %d, %d delay buffers, top registers at %.0f ps, engine registers at %.0f ps" \
             $index $added $have $target]
         incr index
+    }
+
+    # Each clock gate's feeder is delayed until its registers are clocked
+    # with the column's ungated registers
+    set number 0
+    foreach {iterm index} $gates {
+        set gate    [$iterm getInst]
+        set tap     [lindex $taps $index]
+        set feeder  [lindex $feeders $number]
+
+        set gated_pins {}
+        foreach name [dict get $gate_registers [$gate getName]] {
+            lappend gated_pins [get_pins $name]
+        }
+        set free_pins {}
+        foreach name [dict get $tap_registers $index] {
+            lappend free_pins [get_pins $name]
+        }
+        set added 0
+        while {1} {
+            set target [mean_arrival $free_pins]
+            set have   [mean_arrival $gated_pins]
+            if {$have >= $target - $clock_delay_step / 2 || $added >= $clock_delay_limit} break
+            delay_input $feeder clock_gate_feeder_${number}_delay_$added
+            incr added
+        }
+        puts [format "cts: gate %s, %d delay buffers, its registers at %.0f ps, column registers at %.0f ps" \
+            [$gate getName] $added $have $target]
+        incr number
     }
 
     # In shift, hclk runs in phase with clk, and its paths into the clk

@@ -10,6 +10,7 @@ source flow/$design.cfg.tcl
 set_thread_count $::env(THREADS)
 
 read_db $results/grouted.odb
+layout_tool_settings
 read_corner_libraries $repair_corners
 set ::clock_tree_built 1
 read_sdc constraints/$design.sdc

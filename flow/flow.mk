@@ -7,21 +7,21 @@ LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) ENGINE_VIEWS=$(BUIL
 run_stage = $(LAYOUT_ENV) DESIGN=$* RESULTS=$(@D) $(2) flow/$(1).tcl \
 	> $(@D)/$(1).log 2>&1 || { tail -40 $(@D)/$(1).log; false; }
 
-STAGE_INPUTS = flow/libraries.tcl flow/%.cfg.tcl constraints/%.sdc
+STAGE_INPUTS = $(call src,flow/libraries.tcl flow/%.cfg.tcl constraints/%.sdc) $(LAYOUT_HOOKS_STAMP)
 
 # ------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------
-$(BUILD_DIR)/%/floorplan.odb: $(BUILD_DIR)/%/synth.v flow/floorplan.tcl $(STAGE_INPUTS)
+$(BUILD_DIR)/%/floorplan.odb: $(BUILD_DIR)/%/synth.v $(call src,flow/floorplan.tcl) $(STAGE_INPUTS)
 	$(call run_stage,floorplan,$(LAYOUT_CHECKED))
 
-$(BUILD_DIR)/%/pdn.odb: $(BUILD_DIR)/%/floorplan.odb flow/pdn.tcl $(STAGE_INPUTS)
+$(BUILD_DIR)/%/pdn.odb: $(BUILD_DIR)/%/floorplan.odb $(call src,flow/pdn.tcl) $(STAGE_INPUTS)
 	$(call run_stage,pdn,$(LAYOUT_CHECKED))
 
-$(BUILD_DIR)/%/scan.odb: $(BUILD_DIR)/%/pdn.odb flow/scan_swap.tcl $(STAGE_INPUTS)
+$(BUILD_DIR)/%/scan.odb: $(BUILD_DIR)/%/pdn.odb $(call src,flow/scan_swap.tcl) $(STAGE_INPUTS)
 	$(call run_stage,scan_swap,$(LAYOUT_CHECKED))
 
-$(BUILD_DIR)/%/placed.odb: $(BUILD_DIR)/%/scan.odb flow/place.tcl $(STAGE_INPUTS)
+$(BUILD_DIR)/%/placed.odb: $(BUILD_DIR)/%/scan.odb $(call src,flow/place.tcl) $(STAGE_INPUTS)
 	$(call run_stage,place,$(LAYOUT))
 
 $(BUILD_DIR)/%/placed.def: $(BUILD_DIR)/%/placed.odb ;
@@ -32,7 +32,7 @@ $(BUILD_DIR)/wdc_top/floorplan.odb: $(BUILD_DIR)/wdc_engine/views/wdc_engine.lef
 # ------------------------------------------------------------
 # Engine views for the top, one corner a session
 # ------------------------------------------------------------
-$(BUILD_DIR)/wdc_engine/views/wdc_engine_%.lib: $(BUILD_DIR)/wdc_engine/placed.odb flow/abstract.tcl
+$(BUILD_DIR)/wdc_engine/views/wdc_engine_%.lib: $(BUILD_DIR)/wdc_engine/placed.odb $(call src,flow/abstract.tcl)
 	mkdir -p $(@D)
 	$(LAYOUT_ENV) DESIGN=wdc_engine RESULTS=$(BUILD_DIR)/wdc_engine CORNER=$* $(LAYOUT) flow/abstract.tcl \
 	  > $(BUILD_DIR)/wdc_engine/abstract_$*.log 2>&1 || { tail -40 $(BUILD_DIR)/wdc_engine/abstract_$*.log; false; }
@@ -45,19 +45,19 @@ engine-views: $(BUILD_DIR)/wdc_engine/views/wdc_engine_SS.lib $(BUILD_DIR)/wdc_e
 # ------------------------------------------------------------
 # Layout pictures
 # ------------------------------------------------------------
-$(BUILD_DIR)/%/placed.png: $(BUILD_DIR)/%/placed.def flow/picture.tcl
+$(BUILD_DIR)/%/placed.png: $(BUILD_DIR)/%/placed.def $(call src,flow/picture.tcl)
 	DESIGN=$* RESULTS=$(@D) PLATFORM_DIR=$(PLATFORM_DIR) ENGINE_VIEWS=$(BUILD_DIR)/wdc_engine/views QT_QPA_PLATFORM=offscreen \
 	  $(PIN_CPUS) openroad -exit flow/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; false; }
 
 # ------------------------------------------------------------
 # Floorplan and scan targets on the placed design
 # ------------------------------------------------------------
-check-floorplan-%: $(BUILD_DIR)/%/placed.def scripts/check_floorplan.tcl
+check-floorplan-%: $(BUILD_DIR)/%/placed.def $(call src,scripts/check_floorplan.tcl)
 	DESIGN=$* DEF=$(BUILD_DIR)/$*/placed.def PLATFORM_DIR=$(PLATFORM_DIR) ENGINE_VIEWS=$(BUILD_DIR)/wdc_engine/views \
 	  $(PIN_CPUS) openroad -exit scripts/check_floorplan.tcl
 
 # The check must fail on a layout whose fine index is turned upside down
-check-floorplan-fault: $(BUILD_DIR)/wdc_engine/placed.def scripts/check_floorplan.tcl
+check-floorplan-fault: $(BUILD_DIR)/wdc_engine/placed.def $(call src,scripts/check_floorplan.tcl)
 	sed -E 's/(- u_fine_index[^ ]* fakeram_256x128 \+ [A-Z]+ \( [0-9]+ [0-9]+ \)) N /\1 FS /' \
 	  $(BUILD_DIR)/wdc_engine/placed.def > $(BUILD_DIR)/wdc_engine/fault_orientation.def
 	! DESIGN=wdc_engine DEF=$(BUILD_DIR)/wdc_engine/fault_orientation.def PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -69,7 +69,7 @@ check-floorplan-fault: $(BUILD_DIR)/wdc_engine/placed.def scripts/check_floorpla
 # ------------------------------------------------------------
 MODES = func shift capture mbist
 
-timing-%: $(BUILD_DIR)/%/placed.odb flow/report_timing.tcl
+timing-%: $(BUILD_DIR)/%/placed.odb $(call src,flow/report_timing.tcl)
 	for mode in $(MODES); do \
 	  $(LAYOUT_ENV) DESIGN=$* RESULTS=$(BUILD_DIR)/$* SIGNOFF_MODE=$$mode $(LAYOUT) flow/report_timing.tcl \
 	    > $(BUILD_DIR)/$*/timing_$$mode.log 2>&1 || { tail -20 $(BUILD_DIR)/$*/timing_$$mode.log; exit 1; }; \
@@ -85,7 +85,14 @@ EARLY_INPUT_wdc_engine = $(BUILD_DIR)/wdc_engine/placed.def
 EARLY_INPUT_wdc_top    = $(BUILD_DIR)/wdc_top/placed.def
 
 early-wdc_engine: $(EARLY_INPUT_wdc_engine)
-early-wdc_top: $(EARLY_INPUT_wdc_top) engine-views
+early-wdc_top: $(EARLY_INPUT_wdc_top) engine-views $(BUILD_DIR)/wdc_top/power_sources.toml
+
+# The top's early run reads the placed engine's views and the placed top
+EARLY_VARS_wdc_top = -D engine_views=$(BUILD_DIR)/wdc_engine/views -D top_dir=$(BUILD_DIR)/wdc_top
+
+$(BUILD_DIR)/wdc_top/power_sources.toml: $(BUILD_DIR)/wdc_top/placed.odb $(call src,flow/power_sources.tcl flow/wdc_top.cfg.tcl)
+	$(LAYOUT_ENV) DESIGN=wdc_top RESULTS=$(@D) POWER_STAGE=placed $(LAYOUT) flow/power_sources.tcl \
+	  > $(@D)/power_sources.log 2>&1 || { tail -20 $(@D)/power_sources.log; false; }
 
 early-inputs: $(EARLY_INPUT_wdc_engine) $(EARLY_INPUT_wdc_top) engine-views
 
@@ -107,46 +114,51 @@ run_late = $(LATE_ENV) DESIGN=$(1) RESULTS=$(@D) $(3) flow/$(2).tcl \
 	> $(@D)/$(2).log 2>&1 || { tail -40 $(@D)/$(2).log; false; }
 
 TOP_LATE = $(LAYOUT_DIR_wdc_top)
-TOP_INPUTS = flow/libraries.tcl flow/wdc_top.cfg.tcl constraints/wdc_top.sdc
+TOP_INPUTS = $(call src,flow/libraries.tcl flow/wdc_top.cfg.tcl constraints/wdc_top.sdc) $(LAYOUT_HOOKS_STAMP)
 
 $(TOP_LATE)/synth.v: $(BUILD_DIR)/wdc_top/synth.v
 	mkdir -p $(@D) && cp $< $@
 
-$(TOP_LATE)/floorplan.odb: $(TOP_LATE)/synth.v flow/floorplan.tcl $(TOP_INPUTS) $(ROUTED_ENGINE)/wdc_engine.lef \
+$(TOP_LATE)/floorplan.odb: $(TOP_LATE)/synth.v $(call src,flow/floorplan.tcl) $(TOP_INPUTS) $(ROUTED_ENGINE)/wdc_engine.lef \
                            $(ROUTED_ENGINE)/wdc_engine_SS.lib $(ROUTED_ENGINE)/wdc_engine_FF.lib
 	$(call run_late,wdc_top,floorplan,$(LAYOUT_CHECKED))
 
-$(TOP_LATE)/pdn.odb: $(TOP_LATE)/floorplan.odb flow/pdn.tcl $(TOP_INPUTS)
+$(TOP_LATE)/pdn.odb: $(TOP_LATE)/floorplan.odb $(call src,flow/pdn.tcl) $(TOP_INPUTS)
 	$(call run_late,wdc_top,pdn,$(LAYOUT_CHECKED))
 
-$(TOP_LATE)/scan.odb: $(TOP_LATE)/pdn.odb flow/scan_swap.tcl $(TOP_INPUTS)
+$(TOP_LATE)/scan.odb: $(TOP_LATE)/pdn.odb $(call src,flow/scan_swap.tcl) $(TOP_INPUTS)
 	$(call run_late,wdc_top,scan_swap,$(LAYOUT_CHECKED))
 
-$(TOP_LATE)/placed.odb: $(TOP_LATE)/scan.odb flow/place.tcl $(TOP_INPUTS)
+$(TOP_LATE)/placed.odb: $(TOP_LATE)/scan.odb $(call src,flow/place.tcl) $(TOP_INPUTS)
 	$(call run_late,wdc_top,place,$(LAYOUT))
 
 # Scan, clock tree, routing and the sign-off files of one level
 define late_rules
-$(2)/stitched.odb: $(2)/placed.odb flow/scan_stitch.tcl $(3)
+$(2)/stitched.odb: $(2)/placed.odb $(call src,flow/scan_stitch.tcl) $(3)
 	$$(call run_late,$(1),scan_stitch,$$(LAYOUT))
 
-$(2)/cts.odb: $(2)/stitched.odb flow/cts.tcl $(3)
+$(2)/cts.odb: $(2)/stitched.odb $(call src,flow/cts.tcl) $(3)
 	$$(call run_late,$(1),cts,$$(LAYOUT))
 
-$(2)/grouted.odb: $(2)/cts.odb flow/global_route.tcl $(3)
+$(2)/grouted.odb: $(2)/cts.odb $(call src,flow/global_route.tcl) $(3)
 	$$(call run_late,$(1),global_route,$$(LAYOUT))
 
-$(2)/routed.odb: $(2)/grouted.odb flow/detail_route.tcl $(3)
+$(2)/routed.odb: $(2)/grouted.odb $(call src,flow/detail_route.tcl) $(3)
 	$$(call run_late,$(1),detail_route,$$(LAYOUT))
 
 $(2)/routed.def: $(2)/routed.odb ;
 
-$(2)/final.v: $(2)/routed.odb flow/final.tcl $(3)
+$(2)/final.odb: $(2)/routed.odb $(call src,flow/eco.tcl) $(3)
+	$$(call run_late,$(1),eco,$$(LAYOUT))
+
+$(2)/final.def: $(2)/final.odb ;
+
+$(2)/final.v: $(2)/final.odb $(call src,flow/final.tcl) $(3)
 	$$(call run_late,$(1),final,$$(LAYOUT))
 
 $(2)/final.spef $(2)/final.sdc: $(2)/final.v ;
 
-$(2)/final.gds: $(2)/routed.def flow/stream_gds.py $$(filter %.gds,$$(GDS_CELLS_$(1)))
+$(2)/final.gds: $(2)/final.def $$(call src,flow/stream_gds.py) $$(filter %.gds,$$(GDS_CELLS_$(1)))
 	QT_QPA_PLATFORM=offscreen $$(PIN_CPUS) klayout -zz -r flow/stream_gds.py \
 	  -rd design_def=$$< -rd out=$$@ -rd top=$(1) -rd tech=$$(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  -rd lefs="$$(GDS_LEF_$(1))" -rd layouts="$$(GDS_CELLS_$(1))" -rd empty='fakeram_.*' \
@@ -154,7 +166,7 @@ $(2)/final.gds: $(2)/routed.def flow/stream_gds.py $$(filter %.gds,$$(GDS_CELLS_
 
 # Hand-off views, one session a corner, from the SDC without its driving
 # cells. The LEF comes with the slow corner's view.
-$(2)/handoff/$(1)_%.lib: $(2)/final.spef flow/handoff.tcl
+$(2)/handoff/$(1)_%.lib: $(2)/final.spef $(call src,flow/handoff.tcl)
 	mkdir -p $$(@D)
 	$$(LATE_ENV) DESIGN=$(1) RESULTS=$(2) CORNER=$$* $$(LAYOUT) flow/handoff.tcl \
 	  > $(2)/handoff_$$*.log 2>&1 || { tail -40 $(2)/handoff_$$*.log; false; }
@@ -168,9 +180,9 @@ handoff-$(1): $(addprefix $(2)/handoff/$(1),.gds .lef _SS.lib _TT.lib _FF.lib .v
 
 # Routed timing from the extracted SPEF, every mode at SS and FF, one
 # session each
-timing-routed-$(1): $(2)/final.spef flow/report_timing.tcl
+timing-routed-$(1): $(2)/final.spef $(call src,flow/report_timing.tcl)
 	for corner in SS FF; do for mode in $$(MODES); do \
-	  $$(LATE_ENV) DESIGN=$(1) RESULTS=$(2) SIGNOFF_MODE=$$$$mode CORNER=$$$$corner STAGE=routed $$(LAYOUT) flow/report_timing.tcl \
+	  $$(LATE_ENV) DESIGN=$(1) RESULTS=$(2) SIGNOFF_MODE=$$$$mode CORNER=$$$$corner STAGE=final $$(LAYOUT) flow/report_timing.tcl \
 	    > $(2)/timing_routed_$$$${mode}_$$$$corner.log 2>&1 || { tail -20 $(2)/timing_routed_$$$${mode}_$$$$corner.log; exit 1; }; \
 	  echo "$(1) $$$$mode $$$$corner: `grep -h -E '^(worst slack|tns)' $(2)/timing_routed_$$$${mode}_$$$$corner.rpt | tr '\n' ' '`"; \
 	done; done
@@ -189,15 +201,31 @@ GDS_LEF_wdc_top      = $(CELL_LEF) $(ROUTED_ENGINE)/wdc_engine.lef
 GDS_CELLS_wdc_engine = $(CELL_GDS)
 GDS_CELLS_wdc_top    = $(CELL_GDS) $(ROUTED_ENGINE)/wdc_engine.gds
 
-$(eval $(call late_rules,wdc_engine,$(LAYOUT_DIR_wdc_engine),flow/libraries.tcl flow/wdc_engine.cfg.tcl constraints/wdc_engine.sdc))
+$(eval $(call late_rules,wdc_engine,$(LAYOUT_DIR_wdc_engine),$(call src,flow/libraries.tcl flow/wdc_engine.cfg.tcl constraints/wdc_engine.sdc) $(LAYOUT_HOOKS_STAMP)))
 $(eval $(call late_rules,wdc_top,$(LAYOUT_DIR_wdc_top),$(TOP_INPUTS)))
 
 # ------------------------------------------------------------
 # IR-drop sources of the top
 # ------------------------------------------------------------
-$(TOP_LATE)/power_sources.toml: $(TOP_LATE)/routed.odb flow/power_sources.tcl flow/wdc_top.cfg.tcl
+$(TOP_LATE)/power_sources.toml: $(TOP_LATE)/final.odb $(call src,flow/power_sources.tcl flow/wdc_top.cfg.tcl)
 	$(LATE_ENV) DESIGN=wdc_top RESULTS=$(@D) $(LAYOUT) flow/power_sources.tcl \
 	  > $(@D)/power_sources.log 2>&1 || { tail -20 $(@D)/power_sources.log; false; }
+
+# ------------------------------------------------------------
+# Pictures of the final layouts
+# ------------------------------------------------------------
+# Copied into the documents by hand, as generated files
+$(BUILD_DIR)/wdc_engine/final.png: $(BUILD_DIR)/wdc_engine/final.def $(call src,flow/picture.tcl)
+	DESIGN=wdc_engine RESULTS=$(@D) STAGE=final PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
+	  $(PIN_CPUS) openroad -exit flow/picture.tcl > $(@D)/picture_final.log 2>&1 || { tail -20 $(@D)/picture_final.log; false; }
+
+$(TOP_LATE)/final.png: $(TOP_LATE)/final.def $(call src,flow/picture.tcl)
+	DESIGN=wdc_top RESULTS=$(@D) STAGE=final PLATFORM_DIR=$(PLATFORM_DIR) ENGINE_VIEWS=$(ROUTED_ENGINE) QT_QPA_PLATFORM=offscreen \
+	  $(PIN_CPUS) openroad -exit flow/picture.tcl > $(@D)/picture_final.log 2>&1 || { tail -20 $(@D)/picture_final.log; false; }
+
+pictures: $(BUILD_DIR)/wdc_engine/final.png $(TOP_LATE)/final.png
+	cp $(BUILD_DIR)/wdc_engine/final.png doc/img/wdc_engine_final.png
+	cp $(TOP_LATE)/final.png doc/img/wdc_top_final.png
 
 # ------------------------------------------------------------
 # Entry points
@@ -215,6 +243,6 @@ ci-flow: engine-placed equiv-wdc_engine check-floorplan-fault
 engine-routed: $(LAYOUT_DIR_wdc_engine)/final.gds handoff-wdc_engine
 top-routed: $(LAYOUT_DIR_wdc_top)/final.gds handoff-wdc_top $(TOP_LATE)/power_sources.toml
 
-.PHONY: engine-views engine-placed top-placed ci-flow check-floorplan-fault early-inputs engine-routed top-routed \
+.PHONY: pictures engine-views engine-placed top-placed ci-flow check-floorplan-fault early-inputs engine-routed top-routed \
         handoff-wdc_engine handoff-wdc_top timing-routed-wdc_engine timing-routed-wdc_top
 .SECONDARY:

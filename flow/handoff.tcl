@@ -12,7 +12,7 @@ source flow/libraries.tcl
 source flow/$design.cfg.tcl
 set_thread_count $::env(THREADS)
 
-read_db $results/routed.odb
+read_db $results/final.odb
 read_libraries
 set timing_view 1
 set ::clock_tree_built 1

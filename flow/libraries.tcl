@@ -87,4 +87,5 @@ if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
     source $::env(LAYOUT_HOOKS)
 } else {
     proc cts_skew_options {skew} { return {} }
+    proc layout_tool_settings {} {}
 }

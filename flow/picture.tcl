@@ -1,5 +1,5 @@
 # ============================================================
-# picture.tcl  Layout picture of a placed level
+# picture.tcl  Layout picture of a placed or final level
 # ============================================================
 
 set design  $::env(DESIGN)
@@ -12,7 +12,8 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
     read_lef $lef
 }
-read_def $results/placed.def
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "placed"}]
+read_def $results/$stage.def
 
 # Cells and macros without the power grid, which would hide them. The
 # detailed view draws cells that are narrower than a pixel.
@@ -21,4 +22,4 @@ save_image -width $picture_width \
     -display_option {Nets/Ground false} \
     -display_option [list "Misc/Detailed view" true] \
     -display_option [list "Misc/Instances/Names" $picture_names] \
-    $results/placed.png
+    $results/$stage.png

@@ -10,6 +10,7 @@ source flow/$design.cfg.tcl
 set_thread_count $::env(THREADS)
 
 read_db $results/scan.odb
+layout_tool_settings
 read_libraries
 read_sdc constraints/$design.sdc
 source $platform/setRC.tcl
@@ -106,7 +107,7 @@ proc port_registers {net depth} {
         set master [$inst getMaster]
         if {[$master isSequential] && [[$iterm getMTerm] getName] in {D QN}} {
             lappend found $inst
-        } elseif {$depth > 0 && [regexp {^(BUF|INV)} [$master getName]]} {
+        } elseif {$depth > 0 && [regexp {^(BUF|INV|CKINV)} [$master getName]]} {
             foreach other [$inst getITerms] {
                 set other_net [$other getNet]
                 if {$other_net ne "NULL" && $other_net ne $net && ![$other_net isSpecial]} {

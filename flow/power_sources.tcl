@@ -8,7 +8,9 @@ set results $::env(RESULTS)
 source flow/libraries.tcl
 source flow/$design.cfg.tcl
 
-read_db $results/routed.odb
+# The final database, or the placed one for the early run in CI
+set stage [expr {[info exists ::env(POWER_STAGE)] ? $::env(POWER_STAGE) : "final"}]
+read_db $results/$stage.odb
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------

@@ -20,7 +20,7 @@ if {$stage ne "placed"} {
 read_sdc constraints/$design.sdc
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
-if {$stage eq "routed"} {
+if {$stage eq "final"} {
     read_spef $results/final.spef
     set report $results/timing_routed_${mode}_$corner.rpt
 } else {

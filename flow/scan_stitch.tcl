@@ -10,6 +10,7 @@ source flow/$design.cfg.tcl
 set_thread_count $::env(THREADS)
 
 read_db $results/placed.odb
+layout_tool_settings
 read_libraries
 read_sdc constraints/$design.sdc
 source $platform/setRC.tcl
@@ -330,7 +331,7 @@ foreach chain $chains {
 }
 
 # The engines' chains pass through the top from port to port, through
-# buffers
+# buffers and pairs of inverters
 if {$design eq "wdc_top"} {
     puts $order_file "# engine_chain PORT INSTANCE CHAIN, the chain as the engine's own list gives it"
     for {set port 0} {$port < $scan_port_first} {incr port} {
@@ -342,7 +343,7 @@ if {$design eq "wdc_top"} {
                 if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> chain]} {
                     puts $order_file "engine_chain $port [$inst getName] $chain"
                     set found 1
-                } elseif {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]]} {
+                } elseif {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
                     lappend nets [[$inst findITerm Y] getNet]
                 }
             }
@@ -396,10 +397,10 @@ proc enable_sinks {net inverted} {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|INV)} $master]} {
+        if {[regexp {^(BUF|INV|CKINV)} $master]} {
             set output [$inst findITerm Y]
             set next [$output getNet]
-            lappend sinks {*}[enable_sinks $next [expr {$inverted ^ [string match INV* $master]}]]
+            lappend sinks {*}[enable_sinks $next [expr {$inverted ^ [regexp {^(INV|CKINV)} $master]}]]
             $output disconnect
             $iterm disconnect
             odb::dbNet_destroy $next

@@ -95,11 +95,10 @@ set place_density   0.55
 # ------------------------------------------------------------
 # Clock tree and repair
 # ------------------------------------------------------------
-# The trunk's tap buffers are delayed in steps of one delay buffer (about
-# clock_delay_step ps at SS) until the top's registers meet the engines'.
-# The hclk tree is delayed in the same steps to clk's registers.
-# Hold on the long routes of the top read about 57 ps worse extracted
-# than on global routes, so the repair there keeps that margin.
+# The trunk's column and tap buffers, the clock gates' feeders and the
+# hclk tree are delayed in steps of one delay buffer (about
+# clock_delay_step ps at SS) until the engines, the top's registers and
+# the gated registers are clocked together.
 set repair_corners          {SS FF}
 set clock_wire_layer        M5
 set other_clock_ports       {hclk tck}
@@ -113,7 +112,8 @@ set clock_cluster_size      20
 set clock_cluster_diameter  30
 set clock_skew_limit        30
 set hold_margin             5
-set route_hold_margin       60
+set route_hold_margin       20
+set eco_hold_margin         5
 
 # ------------------------------------------------------------
 # Routing

@@ -1,0 +1,204 @@
+# ============================================================
+# eco.tcl  Repairs on the extracted routed layout
+# ============================================================
+
+set design  $::env(DESIGN)
+set results $::env(RESULTS)
+
+source flow/libraries.tcl
+source flow/$design.cfg.tcl
+set_thread_count $::env(THREADS)
+
+read_db $results/routed.odb
+layout_tool_settings
+read_corner_libraries $repair_corners
+set ::clock_tree_built 1
+
+# Every mode is timed here, func in the corners' own scenes and the others
+# in scenes of their own. The earlier stages close func alone, so that
+# shift, where clk and hclk run in phase, meets its hold only here.
+set ::SIGNOFF_MODE func
+read_sdc -mode func constraints/$design.sdc
+foreach mode {shift capture mbist} {
+    set ::SIGNOFF_MODE $mode
+    read_sdc -mode $mode constraints/$design.sdc
+    foreach corner $repair_corners {
+        define_scene ${mode}_$corner -mode $mode -liberty [concat [cell_libraries $corner] [macro_libraries $corner]]
+    }
+}
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+lassign [split $signal_layers -] bottom_layer top_layer
+
+proc extract {} {
+    extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
+}
+
+proc mean_arrival {pins} {
+    if {![llength $pins]} {
+        error "eco: no clock pins to compare"
+    }
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+# Clock pins of the standard-cell registers of one clock
+proc register_clock_pins {clock} {
+    set pins {}
+    foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock == 1"] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {![[$inst getMaster] isBlock]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# Connections of every signal net, to find the nets that an edit touched
+proc net_connections {} {
+    set connections [dict create]
+    foreach net [$::block getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
+        }
+        dict set connections [$net getName] [lsort $pins]
+    }
+    return $connections
+}
+
+# Routes again the nets whose connections differ from those given
+proc route_changes {before} {
+    set after [net_connections]
+    set changed 0
+    dict for {name pins} $after {
+        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+        set net [$::block findNet $name]
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr changed
+    }
+    puts "eco: $changed nets routed again"
+    global_route -end_incremental
+    detailed_route -output_drc $::results/eco_drc.rpt \
+        -bottom_routing_layer $::bottom_layer -top_routing_layer $::top_layer -verbose 1
+}
+
+extract
+report_worst_slack -min
+report_tns -min
+
+# ------------------------------------------------------------
+# Phase of the clocks that run with clk in shift
+# ------------------------------------------------------------
+# The clock tree stage delays these trees by estimated wires, which make
+# clk's tree slower than it routes. The chain of delay buffers is cut
+# short at the stage that brings the registers closest to clk's.
+if {[info exists phase_clock_ports] && [llength $phase_clock_ports]} {
+    remove_fillers
+    set before [net_connections]
+    global_route -start_incremental
+
+    set clk_pins [register_clock_pins clk]
+    foreach port $phase_clock_ports {
+        set chain {}
+        for {set index 0} {[set inst [$block findInst ${port}_phase_delay_$index]] ne "NULL"} {incr index} {
+            lappend chain $inst
+        }
+        set port_pins [register_clock_pins $port]
+        set gap [expr {[mean_arrival $port_pins] - [mean_arrival $clk_pins]}]
+        if {![llength $chain]} {
+            puts [format "eco: %s has no delay buffers, its registers %.0f ps from clk's" $port $gap]
+            continue
+        }
+
+        # Arrival at the output of each stage, the port's own net first
+        set last   [lindex $chain end]
+        set end_at [get_property [get_pins [$last getName]/Y] arrival_max_rise]
+        set best   [llength $chain]
+        set best_gap $gap
+        for {set stage 0} {$stage < [llength $chain]} {incr stage} {
+            if {$stage == 0} {
+                set at [get_property [get_pins [[lindex $chain 0] getName]/A] arrival_max_rise]
+            } else {
+                set at [get_property [get_pins [[lindex $chain [expr {$stage - 1}]] getName]/Y] arrival_max_rise]
+            }
+            set new_gap [expr {$gap - ($end_at - $at)}]
+            if {abs($new_gap) < abs($best_gap)} {
+                set best $stage
+                set best_gap $new_gap
+            }
+        }
+
+        # Loads move to the input of the first buffer that goes
+        if {$best < [llength $chain]} {
+            set loads {}
+            foreach iterm [[[$last findITerm Y] getNet] getITerms] {
+                if {[$iterm isInputSignal]} {
+                    lappend loads $iterm
+                    $iterm disconnect
+                }
+            }
+            set net [[[lindex $chain $best] findITerm A] getNet]
+            foreach inst [lrange $chain $best end] {
+                set output [[$inst findITerm Y] getNet]
+                odb::dbInst_destroy $inst
+                odb::dbNet_destroy $output
+            }
+            foreach iterm $loads {
+                $iterm connect $net
+            }
+        }
+        puts [format "eco: %s, %d of %d delay buffers kept, its registers %.0f ps from clk's, %.0f ps expected" \
+            $port $best [llength $chain] $gap $best_gap]
+    }
+
+    detailed_placement
+    filler_placement $filler_cells
+    global_connect
+    route_changes $before
+    extract
+}
+
+# ------------------------------------------------------------
+# Hold in every mode
+# ------------------------------------------------------------
+remove_fillers
+set before [net_connections]
+global_route -start_incremental
+repair_timing -hold -hold_margin $eco_hold_margin
+detailed_placement
+filler_placement $filler_cells
+global_connect
+route_changes $before
+
+check_placement -verbose
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+write_db $results/final.odb
+write_def $results/final.def
+
+# ------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------
+extract
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+foreach corner $repair_corners {
+    puts "eco: corner $corner"
+    report_checks -path_delay min -corner $corner -group_path_count 3 -format end
+}
