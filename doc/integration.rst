@@ -97,8 +97,10 @@ The block has 44 scan chains, 6 in each engine and 8 in the top. Chain ``n``
 runs from ``scan_in[n]`` to ``scan_out[n]``. Ports 0 to 35 carry the engine
 chains (engine ``e``, chain ``k`` at port ``6e + k``) and ports 36 to 43 the
 top's chains. The scan ports are timed against clk, with 4 ns outside the
-block in shift and 20% of the clk period (0.2 ns) in the other modes. The expected chain lengths are given in WDC Specification,
-section 12.1.
+block in shift and 20% of the clk period (0.2 ns) in the other modes. The
+tester strobes ``scan_out`` only in shift, so outside shift the scan outputs
+have ten clk cycles. The expected chain lengths are given in WDC
+Specification, section 12.1.
 
 The tester sets the modes as follows:
 
@@ -111,7 +113,8 @@ The tester sets the modes as follows:
   pulse.
 
 ``test_mode`` bypasses the reset synchronizers, so ``rst_n`` and ``hresetn``
-act directly and are held high during shift. ``scan_en`` is also the test
+act directly. In shift the tester may drive them in step with clk and hclk,
+with 4 ns outside the block, and in capture it holds them high. ``scan_en`` is also the test
 enable of every clock gate. The TAP is not on the chains, and ``trst_n`` is
 held low during scan test so that no BIST start reaches the engines.
 

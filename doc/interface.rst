@@ -128,8 +128,12 @@ Port                   Dir    Width  Clock      Function
                                                 chain ``k``, 36 to 43 the
                                                 top's chains
 ``scan_out``           out    44     clk        Chain outputs, numbered as
-                                                ``scan_in``
+                                                ``scan_in``. Valid only in
+                                                shift
 =====================  =====  =====  =========  ===============================
+
+The tester strobes ``scan_out`` only while shifting, before each shift edge.
+After a capture edge the first strobe comes one shift period (10 ns) later.
 
 1.7 Clocks and resets
 ---------------------

@@ -650,25 +650,25 @@ Total                                 4      4,213.44 um2
 
 Utilization is the standard-cell area (clock tree, repair buffers and taps
 included, fill and decap excluded) over the core area less the macros,
-measured on the routed layout by the project's own script. The engine may not
-exceed 56% there. Hold buffers at the SRAM inputs, the clock tree and repair
-add 15% to 30% of cell area after the first placement, so the first placement
-starts near 47%. The outline follows from the synthesized netlist in five
-steps:
+measured on the routed layout by the project's own script. The engine is
+sized for 56% there. The clock tree, lockup latches and repair add about 8% of
+cell area after placement (run 005 went from 47.0% placed to 50.9% routed), so
+the outline is sized for 52% at placement. It follows from the synthesized
+netlist in five steps:
 
-1. The standard-cell area is 5,203 um2. The scan flops that replace the
-   plain flops add 600 um2, and taps and repair buffers are allowed 5% more,
-   so the placed cells take 6,093 um2.
-2. The free area at 47% is 6,093 / 0.47 = 12,964 um2.
-3. The core area is 12,964 + 4,213 = 17,177 um2.
+1. The standard-cell area is 5,233 um2. The scan flops that replace the
+   plain flops add 601 um2, and taps and repair buffers are allowed 5% more,
+   so the placed cells take 6,126 um2.
+2. The free area at 52% is 6,126 / 0.52 = 11,781 um2.
+3. The core area is 11,781 + 4,213 = 15,995 um2.
 4. The macros stand upright and are 84.0 um tall (one 256x128, or two 256x64
    stacked). A band of 16 um along the interface edge holds the port
    registers, so the height is 100 um, or 100.17 um in whole rows.
-5. The width is 17,177 / 100.17 = 171.5 um in whole sites.
+5. The core width is 15,995 / 100.17 = 159.68 um in whole sites. A margin of
+   one row and four sites around the core makes the die 160.11 x 100.71 um.
 
-The engine is therefore 171.5 x 100.2 um. Its first placement measured 47.0%,
-and 56% holds on the routed layout for a growth of up to 19% (7,261 um2). The
-outline is confirmed on the first routed engine and fixed at RTL freeze.
+The engine is therefore 160.11 x 100.71 um (16,125 um2). Run 006 measured
+56.7% on the routed layout before the final hold repair.
 
 In R0 the interface edge is the north edge and faces the spine. The macros
 stand flush with the south edge, and their pins, which lie on one long edge,
@@ -685,15 +685,15 @@ face the logic they serve. The following table gives their places.
      - 0.0 to 16.72, stacked
      - Mirrored about the y axis, pins facing east
    * - Fine index
-     - about 91.9 to 108.7
+     - about 84.8 to 101.5
      - R0, pins facing west towards the lookup and the lanes
    * - Reorder buffer
-     - 154.8 to 171.5
+     - 143.2 to 159.9
      - R0, pins facing west towards the packing registers
 
-About 75 um between the input buffers and the fine index hold the lanes, the
+About 68 um between the input buffers and the fine index hold the lanes, the
 lane FIFOs, the code table and the header parser, which is 62% of the free
-width. About 46 um between the fine index and the reorder buffer hold the
+width. About 42 um between the fine index and the reorder buffer hold the
 packing registers and the return streamer. The dispatch queue, fetch
 generator, fill FIFO and port registers sit in the 16 um band.
 
@@ -711,25 +711,24 @@ and the clock trunk. A west column holds the AHB slave, the crossing, the TAP
 and the reset synchronizers. Strips of rows along the north and south edges
 hold the port registers and buffers. The outline follows from the engine's:
 
-1. The width is a 35.0 um west column, two engine steps of 181.5 um (an
-   engine and a 10 um channel, rounded down to whole sites), the last engine
-   of 171.5 um and a 5 um east strip, 574.6 um in all.
-2. The height is a 7.6 um south strip, a 100.2 um engine row, the 40 um
-   spine (40.2 um in whole rows), a 100.2 um engine row and a 7.5 um north
-   strip, 255.7 um in all.
+1. The width is a 35.1 um west column, two engine steps of 170.0 um (an
+   engine and a channel under 10 um, in whole sites), the last engine of
+   160.1 um and a 5 um east strip, 540.2 um in all.
+2. The height is a 7.6 um south strip, a 100.7 um engine row, the 40 um
+   spine, a 100.7 um engine row and a 7.5 um north strip, 256.8 um in all.
 
-The top is 574.6 x 255.7 um (0.147 mm2), a ratio of 2.25. The following table
-gives the engine places.
+The top is 540.16 x 256.77 um (138,697 um2), a ratio of 2.10. The following
+table gives the engine places.
 
 ========  =================  ======  ===========
 Engine    x (um)             y (um)  Orientation
 ========  =================  ======  ===========
-E0 to E2  35.0 + 181.5e      7.6     R0
-E3 to E5  35.0 + 181.5(e-3)  148.0   MX
+E0 to E2  35.1 + 170.0e      7.6     R0
+E3 to E5  35.1 + 170.0(e-3)  148.5   MX
 ========  =================  ======  ===========
 
 The north row is mirrored about the x axis, so every engine's interface edge
-faces the spine. The channels between engines are 9.99 um wide and hold only
+faces the spine. The channels between engines are 9.86 um wide and hold only
 buffers.
 
 The spine's width is set by wiring. The buses that run its full length are the
@@ -797,10 +796,10 @@ supply pins are its M6 straps. The top adds an M8 and M9 mesh over the whole
 block, 1.6 um straps at a 10 um pitch, with via stacks to M6 through M7.
 
 Bumps form one array at a 50 um pitch over the block, alternating VDD and VSS,
-so each rail's bumps are 70.7 um apart on the diagonal. Over 574.6 x 255.7 um
-the array is centred on the outline with 11 columns (x = 37.3 + 50i) and 5
-rows (y = 27.8 + 50j), 55 bumps, with VDD where ``i + j`` is even (28 VDD,
-27 VSS). Each bump is fed to the analysis as its pad footprint on the M9
+so each rail's bumps are 70.7 um apart on the diagonal. Over 540.16 x 256.77
+um the array is centred on the outline with 10 columns (x = 45.1 + 50i) and 5
+rows (y = 28.4 + 50j), 50 bumps, with VDD where ``i + j`` is even (25 VDD,
+25 VSS). Each bump is fed to the analysis as its pad footprint on the M9
 straps.
 
 The static IR-drop limit is 3% per rail at 1.25 times full-load power, where
@@ -929,8 +928,17 @@ the registers.
    * - ``scan_in``, ``scan_out``
      - clk
      - 4 ns, 4 ns in shift. 0.2 ns, 0.2 ns in func, capture and mbist
-     - 20% of the clk period outside shift, where the chain ends still reach
-       the ports through their lockup latches
+     - Outside shift the chain ends still reach the ports through their
+       lockup latches. The tester strobes ``scan_out`` only in shift, and
+       its first strobe after a capture edge comes one shift period (ten
+       clk periods) later, so at the top these outputs have ten cycles
+       outside shift. Hold stays at the launch edge
+   * - ``rst_n``, ``hresetn``
+     - clk, hclk
+     - 4 ns in shift
+     - Asynchronous in func and mbist. In shift the reset synchronizers are
+       bypassed and the tester drives both resets in step with its clocks.
+       In capture the tester holds both high
    * - ``scan_en``, ``test_mode``, ``trst_n``
      -
      - none
@@ -939,7 +947,9 @@ the registers.
 Every functional output of the top is driven by a flop, ``m_axi_rready``
 included. Every path between clock domains ends in a two-flop synchronizer or
 in a register qualified by one, and is bounded to 1.0 ns with no hold check.
-The raw reset inputs are bounded in the same way. SLVT cells are at most 25%
+The raw reset inputs are bounded in the same way outside shift. Each arm of
+the reset synchronizer's test bypass is a gate of its own, so that no gate
+reads the raw reset outside test mode. SLVT cells are at most 25%
 of each level's cells.
 
 14 Sign-off

@@ -22,7 +22,14 @@ module wdc_reset_sync (
     end
   end
 
-  // Tester drives the reset directly in scan modes
-  assign rst_n_out = test_mode ? rst_n_in : stage2_q;
+  // Tester drives the reset directly in scan modes. Each arm of the
+  // bypass is kept as its own gate, so that synthesis adds no consensus
+  // term through which the raw reset reaches the logic outside test mode.
+  (* keep *) logic test_arm;
+  (* keep *) logic sync_arm;
+
+  assign test_arm  = test_mode & rst_n_in;
+  assign sync_arm  = ~test_mode & stage2_q;
+  assign rst_n_out = test_arm | sync_arm;
 
 endmodule
