@@ -126,6 +126,16 @@ def stall_tile(table, escapes=96):
     return weights
 
 
+def lane_stall_tile(table, lane, escapes=96):
+    """A run of escapes at the start of one lane, 1-bit codes elsewhere."""
+    common = table.symbols[0]
+    literals = escape_values(table)
+    weights = [common] * TILE_WEIGHTS
+    for position in range(escapes):
+        weights[LANE_WEIGHTS * lane + position] = literals[(lane * 37 + position) % len(literals)]
+    return weights
+
+
 def every_symbol_tile(table, random):
     """Every table value twice and 25 escapes among 1-bit codes."""
     weights = list(table.symbols) * 2
@@ -310,6 +320,10 @@ def build_formats():
             "one value, smallest stream (9 units)")
     special(8, case.encoded(every_symbol_tile(skewed, random), 0),
             "every table value twice and 25 escapes")
+    for lane in range(LANE_COUNT):
+        special(9 + lane, case.encoded(lane_stall_tile(skewed, lane), 0, force="coded"),
+                "96 escapes then 160 1-bit codes in lane %d alone, coded against the lane supply rule"
+                % lane)
     special(31, case.encoded(long_code_weights(), 0), "last tile of group 0, length from GLEN")
     special(32, case.encoded(skewed_weights(), 0, force="raw"), "first tile of group 1, raw")
     special(39, case.encoded(skewed_weights(), 0), "next offset in the next index word")

@@ -27,6 +27,8 @@ module wdc_tb;
   localparam int      BIST_STATUS_SLACK  = 16;
   localparam int      SETTLE_CYCLES      = 32;
   localparam int      CROSSING_STEPS     = 40;
+  localparam int      PORTS_CLOSED_EDGES = 6;
+  localparam int      LANE_STALL_FIRST   = 9;
 
   // ----------------------------------------------------------
   // Ports of the design
@@ -618,7 +620,7 @@ module wdc_tb;
   endtask
 
   // Branches still running, one counter for each fork in the bench
-  int branches_left [8];
+  int branches_left [12];
 
   // Every reset at its minimum length from a random state, tck stopped.
   // The resets start high and fall, so that a clear which acts on the
@@ -698,6 +700,24 @@ module wdc_tb;
     logic [127:0] header;
     header = memory.memory[scoreboard.stream_start[tile] % MEMORY_WORDS];
     return header[64];
+  endfunction
+
+  // A coded tile with one long substream, beyond the 1,600 bits that a
+  // lane receives over its first 96 symbols, and three short ones
+  function automatic bit lane_stall_tile(int unsigned tile, int lane);
+    logic [127:0] header;
+    int           length;
+    if (!contains(case_tiles, tile) || !scoreboard.fetched(tile) || scoreboard.error_expected(tile)
+        || raw_tile(tile))
+      return 0;
+    header = memory.memory[scoreboard.stream_start[tile] % MEMORY_WORDS];
+    length = int'(header[16 * lane +: 16]);
+    if (length <= 16 * 96 + 64)
+      return 0;
+    for (int other = 0; other < 4; other++)
+      if (other != lane && 4 * int'(header[16 * other +: 16]) >= length)
+        return 0;
+    return 1;
   endfunction
 
   // ==========================================================
@@ -794,6 +814,9 @@ module wdc_tb;
     foreach (special[index])
       if (!contains(case_tiles, special[index]))
         fail($sformatf("formats case lacks tile %0d", special[index]));
+    for (int lane = 0; lane < 4; lane++)
+      if (!lane_stall_tile(LANE_STALL_FIRST + lane, lane))
+        fail($sformatf("formats case lacks the stall tile of lane %0d (tile %0d)", lane, LANE_STALL_FIRST + lane));
     raw_count     = 0;
     index_errors  = 0;
     stream_errors = 0;
@@ -832,6 +855,18 @@ module wdc_tb;
     foreach (case_tiles[index])
       request(index % CLUSTERS, case_tiles[index]);
     wait_drain("formats in order");
+
+    // A stall asked for by one lane alone, in every lane of every engine.
+    // From an empty block the scheduler gives each engine one of the
+    // copies, the lowest engine number first among equals.
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int copy = 0; copy < engine_count; copy++)
+        request(copy % CLUSTERS, LANE_STALL_FIRST + lane);
+      wait_drain($sformatf("formats lane %0d stall on every engine", lane));
+      for (int engine = 0; engine < engine_count; engine++)
+        if (scoreboard.engine_last_tile[engine] != LANE_STALL_FIRST + lane)
+          fail($sformatf("formats: engine %0d did not fetch the stall tile of lane %0d", engine, lane));
+    end
 
     // Every tile again, shuffled, with ready gaps
     shuffled = case_tiles;
@@ -1145,6 +1180,64 @@ module wdc_tb;
                    rst_n_in_each_cycle_early_okay, CROSSING_STEPS));
   endtask
 
+  // Every BASE and GLEN entry holds its own value, and a write changes
+  // no other entry. The rst_n runs that follow clear them all.
+  task automatic coarse_index_pattern();
+    reset_guard();
+    for (int group = 0; group < GROUPS; group++) begin
+      write_register(ADDRESS_BASE + 4 * group,
+                     {4'h9, 6'(group), 6'(~group), 12'(group * 67), 3'b000, 1'(group)}, 1);
+      write_register(ADDRESS_GLEN + 4 * group, {20'h0, 12'hFFF - 12'(group * 61)}, 1);
+    end
+    check_coarse_index("resets coarse-index pattern");
+  endtask
+
+  // rst_n in each clk cycle of a BASE read: ERROR, or OKAY with the value
+  // that the register held before the reset
+  // Locals of rst_n_in_each_read_cycle, static because forked branches read them
+  int          rst_n_in_each_read_cycle_group;
+  logic [31:0] rst_n_in_each_read_cycle_value;
+  logic [31:0] rst_n_in_each_read_cycle_data;
+  int          rst_n_in_each_read_cycle_outcome;
+  int          rst_n_in_each_read_cycle_step;
+  int          rst_n_in_each_read_cycle_okay;
+
+  task automatic rst_n_in_each_read_cycle();
+    rst_n_in_each_read_cycle_group = free_group();
+    rst_n_in_each_read_cycle_okay  = 0;
+    for (rst_n_in_each_read_cycle_step = 0; rst_n_in_each_read_cycle_step < CROSSING_STEPS; rst_n_in_each_read_cycle_step++) begin
+      rst_n_in_each_read_cycle_value   = {4'h6, 24'(rst_n_in_each_read_cycle_step + 1) ^ 24'hA5A5A5, 4'h1};
+      rst_n_in_each_read_cycle_outcome = -1;
+      rst_n_in_each_read_cycle_data    = '0;
+      reset_guard();
+      write_register(ADDRESS_BASE + 4 * rst_n_in_each_read_cycle_group, rst_n_in_each_read_cycle_value, 1);
+      branches_left[8] = 2;
+      fork
+        begin
+          ahb.read_word(ADDRESS_BASE + 4 * rst_n_in_each_read_cycle_group, rst_n_in_each_read_cycle_data,
+                        rst_n_in_each_read_cycle_outcome);
+          branches_left[8]--;
+        end
+        begin
+          wait_clk(rst_n_in_each_read_cycle_step);
+          pulse_rst_n(RESET_CLK_CYCLES);
+          branches_left[8]--;
+        end
+      join_none
+      wait (branches_left[8] == 0);
+      if (rst_n_in_each_read_cycle_outcome != 0 && rst_n_in_each_read_cycle_outcome != 1)
+        fail($sformatf("resets: BASE read around rst_n in cycle %0d ended with %0d",
+                       rst_n_in_each_read_cycle_step, rst_n_in_each_read_cycle_outcome));
+      if (rst_n_in_each_read_cycle_outcome == 0 && rst_n_in_each_read_cycle_data != rst_n_in_each_read_cycle_value)
+        fail($sformatf("resets: BASE read around rst_n in cycle %0d gives OKAY with %08h, expected %08h",
+                       rst_n_in_each_read_cycle_step, rst_n_in_each_read_cycle_data, rst_n_in_each_read_cycle_value));
+      if (rst_n_in_each_read_cycle_outcome == 0)
+        rst_n_in_each_read_cycle_okay++;
+    end
+    note($sformatf("resets: %0d of %0d reads around rst_n ended with OKAY",
+                   rst_n_in_each_read_cycle_okay, CROSSING_STEPS));
+  endtask
+
   // Locals of run_resets, static because forked branches read them
   logic [31:0] run_resets_data;
   int          run_resets_outcome;
@@ -1166,7 +1259,9 @@ module wdc_tb;
     note("resets: hresetn alone done");
 
     // rst_n alone
+    coarse_index_pattern();
     rst_n_in_each_cycle();
+    rst_n_in_each_read_cycle();
     branches_left[4] = 2;
     fork
       begin
@@ -1187,11 +1282,14 @@ module wdc_tb;
     wait (branches_left[4] == 0);
     check_status_after_reset("resets long rst_n");
 
-    // rst_n in mid-traffic, a request held through its end
+    // rst_n in mid-traffic, a request held through its end at every port.
+    // The first six edges after rst_n rises take none, the eighth takes
+    // each (edge n is recorded as cycle rst_n_rise_cycle + n - 1).
     configure(reset_tiles);
     background_traffic(8);
     wait_clk(300 + $urandom_range(300));
-    requests.paused[0] = 1;
+    for (int cluster = 0; cluster < CLUSTERS; cluster++)
+      requests.paused[cluster] = 1;
     branches_left[5] = 2;
     fork
       begin
@@ -1200,21 +1298,28 @@ module wdc_tb;
       end
       begin
         wait_clk(2);
-        scoreboard.ignore_next[0]++;
-        request(0, reset_tiles[0]);
-        requests.paused[0] = 0;
+        for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+          scoreboard.ignore_next[cluster]++;
+          request(cluster, reset_tiles[cluster]);
+          requests.paused[cluster] = 0;
+        end
         branches_left[5]--;
       end
     join_none
     wait (branches_left[5] == 0);
-    while (scoreboard.accepted[0] == 0 || scoreboard.last_accept_cycle[0] <= rst_n_rise_cycle) begin
-      @(posedge clk);
-      if (scoreboard.cycle > rst_n_rise_cycle + 100)
-        fail("resets: request held through rst_n not taken");
+    for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+      while (scoreboard.accepted[cluster] == 0 || scoreboard.last_accept_cycle[cluster] < rst_n_rise_cycle) begin
+        @(posedge clk);
+        if (scoreboard.cycle > rst_n_rise_cycle + 100)
+          fail($sformatf("resets: request held through rst_n not taken at port %0d", cluster));
+      end
+      if (scoreboard.last_accept_cycle[cluster] < rst_n_rise_cycle + PORTS_CLOSED_EDGES)
+        fail($sformatf("resets: port %0d takes a request at edge %0d after rst_n rises", cluster,
+                       scoreboard.last_accept_cycle[cluster] - rst_n_rise_cycle + 1));
+      if (scoreboard.last_accept_cycle[cluster] > rst_n_rise_cycle + PORTS_OPEN_CYCLES + 1)
+        fail($sformatf("resets: request port %0d open %0d cycles after rst_n rises", cluster,
+                       scoreboard.last_accept_cycle[cluster] - rst_n_rise_cycle - 1));
     end
-    if (scoreboard.last_accept_cycle[0] > rst_n_rise_cycle + PORTS_OPEN_CYCLES + 1)
-      fail($sformatf("resets: request ports open %0d cycles after rst_n rises",
-                     scoreboard.last_accept_cycle[0] - rst_n_rise_cycle - 1));
     wait_drain("resets request after rst_n");
 
     // The tile taken with the cleared index may have set tile_error_seen
@@ -1273,6 +1378,21 @@ module wdc_tb;
     background_traffic(6);
     wait_drain("resets after all resets");
     note("resets: all resets together done");
+
+    // Test mode: rst_n and hresetn act without their synchronizers
+    test_mode = 1'b1;
+    wait_clk(4);
+    pulse_rst_n(RESET_CLK_CYCLES);
+    pulse_hresetn(RESET_HCLK_CYCLES);
+    check_status_after_reset("resets in test mode");
+    configure(reset_tiles);
+    background_traffic(4);
+    wait_drain("resets traffic in test mode");
+    test_mode = 1'b0;
+    wait_clk(4);
+    background_traffic(2);
+    wait_drain("resets traffic after test mode");
+    note("resets: test mode done");
     print_run_cycles();
   endtask
 
@@ -1347,6 +1467,32 @@ module wdc_tb;
     end while (status[bit_index] != value);
   endtask
 
+  // Shifts broken by Pause-IR and Pause-DR, and Capture-IR straight to
+  // Update-IR, which loads the capture value 0001 (IDCODE)
+  task automatic tap_pause_states();
+    logic [63:0] captured;
+    jtag.load_instruction(IR_BYPASS);
+    jtag.shift_paused(1'b1, 4, 2, {60'h0, IR_IDCODE}, captured);
+    if (captured[3:0] != IR_CAPTURE)
+      fail($sformatf("jtag: IR capture value %04b in a paused shift", captured[3:0]));
+    jtag.shift_paused(1'b0, 32, 13, 64'h0, captured);
+    if (captured[31:0] != JTAG_IDCODE)
+      fail($sformatf("jtag: IDCODE %08h in a shift through Pause-DR", captured[31:0]));
+    jtag.load_instruction(IR_BYPASS);
+    tap_capture_update(1'b1);
+    jtag.shift_data(32, 64'h0, captured);
+    if (captured[31:0] != JTAG_IDCODE)
+      fail($sformatf("jtag: IDCODE %08h after Capture-IR straight to Update-IR", captured[31:0]));
+  endtask
+
+  // Capture, Exit1 and Update with no Shift state in between
+  task automatic tap_capture_update(bit instruction);
+    if (instruction)
+      jtag.walk(6'b011011, 6);
+    else
+      jtag.walk(5'b01101, 5);
+  endtask
+
   // Locals of run_jtag, static because forked branches read them
   logic [3:0]  run_jtag_bypass_codes [3];
   logic [63:0] run_jtag_captured;
@@ -1354,7 +1500,8 @@ module wdc_tb;
   logic [7:0]  run_jtag_done;
   logic [31:0] run_jtag_failed;
   int unsigned run_jtag_chosen [$];
-  longint      run_jtag_accepted_before;
+  longint      run_jtag_accepted_before [CLUSTERS];
+  logic [CLUSTERS-1:0] run_jtag_waiting;
   longint      run_jtag_last_busy_cycle;
   int          run_jtag_offset;
 
@@ -1395,21 +1542,49 @@ module wdc_tb;
       if (run_jtag_captured[16:0] != {16'hA5C3, 1'b0})
         fail($sformatf("jtag: instruction %04b does not act as BYPASS (%05h)", code, run_jtag_captured[16:0]));
     end
+    tap_pause_states();
     jtag.idle(8);
     read_bist_status(run_jtag_done, run_jtag_failed);
     if (run_jtag_done != 8'h00)
       fail($sformatf("jtag: BIST run_jtag_done bits %02h before any BIST", run_jtag_done));
 
-    // BIST with the request ports closed until it ends
-    start_bist();
-    wait_status_bit(STATUS_BIST_BUSY, 1, 20, "jtag BIST start");
+    // BIST started in traffic. The ports close, the accepted tiles
+    // return intact, and a request waits at every port through the
+    // drain and the run.
+    write_start_bit(1'b0);
+    request_random(12, run_jtag_chosen);
+    wait_clk(100);
+    write_start_bit(1'b1);
+    for (int cluster = 0; cluster < CLUSTERS; cluster++)
+      requests.paused[cluster] = 1;
+    @(negedge clk);
+    for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+      run_jtag_waiting[cluster]        = req_valid[cluster];
+      run_jtag_accepted_before[cluster] = scoreboard.accepted[cluster];
+      scoreboard.ignore_next[cluster]  = int'(req_valid[cluster]);
+    end
+    if (run_jtag_waiting == '0)
+      fail("jtag: no request waiting at the ports when BIST started");
+    begin
+      int waited;
+      waited = 0;
+      while (scoreboard.outstanding() != 0) begin
+        @(negedge clk);
+        waited++;
+        if (waited > DRAIN_LIMIT)
+          fail($sformatf("jtag: %0d tiles accepted before BIST not returned", scoreboard.outstanding()));
+      end
+    end
+    scoreboard.check_fetches_complete("jtag drain before BIST");
     scoreboard.fetch_checking = 0;
-    scoreboard.ignore_next[3] = 1;
-    run_jtag_accepted_before = scoreboard.accepted[3];
-    request(3, run_jtag_chosen[0]);
+    read_bist_status(run_jtag_done, run_jtag_failed);
+    if (run_jtag_done != 8'h00)
+      fail($sformatf("jtag: done bits %02h after the start", run_jtag_done));
     read_status(run_jtag_status);
     if (!run_jtag_status[STATUS_INDEX_INVALID])
       fail("jtag: index_invalid not set by BIST start");
+    if (!run_jtag_status[STATUS_BIST_BUSY])
+      fail("jtag: bist_busy not set during the run");
     run_jtag_last_busy_cycle = scoreboard.cycle;
     for (int poll = 0; run_jtag_status[STATUS_BIST_BUSY]; poll++) begin
       read_status(run_jtag_status);
@@ -1421,12 +1596,22 @@ module wdc_tb;
     if (!run_jtag_status[STATUS_BIST_DONE])
       fail("jtag: bist_done not set when bist_busy clears");
     wait_bist_done("jtag BIST");
-    wait_drain("jtag request held over BIST");
-    if (scoreboard.accepted[3] != run_jtag_accepted_before + 1)
-      fail("jtag: request held over BIST not taken after it");
-    if (scoreboard.last_accept_cycle[3] + BIST_STATUS_SLACK < run_jtag_last_busy_cycle)
-      fail($sformatf("jtag: request taken in cycle %0d while BIST was busy until %0d",
-                     scoreboard.last_accept_cycle[3], run_jtag_last_busy_cycle));
+    requests.clear();
+    for (int cluster = 0; cluster < CLUSTERS; cluster++)
+      requests.paused[cluster] = 0;
+    wait_drain("jtag requests held over BIST");
+    for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+      if (scoreboard.accepted[cluster] != run_jtag_accepted_before[cluster] + longint'(run_jtag_waiting[cluster]))
+        fail($sformatf("jtag: cluster %0d took %0d requests over BIST, expected %0d", cluster,
+                       scoreboard.accepted[cluster] - run_jtag_accepted_before[cluster], run_jtag_waiting[cluster]));
+      if (run_jtag_waiting[cluster] && scoreboard.last_accept_cycle[cluster] + BIST_STATUS_SLACK < run_jtag_last_busy_cycle)
+        fail($sformatf("jtag: cluster %0d request taken in cycle %0d while BIST was busy until %0d",
+                       cluster, scoreboard.last_accept_cycle[cluster], run_jtag_last_busy_cycle));
+    end
+
+    // Capture-DR straight to Update-DR writes the start bit back unchanged
+    jtag.load_instruction(IR_MBIST_CTRL);
+    tap_capture_update(1'b0);
     configure(run_jtag_chosen);
     request_random(3, run_jtag_chosen);
     wait_drain("jtag traffic after BIST");
@@ -1748,6 +1933,18 @@ module wdc_tb;
                      scoreboard.order[0].size(), requests.pending[0].size() + int'(req_valid[0])));
     returns.mode[0] = 0;
     wait_drain("traffic one cluster held");
+
+    // Each cluster alone and every pair of clusters, so that the round
+    // robin starts after every cluster and passes over idle ones
+    for (int first = 0; first < CLUSTERS; first++)
+      for (int second = first; second < CLUSTERS; second++) begin
+        for (int index = 0; index < 3; index++) begin
+          request(first, pick(good_tiles));
+          if (second != first)
+            request(second, pick(good_tiles));
+        end
+        wait_drain($sformatf("traffic clusters %0d and %0d alone", first, second));
+      end
 
     // The same tile twice in one cluster and in two clusters at once
     tile = pick(good_tiles);

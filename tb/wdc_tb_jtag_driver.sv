@@ -91,6 +91,32 @@ module wdc_tb_jtag_driver
       update();
   endtask
 
+  // tms values from bit 0 on, outside the Shift states, so tdo is 0
+  task automatic walk(input logic [15:0] tms_values, input int count);
+    bit tdo_value;
+    for (int index = 0; index < count; index++) begin
+      step(tms_values[index], 1'b0, tdo_value);
+      if (checking && tdo_value !== 1'b0)
+        fail("tdo not 0 outside the Shift states");
+    end
+  endtask
+
+  // Shift from Run-Test/Idle back to Run-Test/Idle with a stop in Pause
+  // after the first split bits and another before the update
+  task automatic shift_paused(input bit instruction, input int length, input int split,
+                              input logic [63:0] data_in, output logic [63:0] data_out);
+    bit bit_out;
+    data_out = '0;
+    walk(instruction ? 4'b0011 : 3'b001, instruction ? 4 : 3);
+    for (int index = 0; index < length; index++) begin
+      step(index == split - 1 || index == length - 1, data_in[index], bit_out);
+      data_out[index] = bit_out;
+      if (index == split - 1)
+        walk(5'b01000, 5);
+    end
+    walk(4'b0110, 4);
+  endtask
+
   // Exit1 to Update, where the register takes its value, then Run-Test/Idle
   task automatic update();
     bit unused;
