@@ -161,7 +161,7 @@ $(2)/final.spef $(2)/final.sdc: $(2)/final.v ;
 $(2)/final.gds: $(2)/final.def $$(call src,flow/stream_gds.py) $$(filter %.gds,$$(GDS_CELLS_$(1)))
 	QT_QPA_PLATFORM=offscreen $$(PIN_CPUS) klayout -zz -r flow/stream_gds.py \
 	  -rd design_def=$$< -rd out=$$@ -rd top=$(1) -rd tech=$$(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  -rd lefs="$$(GDS_LEF_$(1))" -rd layouts="$$(GDS_CELLS_$(1))" -rd empty='fakeram_.*' \
+	  -rd lefs="$$(abspath $$(GDS_LEF_$(1)))" -rd layouts="$$(GDS_CELLS_$(1))" -rd empty='fakeram_.*' \
 	  > $(2)/stream_gds.log 2>&1 || { tail -20 $(2)/stream_gds.log; false; }
 
 # Hand-off views, one session a corner, from the SDC without its driving

@@ -52,9 +52,11 @@ if {$design eq "wdc_top"} {
     add_pdn_connect -grid core -layers {M7 M8}
     add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $mesh_cut_pitch
 
-    # Engines: M7 straps over each engine reach its M6 supply pins
+    # Engines: M7 straps over each engine reach its M6 supply pins, twice as
+    # dense as over the top's rows, since each engine draws its whole
+    # current through them
     define_pdn_grid -name engines -macro -cells {wdc_engine} -voltage_domains CORE
-    add_pdn_stripe -grid engines -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing -pitch $m7_strap_pitch -offset $m7_strap_offset
+    add_pdn_stripe -grid engines -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing -pitch $engine_m7_pitch -offset $m7_strap_offset
     add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch $stack_cut_pitch
     add_pdn_connect -grid engines -layers {M7 M8}
 }

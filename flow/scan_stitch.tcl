@@ -509,6 +509,32 @@ puts "scan_stitch: scan_en reaches [llength $true_pins] pins, and [llength $inve
 # trees.
 buffer_ports -inputs
 
+# Outputs that a block pin drives directly, such as the engines' scan
+# outputs near the west edge, get a buffer at the port
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} continue
+    set net    [$bterm getNet]
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        }
+    }
+    if {$driver eq "NULL" || ![[[$driver getInst] getMaster] isBlock]} continue
+    set name    port_buffer_[incr port_buffers]
+    set buffer  [odb::dbInst_create $block [$db findMaster $scan_out_buffer] $name]
+    set in_net  [odb::dbNet_create $block ${name}_in]
+    $driver disconnect
+    $driver connect $in_net
+    [$buffer findITerm A] connect $in_net
+    [$buffer findITerm Y] connect $net
+    set box [$bterm getBBox]
+    $buffer setLocation [$box xMin] [$box yMin]
+    $buffer setPlacementStatus PLACED
+}
+puts "scan_stitch: $port_buffers outputs driven by blocks get a port buffer"
+
 # ------------------------------------------------------------
 # Legalize and repair
 # ------------------------------------------------------------

@@ -7,10 +7,19 @@
 # given layouts; a cell that none of them holds must match the empty
 # pattern (the SRAMs, which the kit ships without a layout).
 
+import os
 import re
 import sys
 
 import pya
+
+# The reader takes relative LEF paths from the DEF's folder and makes an
+# empty macro, with a warning only, for a view that it does not find.
+# Placed that way, a flipped block lands a whole height off.
+for path in lefs.split():
+    if not os.path.isabs(path) or not os.path.isfile(path):
+        print(f"stream_gds: LEF {path} must be an absolute path to a file")
+        sys.exit(1)
 
 technology = pya.Technology()
 technology.load(tech)
@@ -58,5 +67,9 @@ for cell in streamed.each_cell():
 
 if errors:
     sys.exit(1)
-streamed.write(out)
+
+# Without time stamps, the same layout always gives the same file
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+streamed.write(out, save)
 print(f"stream_gds: wrote {out}")

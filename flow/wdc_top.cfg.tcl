@@ -55,9 +55,10 @@ set m7_strap_width   0.544
 set m7_strap_spacing 0.2
 set m7_strap_pitch   10.0
 set m7_strap_offset  7.0
-set mesh_width       1.6
+set engine_m7_pitch  5.0
+set mesh_width       2.0
 set mesh_spacing     1.0
-set mesh_pitch       10.0
+set mesh_pitch       6.0
 set mesh_offset      2.0
 set stack_cut_pitch  {0.34 0.08}
 set mesh_cut_pitch   0.114
@@ -83,7 +84,9 @@ set unstitched_pins {scan_out*}
 set scan_chains        8
 set scan_port_first    [expr {6 * $engine_count}]
 set scan_band          3.0
-set scan_enable_fanout 24
+# Leaves of 24 left the SE pins of some head registers at 330 ps, over
+# the cells' 320 ps limit
+set scan_enable_fanout 16
 
 # ------------------------------------------------------------
 # Placement
