@@ -8,7 +8,26 @@ SHELL := /bin/bash
 BUILD_DIR ?= build
 export TMPDIR ?= /tmp
 
+# ------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------
+# Stages depend on stamps of their committed inputs. A stamp is written
+# again only when its file's content changes, so a fresh checkout over a
+# kept build folder redoes only the stages whose inputs changed.
+STAMP_DIR = $(BUILD_DIR)/stamps
+src = $(addprefix $(STAMP_DIR)/,$(addsuffix .sha256,$(1)))
+
+$(STAMP_DIR)/%.sha256: % FORCE
+	@mkdir -p $(@D)
+	@sha256sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FORCE:
+.PHONY: FORCE
+
+
 include tools/tools.mk
+include tools/netlist_checks.mk
 include flow/flow.mk
 include model/model.mk
 -include model/murphi/murphi.mk
@@ -21,15 +40,23 @@ LEVELS = wdc_engine wdc_top
 SIGNOFF = signoff run -j $(THREADS)
 
 bench-signoff:
-	$(PIN_CPUS) $(SIGNOFF) signoff/wdc_top.toml --only lock,design,bench,mutants --out $(BUILD_DIR)/signoff/bench
+	$(PIN_CPUS) $(SIGNOFF) signoff/wdc_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/bench
 
 early-%:
-	$(PIN_CPUS) $(SIGNOFF) signoff/$*.toml --early $(EARLY_INPUT_$*) --out $(BUILD_DIR)/signoff/early_$*
+	$(PIN_CPUS) $(SIGNOFF) signoff/$*.toml --early $(EARLY_INPUT_$*) $(EARLY_VARS_$*) --out $(BUILD_DIR)/signoff/early_$*
+
+# Whole runs, one level at a time, on the routed layouts
+signoff-wdc_engine: engine-routed
+signoff-wdc_top: top-routed
 
 signoff-%:
-	$(SIGNOFF) signoff/$*.toml --out $(BUILD_DIR)/signoff/$*
+	$(PIN_CPUS) $(SIGNOFF) signoff/$*.toml --out $(BUILD_DIR)/signoff/$*
 
-signoff: signoff-wdc_engine signoff-wdc_top
+# Both levels to GDS, the sign-off command on each, then the project's own
+# checks of the final layouts and netlists
+signoff: signoff-wdc_engine
+	$(MAKE) signoff-wdc_top
+	$(MAKE) netlist-checks netlist-checks-fault
 
 # ------------------------------------------------------------
 # Continuous integration
