@@ -146,6 +146,18 @@ def every_symbol_tile(table, random):
     return [weights[index] for index in order]
 
 
+def every_value_tile(table):
+    """Every table value once in each lane, 1-bit codes between, no escape."""
+    common = table.symbols[0]
+    weights = []
+    for lane in range(LANE_COUNT):
+        for position in range(LANE_WEIGHTS):
+            index = position // 4
+            weights.append(table.symbols[index] if position % 4 == 0 and index < len(table.symbols)
+                           else common)
+    return weights
+
+
 def malformed_stream(table, weights, kind, lane, position):
     """Coded stream with one symbol replaced by a bad code."""
     lanes = tile_symbols(weights, table)
@@ -324,6 +336,8 @@ def build_formats():
         special(9 + lane, case.encoded(lane_stall_tile(skewed, lane), 0, force="coded"),
                 "96 escapes then 160 1-bit codes in lane %d alone, coded against the lane supply rule"
                 % lane)
+    special(13, case.encoded(every_value_tile(skewed), 0),
+            "every table value once in each lane and no escape")
     special(31, case.encoded(long_code_weights(), 0), "last tile of group 0, length from GLEN")
     special(32, case.encoded(skewed_weights(), 0, force="raw"), "first tile of group 1, raw")
     special(39, case.encoded(skewed_weights(), 0), "next offset in the next index word")

@@ -29,6 +29,10 @@ module wdc_tb;
   localparam int      CROSSING_STEPS     = 40;
   localparam int      PORTS_CLOSED_EDGES = 6;
   localparam int      LANE_STALL_FIRST   = 9;
+  localparam int      EVERY_VALUE_TILE   = 13;
+  localparam int      GROUP_END_TILE     = 31;
+  localparam int      TABLE_CODE_WORDS   = 12;
+  localparam int      HELD_FINISH_CYCLES = 600;
 
   // ----------------------------------------------------------
   // Ports of the design
@@ -885,7 +889,69 @@ module wdc_tb;
       fail("formats: no tile returned with ret_err");
     note($sformatf("formats: %0d tiles returned, %0d with ret_err",
                    scoreboard.returned_total(), scoreboard.returned_errors));
+
+    first_tiles_after_rst_n();
     print_run_cycles();
+  endtask
+
+  // First tiles after rst_n, each on engine 0 of the empty block. Tile 31
+  // is a format error while GLEN is 0 and takes the first input buffer
+  // undecoded, so the raw tile after it is decoded from the second.
+  task automatic first_tiles_after_rst_n();
+    int unsigned raw;
+    int unsigned used [$];
+
+    raw = TILES;
+    foreach (case_tiles[index])
+      if (case_tiles[index] < GROUP_END_TILE && raw_tile(case_tiles[index])
+          && !scoreboard.error_expected(case_tiles[index]))
+        raw = case_tiles[index];
+    if (raw == TILES)
+      fail("formats case has no raw tile in group 0");
+    if (!contains(good_tiles, EVERY_VALUE_TILE) || raw_tile(EVERY_VALUE_TILE))
+      fail($sformatf("formats case lacks the coded tile %0d with every table value", EVERY_VALUE_TILE));
+    if (!contains(case_tiles, GROUP_END_TILE))
+      fail($sformatf("formats case lacks tile %0d", GROUP_END_TILE));
+
+    pulse_rst_n(RESET_CLK_CYCLES);
+    check_status_after_reset("formats rst_n");
+    scoreboard.error_override[GROUP_END_TILE] = 1;
+    request(0, GROUP_END_TILE);
+    wait_drain("formats group end with GLEN 0 after rst_n");
+    scoreboard.error_override[GROUP_END_TILE] = 0;
+
+    // Raw tile with both copies cleared
+    write_register(ADDRESS_BASE, base_value[0], 1);
+    used = '{raw, EVERY_VALUE_TILE};
+    write_fine_groups(used);
+    wait_clk(SETTLE_CYCLES);
+    scoreboard.fetch_checking = 1;
+    scoreboard.tile_engine[raw] = -1;
+    request(1, raw);
+    wait_drain("formats raw tile after rst_n");
+    if (scoreboard.tile_engine[raw] != 0)
+      fail($sformatf("formats: raw tile %0d after rst_n fetched by engine %0d, expected 0",
+                     raw, scoreboard.tile_engine[raw]));
+
+    // Code words only, so every symbol keeps its reset value 0
+    for (int copy = 0; copy < 2; copy++)
+      for (int word = 0; word < TABLE_CODE_WORDS; word++)
+        write_register(ADDRESS_TABLE + 128 * copy + 4 * word, table_value[0][word], 1);
+    wait_clk(SETTLE_CYCLES);
+    scoreboard.zero_expected[EVERY_VALUE_TILE] = 1;
+    for (int copy = 0; copy < 2; copy++) begin
+      write_register(ADDRESS_BASE, {base_value[0][31:1], 1'(copy)}, 1);
+      request(2 + copy, EVERY_VALUE_TILE);
+      wait_drain($sformatf("formats symbols of copy %0d at their reset value", copy));
+    end
+    scoreboard.zero_expected[EVERY_VALUE_TILE] = 0;
+
+    // Whole configuration again
+    configure(case_tiles);
+    request(0, EVERY_VALUE_TILE);
+    request(1, raw);
+    request(2, GROUP_END_TILE);
+    wait_drain("formats tables loaded after rst_n");
   endtask
 
   // ==========================================================
@@ -1791,8 +1857,65 @@ module wdc_tb;
     end
   endtask
 
-  // ==========================================================
-  // ==========================================================
+  // A finished tile of held cluster 0 in every engine, behind 0 to 3
+  // tiles of the other clusters that return first, so that it is alone
+  // in each slot position in turn. Its engine must not read idle.
+  task automatic held_tile_in_each_slot();
+    logic [31:0] status;
+    logic [7:0]  holding;
+    int unsigned ordered [$];
+    longint      target [CLUSTERS];
+    int          waited;
+
+    // Shortest streams, which decode without a stall
+    ordered = good_tiles;
+    ordered.sort() with (scoreboard.stream_units[item]);
+    if (ordered.size() < 4 * engine_count)
+      fail("traffic case has too few tiles for the held-slot check");
+
+    for (int ahead = 0; ahead < 4; ahead++) begin
+      returns.mode[0] = 2;
+      for (int cluster = 1; cluster < CLUSTERS; cluster++)
+        target[cluster] = scoreboard.accepted[cluster];
+      for (int index = 0; index < ahead * engine_count; index++) begin
+        request(1 + index % 3, ordered[engine_count + index]);
+        target[1 + index % 3]++;
+      end
+      for (int cluster = 1; cluster < CLUSTERS; cluster++)
+        wait_accepted(cluster, target[cluster]);
+      wait_clk(30);
+      for (int index = 0; index < engine_count; index++) begin
+        scoreboard.tile_engine[ordered[index]] = -1;
+        request(0, ordered[index]);
+      end
+
+      // The other clusters' tiles return, then the held ones finish
+      waited = 0;
+      while (scoreboard.order[1].size() + scoreboard.order[2].size() + scoreboard.order[3].size() != 0
+             || memory.outstanding() != 0 || requests.waiting() != 0) begin
+        @(negedge clk);
+        waited++;
+        if (waited > DRAIN_LIMIT)
+          fail($sformatf("traffic: tiles ahead of held cluster 0 not returned (%0d ahead)", ahead));
+      end
+      wait_clk(HELD_FINISH_CYCLES);
+
+      holding = '0;
+      for (int index = 0; index < engine_count; index++)
+        if (scoreboard.tile_engine[ordered[index]] >= 0)
+          holding[scoreboard.tile_engine[ordered[index]]] = 1'b1;
+      if (holding != engine_mask)
+        fail($sformatf("traffic: held tiles behind %0d others fetched by engines %02h, expected %02h",
+                       ahead, holding, engine_mask));
+      read_status(status);
+      if ((status[23:16] & holding) != 8'h00)
+        fail($sformatf("traffic: engine_idle %02h while engines %02h hold a finished tile of cluster 0 (%0d tiles ahead)",
+                       status[23:16], holding, ahead));
+      returns.mode[0] = 0;
+      wait_drain($sformatf("traffic held tile behind %0d others", ahead));
+    end
+  endtask
+
   task automatic run_traffic();
     logic [31:0] status;
     int unsigned tile;
@@ -1933,6 +2056,8 @@ module wdc_tb;
                      scoreboard.order[0].size(), requests.pending[0].size() + int'(req_valid[0])));
     returns.mode[0] = 0;
     wait_drain("traffic one cluster held");
+
+    held_tile_in_each_slot();
 
     // Each cluster alone and every pair of clusters, so that the round
     // robin starts after every cluster and passes over idle ones

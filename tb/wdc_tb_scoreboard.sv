@@ -30,6 +30,7 @@ module wdc_tb_scoreboard
   logic [127:0] expected [0:TILES*BEATS-1];
   logic         expected_err [0:TILES-1];
   bit           error_override [TILES];
+  bit           zero_expected [TILES];
   int unsigned  stream_start [TILES];
   int           stream_units [TILES];
   bit           tile_table [TILES];
@@ -71,6 +72,7 @@ module wdc_tb_scoreboard
   int      fetch_pending [TILES];
   int      tile_outstanding [TILES];
   int      tile_cluster [TILES];
+  int      tile_engine [TILES];
   int      engine_tile [ENGINES];
   int unsigned engine_next [ENGINES];
   int      engine_left [ENGINES];
@@ -106,6 +108,8 @@ module wdc_tb_scoreboard
     table_in_flight[1]    = 0;
     for (int tile = 0; tile < TILES; tile++) begin
       error_override[tile]   = 0;
+      zero_expected[tile]    = 0;
+      tile_engine[tile]      = -1;
       stream_start[tile]     = 0;
       stream_units[tile]     = 0;
       tile_table[tile]       = 0;
@@ -271,6 +275,7 @@ module wdc_tb_scoreboard
         fail($sformatf("engine %0d fetches tile %0d, which is not waiting for a fetch", engine, tile));
       fetch_pending[tile]--;
       fetch_starts++;
+      tile_engine[tile] = engine;
       if (engine_last_tile[engine] >= 0
           && tile_outstanding[engine_last_tile[engine]] > 0
           && tile_cluster[engine_last_tile[engine]] != tile_cluster[tile])
@@ -313,7 +318,7 @@ module wdc_tb_scoreboard
     tile  = int'(entry.tile);
     index = beat[cluster];
     where = $sformatf("cluster %0d tile %0d beat %0d", cluster, tile, index);
-    error_wanted = error_expected(tile);
+    error_wanted = error_expected(tile) && !zero_expected[tile];
     if (index == 0)
       tile_error_flag[cluster] = ret_err[cluster];
     else if (ret_err[cluster] != tile_error_flag[cluster])
@@ -323,7 +328,9 @@ module wdc_tb_scoreboard
         fail({where, $sformatf(": ret_err %0d, expected %0d", ret_err[cluster], error_wanted)});
       if (error_wanted && ret_data[cluster] != '0)
         fail({where, ": data of a tile in error is not zero"});
-      if (!error_wanted && ret_data[cluster] != expected[tile * BEATS + index])
+      if (zero_expected[tile] && ret_data[cluster] != '0)
+        fail({where, $sformatf(": data %032h, expected zero", ret_data[cluster])});
+      if (!error_wanted && !zero_expected[tile] && ret_data[cluster] != expected[tile * BEATS + index])
         fail({where, $sformatf(": data %032h, expected %032h",
                                ret_data[cluster], expected[tile * BEATS + index])});
     end
