@@ -667,8 +667,8 @@ netlist in five steps:
 5. The core width is 15,995 / 100.17 = 159.68 um in whole sites. A margin of
    one row and four sites around the core makes the die 160.11 x 100.71 um.
 
-The engine is therefore 160.11 x 100.71 um (16,125 um2). Run 006 measured
-56.7% on the routed layout before the final hold repair.
+The engine is therefore 160.11 x 100.71 um (16,125 um2), and its final
+layout of run 006 measures 56.0%.
 
 In R0 the interface edge is the north edge and faces the spine. The macros
 stand flush with the south edge, and their pins, which lie on one long edge,
@@ -793,7 +793,10 @@ No multicycle path is used inside a clock domain.
 Both levels have M1 and M2 rails and straps on M5 (vertical) and M6
 (horizontal). The M5 straps also cross the macros' M4 supply bars. The engine's
 supply pins are its M6 straps. The top adds an M8 and M9 mesh over the whole
-block, 1.6 um straps at a 10 um pitch, with via stacks to M6 through M7.
+block, 2.0 um straps (the layers' widest) at a 6 um pitch, with via stacks to
+M6 through M7. M7 straps join the mesh to the top's M6 straps at a 10 um
+pitch and to the engines' M6 pins at a 5 um pitch, since each engine draws
+its whole current through them.
 
 Bumps form one array at a 50 um pitch over the block, alternating VDD and VSS,
 so each rail's bumps are 70.7 um apart on the diagonal. Over 540.16 x 256.77
@@ -820,8 +823,9 @@ cell at full activity, the rate of the first estimate, so the 234,000 cells of
 six engines and the top take about 125 mW. Full load is therefore about
 220 mW, or 1.5 W/mm2 on average. With each rail's bumps 70.7 um apart, the
 top's share needs a dense and wide M8 and M9 mesh sized from the bump map.
-This is the main power-grid risk. The figure is an estimate until sign-off's
-power analysis of the workload replaces it.
+Sign-off's power analysis of the workload gives 252 mW for the top with its
+engines and 38.3 mW for each engine (run 007), with the SRAMs at the
+estimated powers above.
 
 12 Test
 =======

@@ -24,8 +24,12 @@ Run    Commit      Level        Stage       WNS (ps)   TNS (ps)    Hold (ps)   O
 003    01c606b     wdc_top      placement   +34.1      0           +47.1       n/a       n/a    n/a
 005    see 005     wdc_engine   routed      +35.3      0           +9.1        1 edge    0      n/a
 005    see 005     wdc_top      routed      -446       -56,900     +0.2        0         0      n/a
+006    49ef3ef     wdc_engine   routed      +43.7      0           +11.4       4 edges   0      6,600
+006    16439e2     wdc_top      routed      +25.2      0           +13.9       1 edge    0      7,644
 =====  ==========  ===========  ==========  =========  ==========  ==========  ========  =====  ===================
 
 Overflow and DRC are counted from global and detailed routing. Hold in the
-routed rows is the worst of SS and FF in func mode. The first two rows of run 003 are the eight-engine
+routed rows is the worst of SS and FF in func mode, and from run 006 the
+worst over all four modes. Cell area is the standard-cell area of the final
+report, taps included. The first two rows of run 003 are the eight-engine
 placement that preceded the change to six engines.
