@@ -39,8 +39,11 @@ LEVELS = wdc_engine wdc_top
 # ------------------------------------------------------------
 SIGNOFF = signoff run -j $(THREADS)
 
-bench-signoff:
-	$(PIN_CPUS) $(SIGNOFF) signoff/wdc_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/bench
+# The top's configuration includes the bump sources of its layout, so the
+# bench run reads those of the placed top, as the early run does
+bench-signoff: $(BUILD_DIR)/wdc_top/power_sources.toml
+	$(PIN_CPUS) $(SIGNOFF) signoff/wdc_top.toml --only lock,design,bench,coverage,mutants $(EARLY_VARS_wdc_top) \
+	  --out $(BUILD_DIR)/signoff/bench
 
 early-%:
 	$(PIN_CPUS) $(SIGNOFF) signoff/$*.toml --early $(EARLY_INPUT_$*) $(EARLY_VARS_$*) --out $(BUILD_DIR)/signoff/early_$*
