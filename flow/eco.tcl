@@ -176,6 +176,12 @@ if {[info exists phase_clock_ports] && [llength $phase_clock_ports]} {
 remove_fillers
 set before [net_connections]
 global_route -start_incremental
+
+# A level may ask for setup margin over this extraction, where its port
+# paths read worse in sign-off
+if {[info exists eco_setup_margin]} {
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+}
 repair_timing -hold -hold_margin $eco_hold_margin
 detailed_placement
 filler_placement $filler_cells
