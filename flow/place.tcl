@@ -97,7 +97,9 @@ global_placement -timing_driven -density $place_density
 # Port registers into the interface band
 # ------------------------------------------------------------
 # A port register takes an input port at D or drives an output port from
-# QN, directly or through buffers and inverters. Those that global
+# QN, directly or through up to six buffers and inverters, as the
+# floorplan check counts them (timing-driven placement strings up to five
+# inverters on some output paths). Those that global
 # placement left below the band are moved to the middle of its depth,
 # so that legalization beside the macros' keep-outs leaves them inside.
 proc port_registers {net depth} {
@@ -124,7 +126,7 @@ if {[info exists interface_band]} {
     set registers {}
     foreach bterm [$block getBTerms] {
         if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk scan_en}} continue
-        lappend registers {*}[port_registers [$bterm getNet] 3]
+        lappend registers {*}[port_registers [$bterm getNet] 6]
     }
     set registers [lsort -unique $registers]
     set moved 0
