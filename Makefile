@@ -29,6 +29,7 @@ FORCE:
 include tools/tools.mk
 include tools/netlist_checks.mk
 include flow/flow.mk
+include scripts/checks.mk
 include model/model.mk
 -include model/murphi/murphi.mk
 
@@ -56,10 +57,11 @@ signoff-%:
 	$(PIN_CPUS) $(SIGNOFF) signoff/$*.toml --out $(BUILD_DIR)/signoff/$*
 
 # Both levels to GDS, the sign-off command on each, then the project's own
-# checks of the final layouts and netlists
+# checks of the final netlists and layouts
 signoff: signoff-wdc_engine
 	$(MAKE) signoff-wdc_top
 	$(MAKE) netlist-checks netlist-checks-fault
+	$(MAKE) layout-checks layout-checks-fault
 
 # ------------------------------------------------------------
 # Continuous integration

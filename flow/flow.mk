@@ -52,12 +52,12 @@ $(BUILD_DIR)/%/placed.png: $(BUILD_DIR)/%/placed.def $(call src,flow/picture.tcl
 # ------------------------------------------------------------
 # Floorplan and scan targets on the placed design
 # ------------------------------------------------------------
-check-floorplan-%: $(BUILD_DIR)/%/placed.def $(call src,scripts/check_floorplan.tcl)
+check-floorplan-%: $(BUILD_DIR)/%/placed.def $(call src,scripts/check_floorplan.tcl scripts/read_layout.tcl)
 	DESIGN=$* DEF=$(BUILD_DIR)/$*/placed.def PLATFORM_DIR=$(PLATFORM_DIR) ENGINE_VIEWS=$(BUILD_DIR)/wdc_engine/views \
 	  $(PIN_CPUS) openroad -exit scripts/check_floorplan.tcl
 
 # The check must fail on a layout whose fine index is turned upside down
-check-floorplan-fault: $(BUILD_DIR)/wdc_engine/placed.def $(call src,scripts/check_floorplan.tcl)
+check-floorplan-fault: $(BUILD_DIR)/wdc_engine/placed.def $(call src,scripts/check_floorplan.tcl scripts/read_layout.tcl)
 	sed -E 's/(- u_fine_index[^ ]* fakeram_256x128 \+ [A-Z]+ \( [0-9]+ [0-9]+ \)) N /\1 FS /' \
 	  $(BUILD_DIR)/wdc_engine/placed.def > $(BUILD_DIR)/wdc_engine/fault_orientation.def
 	! DESIGN=wdc_engine DEF=$(BUILD_DIR)/wdc_engine/fault_orientation.def PLATFORM_DIR=$(PLATFORM_DIR) \

@@ -7,11 +7,8 @@ set def    $::env(DEF)
 source flow/libraries.tcl
 source flow/$design.cfg.tcl
 
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-    read_lef $lef
-}
-read_def $def
+source scripts/read_layout.tcl
+read_layout $def
 
 set block [ord::get_db_block]
 set tech  [ord::get_db_tech]
