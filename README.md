@@ -74,10 +74,12 @@ on 8 threads.
 
 `make signoff` builds both levels from the checkout to GDS (`make
 engine-routed top-routed`), runs the sign-off command on each, the engine
-first, and then the project's own checks of the final netlists (`make
-netlist-checks`: scan shift through every chain, memory BIST of every macro
-and the four-state reset check, each with a fault target that must fail).
-It runs outside CI. `make model` runs the Murphi protocol models (needs the
+first, and then the project's own checks: `make netlist-checks` (scan shift
+through every chain, memory BIST of every macro and the four-state reset
+check, in simulation of the final netlists) and `make layout-checks` (flat
+timing across both levels in every mode at SS and FF, SLVT share, routed
+utilization and chain balance). Each own check has a fault target that must
+fail on a bad input. `make signoff` runs outside CI. `make model` runs the Murphi protocol models (needs the
 Debian package `rumur`), `make cases` regenerates the test cases, and `make
 throughput` runs the cycle model.
 
