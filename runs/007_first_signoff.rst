@@ -137,16 +137,16 @@ again. The figures of the final layouts are listed below.
 Figure                                 wdc_engine         wdc_top
 =====================================  =================  =================
 Die                                    160.11 x 100.71    540.16 x 256.77
-Cells, final                           40,550             49,426
+Cells, final                           40,550             49,447
 SLVT share (own check)                 1.80%              2.48%
 Utilization (own check)                56.08%             17.80%
 Setup, flow, SS                        +8.7 ps            +21.9 ps
 Hold, flow, SS and FF                  +23.1, +10.5 ps    +31.4, +13.0 ps
-Setup, sign-off                        +25.3 ps           see section 7
-Hold, sign-off                         +10.0 ps           see section 7
-Power, sign-off workload               38.4 mW            see section 7
-Static drop, sign-off                  0.237%             see section 7
-Verdict                                SIGNOFF PASS       see section 7
+Setup, sign-off                        +25.3 ps           +22.8 ps
+Hold, sign-off                         +10.0 ps           +14.2 ps
+Power, sign-off workload               38.4 mW            252.4 mW
+Static drop, sign-off                  0.237%             1.837%
+Verdict                                SIGNOFF PASS       SIGNOFF OPEN
 =====================================  =================  =================
 
 The engine's own utilization check reads 56.08%, 0.08 points over the
@@ -154,3 +154,54 @@ specification's 56%, because the 152 port registers moved into the band
 took repair cells with them. The outline that gives 56.0% with the present
 cells is 160.27 x 100.71 um (16,141 um2), and the top that follows from it
 540.65 x 256.77 um (138,822 um2). The miss is listed in ``signoff/pending``.
+
+7 Final sign-off of the top
+===========================
+
+The whole run of the top on its final layout, with the engine's passed run
+beside it, passes every check but the throughput goal, which is pending:
+
+::
+
+  PASS  slack        87 of 87 items passed
+                     setup/func/SS: 0.022763 ns, ret2_ready to
+                     g_cluster[2].u_return_path.u_head_gate.u_icg/ENA
+  PASS  clocks       port_skew/func/SS/clk: 0.04385 ns (at most 0.05),
+                     0 of 1028 port registers over; slew/func/TT: 24.559 ps
+  PASS  ir           drop/VDD: 1.8287 % (at most 2.1); drop/VSS: 1.837 %
+  PASS  drc          3 of 3 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  crossings    14 of 14 items passed
+  PASS  mutants      30 of 30 caught, 19 of 20 in control
+  PASS  levels       1 of 1 items passed
+  OPEN  goals        bench_weights_per_cycle: 24.06 (at least 32)
+  SIGNOFF OPEN wdc_top (not signed off): 28 passed; open: goals
+  figures: setup_slack_ns=0.022763 hold_slack_ns=0.014158 power_mw=252.37
+           timed_endpoints=87713 excepted_endpoints=1670
+
+The own checks on the final layouts and netlists (``make netlist-checks
+layout-checks``) give: scan shift through all 44 chains, BIST pass on all 24
+macros and no unknown control output after reset (each with its fault
+target failing as it must); flat timing across both levels passes in every
+mode at SS and FF that had finished (section 8); SLVT 1.80% and 2.48%;
+chains within 0.05% of their means; engine utilization 56.08% against 56%.
+
+8 Flat timing
+=============
+
+Both final netlists linked flat with each level's SPEF, one session a mode
+and corner (``make flat-timing``), worst setup and hold over the whole
+hierarchy:
+
+========  ================  ================
+Mode      SS setup, hold    FF setup, hold
+========  ================  ================
+func      +14.1, +10.2 ps   +209.4, +10.5 ps
+shift     +128.8, +10.2 ps  +357.8, +11.6 ps
+capture   +16.3, +10.2 ps   +209.4, +10.5 ps
+========  ================  ================
+
+Flat timing counts the port budgets from the mean arrival over every
+register of both levels, where sign-off counts the top's own registers, so
+its top setup reads 8.7 ps less than sign-off's. The mbist sessions had not
+finished when this record was written.

@@ -26,10 +26,18 @@ Run    Commit      Level        Stage       WNS (ps)   TNS (ps)    Hold (ps)   O
 005    see 005     wdc_top      routed      -446       -56,900     +0.2        0         0      n/a
 006    49ef3ef     wdc_engine   routed      +43.7      0           +11.4       4 edges   0      6,600
 006    16439e2     wdc_top      routed      +25.2      0           +13.9       1 edge    0      7,644
+007    f163aa7     wdc_engine   sign-off    +25.3      0           +10.0       0         0      6,548
+007    04d3d18     wdc_top      sign-off    +22.8      0           +14.2       0         0      7,208
 =====  ==========  ===========  ==========  =========  ==========  ==========  ========  =====  ===================
 
 Overflow and DRC are counted from global and detailed routing. Hold in the
 routed rows is the worst of SS and FF in func mode, and from run 006 the
 worst over all four modes. Cell area is the standard-cell area of the final
-report, taps included. The first two rows of run 003 are the eight-engine
+report, taps included, and in the sign-off rows the sign-off command's
+figure (no fill, decap or tap). The sign-off rows count routing markers
+from the command's own router check and DRC from its deck. The first two rows of run 003 are the eight-engine
 placement that preceded the change to six engines.
+
+``signoff.csv`` holds the main figures of the last whole sign-off run of
+each level (run 007). The sign-off command writes it with ``--record`` and
+holds later runs to it in its check ``record``.

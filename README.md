@@ -10,13 +10,15 @@ times, four SRAM macros each) and `wdc_top`.
 
 ![Final top level: six engines in two rows of three around the spine](doc/img/wdc_top_final.png)
 
-The picture shows the final top (run 006), drawn by `flow/picture.tcl`
+The picture shows the final top (run 007), drawn by `flow/picture.tcl`
 (`make pictures`); `doc/img/wdc_engine_final.png` shows the engine.
 
 **Status: not signed off.** The engine partition is signed off (`SIGNOFF
-PASS`, run 007). The top meets setup and hold in all four modes at SS and FF
-and its open items stand in `signoff/pending`; run 007 records its whole
-sign-off run.
+PASS`). The top passes every check of the sign-off command but one goal
+(`SIGNOFF OPEN`): the sustained throughput of 32 weights per cycle assumes
+eight engines, and the block has six. The engine's routed utilization is
+0.08 points over the specification's 56%. Both misses stand in
+`signoff/pending`; run 007 records the runs.
 
 ## Targets and results
 
@@ -26,20 +28,20 @@ from the sign-off command's whole runs and from the testbench runs of
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Setup at SS, all four modes | >= 0 ps | engine +59.3 ps, top +6.3 ps (sign-off) | run 007 | met |
-| Hold at SS and FF | >= 0 ps | engine +10.9 ps, top +14.9 ps (sign-off) | run 007 | met |
-| SLVT share per level | <= 25% | engine 1.6%, top 2.1% | run 006 | met |
+| Setup at SS, all four modes | >= 0 ps | engine +25.3 ps, top +22.8 ps (sign-off); flat +14.1 ps | run 007 | met |
+| Hold at SS and FF | >= 0 ps | engine +10.0 ps, top +14.2 ps (sign-off); flat +10.2 ps | run 007 | met |
+| SLVT share per level | <= 25% | engine 1.80%, top 2.48% | run 007, `make slvt-share` | met |
 | Request to `m_axi_arvalid` | <= 11 cycles | 10 cycles | bench `+test=latency` | met |
 | Sustained weights per cycle | >= 32 | 24.06 (six engines) | bench `+test=workload` | open (engine count) |
-| Engine utilization, routed | 56% | 56.0% (final report, taps included) | run 006 | met |
-| Top outline | about 2:1, channels <= 10 um | 540.16 x 256.77 um (2.10:1), 9.86 um | run 006 | met |
-| Scan chains | 6 per engine, 8 top, within 10% | 1374 to 1375 and 1230 to 1231 flops; shift passes through all 44 | run 006, `make netlist-checks` | met |
+| Engine utilization, routed | 56% | 56.08% | run 007, `make utilization` | open: 0.08 points over |
+| Top outline | about 2:1, channels <= 10 um | 540.16 x 256.77 um (2.10:1), 9.86 um | run 007 | met |
+| Scan chains | 6 per engine, 8 top, within 10% | 1374 to 1375 and 1230 to 1231 flops; shift passes through all 44 | run 007, `make chain-balance netlist-checks` | met |
 | BIST on every macro | pass on final netlist | 24 of 24 pass | `make netlist-checks` | met |
 | No unknown control output after reset | 0 | 0 of 33 | `make netlist-checks` | met |
-| Static IR drop | <= 3% at 1.25x load (engine 0.3%, top 2.1% at full load) | engine 0.21%; top 3.56% before the grid change | run 007 | engine met, top in run 007 |
-| Cells per level | engine 48,000, top 34,000 | engine 33,042, top 36,414 synthesized | run 007 | met |
+| Static IR drop | <= 3% at 1.25x load (engine 0.3%, top 2.1% at full load) | engine 0.24%, top 1.84% | run 007 | met |
+| Cells per level | engine 48,000, top 34,000 (sign-off allows 1.5 times) | engine 33,042, top 35,455 synthesized | run 007 | met |
 | Coverage | 90% lines and branches | 100% and 100% | `make test` | met |
-| Mutants | 26 of 30, 14 of 20 control | top 30 and 19; engine 27 and 17 | `make test`, run 007 | met |
+| Mutants | 26 of 30, 14 of 20 control | top 30 and 19; engine 27 and 17 | run 007 | met |
 
 The engine count follows the specification's rule (the total nearest 209,000
 cells): trial synthesis gave 32,419 cells per engine, so six engines total
