@@ -60,7 +60,7 @@ weights per cycle assumes eight engines and is listed in `signoff/pending`.
 | `tests/cases/` | test cases written by `model/gen_cases.py` |
 | `constraints/` | SDC of each level, one file for the four modes |
 | `flow/` | one layout script per stage, level settings |
-| `scripts/` | floorplan check of the placed design, helpers of the netlist checks |
+| `scripts/` | floorplan check, layout checks (flat timing, SLVT, utilization, chains), scripts of the netlist checks |
 | `tools/` | everything that names the implementation tools (see `tools/README.rst`) |
 | `signoff/` | sign-off configuration of each level, locked limits, open items |
 | `runs/` | run table and run records |
