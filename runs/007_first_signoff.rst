@@ -183,7 +183,7 @@ The own checks on the final layouts and netlists (``make netlist-checks
 layout-checks``) give: scan shift through all 44 chains, BIST pass on all 24
 macros and no unknown control output after reset (each with its fault
 target failing as it must); flat timing across both levels passes in every
-mode at SS and FF that had finished (section 8); SLVT 1.80% and 2.48%;
+mode at SS and FF (section 8); SLVT 1.80% and 2.48%;
 chains within 0.05% of their means; engine utilization 56.08% against 56%.
 
 8 Flat timing
@@ -199,9 +199,12 @@ Mode      SS setup, hold    FF setup, hold
 func      +14.1, +10.2 ps   +209.4, +10.5 ps
 shift     +128.8, +10.2 ps  +357.8, +11.6 ps
 capture   +16.3, +10.2 ps   +209.4, +10.5 ps
+mbist     +14.1, +10.2 ps   +209.4, +10.5 ps
 ========  ================  ================
+
+All eight sessions pass (2,905 s for the four of each corner, run side by
+side on one core).
 
 Flat timing counts the port budgets from the mean arrival over every
 register of both levels, where sign-off counts the top's own registers, so
-its top setup reads 8.7 ps less than sign-off's. The mbist sessions had not
-finished when this record was written.
+its top setup reads 8.7 ps less than sign-off's.
