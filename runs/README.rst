@@ -27,7 +27,7 @@ Run    Commit      Level        Stage       WNS (ps)   TNS (ps)    Hold (ps)   O
 006    49ef3ef     wdc_engine   routed      +43.7      0           +11.4       4 edges   0      6,600
 006    16439e2     wdc_top      routed      +25.2      0           +13.9       1 edge    0      7,644
 007    f163aa7     wdc_engine   sign-off    +25.3      0           +10.0       0         0      6,548
-007    04d3d18     wdc_top      sign-off    +22.8      0           +14.2       0         0      7,208
+007    f163aa7     wdc_top      sign-off    +22.8      0           +14.2       0         0      7,208
 =====  ==========  ===========  ==========  =========  ==========  ==========  ========  =====  ===================
 
 Overflow and DRC are counted from global and detailed routing. Hold in the
