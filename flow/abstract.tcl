@@ -5,19 +5,10 @@
 # corner's clock-to-output. The SDC sets no driving cell, which the view
 # would otherwise count into every arc.
 
-set design  $::env(DESIGN)
-set results $::env(RESULTS)
+source flow/stage.tcl
 
-source flow/libraries.tcl
-source flow/$design.cfg.tcl
-set_thread_count $::env(THREADS)
-
-read_db $results/placed.odb
-read_libraries
 set timing_view 1
-read_sdc constraints/$design.sdc
-source $platform/setRC.tcl
-set_routing_layers -signal $signal_layers -clock $clock_layers
+open_stage placed.odb
 estimate_parasitics -placement
 
 file mkdir $results/views

@@ -2,20 +2,9 @@
 # cts.tcl  Clock trees, then setup and hold repair
 # ============================================================
 
-set design  $::env(DESIGN)
-set results $::env(RESULTS)
+source flow/stage.tcl
 
-source flow/libraries.tcl
-source flow/$design.cfg.tcl
-set_thread_count $::env(THREADS)
-
-read_db $results/stitched.odb
-layout_tool_settings
-read_corner_libraries $repair_corners
-read_sdc constraints/$design.sdc
-source $platform/setRC.tcl
-set_dont_use $dont_use_cells
-set_routing_layers -signal $signal_layers -clock $clock_layers
+open_stage stitched.odb -repair
 
 # Clock wires are estimated on M5, where the trees run, in place of the
 # platform's average over all layers

@@ -2,12 +2,7 @@
 # eco.tcl  Repairs on the extracted routed layout
 # ============================================================
 
-set design  $::env(DESIGN)
-set results $::env(RESULTS)
-
-source flow/libraries.tcl
-source flow/$design.cfg.tcl
-set_thread_count $::env(THREADS)
+source flow/stage.tcl
 
 read_db $results/routed.odb
 layout_tool_settings

@@ -2,18 +2,9 @@
 # final.tcl  Extraction, final reports and sign-off files
 # ============================================================
 
-set design  $::env(DESIGN)
-set results $::env(RESULTS)
+source flow/stage.tcl
 
-source flow/libraries.tcl
-source flow/$design.cfg.tcl
-set_thread_count $::env(THREADS)
-
-read_db $results/final.odb
-read_libraries
-set ::clock_tree_built 1
-read_sdc constraints/$design.sdc
-source $platform/setRC.tcl
+open_stage final.odb -tree
 
 set block [ord::get_db_block]
 

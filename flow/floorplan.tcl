@@ -2,12 +2,7 @@
 # floorplan.tcl  Outline, macros, pins and taps of one level
 # ============================================================
 
-set design  $::env(DESIGN)
-set results $::env(RESULTS)
-
-source flow/libraries.tcl
-source flow/$design.cfg.tcl
-set_thread_count $::env(THREADS)
+source flow/stage.tcl
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {

@@ -7,7 +7,7 @@ LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) ENGINE_VIEWS=$(BUIL
 run_stage = $(LAYOUT_ENV) DESIGN=$* RESULTS=$(@D) $(2) flow/$(1).tcl \
 	> $(@D)/$(1).log 2>&1 || { tail -40 $(@D)/$(1).log; false; }
 
-STAGE_INPUTS = $(call src,flow/libraries.tcl flow/%.cfg.tcl constraints/%.sdc) $(LAYOUT_HOOKS_STAMP)
+STAGE_INPUTS = $(call src,flow/libraries.tcl flow/stage.tcl flow/%.cfg.tcl constraints/%.sdc) $(LAYOUT_HOOKS_STAMP)
 
 # ------------------------------------------------------------
 # Stages
@@ -114,7 +114,7 @@ run_late = $(LATE_ENV) DESIGN=$(1) RESULTS=$(@D) $(3) flow/$(2).tcl \
 	> $(@D)/$(2).log 2>&1 || { tail -40 $(@D)/$(2).log; false; }
 
 TOP_LATE = $(LAYOUT_DIR_wdc_top)
-TOP_INPUTS = $(call src,flow/libraries.tcl flow/wdc_top.cfg.tcl constraints/wdc_top.sdc) $(LAYOUT_HOOKS_STAMP)
+TOP_INPUTS = $(call src,flow/libraries.tcl flow/stage.tcl flow/wdc_top.cfg.tcl constraints/wdc_top.sdc) $(LAYOUT_HOOKS_STAMP)
 
 $(TOP_LATE)/synth.v: $(BUILD_DIR)/wdc_top/synth.v
 	mkdir -p $(@D) && cp $< $@
@@ -201,7 +201,7 @@ GDS_LEF_wdc_top      = $(CELL_LEF) $(ROUTED_ENGINE)/wdc_engine.lef
 GDS_CELLS_wdc_engine = $(CELL_GDS)
 GDS_CELLS_wdc_top    = $(CELL_GDS) $(ROUTED_ENGINE)/wdc_engine.gds
 
-$(eval $(call late_rules,wdc_engine,$(LAYOUT_DIR_wdc_engine),$(call src,flow/libraries.tcl flow/wdc_engine.cfg.tcl constraints/wdc_engine.sdc) $(LAYOUT_HOOKS_STAMP)))
+$(eval $(call late_rules,wdc_engine,$(LAYOUT_DIR_wdc_engine),$(call src,flow/libraries.tcl flow/stage.tcl flow/wdc_engine.cfg.tcl constraints/wdc_engine.sdc) $(LAYOUT_HOOKS_STAMP)))
 $(eval $(call late_rules,wdc_top,$(LAYOUT_DIR_wdc_top),$(TOP_INPUTS)))
 
 # ------------------------------------------------------------

@@ -2,21 +2,9 @@
 # global_route.tcl  Global routing and repair on its wires
 # ============================================================
 
-set design  $::env(DESIGN)
-set results $::env(RESULTS)
+source flow/stage.tcl
 
-source flow/libraries.tcl
-source flow/$design.cfg.tcl
-set_thread_count $::env(THREADS)
-
-read_db $results/cts.odb
-layout_tool_settings
-read_corner_libraries $repair_corners
-set ::clock_tree_built 1
-read_sdc constraints/$design.sdc
-source $platform/setRC.tcl
-set_dont_use $dont_use_cells
-set_routing_layers -signal $signal_layers -clock $clock_layers
+open_stage cts.odb -repair -tree
 
 # ------------------------------------------------------------
 # Global routing

@@ -2,12 +2,7 @@
 # pdn.tcl  Power grid of one level
 # ============================================================
 
-set design  $::env(DESIGN)
-set results $::env(RESULTS)
-
-source flow/libraries.tcl
-source flow/$design.cfg.tcl
-set_thread_count $::env(THREADS)
+source flow/stage.tcl
 
 read_db $results/floorplan.odb
 

@@ -2,11 +2,7 @@
 # power_sources.tcl  Bump pads on the M9 straps as IR sources
 # ============================================================
 
-set design  $::env(DESIGN)
-set results $::env(RESULTS)
-
-source flow/libraries.tcl
-source flow/$design.cfg.tcl
+source flow/stage.tcl
 
 # The final database, or the placed one for the early run in CI
 set stage [expr {[info exists ::env(POWER_STAGE)] ? $::env(POWER_STAGE) : "final"}]

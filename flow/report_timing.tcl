@@ -2,13 +2,8 @@
 # report_timing.tcl  Timing of one level in one mode and corner
 # ============================================================
 
-set design  $::env(DESIGN)
-set results $::env(RESULTS)
-set mode    $::env(SIGNOFF_MODE)
-
-source flow/libraries.tcl
-source flow/$design.cfg.tcl
-set_thread_count $::env(THREADS)
+source flow/stage.tcl
+set mode $::env(SIGNOFF_MODE)
 
 # Placed layouts are estimated, routed ones read their extracted SPEF
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "placed"}]

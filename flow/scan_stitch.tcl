@@ -2,20 +2,9 @@
 # scan_stitch.tcl  Scan chains stitched by placement
 # ============================================================
 
-set design  $::env(DESIGN)
-set results $::env(RESULTS)
+source flow/stage.tcl
 
-source flow/libraries.tcl
-source flow/$design.cfg.tcl
-set_thread_count $::env(THREADS)
-
-read_db $results/placed.odb
-layout_tool_settings
-read_libraries
-read_sdc constraints/$design.sdc
-source $platform/setRC.tcl
-set_dont_use $dont_use_cells
-set_routing_layers -signal $signal_layers -clock $clock_layers
+open_stage placed.odb
 
 set block [ord::get_db_block]
 set db    [ord::get_db]

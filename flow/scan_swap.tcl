@@ -2,12 +2,7 @@
 # scan_swap.tcl  Flops swapped to their scan twins
 # ============================================================
 
-set design  $::env(DESIGN)
-set results $::env(RESULTS)
-
-source flow/libraries.tcl
-source flow/$design.cfg.tcl
-set_thread_count $::env(THREADS)
+source flow/stage.tcl
 
 read_db $results/pdn.odb
 
