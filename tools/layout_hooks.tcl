@@ -12,3 +12,10 @@ proc cts_skew_options {skew} {
 proc layout_tool_settings {} {
     set_signoff_parts -noise_cures 0
 }
+
+# Hold repair pads only the ends under the stage's margin. Without the
+# option it also pads ends that meet the margin narrowly, which took 1,058
+# buffers in the engine's ECO stage alone.
+proc hold_repair_options {} {
+    return [list -hold_missed_only]
+}
