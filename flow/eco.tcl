@@ -23,6 +23,7 @@ foreach mode {shift capture mbist} {
 }
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
+unset_dont_use [get_lib_cells $hold_cells]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
@@ -177,7 +178,7 @@ global_route -start_incremental
 if {[info exists eco_setup_margin]} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 }
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_timing -hold -hold_margin $eco_hold_margin {*}[hold_repair_options]
 detailed_placement
 filler_placement $filler_cells
 global_connect

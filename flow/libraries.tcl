@@ -41,6 +41,11 @@ set dont_use_cells {
     SDF*_ASAP7_75t_* ICG*_ASAP7_75t_*
 }
 
+# The kit's delay cells, which the fractional-drive pattern above also
+# bars, are freed for hold repair. They give about 1.7 times the delay of
+# a BUFx2 for each unit of area, and most hold repair pads scan paths.
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
 # Scan twins of the flops that synthesis may use
 set scan_twins {
     DFFHQNx1_ASAP7_75t_R  SDFHx1_ASAP7_75t_R
@@ -87,5 +92,6 @@ if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne ""} {
     source $::env(LAYOUT_HOOKS)
 } else {
     proc cts_skew_options {skew} { return {} }
+    proc hold_repair_options {} { return {} }
     proc layout_tool_settings {} {}
 }

@@ -37,5 +37,6 @@ proc open_stage {database args} {
     read_sdc constraints/$::design.sdc
     source $::platform/setRC.tcl
     set_dont_use $::dont_use_cells
+    unset_dont_use [get_lib_cells $::hold_cells]
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }

@@ -15,12 +15,13 @@ set macro_libs [macro_libraries $corner]
 # ------------------------------------------------------------
 # The engine is low and wide, so that two rows of three keep the top near
 # 2:1. Its height is the tall SRAM (or the two input buffers stacked) and
-# the interface band. Its width gives the placed cells 52% of the core
+# the interface band. Its width gives the placed cells 52.8% of the core
 # less the macros: the synthesized cells with their scan twins, and 5%
 # more for taps and repair buffers. The clock tree, lockup latches and
-# repair add about 8% more by routing (run 005: 47% placed, 50.9%
-# routed), which brings the routed engine to the specification's 56%.
-set target_utilization 0.52
+# hold repair add about 5% more by routing (run 008: 6,126 um2 estimated,
+# 6,445 um2 routed), which brings the routed engine to 55.5%, inside the
+# specification's 56%.
+set target_utilization 0.528
 set placement_growth   1.05
 set interface_band     16.0
 set macro_halo         2.16
@@ -109,8 +110,8 @@ set clock_cluster_size     20
 set clock_cluster_diameter 30
 set clock_skew_limit       30
 set hold_margin            8
-set route_hold_margin      10
-set eco_hold_margin        5
+set route_hold_margin      12
+set eco_hold_margin        10
 
 # ------------------------------------------------------------
 # Routing
