@@ -32,6 +32,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include model/model.mk
 -include model/murphi/murphi.mk
+include flow/handoff.mk
 
 LEVELS = wdc_engine wdc_top
 

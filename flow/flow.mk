@@ -173,10 +173,15 @@ $(2)/handoff/$(1)_%.lib: $(2)/final.spef $(call src,flow/handoff.tcl)
 
 $(2)/handoff/$(1).lef: $(2)/handoff/$(1)_SS.lib ;
 
+# GDS, netlist and SPEF are the final files. The kit has one set of
+# extraction rules, so the one SPEF serves SS, TT and FF alike.
 $(2)/handoff/$(1).%: $(2)/final.%
 	mkdir -p $$(@D) && cp $$< $$@
 
-handoff-$(1): $(addprefix $(2)/handoff/$(1),.gds .lef _SS.lib _TT.lib _FF.lib .v .spef .sdc)
+# The views that the top's layout and sign-off read, with the netlist and
+# SPEF. make handoff (flow/handoff.mk) adds the constraints of each mode
+# and the scan description.
+handoff-$(1): $(addprefix $(2)/handoff/$(1),.gds .lef _SS.lib _TT.lib _FF.lib .v .spef)
 
 # Routed timing from the extracted SPEF, every mode at SS and FF, one
 # session each
