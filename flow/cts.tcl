@@ -13,31 +13,6 @@ set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
-proc location {iterm} {
-    set box [[$iterm getInst] getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc new_buffer {name master x y} {
-    set buffer [odb::dbInst_create $::block [$::db findMaster $master] $name]
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $::block ${name}_clk]
-    [$buffer findITerm Y] connect $net
-    return $buffer
-}
-
-# One delay buffer in front of a clock buffer
-proc delay_input {buffer name} {
-    set input [$buffer findITerm A]
-    set net   [$input getNet]
-    set delay [new_buffer $name $::clock_delay_buffer {*}[$buffer getLocation]]
-    $input disconnect
-    [$delay findITerm A] connect $net
-    $input connect [[$delay findITerm Y] getNet]
-    estimate_parasitics -placement
-}
-
 # ============================================================
 # Engine: one register tree with the SRAMs on it
 # ============================================================
@@ -237,33 +212,52 @@ if {$design eq "wdc_top"} {
         }
     }
 
-    # Registers behind each clock gate
+    # Registers behind each clock gate. The gate moves to the centre of its
+    # registers, so that its tree starts among them: placement put it beside
+    # its enable logic, and a return path's gate at the north edge was 120 um
+    # from its head registers in the spine, 45 ps later than the rest (run 008).
     set gate_registers [dict create]
     foreach {iterm index} $gates {
         set gate [$iterm getInst]
+        set sum_x 0
+        set sum_y 0
+        set count 0
         foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
             if {[$load isInputSignal]} {
                 dict lappend gate_registers [$gate getName] "[[$load getInst] getName]/[[$load getMTerm] getName]"
+                lassign [location $load] x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                incr count
             }
         }
+        $gate setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
     }
+    detailed_placement
 
-    # Trees on the taps, the nets behind the clock gates and the other clocks
+    # Trees on the taps and the other clocks, then the trees behind the
+    # clock gates on their own. Built together, each gated tree took the
+    # taps' depth, up to five levels for 130 registers, and its gate's
+    # enable from a port lost that time (run 008). The gated trees are
+    # kept shallow, and their feeders are delayed instead.
     set tree_nets {}
     foreach tap $taps {
         lappend tree_nets [[[$tap findITerm Y] getNet] getName]
     }
-    foreach {iterm index} $gates {
-        lappend tree_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
-    }
     foreach port $other_clock_ports {
         lappend tree_nets [[[$block findBTerm $port] getNet] getName]
     }
+    set gated_nets {}
+    foreach {iterm index} $gates {
+        lappend gated_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+    }
 
-    clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-        -clk_nets $tree_nets -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-        -sink_clustering_max_diameter $clock_cluster_diameter \
-        {*}[cts_skew_options $clock_skew_limit]
+    foreach nets [list $tree_nets $gated_nets] {
+        clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+            -clk_nets $nets -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+            -sink_clustering_max_diameter $clock_cluster_diameter \
+            {*}[cts_skew_options $clock_skew_limit]
+    }
 }
 
 # ------------------------------------------------------------
@@ -284,32 +278,8 @@ estimate_parasitics -placement
 # the mean arrival at the top's registers reaches the arrival at the
 # engines' registers.
 if {$design eq "wdc_top"} {
-    set view [open [lindex $macro_libs 0]]
-    set text [read $view]
-    close $view
-    # Midway between the early and late latency at the sharpest input slew
-    set latency {}
-    foreach kind {min max} {
-        set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\([^)]*\) \{\s*values\("([0-9.]+)} $kind]
-        if {![regexp $pattern $text -> value]} {
-            error "cts: the engine view gives no $kind clock tree latency"
-        }
-        lappend latency $value
-    }
-    regexp {time_unit : "1(p|n)s"} $text -> unit
-    set engine_latency [expr {[tcl::mathop::+ {*}$latency] / 2.0 * ($unit eq "n" ? 1000.0 : 1.0)}]
+    set engine_latency [view_latency [lindex $macro_libs 0]]
     puts [format "cts: engine latency %.0f ps by its view" $engine_latency]
-
-    proc mean_arrival {pins} {
-        if {![llength $pins]} {
-            error "cts: no clock pins to balance"
-        }
-        set sum 0.0
-        foreach pin $pins {
-            set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-        }
-        return [expr {$sum / [llength $pins]}]
-    }
 
     # Each clock gate hangs on a feeder from its column buffer, ahead of
     # the tap and its delays, since its own tree comes on top
@@ -339,6 +309,7 @@ if {$design eq "wdc_top"} {
         set added 0
         while {[column_arrival $column] < $latest - $clock_delay_step / 2 && $added < $clock_delay_limit} {
             delay_input $column clock_trunk_column_${index}_delay_$added
+            estimate_parasitics -placement
             incr added
         }
         puts [format "cts: column %d, %d delay buffers, engines clocked at %.0f ps, latest column at %.0f ps" \
@@ -364,6 +335,7 @@ if {$design eq "wdc_top"} {
             set have   [mean_arrival $register_pins]
             if {$have >= $target - $clock_delay_step / 2 || $added >= $clock_delay_limit} break
             delay_input $tap clock_tap_${index}_delay_$added
+            estimate_parasitics -placement
             incr added
         }
         puts [format "cts: tap %d, %d delay buffers, top registers at %.0f ps, engine registers at %.0f ps" \
@@ -393,6 +365,7 @@ if {$design eq "wdc_top"} {
             set have   [mean_arrival $gated_pins]
             if {$have >= $target - $clock_delay_step / 2 || $added >= $clock_delay_limit} break
             delay_input $feeder clock_gate_feeder_${number}_delay_$added
+            estimate_parasitics -placement
             incr added
         }
         puts [format "cts: gate %s, %d delay buffers, its registers at %.0f ps, column registers at %.0f ps" \

@@ -33,17 +33,6 @@ proc extract {} {
     extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
 }
 
-proc mean_arrival {pins} {
-    if {![llength $pins]} {
-        error "eco: no clock pins to compare"
-    }
-    set sum 0.0
-    foreach pin $pins {
-        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-    }
-    return [expr {$sum / [llength $pins]}]
-}
-
 # Clock pins of the standard-cell registers of one clock
 proc register_clock_pins {clock} {
     set pins {}

@@ -40,3 +40,83 @@ proc open_stage {database args} {
     unset_dont_use [get_lib_cells $::hold_cells]
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
+
+# ------------------------------------------------------------
+# Clock buffers and arrivals
+# ------------------------------------------------------------
+proc location {iterm} {
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc new_buffer {name master x y} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block ${name}_clk]
+    [$buffer findITerm Y] connect $net
+    return $buffer
+}
+
+# One delay buffer in front of a clock buffer
+proc delay_input {buffer name} {
+    set input [$buffer findITerm A]
+    set net   [$input getNet]
+    set delay [new_buffer $name $::clock_delay_buffer {*}[$buffer getLocation]]
+    $input disconnect
+    [$delay findITerm A] connect $net
+    $input connect [[$delay findITerm Y] getNet]
+    return $delay
+}
+
+# Delay buffers in front of a clock buffer, nearest the source first
+proc delay_chain {buffer} {
+    set block [ord::get_db_block]
+    set chain {}
+    for {set index 0} {[set inst [$block findInst [$buffer getName]_delay_$index]] ne "NULL"} {incr index} {
+        lappend chain $inst
+    }
+    return $chain
+}
+
+# Takes out the delay buffer next to a clock buffer
+proc remove_delay {buffer} {
+    set last   [lindex [delay_chain $buffer] end]
+    set input  [$buffer findITerm A]
+    set source [[$last findITerm A] getNet]
+    set output [[$last findITerm Y] getNet]
+    $input disconnect
+    odb::dbInst_destroy $last
+    odb::dbNet_destroy $output
+    $input connect $source
+}
+
+proc mean_arrival {pins} {
+    if {![llength $pins]} {
+        error "no clock pins to compare"
+    }
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+# A hardened block's clock latency by its timing view, midway between the
+# early and late latency at the sharpest input slew, in ps
+proc view_latency {view_file} {
+    set view [open $view_file]
+    set text [read $view]
+    close $view
+    set latency {}
+    foreach kind {min max} {
+        set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\([^)]*\) \{\s*values\("([0-9.]+)} $kind]
+        if {![regexp $pattern $text -> value]} {
+            error "the view $view_file gives no $kind clock tree latency"
+        }
+        lappend latency $value
+    }
+    regexp {time_unit : "1(p|n)s"} $text -> unit
+    return [expr {[tcl::mathop::+ {*}$latency] / 2.0 * ($unit eq "n" ? 1000.0 : 1.0)}]
+}

@@ -116,7 +116,9 @@ set clock_cluster_diameter  30
 set clock_skew_limit        30
 set hold_margin             5
 set route_hold_margin       20
-set eco_hold_margin         5
+# Shift paths from hclk into clk read up to 9 ps worse in sign-off than
+# in the ECO stage's extraction (run 008)
+set eco_hold_margin         15
 # Input paths from ret<c>_ready read 29 ps worse in sign-off than here,
 # and the margin leaves 16 ps over that (run 007)
 set eco_setup_margin        45
