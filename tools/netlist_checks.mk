@@ -73,13 +73,16 @@ scan-shift-wdc_engine:
 	$(call sim_run,$@,scan_shift_engine_tb,$(ENGINE_NETLIST),$(SCAN_FILES),\
 	  $(SCAN_OPTIONS) +chains=$(SIM_DIR)/$@/chains.txt,SCAN,--input chains=$(ENGINE_CHAINS) $(SCAN_DETAIL))
 
+# The top's chain table and its inputs, shared by its check and faults
+SCAN_TOP_TABLE  = python3 scripts/scan_chain_table.py --chains $(TOP_CHAINS) --engine-chains $(ENGINE_CHAINS) \
+  --ports 44 --out $(SIM_DIR)/$@/chains.txt
+SCAN_TOP_INPUTS = --input chains=$(TOP_CHAINS) --input engine_chains=$(ENGINE_CHAINS)
+
 scan-shift-wdc_top:
 	$(call sim_prepare,$@,$(ENGINE_NETLIST) $(TOP_NETLIST) $(ENGINE_CHAINS) $(TOP_CHAINS))
-	python3 scripts/scan_chain_table.py --chains $(TOP_CHAINS) --engine-chains $(ENGINE_CHAINS) --ports 44 \
-	  --out $(SIM_DIR)/$@/chains.txt
+	$(SCAN_TOP_TABLE)
 	$(call sim_run,$@,scan_shift_top_tb,$(ENGINE_NETLIST) $(TOP_NETLIST),$(SCAN_TOP_FILES),\
-	  $(SCAN_OPTIONS) +chains=$(SIM_DIR)/$@/chains.txt,SCAN,\
-	  --input chains=$(TOP_CHAINS) --input engine_chains=$(ENGINE_CHAINS) $(SCAN_DETAIL))
+	  $(SCAN_OPTIONS) +chains=$(SIM_DIR)/$@/chains.txt,SCAN,$(SCAN_TOP_INPUTS) $(SCAN_DETAIL))
 
 # The scan inputs of two flops in different engine chains are swapped,
 # and exactly those two chains must fail
@@ -95,13 +98,25 @@ scan-shift-wdc_engine-fault:
 # One top chain is cut in its middle, and exactly that chain must fail
 scan-shift-wdc_top-fault:
 	$(call sim_prepare,$@,$(ENGINE_NETLIST) $(TOP_NETLIST) $(ENGINE_CHAINS) $(TOP_CHAINS))
-	python3 scripts/scan_chain_table.py --chains $(TOP_CHAINS) --engine-chains $(ENGINE_CHAINS) --ports 44 \
-	  --out $(SIM_DIR)/$@/chains.txt
+	$(SCAN_TOP_TABLE)
 	python3 scripts/netlist_fault.py scan-cut --netlist $(TOP_NETLIST) --chains $(TOP_CHAINS) \
 	  --chain 4 --out $(SIM_DIR)/$@/final.v --expect $(SIM_DIR)/$@/expect.txt
 	$(call sim_run,$@,scan_shift_top_tb,$(ENGINE_NETLIST) $(SIM_DIR)/$@/final.v,$(SCAN_TOP_FILES),\
-	  $(SCAN_OPTIONS) +chains=$(SIM_DIR)/$@/chains.txt,SCAN,\
-	  --input chains=$(TOP_CHAINS) --input engine_chains=$(ENGINE_CHAINS) $(SCAN_DETAIL) $(SCAN_FAULT_MATCH))
+	  $(SCAN_OPTIONS) +chains=$(SIM_DIR)/$@/chains.txt,SCAN,$(SCAN_TOP_INPUTS) $(SCAN_DETAIL) $(SCAN_FAULT_MATCH))
+
+# The tester strobes scan_out 7.5 ns after the capture edge, where its
+# shift rhythm alone would put the strobe. Exactly that strobe must fail
+# the scan_out multicycle assertion, and every chain must still pass.
+SCAN_EARLY_STROBE ?= 7.5
+
+scan-shift-wdc_top-strobe-fault:
+	$(call sim_prepare,$@,$(ENGINE_NETLIST) $(TOP_NETLIST) $(ENGINE_CHAINS) $(TOP_CHAINS))
+	$(SCAN_TOP_TABLE)
+	$(call sim_run,$@,scan_shift_top_tb,$(ENGINE_NETLIST) $(TOP_NETLIST),$(SCAN_TOP_FILES),\
+	  $(SCAN_OPTIONS) +chains=$(SIM_DIR)/$@/chains.txt +capture_strobe=$(SCAN_EARLY_STROBE),SCAN,\
+	  $(SCAN_TOP_INPUTS) $(SCAN_DETAIL) --expect-fail --match 'SCAN STROBE: =1' \
+	  --match 'SCAN STROBE: scan_out strobed $(SCAN_EARLY_STROBE) ns after an edge with scan_en low=1' \
+	  --match '^FIGURE scan_capture_edges 2$$=1' --match "$(SCAN_FAILED)=0")
 
 # ------------------------------------------------------------
 # Memory BIST through the TAP, top with the engines' netlist
@@ -173,9 +188,9 @@ reset-xcheck-fault:
 # ------------------------------------------------------------
 netlist-checks: scan-shift-wdc_engine scan-shift-wdc_top bist-netlist reset-xcheck
 
-netlist-checks-fault: scan-shift-wdc_engine-fault scan-shift-wdc_top-fault bist-netlist-fault bist-netlist-fault-all \
-                      reset-xcheck-fault
+netlist-checks-fault: scan-shift-wdc_engine-fault scan-shift-wdc_top-fault scan-shift-wdc_top-strobe-fault \
+                      bist-netlist-fault bist-netlist-fault-all reset-xcheck-fault
 
 .PHONY: scan-shift-wdc_engine scan-shift-wdc_top scan-shift-wdc_engine-fault scan-shift-wdc_top-fault \
-        bist-netlist bist-netlist-fault bist-netlist-fault-all reset-xcheck-rtl reset-xcheck reset-xcheck-fault \
-        netlist-checks netlist-checks-fault
+        scan-shift-wdc_top-strobe-fault bist-netlist bist-netlist-fault bist-netlist-fault-all reset-xcheck-rtl \
+        reset-xcheck reset-xcheck-fault netlist-checks netlist-checks-fault
