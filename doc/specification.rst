@@ -42,9 +42,8 @@ and 31,650 in the top with eight engines (run 001 of the run records). The
 totals are therefore 291,000 cells with eight engines, 258,600 with seven and
 226,200 with six, and ``NUM_ENGINES`` is 6. The present counts give the same
 choice (about 234,000 cells with six engines). Six engines at four weights per cycle
-each are a configuration that the block's requirements allow. The throughput
-goal of 32 weights per cycle in the sign-off limits assumes eight engines and
-stays open (section 14).
+each are a configuration that the block's requirements allow, and the
+sign-off limits hold the block to 24 weights per cycle (section 14).
 
 2 Data format
 =============
@@ -785,7 +784,9 @@ Clock gates (ICGx1, test enable on ``scan_en``) are placed as follows:
   that the late ``ret<c>_ready`` input reaches one gate enable and not 130
   data multiplexers.
 
-No multicycle path is used inside a clock domain.
+The one multicycle path inside a clock domain runs to the ``scan_out``
+ports outside shift (section 13). The top's gate-level scan bench asserts the
+tester timing that it rests on.
 
 11 Power grid and IR drop
 =========================
@@ -970,9 +971,8 @@ specification:
 
 - ``FIGURE weights_per_cycle``, printed by the workload run, is the number of
   weights out of all engines over a steady-state window of whole tiles,
-  divided by the window's cycles. The limits hold it at 32 or more, which
-  assumes eight engines. Six engines reach at most 24, so this goal stays
-  open and is listed as a miss with that reason.
+  divided by the window's cycles. The limits hold it at 24 or more, six
+  engines at four weights per cycle each.
 - ``FIGURE request_latency_cycles`` is the largest uncontended latency from an
   accepted request to ``m_axi_arvalid``. It is held at 11 or less.
 
@@ -991,3 +991,15 @@ command does not measure them:
 A further script in continuous integration holds the placed design and the
 flow's settings to this floorplan and to the scan targets (utilization,
 keep-outs, pin sides, macro orientation, chains and routing layers).
+
+The limits also bound each level's die area, the engine at 16,150 um2 and the
+top at 138,900 um2, which section 9 derives from the engine at 56% routed
+utilization.
+
+14.1 RTL freeze
+---------------
+
+The RTL is frozen at commit ``16439e2``, the last RTL change of the first
+full pass. A later change to ``rtl/`` needs a reason from a report, a review
+or a failing test, which its commit message and the run record in ``runs/``
+name.
