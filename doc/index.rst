@@ -19,6 +19,8 @@ WDC Interface                          Ports, registers, TAP and the ordering
                                        rules of every shared resource
 WDC Integration Notes                  Clocks, resets, power, pins, scan, BIST
                                        and software loading at chip level
+WDC Results                            Timing, port budgets, power and IR drop,
+                                       scan and BIST results of both levels
 WDC Design Review                      Failing cases found in the plan, their
                                        fixes and the runs that cover them
 WDC Tile Protocol Model Checks         Model checks of the request, dispatch,

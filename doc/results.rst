@@ -1,0 +1,819 @@
+.. ============================================================
+.. results.rst  Measured results of both levels of the WDC block
+.. ============================================================
+
+===========
+WDC Results
+===========
+
+The WDC block is built in ASAP7 at 1.0 GHz as two hardened levels,
+``wdc_engine``, placed six times with four SRAM macros each, and
+``wdc_top``. This datasheet gives the results measured on the layouts and
+netlists of both levels. Each section names at its head the run that its
+figures come from.
+
+The script ``scripts/results_figures.py`` prints every figure of the tables
+below, in their order, from the sign-off output folder of each level and from
+the folder of the project's own checks, so that the figures of a later run can
+be read off it:
+
+::
+
+  python3 scripts/results_figures.py --engine build/signoff/wdc_engine \
+    --top build/signoff/wdc_top --checks build/checks
+
+The script stops with an error when a file, a figure or a timing session is
+missing, or when a timing folder does not belong to the report beside it. Flat
+timing reports that stand outside the checks folder, such as one report for
+each corner, are named with ``--flat``.
+
+1 Timing
+========
+
+The figures of this section come from run 007, from the whole sign-off runs of
+both levels on their final layouts and from the flat timing check (``make
+flat-timing``) on the same netlists and parasitics.
+
+Each mode is timed with the committed constraints of its level at the slow
+corner (SS, 0.63 V, 100 C) and the fast corner (FF), on extracted parasitics
+with propagated clocks. ASAP7 has one set of RC rules, which serves both
+corners. The following table gives the clocks, uncertainties and derates that
+applied.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 44
+
+   * - Item
+     - ``wdc_engine``
+     - ``wdc_top``
+   * - Clock periods in func, capture and mbist
+     - clk 1 ns
+     - clk 1 ns, hclk 2.5 ns, tck 20 ns
+   * - Clock periods in shift
+     - clk 10 ns
+     - clk 10 ns, hclk 10 ns, tck 20 ns
+   * - Setup uncertainty
+     - clk 30 ps
+     - clk 30 ps, hclk 75 ps, tck 75 ps
+   * - Hold uncertainty
+     - clk 10 ps
+     - 10 ps on every clock
+   * - Derate on cells and nets
+     - 0.95 early, 1.05 late
+     - 0.95 early, 1.05 late
+   * - Derate on the SRAM cells
+     - 0.90 early, 1.10 late
+     - Inside the engine's timing view
+   * - Engines
+     -
+     - The engine's hand-off Liberty view of each corner
+
+Paths that touch an SRAM are estimates, because the SRAMs have typical timing
+views only. None of the worst paths below touches one. The top is timed with
+the engine's Liberty view as given, so the paths inside the engines count only
+in the engine's own run and in the flat check.
+
+In the three tables that follow, TNS is the sum of the negative slacks over
+all timed endpoints and the failing count is the number of endpoints below
+zero. The engine's own run gives the following results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 9 8 7 7 60
+
+   * - Mode
+     - Check
+     - WNS (ps)
+     - TNS (ps)
+     - Failing
+     - Worst path
+   * - func
+     - setup SS
+     - +25.3
+     - 0.0
+     - 0
+     - ``u_reorder.last_grant_q[0]$_SDFFE_PP0P_/QN`` to
+       ``u_reorder.pending_q[0][6]$_SDFF_PP0_/D``
+   * - func
+     - hold SS
+     - +20.7
+     - 0.0
+     - 0
+     - ``scan_in[3]`` to
+       ``u_decode.u_code_table.g_copy[0].g_limit_word[3].limit_word_q[0]$_SDFF_PP0_/SI``
+   * - func
+     - hold FF
+     - +10.0
+     - 0.0
+     - 0
+     - ``u_decode.g_lane[0].u_lane.s2_first_code_q[0]$_SDFF_PP0_/QN`` to
+       ``u_decode.g_lane[0].u_lane.s2_first_code_q[1]$_SDFF_PP0_/SI``
+   * - shift
+     - setup SS
+     - +777.7
+     - 0.0
+     - 0
+     - ``scan_lockup_4/Q`` to ``scan_out[4]``
+   * - shift
+     - hold SS
+     - +20.7
+     - 0.0
+     - 0
+     - ``scan_in[3]`` to
+       ``u_decode.u_code_table.g_copy[0].g_limit_word[3].limit_word_q[0]$_SDFF_PP0_/SI``
+   * - shift
+     - hold FF
+     - +10.0
+     - 0.0
+     - 0
+     - ``u_decode.g_lane[0].u_lane.s2_first_code_q[0]$_SDFF_PP0_/QN`` to
+       ``u_decode.g_lane[0].u_lane.s2_first_code_q[1]$_SDFF_PP0_/SI``
+   * - capture
+     - setup SS
+     - +25.3
+     - 0.0
+     - 0
+     - ``u_reorder.last_grant_q[0]$_SDFFE_PP0P_/QN`` to
+       ``u_reorder.pending_q[0][6]$_SDFF_PP0_/D``
+   * - capture
+     - hold SS
+     - +20.7
+     - 0.0
+     - 0
+     - ``scan_in[3]`` to
+       ``u_decode.u_code_table.g_copy[0].g_limit_word[3].limit_word_q[0]$_SDFF_PP0_/SI``
+   * - capture
+     - hold FF
+     - +10.0
+     - 0.0
+     - 0
+     - ``u_decode.g_lane[0].u_lane.s2_first_code_q[0]$_SDFF_PP0_/QN`` to
+       ``u_decode.g_lane[0].u_lane.s2_first_code_q[1]$_SDFF_PP0_/SI``
+   * - mbist
+     - setup SS
+     - +25.3
+     - 0.0
+     - 0
+     - ``u_reorder.last_grant_q[0]$_SDFFE_PP0P_/QN`` to
+       ``u_reorder.pending_q[0][6]$_SDFF_PP0_/D``
+   * - mbist
+     - hold SS
+     - +20.7
+     - 0.0
+     - 0
+     - ``scan_in[3]`` to
+       ``u_decode.u_code_table.g_copy[0].g_limit_word[3].limit_word_q[0]$_SDFF_PP0_/SI``
+   * - mbist
+     - hold FF
+     - +10.0
+     - 0.0
+     - 0
+     - ``u_decode.g_lane[0].u_lane.s2_first_code_q[0]$_SDFF_PP0_/QN`` to
+       ``u_decode.g_lane[0].u_lane.s2_first_code_q[1]$_SDFF_PP0_/SI``
+
+The top's run gives the following results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 9 8 7 7 60
+
+   * - Mode
+     - Check
+     - WNS (ps)
+     - TNS (ps)
+     - Failing
+     - Worst path
+   * - func
+     - setup SS
+     - +22.8
+     - 0.0
+     - 0
+     - ``ret2_ready`` to ``g_cluster[2].u_return_path.u_head_gate.u_icg/ENA``
+   * - func
+     - hold SS
+     - +30.5
+     - 0.0
+     - 0
+     - ``req3_tile[8]`` to ``g_port[3].u_port.entry_q[1][8]$_SDFFE_PP0P_/D``
+   * - func
+     - hold FF
+     - +14.2
+     - 0.0
+     - 0
+     - ``s_ahb_hwdata[22]`` to ``u_cfg_crossing.hold_wdata_q[22]$_DFFE_PP_/D``
+   * - shift
+     - setup SS
+     - +175.7
+     - 0.0
+     - 0
+     - ``g_engine[5].u_engine/scan_out[4]`` to ``scan_out[34]``
+   * - shift
+     - hold SS
+     - +30.5
+     - 0.0
+     - 0
+     - ``req3_tile[8]`` to ``g_port[3].u_port.entry_q[1][8]$_SDFFE_PP0P_/D``
+   * - shift
+     - hold FF
+     - +14.2
+     - 0.0
+     - 0
+     - ``s_ahb_hwdata[22]`` to ``u_cfg_crossing.hold_wdata_q[22]$_DFFE_PP_/D``
+   * - capture
+     - setup SS
+     - +22.8
+     - 0.0
+     - 0
+     - ``ret2_ready`` to ``g_cluster[2].u_return_path.u_head_gate.u_icg/ENA``
+   * - capture
+     - hold SS
+     - +30.5
+     - 0.0
+     - 0
+     - ``req3_tile[8]`` to ``g_port[3].u_port.entry_q[1][8]$_SDFFE_PP0P_/D``
+   * - capture
+     - hold FF
+     - +14.2
+     - 0.0
+     - 0
+     - ``s_ahb_hwdata[22]`` to ``u_cfg_crossing.hold_wdata_q[22]$_DFFE_PP_/D``
+   * - mbist
+     - setup SS
+     - +22.8
+     - 0.0
+     - 0
+     - ``ret2_ready`` to ``g_cluster[2].u_return_path.u_head_gate.u_icg/ENA``
+   * - mbist
+     - hold SS
+     - +30.5
+     - 0.0
+     - 0
+     - ``req3_tile[8]`` to ``g_port[3].u_port.entry_q[1][8]$_SDFFE_PP0P_/D``
+   * - mbist
+     - hold FF
+     - +14.2
+     - 0.0
+     - 0
+     - ``s_ahb_hwdata[22]`` to ``u_cfg_crossing.hold_wdata_q[22]$_DFFE_PP_/D``
+
+The flat check links both final netlists, reads the top's parasitics and the
+engine's for each of its six copies, and times the whole hierarchy with the
+same constraints and derates. It counts failing endpoints among the 5,000 worst
+paths of each path group. It counts the port budgets from the mean clock
+arrival over the registers of both levels, where each level's run counts its
+own registers, so the top's port paths read some picoseconds less here. The
+flat check gives the following results.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 9 8 7 7 60
+
+   * - Mode
+     - Check
+     - WNS (ps)
+     - TNS (ps)
+     - Failing
+     - Worst path
+   * - func
+     - setup SS
+     - +14.1
+     - 0.0
+     - 0
+     - ``u_clk_reset_sync.stage2_q$_DFF_PN0_`` to
+       ``u_cfg_crossing.access_wdata_q[20]$_SDFFE_PP0P_``
+   * - func
+     - hold SS
+     - +10.2
+     - 0.0
+     - 0
+     - ``req3_tile[8]`` to ``g_port[3].u_port.entry_q[1][8]$_SDFFE_PP0P_``
+   * - func
+     - hold FF
+     - +10.5
+     - 0.0
+     - 0
+     - ``g_engine[0].u_engine/u_decode.g_lane[0].u_lane.s2_first_code_q[0]$_SDFF_PP0_`` to
+       ``g_engine[0].u_engine/u_decode.g_lane[0].u_lane.s2_first_code_q[1]$_SDFF_PP0_``
+   * - shift
+     - setup SS
+     - +128.8
+     - 0.0
+     - 0
+     - ``g_engine[5].u_engine/scan_lockup_4`` to ``scan_out[34]``
+   * - shift
+     - hold SS
+     - +10.2
+     - 0.0
+     - 0
+     - ``req3_tile[8]`` to ``g_port[3].u_port.entry_q[1][8]$_SDFFE_PP0P_``
+   * - shift
+     - hold FF
+     - +11.6
+     - 0.0
+     - 0
+     - ``g_engine[0].u_engine/u_lookup.this_select_q[4]$_SDFFE_PP0P_`` to
+       ``g_engine[0].u_engine/u_lookup.saved_offset_q[14]$_SDFFE_PP0P_``
+   * - capture
+     - setup SS
+     - +16.3
+     - 0.0
+     - 0
+     - ``g_engine[0].u_engine/u_reorder.last_grant_q[0]$_SDFFE_PP0P_`` to
+       ``g_engine[0].u_engine/u_reorder.pending_q[0][6]$_SDFF_PP0_``
+   * - capture
+     - hold SS
+     - +10.2
+     - 0.0
+     - 0
+     - ``req3_tile[8]`` to ``g_port[3].u_port.entry_q[1][8]$_SDFFE_PP0P_``
+   * - capture
+     - hold FF
+     - +10.5
+     - 0.0
+     - 0
+     - ``g_engine[0].u_engine/u_decode.g_lane[0].u_lane.s2_first_code_q[0]$_SDFF_PP0_`` to
+       ``g_engine[0].u_engine/u_decode.g_lane[0].u_lane.s2_first_code_q[1]$_SDFF_PP0_``
+   * - mbist
+     - setup SS
+     - +14.1
+     - 0.0
+     - 0
+     - ``u_clk_reset_sync.stage2_q$_DFF_PN0_`` to
+       ``u_cfg_crossing.access_wdata_q[20]$_SDFFE_PP0P_``
+   * - mbist
+     - hold SS
+     - +10.2
+     - 0.0
+     - 0
+     - ``req3_tile[8]`` to ``g_port[3].u_port.entry_q[1][8]$_SDFFE_PP0P_``
+   * - mbist
+     - hold FF
+     - +10.5
+     - 0.0
+     - 0
+     - ``g_engine[0].u_engine/u_decode.g_lane[0].u_lane.s2_first_code_q[0]$_SDFF_PP0_`` to
+       ``g_engine[0].u_engine/u_decode.g_lane[0].u_lane.s2_first_code_q[1]$_SDFF_PP0_``
+
+2 Port budgets
+==============
+
+The figures of this section come from run 007, the whole sign-off runs of both
+levels.
+
+Each budget is the delay outside the block, counted from the mean clock arrival
+at the block's port registers (WDC Specification, section 13). The following
+table gives, for each interface of the top, the number of its input and output
+ports, the budgets that the run applied and the worst slack of any path that
+starts at one of its inputs or ends at one of its outputs. Setup is taken at SS
+and hold at FF, in func mode unless the row names shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 9 14 18 14 14
+
+   * - Interface
+     - Mode
+     - Ports in, out
+     - Budget in, out (ns)
+     - Setup SS (ps)
+     - Hold FF (ps)
+   * - Request
+     - func
+     - 48, 4
+     - 0.5, 0.5
+     - +49.4
+     - +24.9
+   * - Return
+     - func
+     - 4, 524
+     - 0.5, 0.5
+     - +22.8
+     - +26.5
+   * - AXI read master
+     - func
+     - 137, 58
+     - 0.4, 0.4
+     - +122.9
+     - +24.6
+   * - AHB-Lite slave
+     - func
+     - 79, 34
+     - 1.1, 1.1
+     - +667.8
+     - +14.2
+   * - JTAG
+     - func
+     - 2, 1
+     - 10, 5
+     - +4546.0
+     - +10153.2
+   * - Scan
+     - func
+     - 44, 44
+     - 0.2, 0.2
+     - +37.4
+     - +22.9
+   * - Scan
+     - shift
+     - 44, 44
+     - 4, 4
+     - +175.7
+     - +22.9
+   * - Resets
+     - shift
+     - 2, 0
+     - 4, none
+     - +4546.3
+     - +19.5
+
+The engine's ports are registered on both sides of its boundary, and its own
+budgets leave 60% of the period outside it. Its run gives the following
+figures for its port groups. The flat check of section 1 times the paths
+across the boundary whole.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 9 14 17 14 14
+
+   * - Port group
+     - Mode
+     - Ports in, out
+     - Budget in, out (ns)
+     - Setup SS (ps)
+     - Hold FF (ps)
+   * - Reset
+     - func
+     - 1, 0
+     - 0.6, none
+     - +245.8
+     - +29.6
+   * - Dispatch and release
+     - func
+     - 59, 0
+     - 0.6, none
+     - +181.0
+     - +28.3
+   * - Fetch
+     - func
+     - 132, 32
+     - 0.6, 0.6
+     - +91.2
+     - +28.7
+   * - Return and slot state
+     - func
+     - 0, 138
+     - none, 0.6
+     - +88.1
+     - +52.8
+   * - Configuration
+     - func
+     - 44, 0
+     - 0.6, none
+     - +179.5
+     - +23.7
+   * - BIST
+     - func
+     - 1, 5
+     - 0.6, 0.6
+     - +171.2
+     - +26.0
+   * - Scan
+     - func
+     - 6, 6
+     - 0.2, 0.2
+     - +77.7
+     - +24.6
+   * - Scan
+     - shift
+     - 6, 6
+     - 6, 4
+     - +777.7
+     - +24.6
+
+The registers on the far side of each port must be clocked at the mean arrival
+of the block's port registers, counted from the same edge at the block's clock
+pin, so that the budgets on both sides add up. The following table gives that
+mean arrival at each corner and the largest deviation of a port register from
+it at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 9 11 11 11 22 22
+
+   * - Level
+     - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+     - Largest deviation at SS (ps)
+     - Port registers
+   * - ``wdc_top``
+     - clk
+     - 520.5
+     - 374.5
+     - 290.6
+     - 43.9
+     - 1,028
+   * - ``wdc_top``
+     - hclk
+     - 516.9
+     - 358.1
+     - 267.9
+     - 1.6
+     - 81
+   * - ``wdc_top``
+     - tck
+     - 170.8
+     - 126.2
+     - 100.2
+     - 6.6
+     - 9
+   * - ``wdc_engine``
+     - clk
+     - 294.2
+     - 207.5
+     - 158.8
+     - 14.8
+     - 420
+
+The engine's arrival is counted from its own clock pin. The top's tree clocks
+its registers at the engines' internal latency (WDC Specification, section
+10).
+
+3 Power and IR drop
+===================
+
+The figures of this section come from run 007, from sign-off's power analysis
+of the workload run (``+test=workload``, func mode, TT corner) and from its
+static IR analysis at that power. The workload keeps all six engines decoding at the
+sustained rate, 24.06 weights per cycle in the same run, which is full load.
+The SRAMs' power is what their typical Liberty views and the estimates of WDC
+Specification, section 11, give, so every figure of this section is an
+estimate.
+
+The following table gives the power of each level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 22 16 20
+
+   * - Level
+     - Power (mW)
+     - Macros (mW)
+     - Rest (mW)
+     - Clock network (mW)
+   * - ``wdc_engine``, one engine
+     - 38.41
+     - 25.84, four SRAMs
+     - 12.58
+     - 3.28
+   * - ``wdc_top``, whole block
+     - 252.37
+     - 230.49, six engines
+     - 21.89
+     - 5.94
+
+The engine's figure is that of engine 0 in the top's workload run, and the top
+counts each engine at that figure. The activity comes from a simulation
+without cell delays, so glitch power is left out.
+
+The engine's IR analysis feeds each rail at its 19 M6 supply pin shapes with
+ideal supplies. The top's feeds each rail at the 603 points of its 25 bumps'
+pad footprints on M9, and draws each engine's whole current at the middle of
+its M6 supply pins. The drops of the two levels add. The following table gives
+the worst static drop of each rail as a share of the 0.7 V supply, all of
+them estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - VDD (%)
+     - VSS (%)
+     - Limit (%)
+   * - ``wdc_engine``, full load
+     - 0.237
+     - 0.220
+     - 0.3
+   * - ``wdc_top``, full load
+     - 1.829
+     - 1.837
+     - 2.1
+   * - Sum of both levels, full load
+     - 2.066
+     - 2.057
+     - 2.4
+   * - Sum of both levels, 1.25 times full load
+     - 2.582
+     - 2.571
+     - 3.0
+
+Drop scales with current, so the last row is the sum times 1.25. The engine's
+worst drop lies at the clock buffer ``clkbuf_1_1__f_clk`` (107.4, 58.3 um) and
+the top's at the feed point of engine 3 (115.1, 199.5 um).
+
+4 Scan
+======
+
+The chain lengths come from run 007's chain-balance check (``make
+chain-balance``) on the final layouts. The shift simulations (``make
+netlist-checks``) last ran on the final netlists of run 006, before the
+layouts of run 007 were built. They have not been repeated on the final
+netlists of run 007, and their results below are those of run 006, whose
+chains have the same lengths.
+
+The block has 44 chains, numbered by their scan port (WDC Interface, section
+1.6), and every engine holds the same six. The following table gives each
+chain's scan flops, which are its shift cycles, its lockup latches, the
+polarity of its output against its input, and the result of the shift
+simulation on the engine's netlist alone and on the top's netlist with its six
+engines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 10 10 12 14 18
+
+   * - Chain
+     - Ports
+     - Flops
+     - Lockup latches
+     - Output
+     - Engine netlist
+     - Top netlist
+   * - Engine 0
+     - 0, 6, 12, 18, 24, 30
+     - 1,375
+     - 1
+     - Inverted
+     - Pass
+     - 6 of 6 pass
+   * - Engine 1
+     - 1, 7, 13, 19, 25, 31
+     - 1,375
+     - 1
+     - Inverted
+     - Pass
+     - 6 of 6 pass
+   * - Engine 2
+     - 2, 8, 14, 20, 26, 32
+     - 1,374
+     - 1
+     - True
+     - Pass
+     - 6 of 6 pass
+   * - Engine 3
+     - 3, 9, 15, 21, 27, 33
+     - 1,374
+     - 1
+     - True
+     - Pass
+     - 6 of 6 pass
+   * - Engine 4
+     - 4, 10, 16, 22, 28, 34
+     - 1,374
+     - 1
+     - True
+     - Pass
+     - 6 of 6 pass
+   * - Engine 5
+     - 5, 11, 17, 23, 29, 35
+     - 1,374
+     - 1
+     - True
+     - Pass
+     - 6 of 6 pass
+   * - Top 0
+     - 36
+     - 1,231
+     - 1
+     - Inverted
+     -
+     - Pass
+   * - Top 1
+     - 37
+     - 1,231
+     - 0
+     - Inverted
+     -
+     - Pass
+   * - Top 2
+     - 38
+     - 1,231
+     - 0
+     - Inverted
+     -
+     - Pass
+   * - Top 3
+     - 39
+     - 1,231
+     - 0
+     - Inverted
+     -
+     - Pass
+   * - Top 4
+     - 40
+     - 1,230
+     - 0
+     - True
+     -
+     - Pass
+   * - Top 5
+     - 41
+     - 1,230
+     - 0
+     - True
+     -
+     - Pass
+   * - Top 6
+     - 42
+     - 1,230
+     - 0
+     - True
+     -
+     - Pass
+   * - Top 7
+     - 43
+     - 1,230
+     - 0
+     - True
+     -
+     - Pass
+
+Each engine chain ends in its lockup latch before the engine's scan output,
+and top chain 0 passes the one lockup latch where a top chain changes from
+hclk to clk. The simulation shifts 1,695 cycles, and each chain's pattern must
+arrive after exactly its length. Its failure demonstrations (``make
+netlist-checks-fault``) fail exactly the chains that they break: two engine
+chains whose flops' scan inputs are swapped, and one top chain cut in its
+middle.
+
+5 Memory BIST
+=============
+
+The results come from the BIST check of ``make netlist-checks`` on the final
+netlists of run 006, like the shift simulations of section 4. They have not
+been repeated on the final netlists of run 007.
+
+The simulation runs the top's netlist with its six engines' netlist and the
+SRAM models, in func mode with every port idle, and drives the TAP in the
+steps below. The instruction codes and the register layouts are given in WDC
+Interface, section 5, and the chip-level procedure in WDC Integration Notes,
+section 6.2.
+
+1. From Test-Logic-Reset, the data register is shifted once and reads the
+   IDCODE.
+2. MBIST_STATUS is read, and its done bits are all 0.
+3. MBIST_CTRL is loaded, and its start bit is written 0 and then 1. The rising
+   edge starts the drain and the run.
+4. MBIST_STATUS is read again after every 16 idle tck cycles until the done
+   bits of all six engines are set. They were seen set 4,260 ns after the
+   start bit rose.
+5. The fail bits of the last capture give each macro's result.
+
+The following table gives the March C- result of each of the 24 macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Engine
+     - Fine index (0)
+     - Reorder buffer (1)
+     - Input buffer 0 (2)
+     - Input buffer 1 (3)
+   * - 0
+     - Pass
+     - Pass
+     - Pass
+     - Pass
+   * - 1
+     - Pass
+     - Pass
+     - Pass
+     - Pass
+   * - 2
+     - Pass
+     - Pass
+     - Pass
+     - Pass
+   * - 3
+     - Pass
+     - Pass
+     - Pass
+     - Pass
+   * - 4
+     - Pass
+     - Pass
+     - Pass
+     - Pass
+   * - 5
+     - Pass
+     - Pass
+     - Pass
+     - Pass
+
+The failure demonstrations fail as they must. A cell stuck at 1 in input
+buffer 1 of engine 2 sets that macro's fail bit alone, and a cell stuck at 0
+in every macro sets all 24.
