@@ -9,137 +9,238 @@ WDC Integration Notes
 1 Block
 =======
 
-The WDC block is one hard macro, ``wdc_top``, of 574.6 x 255.7 um with six
+The WDC block is one hard macro, ``wdc_top``, of 540.16 x 256.77 um with six
 engine partitions inside it. It sits between the compute array on its north
 edge and the LPDDR5 memory controller on its south edge, and is configured over
 AHB-Lite and tested over JTAG on its west edge. Its ports are given in WDC
-Interface, section 1, and its timing budgets in WDC Specification, section 13.
+Interface, section 1, its timing budgets in WDC Specification, section 13, and
+its measured results in WDC Results.
 
-2 Clocks
+Every figure in these notes that was measured comes from run 007, the final
+layouts of both levels and their whole sign-off runs, unless the text names
+another run.
+
+2 Pins
+======
+
+The pins of the routed top (the final DEF of run 007) are grouped by edge and
+layer as below. Positions are in um from the south-west corner, x along the
+north and south edges and y along the west edge. The east edge has no pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 8 8 75
+
+   * - Edge
+     - Layer
+     - Pins
+     - Content
+   * - North
+     - M5
+     - 580
+     - Request and return ports, 145 pins for each cluster. Cluster 0 lies at
+       x = 142.6 to 160.0, cluster 1 at 184.6 to 285.1, cluster 2 at 285.2 to
+       370.9 and cluster 3 at 410.2 to 427.6, each above its quarter of the
+       engine array
+   * - South
+     - M5
+     - 197
+     - AXI read channels, 195 pins at x = 112.6 to 336.0, with ``rst_n`` at
+       x = 243.1 and ``clk`` at x = 253.9
+   * - West
+     - M4
+     - 210
+     - JTAG, 5 pins at y = 89.5 to 89.9. AHB-Lite with ``hclk`` and
+       ``hresetn``, 115 pins at y = 90.0 to 154.0. ``scan_en``,
+       ``test_mode``, ``scan_in`` and ``scan_out``, 90 pins at y = 154.1 to
+       251.6
+   * - Over the block
+     - M9
+     - 2
+     - ``VDD`` and ``VSS`` on the straps of the power mesh (section 4)
+
+The engine's pins lie inside the block and are reached only by the top. They
+are all on its interface edge, the north edge in R0, on M5, as the engine's
+final DEF of run 007 shows. Over its 160.11 um width, the fetch and credit pins
+(164) take x = 3.7 to 57.0, the clock, reset, dispatch, configuration, BIST and
+scan pins (121) x = 57.7 to 102.4, and the release, return and slot-state pins
+(142) x = 113.4 to 149.8. Its supply pins are 19 VDD and 19 VSS straps on M6.
+
+Every functional output of the block is driven by a flop inside it.
+
+3 Clocks
 ========
 
 The block needs three clocks, listed below. They are asynchronous to each
-other, and every crossing between them is inside the block.
+other in func, capture and mbist, and every crossing between them is inside
+the block. The insertion delay is the mean clock arrival at the block's port
+registers after the edge at its clock pin, from which every port budget
+counts.
 
-=====  =========  ==========================================================
-Clock  Frequency  Source
-=====  =========  ==========================================================
-clk    1.0 GHz    The memory controller's clock, the CK rate of the
-                  LPDDR5-8000 channel. The AXI port runs on it.
-hclk   400 MHz    The AHB-Lite fabric clock
-tck    50 MHz     The JTAG chain. It may stop at any time.
-=====  =========  ==========================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 8 11 35 16 30
 
-The ``clk`` pin is near the middle of the south edge, between x = 258 and
-316 um, and ``hclk`` and ``tck`` are on the west edge. In scan
-shift, clk and hclk are driven in phase at 100 MHz (section 6).
+   * - Clock
+     - Frequency
+     - Source
+     - Pin
+     - Insertion delay SS, TT, FF (ps)
+   * - clk
+     - 1.0 GHz
+     - The memory controller's clock, the CK rate of the LPDDR5-8000
+       channel. The request, return and AXI ports run on it
+     - South, x = 253.9
+     - 520.5, 374.5, 290.6
+   * - hclk
+     - 400 MHz
+     - The AHB-Lite fabric clock
+     - West, y = 128.8
+     - 516.9, 358.1, 267.9
+   * - tck
+     - 50 MHz
+     - The JTAG chain. It may stop at any time
+     - West, y = 89.9
+     - 170.8, 126.2, 100.2
 
-3 Resets
+The chip's registers on the far side of each port are clocked at the edge at
+the block's clock pin plus the block's insertion delay of that clock and
+corner, so that the budgets of both sides add up. The spread of the port registers around it is given in WDC Results,
+section 2. Inside the block, each engine's port registers are clocked
+294.2 ps (SS) after the engine's clock pin, and the top's tree clocks its own
+registers to match.
+
+In scan shift, clk and hclk are driven in phase at 100 MHz by the tester
+(section 6).
+
+4 Power and bumps
+=================
+
+The block has one supply, ``VDD``, and ground, ``VSS``, both fed from the
+chip's bump array over the block. Its supply pins are the M9 straps of its
+mesh, 90 for each rail, 2.0 um wide and running the full height of the block,
+with VDD and VSS straps alternating 3 um apart. M8 carries the same mesh east
+to west below them. Via stacks take the mesh down to M7 straps of 0.544 um,
+at a 10 um pitch over the top's rows and a 5 um pitch over the engines, and
+these reach the top's M6 straps and the engines' M6 supply pins. M5 and M6
+straps and the M1 and M2 rails complete the grid of both levels.
+
+The bump array, its pitch, its places over the outline and the rail of each
+bump are given in WDC Specification, section 11. Each bump lands as a 16 um
+square pad on the M9 straps of its rail, and the IR analysis feeds each pad's
+footprint on them. A bump moved, left out or given another pad changes the
+drop that WDC Results, section 3, gives, and the analysis must then be run
+again.
+
+The power of the workload and the static drop of both levels are given in WDC
+Results, section 3, and the IR-drop limit and its share between the levels in
+WDC Specification, section 11.
+
+5 Resets
 ========
 
 Each clock domain has its own active-low reset, asserted at any time and
-released with the block's own synchronizers. The minimum low time of each is
-given in WDC Specification, section 6.5, and what a reset of one domain alone
-does in section 6.4. The following rules apply at chip level:
+released through the block's own synchronizers. WDC Specification, section
+6.3, gives the reset structure, section 6.4 what a reset of one domain alone
+does and from which edge after its release each port takes a transfer, and
+section 6.5 the minimum low time of each reset and the power-up sequence. The
+chip's reset logic must also follow these rules:
 
-- ``rst_n`` is the memory controller's AXI reset as well, as AXI requires
+- ``rst_n`` is the memory controller's AXI reset as well, since AXI requires
   one reset for both ends of the interface.
-- ``hresetn`` may be the fabric's reset. The block's hclk logic leaves reset
-  through a two-flop synchronizer. The first two rising hclk edges after
-  ``hresetn`` rises never take a transfer, the fourth and later always do,
-  and the third depends on the phase of the release. The AHB master therefore
-  places no address phase for the block before the fourth edge (WDC
-  Interface, section 6.7).
-- ``trst_n`` is released with ``tms`` high. It may be pulsed with tck
-  stopped.
-- At power-up all three resets are held low for their minimum times with clk
-  and hclk running, and may then be released in any order.
+- The AHB master places no address phase for the block before the first edge
+  after ``hresetn`` at which the block takes a transfer (WDC Interface,
+  section 6.7).
+- ``trst_n`` is released with ``tms`` high, and may be pulsed with tck
+  stopped. It is never left floating, and is held low whenever the JTAG chain
+  is unused.
+- In test mode the reset synchronizers are bypassed, and the tester drives
+  ``rst_n`` and ``hresetn`` itself (section 6).
 
 After ``rst_n`` the coarse index, both code tables and STATUS are at their
 reset values, and ``index_invalid`` is set. Software loads the block again as
 in section 8 before the clusters request tiles. A reset of ``hresetn`` or
 ``trst_n`` alone leaves the loaded state and the traffic untouched.
 
-4 Power and bumps
-=================
+6 Test modes
+============
 
-The block has one supply, VDD, and ground, VSS. Both are fed from the chip's
-bump array at a 50 um pitch over the block, alternating VDD and VSS. Over the
-block's outline the array has 55 sites, whose places are given in WDC
-Specification, section 11. The bumps land on the block's M9 straps, and the
-block's grid runs from M9 down through M8 to M1.
+The four modes and the levels of ``scan_en`` and ``test_mode`` that set them
+are given in WDC Specification, section 6.2, and their clock periods in
+section 6.1. The tester enters them as follows.
 
-The full-load power, the IR-drop limit and its share between the levels are
-given in the same section. The power figure there is an estimate until
-sign-off's power analysis of the workload replaces it.
+6.1 Scan shift and capture
+--------------------------
 
-5 Pins
-======
+For shift, the tester raises ``test_mode`` and ``scan_en`` and drives clk and
+hclk in phase at 100 MHz. ``test_mode`` bypasses the reset synchronizers, so
+``rst_n`` and ``hresetn`` act directly, and in shift the tester drives them in
+step with the clocks. ``scan_en`` is also the test enable of every clock gate.
 
-The pins are grouped on three edges, as below. The east edge has none.
+For launch-off-capture, ``scan_en`` falls with ``test_mode`` still high and
+settles at least one shift period before the launch pulse. The tester gives
+launch and capture pulses at 1.0 GHz on clk and 2.5 ns apart on hclk, and holds
+both resets high. The two clocks are asynchronous in capture, so the patterns
+mask the paths between them.
 
-=====  =====  ================================================================
-Edge   Pins   Content
-=====  =====  ================================================================
-North  580    Request and return ports, 145 pins for each cluster, cluster
-              ``c`` over quarter ``c`` of the engine array from the west
-South  197    AXI read channels (195 pins), ``clk`` and ``rst_n``
-West   210    AHB-Lite (113), JTAG (5), scan and test (90), ``hclk`` and
-              ``hresetn``
-=====  =====  ================================================================
+The 44 chains run from ``scan_in[n]`` to ``scan_out[n]``, numbered as in WDC
+Interface, section 1.6. Their lengths, their lockup latches and which of them
+invert are given in WDC Results, section 4. A load takes as many shift cycles
+as the longest chain has flops. The tester strobes ``scan_out`` as WDC
+Interface, section 1.6, gives.
 
-Every functional output is driven by a flop inside the block.
+The TAP is not on the chains. ``trst_n`` is held low through scan test, so
+that no BIST start reaches the engines.
 
-6 Test mode and scan
-====================
+6.2 TAP and memory BIST
+-----------------------
 
-The block has 44 scan chains, 6 in each engine and 8 in the top. Chain ``n``
-runs from ``scan_in[n]`` to ``scan_out[n]``. Ports 0 to 35 carry the engine
-chains (engine ``e``, chain ``k`` at port ``6e + k``) and ports 36 to 43 the
-top's chains. The scan ports are timed against clk, with 4 ns outside the
-block in shift and 20% of the clk period (0.2 ns) in the other modes. The
-tester strobes ``scan_out`` only in shift, so outside shift the scan outputs
-have ten clk cycles. The expected chain lengths are given in WDC
-Specification, section 12.1.
+The TAP provides IDCODE, BYPASS, MBIST_CTRL and MBIST_STATUS. Their codes,
+the IDCODE value and the data registers are given in WDC Interface, section
+5. After a TAP reset the IDCODE is selected, so the chip's JTAG chain reads it
+without loading an instruction.
 
-The tester sets the modes as follows:
-
-- Shift: ``scan_en`` and ``test_mode`` high, clk and hclk in phase at 100 MHz.
-- Capture (launch-off-capture): ``scan_en`` low and ``test_mode`` high, with
-  launch and capture pulses at 1.0 GHz on clk and 2.5 ns on hclk. The two
-  clocks are asynchronous here, so paths between them are masked in the
-  patterns.
-- ``scan_en`` settles at least one shift period (10 ns) before the launch
-  pulse.
-
-``test_mode`` bypasses the reset synchronizers, so ``rst_n`` and ``hresetn``
-act directly. In shift the tester may drive them in step with clk and hclk,
-with 4 ns outside the block, and in capture it holds them high. ``scan_en`` is also the test
-enable of every clock gate. The TAP is not on the chains, and ``trst_n`` is
-held low during scan test so that no BIST start reaches the engines.
-
-7 Memory BIST through the TAP
-=============================
-
-The memory BIST tests all 24 macros, four in each engine in parallel, and is
-run through the TAP as follows:
+The memory BIST tests all 24 macros, four in each engine in parallel, in func
+mode with ``test_mode`` and ``scan_en`` low. It is run through the TAP as
+follows:
 
 1. Reset the TAP with ``trst_n``, or with five tck cycles of ``tms`` high.
 2. Keep every ``ret<c>_ready`` high, so that the tiles in flight can drain.
-3. Shift IR = 1000 (MBIST_CTRL), then shift DR = 0 and DR = 1. The rising edge
-   of the start bit starts the drain and the run.
-4. Shift IR = 1001 (MBIST_STATUS) and shift its 40-bit DR until bits 5 to 0
-   are all 1. Bits 7 and 6 belong to absent engines and stay 0. A run takes
-   about 2.6 us after the drain, and one scan of the register about 1 us at
-   50 MHz.
-5. The block passes when bits 31 to 8 are all 0. Otherwise each set bit names
-   one failing macro (WDC Interface, section 5.3). Bits 39 to 32 read 0.
-6. Shift IR = 1000 and DR = 0, so that the next run can be started.
+3. Load MBIST_CTRL and write its start bit 0 and then 1. The rising edge of
+   the start bit starts the drain and the run.
+4. Load MBIST_STATUS and read it until the done bits of all six engines are
+   set. One read takes about 1 us at 50 MHz, and the run takes the time that
+   WDC Specification, section 12.3, gives after the drain.
+5. The block passes when every fail bit of the six engines is 0. Otherwise
+   each set bit names one failing macro.
+6. Load MBIST_CTRL and write its start bit 0, so that the next run can be
+   started.
 7. Load the fine index again and clear ``index_invalid`` (section 8).
 
 Over AHB, STATUS shows the same run through ``bist_busy`` and ``bist_done``.
-The request ports are closed from step 3 until the run ends. The register
-details are given in WDC Interface, section 5.
+The request ports are closed from step 3 until the run ends.
+
+7 Constraints by mode
+=====================
+
+The committed constraints of the top, ``constraints/wdc_top.sdc``, hold all
+four modes, and the engine's, ``constraints/wdc_engine.sdc``, the engine's
+four. A session chooses the mode with the Tcl or environment variable
+``SIGNOFF_MODE``, as below, and gets func without it. The port budgets count
+from the mean clock arrival at the port registers, which the constraints take
+from the sign-off command's SDC helper. A session on the routed block
+therefore needs that helper and sets the Tcl variable ``clock_tree_built`` to
+1 before it reads them. The hand-off views will also hold one SDC for each
+mode, written from these.
+
+=======  ==============  ==============================================
+Mode     SIGNOFF_MODE    Use
+=======  ==============  ==============================================
+func     ``func``        Functional operation at full speed
+shift    ``shift``       Scan load and unload at 100 MHz
+capture  ``capture``     Launch-off-capture at full speed
+mbist    ``mbist``       Memory BIST at full speed
+=======  ==============  ==============================================
 
 8 Software loading of a layer
 =============================
@@ -164,12 +265,10 @@ layer on copy ``c`` is loaded as follows:
    and 6.4, gives.
 
 ``table_busy[c]`` counts only the requests of groups whose table select is
-``c``, from the second clk cycle after acceptance until the tile has been
-returned. Step 1 therefore needs no pause in the requests of the layer on the
-other copy. A request keeps the select that it read at acceptance, so a BASE
-entry's select is changed only while none of its group's tiles is requested or
-queued. The ordering rules behind these steps are given in WDC Interface,
-section 6.
+``c``, so step 1 needs no pause in the requests of the layer on the other copy.
+A request keeps the select that it read at acceptance, so a BASE entry's select
+is changed only while none of its group's tiles is requested or queued. The
+ordering rules behind these steps are given in WDC Interface, section 6.
 
 A full load after ``rst_n`` is 1,024 FINE writes, 128 BASE and GLEN writes and
 up to 56 TABLE writes. At about 7 hclk cycles a write it takes about 21 us.
@@ -177,21 +276,92 @@ up to 56 TABLE writes. At about 7 hclk cycles a write it takes about 21 us.
 9 Status polling
 ================
 
-STATUS can be read at any time while the clk domain runs. Its bits are used as
-follows:
+STATUS can be read at any time while the clk domain runs, and its fields are
+given in WDC Interface, section 4.2. They are used as follows:
 
 - ``tile_error_seen`` is set by any error tile, and is cleared by writing
   0x0000_0100. The error tile itself is marked by ``ret<c>_err``.
 - ``table_busy[c]`` tells when copy ``c`` can be loaded again (section 8).
-- ``engine_idle`` is 0x3F when no engine holds a tile. Bits 23 and 22 belong
-  to absent engines and read 0.
+- ``engine_idle`` shows which engines hold no tile.
 - ``index_invalid`` is 1 when the fine index has not been loaded since the
   last ``rst_n`` or BIST start.
 - ``bist_busy`` and ``bist_done`` follow a BIST run.
 
 A STATUS read during ``rst_n`` ends with ERROR (WDC Interface, section 6.7).
 
-10 Hand-off views
+10 Restrictions
+===============
+
+Integration must not do the following:
+
+- Route over the block. It uses M1 to M7 for its signals, M7 also for the
+  top's wires across the engine rows, and M8 and M9 for its mesh, over its
+  whole outline. Only the bump pads land on its M9 straps.
+- Place cells or wires against the outline. The block's core fills its
+  outline, so its rails and straps run to its edges. Chip cells keep a halo
+  around it, as the top keeps 1.08 um around each engine.
+- Change the bump array or the pads over the block (section 4).
+- Clock the chip's registers at the ports to the block's clock pins instead
+  of to the insertion delays of section 3.
+- Tie ``test_mode`` or ``scan_en`` high outside test, or leave ``trst_n``
+  floating.
+- Start BIST while the clusters hold their ready low, since the run waits
+  until the block is empty.
+
+11 Estimates and unchecked items
+================================
+
+The following figures are estimates:
+
+- The SRAM macros have typical timing views only. Every path that touches an
+  SRAM is timed with a derate of 10% against the 5% of other cells, and its
+  slack is an estimate.
+- The SRAMs' power is what their typical Liberty views and the
+  specification's estimates (WDC Specification, section 11) give, so the
+  power and the IR drop of both levels are estimates.
+- The top's IR analysis draws each engine's whole current at the middle of its
+  M6 supply pins rather than at its cells, and the engine's analysis feeds its
+  M6 pins as ideal supplies. The two drops are added.
+- The power analysis takes its activity from a simulation without cell
+  delays, so glitch power is left out.
+
+The following checks were not run, or ran only in part:
+
+- Crosstalk is neither analysed nor repaired. The layout tool's crosstalk
+  repair is turned off (run 006), and no noise analysis is run.
+- The gate-level benches carry no timing. Sign-off's gate-level runs and the
+  project's netlist checks (scan shift, memory BIST and the four-state reset
+  check) simulate without delays and check function only, and timing rests on
+  the static analysis.
+- The netlist checks last ran on the netlists of run 006 and have not been
+  repeated on the final netlists of run 007 (WDC Results, sections 4 and 5).
+- No flat LVS is run beyond sign-off's. The kit has no LVS deck, so sign-off
+  traces the metal and vias of the GDS to the cells' pins and extracts no
+  device. At the top it traces the wires to the engines' pins and does not
+  check inside them, which the engine's own run does.
+- The DRC deck ran on a sample of windows, 286 of the top's 1,430 and 38 of
+  the engine's 187. Markers of the rules that stock blocks also break are not
+  judged.
+- The kit has no antenna rules, so no antenna check is made.
+- Equivalence is proved with ``scan_en`` and ``test_mode`` low, and the scan
+  outputs are not compared. The chains are checked by the shift simulation.
+- The ten cycles that the scan outputs have outside shift rest on the
+  tester's strobe timing (WDC Specification, section 13). No bench checks it.
+
+The top's whole sign-off run reads the engine's hand-off LEF, its Liberty
+view of each corner and its GDS, so its LVS, DRC and timing stand for their
+agreement with the top. Its LVS traces the top's wires to the engines' pins in
+the merged GDS, its DRC runs on that GDS with the engines' layout inside, its
+timing uses the engine's Liberty views, and its macro check finds the LEF, the
+Liberty pins and the layout's use of them alike. By the sign-off command's own
+account, that run does not judge flat timing, the engine's Liberty against the
+engine's layout, or whether the budgets of the two levels match. The
+project's own flat timing check covers the first (WDC Results, section 1). The
+other two rest on the hand-off flow, which writes the engine's Liberty views
+from its extracted layout and its func-mode constraints, and on the engine's
+own port budgets. The top times all four modes with these views.
+
+12 Hand-off views
 =================
 
 The repository's make builds the hand-off views of both levels: GDS, LEF,
