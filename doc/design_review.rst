@@ -15,9 +15,14 @@ second reading of the plan. A1 was found by reasoning from the cell counts of
 the first synthesis, which changed the engine count. Every case held for the
 design as it then stood. The table below gives each failing case, its
 severity, the fix or the reason for none, and the test or run that covers it.
-Testbench runs are named by their plusargs (``+test=NAME``). The protocol
-model is run by ``make model`` and the throughput model by ``make
-throughput``. A check marked planned has no run yet.
+
+Testbench runs are named by their plusargs (``+test=NAME``). ``make test``
+runs every one of them on the RTL, and ``make signoff`` runs them again on
+the RTL and on each level's netlists from random starts. Unless a row says
+otherwise, the sign-off checks and the project's own checks that it names run
+in ``make signoff``, and its figures come from run 007 of the run records. A
+row says so where a covering item runs in neither ``make test`` nor ``make
+signoff``.
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +56,8 @@ throughput``. A check marked planned has no run yet.
        a valid/ready interface passes a pipeline register.
      - test=axi, bursts held and returned back to back to one engine, random
        ``arready`` and ``rvalid`` gaps and a check that no beat is lost.
-       Sign-off timing of the port budgets (planned)
+       Sign-off timing of the top's port budgets in every mode, in which the
+       AXI ports have +122.9 ps of setup at SS in func (run 007)
    * - R3
      - Eight engines fetching in step wait for 208 beats behind 100 cycles of
        latency, end near cycle 308 and stay in step at about 27 weights per
@@ -61,8 +67,10 @@ throughput``. A check marked planned has no run yet.
        throughput model then showed that engines started apart lose decode
        cycles with a 4-beat fill FIFO, and that a second tile per buffer makes
        it worse. The fill FIFO holds six beats with six credits.
-     - The throughput model (run 002 of the run records). test=workload,
-       ``weights_per_cycle``
+     - test=workload, ``weights_per_cycle`` of 24.06 in run 007, held by the
+       top's sign-off goal. The throughput model (run 002 of the run
+       records) runs only with ``make throughput``, outside ``make test``
+       and ``make signoff``
    * - R4
      - A write posted into an asynchronous FIFO in the 5 to 7.5 ns before
        the hclk side saw ``rst_n`` got OKAY and was then cleared. With
@@ -89,17 +97,21 @@ throughput``. A check marked planned has no run yet.
        fail bits, request ports closed during BIST, and ``index_invalid`` set
        by BIST.
      - test=jtag, BIST with tck stopped during ``trst_n`` and BIST followed by
-       ``rst_n`` with the start bit left high. The four-state reset simulation
-       and sign-off's crossings check (planned)
+       ``rst_n`` with the start bit left high. Sign-off's crossings check,
+       which passes with the BIST start and done synchronizers and the TAP
+       reset listed (run 007). The four-state reset check on the netlists,
+       last run on those of run 006
    * - R6
      - The first clk edge in reset cleared the clock-gate enables, so gated
        flops with a synchronous reset saw no edge and kept their power-up
        values.
      - Serious
      - The synchronized reset is ORed into every clock-gate enable.
-     - Every testbench run with ``+verilator+rand+reset+2``, from random
-       values. Sign-off's gate-level runs from random starts and the
-       four-state reset simulation (planned)
+     - test=resets with ``+verilator+rand+reset+2``, from random values.
+       Sign-off's gate-level runs of every test from three random starts and
+       from all ones, on the synthesized and the final netlists (run 007).
+       The four-state reset check on the netlists, last run on those of run
+       006
    * - R7
      - VDD and VSS on two 50 um grids offset by 25 um put bumps 35 um apart,
        against the 50 um pitch. A legal array halves each rail's bumps, and the
@@ -108,7 +120,8 @@ throughput``. A check marked planned has no run yet.
      - One 50 um array alternating VDD and VSS, bumps fed as pad footprints on
        M9, an M8 and M9 mesh sized from that map, and the limit shared as 0.3%
        in the engine and 2.1% in the top.
-     - Sign-off's IR check at both levels with the workload's power (planned)
+     - Sign-off's IR check at both levels with the workload's power: 0.237%
+       in the engine and 1.837% in the top at full load (run 007)
    * - R8
      - An outline set at 56% on the first placement ends near 65% to 74%
        after SRAM-input hold buffers (about 2,100 cells), scan hold buffers,
@@ -116,8 +129,9 @@ throughput``. A check marked planned has no run yet.
      - Serious
      - Utilization is measured on the routed layout by the project's own
        script, and the first placement starts near 47%.
-     - The floorplan check in continuous integration, which holds the placed
-       engine to 56%. The utilization script on the routed engine (planned)
+     - The floorplan check of ``make test``, which holds the placed engine
+       to 56%. The utilization check on the routed engine, which reads
+       56.08% in run 007, 0.08 points over, and stands as an open item
    * - R9
      - The four lanes complete a word in the same cycle, which is four writes
        to a single-port macro.
@@ -157,13 +171,18 @@ throughput``. A check marked planned has no run yet.
      - At most 16 slots per cluster, and a read pointer per slot so that the
        streamer serves another released slot.
      - test=traffic, one cluster held while the others run and its 18-tile
-       limit. The protocol model with one cluster frozen
+       limit. The protocol model with one cluster frozen runs only with
+       ``make model``, outside ``make test`` and ``make signoff``
    * - R15
      - Choosing the engine count by area was proposed.
      - Minor
      - None. The requirements give no absolute area, and the count is set to
        come nearest 209,000 cells.
-     - The cell counts of the first synthesis (run 001 of the run records)
+     - The synthesis of both levels in ``make signoff``, whose cell counts
+       the size check of each run reports (33,035 in the engine and 35,422 in
+       the top in run 007, buffers and ties aside, and 233,632 over the top
+       and its six engines). Run 001 of the run records gives the first
+       counts
    * - S1
      - Each substream of a tile holds 96 escapes of 19 bits, then 160
        one-bit codes, 7.75 bits per weight, so the tile is stored coded. The
@@ -176,8 +195,9 @@ throughput``. A check marked planned has no run yet.
        for the current tile and four for the next keep every tile that obeys
        the encoder's rule from stalling.
      - test=formats, the lane-stall tile (96 escapes and then 160 one-bit
-       codes in each lane) decoded correctly with stalls. The reference model's self-test of the encoder rules (``make
-       model-check``)
+       codes in each lane) decoded correctly with stalls. The reference
+       model's self-test of the encoder rules (``make model-check``, part of
+       ``make test``)
    * - S2
      - Stalled clusters hold all 32 slots with layer B tiles, and a layer A
        request waits in its port queue, where no engine knows its table
@@ -219,8 +239,9 @@ throughput``. A check marked planned has no run yet.
      - Serious
      - The BIST enable is held only in mbist, and is timed at 1.0 GHz in func
        and capture.
-     - Placed timing of the engine in capture mode. Sign-off timing in capture
-       mode (planned)
+     - Sign-off timing of the engine in capture mode, with the BIST enable
+       free: +25.3 ps of setup at SS and +10.0 ps of hold at FF (run 007). The
+       early sign-off run of ``make test`` holds the capture constraints
    * - S6
      - A BIST start with a finished tile held in a reorder buffer and another
        in decode overwrote both, and the cluster later received BIST
@@ -231,7 +252,8 @@ throughput``. A check marked planned has no run yet.
        decided from the top's own state.
      - test=jtag, BIST started while a finished tile waits for ready and
        while two requests are dispatched. The protocol model's memory-test
-       checks
+       checks run only with ``make model``, outside ``make test`` and ``make
+       signoff``
    * - A1
      - The first synthesis counted 32,419 cells in an engine and 31,650 in the
        top. Eight engines then total 291,000 cells, 39% over the 209,000
@@ -239,7 +261,11 @@ throughput``. A check marked planned has no run yet.
      - Serious
      - ``NUM_ENGINES`` is 6, the count whose total comes nearest 209,000
        cells, with 24 macros and 24 weights per cycle. The floorplan has two
-       rows of three engines. The throughput goal of 32 weights per cycle
-       assumes eight engines and stays open.
-     - Run 001 of the run records. The floorplan check in continuous
-       integration (six engines, mirrored north row)
+       rows of three engines. The sign-off limits hold the throughput at 24
+       weights per cycle, six engines at four each.
+     - The top's sign-off run, whose levels check counts the six engines
+       (233,632 cells over all levels in run 007). Run 001 of the run records
+       gives the counts that set the engine count. The top's floorplan check,
+       which also holds the two rows of three and the mirrored north row, runs
+       only with ``make top-placed``, outside ``make test`` and ``make
+       signoff``
