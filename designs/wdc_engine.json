@@ -73,6 +73,8 @@
    "+test=axi",
    "+test=resets +verilator+rand+reset+2",
    "+test=jtag",
+   "+test=bist +sram_fault=g_engine[0].u_engine.u_fine_index.u_macro +sram_fault_kind=stuck1",
+   "+test=bist +sram_fault=g_engine[5].u_engine.u_inbuf1.u_macro +sram_fault_kind=nowrite +sram_fault_bit=63",
    "+test=traffic"
   ],
   "timescale": "1ns/1ps"

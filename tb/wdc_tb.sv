@@ -33,6 +33,8 @@ module wdc_tb;
   localparam int      GROUP_END_TILE     = 31;
   localparam int      TABLE_CODE_WORDS   = 12;
   localparam int      HELD_FINISH_CYCLES = 600;
+  localparam int      BIST_POLL_LIMIT    = 40;
+  localparam string   ESCAPE_CASE        = "escapes";
 
   // ----------------------------------------------------------
   // Ports of the design
@@ -891,7 +893,23 @@ module wdc_tb;
                    scoreboard.returned_total(), scoreboard.returned_errors));
 
     first_tiles_after_rst_n();
+    short_escape_codes();
     print_run_cycles();
+  endtask
+
+  // Escape codes of 1 and 2 bits from a case of their own, each beside a
+  // value code that differs from it in the escape's last bit only
+  task automatic short_escape_codes();
+    load_case(ESCAPE_CASE);
+    for (int copy = 0; copy < 2; copy++)
+      if (!table_loaded[copy] || table_value[copy][11][19:16] != 4'(copy + 1))
+        fail($sformatf("%s case: copy %0d has no escape of %0d bits", ESCAPE_CASE, copy, copy + 1));
+    if (table_tiles[0].size() == 0 || table_tiles[1].size() == 0)
+      fail($sformatf("%s case does not use both code tables", ESCAPE_CASE));
+    configure(case_tiles);
+    foreach (case_tiles[index])
+      request(index % CLUSTERS, case_tiles[index]);
+    wait_drain("formats escapes of 1 and 2 bits");
   endtask
 
   // First tiles after rst_n, each on engine 0 of the empty block. Tile 31
@@ -1498,7 +1516,9 @@ module wdc_tb;
       fail($sformatf("jtag: done bits %02h after the start", done));
   endtask
 
-  task automatic wait_bist_done(string phase);
+  // expected_fail holds one bit a macro, in the order of the fail bits of
+  // MBIST_STATUS
+  task automatic wait_bist_done(string phase, logic [31:0] expected_fail = '0);
     logic [7:0]  done;
     logic [31:0] failed;
     logic [31:0] status;
@@ -1516,9 +1536,14 @@ module wdc_tb;
       fail($sformatf("%s: done bits %02h when bist_done is set", phase, done));
     for (int engine = 0; engine < ENGINES; engine++)
       for (int macro = 0; macro < 4; macro++)
-        if (failed[4 * engine + macro])
-          fail($sformatf("%s: BIST reports engine %0d macro %0d failed", phase, engine, macro));
-    note($sformatf("%s: BIST passed on all %0d macros", phase, 4 * engine_count));
+        if (failed[4 * engine + macro] != expected_fail[4 * engine + macro])
+          fail($sformatf("%s: BIST reports engine %0d macro %0d %s", phase, engine, macro,
+                         failed[4 * engine + macro] ? "failed" : "passed, expected to fail"));
+    if (expected_fail == '0)
+      note($sformatf("%s: BIST passed on all %0d macros", phase, 4 * engine_count));
+    else
+      note($sformatf("%s: BIST fail bits %08h as expected, %0d of %0d macros passed", phase,
+                     failed, 4 * engine_count - $countones(expected_fail), 4 * engine_count));
   endtask
 
   task automatic wait_status_bit(int bit_index, bit value, int limit, string what);
@@ -1590,9 +1615,7 @@ module wdc_tb;
     wait_drain("jtag traffic before tck starts");
 
     // IDCODE from Test-Logic-Reset, the IR capture value and BYPASS
-    jtag.running  = 1;
-    jtag.checking = 1;
-    jtag.idle(1);
+    jtag.start();
     jtag.shift_data(32, 64'h0, run_jtag_captured);
     if (run_jtag_captured[31:0] != JTAG_IDCODE)
       fail($sformatf("jtag: IDCODE %08h after trst_n, expected %08h", run_jtag_captured[31:0], JTAG_IDCODE));
@@ -1783,6 +1806,94 @@ module wdc_tb;
     configure(run_jtag_chosen);
     request_random(4, run_jtag_chosen);
     wait_drain("jtag traffic at the end");
+    print_run_cycles();
+  endtask
+
+  // ==========================================================
+  // Run: bist
+  // ==========================================================
+  function automatic int text_position(string text, string part);
+    for (int start = 0; start + part.len() <= text.len(); start++)
+      if (text.substr(start, start + part.len() - 1) == part)
+        return start;
+    return -1;
+  endfunction
+
+  // Engine and MBIST_STATUS macro number of the instance that
+  // +sram_fault makes faulty in the SRAM models, or -1 for none
+  task automatic find_faulty_macro(output int engine, output int macro);
+    string macro_names [4];
+    string path;
+    int    start;
+    int    stop;
+    macro_names = '{".u_fine_index.u_macro", ".u_reorder.u_rob.u_macro", ".u_inbuf0.u_macro", ".u_inbuf1.u_macro"};
+    engine = -1;
+    macro  = -1;
+    if (!$value$plusargs("sram_fault=%s", path))
+      return;
+    start = text_position(path, "g_engine[") + 9;
+    stop  = text_position(path, "].u_engine.");
+    if (start >= 9 && stop > start)
+      engine = path.substr(start, stop - 1).atoi();
+    foreach (macro_names[index])
+      if (path.len() > macro_names[index].len()
+          && path.substr(path.len() - macro_names[index].len(), path.len() - 1) == macro_names[index])
+        macro = index;
+    if (engine < 0 || engine >= engine_count || macro < 0)
+      fail({"bist: +sram_fault=", path, " names no macro of a present engine"});
+    note($sformatf("bist: macro %0d of engine %0d is faulty (%s)", macro, engine, path));
+  endtask
+
+  task automatic run_bist();
+    int          faulty_engine;
+    int          faulty_macro;
+    logic [31:0] expected_fail;
+    logic [7:0]  done;
+    logic [31:0] failed;
+    logic [31:0] status;
+    int unsigned chosen [$];
+    int          polls;
+
+    load_case(case_name);
+    find_faulty_macro(faulty_engine, faulty_macro);
+    expected_fail = '0;
+    if (faulty_engine >= 0)
+      expected_fail[4 * faulty_engine + faulty_macro] = 1'b1;
+    for (int index = 0; index < 8; index++)
+      chosen.push_back(pick(good_tiles));
+    configure(chosen);
+    request_random(2, chosen);
+    wait_drain("bist traffic before BIST");
+
+    // MBIST_STATUS polled through the run, each capture checked for fail
+    // bits of an engine whose done bit is still 0
+    jtag.start();
+    start_bit = 0;
+    start_bist();
+    polls = 0;
+    do begin
+      read_bist_status(done, failed);
+      polls++;
+      if (polls > BIST_POLL_LIMIT)
+        fail($sformatf("bist: done bits %02h after %0d polls", done, polls));
+    end while (done != engine_mask);
+    wait_bist_done("bist", expected_fail);
+    read_status(status);
+    if (!status[STATUS_INDEX_INVALID] || !status[STATUS_BIST_DONE]
+        || status[STATUS_BIST_BUSY])
+      fail($sformatf("bist: STATUS %08h after BIST", status));
+
+    // The ports open again whatever the result
+    configure(chosen);
+    request_random(2, chosen);
+    wait_drain("bist traffic after BIST");
+
+    // rst_n clears the done bits, and the fail bits read 0 with them
+    pulse_rst_n(RESET_CLK_CYCLES);
+    check_status_after_reset("bist rst_n");
+    read_bist_status(done, failed);
+    if (done != 8'h00 || failed != '0)
+      fail($sformatf("bist: done bits %02h and fail bits %08h after rst_n", done, failed));
     print_run_cycles();
   endtask
 
@@ -2133,7 +2244,8 @@ module wdc_tb;
     case (test_name)
       "formats":                     case_name = "formats";
       "traffic":                     case_name = "traffic";
-      "latency", "resets", "jtag":   case_name = "smoke";
+      "latency", "resets", "jtag",
+      "bist":                        case_name = "smoke";
       default:                       case_name = "workload";
     endcase
     void'($value$plusargs("case=%s", case_name));
@@ -2160,6 +2272,7 @@ module wdc_tb;
       "axi":      run_axi();
       "resets":   run_resets();
       "jtag":     run_jtag();
+      "bist":     run_bist();
       "traffic":  run_traffic();
       default:    fail({"unknown run ", test_name});
     endcase

@@ -62,6 +62,13 @@ module wdc_tb_jtag_driver
     end
   endtask
 
+  // tck started with checks on, one cycle in Run-Test/Idle
+  task automatic start();
+    running  = 1;
+    checking = 1;
+    idle(1);
+  endtask
+
   // Test-Logic-Reset, then Run-Test/Idle
   task automatic reset_by_tms();
     bit unused;
