@@ -156,7 +156,8 @@ if {$mode ne "shift"} {
     # The tester strobes scan_out only in shift, and its first strobe after
     # a capture edge comes one shift period (ten clk periods) later, so
     # the chain ends have ten cycles to reach the ports outside shift.
-    # Hold stays at the launch edge.
+    # Hold stays at the launch edge. The top's scan shift bench asserts
+    # this strobe timing (SCAN STROBE in scan_shift_checker).
     set_multicycle_path -setup 10 -to [get_ports scan_out*]
     set_multicycle_path -hold 9 -to [get_ports scan_out*]
 }

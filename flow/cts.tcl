@@ -423,7 +423,7 @@ repair_timing -setup -skip_pin_swap
 detailed_placement
 
 estimate_parasitics -placement
-repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -162,12 +162,17 @@ remove_fillers
 set before [net_connections]
 global_route -start_incremental
 
+# Slew on the extracted wires: the detailed router's detours left 17
+# scan-enable buffer inputs of the top at 0.41 ns, over the cells' 0.32 ns
+# (run 008)
+repair_design
+
 # A level may ask for setup margin over this extraction, where its port
 # paths read worse in sign-off
 if {[info exists eco_setup_margin]} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 }
-repair_timing -hold -hold_margin $eco_hold_margin {*}[hold_repair_options]
+repair_hold $eco_hold_margin
 detailed_placement
 filler_placement $filler_cells
 global_connect

@@ -200,7 +200,7 @@ report_worst_slack -min
 
 repair_design
 repair_timing -setup -skip_pin_swap
-repair_timing -hold -hold_margin $route_hold_margin {*}[hold_repair_options]
+repair_hold $route_hold_margin
 detailed_placement
 
 # The repaired netlist is routed afresh, so that its guides and overflow

@@ -332,7 +332,7 @@ if {$design eq "wdc_top"} {
                 if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} [[$iterm getMTerm] getName] -> chain]} {
                     puts $order_file "engine_chain $port [$inst getName] $chain"
                     set found 1
-                } elseif {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+                } elseif {[$iterm isInputSignal] && [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
                     lappend nets [[$inst findITerm Y] getNet]
                 }
             }

@@ -42,6 +42,13 @@ proc open_stage {database args} {
 }
 
 # ------------------------------------------------------------
+# Hold repair
+# ------------------------------------------------------------
+proc repair_hold {margin} {
+    repair_timing -hold -hold_margin $margin {*}[hold_repair_options]
+}
+
+# ------------------------------------------------------------
 # Clock buffers and arrivals
 # ------------------------------------------------------------
 proc location {iterm} {

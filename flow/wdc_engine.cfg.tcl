@@ -111,7 +111,7 @@ set clock_cluster_diameter 30
 set clock_skew_limit       30
 set hold_margin            8
 set route_hold_margin      12
-set eco_hold_margin        10
+set eco_hold_margin        12
 
 # ------------------------------------------------------------
 # Routing
