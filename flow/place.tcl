@@ -110,10 +110,14 @@ proc port_registers {net depth} {
     return $found
 }
 
-if {[info exists interface_band]} {
-    set band_y0 [expr {[$core yMax] - [ord::microns_to_dbu $interface_band]}]
+# Repair adds and removes buffers between a port and its register, so the
+# registers are moved again after the repairs (run 009: setup repair left
+# two 84 um below the band).
+proc move_port_registers {} {
+    set core    [$::block getCoreArea]
+    set band_y0 [expr {[$core yMax] - [ord::microns_to_dbu $::interface_band]}]
     set registers {}
-    foreach bterm [$block getBTerms] {
+    foreach bterm [$::block getBTerms] {
         if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk scan_en}} continue
         lappend registers {*}[port_registers [$bterm getNet] 6]
     }
@@ -122,11 +126,15 @@ if {[info exists interface_band]} {
     foreach inst $registers {
         lassign [$inst getLocation] x y
         if {$y < $band_y0} {
-            $inst setLocation $x [expr {$band_y0 + [ord::microns_to_dbu [expr {$interface_band / 2}]]}]
+            $inst setLocation $x [expr {$band_y0 + [ord::microns_to_dbu [expr {$::interface_band / 2}]]}]
             incr moved
         }
     }
     puts "place: [llength $registers] port registers, $moved moved into the interface band"
+}
+
+if {[info exists interface_band]} {
+    move_port_registers
 }
 
 estimate_parasitics -placement
@@ -143,6 +151,9 @@ detailed_placement
 # inputs, and again after the clock tree
 estimate_parasitics -placement
 repair_timing -hold
+if {[info exists interface_band]} {
+    move_port_registers
+}
 detailed_placement
 check_placement -verbose
 
