@@ -410,10 +410,11 @@ proc pin_point {iterm} {
 }
 
 # Halves the pins along the longer side until each group fits one driver
-proc clusters {pins} {
-    if {[llength $pins] <= $::scan_enable_fanout} {
-        return [list $pins]
-    }
+# and lies within the level's span. Without the span, a group took ten head
+# registers of the spine and two of the north strip, 100 um apart across an
+# engine, and their SE pins were at 0.34 ns (run 009). The span holds at
+# the leaves only.
+proc clusters {pins span} {
     set xs {}
     set ys {}
     foreach pin $pins {
@@ -421,21 +422,27 @@ proc clusters {pins} {
         lappend xs $x
         lappend ys $y
     }
-    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $pins] <= $::scan_enable_fanout && ([llength $pins] == 1 || max($width, $height) <= $span)} {
+        return [list $pins]
+    }
+    set index [expr {$width >= $height ? 0 : 1}]
     set pairs {}
     foreach pin $pins {
         lappend pairs [list $pin [lindex [pin_point $pin] $index]]
     }
     set sorted [lmap pair [lsort -integer -index 1 $pairs] {lindex $pair 0}]
     set half [expr {[llength $sorted] / 2}]
-    return [concat [clusters [lrange $sorted 0 [expr {$half - 1}]]] [clusters [lrange $sorted $half end]]]
+    return [concat [clusters [lrange $sorted 0 [expr {$half - 1}]] $span] [clusters [lrange $sorted $half end] $span]]
 }
 
 proc enable_tree {root pins} {
     set level_pins $pins
+    set span [ord::microns_to_dbu $::scan_enable_span]
     while {[llength $level_pins] > $::scan_enable_fanout} {
         set next_pins {}
-        foreach group [clusters $level_pins] {
+        foreach group [clusters $level_pins $span] {
             set name "scan_enable_buffer_$::enable_buffers"
             incr ::enable_buffers
             set buffer [odb::dbInst_create $::block $::enable_master $name]
@@ -456,6 +463,7 @@ proc enable_tree {root pins} {
             lappend next_pins [$buffer findITerm A]
         }
         set level_pins $next_pins
+        set span [ord::microns_to_dbu 100000]
     }
     foreach pin $level_pins {
         $pin disconnect

@@ -89,6 +89,7 @@ set scan_chains        6
 set scan_port_first    0
 set scan_band          2.16
 set scan_enable_fanout 24
+set scan_enable_span   1000.0
 
 # ------------------------------------------------------------
 # Placement

@@ -85,8 +85,10 @@ set scan_chains        8
 set scan_port_first    [expr {6 * $engine_count}]
 set scan_band          3.0
 # Leaves of 24 left the SE pins of some head registers at 330 ps, over
-# the cells' 320 ps limit
+# the cells' 320 ps limit. A group of the tree spans at most
+# scan_enable_span um at any level.
 set scan_enable_fanout 16
+set scan_enable_span   40.0
 
 # ------------------------------------------------------------
 # Placement
