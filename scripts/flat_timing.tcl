@@ -84,10 +84,23 @@ if {[llength $missing]} {
 # ------------------------------------------------------------
 # Constraints
 # ------------------------------------------------------------
-# The top's constraints with the built clock tree; port budgets then
-# count from the mean arrival over every register of the flat design
+# The top's constraints with the built clock tree. Port budgets count
+# from the mean clock arrival over the top's own registers, as sign-off
+# counts them with each engine as a block. The engines' clock inputs are
+# therefore cut while the SDC measures that mean, and joined again once
+# it is read.
+set engine_clock_pins {}
+foreach name $engine_names {
+    set clock_pins [get_pins -quiet -of_objects [get_nets -quiet $name/clk] -filter "direction == input"]
+    if {![llength $clock_pins]} {
+        error "flat_timing: no cell inside $name is clocked from its clk port"
+    }
+    lappend engine_clock_pins {*}$clock_pins
+}
+set_disable_timing $engine_clock_pins
 set ::clock_tree_built 1
 read_sdc constraints/wdc_top.sdc
+unset_disable_timing $engine_clock_pins
 set_propagated_clock [all_clocks]
 
 # The engine's own constraints on its inner cells, which the top's SDC
@@ -167,6 +180,7 @@ puts $out "Parasitics      $::env(TOP_SPEF), $::env(ENGINE_SPEF) for each engine
 puts $out "Engines         [join $engine_names {, }]"
 puts $out "Cells           [llength [get_cells -hierarchical *]] leaf and hierarchical instances"
 puts $out "Annotation      $unannotated drivers without parasitics, all on nets without a load"
+puts $out "Port budgets    from the mean clock arrival at the top's own registers, [llength $engine_clock_pins] engine clock inputs cut while the SDC was read"
 puts $out "Derates         5% on cells and nets (SDC), 10% on the SRAMs ([join [lsort -unique [lmap cell $sram_cells { get_name $cell }]] {, }])"
 foreach {check delay} {setup max hold min} {
     lassign [split_worst $delay $engine_names] worst_engine worst_top failing_engine failing_top
