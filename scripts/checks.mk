@@ -154,6 +154,17 @@ chain-balance-fault:
 	echo "chain_balance fault: a short chain and an unreadable line fail as expected" | tee $(CHECKS_DIR)/chain_balance_fault.rpt
 
 # ============================================================
+# Parallel runs of the wide buses
+# ============================================================
+# A report for the list of unchecked items, not a check. Crosstalk is
+# neither analysed nor repaired, and the report gives how far the top's
+# 128-bit buses run beside a neighbour. It fails only where its input
+# cannot be read or a bus is missing.
+parallel-runs:
+	$(PIN_CPUS) python3 scripts/parallel_runs.py --def $(CHECK_TOP_DIR)/final.def \
+	  --engine-lef $(CHECK_ENGINE_DIR)/handoff/wdc_engine.lef --report $(CHECKS_DIR)/parallel_runs.rpt
+
+# ============================================================
 # All four
 # ============================================================
 # Every check runs, and the target fails if any of them failed
@@ -168,4 +179,4 @@ layout-checks:
 layout-checks-fault: chain-balance-fault slvt-share-fault utilization-fault flat-timing-fault
 
 .PHONY: flat-timing flat-timing-fault slvt-share slvt-share-fault utilization utilization-fault \
-        chain-balance chain-balance-fault layout-checks layout-checks-fault
+        chain-balance chain-balance-fault parallel-runs layout-checks layout-checks-fault
