@@ -2,18 +2,18 @@ name,figure,value
 wdc_engine,bench_cycles,22370
 wdc_engine,bench_request_latency_cycles,10
 wdc_engine,bench_weights_per_cycle,24.06
-wdc_engine,cell_area_um2,6547.63
-wdc_engine,core_area_um2,15994.9
-wdc_engine,die_area_um2,16124.7
+wdc_engine,cell_area_um2,6394.03
+wdc_engine,core_area_um2,15816.4
+wdc_engine,die_area_um2,15945.2
 wdc_engine,excepted_endpoints,0
 wdc_engine,exceptions,2
-wdc_engine,hold_slack_ns,0.010013
+wdc_engine,hold_slack_ns,0.010455
 wdc_engine,period_ns,1
-wdc_engine,power_mw,38.4146
-wdc_engine,setup_slack_ns,0.02533
+wdc_engine,power_mw,38.1212
+wdc_engine,setup_slack_ns,0.033204
 wdc_engine,synth_cells,33042
 wdc_engine,timed_endpoints,68850
-wdc_engine,wire_length_um,311011
+wdc_engine,wire_length_um,286179
 wdc_top,bench_cycles,22370
 wdc_top,bench_request_latency_cycles,10
 wdc_top,bench_weights_per_cycle,24.06
