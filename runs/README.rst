@@ -28,6 +28,9 @@ Run    Commit      Level        Stage       WNS (ps)   TNS (ps)    Hold (ps)   O
 006    16439e2     wdc_top      routed      +25.2      0           +13.9       1 edge    0      7,644
 007    f163aa7     wdc_engine   sign-off    +25.3      0           +10.0       0         0      6,548
 007    f163aa7     wdc_top      sign-off    +22.8      0           +14.2       0         0      7,208
+009    a6ebaa3     wdc_engine   sign-off    +33.2      0           +10.5       0         0      6,394
+009    a6ebaa3     wdc_top      partial     +29.5      0           +6.0        0         n/a    n/a
+009    03a56f7     wdc_top      routed      -1.7       -1.7        +15.3       0         0      7,194
 =====  ==========  ===========  ==========  =========  ==========  ==========  ========  =====  ===================
 
 Overflow and DRC are counted from global and detailed routing. Hold in the
@@ -39,5 +42,8 @@ from the command's own router check and DRC from its deck. The first two rows of
 placement that preceded the change to six engines.
 
 ``signoff.csv`` holds the main figures of the last whole sign-off run of
-each level (run 007). The sign-off command writes it with ``--record`` and
+each level: the engine's of run 009, the top's of run 007. The top's row
+of run 009 comes from ``--only slack,clocks,electrical`` runs, not a whole
+run; it is marked partial in the table. Runs 008 and 009 are recorded in ``008_mutant_tests.rst`` and
+``009_closure_layout.rst``. The sign-off command writes it with ``--record`` and
 holds later runs to it in its check ``record``.
