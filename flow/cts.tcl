@@ -235,11 +235,12 @@ if {$design eq "wdc_top"} {
     }
     detailed_placement
 
-    # Trees on the taps and the other clocks, then the trees behind the
-    # clock gates on their own. Built together, each gated tree took the
-    # taps' depth, up to five levels for 130 registers, and its gate's
-    # enable from a port lost that time (run 008). The gated trees are
-    # kept shallow, and their feeders are delayed instead.
+    # The tree builder builds the trees on the taps and the other clocks.
+    # The trees behind the clock gates come after, on their own. Built
+    # together, each gated tree took the taps' depth, up to five levels for
+    # 130 registers, and its gate's enable from a port lost that time (run
+    # 008). The gated trees are kept shallow, and their feeders are
+    # delayed instead.
     set tree_nets {}
     foreach tap $taps {
         lappend tree_nets [[[$tap findITerm Y] getNet] getName]
@@ -247,17 +248,90 @@ if {$design eq "wdc_top"} {
     foreach port $other_clock_ports {
         lappend tree_nets [[[$block findBTerm $port] getNet] getName]
     }
-    set gated_nets {}
-    foreach {iterm index} $gates {
-        lappend gated_nets [[[[$iterm getInst] findITerm GCLK] getNet] getName]
+
+    clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+        -clk_nets $tree_nets -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+        -sink_clustering_max_diameter $clock_cluster_diameter \
+        {*}[cts_skew_options $clock_skew_limit]
+
+    # The tree builder still gave a gated tree two to five levels for the
+    # same 130 registers (latency 110 to 203 ps), whatever its options,
+    # and each level comes between the gate's clock pin and its registers:
+    # gate 3's enable from ret3_ready met its clock-gating check by -1.6 ps
+    # (run 010). Each gated tree is built here with two levels: a root
+    # buffer beside the gate, and a leaf buffer at the centre of each group
+    # of at most clock_cluster_size registers that spans at most
+    # clock_cluster_diameter. A group is cut along its longer side, at its
+    # widest gap where that is over half the span limit, else in halves:
+    # cut in halves alone, groups took in a few far registers, and their
+    # clock slew reached 65 ps at TT, over the limit of 60 (run 010).
+    proc split_sinks {sinks size span} {
+        set points [lmap sink $sinks {location $sink}]
+        lassign [extent $points] width height
+        if {[llength $sinks] <= $size && max($width, $height) <= $span} {
+            return [list $sinks]
+        }
+        set keyed {}
+        foreach sink $sinks point $points {
+            lappend keyed [list [lindex $point [expr {$width >= $height ? 0 : 1}]] $sink]
+        }
+        set keyed [lsort -integer -index 0 $keyed]
+        set cut [expr {[llength $keyed] / 2}]
+        set widest 0
+        for {set index 1} {$index < [llength $keyed]} {incr index} {
+            set gap [expr {[lindex $keyed $index 0] - [lindex $keyed [expr {$index - 1}] 0]}]
+            if {$gap > $widest} {
+                set widest $gap
+                set at $index
+            }
+        }
+        if {$widest > $span / 2} {
+            set cut $at
+        }
+        set sorted {}
+        foreach pair $keyed {
+            lappend sorted [lindex $pair 1]
+        }
+        return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $size $span] \
+                       [split_sinks [lrange $sorted $cut end] $size $span]]
     }
 
-    foreach nets [list $tree_nets $gated_nets] {
-        clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-            -clk_nets $nets -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-            -sink_clustering_max_diameter $clock_cluster_diameter \
-            {*}[cts_skew_options $clock_skew_limit]
+    set number 0
+    foreach {iterm index} $gates {
+        set gate  [$iterm getInst]
+        set gclk  [[$gate findITerm GCLK] getNet]
+        set sinks {}
+        foreach load [$gclk getITerms] {
+            if {[$load isInputSignal]} {
+                lappend sinks $load
+            }
+        }
+        lassign [location [$gate findITerm GCLK]] gate_x gate_y
+        set root [new_buffer clock_gate_root_$number $clock_root_buffer $gate_x $gate_y]
+        [$root findITerm A] connect $gclk
+        set groups [split_sinks $sinks $clock_cluster_size [ord::microns_to_dbu $clock_cluster_diameter]]
+        set leaf_number 0
+        foreach group $groups {
+            set sum_x 0
+            set sum_y 0
+            foreach sink $group {
+                lassign [location $sink] x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+            set leaf [new_buffer clock_gate_leaf_${number}_$leaf_number $clock_tap_buffer \
+                [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
+            [$leaf findITerm A] connect [[$root findITerm Y] getNet]
+            foreach sink $group {
+                $sink disconnect
+                $sink connect [[$leaf findITerm Y] getNet]
+            }
+            incr leaf_number
+        }
+        puts [format "cts: gate %s, %d registers under %d leaf buffers" [$gate getName] [llength $sinks] [llength $groups]]
+        incr number
     }
+    detailed_placement
 }
 
 # ------------------------------------------------------------

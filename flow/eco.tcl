@@ -9,6 +9,13 @@ layout_tool_settings
 read_corner_libraries $repair_corners
 set ::clock_tree_built 1
 
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks as it is read, so the extracted wires come first, as
+# in sign-off. Picked on wires not yet extracted, the register stood 18 ps
+# later at SS than sign-off's, and an input's hold in shift that met 15 ps
+# of margin here read -1.7 ps in sign-off (run 010).
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+
 # Every mode is timed here, func in the corners' own scenes and the others
 # in scenes of their own. The earlier stages close func alone, so that
 # shift, where clk and hclk run in phase, meets its hold only here.
@@ -164,8 +171,10 @@ global_route -start_incremental
 
 # Slew on the extracted wires: the detailed router's detours left 17
 # scan-enable buffer inputs of the top at 0.41 ns, over the cells' 0.32 ns
-# (run 008)
-repair_design
+# (run 008). A level may keep a share of each slew limit in hand: the top's
+# scan-enable nets met the limit here and read up to 5% over it in
+# sign-off's extraction (run 010).
+repair_design -slew_margin [expr {[info exists eco_slew_margin] ? $eco_slew_margin : 0}]
 
 # A level may ask for setup margin over this extraction, where its port
 # paths read worse in sign-off
@@ -173,6 +182,7 @@ if {[info exists eco_setup_margin]} {
     repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
 }
 repair_hold $eco_hold_margin
+restore_port_buffers $port_buffer
 detailed_placement
 filler_placement $filler_cells
 global_connect

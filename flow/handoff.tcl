@@ -16,9 +16,11 @@ read_db $results/final.odb
 read_libraries
 set timing_view 1
 set ::clock_tree_built 1
-read_sdc constraints/$design.sdc
 source $platform/setRC.tcl
 read_spef $results/final.spef
+# After the parasitics, since the SDC picks the register nearest the mean
+# clock arrival as it is read
+read_sdc constraints/$design.sdc
 
 file mkdir $results/handoff
 write_timing_model -library_name ${design}_$corner $results/handoff/${design}_$corner.lib

@@ -61,6 +61,8 @@ set lockup_cell        DLLx1_ASAP7_75t_R
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 set scan_enable_inverter INVx4_ASAP7_75t_R
 set scan_out_buffer    BUFx2_ASAP7_75t_R
+# Put back by the ECO stage at an input port whose buffer repair took out
+set port_buffer        BUFx4_ASAP7_75t_R
 set clock_buffers      {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 set clock_root_buffer  BUFx16f_ASAP7_75t_R
 set filler_cells {}

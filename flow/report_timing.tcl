@@ -12,7 +12,8 @@ read_libraries
 if {$stage ne "placed"} {
     set ::clock_tree_built 1
 }
-read_sdc constraints/$design.sdc
+# The parasitics come before the SDC, whose port budgets count from the
+# register nearest the mean clock arrival as the SDC is read
 source $platform/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 if {$stage eq "final"} {
@@ -22,6 +23,7 @@ if {$stage eq "final"} {
     estimate_parasitics -placement
     set report $results/timing_$mode.rpt
 }
+read_sdc constraints/$design.sdc
 
 report_worst_slack -max > $report
 report_tns -max >> $report

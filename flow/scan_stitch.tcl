@@ -415,15 +415,7 @@ proc pin_point {iterm} {
 # engine, and their SE pins were at 0.34 ns (run 009). The span holds at
 # the leaves only.
 proc clusters {pins span} {
-    set xs {}
-    set ys {}
-    foreach pin $pins {
-        lassign [pin_point $pin] x y
-        lappend xs $x
-        lappend ys $y
-    }
-    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    lassign [extent [lmap pin $pins {pin_point $pin}]] width height
     if {[llength $pins] <= $::scan_enable_fanout && ([llength $pins] == 1 || max($width, $height) <= $span)} {
         return [list $pins]
     }

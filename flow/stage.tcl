@@ -39,6 +39,55 @@ proc open_stage {database args} {
     set_dont_use $::dont_use_cells
     unset_dont_use [get_lib_cells $::hold_cells]
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
+    if {"-repair" in $args && [info exists ::keep_scan_enable_tree] && $::keep_scan_enable_tree} {
+        keep_scan_enable_tree
+    }
+}
+
+# ------------------------------------------------------------
+# Scan-enable and port buffers
+# ------------------------------------------------------------
+# A level may keep its scan-enable tree as scan stitching built it. The
+# layout tool times no slew on nets that case analysis holds constant, so
+# its repairs sized the top's tree down unseen: a BUFx2 left in it drove
+# 40 fF, and sign-off read 0.336 ns at its loads where the layout tool read
+# 0.104 ns (run 010).
+proc keep_scan_enable_tree {} {
+    set kept 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match scan_enable_buffer_* [$inst getName]]} {
+            $inst setDoNotTouch 1
+            incr kept
+        }
+    }
+    puts "stage: $kept scan-enable buffers kept"
+}
+
+# Sign-off wants a buffer between each input port and its logic. Setup
+# repair may take out the one that scan stitching put there (req3_valid
+# lost its own in the tree stage of run 010). Kept from the tree stage on,
+# the port buffers kept the hold delay cells that placement had made of
+# some of them, and ret2_ready's enable path lost 15 ps (run 010), so the
+# ECO stage puts a buffer back where one is missing.
+
+# A buffer after each input port whose net reaches logic with none
+proc restore_port_buffers {buffer} {
+    set added 0
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set net [$bterm getNet]
+        if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set logic 0
+        foreach load [$net getITerms] {
+            if {![regexp {^(BUF|INV|HB)} [[[$load getInst] getMaster] getName]]} {
+                set logic 1
+            }
+        }
+        if {!$logic} continue
+        puts "stage: port [$bterm getName] meets logic with no buffer"
+        insert_buffer -buffer_cell $buffer -net [$net getName] -buffer_name port_buffer
+        incr added
+    }
+    puts "stage: $added port buffers put back"
 }
 
 # ------------------------------------------------------------
@@ -54,6 +103,14 @@ proc repair_hold {margin} {
 proc location {iterm} {
     set box [[$iterm getInst] getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Width and height of the box round points {x y}
+proc extent {points} {
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    return [list [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}] \
+                 [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
 }
 
 proc new_buffer {name master x y} {

@@ -89,6 +89,8 @@ set scan_band          3.0
 # scan_enable_span um at any level.
 set scan_enable_fanout 16
 set scan_enable_span   40.0
+# Repairs leave the tree's buffers as they are (run 010)
+set keep_scan_enable_tree 1
 
 # ------------------------------------------------------------
 # Placement
@@ -119,11 +121,14 @@ set clock_skew_limit        30
 set hold_margin             5
 set route_hold_margin       20
 # Shift paths from hclk into clk read up to 9 ps worse in sign-off than
-# in the ECO stage's extraction (run 008)
-set eco_hold_margin         15
+# in the ECO stage's extraction (run 008), and the top's registers into
+# the engines' inputs at FF up to 12 ps worse (run 010)
+set eco_hold_margin         22
 # Input paths from ret<c>_ready read 29 ps worse in sign-off than here,
 # and the margin leaves 16 ps over that (run 007)
 set eco_setup_margin        45
+# Percent of each slew limit that the ECO stage keeps in hand (run 010)
+set eco_slew_margin         10
 
 # ------------------------------------------------------------
 # Routing
