@@ -40,6 +40,11 @@ LEVELS = wdc_engine wdc_top
 # Sign-off runs
 # ------------------------------------------------------------
 SIGNOFF = signoff run -j $(THREADS)
+# Added to the whole runs, e.g. --record or --release
+SIGNOFF_FLAGS ?=
+# Cores of the own checks, which run beside the top's sign-off run under
+# make -j2
+CHECK_CPUS ?= $(CPUS)
 
 # The top's configuration includes the bump sources of its layout, so the
 # bench run reads those of the placed top, as the early run does
@@ -55,14 +60,19 @@ signoff-wdc_engine: engine-routed
 signoff-wdc_top: top-routed
 
 signoff-%:
-	$(PIN_CPUS) $(SIGNOFF) signoff/$*.toml --out $(BUILD_DIR)/signoff/$*
+	$(PIN_CPUS) $(SIGNOFF) signoff/$*.toml $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/$*
 
-# Both levels to GDS, the sign-off command on each, then the project's own
-# checks of the final netlists and layouts
+# The project's own checks of the final netlists and layouts, on their own
+# cores
+own-checks: engine-routed top-routed
+	$(MAKE) -j1 CPUS=$(CHECK_CPUS) netlist-checks netlist-checks-fault
+	$(MAKE) -j1 CPUS=$(CHECK_CPUS) layout-checks layout-checks-fault
+
+# Both levels to GDS, the sign-off command on each, the engine first, and
+# the own checks; with -j2 the own checks run beside the top's sign-off run
 signoff: signoff-wdc_engine
-	$(MAKE) signoff-wdc_top
-	$(MAKE) netlist-checks netlist-checks-fault
-	$(MAKE) layout-checks layout-checks-fault
+	$(MAKE) -j1 top-routed
+	$(MAKE) signoff-wdc_top own-checks
 
 # ------------------------------------------------------------
 # Continuous integration
@@ -72,7 +82,8 @@ test: model-check bench-signoff ci-flow early-wdc_engine early-wdc_top
 help:
 	@echo "make test      checks run on every landing"
 	@echo "make signoff   every level from a clean checkout to GDS and sign-off"
+	@echo "               (make -j2 signoff CPUS=0-7 CHECK_CPUS=8-14: own checks beside the top's run)"
 	@echo "make model     protocol models (needs the rumur package)"
 	@echo "make cases     regenerate tests/cases from the reference model"
 
-.PHONY: help test signoff bench-signoff
+.PHONY: help test signoff own-checks bench-signoff
