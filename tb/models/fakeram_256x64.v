@@ -68,7 +68,12 @@ module fakeram_256x64 (
       for (fault_position = 0; fault_position < fault_length; fault_position = fault_position + 1)
         if (fault_path[8*fault_position +: 8] != fault_target[8*fault_position +: 8])
           fault_here = 1'b0;
-      if (fault_path[8*fault_length +: 8] != "." && fault_path[8*fault_length +: 8] != 8'h00)
+      // The name must start at a dot, or at a "u_" after one: sign-off's
+      // gate-level run flattens the top and names each engine
+      // u_g_engine[N].u_engine (run 011)
+      if (fault_path[8*fault_length +: 8] != "." && fault_path[8*fault_length +: 8] != 8'h00
+          && !(fault_path[8*fault_length +: 16] == "u_"
+               && (fault_path[8*fault_length+16 +: 8] == "." || fault_path[8*fault_length+16 +: 8] == 8'h00)))
         fault_here = 1'b0;
     end
 
