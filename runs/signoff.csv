@@ -9,7 +9,7 @@ wdc_engine,excepted_endpoints,0
 wdc_engine,exceptions,2
 wdc_engine,hold_slack_ns,0.010455
 wdc_engine,period_ns,1
-wdc_engine,power_mw,38.1212
+wdc_engine,power_mw,38.1219
 wdc_engine,setup_slack_ns,0.033204
 wdc_engine,synth_cells,33042
 wdc_engine,timed_endpoints,68850
@@ -17,17 +17,17 @@ wdc_engine,wire_length_um,286179
 wdc_top,bench_cycles,22370
 wdc_top,bench_request_latency_cycles,10
 wdc_top,bench_weights_per_cycle,24.06
-wdc_top,cell_area_um2,7207.9
-wdc_top,core_area_um2,138697
-wdc_top,die_area_um2,138697
+wdc_top,cell_area_um2,7080.6
+wdc_top,core_area_um2,137325
+wdc_top,die_area_um2,137325
 wdc_top,excepted_endpoints,1670
 wdc_top,exceptions,15
-wdc_top,hold_slack_ns,0.014158
+wdc_top,hold_slack_ns,0.010709
 wdc_top,max_delays_ns,1
 wdc_top,multicycles,19
 wdc_top,period_ns,1
-wdc_top,power_mw,252.375
-wdc_top,setup_slack_ns,0.022763
-wdc_top,synth_cells,35455
+wdc_top,power_mw,250.451
+wdc_top,setup_slack_ns,0.023455
+wdc_top,synth_cells,35503
 wdc_top,timed_endpoints,87713
-wdc_top,wire_length_um,634774
+wdc_top,wire_length_um,640229
