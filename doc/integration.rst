@@ -16,14 +16,14 @@ AHB-Lite and tested over JTAG on its west edge. Its ports are given in WDC
 Interface, section 1, its timing budgets in WDC Specification, section 13, and
 its measured results in WDC Results.
 
-Every figure in these notes that was measured comes from run 007, the final
-layouts of both levels and their whole sign-off runs, unless the text names
-another run.
+Every figure in these notes that was measured comes from run 011, the run of
+record: the final layouts of both levels and their whole sign-off runs, unless
+the text names another run.
 
 2 Pins
 ======
 
-The pins of the routed top (the final DEF of run 007) are grouped by edge and
+The pins of the routed top (the final DEF of run 011) are grouped by edge and
 layer as below. Positions are in um from the south-west corner, x along the
 north and south edges and y along the west edge. The east edge has no pin.
 
@@ -39,14 +39,14 @@ north and south edges and y along the west edge. The east edge has no pin.
      - M5
      - 580
      - Request and return ports, 145 pins for each cluster. Cluster 0 lies at
-       x = 142.6 to 160.0, cluster 1 at 184.6 to 285.1, cluster 2 at 285.2 to
-       370.9 and cluster 3 at 410.2 to 427.6, each above its quarter of the
+       x = 141.7 to 158.7, cluster 1 at 181.7 to 282.4, cluster 2 at 282.5 to
+       369.0 and cluster 3 at 406.2 to 423.1, each above its quarter of the
        engine array
    * - South
      - M5
      - 197
-     - AXI read channels, 195 pins at x = 112.6 to 336.0, with ``rst_n`` at
-       x = 243.1 and ``clk`` at x = 253.9
+     - AXI read channels, 195 pins at x = 107.4 to 335.5, with ``rst_n`` at
+       x = 241.1 and ``clk`` at x = 253.1
    * - West
      - M4
      - 210
@@ -61,10 +61,10 @@ north and south edges and y along the west edge. The east edge has no pin.
 
 The engine's pins lie inside the block and are reached only by the top. They
 are all on its interface edge, the north edge in R0, on M5, as the engine's
-final DEF of run 007 shows. Over its 160.11 um width, the fetch and credit pins
-(164) take x = 3.7 to 57.0, the clock, reset, dispatch, configuration, BIST and
-scan pins (121) x = 57.7 to 102.4, and the release, return and slot-state pins
-(142) x = 113.4 to 149.8. Its supply pins are 19 VDD and 19 VSS straps on M6.
+final DEF of run 011 shows. Over its 158.33 um width, the fetch and credit pins
+(164) take x = 3.7 to 56.9, the clock, reset, dispatch, configuration, BIST and
+scan pins (121) x = 57.0 to 101.3, and the release, return and slot-state pins
+(142) x = 113.0 to 147.9. Its supply pins are 19 VDD and 19 VSS straps on M6.
 
 Every functional output of the block is driven by a flop inside it.
 
@@ -90,24 +90,24 @@ counts.
      - 1.0 GHz
      - The memory controller's clock, the CK rate of the LPDDR5-8000
        channel. The request, return and AXI ports run on it
-     - South, x = 253.9
-     - 520.5, 374.5, 290.6
+     - South, x = 253.1
+     - 454.3, 328.0, 255.4
    * - hclk
      - 400 MHz
      - The AHB-Lite fabric clock
-     - West, y = 128.8
-     - 516.9, 358.1, 267.9
+     - West, y = 130.7
+     - 471.1, 329.5, 248.8
    * - tck
      - 50 MHz
      - The JTAG chain. It may stop at any time
      - West, y = 89.9
-     - 170.8, 126.2, 100.2
+     - 173.4, 128.2, 101.8
 
 The chip's registers on the far side of each port are clocked at the edge at
 the block's clock pin plus the block's insertion delay of that clock and
 corner, so that the budgets of both sides add up. The spread of the port registers around it is given in WDC Results,
 section 2. Inside the block, each engine's port registers are clocked
-294.2 ps (SS) after the engine's clock pin, and the top's tree clocks its own
+290.2 ps (SS) after the engine's clock pin, and the top's tree clocks its own
 registers to match.
 
 In scan shift, clk and hclk are driven in phase at 100 MHz by the tester
@@ -333,20 +333,21 @@ The following checks were not run, or ran only in part:
   project's netlist checks (scan shift, memory BIST and the four-state reset
   check) simulate without delays and check function only, and timing rests on
   the static analysis.
-- The netlist checks last ran on the netlists of run 006 and have not been
-  repeated on the final netlists of run 007 (WDC Results, sections 4 and 5).
 - No flat LVS is run beyond sign-off's. The kit has no LVS deck, so sign-off
   traces the metal and vias of the GDS to the cells' pins and extracts no
   device. At the top it traces the wires to the engines' pins and does not
   check inside them, which the engine's own run does.
-- The DRC deck ran on a sample of windows, 286 of the top's 1,430 and 38 of
-  the engine's 187. Markers of the rules that stock blocks also break are not
+- The DRC deck ran on a sample of windows, 281 of the top's 1,404 and 36 of
+  the engine's 176. Markers of the rules that stock blocks also break are not
   judged.
 - The kit has no antenna rules, so no antenna check is made.
 - Equivalence is proved with ``scan_en`` and ``test_mode`` low, and the scan
   outputs are not compared. The chains are checked by the shift simulation.
 - The ten cycles that the scan outputs have outside shift rest on the
-  tester's strobe timing (WDC Specification, section 13). No bench checks it.
+  tester's strobe timing (WDC Specification, section 13). The top's scan
+  shift bench asserts that timing for its own tester sequence
+  (``SCAN STROBE``, with a fault target that must fail); a chip tester's
+  program is not checked.
 
 The top's whole sign-off run reads the engine's hand-off LEF, its Liberty
 view of each corner and its GDS, so its LVS, DRC and timing stand for their
@@ -364,6 +365,38 @@ own port budgets. The top times all four modes with these views.
 12 Hand-off views
 =================
 
-The repository's make builds the hand-off views of both levels: GDS, LEF,
-Liberty for each corner, the netlist, SPEF and SDC. The top's GDS contains the
-six engines.
+``make handoff`` writes the hand-off folder of each level from its final
+routed database: ``build/wdc_engine/handoff`` and
+``build/wdc_top/final_layout/handoff``. Nothing in them is committed; a
+``SHA256SUMS`` file in each folder lists exactly the files handed off. The
+files of one level, with NAME the level's name, are:
+
+=========================  ====================================================
+File                       Content
+=========================  ====================================================
+``NAME.gds``               Merged layout with the cells' layouts, every row
+                           filled with filler and decap cells; the top's holds
+                           the six engines. No metal fill is added: the kit's
+                           deck has no density rule
+``NAME.lef``               Abstract: outline, pins and the blockage of every
+                           layer the level uses
+``NAME_SS.lib``,           Timing views at SS, TT and FF, each written in a
+``NAME_TT.lib``,           session with its corner alone, from the constraints
+``NAME_FF.lib``            without driving cells
+``NAME.v``                 Final netlist with scan, lockup latches, clock gates
+                           and BIST
+``NAME.spef``              Extracted parasitics; the kit has one RC set, which
+                           serves every corner
+``NAME_func.sdc``,         Constraints of each mode, written from the committed
+``NAME_shift.sdc``,        SDC on the extracted layout, with the port budgets'
+``NAME_capture.sdc``,      reference registers resolved
+``NAME_mbist.sdc``
+``NAME_scan.stil``         Scan description: every chain with its ports, length,
+                           order of flops and lockup latches, and the held
+                           inputs of each mode, traced from the final netlist
+=========================  ====================================================
+
+The scan description is traced from the netlist by
+``scripts/scan_description.py`` and compared with the scan stitcher's order;
+``make handoff`` also runs its fault target (a cut scan-in pin, a swapped
+order and a wrong hold must each fail).

@@ -30,9 +30,10 @@ each corner, are named with ``--flat``.
 1 Timing
 ========
 
-The figures of this section come from run 007, from the whole sign-off runs of
-both levels on their final layouts and from the flat timing check (``make
-flat-timing``) on the same netlists and parasitics.
+The figures of this section come from run 011, the run of record (commit
+``ffdf636``), from the whole sign-off runs of both levels on their final
+layouts and from the flat timing check (``make flat-timing``) on the same
+netlists and parasitics.
 
 Each mode is timed with the committed constraints of its level at the slow
 corner (SS, 0.63 V, 100 C) and the fast corner (FF), on extracted parasitics
@@ -90,87 +91,88 @@ zero. The engine's own run gives the following results.
      - Worst path
    * - func
      - setup SS
-     - +25.3
+     - +33.2
      - 0.0
      - 0
-     - ``u_reorder.last_grant_q[0]$_SDFFE_PP0P_/QN`` to
-       ``u_reorder.pending_q[0][6]$_SDFF_PP0_/D``
+     - ``u_decode.u_hdr_parser.words_q[11]$_SDFFE_PP0P_/QN`` to
+       ``u_decode.u_hdr_parser.end_q[11]$_SDFFE_PP0P_/D``
    * - func
      - hold SS
-     - +20.7
+     - +23.2
      - 0.0
      - 0
      - ``scan_in[3]`` to
-       ``u_decode.u_code_table.g_copy[0].g_limit_word[3].limit_word_q[0]$_SDFF_PP0_/SI``
+       ``u_decode.u_code_table.g_copy[0].g_limit_word[10].limit_word_q[1]$_SDFF_PP0_/SI``
    * - func
      - hold FF
-     - +10.0
+     - +10.5
      - 0.0
      - 0
-     - ``u_decode.g_lane[0].u_lane.s2_first_code_q[0]$_SDFF_PP0_/QN`` to
-       ``u_decode.g_lane[0].u_lane.s2_first_code_q[1]$_SDFF_PP0_/SI``
+     - ``u_decode.g_lane[3].u_lane.s2_code_q[1]$_SDFF_PP0_/QN`` to
+       ``u_decode.g_lane[1].u_lane.s2_first_code_q[9]$_SDFF_PP0_/SI``
    * - shift
      - setup SS
-     - +777.7
+     - +827.9
      - 0.0
      - 0
-     - ``scan_lockup_4/Q`` to ``scan_out[4]``
+     - ``scan_lockup_5/Q`` to
+       ``scan_out[5]``
    * - shift
      - hold SS
-     - +20.7
+     - +23.2
      - 0.0
      - 0
      - ``scan_in[3]`` to
-       ``u_decode.u_code_table.g_copy[0].g_limit_word[3].limit_word_q[0]$_SDFF_PP0_/SI``
+       ``u_decode.u_code_table.g_copy[0].g_limit_word[10].limit_word_q[1]$_SDFF_PP0_/SI``
    * - shift
      - hold FF
-     - +10.0
+     - +10.5
      - 0.0
      - 0
-     - ``u_decode.g_lane[0].u_lane.s2_first_code_q[0]$_SDFF_PP0_/QN`` to
-       ``u_decode.g_lane[0].u_lane.s2_first_code_q[1]$_SDFF_PP0_/SI``
+     - ``u_decode.g_lane[3].u_lane.s2_code_q[1]$_SDFF_PP0_/QN`` to
+       ``u_decode.g_lane[1].u_lane.s2_first_code_q[9]$_SDFF_PP0_/SI``
    * - capture
      - setup SS
-     - +25.3
+     - +33.2
      - 0.0
      - 0
-     - ``u_reorder.last_grant_q[0]$_SDFFE_PP0P_/QN`` to
-       ``u_reorder.pending_q[0][6]$_SDFF_PP0_/D``
+     - ``u_decode.u_hdr_parser.words_q[11]$_SDFFE_PP0P_/QN`` to
+       ``u_decode.u_hdr_parser.end_q[11]$_SDFFE_PP0P_/D``
    * - capture
      - hold SS
-     - +20.7
+     - +23.2
      - 0.0
      - 0
      - ``scan_in[3]`` to
-       ``u_decode.u_code_table.g_copy[0].g_limit_word[3].limit_word_q[0]$_SDFF_PP0_/SI``
+       ``u_decode.u_code_table.g_copy[0].g_limit_word[10].limit_word_q[1]$_SDFF_PP0_/SI``
    * - capture
      - hold FF
-     - +10.0
+     - +10.5
      - 0.0
      - 0
-     - ``u_decode.g_lane[0].u_lane.s2_first_code_q[0]$_SDFF_PP0_/QN`` to
-       ``u_decode.g_lane[0].u_lane.s2_first_code_q[1]$_SDFF_PP0_/SI``
+     - ``u_decode.g_lane[3].u_lane.s2_code_q[1]$_SDFF_PP0_/QN`` to
+       ``u_decode.g_lane[1].u_lane.s2_first_code_q[9]$_SDFF_PP0_/SI``
    * - mbist
      - setup SS
-     - +25.3
+     - +33.2
      - 0.0
      - 0
-     - ``u_reorder.last_grant_q[0]$_SDFFE_PP0P_/QN`` to
-       ``u_reorder.pending_q[0][6]$_SDFF_PP0_/D``
+     - ``u_decode.u_hdr_parser.words_q[11]$_SDFFE_PP0P_/QN`` to
+       ``u_decode.u_hdr_parser.end_q[11]$_SDFFE_PP0P_/D``
    * - mbist
      - hold SS
-     - +20.7
+     - +23.2
      - 0.0
      - 0
      - ``scan_in[3]`` to
-       ``u_decode.u_code_table.g_copy[0].g_limit_word[3].limit_word_q[0]$_SDFF_PP0_/SI``
+       ``u_decode.u_code_table.g_copy[0].g_limit_word[10].limit_word_q[1]$_SDFF_PP0_/SI``
    * - mbist
      - hold FF
-     - +10.0
+     - +10.5
      - 0.0
      - 0
-     - ``u_decode.g_lane[0].u_lane.s2_first_code_q[0]$_SDFF_PP0_/QN`` to
-       ``u_decode.g_lane[0].u_lane.s2_first_code_q[1]$_SDFF_PP0_/SI``
+     - ``u_decode.g_lane[3].u_lane.s2_code_q[1]$_SDFF_PP0_/QN`` to
+       ``u_decode.g_lane[1].u_lane.s2_first_code_q[9]$_SDFF_PP0_/SI``
 
 The top's run gives the following results.
 
@@ -186,84 +188,97 @@ The top's run gives the following results.
      - Worst path
    * - func
      - setup SS
-     - +22.8
+     - +23.5
      - 0.0
      - 0
-     - ``ret2_ready`` to ``g_cluster[2].u_return_path.u_head_gate.u_icg/ENA``
+     - ``ret1_ready`` to
+       ``g_cluster[1].u_return_path.u_head_gate.u_icg/ENA``
    * - func
      - hold SS
-     - +30.5
+     - +51.2
      - 0.0
      - 0
-     - ``req3_tile[8]`` to ``g_port[3].u_port.entry_q[1][8]$_SDFFE_PP0P_/D``
+     - ``g_cluster[2].u_return_path.store_q[2][59]$_SDFFE_PP0P_/QN`` to
+       ``g_cluster[2].u_return_path.head_q[59]$_SDFF_PP0_/D``
    * - func
      - hold FF
-     - +14.2
+     - +10.7
      - 0.0
      - 0
-     - ``s_ahb_hwdata[22]`` to ``u_cfg_crossing.hold_wdata_q[22]$_DFFE_PP_/D``
+     - ``u_axi_master.half_data_q[201]$_SDFFE_PP0P_/QN`` to
+       ``g_engine[5].u_engine/fch_r_data[73]``
    * - shift
      - setup SS
-     - +175.7
+     - +183.7
      - 0.0
      - 0
-     - ``g_engine[5].u_engine/scan_out[4]`` to ``scan_out[34]``
+     - ``g_engine[5].u_engine/scan_out[4]`` to
+       ``scan_out[34]``
    * - shift
      - hold SS
-     - +30.5
+     - +42.9
      - 0.0
      - 0
-     - ``req3_tile[8]`` to ``g_port[3].u_port.entry_q[1][8]$_SDFFE_PP0P_/D``
+     - ``u_cfg_crossing.ack_c_q$_SDFFE_PP0P_/QN`` to
+       ``u_cfg_crossing.u_sync_to_hclk.stage1_q[1]$_SDFF_PP0_/D``
    * - shift
      - hold FF
-     - +14.2
+     - +10.7
      - 0.0
      - 0
-     - ``s_ahb_hwdata[22]`` to ``u_cfg_crossing.hold_wdata_q[22]$_DFFE_PP_/D``
+     - ``u_axi_master.half_data_q[201]$_SDFFE_PP0P_/QN`` to
+       ``g_engine[5].u_engine/fch_r_data[73]``
    * - capture
      - setup SS
-     - +22.8
+     - +23.5
      - 0.0
      - 0
-     - ``ret2_ready`` to ``g_cluster[2].u_return_path.u_head_gate.u_icg/ENA``
+     - ``ret1_ready`` to
+       ``g_cluster[1].u_return_path.u_head_gate.u_icg/ENA``
    * - capture
      - hold SS
-     - +30.5
+     - +51.2
      - 0.0
      - 0
-     - ``req3_tile[8]`` to ``g_port[3].u_port.entry_q[1][8]$_SDFFE_PP0P_/D``
+     - ``g_cluster[2].u_return_path.store_q[2][59]$_SDFFE_PP0P_/QN`` to
+       ``g_cluster[2].u_return_path.head_q[59]$_SDFF_PP0_/D``
    * - capture
      - hold FF
-     - +14.2
+     - +10.7
      - 0.0
      - 0
-     - ``s_ahb_hwdata[22]`` to ``u_cfg_crossing.hold_wdata_q[22]$_DFFE_PP_/D``
+     - ``u_axi_master.half_data_q[201]$_SDFFE_PP0P_/QN`` to
+       ``g_engine[5].u_engine/fch_r_data[73]``
    * - mbist
      - setup SS
-     - +22.8
+     - +23.5
      - 0.0
      - 0
-     - ``ret2_ready`` to ``g_cluster[2].u_return_path.u_head_gate.u_icg/ENA``
+     - ``ret1_ready`` to
+       ``g_cluster[1].u_return_path.u_head_gate.u_icg/ENA``
    * - mbist
      - hold SS
-     - +30.5
+     - +51.2
      - 0.0
      - 0
-     - ``req3_tile[8]`` to ``g_port[3].u_port.entry_q[1][8]$_SDFFE_PP0P_/D``
+     - ``g_cluster[2].u_return_path.store_q[2][59]$_SDFFE_PP0P_/QN`` to
+       ``g_cluster[2].u_return_path.head_q[59]$_SDFF_PP0_/D``
    * - mbist
      - hold FF
-     - +14.2
+     - +10.7
      - 0.0
      - 0
-     - ``s_ahb_hwdata[22]`` to ``u_cfg_crossing.hold_wdata_q[22]$_DFFE_PP_/D``
+     - ``u_axi_master.half_data_q[201]$_SDFFE_PP0P_/QN`` to
+       ``g_engine[5].u_engine/fch_r_data[73]``
 
 The flat check links both final netlists, reads the top's parasitics and the
 engine's for each of its six copies, and times the whole hierarchy with the
 same constraints and derates. It counts failing endpoints among the 5,000 worst
-paths of each path group. It counts the port budgets from the mean clock
-arrival over the registers of both levels, where each level's run counts its
-own registers, so the top's port paths read some picoseconds less here. The
-flat check gives the following results.
+paths of each path group. Like the top's own run, it counts the top's port
+budgets from the mean clock arrival over the top's own registers. Its
+parasitics are the flow's extraction, not sign-off's, so its slacks differ
+from the two runs' by a few picoseconds. The flat check gives the following
+results.
 
 .. list-table::
    :header-rows: 1
@@ -277,88 +292,93 @@ flat check gives the following results.
      - Worst path
    * - func
      - setup SS
-     - +14.1
+     - +27.3
      - 0.0
      - 0
-     - ``u_clk_reset_sync.stage2_q$_DFF_PN0_`` to
-       ``u_cfg_crossing.access_wdata_q[20]$_SDFFE_PP0P_``
+     - ``g_engine[1].u_engine/u_decode.u_hdr_parser.words_q[11]$_SDFFE_PP0P_`` to
+       ``g_engine[1].u_engine/u_decode.u_hdr_parser.end_q[11]$_SDFFE_PP0P_``
    * - func
      - hold SS
-     - +10.2
+     - +30.0
      - 0.0
      - 0
-     - ``req3_tile[8]`` to ``g_port[3].u_port.entry_q[1][8]$_SDFFE_PP0P_``
+     - ``g_engine[4].u_engine/u_decode.g_lane[3].u_lane.u_cur_fifo.count_q[0]$_SDFF_PP0_`` to
+       ``g_engine[4].u_engine/u_decode.g_lane[2].u_lane.u_cur_fifo.g_entry[0].word_q[56]$_SDFF_PP0_``
    * - func
      - hold FF
-     - +10.5
+     - +12.1
      - 0.0
      - 0
-     - ``g_engine[0].u_engine/u_decode.g_lane[0].u_lane.s2_first_code_q[0]$_SDFF_PP0_`` to
-       ``g_engine[0].u_engine/u_decode.g_lane[0].u_lane.s2_first_code_q[1]$_SDFF_PP0_``
+     - ``g_engine[5].u_engine/u_decode.g_lane[2].u_lane.u_cur_fifo.g_entry[1].word_q[0]$_SDFF_PP0_`` to
+       ``g_engine[5].u_engine/u_decode.g_lane[2].u_lane.u_cur_fifo.g_entry[2].word_q[15]$_SDFF_PP0_``
    * - shift
      - setup SS
-     - +128.8
+     - +153.6
      - 0.0
      - 0
-     - ``g_engine[5].u_engine/scan_lockup_4`` to ``scan_out[34]``
+     - ``g_engine[5].u_engine/scan_lockup_4`` to
+       ``scan_out[34]``
    * - shift
      - hold SS
-     - +10.2
+     - +34.9
      - 0.0
      - 0
-     - ``req3_tile[8]`` to ``g_port[3].u_port.entry_q[1][8]$_SDFFE_PP0P_``
+     - ``g_engine[2].u_engine/u_mbist.fail_q[1]$_SDFFE_PP0P_`` to
+       ``g_engine[2].u_engine/u_mbist.fail_q[0]$_SDFFE_PP0P_``
    * - shift
      - hold FF
-     - +11.6
+     - +12.3
      - 0.0
      - 0
-     - ``g_engine[0].u_engine/u_lookup.this_select_q[4]$_SDFFE_PP0P_`` to
-       ``g_engine[0].u_engine/u_lookup.saved_offset_q[14]$_SDFFE_PP0P_``
+     - ``g_engine[0].u_engine/u_mbist.fail_q[1]$_SDFFE_PP0P_`` to
+       ``g_engine[0].u_engine/u_mbist.fail_q[0]$_SDFFE_PP0P_``
    * - capture
      - setup SS
-     - +16.3
+     - +27.3
      - 0.0
      - 0
-     - ``g_engine[0].u_engine/u_reorder.last_grant_q[0]$_SDFFE_PP0P_`` to
-       ``g_engine[0].u_engine/u_reorder.pending_q[0][6]$_SDFF_PP0_``
+     - ``g_engine[1].u_engine/u_decode.u_hdr_parser.words_q[11]$_SDFFE_PP0P_`` to
+       ``g_engine[1].u_engine/u_decode.u_hdr_parser.end_q[11]$_SDFFE_PP0P_``
    * - capture
      - hold SS
-     - +10.2
+     - +30.0
      - 0.0
      - 0
-     - ``req3_tile[8]`` to ``g_port[3].u_port.entry_q[1][8]$_SDFFE_PP0P_``
+     - ``g_engine[4].u_engine/u_decode.g_lane[3].u_lane.u_cur_fifo.count_q[0]$_SDFF_PP0_`` to
+       ``g_engine[4].u_engine/u_decode.g_lane[2].u_lane.u_cur_fifo.g_entry[0].word_q[56]$_SDFF_PP0_``
    * - capture
      - hold FF
-     - +10.5
+     - +12.1
      - 0.0
      - 0
-     - ``g_engine[0].u_engine/u_decode.g_lane[0].u_lane.s2_first_code_q[0]$_SDFF_PP0_`` to
-       ``g_engine[0].u_engine/u_decode.g_lane[0].u_lane.s2_first_code_q[1]$_SDFF_PP0_``
+     - ``g_engine[5].u_engine/u_decode.g_lane[2].u_lane.u_cur_fifo.g_entry[1].word_q[0]$_SDFF_PP0_`` to
+       ``g_engine[5].u_engine/u_decode.g_lane[2].u_lane.u_cur_fifo.g_entry[2].word_q[15]$_SDFF_PP0_``
    * - mbist
      - setup SS
-     - +14.1
+     - +27.3
      - 0.0
      - 0
-     - ``u_clk_reset_sync.stage2_q$_DFF_PN0_`` to
-       ``u_cfg_crossing.access_wdata_q[20]$_SDFFE_PP0P_``
+     - ``g_engine[1].u_engine/u_decode.u_hdr_parser.words_q[11]$_SDFFE_PP0P_`` to
+       ``g_engine[1].u_engine/u_decode.u_hdr_parser.end_q[11]$_SDFFE_PP0P_``
    * - mbist
      - hold SS
-     - +10.2
+     - +30.0
      - 0.0
      - 0
-     - ``req3_tile[8]`` to ``g_port[3].u_port.entry_q[1][8]$_SDFFE_PP0P_``
+     - ``g_engine[4].u_engine/u_decode.g_lane[3].u_lane.u_cur_fifo.count_q[0]$_SDFF_PP0_`` to
+       ``g_engine[4].u_engine/u_decode.g_lane[2].u_lane.u_cur_fifo.g_entry[0].word_q[56]$_SDFF_PP0_``
    * - mbist
      - hold FF
-     - +10.5
+     - +12.1
      - 0.0
      - 0
-     - ``g_engine[0].u_engine/u_decode.g_lane[0].u_lane.s2_first_code_q[0]$_SDFF_PP0_`` to
-       ``g_engine[0].u_engine/u_decode.g_lane[0].u_lane.s2_first_code_q[1]$_SDFF_PP0_``
+     - ``g_engine[5].u_engine/u_decode.g_lane[2].u_lane.u_cur_fifo.g_entry[1].word_q[0]$_SDFF_PP0_`` to
+       ``g_engine[5].u_engine/u_decode.g_lane[2].u_lane.u_cur_fifo.g_entry[2].word_q[15]$_SDFF_PP0_``
 
 2 Port budgets
 ==============
 
-The figures of this section come from run 007, the whole sign-off runs of both
+The figures of this section come from run 011, the whole sign-off runs of both
 levels.
 
 Each budget is the delay outside the block, counted from the mean clock arrival
@@ -382,50 +402,50 @@ and hold at FF, in func mode unless the row names shift.
      - func
      - 48, 4
      - 0.5, 0.5
-     - +49.4
-     - +24.9
+     - +43.5
+     - +19.5
    * - Return
      - func
      - 4, 524
      - 0.5, 0.5
-     - +22.8
-     - +26.5
+     - +23.5
+     - +30.6
    * - AXI read master
      - func
      - 137, 58
      - 0.4, 0.4
-     - +122.9
-     - +24.6
+     - +155.8
+     - +25.3
    * - AHB-Lite slave
      - func
      - 79, 34
      - 1.1, 1.1
-     - +667.8
-     - +14.2
+     - +836.0
+     - +22.5
    * - JTAG
      - func
      - 2, 1
      - 10, 5
-     - +4546.0
-     - +10153.2
+     - +4691.3
+     - +10110.5
    * - Scan
      - func
      - 44, 44
      - 0.2, 0.2
-     - +37.4
-     - +22.9
+     - +90.3
+     - +16.7
    * - Scan
      - shift
      - 44, 44
      - 4, 4
-     - +175.7
-     - +22.9
+     - +183.7
+     - +16.7
    * - Resets
      - shift
      - 2, 0
      - 4, none
-     - +4546.3
-     - +19.5
+     - +4819.5
+     - +31.8
 
 The engine's ports are registered on both sides of its boundary, and its own
 budgets leave 60% of the period outside it. Its run gives the following
@@ -446,50 +466,50 @@ across the boundary whole.
      - func
      - 1, 0
      - 0.6, none
-     - +245.8
-     - +29.6
+     - +224.4
+     - +32.1
    * - Dispatch and release
      - func
      - 59, 0
      - 0.6, none
-     - +181.0
-     - +28.3
+     - +152.1
+     - +28.8
    * - Fetch
      - func
      - 132, 32
      - 0.6, 0.6
-     - +91.2
-     - +28.7
+     - +123.8
+     - +27.0
    * - Return and slot state
      - func
      - 0, 138
      - none, 0.6
-     - +88.1
-     - +52.8
+     - +138.3
+     - +36.2
    * - Configuration
      - func
      - 44, 0
      - 0.6, none
-     - +179.5
-     - +23.7
+     - +177.1
+     - +27.9
    * - BIST
      - func
      - 1, 5
      - 0.6, 0.6
-     - +171.2
-     - +26.0
+     - +190.1
+     - +36.9
    * - Scan
      - func
      - 6, 6
      - 0.2, 0.2
-     - +77.7
-     - +24.6
+     - +127.9
+     - +26.7
    * - Scan
      - shift
      - 6, 6
      - 6, 4
-     - +777.7
-     - +24.6
+     - +827.9
+     - +26.7
 
 The registers on the far side of each port must be clocked at the mean arrival
 of the block's port registers, counted from the same edge at the block's clock
@@ -510,32 +530,32 @@ it at SS.
      - Port registers
    * - ``wdc_top``
      - clk
-     - 520.5
-     - 374.5
-     - 290.6
-     - 43.9
+     - 454.3
+     - 328.0
+     - 255.4
+     - 43.5
      - 1,028
    * - ``wdc_top``
      - hclk
-     - 516.9
-     - 358.1
-     - 267.9
-     - 1.6
+     - 471.1
+     - 329.5
+     - 248.8
+     - 1.2
      - 81
    * - ``wdc_top``
      - tck
-     - 170.8
-     - 126.2
-     - 100.2
-     - 6.6
+     - 173.4
+     - 128.2
+     - 101.8
+     - 6.8
      - 9
    * - ``wdc_engine``
      - clk
-     - 294.2
-     - 207.5
-     - 158.8
-     - 14.8
-     - 420
+     - 290.2
+     - 205.5
+     - 158.2
+     - 10.1
+     - 418
 
 The engine's arrival is counted from its own clock pin. The top's tree clocks
 its registers at the engines' internal latency (WDC Specification, section
@@ -544,7 +564,7 @@ its registers at the engines' internal latency (WDC Specification, section
 3 Power and IR drop
 ===================
 
-The figures of this section come from run 007, from sign-off's power analysis
+The figures of this section come from run 011, from sign-off's power analysis
 of the workload run (``+test=workload``, func mode, TT corner) and from its
 static IR analysis at that power. The workload keeps all six engines decoding at the
 sustained rate, 24.06 weights per cycle in the same run, which is full load.
@@ -564,22 +584,22 @@ The following table gives the power of each level.
      - Rest (mW)
      - Clock network (mW)
    * - ``wdc_engine``, one engine
-     - 38.41
-     - 25.84, four SRAMs
-     - 12.58
-     - 3.28
+     - 38.12
+     - 25.83, four SRAMs
+     - 12.29
+     - 3.27
    * - ``wdc_top``, whole block
-     - 252.37
-     - 230.49, six engines
-     - 21.89
-     - 5.94
+     - 250.45
+     - 228.73, six engines
+     - 21.72
+     - 6.04
 
 The engine's figure is that of engine 0 in the top's workload run, and the top
 counts each engine at that figure. The activity comes from a simulation
 without cell delays, so glitch power is left out.
 
 The engine's IR analysis feeds each rail at its 19 M6 supply pin shapes with
-ideal supplies. The top's feeds each rail at the 603 points of its 25 bumps'
+ideal supplies. The top's feeds each rail at the 612 points of its 25 bumps'
 pad footprints on M9, and draws each engine's whole current at the middle of
 its M6 supply pins. The drops of the two levels add. The following table gives
 the worst static drop of each rail as a share of the 0.7 V supply, all of
@@ -594,35 +614,34 @@ them estimates.
      - VSS (%)
      - Limit (%)
    * - ``wdc_engine``, full load
-     - 0.237
-     - 0.220
+     - 0.215
+     - 0.231
      - 0.3
    * - ``wdc_top``, full load
-     - 1.829
-     - 1.837
+     - 1.767
+     - 1.824
      - 2.1
    * - Sum of both levels, full load
-     - 2.066
-     - 2.057
+     - 1.981
+     - 2.055
      - 2.4
    * - Sum of both levels, 1.25 times full load
-     - 2.582
-     - 2.571
+     - 2.477
+     - 2.569
      - 3.0
 
 Drop scales with current, so the last row is the sum times 1.25. The engine's
-worst drop lies at the clock buffer ``clkbuf_1_1__f_clk`` (107.4, 58.3 um) and
-the top's at the feed point of engine 3 (115.1, 199.5 um).
+worst drop lies at the clock buffers ``clkbuf_0__08634_`` (VDD, 77.9, 77.8 um)
+and ``clkbuf_0_clk`` (VSS, 77.4, 65.6 um), and the top's at the feed point of
+engine 3 (114.3, 199.5 um).
 
 4 Scan
 ======
 
-The chain lengths come from run 007's chain-balance check (``make
-chain-balance``) on the final layouts. The shift simulations (``make
-netlist-checks``) last ran on the final netlists of run 006, before the
-layouts of run 007 were built. They have not been repeated on the final
-netlists of run 007, and their results below are those of run 006, whose
-chains have the same lengths.
+The chain lengths come from run 011's chain-balance check (``make
+chain-balance``) on the final layouts, and the shift results from its shift
+simulations (``make netlist-checks``) on the final netlists of both levels,
+both run by ``make signoff`` in the run of record.
 
 The block has 44 chains, numbered by their scan port (WDC Interface, section
 1.6), and every engine holds the same six. The following table gives each
@@ -753,8 +772,7 @@ middle.
 =============
 
 The results come from the BIST check of ``make netlist-checks`` on the final
-netlists of run 006, like the shift simulations of section 4. They have not
-been repeated on the final netlists of run 007.
+netlists of both levels in run 011, like the shift simulations of section 4.
 
 The simulation runs the top's netlist with its six engines' netlist and the
 SRAM models, in func mode with every port idle, and drives the TAP in the

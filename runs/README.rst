@@ -31,6 +31,11 @@ Run    Commit      Level        Stage       WNS (ps)   TNS (ps)    Hold (ps)   O
 009    a6ebaa3     wdc_engine   sign-off    +33.2      0           +10.5       0         0      6,394
 009    a6ebaa3     wdc_top      partial     +29.5      0           +6.0        0         n/a    n/a
 009    03a56f7     wdc_top      routed      -1.7       -1.7        +15.3       0         0      7,194
+010    e3d6de4     wdc_top      partial     +23.5      0           +10.7       0         n/a    n/a
+011    ffdf636     wdc_engine   sign-off    +33.2      0           +10.5       0         0      6,394
+011    ffdf636     wdc_top      sign-off    +23.5      0           +10.7       0         0      7,081
+011    857889e     wdc_engine   release     +33.2      0           +10.5       0         0      6,394
+011    857889e     wdc_top      release     +23.5      0           +10.7       0         0      7,081
 =====  ==========  ===========  ==========  =========  ==========  ==========  ========  =====  ===================
 
 Overflow and DRC are counted from global and detailed routing. Hold in the
@@ -41,9 +46,12 @@ figure (no fill, decap or tap). The sign-off rows count routing markers
 from the command's own router check and DRC from its deck. The first two rows of run 003 are the eight-engine
 placement that preceded the change to six engines.
 
-``signoff.csv`` holds the main figures of the last whole sign-off run of
-each level: the engine's of run 009, the top's of run 007. The top's row
-of run 009 comes from ``--only slack,clocks,electrical`` runs, not a whole
-run; it is marked partial in the table. Runs 008 and 009 are recorded in ``008_mutant_tests.rst`` and
-``009_closure_layout.rst``. The sign-off command writes it with ``--record`` and
-holds later runs to it in its check ``record``.
+``signoff.csv`` holds the main figures of the run of record, run 011, whose
+whole runs of both levels wrote it with ``--record``. The top's rows of runs
+009 and 010 come from ``--only slack,clocks,electrical`` runs, not whole
+runs; they are marked partial in the table. The release rows are
+``signoff run --release`` on the run of record's build, after its figures
+were committed. Runs 008 to 011 are recorded in ``008_mutant_tests.rst``,
+``009_closure_layout.rst``, ``010_top_closure.rst`` and
+``011_run_of_record.rst``. The sign-off command writes the file with
+``--record`` and holds later runs to it in its check ``record``.

@@ -10,49 +10,49 @@ times, four SRAM macros each) and `wdc_top`.
 
 ![Final top level: six engines in two rows of three around the spine](doc/img/wdc_top_final.png)
 
-The picture shows the last top layout (run 009, commit `03a56f7`), drawn by
-`flow/picture.tcl` (`make pictures`); `doc/img/wdc_engine_final.png` shows the
-engine. Measured results are in the results datasheet (`doc/results.rst`),
-integration rules in the integration notes (`doc/integration.rst`), and the
+The picture shows the final top layout (run 011, the run of record, commit
+`ffdf636`), drawn by `flow/picture.tcl` (`make pictures`);
+`doc/img/wdc_engine_final.png` shows the engine. Measured results are in the
+results datasheet (`doc/results.rst`), integration rules and the hand-off
+views in the integration notes (`doc/integration.rst`), and the
 implementation tools in `tools/README.rst`.
 
-**Status: not signed off.** The engine partition is signed off (`SIGNOFF
-PASS`, run 009) at its committed outline. The top has not had a whole
-sign-off run on its last layout: runs of the sign-off command's slack,
-clock and electrical checks on the layout before it passed slack and
-clocks, and found the scan-enable slew that the last layout mends, which
-reads -1.7 ps of setup in the flow's own timing. The own checks have not
-been run on the final netlists and layouts of run 009, and no run of
-record from a clean checkout has been made. The RTL is frozen at commit
-`16439e2`; a later RTL change needs a reason from a report, a review or a
-failing test, named in its commit message and in `runs/`.
+**Status: release 1.0, signed off.** Both levels are at `SIGNOFF PASS` at
+their committed outlines in the run of record (run 011): a fresh clone of
+commit `ffdf636` with an empty `build/`, `make -j2 signoff
+SIGNOFF_FLAGS=--record THREADS=8 CPUS=0-7 CHECK_CPUS=8-14`, 68 minutes,
+every own check passing. `signoff run --release` then gave `SIGNOFF PASS`
+on the engine and on the top (commit `857889e`, which adds the run's
+figures to `runs/signoff.csv`), and `make handoff` wrote both hand-off
+folders. The figures below come from those runs. The RTL is frozen at
+commit `16439e2`; a later RTL change needs a reason from a report, a review
+or a failing test, named in its commit message and in `runs/`.
 
 ## Targets and results
 
-Figures come from the run records in `runs/` (the run is named in each row),
-from the sign-off command's runs and from the testbench runs of `make test`.
-Run 009's engine figures come from the whole run on commit `a6ebaa3`
-(the engine's layout is unchanged since); its top figures from `--only`
-runs on that commit's top layout.
+Figures come from the run of record (run 011, `runs/011_run_of_record.rst`)
+unless a row names another source: the sign-off command's whole runs, the
+own checks that `make signoff` runs, and the testbench runs of `make test`.
 
 | Target | Limit | Measured | Source | State |
 |---|---|---|---|---|
-| Setup at SS, all four modes | >= 0 ps | engine +33.2 ps (sign-off); top +29.5 ps (slack check only) | run 009 | engine met, top open |
-| Hold at SS and FF | >= 0 ps | engine +10.5 ps (sign-off); top +6.0 ps (slack check only) | run 009 | engine met, top open |
-| Flat timing, both levels | >= 0 ps | +14.1 ps setup, +10.5 ps hold | run 007 layouts | not run on run 009 |
-| SLVT share per level | <= 25% | engine 2.54%, top 2.52% | run 009, `make slvt-share` | met |
+| Setup at SS, all four modes | >= 0 ps (closure aim about +20 ps) | engine +33.2 ps, top +23.5 ps | run 011 sign-off | met |
+| Hold at SS and FF, all four modes | >= 0 ps (closure aim about +10 ps) | engine +10.5 ps, top +10.7 ps (both at FF) | run 011 sign-off | met |
+| Flat timing, both levels, 8 sessions | >= 0 ps | setup +27.3 ps, hold +12.1 ps | run 011, `make flat-timing` | met |
+| SLVT share per level | <= 25% | engine 2.54%, top 3.61% | run 011, `make slvt-share` | met |
 | Request to `m_axi_arvalid` | <= 11 cycles | 10 cycles | bench `+test=latency` | met |
 | Sustained weights per cycle | >= 24 (six engines) | 24.06 | bench `+test=workload` | met |
-| Engine utilization, routed | 56% (own check: 55% to 56%) | 55.61% | run 009, `make utilization` | met |
-| Engine outline | <= 16,150 um2 | 158.33 x 100.71 um, 15,945 um2 | run 009 | met |
-| Top outline | <= 138,900 um2, about 2:1, channels <= 10 um | 534.82 x 256.77 um, 137,325 um2 (2.08:1), 9.9 um | run 009 | met |
-| Scan chains | 6 per engine, 8 top, within 10% | 1374 to 1375 and 1230 to 1231 flops | run 009, `make chain-balance` | met |
-| Scan shift, BIST, reset check on final netlists | pass | passed on run 007 netlists | `make netlist-checks` | not run on run 009 |
-| Port skew at port registers | <= 50 ps | engine 10.1 ps, top 26.9 ps | run 009 | engine met, top open |
-| Static IR drop per rail | <= 3% at 1.25x load | engine 0.231% (run 009) plus top VDD 1.829%, VSS 1.837% (run 007): 2.58% and 2.58% at 1.25x | runs 007, 009 | estimate, top not rerun |
-| Cells per level | engine 48,000, top 34,000 (sign-off allows 1.5 times) | engine 33,042, top 35,455 synthesized | run 009 | met |
-| Coverage | 90% lines and branches | 100% and 100% | `make test` | met |
-| Mutants | 26 of 30, 14 of 20 control | engine 28 and 18; top 30 and 19 | run 008 | met |
+| Engine utilization, routed | 56% (own check: 55% to 56%) | 55.61% | run 011, `make utilization` | met |
+| Engine outline | <= 16,150 um2 | 158.33 x 100.71 um, 15,945 um2 | run 011 | met |
+| Top outline | <= 138,900 um2, about 2:1, channels <= 10 um | 534.82 x 256.77 um, 137,325 um2 (2.08:1), 9.9 um | run 011 | met |
+| Scan chains | 6 per engine, 8 top, within 10% | 1374 to 1375 and 1230 to 1231 flops | run 011, `make chain-balance` | met |
+| Scan shift (44 chains), BIST (24 macros), reset check on final netlists | pass | pass | run 011, `make netlist-checks` | met |
+| Port skew at port registers | <= 50 ps | engine 10.1 ps, top 43.5 ps | run 011 sign-off | met |
+| Static IR drop per rail | <= 3% at 1.25x load | VDD 0.215% + 1.767% = 1.981%, 2.477% at 1.25x; VSS 0.231% + 1.824% = 2.055%, 2.569% at 1.25x | run 011 sign-off | met (estimate) |
+| Power, sustained workload at TT | estimate | engine 38.12 mW, top 250.45 mW with six engines | run 011 sign-off | estimate |
+| Cells per level | engine 48,000, top 34,000 (sign-off allows 1.5 times) | engine 33,042, top 35,503 synthesized | run 011 | met |
+| Coverage | 90% lines and branches | 100% and 100% | `make test`, run 011 | met |
+| Mutants | 26 of 30, 14 of 20 control | engine 28 and 18; top 30 and 19 | run 011 | met |
 
 The engine count follows the specification's rule (the total nearest 209,000
 cells): trial synthesis gave 32,419 cells per engine, so six engines total
@@ -67,8 +67,11 @@ scale them by 1.25.
 
 Checks not made: crosstalk is neither analysed nor repaired, since the
 layout tool's crosstalk buffers are off; `make parallel-runs` lists the
-128-bit buses' longest side-by-side runs (up to 104 um on M7 over the north
-engines, `ret1_data` and `ret3_data`, run 007 layout). The gate-level
+128-bit buses' longest side-by-side runs (up to 107.7 um on M7 over the
+north engines, `ret3_data` and `ret1_data`, on the final top layout of run
+011). The DRC deck runs on a sample of windows (281
+of the top's 1,404, 36 of the engine's 176). The top's port skew of 43.5 ps
+is 16.6 ps more than run 009's; its cause was not traced (run 010). The gate-level
 benches carry no timing. In shift mode the flat timing check under sta
 leaves the registers behind clock gates whose test enable is held at 1
 untimed, so its shift figures cover the ungated registers only. Five
@@ -102,7 +105,9 @@ on 8 threads.
 
 `make signoff` builds both levels from the checkout to GDS (`make
 engine-routed top-routed`), runs the sign-off command on each, the engine
-first, and then the project's own checks: `make netlist-checks` (scan shift
+first, and the project's own checks, which `make -j2 signoff CPUS=0-7
+CHECK_CPUS=8-14` runs beside the top's sign-off run (`SIGNOFF_FLAGS` passes
+`--record` or `--release` to the whole runs): `make netlist-checks` (scan shift
 through every chain, memory BIST of every macro and the four-state reset
 check, in simulation of the final netlists) and `make layout-checks` (flat
 timing across both levels in every mode at SS and FF, SLVT share, routed
