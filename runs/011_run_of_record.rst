@@ -124,7 +124,7 @@ Cell area (sign-off)            6,394 um2             7,081 um2
 Synthesized cells               33,042                35,503
 Power, workload at TT           38.12 mW              250.45 mW (estimate)
 Static drop VDD, VSS            0.215%, 0.231%        1.767%, 1.824%
-Mutants caught, all and control 28 of 30, 18 of 20    30 of 30, 19 of 20
+Mutants, all and control        28 of 30, 18 of 20    30 of 30, 19 of 20
 ==============================  ====================  ====================
 
 The two levels' static drops add to 1.981% (VDD) and 2.055% (VSS) at full
