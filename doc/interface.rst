@@ -411,14 +411,26 @@ Write-only registers read 0.
      - ID
      - RO
      - hclk
-     - 0x5744_4301
-     - Block identifier
+     - 0x5744_4302
+     - Block identifier. Bits 7:0 are the revision, 2
    * - 0x0004
      - STATUS
      - RO, W1C
      - clk
      - 0x003F_0001
      - Section 4.2
+   * - 0x0008
+     - ERRLOG
+     - RO, clear on read
+     - clk
+     - 0
+     - First error tile since the last read, section 4.6
+   * - 0x000C
+     - ERRCOUNT
+     - RO, clear on read
+     - clk
+     - 0
+     - Error tiles since the last read, section 4.6
    * - 0x0100 to 0x01FC
      - BASE[g]
      - RW
@@ -450,9 +462,14 @@ Write-only registers read 0.
      - 0
      - Code-table copy 1, ``w = (addr - 0x2080)/4``
 
-Writes to ID are ignored with OKAY. The values after reset are those read once
-the domain has left reset (``rst_n`` for the clk domain, ``hresetn`` for the
-hclk domain). The fine-index SRAM is not reset.
+Writes to ID, ERRLOG and ERRCOUNT are ignored with OKAY. A write to ERRLOG or
+ERRCOUNT passes the crossing like any clk-domain access and changes nothing.
+The values after reset are those read once the domain has left reset
+(``rst_n`` for the clk domain, ``hresetn`` for the hclk domain). The
+fine-index SRAM is not reset.
+
+Release 1.0 answers reads and writes of 0x0008 and 0x000C with ERROR, as
+addresses outside its map, and its ID reads 0x5744_4301.
 
 4.2 STATUS
 ----------
@@ -501,8 +518,15 @@ one cycle, the bit is set.
      - tile_error_seen
      - W1C
      - 0
-     - Set one clk cycle after the first beat of an error tile is
-       transferred at any return port
+     - Set one clk cycle after each beat of an error tile is transferred
+       at any return port, beat 0 included. A clear while an error tile is
+       returned is therefore undone by its next beat
+   * - 9
+     - axi_error_seen
+     - W1C
+     - 0
+     - Set one clk cycle after a read beat whose ``m_axi_rresp`` is not
+       OKAY is accepted, whatever its RID (section 4.6)
    * - 23:16
      - engine_idle
      - RO
@@ -514,6 +538,8 @@ one cycle, the bit is set.
      - RO
      - 0
      -
+
+In release 1.0 bit 9 is reserved, reads 0 and ignores writes.
 
 4.3 BASE and GLEN
 -----------------
@@ -566,6 +592,84 @@ Word       Bits        Field
 
 Both copies are 0 after ``rst_n``, so every coded tile is malformed until its
 table is loaded. Raw tiles need no table.
+
+4.6 ERRLOG and ERRCOUNT
+-----------------------
+
+ERRLOG holds the first error tile returned, and ERRCOUNT the number of error
+tiles returned, each since its own last read or since ``rst_n``. Both
+are in the clk domain and are read through the crossing like STATUS. Their
+fields are listed below. Unlisted bits read 0, and an ERRLOG whose valid bit
+is 0 reads 0.
+
+=========  =======  =====  ===================================================
+Register   Bits     Reset  Meaning
+=========  =======  =====  ===================================================
+ERRLOG     31       0      Valid, an error tile is logged
+ERRLOG     25:24    0      Cluster ``c`` of the logged tile
+ERRLOG     10:0     0      Tile number of the logged tile, the ``req<c>_tile``
+                           of the request that it answers
+ERRCOUNT   15:0     0      Error tiles returned since the last read,
+                           saturating at 0xFFFF
+=========  =======  =====  ===================================================
+
+An error tile is counted and logged from its first beat. In the rules below,
+edge T is the rising clk edge at which beat 0 of an error tile is transferred
+at its return port (``ret<c>_valid``, ``ret<c>_ready`` and ``ret<c>_err``
+high).
+
+- At edge T+1, ERRCOUNT adds one for every port that transferred beat 0 of an
+  error tile at edge T, so it adds 0 to 4. The count stops at 0xFFFF, and
+  error tiles beyond it are not counted.
+- At edge T+1, an ERRLOG whose valid bit is 0 takes the error tile of the
+  lowest cluster number among those ports and sets its valid bit. A valid
+  ERRLOG keeps its content, so later error tiles are counted but not logged.
+- STATUS bit 8 (``tile_error_seen``) is set at the same edge T+1.
+- Beats 1 to 63 of a tile, and tiles with ``ret<c>_err`` low, change neither
+  register.
+
+A read of ERRLOG or ERRCOUNT is executed at the rising clk edge S at which the
+clk side of the crossing takes it. The read returns the register's content
+before edge S. At edge S the register is cleared and takes only what is
+captured at S itself:
+
+- ERRCOUNT becomes the number of error tiles whose beat 0 was transferred at
+  edge S-1 (0 to 4).
+- ERRLOG becomes the lowest-cluster tile among them, with its valid bit set,
+  or 0 when there is none.
+
+An error tile whose beat 0 was transferred at edge S-2 or earlier is
+therefore in the value that the read returns, and one transferred at edge S-1
+or later is left for the next read. Each error tile is counted by exactly one
+read of ERRCOUNT unless the count saturates. A read of ERRLOG leaves ERRCOUNT
+unchanged, and a read of ERRCOUNT leaves ERRLOG unchanged. A read of STATUS
+and a write to either register change neither.
+
+Edge S cannot be seen at the ports. It lies after the address phase of the
+read and before the rising hclk edge at which ``hreadyout`` goes high to end
+the read. A testbench must accept every S in that window, and must still find
+that the ERRCOUNT values read add up to the error tiles returned.
+
+STATUS bit 9 (``axi_error_seen``) is set at the rising clk edge after an edge
+at which a read beat is accepted (``m_axi_rvalid`` and ``m_axi_rready`` high)
+with ``m_axi_rresp`` other than OKAY. Every accepted beat counts, including
+one whose RID names no engine and which is dropped. A W1C write clears the
+bit as for the other W1C bits of STATUS. A beat of an issued burst also
+makes its tile an error tile, which is counted when it is returned.
+
+The three fields follow these rules at reset and BIST:
+
+- ``rst_n`` clears ERRLOG, ERRCOUNT and ``axi_error_seen``.
+- ``hresetn`` alone and ``trst_n`` leave them, because they are in the clk
+  domain. A read that the clk side has executed before ``hresetn`` falls has
+  cleared its register even though its response is lost, and a read that the
+  clk side has not taken changes nothing.
+- A BIST run leaves them unchanged. Tiles returned in the drain before the run
+  are counted and logged as usual, and no tile is returned during the run.
+
+AHB accesses to ERRLOG and ERRCOUNT around each reset follow the rows for
+clk-domain registers in section 6.7. The outcome of events that meet on one
+of these registers is given in section 6.10. Release 1.0 has no error log.
 
 5 TAP
 =====
@@ -769,17 +873,63 @@ BIST starts only when the block is empty. A request presented during the drain
 or the run waits, with ``req<c>_ready`` low, and is accepted once the run has
 ended.
 
-During ``bist_busy``, STATUS, BASE, GLEN and TABLE accesses are served as
-usual. A FINE write may be lost and does not disturb BIST, since the fine index
-is loaded again after the run. ``rst_n`` during a run ends it, clears
-``bist_busy`` and leaves ``bist_done`` at 0.
+During ``bist_busy``, STATUS, ERRLOG, ERRCOUNT, BASE, GLEN and TABLE
+accesses are served as usual. A FINE write may be lost and does not disturb
+BIST, since the fine index is loaded again after the run. ``rst_n`` during a
+run ends it, clears ``bist_busy`` and leaves ``bist_done`` at 0.
 
 6.9 Error tiles
 ---------------
 
 An error tile (WDC Specification, section 2.6) takes its place in its
 cluster's order and its reorder slot like any other tile. It is returned as 64
-beats of zero with ``ret<c>_err`` high on every beat, and it sets
-``tile_error_seen``. A tile with a format error of its fetch length is not
-fetched. A tile with an AXI error response is fetched to its end before it is
-returned.
+beats of zero with ``ret<c>_err`` high on every beat. It sets
+``tile_error_seen``, is counted in ERRCOUNT and is logged in ERRLOG when the
+log is empty (section 4.6). A tile with a format error of its fetch length is
+not fetched. A tile with an AXI error response is fetched to its end before it
+is returned, and the response sets ``axi_error_seen``.
+
+6.10 Error log against reads and clears
+---------------------------------------
+
+Error tiles, reads and W1C writes can meet on ERRLOG, ERRCOUNT and STATUS bits
+8 and 9. The following table gives the outcome of each case, with the edges
+named as in section 4.6 (T the transfer of beat 0, S the edge at which a read
+or write is executed). Every case follows from the rules of section 4.6, and
+none has a free order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - Beat 0 of error tiles on several ports at edge T
+     - At T+1 ERRCOUNT adds all of them, saturating at 0xFFFF. An empty
+       ERRLOG takes the tile of the lowest cluster number, and a valid one is
+       unchanged. ``tile_error_seen`` is set
+   * - Read of ERRCOUNT at S, with beat 0 of error tiles at S-1
+     - The read returns the count without them. After S, ERRCOUNT holds their
+       number (1 to 4)
+   * - Read of ERRLOG at S, with beat 0 of error tiles at S-1
+     - The read returns the content before S, valid or 0. After S, ERRLOG
+       holds the tile of the lowest cluster number among them, valid, whether
+       or not the returned content was valid
+   * - Read of ERRLOG or ERRCOUNT at S, with no beat 0 of an error tile at
+       S-1
+     - The read returns the content before S, and the register is 0 after S
+   * - Error tiles while ERRCOUNT is 0xFFFF
+     - ERRCOUNT stays 0xFFFF and those tiles are not counted. A read returns
+       0xFFFF and clears it as above
+   * - W1C write of bit 8 at S, with any beat of an error tile transferred
+       at S-1
+     - ``tile_error_seen`` is 1 after S
+   * - W1C write of bit 9 at S, with an error beat accepted at S-2 and none
+       at S-1
+     - ``axi_error_seen`` is set at S-1, the write clears it at S, and it is 0
+       after S
+   * - W1C write of bit 9 at S, with an error beat accepted at S-1
+     - The set and the clear meet at S, and ``axi_error_seen`` is 1 after S
+   * - Reads of ERRLOG and ERRCOUNT issued back to back
+     - The crossing executes one access at a time, so they are executed at
+       different edges. Each read clears only its own register
