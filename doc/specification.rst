@@ -45,6 +45,12 @@ choice (about 234,000 cells with six engines). Six engines at four weights per c
 each are a configuration that the block's requirements allow, and the
 sign-off limits hold the block to 24 weights per cycle (section 14).
 
+Release 1.1 adds an error log to the top (section 3.3), which tells software
+which tile came back as an error tile first, how many did, and whether the
+memory system answered with an error. It is made as a functional ECO on the
+routed top of release 1.0 (section 14.2). The engine is unchanged, and its
+release 1.0 sign-off stands.
+
 2 Data format
 =============
 
@@ -177,7 +183,9 @@ Each of the following makes a tile an error tile:
 
 An error tile is returned as 64 beats of zero with ``ret<c>_err`` high on every
 beat, in its place in the cluster's order. A fetch that receives an error
-response runs to its end.
+response runs to its end. Every error tile is counted in ERRCOUNT, and the
+first one since the last read is logged in ERRLOG (WDC Interface, section
+4.6). Release 1.0 only sets ``tile_error_seen``.
 
 3 Units
 =======
@@ -228,7 +236,11 @@ The top contains the following units.
        for every access to a clk-domain register (section 6.3).
    * - Status
      - Forms ``table_busy``, ``engine_idle``, the BIST state and the error
-       flag for the STATUS register.
+       flags for the STATUS register.
+   * - Error log
+     - Counts the error tiles returned, logs the first one with its tile
+       number and cluster, and flags AXI error responses (section 3.3).
+       Release 1.0 has no error log.
    * - BIST control
      - Closes the request ports, waits until the block is empty, starts the
        engines' memory BIST and reopens the ports (section 12.3).
@@ -324,6 +336,37 @@ channel for every engine (run 002 of the run records).
 Fine-index writes arrive as 32-bit words and are gathered four at a time into
 one 128-bit SRAM word. The ordering rules of every shared resource are given in
 WDC Interface, section 6.
+
+3.3 Error log
+-------------
+
+The error log of release 1.1 is built in the top from registered state. Its
+registers and their timing are given in WDC Interface, sections 4.6 and 6.10.
+
+A returned beat does not carry its tile number, so the log keeps a table of
+6 x 4 entries of 11 bits, one for each engine and reorder slot. An entry is
+written with the tile number at dispatch, in the cycle in which the scheduler
+records the engine and slot in the cluster's order queue (``select_tile_q``,
+``select_engine_q`` and ``select_slot_q`` with ``order_push``). Each return
+path has a 24-to-1 read multiplexer on the table, addressed by the engine and
+slot at the head of its order queue. It is read one cycle after a tile's
+first beat has left the port. The head still names that tile then, because a
+slot is freed only after its last beat has arrived at the return path.
+
+The first beat is found from the return path's registered transfer
+(``fifo_pop_q``) and registered error flag (``error_seen_q``), with a beat
+counter per port that the registered transfer advances and whose value 0
+marks beat 0. The capture and the count therefore add no load to
+``ret<c>_ready`` or to any signal formed from it, since that input starts the
+top's worst path. The AXI flag is set one cycle after a read beat with an error
+response is accepted.
+
+ERRLOG, ERRCOUNT and STATUS bit 9 are loaded into a read register of their
+own when the crossing executes an access, with 0 for every other address. It
+is ORed into the read data after the read multiplexer of release 1.0, whose
+register (``rdata_q``) and coarse-index read multiplexer are left as they
+were. Every new flop is a plain flop on clk with the synchronous reset of its
+neighbours. The log adds no clock gate and no clock domain.
 
 4 Decode lane
 =============
@@ -498,8 +541,8 @@ table gives what a reset of one domain alone does.
    * - ``rst_n``
      - All clk logic of the top and the engines, which includes the request
        queues, scheduler, order queues, return paths, AXI master, coarse
-       index, code tables, STATUS, the crossing's clk side and BIST
-       control. Accepted tiles are lost. SRAM contents stay, and
+       index, code tables, STATUS, ERRLOG, ERRCOUNT, the crossing's clk side
+       and BIST control. Accepted tiles are lost. SRAM contents stay, and
        ``index_invalid`` is set.
      - ``req<c>_ready``, ``ret<c>_valid``, ``m_axi_arvalid`` and
        ``m_axi_rready`` are low. AHB accesses to clk-domain registers end with
@@ -510,9 +553,10 @@ table gives what a reset of one domain alone does.
      - The AHB slave and the crossing's hclk side. The clk side clears its
        crossing state through its synchronizer.
      - HREADYOUT is high, HRESP is OKAY and no transfer is taken.
-     - The clk domain runs on with all its state. A clk-domain write that the
-       clk side has already taken is completed whole, and one it has not taken
-       is dropped.
+     - The clk domain runs on with all its state, the error log included. A
+       clk-domain write that the clk side has already taken is completed
+       whole, and one it has not taken is dropped. A read of ERRLOG or
+       ERRCOUNT that the clk side has already taken has cleared its register.
    * - ``trst_n``
      - The TAP. The instruction becomes IDCODE and the MBIST_CTRL start bit
        becomes 0.
@@ -857,6 +901,9 @@ Engine   8,224          6       1,371        1,234 to 1,508
 Top      9,844          8       1,231        1,108 to 1,353
 =======  =============  ======  ===========  ===============
 
+In release 1.1 the error log's flops are spliced into the top's chains
+(section 14.2), which lengthens the top's chains by their number.
+
 A scan load takes about 1,371 shift cycles, 13.7 us at 100 MHz. In shift, clk
 and hclk run in phase at 100 MHz from the tester and ``test_mode`` bypasses
 the reset synchronizers. Launch-off-capture runs at 1.0 GHz with ``scan_en``
@@ -888,7 +935,9 @@ once. March C- makes 10 operations a word, 2,560 a macro, so a run takes about
    ``bist_busy`` falls and ``bist_done`` is set. The fail bits are then valid.
 
 A cluster that holds its return ready low delays the start until it takes its
-tiles. ``rst_n`` ends a run.
+tiles. ``rst_n`` ends a run. A run leaves ERRLOG, ERRCOUNT and the error bits
+of STATUS unchanged. Error tiles returned in the drain are counted and logged
+as usual, and no tile is returned while the engines test their macros.
 
 13 Timing
 =========
@@ -1003,3 +1052,104 @@ The RTL is frozen at commit ``16439e2``, the last RTL change of the first
 full pass. A later change to ``rtl/`` needs a reason from a report, a review
 or a failing test, which its commit message and the run record in ``runs/``
 name.
+
+Release 1.1 leaves ``rtl/`` and ``tb/`` as they are. Its RTL and testbench
+changes are patches in ``eco/``, which make applies to a copy under
+``build/``, so that release 1.0 stays buildable with ``make signoff``.
+
+14.2 Release 1.1 ECO
+--------------------
+
+The error log is added as a functional ECO on the routed top of release 1.0,
+which make rebuilds from the released scripts. The top keeps its outline, its
+pins and pin order, and the place of every released cell. The patched top is
+synthesized, and the ECO stage then works on the routed database as follows:
+
+1. The fan-in cones of the new registers and of the released registers whose
+   next state changes are copied into the database.
+2. The new cells are placed in free sites, with every released cell locked.
+3. The new flops get clock leaves of their own, at most 20 sinks within
+   30 um as in the tree stage, fed from the local tap and delayed to its
+   arrival. The released leaves keep their sinks.
+4. The new flops are spliced into the top chains nearest them, split over as
+   many chains as keep every chain within 10% of the mean, with a lockup latch
+   wherever a chain changes clock. The stage writes the chain order of the
+   spliced database, which the STIL description and the chain check read.
+5. Every path is timed in all four modes at SS and FF and repaired where it
+   fails, not only the paths through new cells.
+
+The ECO is signed off with its own configuration, ``signoff/wdc_top_eco.toml``,
+which includes the top's locked limits, holds the layout to the released one
+in a ``[frozen]`` table started from the release 1.0 database, and adds its
+own goals. The hand-off views, the STIL description and the project's own
+checks run on the ECO's layout.
+
+The ECO adds at most 3,500 cells, and the goal ``cells_added`` holds it to
+that limit. The limit is derived from the new logic in the mapping of the
+released top's synthesis, where a flop (DFFHQNx1, with an inverted output
+only) comes with one inverter and one load or reset gate. The top's synthesis
+report of the run of record's commit lists 9,918 flops with 8,709 INVx1 and
+7,401 AO32x1 cells, so each new flop counts three cells. A 24-to-1 multiplexer
+is counted as a tree of 23 two-input selections, one cell each. The following
+table gives the new logic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 14 34
+
+   * - Part
+     - Flops
+     - Cells
+     - Count
+   * - Tile-number table, 6 x 4 entries of 11 bits
+     - 264
+     - 816
+     - 3 x 264, and 24 entry enables
+   * - Read multiplexers, 24 to 1, 11 bits, four ports
+     - 0
+     - 1,012
+     - 4 x 11 x 23
+   * - First-beat state, a 6-bit beat counter per port
+     - 24
+     - 120
+     - 3 x 24, and 12 a port for the increment and the beat-0 test
+   * - ERRLOG (valid, cluster, tile number)
+     - 14
+     - 82
+     - 3 x 14, and 40 for the lowest-cluster choice and the 4-to-1 tile
+       select
+   * - ERRCOUNT
+     - 16
+     - 104
+     - 3 x 16, and 56 for the sum of up to four and the saturating add
+   * - ``axi_error_seen`` and the registered error beat
+     - 2
+     - 8
+     - 3 x 2, and 2
+   * - Read register, and the OR into the read data
+     - 32
+     - 134
+     - 3 x 32, 32 OR gates and 6 for the address decode
+   * - New logic
+     - 352
+     - 2,276
+     -
+
+Placement, the clock leaves and repair then add cells as follows:
+
+1. Clock leaves. The 352 flops need at least 18 leaves of 20 sinks, and they
+   stand in six places (the table beside the scheduler, a beat counter at
+   each return path, and the log, the count and the read register beside the
+   register block). 30 leaves with a buffer and up to three delay cells each
+   take 120 cells.
+2. Lockup latches. Two for each of the 8 top chains take 16 cells.
+3. Buffers, inverters and hold cells. The released top grew from 35,503
+   synthesized cells to 47,419 routed cells in run 011, by 33.6%, which adds
+   765 cells to the new logic.
+4. The sum is 3,177 cells. A margin of 10% for the repair of released paths
+   that the new loads slow gives 3,495, rounded up to 3,500.
+
+The budget counts cells with a logic or clock function. Fill and decap cells
+that the ECO takes out and puts back are not part of it. A copy of the cone of
+the released read register, whose 64-to-1 coarse-index read of 41 bits alone
+counts about 2,600 cells, would exceed the limit.
