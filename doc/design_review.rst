@@ -12,9 +12,11 @@ WDC Design Review
 The plan of the block was reviewed before any design work by working concrete
 cases through it. Findings R1 to R15 come from that review, and S1 to S6 from a
 second reading of the plan. A1 was found by reasoning from the cell counts of
-the first synthesis, which changed the engine count. Every case held for the
-design as it then stood. The table below gives each failing case, its
-severity, the fix or the reason for none, and the test or run that covers it.
+the first synthesis, which changed the engine count. E1 to E5 come from the
+same kind of review of the plan of release 1.1, the error log made as an ECO
+on the released top, before its design work. Every case held for the design
+as it then stood. The table below gives each failing case, its severity, the
+fix or the reason for none, and the test or run that covers it.
 
 Testbench runs are named by their plusargs (``+test=NAME``). ``make test``
 runs every one of them on the RTL, and ``make signoff`` runs them again on
@@ -23,6 +25,14 @@ otherwise, the sign-off checks and the project's own checks that it names run
 in ``make signoff``, and its figures come from run 007 of the run records. A
 row says so where a covering item runs in neither ``make test`` nor ``make
 signoff``.
+
+Rows E1 to E5 name the items of release 1.1. The testbench runs
+``+test=errlog_*`` come from the release 1.1 testbench patch, which make
+applies to a copy of the testbench, and ``make test`` runs them. The ECO is
+made by ``make eco-routed``, signed off under the configuration
+``wdc_top_eco`` by ``make signoff-wdc_top_eco``, and checked on its layout by
+the project's own checks in ``make eco-checks``. Their figures come from run
+013 of the run records, the run of record of release 1.1.
 
 .. list-table::
    :header-rows: 1
@@ -269,3 +279,70 @@ signoff``.
        which also holds the two rows of three and the mirrored north row, runs
        only with ``make top-placed``, outside ``make test`` and ``make
        signoff``
+   * - E1
+     - With ERRLOG's valid bit W1C and ERRCOUNT cleared by a write, a handler
+       reads both, and its clearing writes reach the clk domain 10 to 40
+       cycles later through the crossing. An error tile returned in between
+       is counted but not logged, since the log is still valid, and is then
+       cleared from both, so it appears nowhere. One that lands on the
+       clearing edge is kept by set-wins and counted twice.
+     - Serious
+     - Both registers clear on read, at the clk edge at which the crossing
+       executes the read, and a capture or count at that edge becomes the new
+       content. The outcome of every meeting of a capture, a read and a clear
+       is stated in WDC Interface, sections 4.6 and 6.10.
+     - test=errlog_*, with an error tile in every cycle from 4 before to 4
+       after the sampled read of each register, at several phases, and the
+       counts read summed against the error tiles returned. Any sample cycle
+       between the access and its response is accepted
+   * - E2
+     - Logging at the transfer of beat 0 puts about a dozen enables on
+       ``ret<c>_ready``, which arrives 0.5 ns into the cycle and starts the
+       top's worst path (+23.5 ps of setup at SS in run 011), while new cells
+       can only go into free sites.
+     - Serious
+     - The tile is logged and counted one cycle later from registered state:
+       the return path's registered transfer and error flag, a beat counter
+       per port, and the order-queue head, which still names the tile because
+       a slot is freed only after its last beat has arrived.
+     - The timing of ``make signoff-wdc_top_eco`` in every mode at SS and FF,
+       with the slack of the ``ret<c>_ready`` paths before and after in run
+       013. test=errlog_*, the capture one cycle after beat 0 on every port
+   * - E3
+     - About 300 new flops tied to the nearest released clock leaves multiply
+       their load by four to five, break the clock slew limit, and delay the
+       released flops on those leaves. That costs hold on untouched paths,
+       where the released top has +10.7 ps at FF (run 011).
+     - Serious
+     - The new flops get clock leaves of their own, fed from the local tap and
+       delayed to the local arrival, and the released leaves keep their
+       sinks. Every path is timed and repaired in all modes at SS and FF, not
+       only the touched nets.
+     - The electrical, slack and clocks checks of ``make
+       signoff-wdc_top_eco``, and its ``[frozen]`` clock-tree check, whose
+       except list of the new leaves carries its reason (run 013)
+   * - E4
+     - Putting the new fields into the released read multiplexer makes
+       ``rdata_q`` a changed register. The ECO then copies its cone, which
+       reaches the 64-to-1 coarse-index read.
+     - Minor
+     - The new fields have a read register of their own, ORed into the read
+       data after the released multiplexer.
+     - The ``[frozen]`` figures of ``make signoff-wdc_top_eco``, with
+       ``cells_added`` held to the 3,500 cells of WDC Weight Decompressor
+       Specification, section 14.2. Its equiv and rtl checks, which prove the
+       ECO netlist equal to the patched RTL (run 013)
+   * - E5
+     - The STIL description and the chain-balance check read the stitch
+       stage's order file, so the STIL fails to trace the spliced chains and
+       the balance check passes the release 1.0 lengths. An odd number of new
+       flops, which have an inverted output only, flips a chain's inversion.
+       The 264-flop table on one chain would make it 1,495 flops long against
+       a limit near 1,395.
+     - Minor
+     - The ECO stage writes its own order file from the spliced database, the
+       table is split over several chains, and the hand-off views, the STIL
+       description and the project's own checks run on the ECO's layout.
+     - ``make eco-checks`` on the layout of ``make eco-routed``: chain
+       balance, scan shift through all 44 chains, and the STIL description's
+       own fault target (run 013)
