@@ -892,19 +892,23 @@ the TAP are not on chains, and no chain ends on the first stage of a
 synchronizer.
 
 The chain lengths follow from the flops that the scan swap places on chains,
-as given below.
+as given below. The counts are those of the routed netlists of run 011, in
+which every cell whose type starts with DFF, SDF or ASYNC was counted. Every
+flop of the engine is a scan flop (SDFHx1) on a chain. The top also has the
+flops of the TAP and the reset synchronizers, which are off the chains.
 
 =======  =============  ======  ===========  ===============
 Level    Chained flops  Chains  Mean length  Allowed range
 =======  =============  ======  ===========  ===============
-Engine   8,224          6       1,371        1,234 to 1,508
+Engine   8,246          6       1,374        1,237 to 1,511
 Top      9,844          8       1,231        1,108 to 1,353
 =======  =============  ======  ===========  ===============
 
 In release 1.1 the error log's flops are spliced into the top's chains
 (section 14.2), which lengthens the top's chains by their number.
 
-A scan load takes about 1,371 shift cycles, 13.7 us at 100 MHz. In shift, clk
+A scan load takes 1,375 shift cycles, the longest chain, or 13.8 us at
+100 MHz. In shift, clk
 and hclk run in phase at 100 MHz from the tester and ``test_mode`` bypasses
 the reset synchronizers. Launch-off-capture runs at 1.0 GHz with ``scan_en``
 low.
