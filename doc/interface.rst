@@ -586,7 +586,8 @@ Word       Bits        Field
 0 to 10    11:0        ``limit[L]``, with ``L`` = word + 1
 0 to 10    22:16       ``first_index[L]``, with ``L`` = word + 1
 11         10:0        Escape code, left-justified in 11 bits
-11         19:16       ``esc_len``, 1 to 11
+11         19:16       ``esc_len``, 1 to 11. 0 and 12 to 15 turn the escape
+                       off (WDC Specification, section 2.3)
 16 to 31   8j+7:8j     ``symbol[4(word - 16) + j]``, ``j`` = 0 to 3
 =========  ==========  ===================================================
 

@@ -126,6 +126,16 @@ One coded symbol is decoded as follows:
    taken modulo 128, the window advances by ``L`` bits and the weight is
    ``symbol[index]``. An index over 63 is malformed.
 
+The encoder writes ``esc_len`` 1 to 11. The field has 4 bits, and a copy whose
+``esc_len`` is 0 or 12 to 15 has no escape. Step 3 then never applies, and no
+literal is read. Every symbol is decoded by steps 2 and 4, so such a copy
+decodes a code of at most 64 values, and a window at or above ``limit[11]`` or
+an index over 63 is malformed as before. Note that an ``esc_len`` of 0 is not
+an escape of no bits that every window matches. A tile coded with escapes and
+decoded with a copy without escape is not found as malformed in general. Each
+escape code is then decoded as a code of its length, which gives a table value
+or an index over 63, and its literal is decoded as further codes.
+
 A substream holds exactly 256 symbols. Bits between the end of its 256th
 symbol and ``len_k`` are ignored. A substream whose symbols end past ``len_k``
 is malformed.
