@@ -246,7 +246,7 @@ ci-flow: engine-placed equiv-wdc_engine check-floorplan-fault
 
 # Both levels to GDS and their hand-off views, the engine first
 engine-routed: $(LAYOUT_DIR_wdc_engine)/final.gds handoff-wdc_engine
-top-routed: $(LAYOUT_DIR_wdc_top)/final.gds handoff-wdc_top $(TOP_LATE)/power_sources.toml
+top-routed: engine-routed $(LAYOUT_DIR_wdc_top)/final.gds handoff-wdc_top $(TOP_LATE)/power_sources.toml
 
 .PHONY: pictures engine-views engine-placed top-placed ci-flow check-floorplan-fault early-inputs engine-routed top-routed \
         handoff-wdc_engine handoff-wdc_top timing-routed-wdc_engine timing-routed-wdc_top
