@@ -165,6 +165,110 @@ parallel-runs:
 	  --engine-lef $(CHECK_ENGINE_DIR)/handoff/wdc_engine.lef --report $(CHECKS_DIR)/parallel_runs.rpt
 
 # ============================================================
+# Crosstalk bound
+# ============================================================
+# Each mode is timed with the extracted coupling capacitors doubled for
+# setup at SS and removed for hold at FF, and as extracted at both corners
+# beside them. One sta session a level, mode, corner and factor. The top
+# reads the engine's hand-off timing views. Each level's netlist, SPEF and
+# SDC can be pointed at another layout, such as an ECO's.
+CROSSTALK_DIR                ?= $(CHECKS_DIR)/crosstalk
+CROSSTALK_JOBS               ?= 3
+CROSSTALK_SETUP_COUPLING     ?= 2.0
+CROSSTALK_HOLD_COUPLING      ?= 0.0
+CROSSTALK_ENGINE_VIEWS       ?= $(CHECK_ENGINE_DIR)/handoff
+CROSSTALK_NETLIST_wdc_engine ?= $(CHECK_ENGINE_DIR)/final.v
+CROSSTALK_SPEF_wdc_engine    ?= $(CHECK_ENGINE_DIR)/final.spef
+CROSSTALK_SDC_wdc_engine     ?= constraints/wdc_engine.sdc
+CROSSTALK_NETLIST_wdc_top    ?= $(CHECK_TOP_DIR)/final.v
+CROSSTALK_SPEF_wdc_top       ?= $(CHECK_TOP_DIR)/final.spef
+CROSSTALK_SDC_wdc_top        ?= constraints/wdc_top.sdc
+CROSSTALK_SESSIONS           ?= $(foreach mode,$(CHECK_MODES),$(mode)_SS_x$(CROSSTALK_SETUP_COUPLING) $(mode)_SS_x1.0 \
+                                  $(mode)_FF_x$(CROSSTALK_HOLD_COUPLING) $(mode)_FF_x1.0)
+
+# One session, named LEVEL/MODE_CORNER_xFACTOR. Its report's first line
+# holds its result, or the reason that it gave none.
+$(CROSSTALK_DIR)/%.rpt: FORCE
+	@mkdir -p $(@D) && rm -f $@
+	@session="$(*D) $(subst _, ,$(*F))"; \
+	PLATFORM_DIR=$(PLATFORM_DIR) ENGINE_VIEWS=$(CROSSTALK_ENGINE_VIEWS) DESIGN=$(*D) \
+	  SIGNOFF_MODE=$(word 1,$(subst _, ,$(*F))) CORNER=$(word 2,$(subst _, ,$(*F))) \
+	  COUPLING=$(patsubst x%,%,$(word 3,$(subst _, ,$(*F)))) NETLIST=$(CROSSTALK_NETLIST_$(*D)) \
+	  SPEF=$(CROSSTALK_SPEF_$(*D)) SDC=$(CROSSTALK_SDC_$(*D)) REPORT=$@ \
+	  $(PIN_CPUS) sta -no_init -no_splash -exit scripts/crosstalk.tcl > $(@:.rpt=.log) 2>&1; \
+	status=$$?; \
+	line=$$(head -1 $@ 2>/dev/null); \
+	case "$$status:$$line" in \
+	  "0:crosstalk $$session: PASS "*|"1:crosstalk $$session: FAIL "*) ;; \
+	  *) echo "crosstalk $$session: FAIL exit $$status, $$(grep -m1 '^Error' $(@:.rpt=.log))" > $@ ;; \
+	esac; \
+	head -1 $@
+
+# A level's report: the worst slack of each session by mode, the nets of
+# every failing path, and the verdict. A session without a result fails.
+crosstalk-%: $(addprefix $(CROSSTALK_DIR)/%/,$(addsuffix .rpt,$(CROSSTALK_SESSIONS)))
+	@report=$(CROSSTALK_DIR)/$*.rpt; \
+	sessions=$$(for session in $(CROSSTALK_SESSIONS); do head -1 $(CROSSTALK_DIR)/$*/$$session.rpt; done); \
+	failed=$$(echo "$$sessions" | grep -c ': FAIL'); \
+	{ echo "crosstalk $*: worst slack in ps, coupling x$(CROSSTALK_SETUP_COUPLING) for setup at SS and x$(CROSSTALK_HOLD_COUPLING) for hold at FF"; \
+	  echo ""; \
+	  echo "$$sessions" | awk '{ column = ($$4 == "SS" ? "setup " : "hold ") $$4 " " $$5; sub(":", "", column); \
+	      if (!(column in seen)) { seen[column]; columns[++count] = column } \
+	      if (!($$3 in modes)) { modes[$$3]; order[++rows] = $$3 } \
+	      value[$$3, column] = ($$8 == "WNS" ? $$9 : "none") } \
+	    END { printf "%-8s", "mode"; for (c = 1; c <= count; c++) printf "  %-14s", columns[c]; print ""; \
+	      for (r = 1; r <= rows; r++) { printf "%-8s", order[r]; \
+	        for (c = 1; c <= count; c++) printf "  %-14s", value[order[r], columns[c]]; print "" } }'; \
+	  echo ""; \
+	  cat $(addprefix $(CROSSTALK_DIR)/$*/,$(addsuffix .rpt,$(CROSSTALK_SESSIONS))) | grep -m1 '^Capacitance'; \
+	  echo "Session time    $$(cat $(addprefix $(CROSSTALK_DIR)/$*/,$(addsuffix .log,$(CROSSTALK_SESSIONS))) \
+	    | awk '/^crosstalk .*: [0-9]+ s$$/ { sum += $$(NF - 1) } END { print sum + 0 }') s in $(words $(CROSSTALK_SESSIONS)) sessions"; \
+	  echo ""; \
+	  echo "$$sessions"; \
+	  for session in $(CROSSTALK_SESSIONS); do \
+	    if grep -q '^net ' $(CROSSTALK_DIR)/$*/$$session.rpt; then \
+	      echo ""; echo "Nets of the failing paths, $$session"; grep '^net ' $(CROSSTALK_DIR)/$*/$$session.rpt; \
+	    fi; \
+	  done; \
+	  echo ""; \
+	  if [ $$failed -eq 0 ]; then verdict=PASS; else verdict=FAIL; fi; \
+	  echo "crosstalk $*: $$verdict, $$failed of $(words $(CROSSTALK_SESSIONS)) sessions fail"; \
+	} > $$report; \
+	cat $$report; \
+	[ $$verdict = PASS ]
+
+crosstalk:
+	failed=""; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -j$(CROSSTALK_JOBS) crosstalk-wdc_engine || failed="$$failed wdc_engine"; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -j$(CROSSTALK_JOBS) crosstalk-wdc_top    || failed="$$failed wdc_top"; \
+	if [ -n "$$failed" ]; then echo "crosstalk: FAIL:$$failed"; false; else echo "crosstalk: PASS"; fi
+
+# The check must fail on an engine SPEF whose coupling capacitors are
+# twenty times too large, on one without coupling capacitors, and on one
+# with a *CAP line that cannot be read. Each case runs one session.
+CROSSTALK_FAULT = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory crosstalk-wdc_engine \
+  CROSSTALK_SESSIONS=func_SS_x$(CROSSTALK_SETUP_COUPLING)
+
+crosstalk-fault:
+	mkdir -p $(CHECK_FAULT_DIR)
+	awk -v scale=20 '/^\*CAP/ { capacitances = 1; print; next } /^\*/ { capacitances = 0 } \
+	  capacitances && NF == 4 { $$NF = $$NF * scale } { print }' \
+	  $(CROSSTALK_SPEF_wdc_engine) > $(CHECK_FAULT_DIR)/engine_coupling_x20.spef
+	! $(CROSSTALK_FAULT) CROSSTALK_DIR=$(CHECK_FAULT_DIR)/crosstalk_scaled CROSSTALK_SPEF_wdc_engine=$(CHECK_FAULT_DIR)/engine_coupling_x20.spef
+	grep -q '^crosstalk wdc_engine func SS x$(CROSSTALK_SETUP_COUPLING): FAIL setup WNS -' $(CHECK_FAULT_DIR)/crosstalk_scaled/wdc_engine.rpt
+	grep -q '^net ' $(CHECK_FAULT_DIR)/crosstalk_scaled/wdc_engine.rpt
+	awk '/^\*CAP/ { capacitances = 1; print; next } /^\*/ { capacitances = 0 } !(capacitances && NF == 4)' \
+	  $(CROSSTALK_SPEF_wdc_engine) > $(CHECK_FAULT_DIR)/engine_no_coupling.spef
+	! $(CROSSTALK_FAULT) CROSSTALK_DIR=$(CHECK_FAULT_DIR)/crosstalk_uncoupled CROSSTALK_SPEF_wdc_engine=$(CHECK_FAULT_DIR)/engine_no_coupling.spef
+	grep -q 'FAIL exit 1, Error.*has no coupling capacitors' $(CHECK_FAULT_DIR)/crosstalk_uncoupled/wdc_engine.rpt
+	awk '/^\*CAP/ { capacitances = 1; print; next } /^\*/ { capacitances = 0 } \
+	  capacitances && NF == 4 && !garbled { $$0 = $$0 " unreadable"; garbled = 1 } { print }' \
+	  $(CROSSTALK_SPEF_wdc_engine) > $(CHECK_FAULT_DIR)/engine_garbled.spef
+	! $(CROSSTALK_FAULT) CROSSTALK_DIR=$(CHECK_FAULT_DIR)/crosstalk_garbled CROSSTALK_SPEF_wdc_engine=$(CHECK_FAULT_DIR)/engine_garbled.spef
+	grep -q 'FAIL exit 1, Error.*line not understood' $(CHECK_FAULT_DIR)/crosstalk_garbled/wdc_engine.rpt
+	echo "crosstalk fault: scaled, missing and unreadable coupling capacitors fail as expected" | tee $(CHECKS_DIR)/crosstalk_fault.rpt
+
+# ============================================================
 # All four
 # ============================================================
 # Every check runs, and the target fails if any of them failed
@@ -179,4 +283,4 @@ layout-checks:
 layout-checks-fault: chain-balance-fault slvt-share-fault utilization-fault flat-timing-fault
 
 .PHONY: flat-timing flat-timing-fault slvt-share slvt-share-fault utilization utilization-fault \
-        chain-balance chain-balance-fault parallel-runs layout-checks layout-checks-fault
+        chain-balance chain-balance-fault parallel-runs crosstalk crosstalk-fault layout-checks layout-checks-fault
