@@ -265,37 +265,6 @@ if {$design eq "wdc_top"} {
     # widest gap where that is over half the span limit, else in halves:
     # cut in halves alone, groups took in a few far registers, and their
     # clock slew reached 65 ps at TT, over the limit of 60 (run 010).
-    proc split_sinks {sinks size span} {
-        set points [lmap sink $sinks {location $sink}]
-        lassign [extent $points] width height
-        if {[llength $sinks] <= $size && max($width, $height) <= $span} {
-            return [list $sinks]
-        }
-        set keyed {}
-        foreach sink $sinks point $points {
-            lappend keyed [list [lindex $point [expr {$width >= $height ? 0 : 1}]] $sink]
-        }
-        set keyed [lsort -integer -index 0 $keyed]
-        set cut [expr {[llength $keyed] / 2}]
-        set widest 0
-        for {set index 1} {$index < [llength $keyed]} {incr index} {
-            set gap [expr {[lindex $keyed $index 0] - [lindex $keyed [expr {$index - 1}] 0]}]
-            if {$gap > $widest} {
-                set widest $gap
-                set at $index
-            }
-        }
-        if {$widest > $span / 2} {
-            set cut $at
-        }
-        set sorted {}
-        foreach pair $keyed {
-            lappend sorted [lindex $pair 1]
-        }
-        return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $size $span] \
-                       [split_sinks [lrange $sorted $cut end] $size $span]]
-    }
-
     set number 0
     foreach {iterm index} $gates {
         set gate  [$iterm getInst]

@@ -34,11 +34,6 @@ unset_dont_use [get_lib_cells $hold_cells]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set block [ord::get_db_block]
-lassign [split $signal_layers -] bottom_layer top_layer
-
-proc extract {} {
-    extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
-}
 
 # Clock pins of the standard-cell registers of one clock
 proc register_clock_pins {clock} {
@@ -50,40 +45,6 @@ proc register_clock_pins {clock} {
         }
     }
     return $pins
-}
-
-# Connections of every signal net, to find the nets that an edit touched
-proc net_connections {} {
-    set connections [dict create]
-    foreach net [$::block getNets] {
-        if {[$net isSpecial]} continue
-        set pins {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
-        }
-        dict set connections [$net getName] [lsort $pins]
-    }
-    return $connections
-}
-
-# Routes again the nets whose connections differ from those given
-proc route_changes {before} {
-    set after [net_connections]
-    set changed 0
-    dict for {name pins} $after {
-        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-        set net [$::block findNet $name]
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        incr changed
-    }
-    puts "eco: $changed nets routed again"
-    global_route -end_incremental
-    detailed_route -output_drc $::results/eco_drc.rpt \
-        -bottom_routing_layer $::bottom_layer -top_routing_layer $::top_layer -verbose 1
 }
 
 extract

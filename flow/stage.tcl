@@ -184,3 +184,81 @@ proc view_latency {view_file} {
     regexp {time_unit : "1(p|n)s"} $text -> unit
     return [expr {[tcl::mathop::+ {*}$latency] / 2.0 * ($unit eq "n" ? 1000.0 : 1.0)}]
 }
+
+# ------------------------------------------------------------
+# Groups of sinks
+# ------------------------------------------------------------
+# Sinks cut into groups of at most size sinks within span, along the
+# longer side, at the widest gap where that is over half the span
+proc split_sinks {sinks size span} {
+    set points [lmap sink $sinks {location $sink}]
+    lassign [extent $points] width height
+    if {[llength $sinks] <= $size && max($width, $height) <= $span} {
+        return [list $sinks]
+    }
+    set keyed {}
+    foreach sink $sinks point $points {
+        lappend keyed [list [lindex $point [expr {$width >= $height ? 0 : 1}]] $sink]
+    }
+    set keyed [lsort -integer -index 0 $keyed]
+    set cut [expr {[llength $keyed] / 2}]
+    set widest 0
+    for {set index 1} {$index < [llength $keyed]} {incr index} {
+        set gap [expr {[lindex $keyed $index 0] - [lindex $keyed [expr {$index - 1}] 0]}]
+        if {$gap > $widest} {
+            set widest $gap
+            set at $index
+        }
+    }
+    if {$widest > $span / 2} {
+        set cut $at
+    }
+    set sorted {}
+    foreach pair $keyed {
+        lappend sorted [lindex $pair 1]
+    }
+    return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $size $span] \
+                   [split_sinks [lrange $sorted $cut end] $size $span]]
+}
+
+# ------------------------------------------------------------
+# Connections and routing
+# ------------------------------------------------------------
+proc net_connections {} {
+    set connections [dict create]
+    foreach net [$::block getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]"
+        }
+        dict set connections [$net getName] [lsort $pins]
+    }
+    return $connections
+}
+
+# Routes again every net whose connections differ from those given, and
+# returns their count
+proc route_changes {before} {
+    set after [net_connections]
+    set changed 0
+    dict for {name pins} $after {
+        if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
+        set wire [[$::block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr changed
+    }
+    puts "eco: $changed nets routed again"
+    lassign [split $::signal_layers -] bottom_layer top_layer
+    global_route -end_incremental
+    detailed_route -output_drc $::results/eco_drc.rpt \
+        -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+    return $changed
+}
+
+proc extract {} {
+    extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
+}
