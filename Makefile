@@ -33,6 +33,7 @@ include scripts/checks.mk
 include model/model.mk
 -include model/murphi/murphi.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 LEVELS = wdc_engine wdc_top
 

@@ -1,0 +1,143 @@
+# ============================================================
+# eco.mk  Release 1.1, the error log as a functional ECO
+# ============================================================
+
+# The committed rtl/ and tb/ stay those of release 1.0. The ECO's RTL and
+# bench are patches that apply to a copy, and the ECO's layout starts
+# from the routed 1.0 top, which these rules rebuild when it is missing.
+ECO_SOURCE_DIR = $(BUILD_DIR)/eco
+ECO_LAYOUT     = $(BUILD_DIR)/wdc_top/eco_layout
+ECO_SYNTH_DIR  = $(BUILD_DIR)/wdc_top_eco
+ECO_HANDOFF    = $(ECO_LAYOUT)/handoff
+ECO_PATCHES    = eco/rtl.patch eco/tb.patch
+ECO_TB_FILES   = $(wildcard tb/*.sv tb/*.rst tb/models/*.v tb/gate/*.sv)
+
+# Files of the patched top, as its design description lists them
+ECO_TOP_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/wdc_top_eco.json"))["files"]))')
+
+# ------------------------------------------------------------
+# Patched sources
+# ------------------------------------------------------------
+$(ECO_SOURCE_DIR)/applied: $(call src,$(RTL_SOURCES) $(ECO_TB_FILES) $(ECO_PATCHES))
+	rm -rf $(ECO_SOURCE_DIR) && mkdir -p $(ECO_SOURCE_DIR)
+	cp -r rtl tb $(ECO_SOURCE_DIR)/
+	cd $(ECO_SOURCE_DIR) && for patch in $(ECO_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch --batch < $(CURDIR)/$$patch || exit 1; done
+	touch $@
+
+eco-sources: $(ECO_SOURCE_DIR)/applied
+
+# ------------------------------------------------------------
+# Bench, coverage and mutants of the patched RTL
+# ------------------------------------------------------------
+# As for release 1.0, the bench reads the bump sources of the placed top
+eco-bench: $(ECO_SOURCE_DIR)/applied $(BUILD_DIR)/wdc_top/power_sources.toml
+	$(PIN_CPUS) $(SIGNOFF) signoff/wdc_top_eco.toml --only lock,design,bench,coverage,mutants \
+	  -D engine_views=$(BUILD_DIR)/wdc_engine/views -D eco_dir=$(BUILD_DIR)/wdc_top \
+	  --out $(BUILD_DIR)/signoff/bench_eco
+
+# Constraints of the patched top on its synthesized netlist, with the
+# placed engine's views, since CI routes no top
+early-wdc_top_eco: $(ECO_SYNTH_DIR)/synth.v $(BUILD_DIR)/wdc_top/power_sources.toml engine-views
+	$(PIN_CPUS) $(SIGNOFF) signoff/wdc_top_eco.toml --early $< \
+	  -D engine_views=$(BUILD_DIR)/wdc_engine/views -D eco_dir=$(BUILD_DIR)/wdc_top --out $(BUILD_DIR)/signoff/early_wdc_top_eco
+
+# ------------------------------------------------------------
+# ECO stages
+# ------------------------------------------------------------
+ECO_ENV    = $(LATE_ENV) DESIGN=wdc_top RESULTS=$(ECO_LAYOUT) START_DIR=$(TOP_LATE)
+ECO_INPUTS = $(TOP_INPUTS) $(call src,flow/eco_common.tcl)
+
+# $(1) stage script
+run_eco = $(ECO_ENV) $(LAYOUT) flow/$(1).tcl > $(ECO_LAYOUT)/$(1).log 2>&1 \
+	|| { tail -40 $(ECO_LAYOUT)/$(1).log; false; }
+
+$(ECO_LAYOUT)/start.odb: $(TOP_LATE)/final.odb
+	mkdir -p $(@D) && cp $< $@
+
+# Fan-in cones of the new and changed registers, from the patched netlist
+$(ECO_LAYOUT)/cones.tcl: $(ECO_SYNTH_DIR)/synth.v $(TOP_LATE)/final.v $(call src,scripts/eco_cones.py eco/changed_registers.txt)
+	mkdir -p $(@D)
+	python3 scripts/eco_cones.py --netlist $< --layout-netlist $(TOP_LATE)/final.v \
+	  --changed eco/changed_registers.txt --block-lef wdc_engine=$(ROUTED_ENGINE)/wdc_engine.lef --out $@
+
+$(ECO_LAYOUT)/logic.odb: $(ECO_LAYOUT)/start.odb $(ECO_LAYOUT)/cones.tcl $(call src,flow/eco_logic.tcl) $(ECO_INPUTS)
+	$(call run_eco,eco_logic)
+
+$(ECO_LAYOUT)/stitched.odb: $(ECO_LAYOUT)/logic.odb $(TOP_LATE)/scan_chains.txt $(call src,flow/eco_clock_scan.tcl) $(ECO_INPUTS)
+	$(call run_eco,eco_clock_scan)
+
+$(ECO_LAYOUT)/scan_chains.txt: $(ECO_LAYOUT)/stitched.odb ;
+
+$(ECO_LAYOUT)/final.odb: $(ECO_LAYOUT)/stitched.odb $(call src,flow/eco_route.tcl) $(ECO_INPUTS)
+	$(call run_eco,eco_route)
+
+$(ECO_LAYOUT)/final.def: $(ECO_LAYOUT)/final.odb ;
+
+# ------------------------------------------------------------
+# Sign-off files and hand-off views of the 1.1 top
+# ------------------------------------------------------------
+$(ECO_LAYOUT)/synth.v: $(ECO_SYNTH_DIR)/synth.v
+	mkdir -p $(@D) && cp $< $@
+
+$(ECO_LAYOUT)/final.v: $(ECO_LAYOUT)/final.odb $(call src,flow/final.tcl) $(TOP_INPUTS)
+	$(ECO_ENV) $(LAYOUT) flow/final.tcl > $(ECO_LAYOUT)/final.log 2>&1 || { tail -40 $(ECO_LAYOUT)/final.log; false; }
+
+$(ECO_LAYOUT)/final.spef $(ECO_LAYOUT)/final.sdc: $(ECO_LAYOUT)/final.v ;
+
+$(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/final.def $(call src,flow/stream_gds.py) $(filter %.gds,$(GDS_CELLS_wdc_top))
+	QT_QPA_PLATFORM=offscreen $(PIN_CPUS) klayout -zz -r flow/stream_gds.py \
+	  -rd design_def=$< -rd out=$@ -rd top=wdc_top -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(abspath $(GDS_LEF_wdc_top))" -rd layouts="$(GDS_CELLS_wdc_top)" -rd empty='fakeram_.*' \
+	  > $(ECO_LAYOUT)/stream_gds.log 2>&1 || { tail -20 $(ECO_LAYOUT)/stream_gds.log; false; }
+
+$(ECO_LAYOUT)/power_sources.toml: $(ECO_LAYOUT)/final.odb $(call src,flow/power_sources.tcl flow/wdc_top.cfg.tcl)
+	$(ECO_ENV) $(LAYOUT) flow/power_sources.tcl > $(ECO_LAYOUT)/power_sources.log 2>&1 \
+	  || { tail -20 $(ECO_LAYOUT)/power_sources.log; false; }
+
+# Views one session a corner, from the SDC without its driving cells
+$(ECO_HANDOFF)/wdc_top_%.lib: $(ECO_LAYOUT)/final.spef $(call src,flow/handoff.tcl) $(TOP_INPUTS) handoff-wdc_engine
+	mkdir -p $(@D)
+	$(ECO_ENV) CORNER=$* $(LAYOUT) flow/handoff.tcl > $(ECO_LAYOUT)/handoff_$*.log 2>&1 \
+	  || { tail -40 $(ECO_LAYOUT)/handoff_$*.log; false; }
+
+$(ECO_HANDOFF)/wdc_top.lef: $(ECO_HANDOFF)/wdc_top_SS.lib ;
+
+$(ECO_HANDOFF)/wdc_top.%: $(ECO_LAYOUT)/final.%
+	mkdir -p $(@D) && cp $< $@
+
+$(ECO_HANDOFF)/wdc_top_%.sdc: $(ECO_LAYOUT)/final.spef $(call src,scripts/handoff_sdc.tcl) $(call handoff_inputs,wdc_top)
+	mkdir -p $(@D)
+	$(ECO_ENV) SIGNOFF_MODE=$* $(LAYOUT) scripts/handoff_sdc.tcl > $(ECO_LAYOUT)/handoff_$*.log 2>&1 \
+	  || { tail -40 $(ECO_LAYOUT)/handoff_$*.log; false; }
+
+ECO_MODE_SDC = $(foreach mode,$(MODES),$(ECO_HANDOFF)/wdc_top_$(mode).sdc)
+
+$(ECO_HANDOFF)/wdc_top_scan.stil: $(ECO_LAYOUT)/final.v $(ECO_LAYOUT)/scan_chains.txt $(ECO_MODE_SDC) \
+                                  $(call src,scripts/scan_description.py) $(SCAN_ENGINE_wdc_top)
+	$(call scan_description,wdc_top,$(ECO_LAYOUT)/final.v,$(ECO_LAYOUT)/scan_chains.txt,\
+	  $(foreach mode,$(MODES),--sdc $(mode)=$(ECO_HANDOFF)/wdc_top_$(mode).sdc),$@)
+
+ECO_HANDOFF_FILES = $(addprefix $(ECO_HANDOFF)/wdc_top,.gds .lef _SS.lib _TT.lib _FF.lib .v .spef) \
+                    $(ECO_MODE_SDC) $(ECO_HANDOFF)/wdc_top_scan.stil
+
+$(ECO_HANDOFF)/SHA256SUMS: $(ECO_HANDOFF_FILES)
+	cd $(@D) && sha256sum $(notdir $^) > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
+
+# ------------------------------------------------------------
+# Entry points
+# ------------------------------------------------------------
+# The ECO's layout with the files that its sign-off run reads
+eco-routed: $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/final.spef $(ECO_LAYOUT)/synth.v $(ECO_LAYOUT)/power_sources.toml
+
+signoff-wdc_top_eco: eco-routed engine-routed
+
+handoff-eco: $(ECO_HANDOFF)/SHA256SUMS
+
+# The own checks on the ECO's layout, beside the released engine's
+eco-checks: eco-routed engine-routed
+	$(MAKE) -j1 TOP_NETLIST=$(ECO_LAYOUT)/final.v TOP_SOURCES="$(ECO_TOP_SOURCES)" SIM_DIR=$(BUILD_DIR)/checks/eco_sim \
+	  netlist-checks netlist-checks-fault
+	$(MAKE) -j1 CHECK_TOP_DIR=$(ECO_LAYOUT) CHECKS_DIR=$(BUILD_DIR)/checks/eco_layout layout-checks layout-checks-fault
+
+.PHONY: eco-sources eco-bench early-wdc_top_eco eco-routed signoff-wdc_top_eco handoff-eco eco-checks
