@@ -74,17 +74,26 @@ own-checks: engine-routed top-routed
 signoff: signoff-wdc_engine
 	$(MAKE) -j1 top-routed
 	$(MAKE) signoff-wdc_top own-checks
+	$(MAKE) -j1 eco-routed
+	$(MAKE) signoff-wdc_top_eco eco-checks
+
+# Release 1.1 alone: the ECO's layout from the 1.0 top, its sign-off run
+# and its own checks, beside the 1.0 engine's views
+signoff-eco:
+	$(MAKE) -j1 eco-routed
+	$(MAKE) signoff-wdc_top_eco eco-checks
 
 # ------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------
-test: model-check bench-signoff ci-flow early-wdc_engine early-wdc_top
+test: model-check bench-signoff eco-bench ci-flow early-wdc_engine early-wdc_top early-wdc_top_eco
 
 help:
 	@echo "make test      checks run on every landing"
-	@echo "make signoff   every level from a clean checkout to GDS and sign-off"
+	@echo "make signoff   every level from a clean checkout to GDS and sign-off, the 1.1 ECO included"
+	@echo "make signoff-eco  the 1.1 ECO alone, from the 1.0 top that it rebuilds when missing"
 	@echo "               (make -j2 signoff CPUS=0-7 CHECK_CPUS=8-14: own checks beside the top's run)"
 	@echo "make model     protocol models (needs the rumur package)"
 	@echo "make cases     regenerate tests/cases from the reference model"
 
-.PHONY: help test signoff own-checks bench-signoff
+.PHONY: help test signoff signoff-eco own-checks bench-signoff

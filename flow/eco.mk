@@ -124,6 +124,44 @@ ECO_HANDOFF_FILES = $(addprefix $(ECO_HANDOFF)/wdc_top,.gds .lef _SS.lib _TT.lib
 $(ECO_HANDOFF)/SHA256SUMS: $(ECO_HANDOFF_FILES)
 	cd $(@D) && sha256sum $(notdir $^) > SHA256SUMS.new && mv SHA256SUMS.new SHA256SUMS
 
+# The 1.1 top's description must fail on the 1.0 top's order file, which
+# lacks the spliced flops, and on a netlist with one SI pin of a spliced
+# chain tied low
+ECO_FAULT_DIR = $(BUILD_DIR)/checks/handoff_eco
+
+handoff-eco-fault: $(ECO_HANDOFF)/wdc_top_scan.stil $(call src,scripts/netlist_fault.py)
+	rm -rf $(ECO_FAULT_DIR) && mkdir -p $(ECO_FAULT_DIR)
+	! $(call scan_description,wdc_top,$(ECO_LAYOUT)/final.v,$(TOP_LATE)/scan_chains.txt,\
+	  $(foreach mode,$(MODES),--sdc $(mode)=$(ECO_HANDOFF)/wdc_top_$(mode).sdc),$(ECO_FAULT_DIR)/old_order.stil) \
+	  > $(ECO_FAULT_DIR)/old_order.log 2>&1
+	grep -q 'position [0-9]*: traced' $(ECO_FAULT_DIR)/old_order.log
+	python3 scripts/netlist_fault.py scan-cut --netlist $(ECO_LAYOUT)/final.v \
+	  --chains $(ECO_LAYOUT)/scan_chains.txt --chain 3 --out $(ECO_FAULT_DIR)/si_cut.v
+	! $(call scan_description,wdc_top,$(ECO_FAULT_DIR)/si_cut.v,$(ECO_LAYOUT)/scan_chains.txt,\
+	  $(foreach mode,$(MODES),--sdc $(mode)=$(ECO_HANDOFF)/wdc_top_$(mode).sdc),$(ECO_FAULT_DIR)/si_cut.stil) \
+	  > $(ECO_FAULT_DIR)/si_cut.log 2>&1
+	grep -q 'FAIL chain on scan_in\[39\]: .* reaches no scan element' $(ECO_FAULT_DIR)/si_cut.log
+	echo "scan_description fault, 1.1 top: the 1.0 order file and a cut SI pin fail as expected" | tee $(ECO_FAULT_DIR).rpt
+
+# ------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------
+# Copied into the documents by hand, as generated files
+ECO_PICTURE_ENV = DESIGN=wdc_top RESULTS=$(ECO_LAYOUT) START_DIR=$(TOP_LATE) STAGE=final PLATFORM_DIR=$(PLATFORM_DIR) \
+  ENGINE_VIEWS=$(ROUTED_ENGINE) QT_QPA_PLATFORM=offscreen
+
+$(ECO_LAYOUT)/final.png: $(ECO_LAYOUT)/final.def $(call src,flow/picture.tcl)
+	$(ECO_PICTURE_ENV) $(PIN_CPUS) openroad -exit flow/picture.tcl > $(ECO_LAYOUT)/picture_final.log 2>&1 \
+	  || { tail -20 $(ECO_LAYOUT)/picture_final.log; false; }
+
+$(ECO_LAYOUT)/final_new_cells.png: $(ECO_LAYOUT)/final.def $(TOP_LATE)/final.def $(call src,flow/eco_picture.tcl)
+	$(ECO_PICTURE_ENV) $(PIN_CPUS) openroad -exit flow/eco_picture.tcl > $(ECO_LAYOUT)/picture_new_cells.log 2>&1 \
+	  || { tail -20 $(ECO_LAYOUT)/picture_new_cells.log; false; }
+
+eco-pictures: $(ECO_LAYOUT)/final.png $(ECO_LAYOUT)/final_new_cells.png
+	cp $(ECO_LAYOUT)/final.png doc/img/wdc_top_eco_final.png
+	cp $(ECO_LAYOUT)/final_new_cells.png doc/img/wdc_top_eco_new_cells.png
+
 # ------------------------------------------------------------
 # Entry points
 # ------------------------------------------------------------
@@ -132,12 +170,13 @@ eco-routed: $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/final.spef $(ECO_LAYOUT)/synth
 
 signoff-wdc_top_eco: eco-routed engine-routed
 
-handoff-eco: $(ECO_HANDOFF)/SHA256SUMS
+handoff-eco: $(ECO_HANDOFF)/SHA256SUMS handoff-eco-fault
+	@echo "$(ECO_HANDOFF): $$(wc -l < $(ECO_HANDOFF)/SHA256SUMS) files"
 
 # The own checks on the ECO's layout, beside the released engine's
 eco-checks: eco-routed engine-routed
-	$(MAKE) -j1 TOP_NETLIST=$(ECO_LAYOUT)/final.v TOP_SOURCES="$(ECO_TOP_SOURCES)" SIM_DIR=$(BUILD_DIR)/checks/eco_sim \
+	$(MAKE) -j1 CPUS=$(CHECK_CPUS) TOP_NETLIST=$(ECO_LAYOUT)/final.v TOP_SOURCES="$(ECO_TOP_SOURCES)" SIM_DIR=$(BUILD_DIR)/checks/eco_sim \
 	  netlist-checks netlist-checks-fault
-	$(MAKE) -j1 CHECK_TOP_DIR=$(ECO_LAYOUT) CHECKS_DIR=$(BUILD_DIR)/checks/eco_layout layout-checks layout-checks-fault
+	$(MAKE) -j1 CPUS=$(CHECK_CPUS) CHECK_TOP_DIR=$(ECO_LAYOUT) CHECKS_DIR=$(BUILD_DIR)/checks/eco_layout layout-checks layout-checks-fault
 
-.PHONY: eco-sources eco-bench early-wdc_top_eco eco-routed signoff-wdc_top_eco handoff-eco eco-checks
+.PHONY: eco-sources eco-bench early-wdc_top_eco eco-pictures handoff-eco-fault eco-routed signoff-wdc_top_eco handoff-eco eco-checks
