@@ -143,6 +143,15 @@ handoff-eco-fault: $(ECO_HANDOFF)/wdc_top_scan.stil $(call src,scripts/netlist_f
 	grep -q 'FAIL chain on scan_in\[39\]: .* reaches no scan element' $(ECO_FAULT_DIR)/si_cut.log
 	echo "scan_description fault, 1.1 top: the 1.0 order file and a cut SI pin fail as expected" | tee $(ECO_FAULT_DIR).rpt
 
+# Routed timing of the 1.1 top from its extracted SPEF, every mode at SS
+# and FF, one session each, as for the released levels
+timing-routed-eco: $(ECO_LAYOUT)/final.spef $(call src,flow/report_timing.tcl)
+	for corner in SS FF; do for mode in $(MODES); do \
+	  $(ECO_ENV) SIGNOFF_MODE=$$mode CORNER=$$corner STAGE=final $(LAYOUT) flow/report_timing.tcl \
+	    > $(ECO_LAYOUT)/timing_routed_$${mode}_$$corner.log 2>&1 || { tail -20 $(ECO_LAYOUT)/timing_routed_$${mode}_$$corner.log; exit 1; }; \
+	  echo "wdc_top 1.1 $$mode $$corner: `grep -h -E '^(worst slack|tns)' $(ECO_LAYOUT)/timing_routed_$${mode}_$$corner.rpt | tr '\n' ' '`"; \
+	done; done
+
 # ------------------------------------------------------------
 # Pictures
 # ------------------------------------------------------------
@@ -179,4 +188,4 @@ eco-checks: eco-routed engine-routed
 	  netlist-checks netlist-checks-fault
 	$(MAKE) -j1 CPUS=$(CHECK_CPUS) CHECK_TOP_DIR=$(ECO_LAYOUT) CHECKS_DIR=$(BUILD_DIR)/checks/eco_layout layout-checks layout-checks-fault
 
-.PHONY: eco-sources eco-bench early-wdc_top_eco eco-pictures handoff-eco-fault eco-routed signoff-wdc_top_eco handoff-eco eco-checks
+.PHONY: eco-sources eco-bench early-wdc_top_eco eco-pictures handoff-eco-fault timing-routed-eco eco-routed signoff-wdc_top_eco handoff-eco eco-checks

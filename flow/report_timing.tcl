@@ -32,3 +32,10 @@ report_tns -min >> $report
 report_checks -path_delay max -group_path_count 10 -format end >> $report
 report_checks -path_delay min -group_path_count 10 -format end >> $report
 report_checks -path_delay max -fields {fanout cap slew} >> $report
+
+# The top's paths from each cluster's ret<c>_ready, its worst paths
+if {$design eq "wdc_top"} {
+    for {set cluster 0} {$cluster < 4} {incr cluster} {
+        report_checks -path_delay max -from [get_ports ret${cluster}_ready] -format end >> $report
+    }
+}
