@@ -124,6 +124,24 @@ def check_table_words(random):
     return "200 tables"
 
 
+def check_escape_off(random):
+    """A copy whose escape length is 0 or 12 to 15 has no escape"""
+    decoded_tiles = 0
+    for trial in range(40):
+        probability = random_distribution(random)
+        counts = numpy.bincount(random.choice(256, 5000, p=probability), minlength=256)
+        table = table_from_counts(counts)
+        weights = [table.symbols[int(index)] for index in random.randint(len(table.symbols), size=TILE_WEIGHTS)]
+        encoded = encode_tile(weights, table, force="coded")
+        for length in (0, 12, 15):
+            words = list(table.words())
+            words[11] = (words[11] & ~(0xF << 16)) | (length << 16)
+            decoded = decode_stream(encoded.stream, words)
+            assert decoded == weights, "escape length %d changes a tile without escapes" % length
+            decoded_tiles += 1
+    return "%d tiles without escapes under escape lengths 0, 12 and 15" % decoded_tiles
+
+
 def random_tile(random, probability):
     weights = random.choice(256, TILE_WEIGHTS, p=probability)
     mode = random.randint(5)
@@ -309,6 +327,7 @@ def main():
         ("table_words", check_table_words),
         ("round_trip", lambda random: check_round_trip(random, arguments.tiles)),
         ("encoder_rules", check_encoder_rules),
+        ("escape_off", check_escape_off),
         ("corruption", check_corruption),
         ("index", check_index),
         ("files", check_files),

@@ -165,7 +165,10 @@ def decode_lane_coded(data, length_bits, table):
     whole = int.from_bytes(data, "big") >> (8 * len(data) - length_bits)
     window_bits = whole << tail
     total = length_bits + tail
-    escape_shift = MAX_CODE_LENGTH - table.escape_length
+    # Only escape lengths 1 to 11 give an escape, as in the decoder's
+    # code table; a copy with 0 or 12 to 15 decodes table symbols alone
+    escape_valid = 1 <= table.escape_length <= MAX_CODE_LENGTH
+    escape_shift = MAX_CODE_LENGTH - table.escape_length if escape_valid else 0
     escape_prefix = table.escape_left >> escape_shift
 
     weights = []
@@ -180,7 +183,7 @@ def decode_lane_coded(data, length_bits, table):
         if code_length == 0:
             raise DecodeError("invalid code")
 
-        if (window >> escape_shift) == escape_prefix:
+        if escape_valid and (window >> escape_shift) == escape_prefix:
             literal_end = position + table.escape_length + 8
             literal = (window_bits >> (total - literal_end)) & 0xFF
             weights.append(literal)
