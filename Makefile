@@ -77,10 +77,11 @@ signoff: signoff-wdc_engine
 	$(MAKE) -j1 eco-routed
 	$(MAKE) signoff-wdc_top_eco eco-checks
 
-# Release 1.1 alone: the ECO's layout from the 1.0 top, its sign-off run
-# and its own checks, beside the 1.0 engine's views
+# Release 1.1 alone: the engine's sign-off run, whose DRC and LVS the
+# top's run takes for the engine's GDS, beside the ECO's layout from the
+# 1.0 top; then the ECO's sign-off run and its own checks
 signoff-eco:
-	$(MAKE) -j1 eco-routed
+	$(MAKE) signoff-wdc_engine eco-routed
 	$(MAKE) signoff-wdc_top_eco eco-checks
 
 # ------------------------------------------------------------
