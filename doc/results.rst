@@ -12,10 +12,15 @@ The WDC block is built in ASAP7 at 1.0 GHz as two hardened levels,
 netlists of both levels. Each section names at its head the run that its
 figures come from.
 
+Sections 1 to 5 give release 1.0, which both levels signed off in run 011.
+Release 1.1 changes the top alone, and section 6 gives its figures. Every
+figure of sections 1 to 5 stays that of release 1.0. The engine is the same
+in both releases, so its figures there also hold for release 1.1.
+
 The script ``scripts/results_figures.py`` prints every figure of the tables
-below, in their order, from the sign-off output folder of each level and from
-the folder of the project's own checks, so that the figures of a later run can
-be read off it:
+of sections 1 to 5, in their order, from the sign-off output folder of each
+level and from the folder of the project's own checks, so that the figures of
+a later run can be read off it:
 
 ::
 
@@ -835,3 +840,297 @@ The following table gives the March C- result of each of the 24 macros.
 The failure demonstrations fail as they must. A cell stuck at 1 in input
 buffer 1 of engine 2 sets that macro's fail bit alone, and a cell stuck at 0
 in every macro sets all 24.
+
+6 Release 1.1
+=============
+
+Release 1.1 adds the error log to the top as a functional ECO on the routed
+top of release 1.0 (WDC Weight Decompressor Specification, section 14.2).
+The engine is unchanged, and its release 1.0 sign-off stands.
+
+The figures of this section come from run 012, the development run of the
+ECO, on the last layout of its ECO stages (commit ``6f2ca04``). Sign-off
+judged that layout under the ECO's own configuration with its frozen, slack,
+clocks, electrical, equiv and rtl checks only, so these figures are not a
+sign-off. The release run of record of release 1.1, run 013, will replace
+them. Each figure stands once, in the tables below.
+
+6.1 ECO changes
+---------------
+
+The ECO's sign-off configuration holds the ports, pins, pin order, outline,
+placement and clock tree to the routed top of run 011 in its ``[frozen]``
+table, except for the new cells and the removed cells that the table lists.
+The following table gives the frozen check's figures in run 012 and the limit
+of the added cells, which the goal ``cells_added`` holds (WDC Weight
+Decompressor Specification, section 14.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Run 012
+     - Limit
+   * - Cells added
+     - 2,602
+     - At most 3,500
+   * - Cells removed as dead logic
+     - 195
+     - Each one in the except list of the ``[frozen]`` table
+   * - Cells resized
+     - 0
+     -
+   * - Cells moved
+     - 0
+     -
+   * - Nets routed again
+     - 4,381
+     -
+
+The goal check did not run in run 012, so the comparison with the limit
+rests on this table until run 013.
+
+6.2 Timing and clocks
+---------------------
+
+The following table compares the sign-off figures of the released top (run
+011) with those of the 1.1 top (run 012). Setup and hold are the worst over
+the four modes, and the port skew is the largest distance of a clk port
+register's arrival from the mean arrival of all of them at SS, which
+sign-off holds to 50 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - 1.0 (run 011)
+     - 1.1 (run 012)
+   * - Setup, worst mode at SS (ps)
+     - +23.5
+     - +20.1
+   * - Hold, worst mode at FF (ps)
+     - +10.7
+     - +10.7
+   * - Port skew of clk at SS (ps)
+     - 43.5
+     - 42.8
+   * - Clock skew (ps)
+     - 83.9
+     - 83.1
+
+The worst setup path is ``ret1_ready`` to the clock gate of return path 1 in
+both releases.
+
+The port budgets count from the mean clock arrival at the top's port
+registers. Those of release 1.0 are given in section 2. The following table
+gives those of the 1.1 top, from the clocks check of run 012.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - clk
+     - 457.7
+     - 330.7
+     - 257.6
+   * - hclk
+     - 472.5
+     - 330.6
+     - 249.7
+   * - tck
+     - 174.8
+     - 129.3
+     - 102.7
+
+6.3 Paths from ``ret<c>_ready``
+-------------------------------
+
+Each ``ret<c>_ready`` input arrives 0.5 ns into the cycle and starts the
+top's worst setup path. The ECO puts no load on these inputs or on any signal
+formed from them. The following table gives the worst setup slack of a path
+from each of them as the layout tool times it (``flow/report_timing.tcl``),
+in func mode at SS on the extracted parasitics of each layout. Both columns
+were timed in run 012.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Input
+     - 1.0 layout, run 011 (ps)
+     - 1.1 layout, run 012 (ps)
+   * - ``ret0_ready``
+     - +60.2
+     - +58.4
+   * - ``ret1_ready``
+     - +31.8
+     - +27.9
+   * - ``ret2_ready``
+     - +79.1
+     - +75.0
+   * - ``ret3_ready``
+     - +89.7
+     - +86.4
+
+Every path lost slack, although the ECO put nothing on it, because the
+released flops on the tap net that the new clock leaves share are clocked
+later (run 012).
+
+6.4 Crosstalk bound
+-------------------
+
+Crosstalk is bounded by ``make crosstalk``, which times every mode with the
+extracted coupling capacitance doubled for setup at SS and removed for hold
+at FF, in one session for each level, mode, corner and factor. The sessions
+read the flow's extraction, like the flat check of section 1, so their slacks
+at factor 1.0 differ from sign-off's. The following table gives the worst
+slacks of run 012 on the engine, the released top and the 1.1 top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 18 18 18 18
+
+   * - Level
+     - Mode
+     - Setup x2.0 (ps)
+     - Setup x1.0 (ps)
+     - Hold x0.0 (ps)
+     - Hold x1.0 (ps)
+   * - Engine
+     - func
+     - +27.0
+     - +27.3
+     - -3.9
+     - +12.1
+   * - Engine
+     - shift
+     - +798.5
+     - +816.6
+     - -2.4
+     - +12.3
+   * - Engine
+     - capture
+     - +27.0
+     - +27.3
+     - -3.9
+     - +12.1
+   * - Engine
+     - mbist
+     - +27.0
+     - +27.3
+     - +3.0
+     - +12.1
+   * - Top 1.0
+     - func
+     - -140.6
+     - +31.1
+     - -4.3
+     - +21.9
+   * - Top 1.0
+     - shift
+     - -104.6
+     - +153.3
+     - -4.0
+     - +21.9
+   * - Top 1.0
+     - capture
+     - -140.6
+     - +31.1
+     - -4.3
+     - +21.9
+   * - Top 1.0
+     - mbist
+     - -140.6
+     - +31.1
+     - -4.3
+     - +21.9
+   * - Top 1.1
+     - func
+     - -139.7
+     - +18.9
+     - -5.0
+     - +21.6
+   * - Top 1.1
+     - shift
+     - -112.8
+     - +152.9
+     - -4.7
+     - +22.0
+   * - Top 1.1
+     - capture
+     - -139.7
+     - +18.9
+     - -5.0
+     - +21.6
+   * - Top 1.1
+     - mbist
+     - -139.7
+     - +18.9
+     - -5.0
+     - +21.6
+
+The bound fails at both levels and in both releases. The engine's hold
+misses end at SRAM write-data pins, whose typical-only timing views make them
+estimates. The top's setup misses are on the read-data broadcast from
+``u_axi_master.half_data_q`` to the engines' ``fch_r_data`` pins, and its
+hold misses run from input ports (``m_axi_rdata``, ``req2_tile``) into their
+first registers. In the 1.1 top, nets of the ECO also lie on failing setup
+paths. The bound takes every neighbour as switching at the worst moment,
+without timing windows, so it is pessimistic. The failing paths are open
+items and were not repaired. Each level's report lists the nets of every
+failing path.
+
+6.5 DRC with further seeds
+--------------------------
+
+The DRC deck runs on a sample of windows that its seed draws, 281 of the
+top's 1,404 and 36 of the engine's 176. Run 012 ran the deck again with two
+further seeds on the released layouts of both levels. The engine's layout
+is also that of release 1.1. The following table gives the markers of the rules
+that the command judges, and those of the rules that the kit's stock blocks
+also break, which it does not judge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 14 18 36
+
+   * - Level
+     - Seed
+     - Windows
+     - Markers judged
+     - Markers of stock rules
+   * - ``wdc_engine``
+     - 2
+     - 36
+     - 0
+     - 21,686
+   * - ``wdc_engine``
+     - 3
+     - 36
+     - 0
+     - 22,924
+   * - ``wdc_top``, 1.0
+     - 2
+     - 281
+     - 0
+     - 389,977
+   * - ``wdc_top``, 1.0
+     - 3
+     - 281
+     - Not finished in run 012
+     - Not finished in run 012
+
+6.6 Not measured
+----------------
+
+Run 012 made no whole sign-off run on the 1.1 top. Its power and IR drop,
+DRC, LVS and gate-level testbench runs, and the project's own checks on its
+layout and netlist (scan shift, memory BIST, the four-state reset check,
+chain balance, SLVT share and flat timing) are not given here. Run 013 gives
+them.
