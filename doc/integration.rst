@@ -9,7 +9,7 @@ WDC Integration Notes
 1 Block
 =======
 
-The WDC block is one hard macro, ``wdc_top``, of 540.16 x 256.77 um with six
+The WDC block is one hard macro, ``wdc_top``, of 534.82 x 256.77 um with six
 engine partitions inside it. It sits between the compute array on its north
 edge and the LPDDR5 memory controller on its south edge, and is configured over
 AHB-Lite and tested over JTAG on its west edge. Its ports are given in WDC
