@@ -16,9 +16,40 @@ AHB-Lite and tested over JTAG on its west edge. Its ports are given in WDC
 Interface, section 1, its timing budgets in WDC Specification, section 13, and
 its measured results in WDC Results.
 
-Every figure in these notes that was measured comes from run 011, the run of
-record: the final layouts of both levels and their whole sign-off runs, unless
-the text names another run.
+The block has two releases. Release 1.1 adds an error log to the top
+(section 10) as a functional ECO on the routed top of release 1.0, and keeps
+its outline, pins and engines (WDC Specification, section 14.2). The
+following table gives what each release signs off and under which
+configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - Levels signed off
+     - ``wdc_engine`` and ``wdc_top``
+     - ``wdc_top`` alone. The engine is that of release 1.0, whose sign-off
+       stands
+   * - Sign-off configuration
+     - ``signoff/wdc_engine.toml``, ``signoff/wdc_top.toml``
+     - ``signoff/wdc_top_eco.toml`` (``make signoff-wdc_top_eco``), with the
+       top's limits, a ``[frozen]`` table that holds the layout to the
+       released top, and the ECO's cell budget
+   * - Top layout
+     - ``make top-routed``
+     - ``make eco-routed``, on the routed top of release 1.0
+   * - Run of record
+     - Run 011, ``SIGNOFF PASS`` at both levels
+     - Run 013. Until it is recorded, the figures are those of run 012, which
+       judged the layout with part of the sign-off checks (WDC Results,
+       section 6)
+
+Every measured figure in these notes is that of release 1.0, from run 011,
+the run of record (the final layouts of both levels and their whole sign-off
+runs), unless the text names another run or release.
 
 2 Pins
 ======
@@ -68,6 +99,11 @@ scan pins (121) x = 57.0 to 101.3, and the release, return and slot-state pins
 
 Every functional output of the block is driven by a flop inside it.
 
+Release 1.1 keeps the outline, every pin with its layer and place, and the
+pin order of release 1.0, so this section holds for both releases. The
+``[frozen]`` table of its sign-off configuration holds them to the released
+layout, and its check passed in run 012.
+
 3 Clocks
 ========
 
@@ -105,10 +141,15 @@ counts.
 
 The chip's registers on the far side of each port are clocked at the edge at
 the block's clock pin plus the block's insertion delay of that clock and
-corner, so that the budgets of both sides add up. The spread of the port registers around it is given in WDC Results,
-section 2. Inside the block, each engine's port registers are clocked
-290.2 ps (SS) after the engine's clock pin, and the top's tree clocks its own
-registers to match.
+corner, so that the budgets of both sides add up. The spread of the port
+registers around it is given in WDC Results, section 2. Inside the block, each
+engine's port registers are clocked 290.2 ps (SS) after the engine's clock
+pin, and the top's tree clocks its own registers to match.
+
+The insertion delays in the table are those of release 1.0. The ECO's new
+clock leaves move those of the 1.1 top by a few picoseconds, so a chip that
+takes release 1.1 clocks its registers at the ports to the 1.1 figures and
+spread of WDC Results, section 6.2.
 
 In scan shift, clk and hclk are driven in phase at 100 MHz by the tester
 (section 6).
