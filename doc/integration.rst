@@ -233,6 +233,62 @@ Interface, section 1.6, gives.
 The TAP is not on the chains. ``trst_n`` is held low through scan test, so
 that no BIST start reaches the engines.
 
+Release 1.1 splices the error log's 390 new flops into top chains 1 to 7,
+each group between two neighbouring clk flops. No chain changes clock at a
+splice, so no lockup latch is added, and top chain 0 keeps the one lockup
+latch of release 1.0. The engine chains are unchanged. The ECO stage writes
+the chain order file from the spliced database, and the STIL description of
+the 1.1 hand-off (section 13) is traced from the 1.1 netlist against that
+file. The following table gives the flops of each top chain in both
+releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 34 34
+
+   * - Top chain
+     - Port
+     - Release 1.0, run 011
+     - Release 1.1, run 012
+   * - 0
+     - 36
+     - 1,231
+     - 1,231
+   * - 1
+     - 37
+     - 1,231
+     - 1,255
+   * - 2
+     - 38
+     - 1,231
+     - 1,293
+   * - 3
+     - 39
+     - 1,231
+     - 1,291
+   * - 4
+     - 40
+     - 1,230
+     - 1,291
+   * - 5
+     - 41
+     - 1,230
+     - 1,290
+   * - 6
+     - 42
+     - 1,230
+     - 1,293
+   * - 7
+     - 43
+     - 1,230
+     - 1,290
+
+The longest top chain of release 1.1 is still shorter than the engine chains,
+so a load takes as many shift cycles as in release 1.0. Each scan flop passes
+its inverted output on, so a chain that gains an odd number of flops (top
+chains 4 and 6) can change polarity. The polarity of the 1.1 chains was not
+recorded in run 012, and the tester takes it from the STIL description.
+
 6.2 TAP and memory BIST
 -----------------------
 
@@ -272,7 +328,7 @@ from the mean clock arrival at the port registers, which the constraints take
 from the sign-off command's SDC helper. A session on the routed block
 therefore needs that helper and sets the Tcl variable ``clock_tree_built`` to
 1 before it reads them. The hand-off views will also hold one SDC for each
-mode, written from these.
+mode, written from these. Release 1.1 uses the same committed constraints.
 
 =======  ==============  ==============================================
 Mode     SIGNOFF_MODE    Use
