@@ -378,6 +378,8 @@ given in WDC Interface, section 4.2. They are used as follows:
 
 - ``tile_error_seen`` is set by any error tile, and is cleared by writing
   0x0000_0100. The error tile itself is marked by ``ret<c>_err``.
+- ``axi_error_seen`` (release 1.1) is set by any read beat with an error
+  response, and is cleared by writing 0x0000_0200 (section 10).
 - ``table_busy[c]`` tells when copy ``c`` can be loaded again (section 8).
 - ``engine_idle`` shows which engines hold no tile.
 - ``index_invalid`` is 1 when the fine index has not been loaded since the
@@ -386,7 +388,70 @@ given in WDC Interface, section 4.2. They are used as follows:
 
 A STATUS read during ``rst_n`` ends with ERROR (WDC Interface, section 6.7).
 
-10 Restrictions
+10 Error log
+============
+
+Release 1.1 adds an error log to the top, which tells a fault handler which
+tile came back as an error tile first, how many did, and whether the memory
+system answered a read with an error. The register map is given in WDC
+Interface, section 4.1, the fields and their timing in sections 4.2 and 4.6,
+and the outcome of events that meet on one register in section 6.10. The
+following table gives the addresses that differ between the releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 31 31
+
+   * - Address
+     - Register
+     - Release 1.0
+     - Release 1.1
+   * - 0x0000
+     - ID
+     - 0x5744_4301, revision 1
+     - 0x5744_4302, revision 2
+   * - 0x0004, bit 9
+     - STATUS, ``axi_error_seen``
+     - Reserved, reads 0 and ignores writes
+     - W1C, set by a read beat with an error response
+   * - 0x0008
+     - ERRLOG
+     - Outside the map, reads and writes end with ERROR
+     - Read only, cleared by its read. Cluster and tile number of the first
+       error tile since the last read
+   * - 0x000C
+     - ERRCOUNT
+     - Outside the map, reads and writes end with ERROR
+     - Read only, cleared by its read. Error tiles returned since the last
+       read, saturating at 0xFFFF
+
+Software tells the releases apart by the ID register's revision. A fault
+handler takes the log as follows:
+
+1. Read ERRLOG. When its bit 31 is set, bits 25:24 give the cluster and bits
+   10:0 the tile number (``req<c>_tile``) of the first error tile since the
+   last read. The read clears ERRLOG.
+2. Read ERRCOUNT. Bits 15:0 give the error tiles returned since the last
+   read, and the read clears it. A count of 0xFFFF has saturated, and tiles
+   beyond it were not counted.
+3. Read STATUS. When ``axi_error_seen`` (bit 9) is set, the memory system
+   has answered a read beat with an error. Write 0x0000_0200 to clear it, or
+   0x0000_0300 to clear ``tile_error_seen`` (bit 8) with it.
+
+No write is needed to clear ERRLOG or ERRCOUNT, and writes to them are
+ignored. Each read clears its register at the clk edge at which it is
+executed, and an error tile that the read does not return is kept for the
+next read (WDC Interface, section 4.6). The counts read therefore add up to
+every error tile returned unless the count saturates, and the first error
+tile returned after a read of ERRLOG is logged for the next one.
+
+``rst_n`` clears ERRLOG, ERRCOUNT and ``axi_error_seen``. ``hresetn`` alone,
+``trst_n`` and a BIST run leave them. Note that a read of ERRLOG or ERRCOUNT
+in flight when ``hresetn`` is asserted clears its register if the clk side
+has already executed it, although its response is lost. What that read
+returned is then lost to software.
+
+11 Restrictions
 ===============
 
 Integration must not do the following:
@@ -404,8 +469,11 @@ Integration must not do the following:
   floating.
 - Start BIST while the clusters hold their ready low, since the run waits
   until the block is empty.
+- Read ERRLOG or ERRCOUNT of release 1.1 other than in the fault handler,
+  for example in a debugger's register dump, since each read clears its
+  register.
 
-11 Estimates and unchecked items
+12 Estimates and unchecked items
 ================================
 
 The following figures are estimates:
