@@ -492,8 +492,10 @@ The following figures are estimates:
 
 The following checks were not run, or ran only in part:
 
-- Crosstalk is neither analysed nor repaired. The layout tool's crosstalk
-  repair is turned off (run 006), and no noise analysis is run.
+- Crosstalk is not repaired. The layout tool's crosstalk repair is turned
+  off (run 006), and no noise analysis is run. A bound on crosstalk delay
+  (``make crosstalk``, run 012) fails at both levels and in both releases,
+  and its failing paths are open items (WDC Results, section 6.4).
 - The gate-level benches carry no timing. Sign-off's gate-level runs and the
   project's netlist checks (scan shift, memory BIST and the four-state reset
   check) simulate without delays and check function only, and timing rests on
@@ -504,7 +506,8 @@ The following checks were not run, or ran only in part:
   check inside them, which the engine's own run does.
 - The DRC deck ran on a sample of windows, 281 of the top's 1,404 and 36 of
   the engine's 176. Markers of the rules that stock blocks also break are not
-  judged.
+  judged. Run 012 drew further samples of the released layouts of both
+  levels (WDC Results, section 6.5).
 - The kit has no antenna rules, so no antenna check is made.
 - Equivalence is proved with ``scan_en`` and ``test_mode`` low, and the scan
   outputs are not compared. The chains are checked by the shift simulation.
@@ -513,6 +516,12 @@ The following checks were not run, or ran only in part:
   shift bench asserts that timing for its own tester sequence
   (``SCAN STROBE``, with a fault target that must fail); a chip tester's
   program is not checked.
+- Release 1.1 is not yet signed off. Run 012 judged its layout with the
+  frozen, slack, clocks, electrical, equiv and rtl checks alone. Its goal
+  check of the ECO's cell budget, power, IR drop, DRC, LVS and gate-level
+  runs, and the project's own checks on its layout and netlist, are left to
+  run 013. The power and IR drop of WDC Results, section 3, are those of
+  release 1.0.
 
 The top's whole sign-off run reads the engine's hand-off LEF, its Liberty
 view of each corner and its GDS, so its LVS, DRC and timing stand for their
@@ -527,14 +536,33 @@ other two rest on the hand-off flow, which writes the engine's Liberty views
 from its extracted layout and its func-mode constraints, and on the engine's
 own port budgets. The top times all four modes with these views.
 
-12 Hand-off views
+13 Hand-off views
 =================
 
-``make handoff`` writes the hand-off folder of each level from its final
-routed database: ``build/wdc_engine/handoff`` and
-``build/wdc_top/final_layout/handoff``. Nothing in them is committed; a
-``SHA256SUMS`` file in each folder lists exactly the files handed off. The
-files of one level, with NAME the level's name, are:
+Each release has its own hand-off folder of the top, written from that
+release's final routed database, and both releases share the engine's. The
+following table gives the folders and the make targets that write them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 33 33
+
+   * - Release
+     - Make target
+     - Top
+     - Engine
+   * - 1.0
+     - ``make handoff``
+     - ``build/wdc_top/final_layout/handoff``
+     - ``build/wdc_engine/handoff``
+   * - 1.1
+     - ``make handoff-eco``
+     - ``build/wdc_top/eco_layout/handoff``
+     - ``build/wdc_engine/handoff``, that of release 1.0
+
+Nothing in them is committed. A ``SHA256SUMS`` file in each folder lists
+exactly the files handed off. Each folder holds the same 12 files, with NAME
+the level's name:
 
 =========================  ====================================================
 File                       Content
@@ -562,6 +590,9 @@ File                       Content
 =========================  ====================================================
 
 The scan description is traced from the netlist by
-``scripts/scan_description.py`` and compared with the scan stitcher's order;
-``make handoff`` also runs its fault target (a cut scan-in pin, a swapped
-order and a wrong hold must each fail).
+``scripts/scan_description.py`` and compared with the scan stitcher's order,
+which in release 1.1 is the order file of the spliced database. ``make
+handoff`` also runs its fault target (a cut scan-in pin, a swapped order and
+a wrong hold must each fail). ``make handoff-eco`` runs one of its own, in
+which the order file of release 1.0 and a cut scan-in pin of a spliced chain
+must each fail.
