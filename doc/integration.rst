@@ -9,16 +9,47 @@ WDC Integration Notes
 1 Block
 =======
 
-The WDC block is one hard macro, ``wdc_top``, of 540.16 x 256.77 um with six
+The WDC block is one hard macro, ``wdc_top``, of 534.82 x 256.77 um with six
 engine partitions inside it. It sits between the compute array on its north
 edge and the LPDDR5 memory controller on its south edge, and is configured over
 AHB-Lite and tested over JTAG on its west edge. Its ports are given in WDC
 Interface, section 1, its timing budgets in WDC Specification, section 13, and
 its measured results in WDC Results.
 
-Every figure in these notes that was measured comes from run 011, the run of
-record: the final layouts of both levels and their whole sign-off runs, unless
-the text names another run.
+The block has two releases. Release 1.1 adds an error log to the top
+(section 10) as a functional ECO on the routed top of release 1.0, and keeps
+its outline, pins and engines (WDC Specification, section 14.2). The
+following table gives what each release signs off and under which
+configuration.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Item
+     - Release 1.0
+     - Release 1.1
+   * - Levels signed off
+     - ``wdc_engine`` and ``wdc_top``
+     - ``wdc_top`` alone. The engine is that of release 1.0, whose sign-off
+       stands
+   * - Sign-off configuration
+     - ``signoff/wdc_engine.toml``, ``signoff/wdc_top.toml``
+     - ``signoff/wdc_top_eco.toml`` (``make signoff-wdc_top_eco``), with the
+       top's limits, a ``[frozen]`` table that holds the layout to the
+       released top, and the ECO's cell budget
+   * - Top layout
+     - ``make top-routed``
+     - ``make eco-routed``, on the routed top of release 1.0
+   * - Run of record
+     - Run 011, ``SIGNOFF PASS`` at both levels
+     - Run 013. Until it is recorded, the figures are those of run 012, which
+       judged the layout with part of the sign-off checks (WDC Results,
+       section 6)
+
+Every measured figure in these notes is that of release 1.0, from run 011,
+the run of record (the final layouts of both levels and their whole sign-off
+runs), unless the text names another run or release.
 
 2 Pins
 ======
@@ -68,6 +99,11 @@ scan pins (121) x = 57.0 to 101.3, and the release, return and slot-state pins
 
 Every functional output of the block is driven by a flop inside it.
 
+Release 1.1 keeps the outline, every pin with its layer and place, and the
+pin order of release 1.0, so this section holds for both releases. The
+``[frozen]`` table of its sign-off configuration holds them to the released
+layout, and its check passed in run 012.
+
 3 Clocks
 ========
 
@@ -105,10 +141,15 @@ counts.
 
 The chip's registers on the far side of each port are clocked at the edge at
 the block's clock pin plus the block's insertion delay of that clock and
-corner, so that the budgets of both sides add up. The spread of the port registers around it is given in WDC Results,
-section 2. Inside the block, each engine's port registers are clocked
-290.2 ps (SS) after the engine's clock pin, and the top's tree clocks its own
-registers to match.
+corner, so that the budgets of both sides add up. The spread of the port
+registers around it is given in WDC Results, section 2. Inside the block, each
+engine's port registers are clocked 290.2 ps (SS) after the engine's clock
+pin, and the top's tree clocks its own registers to match.
+
+The insertion delays in the table are those of release 1.0. The ECO's new
+clock leaves move those of the 1.1 top by a few picoseconds, so a chip that
+takes release 1.1 clocks its registers at the ports to the 1.1 figures and
+spread of WDC Results, section 6.2.
 
 In scan shift, clk and hclk are driven in phase at 100 MHz by the tester
 (section 6).
@@ -192,6 +233,62 @@ Interface, section 1.6, gives.
 The TAP is not on the chains. ``trst_n`` is held low through scan test, so
 that no BIST start reaches the engines.
 
+Release 1.1 splices the error log's 390 new flops into top chains 1 to 7,
+each group between two neighbouring clk flops. No chain changes clock at a
+splice, so no lockup latch is added, and top chain 0 keeps the one lockup
+latch of release 1.0. The engine chains are unchanged. The ECO stage writes
+the chain order file from the spliced database, and the STIL description of
+the 1.1 hand-off (section 13) is traced from the 1.1 netlist against that
+file. The following table gives the flops of each top chain in both
+releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 34 34
+
+   * - Top chain
+     - Port
+     - Release 1.0, run 011
+     - Release 1.1, run 012
+   * - 0
+     - 36
+     - 1,231
+     - 1,231
+   * - 1
+     - 37
+     - 1,231
+     - 1,255
+   * - 2
+     - 38
+     - 1,231
+     - 1,293
+   * - 3
+     - 39
+     - 1,231
+     - 1,291
+   * - 4
+     - 40
+     - 1,230
+     - 1,291
+   * - 5
+     - 41
+     - 1,230
+     - 1,290
+   * - 6
+     - 42
+     - 1,230
+     - 1,293
+   * - 7
+     - 43
+     - 1,230
+     - 1,290
+
+The longest top chain of release 1.1 is still shorter than the engine chains,
+so a load takes as many shift cycles as in release 1.0. Each scan flop passes
+its inverted output on, so a chain that gains an odd number of flops (top
+chains 4 and 6) can change polarity. The polarity of the 1.1 chains was not
+recorded in run 012, and the tester takes it from the STIL description.
+
 6.2 TAP and memory BIST
 -----------------------
 
@@ -231,7 +328,7 @@ from the mean clock arrival at the port registers, which the constraints take
 from the sign-off command's SDC helper. A session on the routed block
 therefore needs that helper and sets the Tcl variable ``clock_tree_built`` to
 1 before it reads them. The hand-off views will also hold one SDC for each
-mode, written from these.
+mode, written from these. Release 1.1 uses the same committed constraints.
 
 =======  ==============  ==============================================
 Mode     SIGNOFF_MODE    Use
@@ -281,6 +378,8 @@ given in WDC Interface, section 4.2. They are used as follows:
 
 - ``tile_error_seen`` is set by any error tile, and is cleared by writing
   0x0000_0100. The error tile itself is marked by ``ret<c>_err``.
+- ``axi_error_seen`` (release 1.1) is set by any read beat with an error
+  response, and is cleared by writing 0x0000_0200 (section 10).
 - ``table_busy[c]`` tells when copy ``c`` can be loaded again (section 8).
 - ``engine_idle`` shows which engines hold no tile.
 - ``index_invalid`` is 1 when the fine index has not been loaded since the
@@ -289,7 +388,70 @@ given in WDC Interface, section 4.2. They are used as follows:
 
 A STATUS read during ``rst_n`` ends with ERROR (WDC Interface, section 6.7).
 
-10 Restrictions
+10 Error log
+============
+
+Release 1.1 adds an error log to the top, which tells a fault handler which
+tile came back as an error tile first, how many did, and whether the memory
+system answered a read with an error. The register map is given in WDC
+Interface, section 4.1, the fields and their timing in sections 4.2 and 4.6,
+and the outcome of events that meet on one register in section 6.10. The
+following table gives the addresses that differ between the releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 31 31
+
+   * - Address
+     - Register
+     - Release 1.0
+     - Release 1.1
+   * - 0x0000
+     - ID
+     - 0x5744_4301, revision 1
+     - 0x5744_4302, revision 2
+   * - 0x0004, bit 9
+     - STATUS, ``axi_error_seen``
+     - Reserved, reads 0 and ignores writes
+     - W1C, set by a read beat with an error response
+   * - 0x0008
+     - ERRLOG
+     - Outside the map, reads and writes end with ERROR
+     - Read only, cleared by its read. Cluster and tile number of the first
+       error tile since the last read
+   * - 0x000C
+     - ERRCOUNT
+     - Outside the map, reads and writes end with ERROR
+     - Read only, cleared by its read. Error tiles returned since the last
+       read, saturating at 0xFFFF
+
+Software tells the releases apart by the ID register's revision. A fault
+handler takes the log as follows:
+
+1. Read ERRLOG. When its bit 31 is set, bits 25:24 give the cluster and bits
+   10:0 the tile number (``req<c>_tile``) of the first error tile since the
+   last read. The read clears ERRLOG.
+2. Read ERRCOUNT. Bits 15:0 give the error tiles returned since the last
+   read, and the read clears it. A count of 0xFFFF has saturated, and tiles
+   beyond it were not counted.
+3. Read STATUS. When ``axi_error_seen`` (bit 9) is set, the memory system
+   has answered a read beat with an error. Write 0x0000_0200 to clear it, or
+   0x0000_0300 to clear ``tile_error_seen`` (bit 8) with it.
+
+No write is needed to clear ERRLOG or ERRCOUNT, and writes to them are
+ignored. Each read clears its register at the clk edge at which it is
+executed, and an error tile that the read does not return is kept for the
+next read (WDC Interface, section 4.6). The counts read therefore add up to
+every error tile returned unless the count saturates, and the first error
+tile returned after a read of ERRLOG is logged for the next one.
+
+``rst_n`` clears ERRLOG, ERRCOUNT and ``axi_error_seen``. ``hresetn`` alone,
+``trst_n`` and a BIST run leave them. Note that a read of ERRLOG or ERRCOUNT
+in flight when ``hresetn`` is asserted clears its register if the clk side
+has already executed it, although its response is lost. What that read
+returned is then lost to software.
+
+11 Restrictions
 ===============
 
 Integration must not do the following:
@@ -307,8 +469,11 @@ Integration must not do the following:
   floating.
 - Start BIST while the clusters hold their ready low, since the run waits
   until the block is empty.
+- Read ERRLOG or ERRCOUNT of release 1.1 other than in the fault handler,
+  for example in a debugger's register dump, since each read clears its
+  register.
 
-11 Estimates and unchecked items
+12 Estimates and unchecked items
 ================================
 
 The following figures are estimates:
@@ -327,8 +492,10 @@ The following figures are estimates:
 
 The following checks were not run, or ran only in part:
 
-- Crosstalk is neither analysed nor repaired. The layout tool's crosstalk
-  repair is turned off (run 006), and no noise analysis is run.
+- Crosstalk is not repaired. The layout tool's crosstalk repair is turned
+  off (run 006), and no noise analysis is run. A bound on crosstalk delay
+  (``make crosstalk``, run 012) fails at both levels and in both releases,
+  and its failing paths are open items (WDC Results, section 6.4).
 - The gate-level benches carry no timing. Sign-off's gate-level runs and the
   project's netlist checks (scan shift, memory BIST and the four-state reset
   check) simulate without delays and check function only, and timing rests on
@@ -339,7 +506,8 @@ The following checks were not run, or ran only in part:
   check inside them, which the engine's own run does.
 - The DRC deck ran on a sample of windows, 281 of the top's 1,404 and 36 of
   the engine's 176. Markers of the rules that stock blocks also break are not
-  judged.
+  judged. Run 012 drew further samples of the released layouts of both
+  levels (WDC Results, section 6.5).
 - The kit has no antenna rules, so no antenna check is made.
 - Equivalence is proved with ``scan_en`` and ``test_mode`` low, and the scan
   outputs are not compared. The chains are checked by the shift simulation.
@@ -348,6 +516,12 @@ The following checks were not run, or ran only in part:
   shift bench asserts that timing for its own tester sequence
   (``SCAN STROBE``, with a fault target that must fail); a chip tester's
   program is not checked.
+- Release 1.1 is not yet signed off. Run 012 judged its layout with the
+  frozen, slack, clocks, electrical, equiv and rtl checks alone. Its goal
+  check of the ECO's cell budget, power, IR drop, DRC, LVS and gate-level
+  runs, and the project's own checks on its layout and netlist, are left to
+  run 013. The power and IR drop of WDC Results, section 3, are those of
+  release 1.0.
 
 The top's whole sign-off run reads the engine's hand-off LEF, its Liberty
 view of each corner and its GDS, so its LVS, DRC and timing stand for their
@@ -362,14 +536,33 @@ other two rest on the hand-off flow, which writes the engine's Liberty views
 from its extracted layout and its func-mode constraints, and on the engine's
 own port budgets. The top times all four modes with these views.
 
-12 Hand-off views
+13 Hand-off views
 =================
 
-``make handoff`` writes the hand-off folder of each level from its final
-routed database: ``build/wdc_engine/handoff`` and
-``build/wdc_top/final_layout/handoff``. Nothing in them is committed; a
-``SHA256SUMS`` file in each folder lists exactly the files handed off. The
-files of one level, with NAME the level's name, are:
+Each release has its own hand-off folder of the top, written from that
+release's final routed database, and both releases share the engine's. The
+following table gives the folders and the make targets that write them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 20 33 33
+
+   * - Release
+     - Make target
+     - Top
+     - Engine
+   * - 1.0
+     - ``make handoff``
+     - ``build/wdc_top/final_layout/handoff``
+     - ``build/wdc_engine/handoff``
+   * - 1.1
+     - ``make handoff-eco``
+     - ``build/wdc_top/eco_layout/handoff``
+     - ``build/wdc_engine/handoff``, that of release 1.0
+
+Nothing in them is committed. A ``SHA256SUMS`` file in each folder lists
+exactly the files handed off. Each folder holds the same 12 files, with NAME
+the level's name:
 
 =========================  ====================================================
 File                       Content
@@ -397,6 +590,9 @@ File                       Content
 =========================  ====================================================
 
 The scan description is traced from the netlist by
-``scripts/scan_description.py`` and compared with the scan stitcher's order;
-``make handoff`` also runs its fault target (a cut scan-in pin, a swapped
-order and a wrong hold must each fail).
+``scripts/scan_description.py`` and compared with the scan stitcher's order,
+which in release 1.1 is the order file of the spliced database. ``make
+handoff`` also runs its fault target (a cut scan-in pin, a swapped order and
+a wrong hold must each fail). ``make handoff-eco`` runs one of its own, in
+which the order file of release 1.0 and a cut scan-in pin of a spliced chain
+must each fail.
