@@ -329,7 +329,7 @@ the project's own checks in ``make eco-checks``. Their figures come from run
      - The new fields have a read register of their own, ORed into the read
        data after the released multiplexer.
      - The ``[frozen]`` figures of ``make signoff-wdc_top_eco``, with
-       ``cells_added`` held to the 3,500 cells of WDC Weight Decompressor
+       ``cells_added`` held to the 3,700 cells of WDC Weight Decompressor
        Specification, section 14.2. Its equiv and rtl checks, which prove the
        ECO netlist equal to the patched RTL (run 013)
    * - E5

@@ -874,7 +874,7 @@ Decompressor Specification, section 14.2).
      - Limit
    * - Cells added
      - 2,602
-     - At most 3,500
+     - At most 3,700
    * - Cells removed as dead logic
      - 195
      - Each one in the except list of the ``[frozen]`` table

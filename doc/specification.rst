@@ -721,7 +721,9 @@ netlist in five steps:
    one row and four sites around the core makes the die 160.11 x 100.71 um.
 
 The engine is therefore 160.11 x 100.71 um (16,125 um2), and its final
-layout of run 006 measures 56.0%.
+layout of run 006 measures 56.0%. Run 009 took 1.78 um off the core's width,
+so the released engine is 158.33 x 100.71 um (15,945 um2) and holds 55.61%
+of its free area (run 011).
 
 In R0 the interface edge is the north edge and faces the spine. The macros
 stand flush with the south edge, and their pins, which lie on one long edge,
@@ -764,20 +766,20 @@ and the clock trunk. A west column holds the AHB slave, the crossing, the TAP
 and the reset synchronizers. Strips of rows along the north and south edges
 hold the port registers and buffers. The outline follows from the engine's:
 
-1. The width is a 35.1 um west column, two engine steps of 170.0 um (an
+1. The width is a 35.1 um west column, two engine steps of 168.2 um (an
    engine and a channel under 10 um, in whole sites), the last engine of
-   160.1 um and a 5 um east strip, 540.2 um in all.
+   158.3 um and a 5 um east strip, 534.8 um in all.
 2. The height is a 7.6 um south strip, a 100.7 um engine row, the 40 um
    spine, a 100.7 um engine row and a 7.5 um north strip, 256.8 um in all.
 
-The top is 540.16 x 256.77 um (138,697 um2), a ratio of 2.10. The following
+The top is 534.82 x 256.77 um (137,325 um2), a ratio of 2.08. The following
 table gives the engine places.
 
 ========  =================  ======  ===========
 Engine    x (um)             y (um)  Orientation
 ========  =================  ======  ===========
-E0 to E2  35.1 + 170.0e      7.6     R0
-E3 to E5  35.1 + 170.0(e-3)  148.5   MX
+E0 to E2  35.1 + 168.2e      7.6     R0
+E3 to E5  35.1 + 168.2(e-3)  148.5   MX
 ========  =================  ======  ===========
 
 The north row is mirrored about the x axis, so every engine's interface edge
@@ -854,8 +856,8 @@ pitch and to the engines' M6 pins at a 5 um pitch, since each engine draws
 its whole current through them.
 
 Bumps form one array at a 50 um pitch over the block, alternating VDD and VSS,
-so each rail's bumps are 70.7 um apart on the diagonal. Over 540.16 x 256.77
-um the array is centred on the outline with 10 columns (x = 45.1 + 50i) and 5
+so each rail's bumps are 70.7 um apart on the diagonal. Over 534.82 x 256.77
+um the array is centred on the outline with 10 columns (x = 42.4 + 50i) and 5
 rows (y = 28.4 + 50j), 50 bumps, with VDD where ``i + j`` is even (25 VDD,
 25 VSS). Each bump is fed to the analysis as its pad footprint on the M9
 straps.
@@ -1098,7 +1100,7 @@ in a ``[frozen]`` table started from the release 1.0 database, and adds its
 own goals. The hand-off views, the STIL description and the project's own
 checks run on the ECO's layout.
 
-The ECO adds at most 3,500 cells, and the goal ``cells_added`` holds it to
+The ECO adds at most 3,700 cells, and the goal ``cells_added`` holds it to
 that limit. The limit is derived from the new logic in the mapping of the
 released top's synthesis, where a flop (DFFHQNx1, with an inverted output
 only) comes with one inverter and one load or reset gate. The top's synthesis
@@ -1140,18 +1142,22 @@ table gives the new logic.
      - 2
      - 8
      - 3 x 2, and 2
+   * - Registered tile number of each port's head
+     - 44
+     - 132
+     - 3 x 44
    * - Read register, and the OR into the read data
      - 32
      - 134
      - 3 x 32, 32 OR gates and 6 for the address decode
    * - New logic
-     - 352
-     - 2,276
+     - 396
+     - 2,408
      -
 
 Placement, the clock leaves and repair then add cells as follows:
 
-1. Clock leaves. The 352 flops need at least 18 leaves of 20 sinks, and they
+1. Clock leaves. The 396 flops need at least 20 leaves of 20 sinks, and they
    stand in six places (the table beside the scheduler, a beat counter at
    each return path, and the log, the count and the read register beside the
    register block). 30 leaves with a buffer and up to three delay cells each
@@ -1159,9 +1165,9 @@ Placement, the clock leaves and repair then add cells as follows:
 2. Lockup latches. Two for each of the 8 top chains take 16 cells.
 3. Buffers, inverters and hold cells. The released top grew from 35,503
    synthesized cells to 47,419 routed cells in run 011, by 33.6%, which adds
-   765 cells to the new logic.
-4. The sum is 3,177 cells. A margin of 10% for the repair of released paths
-   that the new loads slow gives 3,495, rounded up to 3,500.
+   809 cells to the new logic.
+4. The sum is 3,353 cells. A margin of 10% for the repair of released paths
+   that the new loads slow gives 3,688, rounded up to 3,700.
 
 The budget counts cells with a logic or clock function. Fill and decap cells
 that the ECO takes out and puts back are not part of it. A copy of the cone of

@@ -55,11 +55,10 @@ after that leaf's flops, since that net's driver stood far away. The stage
 now tries that net and the nets one and two buffers up the branch, keeps
 the one that brings the new flops nearest the released leaf's flops, and
 adds delay buffers only where they are still early. On the final layout
-the 35 leaves sit on ``clknet_3_0__f_clock_tap_0_clk`` (33) and two other
-branch nets, 22 ps early to 14 ps late by the stage's estimate, with one
-delay buffer. That net's driver now takes 33 more loads, and the released
-flops on it are clocked a few ps later: the four ``ret<c>_ready`` paths
-lost 1.8 to 4.1 ps (section 2.5).
+the 34 leaves hang on five branch nets of taps 0 and 1 (11, 12 and 9 on
+the three ``clknet_3_*__f_clock_tap_0_clk`` nets, one on each of two
+nets of tap 1), from 10 ps early to 21 ps late by the stage's estimate,
+with one delay buffer. Those nets' drivers take up to 12 more loads each.
 
 2.3 Log path
 ------------
@@ -91,7 +90,8 @@ Its first form followed buffers and delay cells only, and stopped at the
 inverter pairs that repair had put on some scan paths, so it gave chain
 lengths of 0/215/0/0/0/0/0/143. It now follows inverters too, and gives
 1231/1255/1293/1291/1291/1290/1293/1290 flops (mean 1,279, largest
-deviation 3.8%). The new flops went into chains 1 to 7 between two
+deviation 3.8%). The 390 new flops (346 of the patch's first form and the
+44 of the registered head tile numbers) went into chains 1 to 7 between two
 neighbouring clk flops, so no chain changes clock at a splice and no
 lockup latch was added.
 
@@ -139,9 +139,11 @@ Nets routed again                   n/a               4,381
 ==================================  ================  ================
 
 The worst setup path is ``ret1_ready`` to the clock gate of return path 1
-in both releases. Nothing of the ECO loads ``ret<c>_ready``; the four paths
-lost 1.8 to 4.1 ps through the later clock of the released flops on the
-tap net that the new leaves share.
+in both releases. Nothing of the ECO loads ``ret<c>_ready``, and the four
+paths lost 1.8 to 4.1 ps. The cause was not traced. The input budgets count
+from the mean clock arrival at the port registers, and the released flops
+on the branch nets that the new leaves share are clocked a little later, so
+a later mean is the likely one.
 
 3 Crosstalk bound
 =================
@@ -199,7 +201,7 @@ level (``signoff run ... --only drc --seed N``, each with its own
 Level       Seed   Windows  Markers   Stock marks  Time
 ==========  =====  =======  ========  ===========  ==============
 wdc_engine  2      36       0         21,686       677 s, 2 cores
-wdc_engine  3      36       0         22,924       see below
+wdc_engine  3      36       0         22,924       602 s, 2 cores
 wdc_top     2      281      0         389,977      3,088 s, 3 cores
 wdc_top     3      281      see 013   see 013      see 013
 ==========  =====  =======  ========  ===========  ==============

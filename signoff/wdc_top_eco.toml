@@ -229,4 +229,4 @@ except = [
 # The budget of added cells that the specification derives for the change
 [[goal]]
 figure = "cells_added"
-max    = 3500
+max    = 3700
