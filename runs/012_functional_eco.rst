@@ -203,17 +203,16 @@ Level       Seed   Windows  Markers   Stock marks  Time
 wdc_engine  2      36       0         21,686       677 s, 2 cores
 wdc_engine  3      36       0         22,924       602 s, 2 cores
 wdc_top     2      281      0         389,977      3,088 s, 3 cores
-wdc_top     3      281      see 013   see 013      see 013
+wdc_top     3      281      0         384,683      2,762 s, 3 cores
 ==========  =====  =======  ========  ===========  ==============
 
 Stock marks are those of rules that the kit's stock blocks break too,
-which the command does not judge. The engine's windows (centres in um,
-from the windows' via-2 shapes) were, for seed 2: (5,96) (15,96) (26,5)
-(35,14) (35,60) (35,69) (45,5) (45,23) (45,41) (45,96) (54,5) (54,23)
-(54,50) (54,69) (54,78) (54,87) (64,41) (64,69) (64,96) (74,14) (74,23)
-(74,41) (74,60) (74,78) (74,87) (94,50) (104,96) (105,69) (106,32)
-(114,23) (124,60) and five more; the full lists stand in the runs'
-``drc`` folders.
+which the command does not judge. ``runs/012_drc_windows.txt`` lists the
+windows of each draw by their centres, which ``scripts/drc_windows.py``
+takes from each window's via-2 shapes (metal-1 where a window has no via),
+so they lie within a window's width of its centre. Each further draw
+overlaps the others only in part, so the three draws together cover more
+of each die than one.
 
 5 Models
 ========
