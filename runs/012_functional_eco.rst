@@ -210,9 +210,8 @@ Stock marks are those of rules that the kit's stock blocks break too,
 which the command does not judge. ``runs/012_drc_windows.txt`` lists the
 windows of each draw by their centres, which ``scripts/drc_windows.py``
 takes from each window's via-2 shapes (metal-1 where a window has no via),
-so they lie within a window's width of its centre. Each further draw
-overlaps the others only in part, so the three draws together cover more
-of each die than one.
+so they lie within a window's width of its centre. They do not tell
+which windows two draws share.
 
 5 Models
 ========
