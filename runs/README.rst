@@ -36,6 +36,8 @@ Run    Commit      Level        Stage       WNS (ps)   TNS (ps)    Hold (ps)   O
 011    ffdf636     wdc_top      sign-off    +23.5      0           +10.7       0         0      7,081
 011    857889e     wdc_engine   release     +33.2      0           +10.5       0         0      6,394
 011    857889e     wdc_top      release     +23.5      0           +10.7       0         0      7,081
+012    6f2ca04     wdc_top_eco  partial     +20.1      0           +10.7       0         n/a    n/a
+014    5539482     wdc_top      partial     +5.1       0           +9.5        0         n/a    n/a
 =====  ==========  ===========  ==========  =========  ==========  ==========  ========  =====  ===================
 
 Overflow and DRC are counted from global and detailed routing. Hold in the
@@ -53,5 +55,12 @@ runs; they are marked partial in the table. The release rows are
 ``signoff run --release`` on the run of record's build, after its figures
 were committed. Runs 008 to 011 are recorded in ``008_mutant_tests.rst``,
 ``009_closure_layout.rst``, ``010_top_closure.rst`` and
-``011_run_of_record.rst``. The sign-off command writes the file with
+``011_run_of_record.rst``. Run 012 (``012_functional_eco.rst``) built the
+release 1.1 ECO on the routed 1.0 top and judged it with ``--only
+frozen,slack,clocks,electrical,equiv,rtl``; its row is the last layout of
+that run, with the RTL patch of commit ``c7740dc``. Run 014
+(``014_port_skew_trace.rst``) traced the top's port skew, and its row is
+the 1.0 top built with the change that it proposes, judged with ``--only
+clocks,slack,electrical``; that change is not in the flow. The sign-off
+command writes the file with
 ``--record`` and holds later runs to it in its check ``record``.
