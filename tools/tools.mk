@@ -57,7 +57,7 @@ $(BUILD_DIR)/wdc_top/synth.v: $(call src,$(TOP_SOURCES) constraints/wdc_top.sdc 
 	grep -E 'FLOW-040' $(@D)/synth.log
 
 # The release 1.1 top, from the patched copy of the RTL, as the 1.0 top
-$(BUILD_DIR)/wdc_top_eco/synth.v: $(BUILD_DIR)/eco/applied $(call src,constraints/wdc_top.sdc tools/synth.tcl) $(BUILD_DIR)/wdc_engine/views/wdc_engine_SS.lib
+$(BUILD_DIR)/wdc_top_eco/synth.v: $(BUILD_DIR)/eco/rtl/applied $(call src,constraints/wdc_top.sdc tools/synth.tcl) $(BUILD_DIR)/wdc_engine/views/wdc_engine_SS.lib
 	mkdir -p $(@D)
 	$(SYNTH_ENV) SYNTH_TOP=wdc_top SYNTH_OUT=$(@D) SYNTH_SOURCES="$(ECO_TOP_SOURCES)" \
 	  SYNTH_SDC=constraints/wdc_top.sdc SYNTH_MACRO_LIBS="$(BUILD_DIR)/wdc_engine/views/wdc_engine_SS.lib" \
