@@ -9,7 +9,6 @@ ECO_SOURCE_DIR = $(BUILD_DIR)/eco
 ECO_LAYOUT     = $(BUILD_DIR)/wdc_top/eco_layout
 ECO_SYNTH_DIR  = $(BUILD_DIR)/wdc_top_eco
 ECO_HANDOFF    = $(ECO_LAYOUT)/handoff
-ECO_PATCHES    = eco/rtl.patch eco/tb.patch
 ECO_TB_FILES   = $(wildcard tb/*.sv tb/*.rst tb/models/*.v tb/gate/*.sv)
 
 # Files of the patched top, as its design description lists them
@@ -18,20 +17,27 @@ ECO_TOP_SOURCES ?= $(shell python3 -c 'import json; print(" ".join(json.load(ope
 # ------------------------------------------------------------
 # Patched sources
 # ------------------------------------------------------------
-$(ECO_SOURCE_DIR)/applied: $(call src,$(RTL_SOURCES) $(ECO_TB_FILES) $(ECO_PATCHES))
-	rm -rf $(ECO_SOURCE_DIR) && mkdir -p $(ECO_SOURCE_DIR)
-	cp -r rtl tb $(ECO_SOURCE_DIR)/
-	cd $(ECO_SOURCE_DIR) && for patch in $(ECO_PATCHES); do \
-	  patch -p1 --no-backup-if-mismatch --batch < $(CURDIR)/$$patch || exit 1; done
+# The RTL and the bench are patched apart, so that a change of the bench
+# alone does not start synthesis and the ECO stages again
+$(ECO_SOURCE_DIR)/rtl/applied: $(call src,$(RTL_SOURCES) eco/rtl.patch)
+	rm -rf $(@D) && mkdir -p $(ECO_SOURCE_DIR)
+	cp -r rtl $(ECO_SOURCE_DIR)/
+	cd $(ECO_SOURCE_DIR) && patch -p1 --no-backup-if-mismatch --batch < $(CURDIR)/eco/rtl.patch
 	touch $@
 
-eco-sources: $(ECO_SOURCE_DIR)/applied
+$(ECO_SOURCE_DIR)/tb/applied: $(call src,$(ECO_TB_FILES) eco/tb.patch)
+	rm -rf $(@D) && mkdir -p $(ECO_SOURCE_DIR)
+	cp -r tb $(ECO_SOURCE_DIR)/
+	cd $(ECO_SOURCE_DIR) && patch -p1 --no-backup-if-mismatch --batch < $(CURDIR)/eco/tb.patch
+	touch $@
+
+eco-sources: $(ECO_SOURCE_DIR)/rtl/applied $(ECO_SOURCE_DIR)/tb/applied
 
 # ------------------------------------------------------------
 # Bench, coverage and mutants of the patched RTL
 # ------------------------------------------------------------
 # As for release 1.0, the bench reads the bump sources of the placed top
-eco-bench: $(ECO_SOURCE_DIR)/applied $(BUILD_DIR)/wdc_top/power_sources.toml
+eco-bench: eco-sources $(BUILD_DIR)/wdc_top/power_sources.toml
 	$(PIN_CPUS) $(SIGNOFF) signoff/wdc_top_eco.toml --only lock,design,bench,coverage,mutants \
 	  -D engine_views=$(BUILD_DIR)/wdc_engine/views -D eco_dir=$(BUILD_DIR)/wdc_top \
 	  --out $(BUILD_DIR)/signoff/bench_eco
@@ -177,7 +183,7 @@ eco-pictures: $(ECO_LAYOUT)/final.png $(ECO_LAYOUT)/final_new_cells.png
 # The ECO's layout with the files that its sign-off run reads
 eco-routed: $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/final.spef $(ECO_LAYOUT)/synth.v $(ECO_LAYOUT)/power_sources.toml
 
-signoff-wdc_top_eco: eco-routed engine-routed
+signoff-wdc_top_eco: eco-routed engine-routed eco-sources
 
 handoff-eco: $(ECO_HANDOFF)/SHA256SUMS handoff-eco-fault
 	@echo "$(ECO_HANDOFF): $$(wc -l < $(ECO_HANDOFF)/SHA256SUMS) files"
