@@ -96,7 +96,10 @@
    "+test=jtag",
    "+test=bist +sram_fault=g_engine[0].u_engine.u_fine_index.u_macro +sram_fault_kind=stuck1",
    "+test=bist +sram_fault=g_engine[5].u_engine.u_inbuf1.u_macro +sram_fault_kind=nowrite +sram_fault_bit=63",
-   "+test=traffic"
+   "+test=traffic",
+   "+test=error_log",
+   "+test=error_resets",
+   "+test=error_saturation"
   ],
   "timescale": "1ns/1ps"
  },

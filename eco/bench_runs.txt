@@ -1,0 +1,3 @@
++test=error_log
++test=error_resets
++test=error_saturation
