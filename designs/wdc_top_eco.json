@@ -97,9 +97,9 @@
    "+test=bist +sram_fault=g_engine[0].u_engine.u_fine_index.u_macro +sram_fault_kind=stuck1",
    "+test=bist +sram_fault=g_engine[5].u_engine.u_inbuf1.u_macro +sram_fault_kind=nowrite +sram_fault_bit=63",
    "+test=traffic",
-   "+test=error_log",
-   "+test=error_resets",
-   "+test=error_saturation"
+   "+test=errlog_capture",
+   "+test=errlog_resets",
+   "+test=errlog_saturation"
   ],
   "timescale": "1ns/1ps"
  },

@@ -1,3 +1,3 @@
-+test=error_log
-+test=error_resets
-+test=error_saturation
++test=errlog_capture
++test=errlog_resets
++test=errlog_saturation
