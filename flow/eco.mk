@@ -183,6 +183,7 @@ eco-pictures: $(ECO_LAYOUT)/final.png $(ECO_LAYOUT)/final_new_cells.png
 # The ECO's layout with the files that its sign-off run reads
 eco-routed: $(ECO_LAYOUT)/final.gds $(ECO_LAYOUT)/final.spef $(ECO_LAYOUT)/synth.v $(ECO_LAYOUT)/power_sources.toml
 
+# Not phony, so that the pattern rule signoff-% gives its recipe
 signoff-wdc_top_eco: eco-routed engine-routed eco-sources
 
 handoff-eco: $(ECO_HANDOFF)/SHA256SUMS handoff-eco-fault
@@ -194,4 +195,4 @@ eco-checks: eco-routed engine-routed
 	  netlist-checks netlist-checks-fault
 	$(MAKE) -j1 CPUS=$(CHECK_CPUS) CHECK_TOP_DIR=$(ECO_LAYOUT) CHECKS_DIR=$(BUILD_DIR)/checks/eco_layout layout-checks layout-checks-fault
 
-.PHONY: eco-sources eco-bench early-wdc_top_eco eco-pictures handoff-eco-fault timing-routed-eco eco-routed signoff-wdc_top_eco handoff-eco eco-checks
+.PHONY: eco-sources eco-bench early-wdc_top_eco eco-pictures handoff-eco-fault timing-routed-eco eco-routed handoff-eco eco-checks
