@@ -31,3 +31,20 @@ wdc_top,setup_slack_ns,0.023455
 wdc_top,synth_cells,35503
 wdc_top,timed_endpoints,87713
 wdc_top,wire_length_um,640229
+wdc_top_eco,bench_cycles,22370
+wdc_top_eco,bench_request_latency_cycles,10
+wdc_top_eco,bench_weights_per_cycle,24.06
+wdc_top_eco,cell_area_um2,7419.28
+wdc_top_eco,core_area_um2,137325
+wdc_top_eco,die_area_um2,137325
+wdc_top_eco,excepted_endpoints,1678
+wdc_top_eco,exceptions,15
+wdc_top_eco,hold_slack_ns,0.010694
+wdc_top_eco,max_delays_ns,1
+wdc_top_eco,multicycles,19
+wdc_top_eco,period_ns,1
+wdc_top_eco,power_mw,251.241
+wdc_top_eco,setup_slack_ns,0.020138
+wdc_top_eco,synth_cells,37311
+wdc_top_eco,timed_endpoints,90837
+wdc_top_eco,wire_length_um,676318
