@@ -43,9 +43,8 @@ configuration.
      - ``make eco-routed``, on the routed top of release 1.0
    * - Run of record
      - Run 011, ``SIGNOFF PASS`` at both levels
-     - Run 013. Until it is recorded, the figures are those of run 012, which
-       judged the layout with part of the sign-off checks (WDC Results,
-       section 6)
+     - Run 013, ``SIGNOFF PASS`` on the 1.1 top, the engine's run passing
+       beside it (WDC Results, section 6)
 
 Every measured figure in these notes is that of release 1.0, from run 011,
 the run of record (the final layouts of both levels and their whole sign-off
@@ -102,7 +101,7 @@ Every functional output of the block is driven by a flop inside it.
 Release 1.1 keeps the outline, every pin with its layer and place, and the
 pin order of release 1.0, so this section holds for both releases. The
 ``[frozen]`` table of its sign-off configuration holds them to the released
-layout, and its check passed in run 012.
+layout, and its check passed in runs 012 and 013.
 
 3 Clocks
 ========
@@ -249,7 +248,7 @@ releases.
    * - Top chain
      - Port
      - Release 1.0, run 011
-     - Release 1.1, run 012
+     - Release 1.1, run 013
    * - 0
      - 36
      - 1,231
@@ -286,8 +285,9 @@ releases.
 The longest top chain of release 1.1 is still shorter than the engine chains,
 so a load takes as many shift cycles as in release 1.0. Each scan flop passes
 its inverted output on, so a chain that gains an odd number of flops (top
-chains 4 and 6) can change polarity. The polarity of the 1.1 chains was not
-recorded in run 012, and the tester takes it from the STIL description.
+chains 4 and 6) can change polarity. The scan shift check of run 013 takes
+each chain's polarity from the order file and passed on all 44 chains, and
+the tester takes it from the STIL description.
 
 6.2 TAP and memory BIST
 -----------------------
@@ -516,12 +516,11 @@ The following checks were not run, or ran only in part:
   shift bench asserts that timing for its own tester sequence
   (``SCAN STROBE``, with a fault target that must fail); a chip tester's
   program is not checked.
-- Release 1.1 is not yet signed off. Run 012 judged its layout with the
-  frozen, slack, clocks, electrical, equiv and rtl checks alone. Its goal
-  check of the ECO's cell budget, power, IR drop, DRC, LVS and gate-level
-  runs, and the project's own checks on its layout and netlist, are left to
-  run 013. The power and IR drop of WDC Results, section 3, are those of
-  release 1.0.
+- Release 1.1's whole sign-off run (run 013) passed every check, the goal
+  on the ECO's cell budget, power, IR drop, DRC, LVS and the gate-level
+  runs included, and the project's own checks passed on its layout and
+  netlist. The power and IR drop of WDC Results, section 3, are those of
+  release 1.0; section 6.6 gives those of release 1.1.
 
 The top's whole sign-off run reads the engine's hand-off LEF, its Liberty
 view of each corner and its GDS, so its LVS, DRC and timing stand for their

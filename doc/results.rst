@@ -848,12 +848,12 @@ Release 1.1 adds the error log to the top as a functional ECO on the routed
 top of release 1.0 (WDC Weight Decompressor Specification, section 14.2).
 The engine is unchanged, and its release 1.0 sign-off stands.
 
-The figures of this section come from run 012, the development run of the
-ECO, on the last layout of its ECO stages (commit ``6f2ca04``). Sign-off
-judged that layout under the ECO's own configuration with its frozen, slack,
-clocks, electrical, equiv and rtl checks only, so these figures are not a
-sign-off. The release run of record of release 1.1, run 013, will replace
-them. Each figure stands once, in the tables below.
+The sign-off figures of this section come from run 013, the run of record
+of release 1.1, whose whole sign-off run gave SIGNOFF PASS under the ECO's
+own configuration. Its layout is byte for byte that of the last layout of
+run 012, the development run of the ECO, so the figures that only run 012
+measured (the ``ret<c>_ready`` paths and the crosstalk bound) hold for it
+too; each table names its run.
 
 6.1 ECO changes
 ---------------
@@ -861,7 +861,7 @@ them. Each figure stands once, in the tables below.
 The ECO's sign-off configuration holds the ports, pins, pin order, outline,
 placement and clock tree to the routed top of run 011 in its ``[frozen]``
 table, except for the new cells and the removed cells that the table lists.
-The following table gives the frozen check's figures in run 012 and the limit
+The following table gives the frozen check's figures in run 013 and the limit
 of the added cells, which the goal ``cells_added`` holds (WDC Weight
 Decompressor Specification, section 14.2).
 
@@ -870,7 +870,7 @@ Decompressor Specification, section 14.2).
    :widths: 40 20 40
 
    * - Figure
-     - Run 012
+     - Run 013
      - Limit
    * - Cells added
      - 2,602
@@ -888,14 +888,13 @@ Decompressor Specification, section 14.2).
      - 4,381
      -
 
-The goal check did not run in run 012, so the comparison with the limit
-rests on this table until run 013.
+The goal check of run 013 passed: 2,602 cells added, at most 3,700.
 
 6.2 Timing and clocks
 ---------------------
 
 The following table compares the sign-off figures of the released top (run
-011) with those of the 1.1 top (run 012). Setup and hold are the worst over
+011) with those of the 1.1 top (run 013). Setup and hold are the worst over
 the four modes, and the port skew is the largest distance of a clk port
 register's arrival from the mean arrival of all of them at SS, which
 sign-off holds to 50 ps.
@@ -906,7 +905,7 @@ sign-off holds to 50 ps.
 
    * - Figure
      - 1.0 (run 011)
-     - 1.1 (run 012)
+     - 1.1 (run 013)
    * - Setup, worst mode at SS (ps)
      - +23.5
      - +20.1
@@ -1123,14 +1122,19 @@ also break, which it does not judge.
    * - ``wdc_top``, 1.0
      - 3
      - 281
-     - Not finished in run 012
-     - Not finished in run 012
+     - 0
+     - 384,683
 
-6.6 Not measured
-----------------
+6.6 Whole sign-off run and own checks
+-------------------------------------
 
-Run 012 made no whole sign-off run on the 1.1 top. Its power and IR drop,
-DRC, LVS and gate-level testbench runs, and the project's own checks on its
-layout and netlist (scan shift, memory BIST, the four-state reset check,
-chain balance, SLVT share and flat timing) are not given here. Run 013 gives
-them.
+Run 013's whole sign-off run of the 1.1 top passed every check, with these
+figures beside those of the tables above: static drop VDD 1.770% and VSS
+1.826% of the top (limit 2.1%), 251.24 mW on the workload at TT (an
+estimate, as in section 3), DRC on 281 of 1,404 windows with no marker,
+mutants 30 of 30 and 19 of 20, coverage of lines and branches 100%, and
+the bench's 24.06 weights per cycle and 10 cycles of request latency. The
+project's own checks on the 1.1 top passed (scan shift through 44 chains,
+BIST on 24 macros, the four-state reset check, flat timing with setup
++19.2 ps and hold +12.1 ps, SLVT share 3.47%, chain balance 3.8%), and each
+fault target failed as it must.

@@ -3,9 +3,9 @@
    012_functional_eco.rst  Release 1.1 ECO stages, review checks
    ============================================================
 
-====================================================
+=====================================================
 Run 012: Functional ECO of Release 1.1, Review Checks
-====================================================
+=====================================================
 
 1 Runs
 ======

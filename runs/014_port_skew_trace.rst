@@ -3,9 +3,9 @@
    014_port_skew_trace.rst  Port skew of the top, runs 009 to 011
    ============================================================
 
-=============================================
+==============================================
 Run 014: Port Skew of the Top, Runs 009 to 011
-=============================================
+==============================================
 
 1 Runs
 ======

@@ -37,6 +37,9 @@ Run    Commit      Level        Stage       WNS (ps)   TNS (ps)    Hold (ps)   O
 011    857889e     wdc_engine   release     +33.2      0           +10.5       0         0      6,394
 011    857889e     wdc_top      release     +23.5      0           +10.7       0         0      7,081
 012    6f2ca04     wdc_top_eco  partial     +20.1      0           +10.7       0         n/a    n/a
+013    68266a9     wdc_engine   sign-off    +33.2      0           +10.5       0         0      6,394
+013    68266a9     wdc_top_eco  sign-off    +20.1      0           +10.7       0         0      7,419
+013    bcdd736     wdc_top_eco  release     +20.1      0           +10.7       0         0      7,419
 014    5539482     wdc_top      partial     +5.1       0           +9.5        0         n/a    n/a
 =====  ==========  ===========  ==========  =========  ==========  ==========  ========  =====  ===================
 
@@ -58,7 +61,9 @@ were committed. Runs 008 to 011 are recorded in ``008_mutant_tests.rst``,
 ``011_run_of_record.rst``. Run 012 (``012_functional_eco.rst``) built the
 release 1.1 ECO on the routed 1.0 top and judged it with ``--only
 frozen,slack,clocks,electrical,equiv,rtl``; its row is the last layout of
-that run, with the RTL patch of commit ``c7740dc``. Run 014
+that run, with the RTL patch of commit ``c7740dc``. Run 013 (``013_release_1_1.rst``) is the run of record of release 1.1:
+the engine's whole run, and the 1.1 top's whole run with ``--record``,
+which added the ``wdc_top_eco`` rows to ``signoff.csv``. Run 014
 (``014_port_skew_trace.rst``) traced the top's port skew, and its row is
 the 1.0 top built with the change that it proposes, judged with ``--only
 clocks,slack,electrical``; that change is not in the flow. The sign-off

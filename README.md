@@ -6,53 +6,67 @@ master, decoded by six engine partitions of four lanes each and returned in
 request order on four cluster ports. Tables and the tile index are loaded over
 AHB-Lite, and March C- memory BIST runs through an IEEE 1149.1 TAP. The block is
 implemented in ASAP7 at 1.0 GHz as two hardened levels, `wdc_engine` (placed six
-times, four SRAM macros each) and `wdc_top`.
+times, four SRAM macros each) and `wdc_top`. Release 1.1 adds an error log to
+the top (ERRLOG, ERRCOUNT, STATUS bit 9 `axi_error_seen`, ID revision 2) as a
+functional ECO on the routed top of release 1.0; the engine is unchanged.
 
-![Final top level: six engines in two rows of three around the spine](doc/img/wdc_top_final.png)
+![Release 1.1 top level: six engines in two rows of three around the spine](doc/img/wdc_top_eco_final.png)
 
-The picture shows the final top layout (run 011, the run of record, commit
-`ffdf636`), drawn by `flow/picture.tcl` (`make pictures`);
-`doc/img/wdc_engine_final.png` shows the engine. Measured results are in the
+The picture shows the final top layout of release 1.1, drawn by
+`flow/picture.tcl` (`make eco-pictures`); `doc/img/wdc_top_eco_new_cells.png`
+shows only the cells that the ECO adds, in the spine,
+`doc/img/wdc_top_final.png` the top of release 1.0 and
+`doc/img/wdc_engine_final.png` the engine. Measured results are in the
 results datasheet (`doc/results.rst`), integration rules and the hand-off
 views in the integration notes (`doc/integration.rst`), and the
 implementation tools in `tools/README.rst`.
 
-**Status: release 1.0, signed off.** Both levels are at `SIGNOFF PASS` at
-their committed outlines in the run of record (run 011): a fresh clone of
-commit `ffdf636` with an empty `build/`, `make -j2 signoff
-SIGNOFF_FLAGS=--record THREADS=8 CPUS=0-7 CHECK_CPUS=8-14`, 68 minutes,
-every own check passing. `signoff run --release` then gave `SIGNOFF PASS`
-on the engine and on the top (commit `857889e`, which adds the run's
-figures to `runs/signoff.csv`), and `make handoff` wrote both hand-off
-folders. The figures below come from those runs. The RTL is frozen at
-commit `16439e2`; a later RTL change needs a reason from a report, a review
-or a failing test, named in its commit message and in `runs/`.
+**Status.**
+
+| Release | What it signs off | Sign-off | Commit |
+|---|---|---|---|
+| 1.0 | `wdc_engine` and `wdc_top` | SIGNOFF PASS on both levels in the run of record and in `signoff run --release` (run 011) | `ffdf636`, figures `857889e` |
+| 1.1 | `wdc_top` with the error log, on the 1.0 engine | SIGNOFF PASS on the 1.1 top in the run of record (run 013), with the engine's whole run passing beside it; `signoff run --release` SIGNOFF PASS, 31 passed, record 19 of 19 (run 013) | `68266a9`, figures `bcdd736` |
+
+Release 1.0's run of record (run 011) was a fresh clone of commit `ffdf636`
+with an empty `build/`, `make -j2 signoff SIGNOFF_FLAGS=--record THREADS=8
+CPUS=0-7 CHECK_CPUS=8-14`, 68 minutes, every own check passing.
+Release 1.1 is an ECO on that top: `make eco-routed` rebuilds the 1.0 top
+from the released scripts when it is missing, copies the changed logic in
+and routes it, and `make signoff-eco` judges it with its own configuration
+(`signoff/wdc_top_eco.toml`: the locked top limits, a `[frozen]` table on
+the 1.0 top and a goal of at most 3,700 added cells). In the run of record (run 013) a fresh clone with an empty `build/` built the 1.0 layouts and ran the engine's sign-off, then ran the ECO's make target and its whole sign-off run with `--record`: SIGNOFF PASS, 30 checks passed, and every own check passed on the 1.1 layout.
+The committed `rtl/` and `tb/` stay those of release 1.0 (the RTL frozen at
+`16439e2`), so `make signoff` still builds and signs off 1.0; release 1.1's
+RTL and bench are the patches `eco/rtl.patch` and `eco/tb.patch`.
 
 ## Targets and results
 
-Figures come from the run of record (run 011, `runs/011_run_of_record.rst`)
-unless a row names another source: the sign-off command's whole runs, the
-own checks that `make signoff` runs, and the testbench runs of `make test`.
+Figures come from the runs of record, run 011 for release 1.0 and run 013
+for release 1.1 (`runs/011_run_of_record.rst`, `runs/013_release_1_1.rst`),
+unless a row names another source. The engine is the same in both
+releases.
 
-| Target | Limit | Measured | Source | State |
+| Target | Limit | Release 1.0 (run 011) | Release 1.1 top (run 013) | State |
 |---|---|---|---|---|
-| Setup at SS, all four modes | >= 0 ps (closure aim about +20 ps) | engine +33.2 ps, top +23.5 ps | run 011 sign-off | met |
-| Hold at SS and FF, all four modes | >= 0 ps (closure aim about +10 ps) | engine +10.5 ps, top +10.7 ps (both at FF) | run 011 sign-off | met |
-| Flat timing, both levels, 8 sessions | >= 0 ps | setup +27.3 ps, hold +12.1 ps | run 011, `make flat-timing` | met |
-| SLVT share per level | <= 25% | engine 2.54%, top 3.61% | run 011, `make slvt-share` | met |
-| Request to `m_axi_arvalid` | <= 11 cycles | 10 cycles | bench `+test=latency` | met |
-| Sustained weights per cycle | >= 24 (six engines) | 24.06 | bench `+test=workload` | met |
-| Engine utilization, routed | 56% (own check: 55% to 56%) | 55.61% | run 011, `make utilization` | met |
-| Engine outline | <= 16,150 um2 | 158.33 x 100.71 um, 15,945 um2 | run 011 | met |
-| Top outline | <= 138,900 um2, about 2:1, channels <= 10 um | 534.82 x 256.77 um, 137,325 um2 (2.08:1), 9.9 um | run 011 | met |
-| Scan chains | 6 per engine, 8 top, within 10% | 1374 to 1375 and 1230 to 1231 flops | run 011, `make chain-balance` | met |
-| Scan shift (44 chains), BIST (24 macros), reset check on final netlists | pass | pass | run 011, `make netlist-checks` | met |
-| Port skew at port registers | <= 50 ps | engine 10.1 ps, top 43.5 ps | run 011 sign-off | met |
-| Static IR drop per rail | <= 3% at 1.25x load | VDD 0.215% + 1.767% = 1.981%, 2.477% at 1.25x; VSS 0.231% + 1.824% = 2.055%, 2.569% at 1.25x | run 011 sign-off | met (estimate) |
-| Power, sustained workload at TT | estimate | engine 38.12 mW, top 250.45 mW with six engines | run 011 sign-off | estimate |
-| Cells per level | engine 48,000, top 34,000 (sign-off allows 1.5 times) | engine 33,042, top 35,503 synthesized | run 011 | met |
-| Coverage | 90% lines and branches | 100% and 100% | `make test`, run 011 | met |
-| Mutants | 26 of 30, 14 of 20 control | engine 28 and 18; top 30 and 19 | run 011 | met |
+| Setup at SS, all four modes | >= 0 ps (closure aim about +20 ps) | engine +33.2 ps, top +23.5 ps | top +20.1 ps | met |
+| Hold at SS and FF, all four modes | >= 0 ps (closure aim about +10 ps) | engine +10.5 ps, top +10.7 ps (both at FF) | top +10.7 ps (FF) | met |
+| Flat timing, both levels, 8 sessions | >= 0 ps | setup +27.3 ps, hold +12.1 ps | setup +19.2 ps, hold +12.1 ps | met |
+| SLVT share per level | <= 25% | engine 2.54%, top 3.61% | top 3.47% | met |
+| Request to `m_axi_arvalid` | <= 11 cycles | 10 cycles | 10 cycles | met |
+| Sustained weights per cycle | >= 24 (six engines) | 24.06 | 24.06 | met |
+| Engine utilization, routed | 56% (own check: 55% to 56%) | 55.61% | same engine | met |
+| Engine outline | <= 16,150 um2 | 158.33 x 100.71 um, 15,945 um2 | same engine | met |
+| Top outline | <= 138,900 um2, about 2:1, channels <= 10 um | 534.82 x 256.77 um, 137,325 um2 (2.08:1), 9.9 um | unchanged ([frozen] outline) | met |
+| Scan chains | 6 per engine, 8 top, within 10% | 1374 to 1375 and 1230 to 1231 flops | top 1231 to 1293 flops (3.8%) | met |
+| Scan shift (44 chains), BIST (24 macros), reset check on final netlists | pass | pass | pass | met |
+| Port skew at port registers | <= 50 ps | engine 10.1 ps, top 43.5 ps | top 42.8 ps | met |
+| Static IR drop per rail | <= 3% at 1.25x load | VDD 0.215% + 1.767% = 1.981%, 2.477% at 1.25x; VSS 0.231% + 1.824% = 2.055%, 2.569% at 1.25x | top VDD 1.770%, VSS 1.826%; with the engine's, 2.482% and 2.571% at 1.25x | met (estimate) |
+| Power, sustained workload at TT | estimate | engine 38.12 mW, top 250.45 mW with six engines | top 251.24 mW with six engines | estimate |
+| Cells per level | engine 48,000, top 34,000 (sign-off allows 1.5 times) | engine 33,042, top 35,503 synthesized | top 37,311 synthesized | met |
+| Cells added by the ECO | <= 3,700 (WDC Specification, section 14.2) | n/a | 2,602 (195 removed, 0 resized or moved) | met |
+| Coverage | 90% lines and branches | 100% and 100% | 100% and 100% | met |
+| Mutants | 26 of 30, 14 of 20 control | engine 28 and 18; top 30 and 19 | top 30 and 19 | met |
 
 The engine count follows the specification's rule (the total nearest 209,000
 cells): trial synthesis gave 32,419 cells per engine, so six engines total
@@ -65,18 +79,38 @@ analysis feeding each engine's current at the middle of its M6 pins, so
 they are estimates. The 1.25x figures above add the two levels' drops and
 scale them by 1.25.
 
-Checks not made: crosstalk is neither analysed nor repaired, since the
-layout tool's crosstalk buffers are off; `make parallel-runs` lists the
-128-bit buses' longest side-by-side runs (up to 107.7 um on M7 over the
-north engines, `ret3_data` and `ret1_data`, on the final top layout of run
-011). The DRC deck runs on a sample of windows (281
-of the top's 1,404, 36 of the engine's 176). The top's port skew of 43.5 ps
-is 16.6 ps more than run 009's; its cause was not traced (run 010). The gate-level
-benches carry no timing. In shift mode the flat timing check under sta
-leaves the registers behind clock gates whose test enable is held at 1
-untimed, so its shift figures cover the ungated registers only. Five
-mutant survivors that no port shows stand in `signoff/pending` with their
-reasons.
+## Open items and checks not made
+
+- Crosstalk: the project's bound (`make crosstalk`: coupling doubled for
+  setup at SS, removed for hold at FF, every mode) fails at both levels
+  (run 012). Engine: hold -3.9 ps at SRAM write-data pins, setup met
+  (+27.0 ps). Top 1.0: setup -140.6 ps, hold -4.3 ps; top 1.1: setup
+  -139.7 ps, hold -5.0 ps. The setup misses are the read-data broadcast from
+  `u_axi_master.half_data_q` to the engines' `fch_r_data` pins, and on the
+  1.1 top also 300 of the ECO's new nets (worst -84.4 ps); the hold misses
+  are input ports into their first registers. A spacing rule on the ECO's
+  new nets left the router with 23,000 to 42,000 markers and was taken out,
+  so the paths are listed, not repaired. The bound has no timing windows
+  and is pessimistic; each level's report lists the nets of every failing
+  path.
+- Port skew: the top's 43.5 ps (42.8 ps on the 1.1 top) comes from the
+  return paths' gated trees (run 014). A change to the balance on the global
+  routes gives 21.1 to 25.6 ps but costs 18 ps of setup; it needs a full top
+  build, which the ECO's frozen clock tree does not allow, and is kept as
+  `runs/014_gated_leaf_balance.patch` for the next one.
+- DRC runs on a sample of windows. Two further draws of each level passed
+  (run 012, `runs/012_drc_windows.txt`), beside the run of record's.
+- Five mutant survivors that no port shows stand in `signoff/pending` with
+  their reasons (release 1.0 configuration). The 1.1 top's run passed with no open item, and its one control survivor is the same number 94.
+- The gate-level benches carry no timing. In shift mode the flat timing
+  check under sta leaves the registers behind clock gates whose test enable
+  is held at 1 untimed, so its shift figures cover the ungated registers
+  only.
+- The SRAM models' fault code is repeated in two files, and the RTL's two
+  SRAM wrappers are not factored, since the RTL is frozen.
+- Rebuilding in a kept `build/` sometimes synthesizes the engine again
+  after a `git pull` that touches none of its inputs; the results are the
+  same, byte for byte, and the cause was not found.
 
 ## Layout of the repository
 
@@ -85,10 +119,11 @@ reasons.
 | `doc/` | specification, interface, integration notes, results datasheet, review table, protocol model (reStructuredText) |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | self-checking top-level testbench, SRAM models, gate-level benches (`tb/gate`) |
+| `eco/` | release 1.1: the RTL and bench patches that make applies to a copy, the new and changed registers |
 | `model/` | reference model, case generator, throughput model, Murphi models |
 | `tests/cases/` | test cases written by `model/gen_cases.py` |
 | `constraints/` | SDC of each level, one file for the four modes |
-| `flow/` | one layout script per stage, level settings |
+| `flow/` | one layout script per stage, level settings, the release 1.1 ECO stages (`flow/eco_*.tcl`, `flow/eco.mk`) |
 | `scripts/` | floorplan check, layout checks (flat timing, SLVT, utilization, chains), scripts of the netlist checks |
 | `tools/` | everything that names the implementation tools (see `tools/README.rst`) |
 | `signoff/` | sign-off configuration of each level, locked limits, open items |
@@ -98,10 +133,11 @@ reasons.
 
 The test command is `make test`. It runs the reference model's self-test, the
 sign-off command on the testbench, its coverage and its mutants (`signoff run
---only lock,design,bench,coverage,mutants`), the engine's flow through
-placement with its floorplan check and an equivalence proof of the placed
-netlist, and `signoff run --early` on both levels. It takes about 20 minutes
-on 8 threads.
+--only lock,design,bench,coverage,mutants`) for release 1.0 and, on the
+patched RTL and bench, for release 1.1 (`make eco-bench`), the engine's flow
+through placement with its floorplan check and an equivalence proof of the
+placed netlist, and `signoff run --early` on both levels and on the patched
+top's synthesized netlist. On 8 threads it took about 20 minutes in release 1.0; the release 1.1 bench adds one run of 156 s (`+test=errlog_saturation`, 65,535 error tiles), which the mutants check repeats, so `make test` now takes well over the 30-minute aim (over 80 minutes on 3 cores here); that stands as an open item.
 
 `make signoff` builds both levels from the checkout to GDS (`make
 engine-routed top-routed`), runs the sign-off command on each, the engine
@@ -111,10 +147,21 @@ CHECK_CPUS=8-14` runs beside the top's sign-off run (`SIGNOFF_FLAGS` passes
 through every chain, memory BIST of every macro and the four-state reset
 check, in simulation of the final netlists) and `make layout-checks` (flat
 timing across both levels in every mode at SS and FF, SLVT share, routed
-utilization and chain balance). Each own check has a fault target that must
-fail on a bad input. `make signoff` runs outside CI. `make handoff` then writes each level's hand-off folder (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, an SDC for each mode and a STIL scan description), and `make parallel-runs` reports the wide buses' side-by-side runs. `make model` runs the Murphi protocol models (needs the
-Debian package `rumur`), `make cases` regenerates the test cases, and `make
-throughput` runs the cycle model.
+utilization and chain balance). It then builds the release 1.1 ECO and runs
+the sign-off command and the same own checks on it (`make eco-checks`).
+`make signoff-eco` runs release 1.1 alone: the engine's sign-off run, the
+ECO's layout (`make eco-routed`), its sign-off run and its own checks. Each
+own check has a fault target that must fail on a bad input. `make signoff`
+runs outside CI.
+
+`make handoff` writes each 1.0 level's hand-off folder (GDS, LEF, Liberty at
+SS, TT and FF, netlist, SPEF, an SDC for each mode and a STIL scan
+description), and `make handoff-eco` the 1.1 top's, in a folder of its own.
+`make crosstalk` runs the crosstalk bound, `make parallel-runs` reports the
+wide buses' side-by-side runs, `make pictures` and `make eco-pictures` draw
+the layouts. `make model` runs the Murphi protocol models (needs the Debian
+package `rumur` and four cores for its five-minute limit), `make cases`
+regenerates the test cases, and `make throughput` runs the cycle model.
 
 Needed tools: the `signoff` sign-off command, which is the project's
 sign-off, Verilator, OpenROAD, Yosys, KLayout, Python 3.11 with NumPy, the
