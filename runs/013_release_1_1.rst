@@ -130,3 +130,23 @@ must, on the 1.0 order file and on a cut SI pin.
   156 s and is repeated by the mutants check, so CI takes well over its
   30-minute aim: a local run of ``.ci/run`` on 3 cores of this machine,
   beside this run, had spent over 80 minutes before the release commit.
+- Weaknesses of the release 1.1 bench, found in its own runs:
+
+  - A further mutant draw (``--seed 2``) of the 1.1 configuration caught
+    25 of 30 (below the 85% bar) and 16 of 20 control. The survivors 4, 8,
+    12, 18, 32, 90, 92, 93 and 99 are all in release 1.0 logic; 4 turns the
+    67-unit length limit into 65, which needs a tile of 66 or 67 units
+    that the formats case lacks, and 8 and 99 are chip-enable faults like
+    94. The rest were not analysed.
+  - A port moves a first beat at most once in 64 cycles, so finding E1's
+    case of an error tile in every cycle round a read is met by moving
+    tiles one cycle at a time over the read, in four patterns.
+  - The read checks accept any sample cycle in the access window, so a
+    design that samples early or late within it would pass.
+  - Set against clear is checked for ``axi_error_seen`` only against
+    ``tile_error_seen`` set in the same cycle, so a design in which both
+    lose the set would pass.
+  - An access in the first cycle after ``rst_n`` ended with ERROR for every
+    seed tried; the allowed OKAY outcome was never reached.
+  - The saturation run (about 2 minutes) is far over the sign-off's 40 s
+    run budget, which slows the gate-level and mutant runs.

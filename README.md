@@ -102,6 +102,12 @@ scale them by 1.25.
   (run 012, `runs/012_drc_windows.txt`), beside the run of record's.
 - Five mutant survivors that no port shows stand in `signoff/pending` with
   their reasons (release 1.0 configuration). The 1.1 top's run passed with no open item, and its one control survivor is the same number 94.
+- The release 1.1 bench: a second mutant draw (`--seed 2`) caught 25 of 30,
+  below the 85% bar, all survivors in release 1.0 logic; its read checks
+  accept any sample cycle in the access window; set against clear of bit 9
+  is checked only against bit 8 set in the same cycle; the OKAY outcome of
+  an access in the first cycle after `rst_n` was never reached (run 013,
+  section 4).
 - The gate-level benches carry no timing. In shift mode the flat timing
   check under sta leaves the registers behind clock gates whose test enable
   is held at 1 untimed, so its shift figures cover the ungated registers
