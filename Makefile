@@ -34,6 +34,7 @@ include model/model.mk
 -include model/murphi/murphi.mk
 include flow/handoff.mk
 include flow/eco.mk
+include flow/wdc8.mk
 
 LEVELS = wdc_engine wdc_top
 

@@ -1,9 +1,9 @@
 # ==============================================================
-# wdc_top.common.toml  Top sign-off settings of both releases
+# wdc_top.common.toml  Top sign-off settings of every release
 # ==============================================================
-# Included by the release 1.0 top and its release 1.1 ECO, which differ
-# only in their design description, files and [frozen] table. The including
-# file sets engine_views.
+# Included by the release 1.0 top, its release 1.1 ECO and the release 2.0
+# top, which differ in their design description, files, engine views and,
+# for the ECO, its [frozen] table.
 
 [[mode]]
 name = "func"
@@ -20,12 +20,6 @@ sdc = ["constraints/wdc_top.sdc"]
 [[mode]]
 name = "mbist"
 sdc = ["constraints/wdc_top.sdc"]
-
-[[macro]]
-name = "wdc_engine"
-lef  = "$engine_views/wdc_engine.lef"
-gds  = "$engine_views/wdc_engine.gds"
-lib  = { slow = "$engine_views/wdc_engine_SS.lib", typical = "$engine_views/wdc_engine_TT.lib", fast = "$engine_views/wdc_engine_FF.lib" }
 
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
@@ -118,7 +112,7 @@ what   = "constant_output"
 names  = ["m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_arid[3]",
           "m_axi_arlen[2]", "m_axi_arlen[3]", "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]",
           "m_axi_arsize", "m_axi_arburst", "m_axi_arcache", "m_axi_arprot"]
-reason = "bursts start on 16-byte words, are 1 to 4 beats of 16 bytes, INCR, with fixed cache and protection attributes; six engines need ids 0 to 5 only"
+reason = "bursts start on 16-byte words, are 1 to 4 beats of 16 bytes, INCR, with fixed cache and protection attributes; at most eight engines need ids 0 to 7 only"
 
 [[allow]]
 what   = "unread_input"

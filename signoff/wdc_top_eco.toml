@@ -14,6 +14,13 @@ synth = "$eco_dir/synth.v"
 def   = "$eco_dir/final.def"
 gds   = "$eco_dir/final.gds"
 
+# The routed engine's abstract, layout and timing views
+[[macro]]
+name = "wdc_engine"
+lef  = "$engine_views/wdc_engine.lef"
+gds  = "$engine_views/wdc_engine.gds"
+lib  = { slow = "$engine_views/wdc_engine_SS.lib", typical = "$engine_views/wdc_engine_TT.lib", fast = "$engine_views/wdc_engine_FF.lib" }
+
 # ------------------------------------------------------------
 # What the ECO keeps of the released top
 # ------------------------------------------------------------

@@ -1,0 +1,21 @@
+include = ["signoff/wdc8_top.limits.toml", "signoff/wdc_top.common.toml", "$top_dir/power_sources.toml"]
+name = "wdc8_top"
+design = "designs/wdc8_top.json"
+
+# Release 2.0: the release 1.1 top at eight engines, two rows of four. The
+# early run in CI gives the placed engine's views and the placed top instead.
+[vars]
+engine_views = "build/wdc8_engine/handoff"
+top_dir      = "build/wdc8_top/final_layout"
+
+[files]
+synth = "$top_dir/synth.v"
+def   = "$top_dir/final.def"
+gds   = "$top_dir/final.gds"
+
+# The routed engine's abstract, layout and timing views
+[[macro]]
+name = "wdc8_engine"
+lef  = "$engine_views/wdc8_engine.lef"
+gds  = "$engine_views/wdc8_engine.gds"
+lib  = { slow = "$engine_views/wdc8_engine_SS.lib", typical = "$engine_views/wdc8_engine_TT.lib", fast = "$engine_views/wdc8_engine_FF.lib" }
