@@ -65,6 +65,23 @@ $(BUILD_DIR)/wdc_top_eco/synth.v: $(BUILD_DIR)/eco/rtl/applied $(call src,constr
 	  $(SYNTH) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; false; }
 	grep -E 'FLOW-040' $(@D)/synth.log
 
+# Release 2.0, the eight-engine derivative, from its patched copy of the
+# 1.1 RTL: the engine on its own files, the top on the placed engine's view
+$(BUILD_DIR)/wdc8_engine/synth.v: $(BUILD_DIR)/wdc8/rtl/applied $(call src,constraints/wdc_engine.sdc tools/synth.tcl)
+	mkdir -p $(@D)
+	$(SYNTH_ENV) SYNTH_TOP=wdc8_engine SYNTH_OUT=$(@D) SYNTH_SOURCES="$(WDC8_ENGINE_SOURCES)" \
+	  SYNTH_SDC=constraints/wdc_engine.sdc SYNTH_MACRO_LIBS="$(SRAM_LIBS)" SYNTH_BLACKBOXES="" \
+	  $(SYNTH) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; false; }
+	grep -E 'FLOW-040' $(@D)/synth.log
+
+$(BUILD_DIR)/wdc8_top/synth.v: $(BUILD_DIR)/wdc8/rtl/applied $(call src,constraints/wdc_top.sdc tools/synth.tcl) $(BUILD_DIR)/wdc8_engine/views/wdc8_engine_SS.lib
+	mkdir -p $(@D)
+	$(SYNTH_ENV) SYNTH_TOP=wdc8_top SYNTH_OUT=$(@D) SYNTH_SOURCES="$(WDC8_TOP_SOURCES)" \
+	  SYNTH_SDC=constraints/wdc_top.sdc SYNTH_MACRO_LIBS="$(BUILD_DIR)/wdc8_engine/views/wdc8_engine_SS.lib" \
+	  SYNTH_BLACKBOXES="wdc8_engine" \
+	  $(SYNTH) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; false; }
+	grep -E 'FLOW-040' $(@D)/synth.log
+
 # ------------------------------------------------------------
 # Equivalence of the engine's placed netlist with the RTL
 # ------------------------------------------------------------
