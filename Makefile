@@ -13,14 +13,16 @@ export TMPDIR ?= /tmp
 # ------------------------------------------------------------
 # Stages depend on stamps of their committed inputs. A stamp is written
 # again only when its file's content changes, so a fresh checkout over a
-# kept build folder redoes only the stages whose inputs changed.
+# kept build folder redoes only the stages whose inputs changed. Each make
+# writes its own temporary file: make calls that ran side by side shared
+# one, and one of them could take a half-written file for a changed stamp
+# and start the stages after it again.
 STAMP_DIR = $(BUILD_DIR)/stamps
 src = $(addprefix $(STAMP_DIR)/,$(addsuffix .sha256,$(1)))
 
 $(STAMP_DIR)/%.sha256: % FORCE
 	@mkdir -p $(@D)
-	@sha256sum $< > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $< > $@.$$$$ && if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv -f $@.$$$$ $@; fi
 
 FORCE:
 .PHONY: FORCE
