@@ -20,7 +20,7 @@ set db    [ord::get_db]
 # clocks them well apart from their registers. Their clock pins are taken
 # off before the tree is built, and each joins the leaf net nearest to it
 # of the tree below its own clock net, ungated or gated.
-if {$design eq "wdc_engine"} {
+if {$role eq "engine"} {
     set sram_clocks {}
     foreach inst [$block getInsts] {
         if {![[$inst getMaster] isBlock]} continue
@@ -116,7 +116,7 @@ if {$design eq "wdc_engine"} {
 # that column. The taps are then delayed until the top's registers are
 # clocked with the engines' own registers, whose latency the engine's
 # timing view gives.
-if {$design eq "wdc_top"} {
+if {$role eq "top"} {
     set clock_port [$block findBTerm clk]
     set clock_net  [$clock_port getNet]
 
@@ -309,7 +309,7 @@ if {$design eq "wdc_top"} {
 # Port budgets count from the mean arrival at the registers, which the
 # constraints find once the tree is marked as built
 set ::clock_tree_built 1
-read_sdc constraints/$design.sdc
+read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -320,7 +320,7 @@ estimate_parasitics -placement
 # max_clock_tree_path arc. Delay buffers go in front of each tap until
 # the mean arrival at the top's registers reaches the arrival at the
 # engines' registers.
-if {$design eq "wdc_top"} {
+if {$role eq "top"} {
     set engine_latency [view_latency [lindex $macro_libs 0]]
     puts [format "cts: engine latency %.0f ps by its view" $engine_latency]
 

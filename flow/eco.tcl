@@ -20,10 +20,10 @@ extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
 # in scenes of their own. The earlier stages close func alone, so that
 # shift, where clk and hclk run in phase, meets its hold only here.
 set ::SIGNOFF_MODE func
-read_sdc -mode func constraints/$design.sdc
+read_sdc -mode func $sdc_file
 foreach mode {shift capture mbist} {
     set ::SIGNOFF_MODE $mode
-    read_sdc -mode $mode constraints/$design.sdc
+    read_sdc -mode $mode $sdc_file
     foreach corner $repair_corners {
         define_scene ${mode}_$corner -mode $mode -liberty [concat [cell_libraries $corner] [macro_libraries $corner]]
     }

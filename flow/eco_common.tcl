@@ -67,10 +67,10 @@ proc legalize_new_cells {cells {spread 0}} {
 # their own, as the routed ECO stage times them
 proc read_all_modes {} {
     set ::SIGNOFF_MODE func
-    read_sdc -mode func constraints/$::design.sdc
+    read_sdc -mode func $::sdc_file
     foreach mode {shift capture mbist} {
         set ::SIGNOFF_MODE $mode
-        read_sdc -mode $mode constraints/$::design.sdc
+        read_sdc -mode $mode $::sdc_file
         foreach corner $::repair_corners {
             define_scene ${mode}_$corner -mode $mode -liberty [concat [cell_libraries $corner] [macro_libraries $corner]]
         }

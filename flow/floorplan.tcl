@@ -11,7 +11,7 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_libraries
 read_verilog $results/synth.v
 link_design $design
-read_sdc constraints/$design.sdc
+read_sdc $sdc_file
 source $platform/setRC.tcl
 
 set block   [ord::get_db_block]
@@ -54,7 +54,7 @@ puts [format "floorplan: standard-cell area %.1f um2, scan twins add %.1f um2" $
 # ============================================================
 # Engine partition
 # ============================================================
-if {$design eq "wdc_engine"} {
+if {$role eq "engine"} {
 
     set fine_index [find_macro $fine_index_macro]
     set reorder    [find_macro $reorder_macro]
@@ -69,7 +69,6 @@ if {$design eq "wdc_engine"} {
 
     # Height: the tall SRAM, or both input buffers stacked, and the interface band
     set core_h [expr {max($tall_h, 2 * $short_h + $macro_stack_gap) + $interface_band}]
-    set rows   [expr {int(ceil($core_h / $row_h))}]
 
     # Width: the placed cells at the target utilization beside the macros
     set macro_area 0.0
@@ -78,6 +77,14 @@ if {$design eq "wdc_engine"} {
         set macro_area [expr {$macro_area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
     }
     set placed_area [expr {($cell_area + $scan_growth) * $placement_growth}]
+
+    # A level whose width is set to exceed its height by a given amount
+    # takes the height that gives the core its area with that width
+    if {[info exists width_over_height]} {
+        set core_area [expr {$placed_area / $target_utilization + $macro_area}]
+        set core_h [expr {max($core_h, (sqrt($width_over_height ** 2 + 4 * $core_area) - $width_over_height) / 2)}]
+    }
+    set rows   [expr {int(ceil($core_h / $row_h))}]
     set core_w [expr {($placed_area / $target_utilization + $macro_area) / ($rows * $row_h)}]
     set sites  [expr {int(ceil($core_w / $site_w))}]
     puts [format "floorplan: placed cells estimated at %.1f um2, macros %.1f um2" $placed_area $macro_area]
@@ -110,11 +117,11 @@ if {$design eq "wdc_engine"} {
 # ============================================================
 # Top level
 # ============================================================
-if {$design eq "wdc_top"} {
+if {$role eq "top"} {
 
     set engines {}
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] eq "wdc_engine"} {
+        if {[[$inst getMaster] getName] eq $engine_module} {
             lappend engines [$inst getName]
         }
     }
@@ -166,6 +173,18 @@ if {$design eq "wdc_top"} {
         set x1 [expr {$x0 + $quarter}]
         set_io_pin_constraint -region top:$x0-$x1 \
             -pin_names [get_ports [list req${cluster}_* ret${cluster}_*]]
+    }
+
+    # A level may take its clock pin at the array's centre, below the middle
+    # channel, where the trunk rises to the spine
+    if {[info exists clock_pin_span]} {
+        set middle  [expr {$columns / 2}]
+        set west_x1 [ord::dbu_to_microns [[[$block findInst [lindex $engines [expr {$middle - 1}]]] getBBox] xMax]]
+        set east_x0 [ord::dbu_to_microns [[[$block findInst [lindex $engines $middle]] getBBox] xMin]]
+        set centre  [expr {($west_x1 + $east_x0) / 2}]
+        puts [format "floorplan: clk pin at x %.2f um, between columns %d and %d" $centre [expr {$middle - 1}] $middle]
+        set_io_pin_constraint -region bottom:[expr {$centre - $clock_pin_span / 2}]-[expr {$centre + $clock_pin_span / 2}] \
+            -pin_names [get_ports clk]
     }
 }
 

@@ -2,12 +2,20 @@
 # flow.mk  Layout stages of the engine and the top
 # ============================================================
 
+# Engine views of the placed top and its floorplan check
+ENGINE_VIEWS_DIR ?= $(BUILD_DIR)/wdc_engine/views
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) ENGINE_VIEWS=$(BUILD_DIR)/wdc_engine/views
 
 run_stage = $(LAYOUT_ENV) DESIGN=$* RESULTS=$(@D) $(2) flow/$(1).tcl \
 	> $(@D)/$(1).log 2>&1 || { tail -40 $(@D)/$(1).log; false; }
 
-STAGE_INPUTS = $(call src,flow/libraries.tcl flow/stage.tcl flow/%.cfg.tcl constraints/%.sdc) $(LAYOUT_HOOKS_STAMP)
+STAGE_INPUTS = $(call src,flow/libraries.tcl flow/levels.tcl flow/stage.tcl flow/%.cfg.tcl constraints/%.sdc) $(LAYOUT_HOOKS_STAMP)
+
+# A release 2.0 level takes the constraints of its release 1.x level and
+# its settings on top of that level's
+sdc_of = constraints/$(patsubst wdc8_%,wdc_%,$(1)).sdc
+cfg_of = $(if $(filter wdc8_%,$(1)),flow/$(patsubst wdc8_%,wdc_%,$(1)).cfg.tcl) flow/$(1).cfg.tcl
+level_inputs = $(call src,flow/libraries.tcl flow/levels.tcl flow/stage.tcl $(call cfg_of,$(1)) $(call sdc_of,$(1))) $(LAYOUT_HOOKS_STAMP)
 
 # ------------------------------------------------------------
 # Stages
@@ -46,14 +54,14 @@ engine-views: $(BUILD_DIR)/wdc_engine/views/wdc_engine_SS.lib $(BUILD_DIR)/wdc_e
 # Layout pictures
 # ------------------------------------------------------------
 $(BUILD_DIR)/%/placed.png: $(BUILD_DIR)/%/placed.def $(call src,flow/picture.tcl)
-	DESIGN=$* RESULTS=$(@D) PLATFORM_DIR=$(PLATFORM_DIR) ENGINE_VIEWS=$(BUILD_DIR)/wdc_engine/views QT_QPA_PLATFORM=offscreen \
+	DESIGN=$* RESULTS=$(@D) PLATFORM_DIR=$(PLATFORM_DIR) ENGINE_VIEWS=$(ENGINE_VIEWS_DIR) QT_QPA_PLATFORM=offscreen \
 	  $(PIN_CPUS) openroad -exit flow/picture.tcl > $(@D)/picture.log 2>&1 || { tail -20 $(@D)/picture.log; false; }
 
 # ------------------------------------------------------------
 # Floorplan and scan targets on the placed design
 # ------------------------------------------------------------
 check-floorplan-%: $(BUILD_DIR)/%/placed.def $(call src,scripts/check_floorplan.tcl scripts/read_layout.tcl)
-	DESIGN=$* DEF=$(BUILD_DIR)/$*/placed.def PLATFORM_DIR=$(PLATFORM_DIR) ENGINE_VIEWS=$(BUILD_DIR)/wdc_engine/views \
+	DESIGN=$* DEF=$(BUILD_DIR)/$*/placed.def PLATFORM_DIR=$(PLATFORM_DIR) ENGINE_VIEWS=$(ENGINE_VIEWS_DIR) \
 	  $(PIN_CPUS) openroad -exit scripts/check_floorplan.tcl
 
 # The check must fail on a layout whose fine index is turned upside down
@@ -114,7 +122,7 @@ run_late = $(LATE_ENV) DESIGN=$(1) RESULTS=$(@D) $(3) flow/$(2).tcl \
 	> $(@D)/$(2).log 2>&1 || { tail -40 $(@D)/$(2).log; false; }
 
 TOP_LATE = $(LAYOUT_DIR_wdc_top)
-TOP_INPUTS = $(call src,flow/libraries.tcl flow/stage.tcl flow/wdc_top.cfg.tcl constraints/wdc_top.sdc) $(LAYOUT_HOOKS_STAMP)
+TOP_INPUTS = $(call level_inputs,wdc_top)
 
 $(TOP_LATE)/synth.v: $(BUILD_DIR)/wdc_top/synth.v
 	mkdir -p $(@D) && cp $< $@
@@ -206,7 +214,7 @@ GDS_LEF_wdc_top      = $(CELL_LEF) $(ROUTED_ENGINE)/wdc_engine.lef
 GDS_CELLS_wdc_engine = $(CELL_GDS)
 GDS_CELLS_wdc_top    = $(CELL_GDS) $(ROUTED_ENGINE)/wdc_engine.gds
 
-$(eval $(call late_rules,wdc_engine,$(LAYOUT_DIR_wdc_engine),$(call src,flow/libraries.tcl flow/stage.tcl flow/wdc_engine.cfg.tcl constraints/wdc_engine.sdc) $(LAYOUT_HOOKS_STAMP)))
+$(eval $(call late_rules,wdc_engine,$(LAYOUT_DIR_wdc_engine),$(call level_inputs,wdc_engine)))
 $(eval $(call late_rules,wdc_top,$(LAYOUT_DIR_wdc_top),$(TOP_INPUTS)))
 
 # ------------------------------------------------------------

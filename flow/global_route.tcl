@@ -28,7 +28,7 @@ global_route -congestion_iterations 50 -congestion_report_file $results/congesti
 # feeder gets or loses delay buffers, one step at a time, until the
 # engines, the top's registers and the gated registers are clocked
 # together as the tree stage intended.
-if {$design eq "wdc_top"} {
+if {$role eq "top"} {
     set block [ord::get_db_block]
     estimate_parasitics -global_routing
 
@@ -91,8 +91,14 @@ if {$design eq "wdc_top"} {
     # One step on each buffer that is off its target by more than half a
     # step: a delay buffer more where it is early, one less where it is
     # late. A buffer turns back only for a gap of one and a half steps, so
-    # that a delay buffer slower than the step does not make it swing.
+    # that a delay buffer slower than the step does not make it swing. A
+    # level that balances its gated leaves turns back for a gap over half
+    # of what the last step moved the buffer, as measured: a delay buffer
+    # moves a branch by 31 to 35 ps on these wires, and the fixed band left
+    # gated trees up to 30 ps off (run 014).
     set ::balance_direction [dict create]
+    set ::balance_before    [dict create]
+    set ::measured_band     [expr {[info exists ::gated_leaf_balance] && $::gated_leaf_balance}]
     proc balance_step {kind arrivals} {
         set changes 0
         global_route -start_incremental
@@ -101,18 +107,27 @@ if {$design eq "wdc_top"} {
             set delays [llength [delay_chain $buffer]]
             set name [$buffer getName]
             set last [expr {[dict exists $::balance_direction $name] ? [dict get $::balance_direction $name] : 0}]
-            set early_by [expr {($last < 0 ? 1.5 : 0.5) * $::clock_delay_step}]
-            set late_by  [expr {($last > 0 ? 1.5 : 0.5) * $::clock_delay_step}]
+            if {$::measured_band} {
+                set moved [expr {$last != 0 ? abs($gap - [dict get $::balance_before $name]) : 0.0}]
+                set band  [expr {max(0.5 * $moved, 0.5 * $::clock_delay_step)}]
+            } else {
+                set band  [expr {1.5 * $::clock_delay_step}]
+            }
+            set early_by [expr {$last < 0 ? $band : 0.5 * $::clock_delay_step}]
+            set late_by  [expr {$last > 0 ? $band : 0.5 * $::clock_delay_step}]
+            set direction 0
             if {$gap < -$early_by && $delays < $::clock_delay_limit} {
                 delay_input $buffer ${name}_delay_$delays
-                dict set ::balance_direction $name 1
-                incr changes
+                set direction 1
             } elseif {$gap > $late_by && $delays > 0} {
                 remove_delay $buffer
-                dict set ::balance_direction $name -1
-                incr changes
+                set direction -1
             } elseif {$gap > $late_by && [hoist_input $buffer]} {
-                dict set ::balance_direction $name -1
+                set direction -1
+            }
+            if {$direction != 0} {
+                dict set ::balance_direction $name $direction
+                dict set ::balance_before $name $gap
                 incr changes
             }
             puts [format "global_route: %s %s at %.0f ps, target %.0f ps, %d delay buffers" \
@@ -122,6 +137,49 @@ if {$design eq "wdc_top"} {
         global_route -end_incremental {*}$::congestion_option
         estimate_parasitics -global_routing
         return $changes
+    }
+
+    # Leaf buffers below a net, through buffers: those whose own net
+    # reaches registers
+    proc leaf_buffers {net} {
+        set leaves {}
+        set nets [list $net]
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+                set output [[$inst findITerm Y] getNet]
+                set leaf 0
+                foreach load [$output getITerms] {
+                    if {[$load isInputSignal] && [[$load getInst] findITerm SI] ne "NULL"} {
+                        set leaf 1
+                    }
+                }
+                if {$leaf} {
+                    lappend leaves $inst
+                } else {
+                    lappend nets $output
+                }
+            }
+        }
+        return $leaves
+    }
+
+    # The size of a buffer that clocks its registers nearest a target
+    proc nearest_size {buffer pins target} {
+        set best     [$buffer getMaster]
+        set best_gap [expr {abs([mean_arrival $pins] - $target)}]
+        foreach name $::clock_trim_buffers {
+            $buffer swapMaster [[ord::get_db] findMaster $name]
+            set gap [expr {abs([mean_arrival $pins] - $target)}]
+            if {$gap < $best_gap} {
+                set best     [$buffer getMaster]
+                set best_gap $gap
+            }
+        }
+        $buffer swapMaster $best
     }
 
     set columns {}
@@ -187,7 +245,60 @@ if {$design eq "wdc_top"} {
             }
             lappend steps $feeder [mean_arrival $gate_pins] [mean_arrival [dict get $column_registers $column]]
         }
+
+        # A level that balances its gated leaves clocks each leaf of a
+        # gated tree with the tree's latest leaf that has no delay buffers.
+        # The root's net of a return path reaches both the spine and the
+        # north strip, and its leaves spread by up to 39 ps (run 014). The
+        # feeder above still sets the tree's mean.
+        if {$::measured_band} {
+            foreach feeder $feeders {
+                foreach iterm [[[$feeder findITerm Y] getNet] getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    set leaf_arrivals {}
+                    set latest 0.0
+                    foreach leaf [leaf_buffers [[[$iterm getInst] findITerm GCLK] getNet]] {
+                        set have [mean_arrival [registers_below [[$leaf findITerm Y] getNet]]]
+                        lappend leaf_arrivals $leaf $have
+                        if {![llength [delay_chain $leaf]]} {
+                            set latest [expr {max($latest, $have)}]
+                        }
+                    }
+                    foreach {leaf have} $leaf_arrivals {
+                        lappend steps $leaf $have $latest
+                    }
+                }
+            }
+        }
         if {![balance_step tree $steps]} break
+    }
+
+    # Then each gated leaf takes the size that clocks its registers nearest
+    # the column's registers, which moves it by about -13 to +14 ps, against
+    # 31 to 35 ps for a delay buffer
+    if {$::measured_band} {
+        for {set round 0} {$round < 2} {incr round} {
+            global_route -start_incremental
+            foreach feeder $feeders {
+                set target [mean_arrival [dict get $column_registers [dict get $column_name [$feeder getName]]]]
+                set gate_pins {}
+                foreach iterm [[[$feeder findITerm Y] getNet] getITerms] {
+                    if {![$iterm isInputSignal]} continue
+                    set gated [[[$iterm getInst] findITerm GCLK] getNet]
+                    foreach leaf [leaf_buffers $gated] {
+                        nearest_size $leaf [registers_below [[$leaf findITerm Y] getNet]] $target
+                    }
+                    lappend gate_pins {*}[registers_below $gated]
+                }
+                set arrivals [lmap pin $gate_pins {get_property $pin arrival_max_rise}]
+                puts [format "global_route: leaves under %s sized, gated registers at %.0f to %.0f ps, mean %.0f ps, target %.0f ps" \
+                    [$feeder getName] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+                    [mean_arrival $gate_pins] $target]
+            }
+            detailed_placement
+            global_route -end_incremental {*}$congestion_option
+            estimate_parasitics -global_routing
+        }
     }
 }
 
@@ -202,6 +313,40 @@ repair_design
 repair_timing -setup -skip_pin_swap
 repair_hold $route_hold_margin
 detailed_placement
+
+# ------------------------------------------------------------
+# Spacing for the nets that couple most
+# ------------------------------------------------------------
+# A level may route the nets from some registers to the next registers or
+# macros, through the buffers and inverters between, at a spacing of its
+# own: the crosstalk bound doubles the coupling capacitance for setup, and
+# on the 1.x top the read-data broadcast then missed by 140 ps (run 012).
+if {[info exists spaced_from]} {
+    create_ndr -name coupled_bus -spacing $spaced_spacing
+    set spaced 0
+    set nets {}
+    foreach pattern $spaced_from {
+        foreach pin [get_pins -of_objects [get_cells $pattern] -filter "direction == output"] {
+            lappend nets [[sta::sta_to_db_pin $pin] getNet]
+        }
+    }
+    set seen [dict create]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        assign_ndr -ndr coupled_bus -net [$net getName]
+        incr spaced
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[regexp {^(BUF|INV|HB)} $master]} {
+                lappend nets [[[$iterm getInst] findITerm Y] getNet]
+            }
+        }
+    }
+    puts "global_route: $spaced nets from [join $spaced_from {, }] spaced at $spaced_spacing"
+}
 
 # The repaired netlist is routed afresh, so that its guides and overflow
 # are those that the detailed router gets

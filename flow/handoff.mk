@@ -10,7 +10,7 @@ HANDOFF_DIR_wdc_top    = $(LAYOUT_DIR_wdc_top)/handoff
 HANDOFF_FAULT_DIR     ?= $(BUILD_DIR)/checks/handoff
 
 # $(1) level
-handoff_inputs = $(call src,flow/libraries.tcl flow/stage.tcl flow/$(1).cfg.tcl constraints/$(1).sdc) $(LAYOUT_HOOKS_STAMP)
+handoff_inputs = $(call level_inputs,$(1))
 
 # ------------------------------------------------------------
 # Scan description

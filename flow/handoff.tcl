@@ -9,6 +9,7 @@ set design  $::env(DESIGN)
 set results $::env(RESULTS)
 
 source flow/libraries.tcl
+source flow/levels.tcl
 source flow/$design.cfg.tcl
 set_thread_count $::env(THREADS)
 
@@ -20,7 +21,7 @@ source $platform/setRC.tcl
 read_spef $results/final.spef
 # After the parasitics, since the SDC picks the register nearest the mean
 # clock arrival as it is read
-read_sdc constraints/$design.sdc
+read_sdc $sdc_file
 
 file mkdir $results/handoff
 write_timing_model -library_name ${design}_$corner $results/handoff/${design}_$corner.lib

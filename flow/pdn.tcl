@@ -29,13 +29,13 @@ add_pdn_connect -grid core -layers {M5 M6}
 # ------------------------------------------------------------
 # Macro supplies
 # ------------------------------------------------------------
-if {$design eq "wdc_engine"} {
+if {$role eq "engine"} {
     # The core straps run over the SRAMs and take their M4 bars by vias
     define_pdn_grid -name sram -macro -cells {fakeram_.*} -voltage_domains CORE
     add_pdn_connect -grid sram -layers {M4 M5}
 }
 
-if {$design eq "wdc_top"} {
+if {$role eq "top"} {
     # M7 straps join the M6 straps and pins to the M8 and M9 mesh over the
     # whole block. M6 and M8 both run east to west, so a direct stack would
     # lay M7 along every overlap and close the engine rows to the top's
@@ -50,7 +50,7 @@ if {$design eq "wdc_top"} {
     # Engines: M7 straps over each engine reach its M6 supply pins, twice as
     # dense as over the top's rows, since each engine draws its whole
     # current through them
-    define_pdn_grid -name engines -macro -cells {wdc_engine} -voltage_domains CORE
+    define_pdn_grid -name engines -macro -cells [list $engine_module] -voltage_domains CORE
     add_pdn_stripe -grid engines -layer M7 -width $m7_strap_width -spacing $m7_strap_spacing -pitch $engine_m7_pitch -offset $m7_strap_offset
     add_pdn_connect -grid engines -layers {M6 M7} -cut_pitch $stack_cut_pitch
     add_pdn_connect -grid engines -layers {M7 M8}

@@ -122,7 +122,7 @@ proc cut {items count} {
 # The engine's flops are cut west to east into strips of equal count.
 # Each chain runs down the west half of its strip and back up the east
 # half, so that it starts and ends near the scan pins on the north edge.
-if {$design eq "wdc_engine"} {
+if {$role eq "engine"} {
     set chains {}
     foreach strip [cut [by_coordinate $flops 0] $scan_chains] {
         set halves [cut [by_coordinate $strip 0] 2]
@@ -140,7 +140,7 @@ if {$design eq "wdc_engine"} {
 # region in columns, west to east and back, and the clocks follow one
 # another from the west. The sequence is cut into equal chains, so only
 # the chain that holds the change of clock needs a lockup latch.
-if {$design eq "wdc_top"} {
+if {$role eq "top"} {
     set engine_x0 {}
     set engine_y  {}
     foreach inst [$block getInsts] {
@@ -280,7 +280,7 @@ foreach chain $chains {
     }
 
     # Every engine chain leaves through a lockup latch
-    if {$design eq "wdc_engine"} {
+    if {$role eq "engine"} {
         set net [add_lockup $net $previous]
         lappend elements [list "scan_lockup_[expr {$::lockups - 1}]" $lockup_cell $clock_of($previous)]
     }
@@ -321,7 +321,7 @@ foreach chain $chains {
 
 # The engines' chains pass through the top from port to port, through
 # buffers and pairs of inverters
-if {$design eq "wdc_top"} {
+if {$role eq "top"} {
     puts $order_file "# engine_chain PORT INSTANCE CHAIN, the chain as the engine's own list gives it"
     for {set port 0} {$port < $scan_port_first} {incr port} {
         set nets [list [[$block findBTerm "scan_in\[$port\]"] getNet]]

@@ -6,6 +6,7 @@ set design  $::env(DESIGN)
 set results $::env(RESULTS)
 
 source flow/libraries.tcl
+source flow/levels.tcl
 source flow/$design.cfg.tcl
 if {[info exists ::env(THREADS)]} {
     set_thread_count $::env(THREADS)
@@ -34,7 +35,7 @@ proc open_stage {database args} {
     if {"-tree" in $args} {
         set ::clock_tree_built 1
     }
-    read_sdc constraints/$::design.sdc
+    read_sdc $::sdc_file
     source $::platform/setRC.tcl
     set_dont_use $::dont_use_cells
     unset_dont_use [get_lib_cells $::hold_cells]
@@ -93,8 +94,51 @@ proc restore_port_buffers {buffer} {
 # ------------------------------------------------------------
 # Hold repair
 # ------------------------------------------------------------
+# A level may keep more hold in hand at the ends whose nets couple most,
+# since the crosstalk bound times hold with the coupling capacitance taken
+# away, which no spacing changes: coupled_hold_ends lists pin patterns of
+# clock pins, and port patterns whose first registers count, each with its
+# hold uncertainty in ps, the SDC's own included. The uncertainty holds for
+# the repair alone.
+proc coupled_hold_clock_pins {} {
+    set groups {}
+    foreach {kind pattern uncertainty} $::coupled_hold_ends {
+        if {$kind eq "pins"} {
+            set pins [get_pins $pattern]
+        } else {
+            set pins {}
+            foreach end [get_fanout -from [get_ports $pattern] -endpoints_only -flat] {
+                if {[catch {get_cells -of_objects $end} cell] || ![llength $cell]} continue
+                foreach pin [get_pins -of_objects $cell -filter "is_clock == 1"] {
+                    lappend pins $pin
+                }
+            }
+        }
+        if {![llength $pins]} {
+            error "repair_hold: $kind $pattern gives no clock pin"
+        }
+        lappend groups $pins $uncertainty
+    }
+    return $groups
+}
+
 proc repair_hold {margin} {
+    set groups {}
+    if {[info exists ::coupled_hold_ends]} {
+        set groups [coupled_hold_clock_pins]
+        foreach {pins uncertainty} $groups {
+            set_clock_uncertainty -hold $uncertainty $pins
+        }
+        set count 0
+        foreach {pins uncertainty} $groups {
+            incr count [llength $pins]
+        }
+        puts "repair_hold: $count clock pins keep more hold for coupling"
+    }
     repair_timing -hold -hold_margin $margin {*}[hold_repair_options]
+    foreach {pins uncertainty} $groups {
+        unset_clock_uncertainty -hold $pins
+    }
 }
 
 # ------------------------------------------------------------

@@ -31,4 +31,130 @@ $(WDC8_SOURCE_DIR)/tb/applied: $(ECO_SOURCE_DIR)/tb/applied $(call src,wdc8/tb.p
 
 wdc8-sources: $(WDC8_SOURCE_DIR)/rtl/applied $(WDC8_SOURCE_DIR)/tb/applied
 
-.PHONY: wdc8-sources
+# ============================================================
+# Layout stages
+# ============================================================
+# The stage scripts of release 1.x with each level's own settings. The
+# engine is placed in build/wdc8_engine and goes on there to GDS. The top
+# is placed once on the placed engine's views, for the early run, and
+# again in final_layout on the routed engine's views.
+WDC8_ENGINE_DIR   = $(BUILD_DIR)/wdc8_engine
+WDC8_TOP_PLACED   = $(BUILD_DIR)/wdc8_top
+WDC8_TOP_LATE     = $(BUILD_DIR)/wdc8_top/final_layout
+WDC8_ENGINE_VIEWS = $(WDC8_ENGINE_DIR)/views
+WDC8_HANDOFF      = $(WDC8_ENGINE_DIR)/handoff
+
+WDC8_ENGINE_INPUTS = $(call level_inputs,wdc8_engine)
+WDC8_TOP_INPUTS    = $(call level_inputs,wdc8_top)
+
+# $(1) level, $(2) folder, $(3) engine views, $(4) stage, $(5) tool command.
+# As in release 1.x, the layout tool's own settings apply from the routed
+# engine on, not to the placed layouts of the early runs.
+run_wdc8 = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) ENGINE_VIEWS=$(3) \
+	LAYOUT_HOOKS=$(if $(filter $(WDC8_TOP_LATE),$(2)),$(LAYOUT_HOOKS)) \
+	DESIGN=$(1) RESULTS=$(2) $(5) flow/$(4).tcl > $(2)/$(4).log 2>&1 || { tail -40 $(2)/$(4).log; false; }
+
+# Floorplan to placement: $(1) level, $(2) folder, $(3) engine views,
+# $(4) inputs, $(5) the floorplan's further inputs
+define wdc8_placed_rules
+$(2)/floorplan.odb: $(2)/synth.v $(call src,flow/floorplan.tcl) $(4) $(5)
+	$$(call run_wdc8,$(1),$(2),$(3),floorplan,$$(LAYOUT_CHECKED))
+
+$(2)/pdn.odb: $(2)/floorplan.odb $(call src,flow/pdn.tcl) $(4)
+	$$(call run_wdc8,$(1),$(2),$(3),pdn,$$(LAYOUT_CHECKED))
+
+$(2)/scan.odb: $(2)/pdn.odb $(call src,flow/scan_swap.tcl) $(4)
+	$$(call run_wdc8,$(1),$(2),$(3),scan_swap,$$(LAYOUT_CHECKED))
+
+$(2)/placed.odb: $(2)/scan.odb $(call src,flow/place.tcl) $(4)
+	$$(call run_wdc8,$(1),$(2),$(3),place,$$(LAYOUT))
+
+$(2)/placed.def: $(2)/placed.odb ;
+endef
+
+$(eval $(call wdc8_placed_rules,wdc8_engine,$(WDC8_ENGINE_DIR),,$(WDC8_ENGINE_INPUTS),))
+$(eval $(call wdc8_placed_rules,wdc8_top,$(WDC8_TOP_PLACED),$(WDC8_ENGINE_VIEWS),$(WDC8_TOP_INPUTS),\
+  $(WDC8_ENGINE_VIEWS)/wdc8_engine.lef))
+$(eval $(call wdc8_placed_rules,wdc8_top,$(WDC8_TOP_LATE),$(WDC8_HANDOFF),$(WDC8_TOP_INPUTS),\
+  $(WDC8_HANDOFF)/wdc8_engine.lef $(WDC8_HANDOFF)/wdc8_engine_SS.lib $(WDC8_HANDOFF)/wdc8_engine_FF.lib))
+
+$(WDC8_TOP_LATE)/synth.v: $(WDC8_TOP_PLACED)/synth.v
+	mkdir -p $(@D) && cp $< $@
+
+# The placed engine's views, one corner a session
+$(WDC8_ENGINE_VIEWS)/wdc8_engine_%.lib: $(WDC8_ENGINE_DIR)/placed.odb $(call src,flow/abstract.tcl) $(WDC8_ENGINE_INPUTS)
+	mkdir -p $(@D)
+	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) DESIGN=wdc8_engine RESULTS=$(WDC8_ENGINE_DIR) CORNER=$* \
+	  $(LAYOUT) flow/abstract.tcl > $(WDC8_ENGINE_DIR)/abstract_$*.log 2>&1 || { tail -40 $(WDC8_ENGINE_DIR)/abstract_$*.log; false; }
+
+$(WDC8_ENGINE_VIEWS)/wdc8_engine.lef: $(WDC8_ENGINE_VIEWS)/wdc8_engine_SS.lib ;
+
+wdc8-engine-views: $(foreach corner,SS TT FF,$(WDC8_ENGINE_VIEWS)/wdc8_engine_$(corner).lib)
+
+# Clock tree to GDS and hand-off views, with the 1.x rules; the top reads
+# the routed 2.0 engine
+GDS_LEF_wdc8_engine   = $(GDS_LEF_wdc_engine)
+GDS_CELLS_wdc8_engine = $(CELL_GDS)
+GDS_LEF_wdc8_top      = $(CELL_LEF) $(WDC8_HANDOFF)/wdc8_engine.lef
+GDS_CELLS_wdc8_top    = $(CELL_GDS) $(WDC8_HANDOFF)/wdc8_engine.gds
+
+$(WDC8_TOP_LATE)/%: ROUTED_ENGINE = $(WDC8_HANDOFF)
+
+$(eval $(call late_rules,wdc8_engine,$(WDC8_ENGINE_DIR),$(WDC8_ENGINE_INPUTS)))
+$(eval $(call late_rules,wdc8_top,$(WDC8_TOP_LATE),$(WDC8_TOP_INPUTS)))
+
+# Bump sources of the top, placed for the bench and early runs, routed for
+# the whole run
+$(WDC8_TOP_PLACED)/power_sources.toml: $(WDC8_TOP_PLACED)/placed.odb $(call src,flow/power_sources.tcl) $(WDC8_TOP_INPUTS)
+	$(call run_wdc8,wdc8_top,$(@D),$(WDC8_ENGINE_VIEWS),power_sources,POWER_STAGE=placed $(LAYOUT))
+
+$(WDC8_TOP_LATE)/power_sources.toml: $(WDC8_TOP_LATE)/final.odb $(call src,flow/power_sources.tcl) $(WDC8_TOP_INPUTS)
+	$(call run_wdc8,wdc8_top,$(@D),$(WDC8_HANDOFF),power_sources,$(LAYOUT))
+
+# ------------------------------------------------------------
+# Checks, early runs and entry points
+# ------------------------------------------------------------
+EARLY_INPUT_wdc8_engine = $(WDC8_ENGINE_DIR)/placed.def
+EARLY_INPUT_wdc8_top    = $(WDC8_TOP_PLACED)/placed.def
+EARLY_VARS_wdc8_top     = -D engine_views=$(WDC8_ENGINE_VIEWS) -D top_dir=$(WDC8_TOP_PLACED)
+
+early-wdc8_engine: $(EARLY_INPUT_wdc8_engine)
+early-wdc8_top: $(EARLY_INPUT_wdc8_top) wdc8-engine-views $(WDC8_TOP_PLACED)/power_sources.toml
+
+check-floorplan-wdc8_engine: ENGINE_VIEWS_DIR = $(WDC8_ENGINE_VIEWS)
+check-floorplan-wdc8_top: ENGINE_VIEWS_DIR = $(WDC8_ENGINE_VIEWS)
+
+wdc8-engine-placed: $(WDC8_ENGINE_DIR)/placed.def check-floorplan-wdc8_engine
+wdc8-top-placed: $(WDC8_TOP_PLACED)/placed.def check-floorplan-wdc8_top
+
+wdc8-engine-routed: $(WDC8_ENGINE_DIR)/final.gds handoff-wdc8_engine
+wdc8-top-routed: wdc8-engine-routed $(WDC8_TOP_LATE)/final.gds handoff-wdc8_top $(WDC8_TOP_LATE)/power_sources.toml
+
+# Not phony, so that the pattern rule signoff-% gives its recipe
+signoff-wdc8_engine: wdc8-engine-routed wdc8-sources
+signoff-wdc8_top: wdc8-top-routed wdc8-sources
+
+.PHONY: wdc8-sources wdc8-engine-views wdc8-engine-placed wdc8-top-placed wdc8-engine-routed wdc8-top-routed \
+        handoff-wdc8_engine handoff-wdc8_top timing-routed-wdc8_engine timing-routed-wdc8_top
+
+$(WDC8_TOP_PLACED)/placed.png: ENGINE_VIEWS_DIR = $(WDC8_ENGINE_VIEWS)
+
+# ------------------------------------------------------------
+# Hand-off folders
+# ------------------------------------------------------------
+# As for release 1.x: the constraints of every mode and the scan
+# description beside the late rules' views
+HANDOFF_DIR_wdc8_engine    = $(WDC8_HANDOFF)
+HANDOFF_DIR_wdc8_top       = $(WDC8_TOP_LATE)/handoff
+SCAN_ENGINE_wdc8_top        = $(HANDOFF_DIR_wdc8_engine)/wdc8_engine_scan.stil
+SCAN_ENGINE_OPTION_wdc8_top = --engine-description $(SCAN_ENGINE_wdc8_top)
+
+$(eval $(call handoff_rules,wdc8_engine,$(WDC8_ENGINE_DIR)))
+$(eval $(call handoff_rules,wdc8_top,$(WDC8_TOP_LATE)))
+
+handoff-wdc8: handoff-wdc8_engine handoff-wdc8_top $(HANDOFF_DIR_wdc8_engine)/SHA256SUMS $(HANDOFF_DIR_wdc8_top)/SHA256SUMS
+	@for folder in $(HANDOFF_DIR_wdc8_engine) $(HANDOFF_DIR_wdc8_top); do \
+	  echo "$$folder: $$(wc -l < $$folder/SHA256SUMS) files"; \
+	done
+
+.PHONY: handoff-wdc8

@@ -5,6 +5,7 @@ set design $::env(DESIGN)
 set def    $::env(DEF)
 
 source flow/libraries.tcl
+source flow/levels.tcl
 source flow/$design.cfg.tcl
 
 source scripts/read_layout.tcl
@@ -20,6 +21,8 @@ set tech  [ord::get_db_tech]
 set targets {
     wdc_engine  {56.0         6       M6                M6}
     wdc_top     {none         8       M7                M9}
+    wdc8_engine {56.0         6       M6                M6}
+    wdc8_top    {none         8       M7                M9}
 }
 lassign [dict get $targets $design] max_utilization chain_count top_layer supply_layer
 set max_channel     10.0
@@ -95,8 +98,19 @@ foreach inst $macros {
     set tallest [expr {max($tallest, [microns [[$inst getMaster] getHeight]])}]
 }
 
-# The engine is as high as its macros and the interface band, within a row
-if {$design eq "wdc_engine"} {
+# The engine is as high as its macros and the interface band, within a row,
+# or as wide as its height and the excess that its top needs, within a few
+# rows and sites
+if {$role eq "engine" && [info exists width_over_height]} {
+    set excess [expr {$core_w - $core_h}]
+    set text [format "%.2f x %.2f um, width over height %.2f um (%.2f um expected), macros and band %.2f um high" \
+        $core_w $core_h $excess $width_over_height [expr {$tallest + $interface_band}]]
+    if {abs($excess - $width_over_height) < 1.0 && $core_h >= $tallest + $interface_band} {
+        result PASS outline $text
+    } else {
+        result FAIL outline $text
+    }
+} elseif {$role eq "engine"} {
     set expected_h [expr {$tallest + $interface_band}]
     set text [format "%.2f x %.2f um, height %.2f um expected" $core_w $core_h $expected_h]
     if {$core_h >= $expected_h - 0.001 && $core_h < $expected_h + 0.27} {
@@ -107,7 +121,7 @@ if {$design eq "wdc_engine"} {
 }
 
 # The top is about 2:1
-if {$design eq "wdc_top"} {
+if {$role eq "top"} {
     lassign $top_aspect least most
     set aspect [expr {$core_w / $core_h}]
     set text [format "%.2f x %.2f um, ratio %.2f (%.1f to %.1f)" $core_w $core_h $aspect $least $most]
@@ -158,7 +172,7 @@ proc expect_macro {item inst orients edges} {
     }
 }
 
-if {$design eq "wdc_engine"} {
+if {$role eq "engine"} {
     # Pins face the logic: input buffers mirrored (pins east), the others upright (pins west)
     expect_macro input_buffer0 [macro_named $input_buffer0]    {MY} {west south}
     expect_macro input_buffer1 [macro_named $input_buffer1]    {MY} {west}
@@ -178,10 +192,10 @@ if {$design eq "wdc_engine"} {
     }
 }
 
-if {$design eq "wdc_top"} {
+if {$role eq "top"} {
     set engines {}
     foreach inst $macros {
-        if {[[$inst getMaster] getName] eq "wdc_engine"} {
+        if {[[$inst getMaster] getName] eq $engine_module} {
             lappend engines [$inst getName]
         }
     }
@@ -242,6 +256,22 @@ if {$design eq "wdc_top"} {
     set array_x0 [microns [[[$block findInst [lindex $engines 0]] getBBox] xMin]]
     set array_x1 [microns [[[$block findInst [lindex $engines [expr {$columns - 1}]]] getBBox] xMax]]
     set quarter  [expr {($array_x1 - $array_x0) / 4.0}]
+
+    # A level that puts clk at the array's centre has it below the middle
+    # channel
+    if {[info exists clock_pin_span]} {
+        set west_x1 [microns [[[$block findInst [lindex $engines [expr {$columns / 2 - 1}]]] getBBox] xMax]]
+        set east_x0 [microns [[[$block findInst [lindex $engines [expr {$columns / 2}]]] getBBox] xMin]]
+        set centre  [expr {($west_x1 + $east_x0) / 2}]
+        set box     [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+        set clock_x [expr {([microns [$box xMin]] + [microns [$box xMax]]) / 2}]
+        set text [format "clk at x %.2f um, array centre %.2f um, channel %.2f to %.2f um" $clock_x $centre $west_x1 $east_x0]
+        if {abs($clock_x - $centre) <= $clock_pin_span / 2 + 0.001} {
+            result PASS clock_pin $text
+        } else {
+            result FAIL clock_pin $text
+        }
+    }
 }
 
 # Keep-outs: no standard cell within the halo of a macro
@@ -294,7 +324,7 @@ proc pin_edge {bterm} {
 }
 
 # Edge of each signal pin by its name
-if {$design eq "wdc_engine"} {
+if {$role eq "engine"} {
     set pin_rules {
         *  north
     }
@@ -349,7 +379,7 @@ foreach bterm [$block getBTerms] {
         }
     }
     # Cluster c's request and return pins in quarter c of the engine array
-    if {$design eq "wdc_top" && [regexp {^(?:req|ret)(\d)_} $name -> cluster]} {
+    if {$role eq "top" && [regexp {^(?:req|ret)(\d)_} $name -> cluster]} {
         set x0 [expr {$array_x0 + $cluster * $quarter}]
         if {$x < $x0 - 0.001 || $x > $x0 + $quarter + 0.001} {
             lappend misplaced "$name outside quarter $cluster of the engine array"
@@ -419,7 +449,7 @@ if {[llength $layer_faults]} {
 # Interface band
 # ============================================================
 # Engine port registers lie in the band along the interface edge
-if {$design eq "wdc_engine"} {
+if {$role eq "engine"} {
     set band_y0 [ord::microns_to_dbu [expr {$core_y1 - $interface_band}]]
     proc port_registers {net depth} {
         set found {}
@@ -510,14 +540,14 @@ foreach bterm [$block getBTerms] {
 }
 
 # The top brings every engine chain and its own chains to ports
-if {$design eq "wdc_top"} {
+if {$role eq "top"} {
     set scan_ports 0
     foreach bterm [$block getBTerms] {
         if {[string match scan_out* [$bterm getName]]} {
             incr scan_ports
         }
     }
-    set engine_chains  [lindex [dict get $targets wdc_engine] 1]
+    set engine_chains  [lindex [dict get $targets $engine_module] 1]
     set expected_ports [expr {$engine_chains * $engine_count + $chain_count}]
     if {$scan_ports == $expected_ports} {
         result PASS scan_ports "$scan_ports scan outputs, $engine_chains for each of $engine_count engines and $chain_count for the top"

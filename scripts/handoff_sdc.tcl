@@ -13,7 +13,7 @@ read_spef $results/final.spef
 # which the SDC takes from the extracted tree when it is read, so the
 # parasitics come first
 set ::clock_tree_built 1
-read_sdc constraints/$design.sdc
+read_sdc $sdc_file
 
 file mkdir $results/handoff
 write_sdc $results/handoff/${design}_$::env(SIGNOFF_MODE).sdc
