@@ -40,47 +40,33 @@ LEAK_PRICE ?= 0.04
 # ------------------------------------------------------------
 SYNTH_ENV = PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_THREADS=$(THREADS) SYNTH_LEAK_PRICE=$(LEAK_PRICE)
 
+# $(1) top module, $(2) sources, $(3) SDC, $(4) macro views, $(5) black boxes
+define synthesize
+mkdir -p $(@D)
+$(SYNTH_ENV) SYNTH_TOP=$(1) SYNTH_OUT=$(@D) SYNTH_SOURCES="$(2)" \
+  SYNTH_SDC=$(3) SYNTH_MACRO_LIBS="$(4)" SYNTH_BLACKBOXES="$(5)" \
+  $(SYNTH) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; false; }
+grep -E 'FLOW-040' $(@D)/synth.log
+endef
+
 $(BUILD_DIR)/wdc_engine/synth.v: $(call src,$(ENGINE_SOURCES) constraints/wdc_engine.sdc tools/synth.tcl)
-	mkdir -p $(@D)
-	$(SYNTH_ENV) SYNTH_TOP=wdc_engine SYNTH_OUT=$(@D) SYNTH_SOURCES="$(ENGINE_SOURCES)" \
-	  SYNTH_SDC=constraints/wdc_engine.sdc SYNTH_MACRO_LIBS="$(SRAM_LIBS)" SYNTH_BLACKBOXES="" \
-	  $(SYNTH) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; false; }
-	grep -E 'FLOW-040' $(@D)/synth.log
+	$(call synthesize,wdc_engine,$(ENGINE_SOURCES),constraints/wdc_engine.sdc,$(SRAM_LIBS),)
 
 # The top reads the placed engine's timing view in place of its RTL
 $(BUILD_DIR)/wdc_top/synth.v: $(call src,$(TOP_SOURCES) constraints/wdc_top.sdc tools/synth.tcl) $(BUILD_DIR)/wdc_engine/views/wdc_engine_SS.lib
-	mkdir -p $(@D)
-	$(SYNTH_ENV) SYNTH_TOP=wdc_top SYNTH_OUT=$(@D) SYNTH_SOURCES="$(TOP_SOURCES)" \
-	  SYNTH_SDC=constraints/wdc_top.sdc SYNTH_MACRO_LIBS="$(BUILD_DIR)/wdc_engine/views/wdc_engine_SS.lib" \
-	  SYNTH_BLACKBOXES="wdc_engine" \
-	  $(SYNTH) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; false; }
-	grep -E 'FLOW-040' $(@D)/synth.log
+	$(call synthesize,wdc_top,$(TOP_SOURCES),constraints/wdc_top.sdc,$(BUILD_DIR)/wdc_engine/views/wdc_engine_SS.lib,wdc_engine)
 
 # The release 1.1 top, from the patched copy of the RTL, as the 1.0 top
 $(BUILD_DIR)/wdc_top_eco/synth.v: $(BUILD_DIR)/eco/rtl/applied $(call src,constraints/wdc_top.sdc tools/synth.tcl) $(BUILD_DIR)/wdc_engine/views/wdc_engine_SS.lib
-	mkdir -p $(@D)
-	$(SYNTH_ENV) SYNTH_TOP=wdc_top SYNTH_OUT=$(@D) SYNTH_SOURCES="$(ECO_TOP_SOURCES)" \
-	  SYNTH_SDC=constraints/wdc_top.sdc SYNTH_MACRO_LIBS="$(BUILD_DIR)/wdc_engine/views/wdc_engine_SS.lib" \
-	  SYNTH_BLACKBOXES="wdc_engine" \
-	  $(SYNTH) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; false; }
-	grep -E 'FLOW-040' $(@D)/synth.log
+	$(call synthesize,wdc_top,$(ECO_TOP_SOURCES),constraints/wdc_top.sdc,$(BUILD_DIR)/wdc_engine/views/wdc_engine_SS.lib,wdc_engine)
 
 # Release 2.0, the eight-engine derivative, from its patched copy of the
 # 1.1 RTL: the engine on its own files, the top on the placed engine's view
 $(BUILD_DIR)/wdc8_engine/synth.v: $(BUILD_DIR)/wdc8/rtl/applied $(call src,constraints/wdc_engine.sdc tools/synth.tcl)
-	mkdir -p $(@D)
-	$(SYNTH_ENV) SYNTH_TOP=wdc8_engine SYNTH_OUT=$(@D) SYNTH_SOURCES="$(WDC8_ENGINE_SOURCES)" \
-	  SYNTH_SDC=constraints/wdc_engine.sdc SYNTH_MACRO_LIBS="$(SRAM_LIBS)" SYNTH_BLACKBOXES="" \
-	  $(SYNTH) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; false; }
-	grep -E 'FLOW-040' $(@D)/synth.log
+	$(call synthesize,wdc8_engine,$(WDC8_ENGINE_SOURCES),constraints/wdc_engine.sdc,$(SRAM_LIBS),)
 
 $(BUILD_DIR)/wdc8_top/synth.v: $(BUILD_DIR)/wdc8/rtl/applied $(call src,constraints/wdc_top.sdc tools/synth.tcl) $(BUILD_DIR)/wdc8_engine/views/wdc8_engine_SS.lib
-	mkdir -p $(@D)
-	$(SYNTH_ENV) SYNTH_TOP=wdc8_top SYNTH_OUT=$(@D) SYNTH_SOURCES="$(WDC8_TOP_SOURCES)" \
-	  SYNTH_SDC=constraints/wdc_top.sdc SYNTH_MACRO_LIBS="$(BUILD_DIR)/wdc8_engine/views/wdc8_engine_SS.lib" \
-	  SYNTH_BLACKBOXES="wdc8_engine" \
-	  $(SYNTH) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; false; }
-	grep -E 'FLOW-040' $(@D)/synth.log
+	$(call synthesize,wdc8_top,$(WDC8_TOP_SOURCES),constraints/wdc_top.sdc,$(BUILD_DIR)/wdc8_engine/views/wdc8_engine_SS.lib,wdc8_engine)
 
 # ------------------------------------------------------------
 # Equivalence of the engine's placed netlist with the RTL
