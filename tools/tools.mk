@@ -84,39 +84,47 @@ SS_LIBS = $(foreach vt,RVT LVT SLVT,\
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 EQ_LIBS = $(SS_LIBS) $(SRAM_LIBS)
-EQ_DIR  = $(realpath $(BUILD_DIR))/wdc_engine/eqcheck
 comma  := ,
 
-$(BUILD_DIR)/wdc_engine/equivalence.pass: $(BUILD_DIR)/wdc_engine/placed.odb
-	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	$(SYNTH) ref --top wdc_engine $(addprefix --lib ,$(EQ_LIBS)) --threads $(THREADS) \
-	  -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/ref.findings $(ENGINE_SOURCES) > $(EQ_DIR)/ref.log 2>&1 \
-	  || { tail -20 $(EQ_DIR)/ref.log; false; }
-	! grep -E '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/ref.findings | grep -v '^x Const ' \
+# $(1) engine level, $(2) its sources
+define equivalence_rules
+$(BUILD_DIR)/$(1)/equivalence.pass: EQ_DIR = $(realpath $(BUILD_DIR))/$(1)/eqcheck
+$(BUILD_DIR)/$(1)/equivalence.pass: $(BUILD_DIR)/$(1)/placed.odb
+	rm -rf $$(EQ_DIR) && mkdir -p $$(EQ_DIR)/in
+	$$(SYNTH) ref --top $(1) $$(addprefix --lib ,$$(EQ_LIBS)) --threads $$(THREADS) \
+	  -o $$(EQ_DIR)/in/ref.v --findings $$(EQ_DIR)/in/ref.findings $(2) > $$(EQ_DIR)/ref.log 2>&1 \
+	  || { tail -20 $$(EQ_DIR)/ref.log; false; }
+	! grep -E '^(x|undriven|full_case|parallel_case) ' $$(EQ_DIR)/in/ref.findings | grep -v '^x Const ' \
 	  || { echo "the RTL leaves values open (above), which the proof cannot pair"; false; }
-	cp $(BUILD_DIR)/wdc_engine/placed.v $(EQ_DIR)/in/net.v
-	cp -r $(BUILD_DIR)/wdc_engine/stages $(EQ_DIR)/in/stages
+	cp $(BUILD_DIR)/$(1)/placed.v $$(EQ_DIR)/in/net.v
+	cp -r $(BUILD_DIR)/$(1)/stages $$(EQ_DIR)/in/stages
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
-	  echo "verilog_design1_top: 'wdc_engine'"; \
-	  echo "verilog_design2_top: 'wdc_engine'"; \
-	  echo "liberty_files: [$(subst $() ,$(comma) ,$(strip $(EQ_LIBS)))]"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "liberty_files: [$$(subst $$() ,$$(comma) ,$$(strip $$(EQ_LIBS)))]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: ['clk']"; \
 	  echo "hints: ['in/stages']"; \
 	  echo "constants: {scan_en: 0}"; \
-	  echo "threads: $(THREADS)"; \
-	  echo "budget_wall_s: 1200"; } > $(EQ_DIR)/job.yaml
-	cd $(EQ_DIR) && $(EQUIV) --config job.yaml > eqcheck.log 2>&1 || { tail -30 eqcheck.log; false; }
-	tail -3 $(EQ_DIR)/eqcheck.log
-	touch $@
+	  echo "threads: $$(THREADS)"; \
+	  echo "budget_wall_s: 1200"; } > $$(EQ_DIR)/job.yaml
+	cd $$(EQ_DIR) && $$(EQUIV) --config job.yaml > eqcheck.log 2>&1 || { tail -30 eqcheck.log; false; }
+	tail -3 $$(EQ_DIR)/eqcheck.log
+	touch $$@
 
-equiv-wdc_engine: $(BUILD_DIR)/wdc_engine/equivalence.pass
+equiv-$(1): $(BUILD_DIR)/$(1)/equivalence.pass
+endef
 
-.PHONY: equiv-wdc_engine
+# The release 2.0 engine reads its sources once they are patched
+$(eval $(call equivalence_rules,wdc_engine,$(ENGINE_SOURCES)))
+$(eval $(call equivalence_rules,wdc8_engine,$$(WDC8_ENGINE_SOURCES)))
+$(BUILD_DIR)/wdc8_engine/equivalence.pass: $(BUILD_DIR)/wdc8/rtl/applied
+
+.PHONY: equiv-wdc_engine equiv-wdc8_engine
 
 # ------------------------------------------------------------
 # Layout options of this tool alone
