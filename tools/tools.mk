@@ -132,3 +132,79 @@ $(BUILD_DIR)/wdc8_engine/equivalence.pass: $(BUILD_DIR)/wdc8/rtl/applied
 # The layout scripts call these for settings that OpenROAD names otherwise
 LAYOUT_HOOKS = tools/layout_hooks.tcl
 LAYOUT_HOOKS_STAMP = $(call src,$(LAYOUT_HOOKS))
+
+# ------------------------------------------------------------
+# Cells by unit of the 1.1 and 2.0 tops
+# ------------------------------------------------------------
+# Each top is synthesized again with the units that it instantiates kept
+# as modules, on the libraries, constraints and engine view of its flat
+# rule. No logic is optimized across the unit borders, so the totals
+# differ a little from the flat netlist, which is counted beside them.
+COUNT_DIR   ?= $(BUILD_DIR)/module_counts
+COUNT_UNITS ?= wdc_req_port wdc_scheduler wdc_coarse_index wdc_order_queue wdc_return_path \
+               wdc_axi_master wdc_ahb_slave wdc_cfg_crossing wdc_top_regs wdc_error_log \
+               wdc_bist_ctrl wdc_tap wdc_reset_sync
+
+# Engine views and flat netlists, which may be read from another build
+ENGINE_VIEW_wdc_top_eco ?= $(BUILD_DIR)/wdc_engine/views/wdc_engine_SS.lib
+ENGINE_VIEW_wdc8_top    ?= $(BUILD_DIR)/wdc8_engine/views/wdc8_engine_SS.lib
+FLAT_SYNTH_wdc_top_eco  ?= $(BUILD_DIR)/wdc_top_eco/synth.v
+FLAT_SYNTH_wdc8_top     ?= $(BUILD_DIR)/wdc8_top/synth.v
+
+COUNT_TOP_wdc_top_eco     = wdc_top
+COUNT_TOP_wdc8_top        = wdc8_top
+COUNT_ENGINE_wdc_top_eco  = wdc_engine
+COUNT_ENGINE_wdc8_top     = wdc8_engine
+COUNT_SOURCES_wdc_top_eco = $(ECO_TOP_SOURCES)
+COUNT_SOURCES_wdc8_top    = $(WDC8_TOP_SOURCES)
+
+# Cells and registers that synthesis reports in the log beside a netlist
+# ($(1)); the count must match them
+synth_totals = $$(sed -nE 's/.*FLOW-040\] ([0-9]+) cells, ([0-9]+) of them registers.*/--cells \1 --registers \2/p' $(dir $(1))synth.log | grep .)
+
+# $(1) level, $(2) netlist, $(3) count file
+count_cells = totals=$(call synth_totals,$(2)) || { echo "no cell count in $(dir $(2))synth.log"; false; } && \
+	python3 scripts/module_counts.py count --netlist $(2) --top $(COUNT_TOP_$(1)) \
+	  --liberty $(SS_LIBS) --macro $(ENGINE_VIEW_$(1)) $$totals -o $(3)
+
+$(COUNT_DIR)/wdc_top_eco/synth.v: $(BUILD_DIR)/eco/rtl/applied $(ENGINE_VIEW_wdc_top_eco)
+$(COUNT_DIR)/wdc8_top/synth.v: $(BUILD_DIR)/wdc8/rtl/applied $(ENGINE_VIEW_wdc8_top)
+
+$(COUNT_DIR)/%/synth.v: $(call src,constraints/wdc_top.sdc tools/synth.tcl tools/synth_modules.tcl)
+	mkdir -p $(@D)
+	$(SYNTH_ENV) SYNTH_TOP=$(COUNT_TOP_$*) SYNTH_OUT=$(@D) SYNTH_SOURCES="$(COUNT_SOURCES_$*)" \
+	  SYNTH_SDC=constraints/wdc_top.sdc SYNTH_MACRO_LIBS="$(ENGINE_VIEW_$*)" \
+	  SYNTH_BLACKBOXES="$(COUNT_ENGINE_$*)" SYNTH_KEEP_MODULES="$(COUNT_UNITS)" \
+	  $(SYNTH) tools/synth_modules.tcl > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; false; }
+	grep -E 'FLOW-040' $(@D)/synth.log
+
+$(COUNT_DIR)/%/units.tsv: $(COUNT_DIR)/%/synth.v $(call src,scripts/module_counts.py)
+	$(call count_cells,$*,$<,$@)
+
+$(COUNT_DIR)/wdc_top_eco/flat.tsv: $(FLAT_SYNTH_wdc_top_eco)
+$(COUNT_DIR)/wdc8_top/flat.tsv: $(FLAT_SYNTH_wdc8_top)
+
+$(COUNT_DIR)/%/flat.tsv: $(call src,scripts/module_counts.py)
+	mkdir -p $(@D)
+	$(call count_cells,$*,$(FLAT_SYNTH_$*),$@)
+
+$(COUNT_DIR)/units.txt: $(foreach level,wdc_top_eco wdc8_top,$(COUNT_DIR)/$(level)/units.tsv $(COUNT_DIR)/$(level)/flat.tsv)
+	python3 scripts/module_counts.py compare \
+	  --base $(COUNT_DIR)/wdc_top_eco/units.tsv --base-flat $(COUNT_DIR)/wdc_top_eco/flat.tsv --base-engines 6 \
+	  --new $(COUNT_DIR)/wdc8_top/units.tsv --new-flat $(COUNT_DIR)/wdc8_top/flat.tsv --new-engines 8 -o $@
+	cat $@
+
+module-counts: $(COUNT_DIR)/units.txt
+
+# A damaged copy of the 2.0 netlist, one flip-flop short, must fail the
+# match with the synthesis totals
+module-counts-fault: $(COUNT_DIR)/wdc8_top/synth.v
+	rm -rf $(COUNT_DIR)/fault && mkdir -p $(COUNT_DIR)/fault
+	cp $(COUNT_DIR)/wdc8_top/synth.log $(COUNT_DIR)/fault/synth.log
+	awk 'cut == 0 && /^ +DFFHQNx1_ASAP7_75t_R / { cut = 1 } cut == 1 { if (/^ +\);/) cut = 2; next } { print }' \
+	  $< > $(COUNT_DIR)/fault/synth.v
+	! { $(call count_cells,wdc8_top,$(COUNT_DIR)/fault/synth.v,$(COUNT_DIR)/fault/units.tsv); } \
+	  > $(COUNT_DIR)/fault/count.log 2>&1 || { echo "the count passed a netlist without one of its flip-flops"; false; }
+	grep 'counted, synthesis reported' $(COUNT_DIR)/fault/count.log
+
+.PHONY: module-counts module-counts-fault
