@@ -93,7 +93,7 @@
  "flow": {
   "config": null,
   "sdc": [
-   "constraints/wdc8_engine.sdc"
+   "constraints/wdc_engine.sdc"
   ]
  },
  "goal": null,

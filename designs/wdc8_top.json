@@ -114,7 +114,7 @@
  "flow": {
   "config": null,
   "sdc": [
-   "constraints/wdc8_top.sdc"
+   "constraints/wdc_top.sdc"
   ]
  },
  "goal": null,

@@ -137,6 +137,64 @@ if {[info exists interface_band]} {
     move_port_registers
 }
 
+# ------------------------------------------------------------
+# Registers at the centre of the macro pins they drive
+# ------------------------------------------------------------
+# A level may name registers that stand at the centre of the macro pins
+# their outputs reach, through buffers and inverters. Global placement
+# put the 2.0 top's east read-data register among the west one's, pulled
+# by its one source on the south edge against its four engines (run 017).
+proc macro_loads {net depth} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} {
+            lappend pins $iterm
+        } elseif {$depth > 0 && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            lappend pins {*}[macro_loads [[$inst findITerm Y] getNet] [expr {$depth - 1}]]
+        }
+    }
+    return $pins
+}
+
+proc move_anchored_registers {} {
+    set moved 0
+    foreach inst [$::block getInsts] {
+        set name [$inst getName]
+        set anchored 0
+        foreach pattern $::anchored_registers {
+            if {[string match $pattern $name]} {
+                set anchored 1
+            }
+        }
+        if {!$anchored} continue
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend pins {*}[macro_loads [$iterm getNet] 6]
+            }
+        }
+        if {![llength $pins]} {
+            error "place: register $name reaches no macro pin"
+        }
+        set x 0.0
+        set y 0.0
+        foreach iterm $pins {
+            set box [$iterm getBBox]
+            set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+        }
+        $inst setLocation [expr {int($x / [llength $pins])}] [expr {int($y / [llength $pins])}]
+        incr moved
+    }
+    puts "place: $moved registers moved to the centre of the macro pins they drive"
+}
+
+if {[info exists anchored_registers]} {
+    move_anchored_registers
+}
+
 estimate_parasitics -placement
 repair_design
 

@@ -158,3 +158,9 @@ handoff-wdc8: handoff-wdc8_engine handoff-wdc8_top $(HANDOFF_DIR_wdc8_engine)/SH
 	done
 
 .PHONY: handoff-wdc8
+
+# CI: the 2.0 engine through global placement, its floorplan check and the
+# equivalence of its placed netlist with the RTL
+ci-flow-wdc8: wdc8-engine-placed equiv-wdc8_engine
+
+.PHONY: ci-flow-wdc8

@@ -17,6 +17,10 @@ set macro_libs [macro_libraries $corner]
 set engine_count 8
 set scan_port_first [expr {6 * $engine_count}]
 
+# Each half's read-data register stands at the centre of its four
+# engines' fetch pins
+set anchored_registers {u_axi_master.half_data_q*}
+
 # ------------------------------------------------------------
 # Pins
 # ------------------------------------------------------------
@@ -57,5 +61,5 @@ set coupled_hold_ends {ports {m_axi_r* req*} 18}
 # M4 and 625 M6 tracks, and the broadcast's 256 nets at double spacing
 # take about 512 of them where they run side by side, so the other long
 # buses keep the layer's own spacing.
-set spaced_from    {u_axi_master.half_data_q*}
+#set spaced_from    {u_axi_master.half_data_q*}
 set spaced_spacing *2
