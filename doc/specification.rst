@@ -51,6 +51,27 @@ memory system answered with an error. It is made as a functional ECO on the
 routed top of release 1.0 (section 14.2). The engine is unchanged, and its
 release 1.0 sign-off stands.
 
+Release 2.0 is the eight-engine derivative that the requirements plan. It has
+the engine RTL of release 1.x and the top RTL of release 1.1, error log
+included, with ``NUM_ENGINES`` set to 8 (section 3.4). It therefore has 32
+SRAM macros and sustains 32 weights per cycle. Its levels are ``wdc8_engine``
+and ``wdc8_top``, each in an outline of its own (sections 9.4 and 9.5). The
+following table gives the size of each level of release 2.0.
+
+=========  =========  ===================  ======  =============  =================
+Level      Instances  Cells                Macros  Signal layers  Sign-off name
+=========  =========  ===================  ======  =============  =================
+Engine     8          33,000               4       M1 to M6       ``wdc8_engine``
+Top        1          49,700 (estimate)    none    M1 to M7       ``wdc8_top``
+=========  =========  ===================  ======  =============  =================
+
+The engine's synthesis for release 2.0 counts 33,046 cells (run 016), against
+33,042 in release 1.0 (run 011), since its RTL is the same. The top's figure
+is the upper estimate of section 14.3. Eight engines take about 264,000
+cells, and the block about 314,000 with the top's estimate. The count follows
+from the eight engines of the requirements and corrects the planned 209,000
+cells. It is neither padded nor cut.
+
 2 Data format
 =============
 
@@ -378,6 +399,56 @@ register (``rdata_q``) and coarse-index read multiplexer are left as they
 were. Every new flop is a plain flop on clk with the synchronous reset of its
 neighbours. The log adds no clock gate and no clock domain.
 
+3.4 Release 2.0
+---------------
+
+Release 2.0 builds every unit that the engine count sizes at eight engines.
+Nothing else in the function changes. The fields that software reads
+(STATUS ``engine_idle``, MBIST_STATUS and the error log's engine number)
+already had room for eight engines in release 1.x. The following table gives
+the units whose size changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 36 44
+
+   * - Unit
+     - Release 1.x, six engines
+     - Release 2.0, eight engines
+   * - Scheduler
+     - 24 reorder slots. A cluster that stops taking its tiles leaves at
+       least 8 to the others
+     - 32 reorder slots. A cluster that stops taking its tiles leaves at
+       least 16 to the others. The order queues keep their 16 entries and
+       3-bit engine field
+   * - AXI read master
+     - Fetch state, pacing and credits for 6 engines, a 6 x 6 age matrix,
+       ARID 0 to 5
+     - The same for 8 engines, an 8 x 8 age matrix, ARID 0 to 7. Each half's
+       read-data register serves two columns, four engines
+   * - Return paths (4)
+     - AND-OR bus of 6 engine inputs
+     - AND-OR bus of 8 engine inputs
+   * - Status
+     - ``engine_idle`` bits 16 to 21
+     - ``engine_idle`` bits 16 to 23
+   * - Error log
+     - Tile table of 6 x 4 entries of 11 bits, 24-to-1 read multiplexers
+     - Tile table of 8 x 4 entries of 11 bits (352 flops), 32-to-1 read
+       multiplexers
+   * - BIST control
+     - 6 engines, 24 macros
+     - 8 engines, 32 macros
+   * - Scan ports
+     - 44
+     - 56
+
+The derivative is selected without a change to the released files. Its top
+``wdc8_top`` sets ``NUM_ENGINES`` to 8 and instantiates ``wdc8_engine``,
+which is the released engine RTL under a name of its own, so that the
+netlists of both releases can stand side by side. The ID register and the
+JTAG IDCODE tell the releases apart (WDC Interface, sections 4.7 and 5.1).
+
 4 Decode lane
 =============
 
@@ -416,7 +487,8 @@ stall for 4 cycles, which the present depths remove.
 Every macro is reached through a wrapper that holds the BIST multiplexer and
 registers the read data, which is valid two clock edges after the address is
 presented. The macros are single-port and have no write mask. The following
-table lists the macros of one engine, 24 in the block.
+table lists the macros of one engine, 24 in the block in release 1.x and 32
+in release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -655,6 +727,11 @@ valid tile, which is at least 9 units long. The second fine-index read, when
 needed, only completes the fetch length and adds no cycle to this path. An
 error tile is not fetched and has no read address.
 
+Release 2.0 keeps this pipeline. The engine choice and the AXI master's grant
+take eight engines instead of six in the same cycles, and the limit stays at
+11 cycles. The bench's latency run measures the figure on the eight-engine
+RTL (run 018).
+
 8 Throughput
 ============
 
@@ -683,6 +760,16 @@ because reorder writes take a quarter of the reorder buffer's port. At 24
 weights per cycle, four ports need 0.375 beat a cycle each and two need 0.75.
 The block therefore reaches its rate with at least two clusters requesting, and
 the workload uses all four.
+
+Release 2.0 sustains 32 weights per cycle at 3 bits per weight or less. Eight
+engines need 8 x 26 / 256 = 0.81 beat a cycle, about 104 of the 128 bits a
+cycle of the read channel, which is then idle about 19% of the time. The
+settling of the oldest-fetch-first arbitration is therefore measured in the
+workload run and not assumed. The four return ports then carry 2 beats a
+cycle, which is 0.5 beat a cycle for each of four ports, 0.67 for each of
+three and 1.0 for each of two. One port carries at most 0.75 beat a cycle, so
+release 2.0 needs at least three clusters requesting. The workload uses all
+four, and the limits hold its figure at 32.0 or more (section 14.3).
 
 9 Floorplan
 ===========
