@@ -906,6 +906,194 @@ West   JTAG (5% to 35% of the edge from its south end), AHB-Lite with
 
 The engine's pins are all on its interface edge, except its supply pins.
 
+9.4 Release 2.0 engine
+----------------------
+
+Four engines across at the outline of release 1.0 (158.33 x 100.71 um) would
+make the top about 703 x 257 um, 2.7:1, against the required 2:1. Release
+2.0 therefore keeps the engine's cell area and its 56% routed utilization and
+changes its shape to suit the top. With the top's fixed widths of section 9.5,
+an engine width ``w``, an engine height ``h`` and a spine width ``s``, the top
+is ``W = 69.7 + 4w`` wide and ``H = 15.1 + s + 2h`` high (um). ``W = 2H``
+gives ``w = h + (2s - 39.5)/4``. The outline follows in three steps:
+
+1. The released engine of 15,945 um2 holds 55.61% of its free area (run 011).
+   The derivative keeps about 16,000 um2, under the limit of 16,150 um2.
+2. With ``s`` = 40 um, ``w = h + 10.1`` um, and ``w * h`` = 16,000 um2 gives
+   ``h`` = 121.5 um and ``w`` = 131.6 um.
+3. In whole rows of 0.27 um and sites of 0.054 um, 450 rows and 2,437 sites,
+   the die is 131.60 x 121.50 um (15,989 um2).
+
+With the margin of release 1.0, one row and four sites around the core, the
+core is 131.17 x 120.96 um. Less the macros it leaves 11,653 um2, 0.4% more
+than the 11,603 um2 of the released engine, so the routed cells of release
+1.0 (about 6,450 um2) fill about 55.4% of it.
+
+The macros stand on the outer edge with the pin directions and data-flow
+order of release 1.0 (section 9.1). They are 84.0 um tall, and the core less
+the 16 um interface band is 104.96 um, so a band of rows about 21 um high
+lies between the macros' tops and the interface band across the whole width.
+The following table gives the macro places, with the reorder buffer flush
+with the east edge and 62% of the free span between the input buffers and
+the reorder buffer west of the fine index, as in release 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 26 50
+
+   * - Macro
+     - Place (x, um)
+     - Orientation
+   * - Input buffer 0 and 1
+     - 0.2 to 16.9, stacked
+     - Mirrored about the y axis, pins facing east
+   * - Fine index
+     - about 67.2 to 83.9
+     - R0, pins facing west towards the lookup and the lanes
+   * - Reorder buffer
+     - 114.7 to 131.4
+     - R0, pins facing west towards the packing registers
+
+About 50 um between the input buffers and the fine index hold the lanes, the
+lane FIFOs, the code table and the header parser, and about 31 um between the
+fine index and the reorder buffer hold the packing registers and the return
+streamer. Each region also takes the rows above its macros. The dispatch
+queue, fetch generator, fill FIFO and port registers sit in the 16 um band.
+
+The interface edge shortens from 158.3 to 131.6 um. Its signal pins keep the
+three groups of release 1.0 on M5, at the same shares of the edge, as the
+following table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 10 20 24
+
+   * - Group
+     - Pins
+     - Share of the edge
+     - x (um)
+   * - Fetch and credit (``fch_*``, ``sts_credit``)
+     - 164
+     - 2% to 36%
+     - 2.6 to 47.4
+   * - Clock, reset, dispatch, configuration, BIST, scan and ``test_mode``
+     - 121
+     - 36% to 64%
+     - 47.4 to 84.2
+   * - Release, return and slot status (``rel_*``, ``ret_*``,
+       ``sts_done``, ``sts_idle``)
+     - 142
+     - 64% to 98%
+     - 84.2 to 129.0
+
+The densest group, the fetch group, has about 5.7 M5 tracks of 0.048 um for
+each pin. The supply pins are the engine's M6 straps, 0.288 um wide in pairs
+at a 5.4 um pitch as in release 1.0. Over the 120.96 um core they make 23 VDD
+and 23 VSS straps, against 19 of each in release 1.0.
+
+9.5 Release 2.0 top
+-------------------
+
+The top of release 2.0 keeps the structure of section 9.2, with the engines
+in two rows of four. The north row is mirrored about the x axis, and the west
+column, the spine and the north and south strips keep their contents. The
+outline follows from the engine's:
+
+1. The width is a 35.1 um west column, three engine steps of 141.46 um (an
+   engine and a 9.86 um channel), the last engine of 131.6 um and a 5.0 um
+   east strip, 596.1 um in all.
+2. The height is a 7.6 um south strip, a 121.5 um engine row, the 40 um
+   spine, a 121.5 um engine row and a 7.5 um north strip, 298.1 um in all.
+
+The top is therefore about 596.1 x 298.1 um (177,700 um2), a ratio of 2.0.
+The following table gives the engine places.
+
+========  ===================  ======  ===========
+Engine    x (um)               y (um)  Orientation
+========  ===================  ======  ===========
+E0 to E3  35.1 + 141.46e       7.6     R0
+E4 to E7  35.1 + 141.46(e-4)   169.1   MX
+========  ===================  ======  ===========
+
+The die plan's committed area holds release 1.x. Release 2.0 is another
+outline with an area of its own, set by the same 56% rule for eight engines
+of the measured size, and 29% larger. The following table compares the two.
+
+================  ==================================  =================================
+Item              Release 1.x                         Release 2.0
+================  ==================================  =================================
+Engines           6, two rows of three                8, two rows of four
+Engine outline    158.33 x 100.71 um (15,945 um2)     about 131.6 x 121.5 um (16,000 um2)
+Top outline       534.82 x 256.77 um (137,325 um2)    about 596.1 x 298.1 um (177,700 um2)
+Ratio             2.08                                2.0
+Area limit        138,900 um2                         180,000 um2
+Channels          9.86 um                             9.86 um
+Spine             40 um                               40 um
+================  ==================================  =================================
+
+The area limit of 180,000 um2 holds a 40 um spine with the engine at its
+limit of 16,150 um2 (about 598.7 x 299.3 um), or a spine of about 43.5 um with
+an engine of 16,000 um2.
+
+The spine carries the same buses as in release 1.0, about 710 wires (four
+return paths of 132 wires, the read-data broadcast of about 136 and the
+configuration broadcast of 44), over about 556 um, 61 um more than in
+release 1.0. Each return path keeps its AND-OR bus with one pipeline register
+midway, now with eight inputs. The read data is registered at the south edge
+and once in each half of the spine, and each half's register serves two
+columns, four engines.
+
+Crosstalk is designed in from the floorplan. In release 1.1 the crosstalk
+bound failed by 140 ps of setup on the read-data broadcast's spine wires
+(run 012). Doubled spacing on every long bus would take about 1,420 of the
+spine's 1,458 tracks, so the spacing rule goes only to the nets whose paths
+fail the bound, first the read-data broadcast. The other long buses are
+repaired by repeater pitch and driver size. The spine width follows from the
+track count below, for a 40 um spine.
+
+=====================================================  ======
+Item                                                   Tracks
+=====================================================  ======
+M4 tracks at a 0.048 um pitch                          833
+M6 tracks at a 0.064 um pitch                          625
+Left to the detailed router, 10% of each layer         -146
+M6 power straps, 7.4 pairs of about 12 tracks each     -89
+Usable                                                 1,223
+Return paths and configuration broadcast (572 wires)   -572
+Read-data broadcast at doubled spacing (136 wires)     -272
+Left to the spine logic's own routing                  379
+=====================================================  ======
+
+In release 1.0 the same spine left about 513 tracks to its logic, with no
+overflow at global route (run 011). Release 2.0 leaves 379, 26% fewer,
+while the spine logic that scales with the engine count grows by 8/6. A spine
+of 43.5 um, the widest that the area limit holds with an engine of 16,000 um2,
+adds about 107 usable tracks. The 40 um spine stands when the global route of ``wdc8_top``
+shows no overflow (run 017). Otherwise the spine widens within the area
+limit, and the outline's figures above change with it.
+
+9.6 Release 2.0 pins
+--------------------
+
+The pins of release 2.0 are placed by edge as follows. Each cluster now has
+an engine column of its own.
+
+=====  ================================================================
+Edge   Pins
+=====  ================================================================
+North  Request and return ports, 145 pins for each cluster. Cluster ``c``
+       lies above engine column ``c``, at x = 35.1 + 141.46c to
+       166.7 + 141.46c um
+South  AXI read master (195 pins), with ``clk`` and ``rst_n`` at the engine
+       array's centre, x about 313 um (section 10)
+West   JTAG (5 pins), AHB-Lite with ``hclk`` and ``hresetn`` (115) and
+       ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` (114), at the
+       shares of the edge of release 1.x
+=====  ================================================================
+
+The west edge holds 234 pins against 210 in release 1.x, because the scan
+ports grow from 88 to 112.
+
 10 Clock structure
 ==================
 
@@ -930,6 +1118,16 @@ Clock gates (ICGx1, test enable on ``scan_en``) are placed as follows:
 The one multicycle path inside a clock domain runs to the ``scan_out``
 ports outside shift (section 13). The top's gate-level scan bench asserts the
 tester timing that it rests on.
+
+In release 2.0 the die's centre (x = 298.0 um) lies under engine column 1
+(176.6 to 308.2 um), because the west column shifts the engine array east.
+The ``clk`` pin is therefore placed at the array's centre, x = 35.1 + 278.0 =
+313.1 um, below the channel between columns 1 and 2 (308.2 to 318.0 um), with
+``rst_n`` beside it. The trunk rises in that channel to the spine. Columns 0
+and 3, and columns 1 and 2, stand symmetric about it, so the trunk reaches the
+west and east engine clock pins over equal lengths. The gated-leaf balance
+that run 014 derived for port skew is part of the tree stage from the first
+build, and port skew is held within 50 ps.
 
 11 Power grid and IR drop
 =========================
@@ -970,6 +1168,47 @@ top's share needs a dense and wide M8 and M9 mesh sized from the bump map.
 Sign-off's power analysis of the workload gives 252 mW for the top with its
 engines and 38.3 mW for each engine (run 007), with the SRAMs at the
 estimated powers above.
+
+Release 2.0 keeps the grid of both levels and the IR shares of 0.3% in the
+engine and 2.1% in the top. The M8 and M9 straps of release 1.x are already
+the layers' widest at a 6 um pitch, so the mesh keeps its straps and covers
+the new outline with about 100 M9 straps of each rail over the width and
+about 50 M8 straps of each rail over the height. Full load is the eight
+engines decoding at the sustained rate. The workload of run 011 gave 38.12 mW
+for each engine and 250.45 mW for the top with six engines, which leaves
+21.7 mW to the top's own logic. Eight engines and that logic scaled by 8/6
+take about 330 mW, 1.85 W/mm2 over 0.178 mm2, close to the 1.82 W/mm2 of
+release 1.0.
+
+The bump array is laid over the new outline by the rule of release 1.x, as
+many whole 50 um pitches as fit in each direction, centred. The following
+table compares the two arrays.
+
+===============================  ==============================  ==============================
+Item                             Release 1.x                     Release 2.0
+===============================  ==============================  ==============================
+Columns and rows                 10 x 5, 50 bumps                11 x 5, 55 bumps
+Places (um)                      x = 42.4 + 50i, y = 28.4 + 50j  x = 48.0 + 50i, y = 49.1 + 50j
+VDD and VSS bumps                25 and 25                       28 and 27
+Full load for each VDD bump      10.0 mW                         11.8 mW
+Full load for each VSS bump      10.0 mW                         12.2 mW
+===============================  ==============================  ==============================
+
+VDD is where ``i + j`` is even, as in release 1.x. With 11 columns and 5 rows
+all four corner bumps are VDD, so a VSS corner of the outline lies about
+110 um from its nearest VSS bump, against about 89 um in release 1.x. At
+2:1 a sixth row and a twelfth column fit only from 600 x 300 um, which is the
+area limit of 180,000 um2, so every outline of about 2:1 within the limit has
+the array of 11 x 5 bumps.
+
+Each bump of release 2.0 carries 18% (VDD) and 22% (VSS) more current than in
+release 1.x, and its edge bumps serve wider margins. Scaled by that current,
+the top's drop of run 011 (1.767% VDD, 1.824% VSS) becomes about 2.1% and
+2.2%, at or over the top's share. This estimate is the first power-grid risk
+of release 2.0, and the IR analysis of the routed top decides it (run 019).
+The engine's drop is expected near that of release 1.0 (0.215% VDD, 0.231%
+VSS in run 011), because its cells and current are the same and its M6 straps
+cover it at the same pitch.
 
 12 Test
 =======
@@ -1012,6 +1251,14 @@ and hclk run in phase at 100 MHz from the tester and ``test_mode`` bypasses
 the reset synchronizers. Launch-off-capture runs at 1.0 GHz with ``scan_en``
 low.
 
+Release 2.0 has 6 chains in each of its eight engines and 8 at the top, 56 in
+all, each within 10% of its level's mean, with the lockup rules above. Engine
+``e``'s chain ``k`` is on port ``6e + k`` (0 to 47), and the top's chains on
+ports 48 to 55. The engine's RTL is that of release 1.0, so its 8,246 flops
+give the same chains of 1,374 and 1,375 flops. The top's chains follow from
+its flop count at the first synthesis. A load takes as many shift cycles as
+the longest chain, which is a top chain if the top's mean passes 1,375 flops.
+
 12.2 TAP
 --------
 
@@ -1041,6 +1288,9 @@ A cluster that holds its return ready low delays the start until it takes its
 tiles. ``rst_n`` ends a run. A run leaves ERRLOG, ERRCOUNT and the error bits
 of STATUS unchanged. Error tiles returned in the drain are counted and logged
 as usual, and no tile is returned while the engines test their macros.
+
+In release 2.0 the eight engines test all 32 macros at once through the same
+sequence, so a run takes the same time.
 
 13 Timing
 =========
@@ -1109,6 +1359,16 @@ the reset synchronizer's test bypass is a gate of its own, so that no gate
 reads the raw reset outside test mode. SLVT cells are at most 25%
 of each level's cells.
 
+Release 2.0 keeps these budgets and rules at both levels. Its layout is also
+held to the project's crosstalk bound, in which coupling is doubled for setup
+at SS and removed for hold at FF, in every mode. The setup side is met by the
+spacing rule and repair of section 9.5. Spacing cannot move the hold side,
+because the bound removes the coupling capacitance. In release 1.1 it missed
+by 4.3 to 5.0 ps at the first registers of input ports (``m_axi_rdata``,
+``req2_tile``) and by 3.9 ps at the engine's SRAM write data (run 012). The
+repair stage's hold margin on those endpoints is therefore raised to cover the
+coupled share of their nets, and the bound confirms it at both levels.
+
 14 Sign-off
 ===========
 
@@ -1159,6 +1419,13 @@ name.
 Release 1.1 leaves ``rtl/`` and ``tb/`` as they are. Its RTL and testbench
 changes are patches in ``eco/``, which make applies to a copy under
 ``build/``, so that release 1.0 stays buildable with ``make signoff``.
+
+Release 2.0 leaves ``rtl/``, ``tb/`` and ``eco/`` as they are as well. Its
+RTL is ``wdc8/rtl.patch`` over a copy of the release 1.1 RTL, and its
+testbench ``wdc8/tb.patch`` over a copy of the release 1.1 testbench, both in
+``build/wdc8`` (``make wdc8-sources``). The patch renames the engine and the
+top and sets ``NUM_ENGINES``, the ID and the IDCODE. A further RTL change
+needs a reason from a report.
 
 14.2 Release 1.1 ECO
 --------------------
@@ -1260,3 +1527,42 @@ The budget counts cells with a logic or clock function. Fill and decap cells
 that the ECO takes out and puts back are not part of it. A copy of the cone of
 the released read register, whose 64-to-1 coarse-index read of 41 bits alone
 counts about 2,600 cells, would exceed the limit.
+
+14.3 Release 2.0
+----------------
+
+Release 2.0 is signed off with ``signoff/wdc8_engine.toml`` and
+``signoff/wdc8_top.toml``, which include the locked limits files
+``signoff/wdc8_engine.limits.toml`` and ``signoff/wdc8_top.limits.toml``. The
+engine's limits equal those of release 1.0, its die area of 16,150 um2
+included. The top's limits are those of release 1.0 except two goals, which
+the following table gives. The latency goal stays at 11 cycles or less.
+
+===========================  ===============  ===============
+Goal                         Release 1.x      Release 2.0
+===========================  ===============  ===============
+``bench_weights_per_cycle``  24.0 or more     32.0 or more
+``die_area_um2``             138,900 at most  180,000 at most
+===========================  ===============  ===============
+
+The top's cell ceiling stays at 34,000 cells, and sign-off allows 1.5 times
+that, 51,000 cells. The top of release 1.1 has 37,311 synthesized cells
+(run 013). If all of them grew by 8/6, the top of release 2.0 would have
+about 49,700 cells, within 2.5% of the allowance. The part that grows with the
+engine count (the AXI master's fetch state and age matrix, the return paths'
+inputs, the scheduler's slot state and order queues, and the error log's tile
+table) is counted by module at the first synthesis. A count over the allowance
+is listed with its figure, and no function is cut to meet it.
+
+The project's own checks run on the layouts and netlists of release 2.0:
+
+- routed engine utilization of at most 56% (section 9.4),
+- SLVT share of at most 25% per level,
+- chain balance within 10% of each level's mean,
+- scan shift simulation through all 56 chains on the final netlists,
+- memory BIST pass for each of the 32 macros in simulation of the final
+  netlist,
+- the four-state simulation in which no control output is unknown after
+  reset,
+- flat timing across the hierarchy in every mode at both corners,
+- the crosstalk bound at both levels (section 13).
