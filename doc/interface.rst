@@ -14,6 +14,11 @@ cluster number, 0 to 3. Pin edges are given in WDC Specification, section 9.3,
 and timing budgets in section 13. The data format of tiles and streams is given
 in WDC Specification, section 2.
 
+The top of release 2.0, ``wdc8_top``, has the same ports with eight engines
+behind them. Its ``scan_in`` and ``scan_out`` are 56 bits wide (section 1.6),
+and its AXI IDs name engines 0 to 7. Its pin edges are given in WDC
+Specification, section 9.6.
+
 1.1 Request ports
 -----------------
 
@@ -50,7 +55,8 @@ The AXI4 read master has the following ports. It has no write channels.
 =====================  =====  =====  =====  ===================================
 Port                   Dir    Width  Clock  Function
 =====================  =====  =====  =====  ===================================
-``m_axi_arid``         out    4      clk    Engine number, 0 to 5
+``m_axi_arid``         out    4      clk    Engine number, 0 to 5, or 0 to 7
+                                            in release 2.0
 ``m_axi_araddr``       out    32     clk    Byte address, 64-byte aligned
                                             except a tile's first burst
 ``m_axi_arlen``        out    8      clk    Beats minus 1, 0 to 3
@@ -114,7 +120,8 @@ Port                   Dir    Width  Clock  Function
 
 The scan and test-mode ports are listed below. The scan ports are
 ``scan_in[6*NUM_ENGINES+7:0]`` and ``scan_out[6*NUM_ENGINES+7:0]``, 44 bits
-with six engines. Their use is given in WDC Integration Notes, section 6.
+with the six engines of release 1.x and 56 with the eight of release 2.0.
+Their use is given in WDC Integration Notes, section 6.
 
 =====================  =====  =====  =========  ===============================
 Port                   Dir    Width  Clock      Function
@@ -123,14 +130,23 @@ Port                   Dir    Width  Clock      Function
                                                 enable of every clock gate
 ``test_mode``          in     1                 Bypasses the reset
                                                 synchronizers
-``scan_in``            in     44     clk        Chain inputs. Port ``6e+k``
-                                                (0 to 35) is engine ``e``'s
-                                                chain ``k``, 36 to 43 the
-                                                top's chains
-``scan_out``           out    44     clk        Chain outputs, numbered as
+``scan_in``            in     44/56  clk        Chain inputs. Port ``6e+k``
+                                                is engine ``e``'s chain
+                                                ``k``, and the top's chains
+                                                follow
+``scan_out``           out    44/56  clk        Chain outputs, numbered as
                                                 ``scan_in``. Valid only in
                                                 shift
 =====================  =====  =====  =========  ===============================
+
+The ports are numbered as in the following table.
+
+===========  =====  ==================  ===========
+Release      Width  Engine chains       Top chains
+===========  =====  ==================  ===========
+1.0 and 1.1  44     0 to 35, 6 engines  36 to 43
+2.0          56     0 to 47, 8 engines  48 to 55
+===========  =====  ==================  ===========
 
 The tester strobes ``scan_out`` only while shifting, before each shift edge.
 After a capture edge the first strobe comes one shift period (10 ns) later.
@@ -186,21 +202,23 @@ own cluster, which hold at most 16 reorder slots.
 
 Every burst is INCR with 16-byte beats, 1 to 4 beats long. Bursts after a
 tile's first are aligned to 64 bytes, and no burst crosses a 64-byte boundary,
-so none crosses a 4 KB boundary. ARID is the engine number, 0 to 5.
-``m_axi_arvalid`` stays high with a stable address until ``m_axi_arready`` is
-high, and is low for at least one cycle after each handshake, so the master
-issues at most one address every two cycles. It issues at most one burst for
-each engine every 8 cycles, counted between the handshakes.
+so none crosses a 4 KB boundary. ARID is the engine number, 0 to 5, or 0 to 7
+in release 2.0. ``m_axi_arvalid`` stays high with a stable address until
+``m_axi_arready`` is high, and is low for at least one cycle after each
+handshake, so the master issues at most one address every two cycles. It issues
+at most one burst for each engine every 8 cycles, counted between the
+handshakes.
 
 Each engine has at most two fetches in flight, one for each input buffer, and a
 fetch of 67 units takes at most 18 bursts. At most 36 bursts are therefore
-outstanding for one ID and 216 in all. A controller that accepts fewer slows
-the fetches but loses nothing. Beats of one ID must return in order, as AXI
-requires, and beats of different IDs may be interleaved. A beat whose RID
-names no engine (6 to 15) is taken and dropped, so that it cannot block the
-channel. ``m_axi_rready`` may fall at any time, whenever the engine of the
-next beat has no free fill-FIFO entry. No beat of an issued burst is dropped.
-During reset ``m_axi_arvalid`` and ``m_axi_rready`` are low.
+outstanding for one ID, 216 in all with six engines and 288 with eight. A
+controller that accepts fewer slows the fetches but loses nothing. Beats of one
+ID must return in order, as AXI requires, and beats of different IDs may be
+interleaved. A beat whose RID names no engine (6 to 15, or 8 to 15 in release
+2.0) is taken and dropped, so that it cannot block the channel.
+``m_axi_rready`` may fall at any time, whenever the engine of the next beat has
+no free fill-FIFO entry. No beat of an issued burst is dropped. During reset
+``m_axi_arvalid`` and ``m_axi_rready`` are low.
 
 2.4 AHB-Lite slave
 ------------------
@@ -224,7 +242,8 @@ are given in WDC Specification, section 6.4.
 ==============
 
 The engine ``wdc_engine`` has one clock, ``clk``, and every input and output is
-registered inside it. Its ports are listed below.
+registered inside it. The engine of release 2.0, ``wdc8_engine``, is the same
+RTL under its own name and has the same ports. They are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -411,13 +430,13 @@ Write-only registers read 0.
      - ID
      - RO
      - hclk
-     - 0x5744_4302
-     - Block identifier. Bits 7:0 are the revision, 2
+     - 0x5744_4302, 0x5744_0803 in release 2.0
+     - Block identifier, section 4.7
    * - 0x0004
      - STATUS
      - RO, W1C
      - clk
-     - 0x003F_0001
+     - 0x003F_0001, 0x00FF_0001 in release 2.0
      - Section 4.2
    * - 0x0008
      - ERRLOG
@@ -530,9 +549,10 @@ one cycle, the bit is set.
    * - 23:16
      - engine_idle
      - RO
-     - 0x3F
-     - Bit ``e`` is engine ``e``'s ``sts_idle``, registered. Bits 22 and 23
-       belong to absent engines and read 0
+     - 0x3F, 0xFF in release 2.0
+     - Bit ``e`` is engine ``e``'s ``sts_idle``, registered. In release 1.x
+       bits 22 and 23 belong to absent engines and read 0. In release 2.0
+       every bit has its engine
    * - others
      -
      - RO
@@ -672,6 +692,29 @@ AHB accesses to ERRLOG and ERRCOUNT around each reset follow the rows for
 clk-domain registers in section 6.7. The outcome of events that meet on one
 of these registers is given in section 6.10. Release 1.0 has no error log.
 
+Release 2.0 keeps both registers and their fields, and its rules are those
+above. Its tile numbers come from a table of 8 x 4 entries of 11 bits, one
+for each engine and reorder slot (WDC Specification, section 3.4).
+
+4.7 ID
+------
+
+The ID register tells the block and its release. Its fields are listed below
+with their values in each release.
+
+=====  ========================  ===========  ===========  ===========
+Bits   Field                     Release 1.0  Release 1.1  Release 2.0
+=====  ========================  ===========  ===========  ===========
+31:16  Block, ASCII "WD"         0x5744       0x5744       0x5744
+15:8   Engine count from 2.0     0x43         0x43         0x08
+7:0    Revision                  1            2            3
+=====  ========================  ===========  ===========  ===========
+
+Bits 15:8 carry the engine count from revision 3 on. In releases 1.0 and 1.1
+they read 0x43 and carry no count, and those releases have six engines.
+Software therefore takes the engine count from bits 15:8 when the revision is
+3 or more, and takes six otherwise.
+
 5 TAP
 =====
 
@@ -685,12 +728,25 @@ below.
 ==============  ======  ===========  ==========================================
 Instruction     Code    DR length    Data register
 ==============  ======  ===========  ==========================================
-IDCODE          0001    32           0x15DC_0001, read only
+IDCODE          0001    32           0x15DC_0001 in release 1.x,
+                                     0x15DC_8001 in release 2.0, read only
 MBIST_CTRL      1000    1            BIST start bit
 MBIST_STATUS    1001    40           BIST done and fail bits, read only
 BYPASS          1111    1            Bypass, captures 0
 (all others)            1            Bypass, captures 0
 ==============  ======  ===========  ==========================================
+
+The IDCODE has the fields of IEEE 1149.1, listed below. The part number
+tells release 2.0 from release 1.x.
+
+=====  ===================  ===========  ===========
+Bits   Field                Release 1.x  Release 2.0
+=====  ===================  ===========  ===========
+31:28  Version              0x1          0x1
+27:12  Part number          0x5DC0       0x5DC8
+11:1   Manufacturer         0x000        0x000
+0      Fixed                1            1
+=====  ===================  ===========  ===========
 
 Data registers shift least significant bit first, from ``tdi`` towards
 ``tdo``. ``tdo`` changes on the falling edge of tck and is 0 outside the
@@ -721,8 +777,9 @@ Bits       Field
 The done bits read 0 from the BIST start until the run ends, and a fail bit
 reads 0 while its engine's done bit is 0. A Capture-DR 4 or more tck cycles
 after the Update-DR that raised the start bit already sees the done bits
-cleared. Done bits 7:6 and fail bits 39:32 belong to engines 6 and 7, which
-are absent, and read 0. ``rst_n`` clears the done bits.
+cleared. In release 1.x done bits 7:6 and fail bits 39:32 belong to engines
+6 and 7, which are absent, and read 0. In release 2.0 every bit has its engine
+and macro. ``rst_n`` clears the done bits.
 
 6 Shared resources and ordering
 ===============================
