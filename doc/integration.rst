@@ -16,39 +16,49 @@ AHB-Lite and tested over JTAG on its west edge. Its ports are given in WDC
 Interface, section 1, its timing budgets in WDC Specification, section 13, and
 its measured results in WDC Results.
 
-The block has two releases. Release 1.1 adds an error log to the top
+The block has three releases. Release 1.1 adds an error log to the top
 (section 10) as a functional ECO on the routed top of release 1.0, and keeps
-its outline, pins and engines (WDC Specification, section 14.2). The
-following table gives what each release signs off and under which
-configuration.
+its outline, pins and engines (WDC Specification, section 14.2). Release 2.0
+is another hard macro, ``wdc8_top``, of about 596.1 x 298.1 um with eight
+engines, the top of release 1.1 at eight engines in an outline of its own
+(section 14). The following table gives what each release signs off and under
+which configuration.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 39 39
+   :widths: 16 28 28 28
 
    * - Item
      - Release 1.0
      - Release 1.1
+     - Release 2.0
    * - Levels signed off
      - ``wdc_engine`` and ``wdc_top``
      - ``wdc_top`` alone. The engine is that of release 1.0, whose sign-off
        stands
+     - ``wdc8_engine`` and ``wdc8_top``
    * - Sign-off configuration
      - ``signoff/wdc_engine.toml``, ``signoff/wdc_top.toml``
      - ``signoff/wdc_top_eco.toml`` (``make signoff-wdc_top_eco``), with the
        top's limits, a ``[frozen]`` table that holds the layout to the
        released top, and the ECO's cell budget
+     - ``signoff/wdc8_engine.toml``, ``signoff/wdc8_top.toml`` (``make
+       signoff-wdc8_engine``, ``make signoff-wdc8_top``), with their own
+       locked limits
    * - Top layout
      - ``make top-routed``
      - ``make eco-routed``, on the routed top of release 1.0
+     - A new floorplan, from the sources of ``make wdc8-sources``
    * - Run of record
      - Run 011, ``SIGNOFF PASS`` at both levels
      - Run 013, ``SIGNOFF PASS`` on the 1.1 top, the engine's run passing
        beside it (WDC Results, section 6)
+     - Run 019. Release 2.0 is not yet signed off
 
 Every measured figure in these notes is that of release 1.0, from run 011,
 the run of record (the final layouts of both levels and their whole sign-off
-runs), unless the text names another run or release.
+runs), unless the text names another run or release. Sections 2 to 13 hold
+for release 2.0 except where section 14 gives otherwise.
 
 2 Pins
 ======
@@ -101,7 +111,8 @@ Every functional output of the block is driven by a flop inside it.
 Release 1.1 keeps the outline, every pin with its layer and place, and the
 pin order of release 1.0, so this section holds for both releases. The
 ``[frozen]`` table of its sign-off configuration holds them to the released
-layout, and its check passed in runs 012 and 013.
+layout, and its check passed in runs 012 and 013. Release 2.0 has other pins
+and places (section 14.2).
 
 3 Clocks
 ========
@@ -151,7 +162,8 @@ takes release 1.1 clocks its registers at the ports to the 1.1 figures and
 spread of WDC Results, section 6.2.
 
 In scan shift, clk and hclk are driven in phase at 100 MHz by the tester
-(section 6).
+(section 6). The ``clk`` pin of release 2.0 and its insertion delays are given
+in section 14.3.
 
 4 Power and bumps
 =================
@@ -174,7 +186,8 @@ again.
 
 The power of the workload and the static drop of both levels are given in WDC
 Results, section 3, and the IR-drop limit and its share between the levels in
-WDC Specification, section 11.
+WDC Specification, section 11. The bumps and mesh of release 2.0 are given in
+section 14.3.
 
 5 Resets
 ========
@@ -224,7 +237,7 @@ both resets high. The two clocks are asynchronous in capture, so the patterns
 mask the paths between them.
 
 The 44 chains run from ``scan_in[n]`` to ``scan_out[n]``, numbered as in WDC
-Interface, section 1.6. Their lengths, their lockup latches and which of them
+Interface, section 1.6. Release 2.0 has 56 (section 14.4). Their lengths, their lockup latches and which of them
 invert are given in WDC Results, section 4. A load takes as many shift cycles
 as the longest chain has flops. The tester strobes ``scan_out`` as WDC
 Interface, section 1.6, gives.
@@ -298,7 +311,8 @@ the IDCODE value and the data registers are given in WDC Interface, section
 without loading an instruction.
 
 The memory BIST tests all 24 macros, four in each engine in parallel, in func
-mode with ``test_mode`` and ``scan_en`` low. It is run through the TAP as
+mode with ``test_mode`` and ``scan_en`` low. Release 2.0 tests its 32 macros
+in the same way (section 14.4). It is run through the TAP as
 follows:
 
 1. Reset the TAP with ``trst_n``, or with five tck cycles of ``tms`` high.
@@ -539,8 +553,9 @@ own port budgets. The top times all four modes with these views.
 =================
 
 Each release has its own hand-off folder of the top, written from that
-release's final routed database, and both releases share the engine's. The
-following table gives the folders and the make targets that write them.
+release's final routed database. Releases 1.0 and 1.1 share the engine's, and
+release 2.0 has an engine folder of its own. The following table gives the
+folders and the make targets that write them.
 
 .. list-table::
    :header-rows: 1
@@ -558,17 +573,21 @@ following table gives the folders and the make targets that write them.
      - ``make handoff-eco``
      - ``build/wdc_top/eco_layout/handoff``
      - ``build/wdc_engine/handoff``, that of release 1.0
+   * - 2.0
+     - The release 2.0 layout flow
+     - ``build/wdc8_top/final_layout/handoff``
+     - ``build/wdc8_engine/handoff``
 
 Nothing in them is committed. A ``SHA256SUMS`` file in each folder lists
 exactly the files handed off. Each folder holds the same 12 files, with NAME
-the level's name:
+the level's name (``wdc8_engine`` and ``wdc8_top`` in release 2.0):
 
 =========================  ====================================================
 File                       Content
 =========================  ====================================================
 ``NAME.gds``               Merged layout with the cells' layouts, every row
                            filled with filler and decap cells; the top's holds
-                           the six engines. No metal fill is added: the kit's
+                           its six or eight engines. No metal fill is added: the kit's
                            deck has no density rule
 ``NAME.lef``               Abstract: outline, pins and the blockage of every
                            layer the level uses
@@ -595,3 +614,160 @@ handoff`` also runs its fault target (a cut scan-in pin, a swapped order and
 a wrong hold must each fail). ``make handoff-eco`` runs one of its own, in
 which the order file of release 1.0 and a cut scan-in pin of a spliced chain
 must each fail.
+
+The scan descriptions of release 2.0 are traced from its final netlists. The
+top's names all 56 chains, with the engine chains that its scan ports reach. The top's whole sign-off run of release 2.0 reads the
+engine views of ``build/wdc8_engine/handoff``, as in section 12.
+
+14 Release 2.0
+==============
+
+14.1 Differences from release 1.x
+---------------------------------
+
+Release 2.0 is the top of release 1.1, error log included, at eight engines in
+a new outline. Its function, port protocols, register map, timing budgets,
+resets and test modes are those of release 1.1. The following table gives
+what a chip that takes release 2.0 in place of release 1.x must change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 36 42
+
+   * - Item
+     - Release 1.x
+     - Release 2.0
+   * - Hard macro
+     - ``wdc_top``, 534.82 x 256.77 um (137,325 um2)
+     - ``wdc8_top``, about 596.1 x 298.1 um (about 177,700 um2), another
+       area than the die plan's committed one
+   * - Engines and macros
+     - 6 engines, 24 SRAM macros
+     - 8 engines, 32 SRAM macros
+   * - Throughput
+     - 24 weights per cycle, two or more clusters requesting
+     - 32 weights per cycle, three or more clusters requesting
+   * - Pins
+     - Section 2
+     - Section 14.2, on the same edges, with other places
+   * - ``clk`` pin
+     - South edge, x = 253.1 um
+     - South edge, x about 313 um
+   * - Scan chains
+     - 44, ports 0 to 43
+     - 56, ports 0 to 55, top chains on 48 to 55
+   * - JTAG IDCODE
+     - 0x15DC_0001
+     - 0x15DC_8001, part number 0x5DC8
+   * - ID register
+     - 0x5744_4301 (1.0), 0x5744_4302 (1.1)
+     - 0x5744_0803, engine count 8 in bits 15:8, revision 3
+   * - STATUS after reset
+     - 0x003F_0001
+     - 0x00FF_0001
+   * - MBIST_STATUS
+     - Bits 7:6 and 39:32 read 0
+     - Every bit has its engine and macro
+   * - AXI IDs
+     - 0 to 5, up to 216 bursts outstanding
+     - 0 to 7, up to 288 bursts outstanding
+   * - Full load
+     - About 250 mW (run 011)
+     - About 330 mW, estimate
+
+Software tells the releases apart by the ID register (WDC Interface, section
+4.7) and the JTAG chain by the IDCODE's part number (section 5.1 there).
+Software that loads the block, handles its error log or runs BIST through the
+TAP needs no other change, except that it reads eight done bits and 32 fail
+bits of MBIST_STATUS and eight ``engine_idle`` bits.
+
+The figures of release 2.0 in this section are derived from the plan's numbers
+in WDC Specification, sections 9.4 to 11, and are not measured. They are
+checked on its routed layout, and a chip takes every place and outline from
+the hand-off LEF of release 2.0.
+
+14.2 Pins
+---------
+
+The pins of release 2.0 stand on the edges of release 1.x, as WDC
+Specification, section 9.6, gives. The following table gives them by edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 8 83
+
+   * - Edge
+     - Pins
+     - Content
+   * - North
+     - 580
+     - Request and return ports, 145 pins for each cluster. Cluster ``c``
+       lies above engine column ``c``, at about x = 35.1 + 141.46c to
+       166.7 + 141.46c um
+   * - South
+     - 197
+     - AXI read channels (195 pins), with ``clk`` and ``rst_n`` at x about
+       313 um, below the channel between engine columns 1 and 2
+   * - West
+     - 234
+     - JTAG (5 pins), AHB-Lite with ``hclk`` and ``hresetn`` (115), and
+       ``scan_en``, ``test_mode``, ``scan_in`` and ``scan_out`` (114)
+   * - Over the block
+     - 2
+     - ``VDD`` and ``VSS`` on the straps of the power mesh (section 14.3)
+
+The engine's pins lie inside the block and are reached only by the top. They
+are all on its 131.6 um interface edge in the three groups of release 1.0, and
+its supply pins are about 23 VDD and 23 VSS straps on M6.
+
+14.3 Clocks, power and bumps
+----------------------------
+
+The three clocks and their sources are those of section 3. The ``clk`` pin
+is at the centre of the engine array, x about 313 um on the south edge, and
+not at the die's centre, so that the tree reaches the west and east engines
+alike (WDC Specification, section 10). The insertion delays of release 2.0
+are measured on its routed layout in its run of record (run 019), and the
+chip's registers at the ports are clocked to those figures as in section 3.
+The figures of release 1.x do not apply to it.
+
+The bump array over release 2.0 has 11 columns and 5 rows at a 50 um pitch,
+centred on the outline (x = 48.0 + 50i, y = 49.1 + 50j um), 55 bumps with VDD
+where ``i + j`` is even (28 VDD, 27 VSS). The mesh keeps the straps of
+section 4 over the new outline. The IR-drop limit and its shares of 0.3% in
+the engine and 2.1% in the top are those of release 1.x. Full load is about
+330 mW (an estimate), and the top's drop near its share is the first
+power-grid risk of release 2.0 (WDC Specification, section 11).
+
+14.4 Scan and BIST
+------------------
+
+Release 2.0 has 56 chains, 6 in each engine and 8 at the top, numbered as in
+WDC Interface, section 1.6. Each chain is within 10% of its level's mean,
+with the lockup latches of release 1.0. The engine chains hold 1,374 or 1,375
+flops, as in release 1.0, since the engine RTL is the same. The top's chain
+lengths, their lockup latches and which of them invert come from the STIL
+description of the release 2.0 hand-off, which the tester takes.
+
+The memory BIST of release 2.0 tests its 32 macros in one run through the TAP,
+by the steps of section 6.2. In step 4 the tester reads MBIST_STATUS until
+the done bits of all eight engines are set, and in step 5 the block passes
+when all 32 fail bits are 0.
+
+14.5 Unchecked items
+--------------------
+
+The following items of release 2.0 are not yet checked:
+
+- The outline, pin places, macro places, track use of the spine and bump
+  array of this section and of WDC Specification, sections 9.4 to 11, are
+  derived from the plan's numbers. The routed layout decides them.
+- The top's cell count is an estimate until the first synthesis of
+  ``wdc8_top`` (WDC Specification, section 14.3).
+- The throughput of 32 weights per cycle and the latency of 11 cycles or less
+  are the sign-off goals. The bench of release 2.0 measures them (run 018).
+- The IR drop of the top at eight engines is estimated near its share and is
+  decided by the analysis of the routed top (run 019).
+- The crosstalk bound of release 1.1 failed at both levels. Release 2.0 is
+  laid out to meet it (WDC Specification, sections 9.5 and 13), and the bound
+  on its routed layouts decides whether it does.
