@@ -483,9 +483,9 @@ Integration must not do the following:
   floating.
 - Start BIST while the clusters hold their ready low, since the run waits
   until the block is empty.
-- Read ERRLOG or ERRCOUNT of release 1.1 other than in the fault handler,
-  for example in a debugger's register dump, since each read clears its
-  register.
+- Read ERRLOG or ERRCOUNT of release 1.1 or 2.0 other than in the fault
+  handler, for example in a debugger's register dump, since each read clears
+  its register.
 
 12 Estimates and unchecked items
 ================================
