@@ -14,8 +14,10 @@ cases through it. Findings R1 to R15 come from that review, and S1 to S6 from a
 second reading of the plan. A1 was found by reasoning from the cell counts of
 the first synthesis, which changed the engine count. E1 to E5 come from the
 same kind of review of the plan of release 1.1, the error log made as an ECO
-on the released top, before its design work. Every case held for the design
-as it then stood. The table below gives each failing case, its severity, the
+on the released top, before its design work. D1 to D5 come from the review of
+the plan of release 2.0, the eight-engine derivative, before its design work.
+D1 leaves the plan as it was and is kept with its reason. Every case held for
+the design as it then stood. The table below gives each failing case, its severity, the
 fix or the reason for none, and the test or run that covers it.
 
 Testbench runs are named by their plusargs (``+test=NAME``). ``make test``
@@ -33,6 +35,13 @@ made by ``make eco-routed``, signed off under the configuration
 ``wdc_top_eco`` by ``make signoff-wdc_top_eco``, and checked on its layout by
 the project's own checks in ``make eco-checks``. Their figures come from run
 013 of the run records, the run of record of release 1.1.
+
+Rows D1 to D5 name the items of release 2.0, whose levels ``wdc8_engine`` and
+``wdc8_top`` are signed off by ``make signoff-wdc8_engine`` and ``make
+signoff-wdc8_top``. The runs that cover them are runs 016 to 019 of the run
+records: the first synthesis and the engine's placement (016), the top's
+placement, global route, crosstalk bound and port skew (017), the bench with
+its coverage and mutants (018), and the run of record of release 2.0 (019).
 
 .. list-table::
    :header-rows: 1
@@ -346,3 +355,65 @@ the project's own checks in ``make eco-checks``. Their figures come from run
      - ``make eco-checks`` on the layout of ``make eco-routed``: chain
        balance, scan shift through all 44 chains, and the STIL description's
        own fault target (run 013)
+   * - D1
+     - The requirements fix the engine utilization at 56% and commit the die
+       area to it. Release 1.x fills that area with six engines, 137,325 um2.
+       Eight engines at the same utilization take about 177,700 um2, 29% more.
+     - Serious
+     - None to the outline, because eight engines of the measured size need
+       it and the requirements accept six engines for the committed die.
+       Release 2.0 is stated as another outline with its own area, set by the
+       same 56% rule, beside that of release 1.x (WDC Weight Decompressor
+       Specification, section 9.5).
+     - The ``die_area_um2`` goal of ``make signoff-wdc8_top``, at most
+       180,000 um2 (run 019). ``make check-floorplan-wdc8_engine``, which
+       holds the placed engine to its outline and utilization (run 016)
+   * - D2
+     - A 40 um spine has 833 M4 and 625 M6 tracks, 1,458 in all. Doubled
+       spacing on all of its long buses, about 710 wires, takes about 1,420 of
+       them before the M6 straps and the spine logic's own routing, and a
+       45 um spine adds only 182.
+     - Serious
+     - The spacing rule goes only to the nets whose paths fail the crosstalk
+       bound, first the read-data broadcast (about 136 wires). The other long
+       buses are repaired by repeater pitch and driver size. The spine's width
+       follows from a track count with the rule, the straps and the local
+       routing (WDC Weight Decompressor Specification, section 9.5), and is
+       judged at global route.
+     - The global-route overflow of ``wdc8_top`` (run 017). ``make
+       crosstalk`` at both levels, on the placed and routed top (run 017) and
+       on the final layouts (run 019)
+   * - D3
+     - The crosstalk bound removes the coupling capacitance for hold, so its
+       hold slack does not depend on spacing or shields. The misses of release
+       1.1 would stay, -4.3 to -5.0 ps at the first registers of
+       ``m_axi_rdata`` and ``req2_tile`` and -3.9 ps at the engine's SRAM
+       write data (run 012).
+     - Serious
+     - The repair stage's hold margin on those endpoints covers the coupled
+       share of their nets, and the bound confirms it.
+     - The crosstalk bound's hold figures at FF in every mode, at both levels
+       (``make crosstalk``, runs 017 and 019)
+   * - D4
+     - The plan put the top of release 2.0 at 42,000 cells without a count.
+       If the whole 1.1 top (37,311 synthesized cells) grew by 8/6, it would
+       reach 49,700 cells, within 2.5% of the 51,000 that sign-off allows.
+     - Minor
+     - The share that grows with the engine count (fetch state, age matrix,
+       return inputs, order queues and tile table) is counted by module at the
+       first synthesis. A count over the allowance is listed with its figure
+       and is never met by cutting function.
+     - The cells check of ``make signoff-wdc8_top`` (run 019). The first
+       synthesis record, with the top's count by module (run 016)
+   * - D5
+     - The die's centre (x = 298 um) lies under engine column 1 (176.6 to
+       308.2 um), not between columns 1 and 2, because the west column shifts
+       the engine array east. A trunk from a clk pin there reaches the west
+       engines sooner than the east ones.
+     - Minor
+     - The clk pin is at the engine array's centre (x = 313 um), below the
+       channel between columns 1 and 2, and the trunk rises in that channel
+       (WDC Weight Decompressor Specification, section 10).
+     - ``make check-floorplan-wdc8_top``, which holds the clk pin's place, and
+       the clock report's insertion delays at the eight engine clock pins
+       (run 017)
