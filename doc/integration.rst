@@ -681,8 +681,8 @@ Software that loads the block, handles its error log or runs BIST through the
 TAP needs no other change, except that it reads eight done bits and 32 fail
 bits of MBIST_STATUS and eight ``engine_idle`` bits.
 
-The figures of release 2.0 in this section are derived from the plan's numbers
-in WDC Specification, sections 9.4 to 11, and are not measured. They are
+The figures of release 2.0 in this section are derived in WDC Specification,
+sections 9.4 to 11, and are not measured. They are
 checked on its routed layout, and a chip takes every place and outline from
 the hand-off LEF of release 2.0.
 
@@ -761,7 +761,7 @@ The following items of release 2.0 are not yet checked:
 
 - The outline, pin places, macro places, track use of the spine and bump
   array of this section and of WDC Specification, sections 9.4 to 11, are
-  derived from the plan's numbers. The routed layout decides them.
+  derived, not measured. The routed layout decides them.
 - The top's cell count is an estimate until the first synthesis of
   ``wdc8_top`` (WDC Specification, section 14.3).
 - The throughput of 32 weights per cycle and the latency of 11 cycles or less
