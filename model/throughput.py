@@ -43,6 +43,12 @@ REORDER_WRITES   = 4
 DONE_DELAY       = 6
 SLOT_FREE_DELAY  = 3
 
+# Cycles from one tile's last beat to the next tile's first beat at a return
+# port, counted in the RTL: the order queue pops on the last arrival, the new
+# head settles for one cycle, and its first beat request takes 7 cycles to
+# come back. The fill-FIFO study ran without it (0).
+RETURN_HANDOVER  = 9
+
 
 class Tile:
     def __init__(self, number, units, start_unit):
@@ -54,6 +60,8 @@ class Tile:
         self.engine = None
         self.slot = None
         self.cluster = None
+        self.requested = None
+        self.address = None
         self.fetch_start = None
         self.fetched = None
         self.decode_start = None
@@ -99,6 +107,8 @@ class Engine:
         self.slots = [None] * SLOTS
         self.slot_pointer = 0
         self.decode_starts = []
+        self.write_stall = None
+        self.served = None
 
     # ----------------------------------------------------------
     # Buffer choice for the next fetch
@@ -130,18 +140,21 @@ class Engine:
 class Block:
     def __init__(self, tiles, seed, two_per_buffer=False, outstanding=None, latency=MEMORY_LATENCY,
                  early=0, stagger=0, credits=FILL_CREDITS, beat_path=BEAT_PATH_DELAY,
-                 credit_path=CREDIT_DELAY):
+                 credit_path=CREDIT_DELAY, engines=ENGINES, requesting=CLUSTERS, handover=0):
         self.tiles = tiles
         self.random = numpy.random.RandomState(seed)
-        self.engines = [Engine(number, two_per_buffer, early) for number in range(ENGINES)]
+        self.engines = [Engine(number, two_per_buffer, early) for number in range(engines)]
+        self.requesting = requesting
+        self.handover = handover
+        self.port_free = [0] * CLUSTERS
         self.port_queues = [collections.deque() for _ in range(CLUSTERS)]
         self.order_queues = [collections.deque() for _ in range(CLUSTERS)]
         self.cluster_slots = [0] * CLUSTERS
         self.cluster_pointer = 0
-        self.engine_slots_seen = [0] * ENGINES
+        self.engine_slots_seen = [0] * engines
         self.slot_frees = collections.deque()
-        self.last_burst = [-BURST_GAP] * ENGINES
-        self.credits = [credits] * ENGINES
+        self.last_burst = [-BURST_GAP] * engines
+        self.credits = [credits] * engines
         self.fifo_depth = credits
         self.beat_path = beat_path
         self.credit_path = credit_path
@@ -151,9 +164,12 @@ class Block:
         self.stagger = stagger
         self.latency = latency
         self.returned_beats = []
+        self.port_beats = [[] for _ in range(CLUSTERS)]
+        self.port_states = [[] for _ in range(CLUSTERS)]
         self.completed = []
         self.channel_stalls = 0
         self.channel_beats = 0
+        self.channel_cycles = []
         self.now = 0
 
     # ----------------------------------------------------------
@@ -165,10 +181,11 @@ class Block:
         return Tile(template.number, template.units, template.start_unit)
 
     def step_requests(self):
-        for cluster in range(CLUSTERS):
+        for cluster in range(self.requesting):
             if len(self.port_queues[cluster]) < PORT_QUEUE:
                 tile = self.new_request()
                 tile.cluster = cluster
+                tile.requested = self.now
                 self.port_queues[cluster].append(tile)
 
     def step_dispatch(self):
@@ -181,7 +198,7 @@ class Block:
             cluster = (self.cluster_pointer + offset) % CLUSTERS
             if not self.port_queues[cluster] or self.cluster_slots[cluster] >= CLUSTER_SLOTS:
                 continue
-            open_engines = [number for number in range(ENGINES)
+            open_engines = [number for number in range(len(self.engines))
                             if self.now >= self.stagger * number and self.engine_slots_seen[number] < SLOTS]
             if not open_engines:
                 return
@@ -255,6 +272,8 @@ class Block:
             _, number = min(candidates)
             engine = self.engines[number]
             beats = engine.current_bursts.popleft()
+            if engine.current_tile.address is None:
+                engine.current_tile.address = self.now
             for beat in range(beats):
                 self.memory_queue.append((self.now + self.latency + beat, number, engine.current_tile))
             self.last_burst[number] = self.now
@@ -274,6 +293,7 @@ class Block:
                 self.memory_queue.popleft()
                 self.credits[number] -= 1
                 self.channel_beats += 1
+                self.channel_cycles.append(self.now)
                 engine = self.engines[number]
                 engine.fill_fifo.append((self.now + self.beat_path, tile))
                 if len(engine.fill_fifo) > self.fifo_depth:
@@ -312,6 +332,7 @@ class Block:
     def step_return(self, engine):
         if self.now in engine.write_cycles:
             engine.write_cycles.discard(self.now)
+            engine.write_stall = self.now
             return
         for offset in range(SLOTS):
             slot = (engine.slot_pointer + offset) % SLOTS
@@ -319,16 +340,43 @@ class Block:
             if tile is None or tile.done is None or self.now < tile.done:
                 continue
             queue = self.order_queues[tile.cluster]
-            if queue[0] is not tile:
+            if queue[0] is not tile or self.now < self.port_free[tile.cluster]:
                 continue
             tile.beats_out += 1
             self.returned_beats.append(self.now)
+            self.port_beats[tile.cluster].append(self.now)
             if tile.beats_out == TILE_BEATS:
                 queue.popleft()
+                self.port_free[tile.cluster] = self.now + self.handover
                 engine.slots[slot] = None
                 self.slot_frees.append((self.now + SLOT_FREE_DELAY, engine.number, tile.cluster))
             engine.slot_pointer = (slot + 1) % SLOTS
+            engine.served = self.now
             return
+
+    # ----------------------------------------------------------
+    # Why each return port moved no beat
+    # ----------------------------------------------------------
+
+    def step_port_states(self):
+        for cluster in range(self.requesting):
+            beats = self.port_beats[cluster]
+            queue = self.order_queues[cluster]
+            if beats and beats[-1] == self.now:
+                state = "beat"
+            elif not queue:
+                state = "no tile"
+            elif queue[0].done is None or self.now < queue[0].done:
+                state = "head not decoded"
+            elif self.now < self.port_free[cluster]:
+                state = "handover"
+            elif self.engines[queue[0].engine].write_stall == self.now:
+                state = "reorder write"
+            elif self.engines[queue[0].engine].served == self.now:
+                state = "streamer shared"
+            else:
+                state = "other"
+            self.port_states[cluster].append(state)
 
     def run(self, cycles):
         for self.now in range(cycles):
@@ -340,6 +388,7 @@ class Block:
             for engine in self.engines:
                 self.step_decode(engine)
                 self.step_return(engine)
+            self.step_port_states()
 
 
 # ==============================================================
@@ -410,6 +459,16 @@ def report(block, first, last):
                 nearest = distance if nearest is None else min(nearest, distance)
         if nearest is not None:
             separations.append(nearest)
+    channel = sum(1 for cycle in block.channel_cycles if first <= cycle < last)
+    ports = [sum(1 for cycle in beats if first <= cycle < last) / float(window)
+             for beats in block.port_beats[:block.requesting]]
+
+    # The model dispatches in the cycle that a request is queued. One cycle is
+    # added for the request port's own register, as the latency budget counts it.
+    latencies = [tile.address - tile.requested + 1 for tile in block.completed]
+    idle = collections.Counter(state for states in block.port_states[:block.requesting]
+                               for state in states[first:last] if state != "beat")
+
     phases = sorted(engine.decode_starts[-1] % LANE_CYCLES for engine in block.engines
                     if engine.decode_starts)
     gaps = [(phases[(index + 1) % len(phases)] - phases[index]) % LANE_CYCLES
@@ -425,6 +484,10 @@ def report(block, first, last):
         "separation_median": float(numpy.median(separations)),
         "phase_gaps": gaps,
         "channel_use": block.channel_beats / float(block.now + 1),
+        "read_bits": 128.0 * channel / window,
+        "port_beats": ports,
+        "latency_min": min(latencies),
+        "port_idle": idle,
         "channel_stalls": block.channel_stalls,
         "tiles": len(fetch_times),
         "lost": lost,
@@ -450,6 +513,12 @@ def describe(name, tiles, result):
         "  engines              %s" % ("settled apart" if apart else "bunched, not apart"),
         "  read channel         %.0f%% busy, %d stalled beats for credits"
         % (100.0 * result["channel_use"], result["channel_stalls"]),
+        "  read data            %.1f of 128 bits a cycle in the window" % result["read_bits"],
+        "  return ports         %s beats a cycle" % " ".join("%.3f" % rate for rate in result["port_beats"]),
+        "  request latency      %d cycles at least, request to first read address"
+        % result["latency_min"],
+        "  idle port cycles     %s" % (", ".join("%s %d" % (state, count) for state, count
+                                                 in result["port_idle"].most_common()) or "none"),
     ]
     return lines
 
@@ -474,6 +543,39 @@ SCENARIOS = [
     ("6-beat fill FIFO, early fetch 64, together", {"credits": 6, "early": 64}),
     ("6-beat fill FIFO, early fetch 64, 8 apart", {"credits": 6, "early": 64, "stagger": 8}),
 ]
+
+
+# The released block: a 6-beat fill FIFO with 6 credits, and the return
+# port's handover between tiles
+RELEASE = {"credits": 6, "handover": RETURN_HANDOVER}
+
+RELEASE_SCENARIOS = [
+    ("4 clusters, start together", {}),
+    ("4 clusters, 8 cycles apart", {"stagger": 8}),
+    ("4 clusters, 32 cycles apart", {"stagger": 32}),
+    ("4 clusters, 50 cycles apart", {"stagger": 50}),
+    ("3 clusters, start together", {"requesting": 3}),
+    ("3 clusters, 8 cycles apart", {"requesting": 3, "stagger": 8}),
+    ("3 clusters, 32 cycles apart", {"requesting": 3, "stagger": 32}),
+    ("2 clusters, 8 cycles apart", {"requesting": 2, "stagger": 8}),
+]
+
+
+def run_release_table(tiles, seed, cycles, warmup, engines):
+    print("%-34s %8s %6s %6s %6s %6s %7s %7s" % ("scenario", "weights", "lost", "read", "port",
+                                                "fetch", "spacing", "latency"))
+    print("%-34s %8s %6s %6s %6s %6s %7s %7s" % ("", "/cycle", "cycles", "bits", "beats",
+                                                "max", "median", "least"))
+    for name, options in RELEASE_SCENARIOS:
+        settings = dict(RELEASE, engines=engines)
+        settings.update(options)
+        block = Block(tiles, seed, **settings)
+        block.run(cycles)
+        result = report(block, warmup, cycles)
+        print("%-34s %8.3f %6d %6.1f %6.3f %6d %7.0f %7d"
+              % (name, result["weights_decoded"], result["lost"], result["read_bits"],
+                 max(result["port_beats"]), result["fetch_max"], result["separation_median"],
+                 result["latency_min"]))
 
 
 def run_table(tiles, seed, cycles, warmup):
@@ -504,6 +606,13 @@ def main():
                         help="range of tile lengths in 16-byte units")
     parser.add_argument("--case", default=None, help="take tile lengths from a case folder")
     parser.add_argument("--table", action="store_true", help="run every scenario")
+    parser.add_argument("--release", action="store_true",
+                        help="run the released block's scenarios")
+    parser.add_argument("--engines", type=int, default=ENGINES)
+    parser.add_argument("--clusters", type=int, default=CLUSTERS,
+                        help="clusters that request tiles")
+    parser.add_argument("--handover", type=int, default=0,
+                        help="cycles from a tile's last beat to the next tile's first at a port")
     parser.add_argument("--two-per-buffer", action="store_true",
                         help="let a filling buffer also take the tile after next")
     parser.add_argument("--outstanding", type=int, default=None,
@@ -529,6 +638,14 @@ def main():
               % (name, numpy.mean(units), min(units), max(units), arguments.cycles, arguments.warmup))
         run_table(tiles, arguments.seed, arguments.cycles, arguments.warmup)
         return 0
+    if arguments.release:
+        units = [tile.units for tile in tiles]
+        print("%s, %.1f units mean (%d to %d), %d engines, %d cycles, window from cycle %d"
+              % (name, numpy.mean(units), min(units), max(units), arguments.engines,
+                 arguments.cycles, arguments.warmup))
+        run_release_table(tiles, arguments.seed, arguments.cycles, arguments.warmup,
+                          arguments.engines)
+        return 0
 
     if arguments.two_per_buffer:
         name += ", two tiles per buffer"
@@ -542,9 +659,17 @@ def main():
         name += ", %d-beat fill FIFO" % arguments.credits
     if arguments.latency != MEMORY_LATENCY:
         name += ", memory latency %d" % arguments.latency
+    if arguments.engines != ENGINES:
+        name += ", %d engines" % arguments.engines
+    if arguments.clusters != CLUSTERS:
+        name += ", %d clusters requesting" % arguments.clusters
+    if arguments.handover:
+        name += ", %d-cycle handover at the ports" % arguments.handover
     block = Block(tiles, arguments.seed, two_per_buffer=arguments.two_per_buffer,
                   outstanding=arguments.outstanding, latency=arguments.latency,
-                  early=arguments.early, stagger=arguments.stagger, credits=arguments.credits)
+                  early=arguments.early, stagger=arguments.stagger, credits=arguments.credits,
+                  engines=arguments.engines, requesting=arguments.clusters,
+                  handover=arguments.handover)
     block.run(arguments.cycles)
     result = report(block, arguments.warmup, arguments.cycles)
     for line in describe(name, tiles, result):
