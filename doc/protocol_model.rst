@@ -484,7 +484,58 @@ The models leave out the following, and the testbench covers it.
   with one credit, the memory test with two credits, and states deeper
   than 50 cycles with two credits and the reorder-write stall.
 
-10 Running
+10 Eight engines (release 2.0)
+==============================
+
+Release 2.0 builds the top with eight engines, and the models are
+unchanged. Both run at two engines (``ENGINES : 2``). The clock rule of the
+cycle-level model decodes the events of exactly two engines and the ready
+inputs of exactly two clusters, so that model cannot be run at a larger
+size without being rewritten. The 2.0 RTL differs from release 1.1 only in
+its module names, ``NUM_ENGINES`` and its identification values, so the
+registers on the ``sts_done``, ``rel_beat`` and beat paths that section
+7.1 counts are those of release 1.x.
+
+The following table gives what each property covers at eight engines.
+
++------------------+------------------------------------------------------+
+| Property         | At eight engines                                     |
++==================+======================================================+
+| Order, loss,     | Checked per cluster. Two engines that finish in      |
+| duplication      | either order give a cluster every kind of reordering |
+|                  | that it can meet, and more engines add more of the   |
+|                  | same kind. This is an argument, not a run at eight   |
++------------------+------------------------------------------------------+
+| Slot ownership   | Checked per engine slot, independent of the count    |
++------------------+------------------------------------------------------+
+| Return bus       | One tile in flight per cluster keeps one engine on   |
+|                  | a cluster's bus at any count. The 8-input AND-OR bus |
+|                  | itself is not modelled                               |
++------------------+------------------------------------------------------+
+| Status timing    | The same registers at both counts, so the margin of  |
+|                  | section 7.1 stands                                   |
++------------------+------------------------------------------------------+
+| Memory test      | The drain condition reads the top's own state and    |
+|                  | every engine's ``sts_idle`` at any count             |
++------------------+------------------------------------------------------+
+| Engine choice    | The message-level model allows any free slot, which  |
+|                  | covers the least-loaded choice among eight. The tie  |
+|                  | rule is checked at two engines only                  |
++------------------+------------------------------------------------------+
+| Stalled cluster  | Depends on the cap against the slots, as below       |
++------------------+------------------------------------------------------+
+
+The models keep the cap at half the slots (2 of 4). At eight engines the
+design has the same ratio (16 of 32), and at six it has 16 of 24. One
+stalled cluster of four therefore leaves the other three 16 slots at eight
+engines and 8 at six. Two stalled clusters can hold every slot (32 at
+eight engines, 24 at six), and the other two clusters then wait until a
+stalled cluster takes its beats again. No tile is lost and the block goes
+on when the ports are ready, but the stalled clusters then delay the tiles
+of the others. Neither model has more than two clusters, so this case is
+not checked, and testbench case 5 stalls one cluster only.
+
+11 Running
 ==========
 
 The checks need the Debian package ``rumur``, which is not installed by
