@@ -108,22 +108,26 @@ streamer is shared, which gives 31.999. Over 200,000 cycles with other
 seeds (``python3 model/throughput.py --cycles 200000 --credits 6
 --handover 9 --clusters 3 --stagger 8 --seed N``), seeds 12 and 13 gave
 29.352 and 29.159 from the 8-cycle start, and 32.000 from the common start
-(``--stagger 0``). Four clusters need 0.5
-beat a cycle per port and lose nothing.
+(``--stagger 0``). Four clusters need 0.5 beat a cycle per port and lose
+nothing.
 
-The release 2.0 plan states that at least three clusters must request. The
-model gives 32 weights per cycle with three clusters only when the engines
-start together, and four clusters from every start. The same holds one
-step lower at six engines, where two clusters give 20.971 against the 24
-that release 1.x states for two clusters or more.
+The rule that three requesting clusters suffice at eight engines, because
+three ports of 0.75 beat a cycle exceed the 2 beats a cycle of 32 weights,
+therefore does not hold in the model from a skewed start. Four clusters
+reach 32 weights per cycle from every start. The six-engine rule of WDC
+Weight Decompressor Specification, section 8, misses the same way: two
+clusters give 20.971 weights per cycle against 24.
 
 4 Not Checked
 =============
 
 * The testbench's workload and latency runs at eight engines were not run
   here. The model's delays other than the credit loop and the handover are
-  estimates from the latency budget, so the model's 8 cycles of latency is
-  the budget's count, not the RTL's (the RTL took 10 cycles at six engines).
+  estimates from the latency budget, so its 8 cycles of latency is the
+  budget's count. The RTL took 10 cycles at six engines (runs 004 and 013).
+  The eight-engine RTL has the same registers on that path, since it
+  differs only in its module names, ``NUM_ENGINES`` and its identification
+  values, but its latency was not measured.
 * The return path's own credits (8 beats over a 10-cycle loop, at most 0.8
   beat a cycle) are not modelled. They lie above the 0.75 of the reorder
   writes, but with three clusters the two limits are close and may cost
