@@ -535,6 +535,31 @@ on when the ports are ready, but the stalled clusters then delay the tiles
 of the others. Neither model has more than two clusters, so this case is
 not checked, and testbench case 5 stalls one cluster only.
 
+For release 2.0 the unchanged models were run again with one checker
+thread and a limit of 1,800 s per run (``make model MURPHI_THREADS=1
+MURPHI_SECONDS=1800``, run 015), since four threads were not available.
+This is not ``make model`` with its own settings, whose 300 s limit every
+run but ``scheduler-frozen`` would exceed on one thread. The results are
+listed below.
+
++------------------+------------+------------+---------+----------------------+
+| Run              | States     | Rules      | Time, s | Result               |
++==================+============+============+=========+======================+
+| protocol         | 12,217,790 | 71,310,939 | 921     | Pass                 |
++------------------+------------+------------+---------+----------------------+
+| scheduler        | 17,296,014 | 53,658,864 | 1,697   | Pass                 |
++------------------+------------+------------+---------+----------------------+
+| scheduler-frozen | 806,428    | 2,739,947  | 58      | Pass                 |
++------------------+------------+------------+---------+----------------------+
+| scheduler-stall  | 16,170,000 | 64,277,490 | 1,800   | Cut by the limit, no |
+|                  | (reached)  | (reached)  |         | result               |
++------------------+------------+------------+---------+----------------------+
+
+The three complete runs explored exactly the states of section 5. The
+``scheduler-stall`` run had passed 9,440,112 states with four threads but
+was still running on one thread at the limit, so its bounded search has no
+result here. The broken variants were not run.
+
 11 Running
 ==========
 

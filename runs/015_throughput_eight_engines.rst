@@ -135,5 +135,11 @@ clusters give 20.971 weights per cycle against 24.
 * Only seeds 11 to 13 and the skews listed were tried. A start from which
   three clusters hold 32 weights per cycle after a disturbance was not
   searched for.
-* The protocol models were not run with their own settings of four checker
-  threads, because this run had one CPU.
+* ``make model`` was not run with its own settings (four checker threads,
+  300 s a run), because this run had one CPU. With ``make model
+  MURPHI_THREADS=1 MURPHI_SECONDS=1800`` the unchanged models ``protocol``,
+  ``scheduler`` and ``scheduler-frozen`` passed with the state counts that
+  WDC Tile Protocol Model Checks, section 5, gives (921, 1,697 and 58 s).
+  ``scheduler-stall`` was cut by the limit after 16,170,000 states and has
+  no result (``MODEL scheduler-stall FAIL: run exceeded 1800 s``). The
+  broken variants (``make model-faults``) were not run.
