@@ -2,12 +2,16 @@
 # checks.mk  Own checks of the routed layouts
 # ============================================================
 
-CHECKS_DIR       ?= $(BUILD_DIR)/checks/layout
-CHECK_ENGINE_DIR ?= $(BUILD_DIR)/wdc_engine
-CHECK_TOP_DIR    ?= $(BUILD_DIR)/wdc_top/final_layout
-CHECK_MODES      ?= func shift capture mbist
-CHECK_CORNERS    ?= SS FF
-CHECK_FAULT_DIR   = $(CHECKS_DIR)/fault
+CHECKS_DIR          ?= $(BUILD_DIR)/checks/layout
+CHECK_ENGINE        ?= wdc_engine
+CHECK_TOP           ?= wdc_top
+CHECK_ENGINE_DIR    ?= $(BUILD_DIR)/wdc_engine
+CHECK_TOP_DIR       ?= $(BUILD_DIR)/wdc_top/final_layout
+CHECK_TOP_SDC       ?= constraints/$(CHECK_TOP).sdc
+CHECK_ENGINE_COUNT  ?= 6
+CHECK_MODES         ?= func shift capture mbist
+CHECK_CORNERS       ?= SS FF
+CHECK_FAULT_DIR      = $(CHECKS_DIR)/fault
 
 # Targets from the requirements: SLVT share and utilization in percent,
 # the engine's band below its utilization in points, and the allowed
@@ -25,9 +29,9 @@ CHECK_CHAIN_TOLERANCE  ?= 10.0
 # Both netlists linked flat, each level's SPEF (the engine's once for each
 # copy), one sta session a mode and corner. A session passes only when it
 # exits 0 and its report says PASS.
-FLAT_TIMING_ENV = PLATFORM_DIR=$(PLATFORM_DIR) \
-  TOP_NETLIST=$(CHECK_TOP_DIR)/final.v TOP_SPEF=$(CHECK_TOP_DIR)/final.spef \
-  ENGINE_NETLIST=$(CHECK_ENGINE_DIR)/final.v
+FLAT_TIMING_ENV = PLATFORM_DIR=$(PLATFORM_DIR) ENGINE_DESIGN=$(CHECK_ENGINE) TOP_DESIGN=$(CHECK_TOP) \
+  TOP_NETLIST=$(CHECK_TOP_DIR)/final.v TOP_SPEF=$(CHECK_TOP_DIR)/final.spef TOP_SDC=$(CHECK_TOP_SDC) \
+  ENGINE_NETLIST=$(CHECK_ENGINE_DIR)/final.v ENGINE_COUNT=$(CHECK_ENGINE_COUNT)
 
 # $(1) report name, $(2) modes, $(3) corners, $(4) engine SPEF. One shell
 # line, so that a fault target can require it to fail.
@@ -80,6 +84,7 @@ flat-timing-fault:
 # Each level is read from its final DEF, since OpenROAD cannot read the
 # router's database. The top reads the engine by its abstract.
 LAYOUT_FIGURES_ENV = PLATFORM_DIR=$(PLATFORM_DIR) ENGINE_VIEWS=$(CHECK_ENGINE_DIR)/handoff \
+  ENGINE_DESIGN=$(CHECK_ENGINE) TOP_DESIGN=$(CHECK_TOP) \
   ENGINE_UTILIZATION=$(CHECK_UTILIZATION) UTILIZATION_BAND=$(CHECK_UTILIZATION_BAND)
 
 # $(1) check, $(2) level, $(3) DEF, $(4) report, $(5) SLVT limit
@@ -90,9 +95,9 @@ layout_figures = $(LAYOUT_FIGURES_ENV) SLVT_LIMIT=$(5) CHECK=$(1) DESIGN=$(2) DE
 # Both levels are always measured, and the report ends with the verdict of
 # both. One shell line, so that a fault target can require it to fail.
 layout_check = mkdir -p $(dir $(4)) && rm -f $(4) && failed=0 && \
-	{ $(call layout_figures,$(1),wdc_engine,$(2),$(4),$(5)) || failed=1; } && \
-	{ $(call layout_figures,$(1),wdc_top,$(3),$(4),$(5)) || failed=1; } && \
-	for level in wdc_engine wdc_top; do \
+	{ $(call layout_figures,$(1),$(CHECK_ENGINE),$(2),$(4),$(5)) || failed=1; } && \
+	{ $(call layout_figures,$(1),$(CHECK_TOP),$(3),$(4),$(5)) || failed=1; } && \
+	for level in $(CHECK_ENGINE) $(CHECK_TOP); do \
 	  grep -q "^$(1) $$level: \(PASS\|FAIL\|FIGURE\)" $(4) 2>/dev/null \
 	    || { echo "$(1) $$level: FAIL no result, $$(grep -m1 '^Error' $(4:.rpt=)_$$level.log)" >> $(4); failed=1; }; \
 	done; \
@@ -107,8 +112,8 @@ slvt-share:
 # The check must fail with a limit of 0.1%
 slvt-share-fault:
 	@! ( $(call layout_check,slvt_share,$(CHECK_ENGINE_DIR)/final.def,$(CHECK_TOP_DIR)/final.def,$(CHECK_FAULT_DIR)/slvt_share.rpt,0.1) )
-	grep -q '^slvt_share wdc_engine: FAIL' $(CHECK_FAULT_DIR)/slvt_share.rpt
-	grep -q '^slvt_share wdc_top: FAIL' $(CHECK_FAULT_DIR)/slvt_share.rpt
+	grep -q '^slvt_share $(CHECK_ENGINE): FAIL' $(CHECK_FAULT_DIR)/slvt_share.rpt
+	grep -q '^slvt_share $(CHECK_TOP): FAIL' $(CHECK_FAULT_DIR)/slvt_share.rpt
 	echo "slvt_share fault: both levels fail a limit of 0.1% as expected" | tee $(CHECKS_DIR)/slvt_share_fault.rpt
 
 utilization:
@@ -121,9 +126,9 @@ utilization-fault:
 	awk '/^DIEAREA/ { top = $$8 * 0.75 } /^ROW / && $$5 > top { next } { print }' \
 	  $(CHECK_ENGINE_DIR)/final.def > $(CHECK_FAULT_DIR)/engine_rows_cut.def
 	@! ( $(call layout_check,utilization,$(CHECK_FAULT_DIR)/engine_rows_cut.def,$(CHECK_TOP_DIR)/final.def,$(CHECK_FAULT_DIR)/utilization_rows_cut.rpt,$(CHECK_SLVT_LIMIT)) )
-	grep -q '^utilization wdc_engine: FAIL .*above' $(CHECK_FAULT_DIR)/utilization_rows_cut.rpt
+	grep -q '^utilization $(CHECK_ENGINE): FAIL .*above' $(CHECK_FAULT_DIR)/utilization_rows_cut.rpt
 	@! ( $(call layout_check,utilization,$(CHECK_FAULT_DIR)/missing.def,$(CHECK_TOP_DIR)/final.def,$(CHECK_FAULT_DIR)/utilization_missing.rpt,$(CHECK_SLVT_LIMIT)) )
-	grep -q '^utilization wdc_engine: FAIL no result' $(CHECK_FAULT_DIR)/utilization_missing.rpt
+	grep -q '^utilization $(CHECK_ENGINE): FAIL no result' $(CHECK_FAULT_DIR)/utilization_missing.rpt
 	echo "utilization fault: cut rows and a missing DEF fail as expected" | tee $(CHECKS_DIR)/utilization_fault.rpt
 
 # ============================================================
@@ -134,8 +139,8 @@ CHAIN_BALANCE = python3 scripts/chain_balance.py --tolerance $(CHECK_CHAIN_TOLER
 chain-balance:
 	mkdir -p $(CHECKS_DIR)
 	$(CHAIN_BALANCE) --report $(CHECKS_DIR)/chain_balance.rpt \
-	  --level wdc_engine $(CHECK_ENGINE_CHAINS) $(CHECK_ENGINE_DIR)/scan_chains.txt \
-	  --level wdc_top $(CHECK_TOP_CHAINS) $(CHECK_TOP_DIR)/scan_chains.txt
+	  --level $(CHECK_ENGINE) $(CHECK_ENGINE_CHAINS) $(CHECK_ENGINE_DIR)/scan_chains.txt \
+	  --level $(CHECK_TOP) $(CHECK_TOP_CHAINS) $(CHECK_TOP_DIR)/scan_chains.txt
 
 # The check must fail on an engine chains file whose chain 3 is cut to
 # 1,100 flops, and on a file with a line that it cannot read
@@ -145,12 +150,12 @@ chain-balance-fault:
 	  current == chain && $$1 ~ /^[0-9]+$$/ { if ($$3 ~ /^SDF/ && ++kept > keep) next; $$1 = ++position } { print }' \
 	  $(CHECK_ENGINE_DIR)/scan_chains.txt > $(CHECK_FAULT_DIR)/engine_chain_short.txt
 	! $(CHAIN_BALANCE) --report $(CHECK_FAULT_DIR)/chain_balance_short.rpt \
-	  --level wdc_engine $(CHECK_ENGINE_CHAINS) $(CHECK_FAULT_DIR)/engine_chain_short.txt
-	grep -q '^chain_balance wdc_engine: FAIL' $(CHECK_FAULT_DIR)/chain_balance_short.rpt
+	  --level $(CHECK_ENGINE) $(CHECK_ENGINE_CHAINS) $(CHECK_FAULT_DIR)/engine_chain_short.txt
+	grep -q '^chain_balance $(CHECK_ENGINE): FAIL' $(CHECK_FAULT_DIR)/chain_balance_short.rpt
 	sed '10s/.*/10 unreadable/' $(CHECK_ENGINE_DIR)/scan_chains.txt > $(CHECK_FAULT_DIR)/engine_chain_garbled.txt
 	! $(CHAIN_BALANCE) --report $(CHECK_FAULT_DIR)/chain_balance_garbled.rpt \
-	  --level wdc_engine $(CHECK_ENGINE_CHAINS) $(CHECK_FAULT_DIR)/engine_chain_garbled.txt
-	grep -q '^chain_balance wdc_engine: FAIL .*line 10' $(CHECK_FAULT_DIR)/chain_balance_garbled.rpt
+	  --level $(CHECK_ENGINE) $(CHECK_ENGINE_CHAINS) $(CHECK_FAULT_DIR)/engine_chain_garbled.txt
+	grep -q '^chain_balance $(CHECK_ENGINE): FAIL .*line 10' $(CHECK_FAULT_DIR)/chain_balance_garbled.rpt
 	echo "chain_balance fault: a short chain and an unreadable line fail as expected" | tee $(CHECKS_DIR)/chain_balance_fault.rpt
 
 # ============================================================
@@ -162,7 +167,8 @@ chain-balance-fault:
 # cannot be read or a bus is missing.
 parallel-runs:
 	$(PIN_CPUS) python3 scripts/parallel_runs.py --def $(CHECK_TOP_DIR)/final.def \
-	  --engine-lef $(CHECK_ENGINE_DIR)/handoff/wdc_engine.lef --report $(CHECKS_DIR)/parallel_runs.rpt
+	  --engine $(CHECK_ENGINE) --engine-lef $(CHECK_ENGINE_DIR)/handoff/$(CHECK_ENGINE).lef \
+	  --report $(CHECKS_DIR)/parallel_runs.rpt
 
 # ============================================================
 # Crosstalk bound
@@ -177,12 +183,12 @@ CROSSTALK_JOBS               ?= 3
 CROSSTALK_SETUP_COUPLING     ?= 2.0
 CROSSTALK_HOLD_COUPLING      ?= 0.0
 CROSSTALK_ENGINE_VIEWS       ?= $(CHECK_ENGINE_DIR)/handoff
-CROSSTALK_NETLIST_wdc_engine ?= $(CHECK_ENGINE_DIR)/final.v
-CROSSTALK_SPEF_wdc_engine    ?= $(CHECK_ENGINE_DIR)/final.spef
-CROSSTALK_SDC_wdc_engine     ?= constraints/wdc_engine.sdc
-CROSSTALK_NETLIST_wdc_top    ?= $(CHECK_TOP_DIR)/final.v
-CROSSTALK_SPEF_wdc_top       ?= $(CHECK_TOP_DIR)/final.spef
-CROSSTALK_SDC_wdc_top        ?= constraints/wdc_top.sdc
+CROSSTALK_NETLIST_$(CHECK_ENGINE) ?= $(CHECK_ENGINE_DIR)/final.v
+CROSSTALK_SPEF_$(CHECK_ENGINE)    ?= $(CHECK_ENGINE_DIR)/final.spef
+CROSSTALK_SDC_$(CHECK_ENGINE)     ?= constraints/$(CHECK_ENGINE).sdc
+CROSSTALK_NETLIST_$(CHECK_TOP)    ?= $(CHECK_TOP_DIR)/final.v
+CROSSTALK_SPEF_$(CHECK_TOP)       ?= $(CHECK_TOP_DIR)/final.spef
+CROSSTALK_SDC_$(CHECK_TOP)        ?= $(CHECK_TOP_SDC)
 CROSSTALK_SESSIONS           ?= $(foreach mode,$(CHECK_MODES),$(mode)_SS_x$(CROSSTALK_SETUP_COUPLING) $(mode)_SS_x1.0 \
                                   $(mode)_FF_x$(CROSSTALK_HOLD_COUPLING) $(mode)_FF_x1.0)
 
@@ -239,33 +245,34 @@ crosstalk-%: $(addprefix $(CROSSTALK_DIR)/%/,$(addsuffix .rpt,$(CROSSTALK_SESSIO
 
 crosstalk:
 	failed=""; \
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -j$(CROSSTALK_JOBS) crosstalk-wdc_engine || failed="$$failed wdc_engine"; \
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -j$(CROSSTALK_JOBS) crosstalk-wdc_top    || failed="$$failed wdc_top"; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -j$(CROSSTALK_JOBS) crosstalk-$(CHECK_ENGINE) || failed="$$failed $(CHECK_ENGINE)"; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory -j$(CROSSTALK_JOBS) crosstalk-$(CHECK_TOP)    || failed="$$failed $(CHECK_TOP)"; \
 	if [ -n "$$failed" ]; then echo "crosstalk: FAIL:$$failed"; false; else echo "crosstalk: PASS"; fi
 
 # The check must fail on an engine SPEF whose coupling capacitors are
 # twenty times too large, on one without coupling capacitors, and on one
 # with a *CAP line that cannot be read. Each case runs one session.
-CROSSTALK_FAULT = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory crosstalk-wdc_engine \
+CROSSTALK_FAULT = $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory crosstalk-$(CHECK_ENGINE) \
   CROSSTALK_SESSIONS=func_SS_x$(CROSSTALK_SETUP_COUPLING)
 
 crosstalk-fault:
 	mkdir -p $(CHECK_FAULT_DIR)
 	awk -v scale=20 '/^\*CAP/ { capacitances = 1; print; next } /^\*/ { capacitances = 0 } \
 	  capacitances && NF == 4 { $$NF = $$NF * scale } { print }' \
-	  $(CROSSTALK_SPEF_wdc_engine) > $(CHECK_FAULT_DIR)/engine_coupling_x20.spef
-	! $(CROSSTALK_FAULT) CROSSTALK_DIR=$(CHECK_FAULT_DIR)/crosstalk_scaled CROSSTALK_SPEF_wdc_engine=$(CHECK_FAULT_DIR)/engine_coupling_x20.spef
-	grep -q '^crosstalk wdc_engine func SS x$(CROSSTALK_SETUP_COUPLING): FAIL setup WNS -' $(CHECK_FAULT_DIR)/crosstalk_scaled/wdc_engine.rpt
-	grep -q '^net ' $(CHECK_FAULT_DIR)/crosstalk_scaled/wdc_engine.rpt
+	  $(CROSSTALK_SPEF_$(CHECK_ENGINE)) > $(CHECK_FAULT_DIR)/engine_coupling_x20.spef
+	! $(CROSSTALK_FAULT) CROSSTALK_DIR=$(CHECK_FAULT_DIR)/crosstalk_scaled CROSSTALK_SPEF_$(CHECK_ENGINE)=$(CHECK_FAULT_DIR)/engine_coupling_x20.spef
+	grep -q '^crosstalk $(CHECK_ENGINE) func SS x$(CROSSTALK_SETUP_COUPLING): FAIL setup WNS -' \
+	  $(CHECK_FAULT_DIR)/crosstalk_scaled/$(CHECK_ENGINE).rpt
+	grep -q '^net ' $(CHECK_FAULT_DIR)/crosstalk_scaled/$(CHECK_ENGINE).rpt
 	awk '/^\*CAP/ { capacitances = 1; print; next } /^\*/ { capacitances = 0 } !(capacitances && NF == 4)' \
-	  $(CROSSTALK_SPEF_wdc_engine) > $(CHECK_FAULT_DIR)/engine_no_coupling.spef
-	! $(CROSSTALK_FAULT) CROSSTALK_DIR=$(CHECK_FAULT_DIR)/crosstalk_uncoupled CROSSTALK_SPEF_wdc_engine=$(CHECK_FAULT_DIR)/engine_no_coupling.spef
-	grep -q 'FAIL exit 1, Error.*has no coupling capacitors' $(CHECK_FAULT_DIR)/crosstalk_uncoupled/wdc_engine.rpt
+	  $(CROSSTALK_SPEF_$(CHECK_ENGINE)) > $(CHECK_FAULT_DIR)/engine_no_coupling.spef
+	! $(CROSSTALK_FAULT) CROSSTALK_DIR=$(CHECK_FAULT_DIR)/crosstalk_uncoupled CROSSTALK_SPEF_$(CHECK_ENGINE)=$(CHECK_FAULT_DIR)/engine_no_coupling.spef
+	grep -q 'FAIL exit 1, Error.*has no coupling capacitors' $(CHECK_FAULT_DIR)/crosstalk_uncoupled/$(CHECK_ENGINE).rpt
 	awk '/^\*CAP/ { capacitances = 1; print; next } /^\*/ { capacitances = 0 } \
 	  capacitances && NF == 4 && !garbled { $$0 = $$0 " unreadable"; garbled = 1 } { print }' \
-	  $(CROSSTALK_SPEF_wdc_engine) > $(CHECK_FAULT_DIR)/engine_garbled.spef
-	! $(CROSSTALK_FAULT) CROSSTALK_DIR=$(CHECK_FAULT_DIR)/crosstalk_garbled CROSSTALK_SPEF_wdc_engine=$(CHECK_FAULT_DIR)/engine_garbled.spef
-	grep -q 'FAIL exit 1, Error.*line not understood' $(CHECK_FAULT_DIR)/crosstalk_garbled/wdc_engine.rpt
+	  $(CROSSTALK_SPEF_$(CHECK_ENGINE)) > $(CHECK_FAULT_DIR)/engine_garbled.spef
+	! $(CROSSTALK_FAULT) CROSSTALK_DIR=$(CHECK_FAULT_DIR)/crosstalk_garbled CROSSTALK_SPEF_$(CHECK_ENGINE)=$(CHECK_FAULT_DIR)/engine_garbled.spef
+	grep -q 'FAIL exit 1, Error.*line not understood' $(CHECK_FAULT_DIR)/crosstalk_garbled/$(CHECK_ENGINE).rpt
 	echo "crosstalk fault: scaled, missing and unreadable coupling capacitors fail as expected" | tee $(CHECKS_DIR)/crosstalk_fault.rpt
 
 # ============================================================

@@ -8,7 +8,7 @@ set corner   $::env(CORNER)
 set coupling $::env(COUPLING)
 set report   $::env(REPORT)
 
-if {$design ni {wdc_engine wdc_top} || $mode ni {func shift capture mbist} || $corner ni {SS FF}} {
+if {![file readable flow/$design.cfg.tcl] || $mode ni {func shift capture mbist} || $corner ni {SS FF}} {
     error "crosstalk: design $design, mode $mode or corner $corner unknown"
 }
 if {![string is double -strict $coupling] || $coupling < 0} {

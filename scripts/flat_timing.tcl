@@ -2,14 +2,16 @@
 # flat_timing.tcl  Flat timing of the top and its engines
 # ============================================================
 
-set mode   $::env(SIGNOFF_MODE)
-set corner $::env(CORNER)
-set report $::env(REPORT)
+set mode          $::env(SIGNOFF_MODE)
+set corner        $::env(CORNER)
+set report        $::env(REPORT)
+set engine_design $::env(ENGINE_DESIGN)
+set top_design    $::env(TOP_DESIGN)
 
 if {$mode ni {func shift capture mbist} || $corner ni {SS FF}} {
     error "flat_timing: mode $mode or corner $corner unknown"
 }
-foreach name {TOP_NETLIST TOP_SPEF ENGINE_NETLIST ENGINE_SPEF} {
+foreach name {TOP_NETLIST TOP_SPEF ENGINE_NETLIST ENGINE_SPEF TOP_SDC} {
     if {![file readable $::env($name)]} {
         error "flat_timing: $name $::env($name) cannot be read"
     }
@@ -23,7 +25,7 @@ set started [clock seconds]
 set ::env(LAYOUT_HOOKS) ""
 set ::env(CORNER)       $corner
 source flow/libraries.tcl
-source flow/wdc_engine.cfg.tcl
+source flow/$engine_design.cfg.tcl
 
 foreach lib [concat [cell_libraries $corner] [macro_libraries $corner]] {
     read_liberty $lib
@@ -34,11 +36,11 @@ foreach lib [concat [cell_libraries $corner] [macro_libraries $corner]] {
 # ------------------------------------------------------------
 read_verilog $::env(ENGINE_NETLIST)
 read_verilog $::env(TOP_NETLIST)
-link_design wdc_top
+link_design $top_design
 
-set engines [get_cells -filter "ref_name == wdc_engine" *]
-if {![llength $engines]} {
-    error "flat_timing: the top netlist holds no wdc_engine instance"
+set engines [get_cells -filter "ref_name == $engine_design" *]
+if {[llength $engines] != $::env(ENGINE_COUNT)} {
+    error "flat_timing: the top netlist holds [llength $engines] $engine_design instances, not $::env(ENGINE_COUNT)"
 }
 set engine_names [lsort -dictionary [lmap engine $engines { get_full_name $engine }]]
 
@@ -99,7 +101,7 @@ foreach name $engine_names {
 }
 set_disable_timing $engine_clock_pins
 set ::clock_tree_built 1
-read_sdc constraints/wdc_top.sdc
+read_sdc $::env(TOP_SDC)
 unset_disable_timing $engine_clock_pins
 set_propagated_clock [all_clocks]
 

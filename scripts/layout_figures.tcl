@@ -2,12 +2,14 @@
 # layout_figures.tcl  SLVT share and utilization of a routed level
 # ============================================================
 
-set check  $::env(CHECK)
-set design $::env(DESIGN)
-set def    $::env(DEF)
-set report $::env(REPORT)
+set check         $::env(CHECK)
+set design        $::env(DESIGN)
+set def           $::env(DEF)
+set report        $::env(REPORT)
+set engine_design $::env(ENGINE_DESIGN)
+set top_design    $::env(TOP_DESIGN)
 
-if {$check ni {slvt_share utilization} || $design ni {wdc_engine wdc_top}} {
+if {$check ni {slvt_share utilization} || $design ni [list $engine_design $top_design]} {
     error "layout_figures: check $check or design $design unknown"
 }
 if {![file readable $def]} {
@@ -143,7 +145,7 @@ if {$check eq "utilization"} {
     set site_w [microns [$site getWidth]]
     set row_h  [microns [$site getHeight]]
 
-    if {$design eq "wdc_engine"} {
+    if {$design eq $engine_design} {
         set target [expr {double($::env(ENGINE_UTILIZATION))}]
         set band   [expr {double($::env(UTILIZATION_BAND))}]
         set least  [expr {$target - $band}]
@@ -170,8 +172,8 @@ if {$check eq "utilization"} {
     puts $out [format "  %-30s %s" "Layout" $def]
 
     # The engine outline that gives the target with the present cells and
-    # height, and the top that six such engines would need (information)
-    if {$design eq "wdc_engine"} {
+    # height, and the top that its engines would need (information)
+    if {$design eq $engine_design} {
         set fraction   [expr {$target / 100.0}]
         set sites      [expr {int(ceil(($cell_area / $fraction + $area(macro)) / $core_h / $site_w))}]
         set new_core_w [expr {$sites * $site_w}]
@@ -188,7 +190,7 @@ if {$check eq "utilization"} {
         set settings [interp create]
         $settings eval [list set platform $platform]
         $settings eval [list set corner $corner]
-        $settings eval {source flow/wdc_top.cfg.tcl}
+        $settings eval [list source flow/$top_design.cfg.tcl]
         foreach name {engine_count west_column channel spine north_strip south_strip east_strip} {
             set top($name) [$settings eval [list set $name]]
         }
