@@ -17,8 +17,14 @@ SIM_TIME_LIMIT ?= 1800
 SCAN_SEED      ?= 1
 CELL_MODEL_DIR ?= $(PLATFORM_DIR)/verilog/stdcell
 
-SRAM_MODELS    = tb/models/fakeram_256x128.v tb/models/fakeram_256x64.v
-GATE_BENCH     = tb/gate
+# Bench folders, and the scan ports and macros of the built design
+BENCH_DIR         ?= tb
+GATE_BENCH        ?= $(BENCH_DIR)/gate
+ENGINE_SCAN_PORTS ?= 6
+TOP_SCAN_PORTS    ?= 44
+BIST_MACROS       ?= 24
+
+SRAM_MODELS    = $(BENCH_DIR)/models/fakeram_256x128.v $(BENCH_DIR)/models/fakeram_256x64.v
 GATE_PACKAGE   = $(GATE_BENCH)/gate_tb_pkg.sv
 GATE_HARNESS   = $(GATE_BENCH)/gate_top_harness.sv
 GATE_CLOCKS    = $(GATE_BENCH)/gate_clock_reset.sv
@@ -69,13 +75,13 @@ SCAN_FAULT_MATCH = --expect-fail \
 
 scan-shift-wdc_engine:
 	$(call sim_prepare,$@,$(ENGINE_NETLIST) $(ENGINE_CHAINS))
-	python3 scripts/scan_chain_table.py --chains $(ENGINE_CHAINS) --ports 6 --out $(SIM_DIR)/$@/chains.txt
+	python3 scripts/scan_chain_table.py --chains $(ENGINE_CHAINS) --ports $(ENGINE_SCAN_PORTS) --out $(SIM_DIR)/$@/chains.txt
 	$(call sim_run,$@,scan_shift_engine_tb,$(ENGINE_NETLIST),$(SCAN_FILES),\
 	  $(SCAN_OPTIONS) +chains=$(SIM_DIR)/$@/chains.txt,SCAN,--input chains=$(ENGINE_CHAINS) $(SCAN_DETAIL))
 
 # The top's chain table and its inputs, shared by its check and faults
 SCAN_TOP_TABLE  = python3 scripts/scan_chain_table.py --chains $(TOP_CHAINS) --engine-chains $(ENGINE_CHAINS) \
-  --ports 44 --out $(SIM_DIR)/$@/chains.txt
+  --ports $(TOP_SCAN_PORTS) --out $(SIM_DIR)/$@/chains.txt
 SCAN_TOP_INPUTS = --input chains=$(TOP_CHAINS) --input engine_chains=$(ENGINE_CHAINS)
 
 scan-shift-wdc_top:
@@ -88,7 +94,7 @@ scan-shift-wdc_top:
 # and exactly those two chains must fail
 scan-shift-wdc_engine-fault:
 	$(call sim_prepare,$@,$(ENGINE_NETLIST) $(ENGINE_CHAINS))
-	python3 scripts/scan_chain_table.py --chains $(ENGINE_CHAINS) --ports 6 --out $(SIM_DIR)/$@/chains.txt
+	python3 scripts/scan_chain_table.py --chains $(ENGINE_CHAINS) --ports $(ENGINE_SCAN_PORTS) --out $(SIM_DIR)/$@/chains.txt
 	python3 scripts/netlist_fault.py scan-swap --netlist $(ENGINE_NETLIST) --chains $(ENGINE_CHAINS) \
 	  --chain 2 --other-chain 3 --out $(SIM_DIR)/$@/final.v --expect $(SIM_DIR)/$@/expect.txt
 	$(call sim_run,$@,scan_shift_engine_tb,$(SIM_DIR)/$@/final.v,$(SCAN_FILES),\
@@ -121,7 +127,7 @@ scan-shift-wdc_top-strobe-fault:
 # ------------------------------------------------------------
 # Memory BIST through the TAP, top with the engines' netlist
 # ------------------------------------------------------------
-BIST_FILES  = tb/wdc_tb_pkg.sv tb/wdc_tb_jtag_driver.sv $(GATE_PACKAGE) $(GATE_CLOCKS) $(GATE_HARNESS)
+BIST_FILES  = $(BENCH_DIR)/wdc_tb_pkg.sv $(BENCH_DIR)/wdc_tb_jtag_driver.sv $(GATE_PACKAGE) $(GATE_CLOCKS) $(GATE_HARNESS)
 BIST_DETAIL = --detail '^BIST engine .*: (FAIL|unknown)' --detail '^FAULT' --detail '^(ERROR|FATAL|BENCH FAIL)'
 
 # Stuck cell of the failure demonstration: input buffer 1 (macro 3) of engine 2
@@ -136,16 +142,16 @@ bist-netlist:
 
 bist-netlist-fault:
 	$(call sim_prepare,$@,$(ENGINE_NETLIST) $(TOP_NETLIST))
-	python3 scripts/sram_fault_model.py --model tb/models/$(BIST_FAULT_MODEL).v \
+	python3 scripts/sram_fault_model.py --model $(BENCH_DIR)/models/$(BIST_FAULT_MODEL).v \
 	  --out $(SIM_DIR)/$@/$(BIST_FAULT_MODEL)_stuck.sv
 	$(call sim_run,$@,bist_netlist_tb,$(ENGINE_NETLIST) $(TOP_NETLIST),\
-	  $(filter-out tb/models/$(BIST_FAULT_MODEL).v,$(SRAM_MODELS)) $(SIM_DIR)/$@/$(BIST_FAULT_MODEL)_stuck.sv \
+	  $(filter-out $(BENCH_DIR)/models/$(BIST_FAULT_MODEL).v,$(SRAM_MODELS)) $(SIM_DIR)/$@/$(BIST_FAULT_MODEL)_stuck.sv \
 	  $(BIST_FILES),-nospecify '+stuck_macro=$(BIST_FAULT_INSTANCE)',BIST,$(BIST_DETAIL) --expect-fail \
 	  --match '^FAULT stuck-at-1 cell=1' --match '^BIST $(BIST_FAULT_REPORTED): FAIL$$=1' \
 	  --match '^BIST engine .*: (FAIL|unknown)$$=1')
 
-# Every macro gets a cell stuck at 0, the other polarity, and all 24 fail
-# bits must be set
+# Every macro gets a cell stuck at 0, the other polarity, and every fail
+# bit must be set
 bist-netlist-fault-all:
 	$(call sim_prepare,$@,$(ENGINE_NETLIST) $(TOP_NETLIST))
 	$(foreach model,$(SRAM_MODELS),python3 scripts/sram_fault_model.py --model $(model) --value 0 \
@@ -153,7 +159,7 @@ bist-netlist-fault-all:
 	$(call sim_run,$@,bist_netlist_tb,$(ENGINE_NETLIST) $(TOP_NETLIST),\
 	  $(foreach model,$(SRAM_MODELS),$(SIM_DIR)/$@/$(basename $(notdir $(model)))_stuck.sv) $(BIST_FILES),\
 	  -nospecify +stuck_macro=u_macro,BIST,$(BIST_DETAIL) --expect-fail \
-	  --match '^FAULT stuck-at-0 cell=24' --match '^BIST engine .*: FAIL$$=24')
+	  --match '^FAULT stuck-at-0 cell=$(BIST_MACROS)' --match '^BIST engine .*: FAIL$$=$(BIST_MACROS)')
 
 # ------------------------------------------------------------
 # Four-state reset check, top with the engines' netlist
@@ -168,7 +174,7 @@ RESET_FAULT_PIN      ?= rst_n
 # The RTL run is a quick smoke test of the bench before the netlist run
 reset-xcheck-rtl:
 	$(call sim_prepare,$@,$(TOP_SOURCES))
-	$(call sim_run,$@,reset_xcheck_tb,,$(TOP_SOURCES) tb/models/ICGx1_ASAP7_75t_R.v $(RESET_FILES),,\
+	$(call sim_run,$@,reset_xcheck_tb,,$(TOP_SOURCES) $(BENCH_DIR)/models/ICGx1_ASAP7_75t_R.v $(RESET_FILES),,\
 	  RESET XCHECK,$(RESET_DETAIL))
 
 reset-xcheck: reset-xcheck-rtl
