@@ -8,8 +8,6 @@
 # path, e.g. WDC8_ENGINE_DIR=/path/to/build/wdc8_engine.
 WDC8_ENGINE_DIR  ?= $(BUILD_DIR)/wdc8_engine
 WDC8_TOP_DIR     ?= $(BUILD_DIR)/wdc8_top/final_layout
-WDC8_ENGINE_SDC  ?= constraints/wdc8_engine.sdc
-WDC8_TOP_SDC     ?= constraints/wdc8_top.sdc
 WDC8_CHECKS_DIR  ?= $(BUILD_DIR)/checks/wdc8_layout
 WDC8_SIM_DIR     ?= $(BUILD_DIR)/checks/wdc8_sim
 WDC8_GATE_BENCH   = $(WDC8_SOURCE_DIR)/tb/gate
@@ -36,6 +34,11 @@ WDC8_NETLIST_VARS = ENGINE_NETLIST=$(WDC8_ENGINE_DIR)/final.v TOP_NETLIST=$(WDC8
   TOP_SOURCES="$(WDC8_TOP_SOURCES)" BENCH_DIR=$(WDC8_SOURCE_DIR)/tb GATE_BENCH=$(WDC8_GATE_BENCH) \
   ENGINE_SCAN_PORTS=6 TOP_SCAN_PORTS=56 BIST_MACROS=32 SIM_DIR=$(WDC8_SIM_DIR)
 
+# The eight-engine levels take the constraints of release 1.x, since their
+# ports and clocks are the same
+WDC8_ENGINE_SDC ?= constraints/wdc_engine.sdc
+WDC8_TOP_SDC    ?= constraints/wdc_top.sdc
+
 WDC8_LAYOUT_VARS = CHECK_ENGINE=wdc8_engine CHECK_TOP=wdc8_top CHECK_ENGINE_COUNT=8 \
   CHECK_ENGINE_DIR=$(WDC8_ENGINE_DIR) CHECK_TOP_DIR=$(WDC8_TOP_DIR) CHECK_TOP_SDC=$(WDC8_TOP_SDC) \
   CROSSTALK_SDC_wdc8_engine=$(WDC8_ENGINE_SDC) CHECK_ENGINE_CHAINS=6 CHECK_TOP_CHAINS=8 \
@@ -55,7 +58,7 @@ wdc8-layout-checks:
 	$(WDC8_MAKE) $(WDC8_LAYOUT_VARS) layout-checks layout-checks-fault
 
 wdc8-crosstalk:
-	$(WDC8_MAKE) $(WDC8_LAYOUT_VARS) crosstalk crosstalk-fault
+	$(WDC8_MAKE) $(WDC8_LAYOUT_VARS) crosstalk crosstalk-fault crosstalk-top-fault
 
 # Every group runs, and the target fails if any of them failed
 wdc8-checks:
