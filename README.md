@@ -160,6 +160,14 @@ ECO's layout (`make eco-routed`), its sign-off run and its own checks. Each
 own check has a fault target that must fail on a bad input. `make signoff`
 runs outside CI.
 
+`make wdc8-checks` runs the same own checks and fault targets on the release
+2.0 layouts, `wdc8_engine` and `wdc8_top`: scan shift through all 56 chains,
+BIST of all 32 macros, the four-state reset check, flat timing, SLVT share,
+engine utilization, chain balance and the crosstalk bound at both levels. The
+gate-level benches for eight engines are the patch `wdc8/gate.patch` over the
+copy of `tb/gate`. `WDC8_ENGINE_DIR` and `WDC8_TOP_DIR` name the layout
+folders, by default those of this build.
+
 `make handoff` writes each 1.0 level's hand-off folder (GDS, LEF, Liberty at
 SS, TT and FF, netlist, SPEF, an SDC for each mode and a STIL scan
 description), and `make handoff-eco` the 1.1 top's, in a folder of its own.
