@@ -275,6 +275,21 @@ crosstalk-fault:
 	grep -q 'FAIL exit 1, Error.*line not understood' $(CHECK_FAULT_DIR)/crosstalk_garbled/$(CHECK_ENGINE).rpt
 	echo "crosstalk fault: scaled, missing and unreadable coupling capacitors fail as expected" | tee $(CHECKS_DIR)/crosstalk_fault.rpt
 
+# The top's session must fail as well on a top SPEF whose coupling
+# capacitors are twenty times too large
+crosstalk-top-fault:
+	mkdir -p $(CHECK_FAULT_DIR)
+	awk -v scale=20 '/^\*CAP/ { capacitances = 1; print; next } /^\*/ { capacitances = 0 } \
+	  capacitances && NF == 4 { $$NF = $$NF * scale } { print }' \
+	  $(CROSSTALK_SPEF_$(CHECK_TOP)) > $(CHECK_FAULT_DIR)/top_coupling_x20.spef
+	! $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory crosstalk-$(CHECK_TOP) \
+	  CROSSTALK_SESSIONS=func_SS_x$(CROSSTALK_SETUP_COUPLING) CROSSTALK_DIR=$(CHECK_FAULT_DIR)/crosstalk_top_scaled \
+	  CROSSTALK_SPEF_$(CHECK_TOP)=$(CHECK_FAULT_DIR)/top_coupling_x20.spef
+	grep -q '^crosstalk $(CHECK_TOP) func SS x$(CROSSTALK_SETUP_COUPLING): FAIL setup WNS -' \
+	  $(CHECK_FAULT_DIR)/crosstalk_top_scaled/$(CHECK_TOP).rpt
+	grep -q '^net ' $(CHECK_FAULT_DIR)/crosstalk_top_scaled/$(CHECK_TOP).rpt
+	echo "crosstalk top fault: scaled coupling capacitors fail as expected" | tee $(CHECKS_DIR)/crosstalk_top_fault.rpt
+
 # ============================================================
 # All four
 # ============================================================
@@ -290,4 +305,5 @@ layout-checks:
 layout-checks-fault: chain-balance-fault slvt-share-fault utilization-fault flat-timing-fault
 
 .PHONY: flat-timing flat-timing-fault slvt-share slvt-share-fault utilization utilization-fault \
-        chain-balance chain-balance-fault parallel-runs crosstalk crosstalk-fault layout-checks layout-checks-fault
+        chain-balance chain-balance-fault parallel-runs crosstalk crosstalk-fault crosstalk-top-fault \
+        layout-checks layout-checks-fault
