@@ -98,7 +98,7 @@ help:
 	@echo "make signoff   every level from a clean checkout to GDS and sign-off, the 1.1 ECO included"
 	@echo "make signoff-eco  the 1.1 ECO alone, from the 1.0 top that it rebuilds when missing"
 	@echo "               (make -j2 signoff CPUS=0-7 CHECK_CPUS=8-14: own checks beside the top's run)"
-	@echo "make wdc8-checks  own checks of the release 2.0 layouts (WDC8_ENGINE_DIR, WDC8_TOP_DIR)"
+	@echo "make wdc8-checks  own checks of the release 2.0 layouts (WDC8_CHECK_ENGINE_DIR, WDC8_CHECK_TOP_DIR)"
 	@echo "make model     protocol models (needs the rumur package)"
 	@echo "make cases     regenerate tests/cases from the reference model"
 

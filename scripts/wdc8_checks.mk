@@ -5,12 +5,12 @@
 # The release 1.x targets run on the eight-engine levels by their
 # variables, as eco-checks runs them on the 1.1 top. Nothing here starts
 # a layout run. The layouts can be read from another build by absolute
-# path, e.g. WDC8_ENGINE_DIR=/path/to/build/wdc8_engine.
-WDC8_ENGINE_DIR  ?= $(BUILD_DIR)/wdc8_engine
-WDC8_TOP_DIR     ?= $(BUILD_DIR)/wdc8_top/final_layout
-WDC8_CHECKS_DIR  ?= $(BUILD_DIR)/checks/wdc8_layout
-WDC8_SIM_DIR     ?= $(BUILD_DIR)/checks/wdc8_sim
-WDC8_GATE_BENCH   = $(WDC8_SOURCE_DIR)/tb/gate
+# path, e.g. WDC8_CHECK_ENGINE_DIR=/path/to/build/wdc8_engine.
+WDC8_CHECK_ENGINE_DIR ?= $(WDC8_ENGINE_DIR)
+WDC8_CHECK_TOP_DIR    ?= $(WDC8_TOP_LATE)
+WDC8_CHECKS_DIR       ?= $(BUILD_DIR)/checks/wdc8_layout
+WDC8_SIM_DIR          ?= $(BUILD_DIR)/checks/wdc8_sim
+WDC8_GATE_BENCH        = $(WDC8_SOURCE_DIR)/tb/gate
 
 # ------------------------------------------------------------
 # Netlist benches of the eight-engine top
@@ -30,7 +30,7 @@ wdc8-gate-bench: wdc8-sources $(WDC8_GATE_BENCH)/applied
 # ------------------------------------------------------------
 # 56 scan ports (6 for each of the eight engines and 8 at the top) and
 # 32 macros
-WDC8_NETLIST_VARS = ENGINE_NETLIST=$(WDC8_ENGINE_DIR)/final.v TOP_NETLIST=$(WDC8_TOP_DIR)/final.v \
+WDC8_NETLIST_VARS = ENGINE_NETLIST=$(WDC8_CHECK_ENGINE_DIR)/final.v TOP_NETLIST=$(WDC8_CHECK_TOP_DIR)/final.v \
   TOP_SOURCES="$(WDC8_TOP_SOURCES)" BENCH_DIR=$(WDC8_SOURCE_DIR)/tb GATE_BENCH=$(WDC8_GATE_BENCH) \
   ENGINE_SCAN_PORTS=6 TOP_SCAN_PORTS=56 BIST_MACROS=32 SIM_DIR=$(WDC8_SIM_DIR)
 
@@ -40,7 +40,7 @@ WDC8_ENGINE_SDC ?= constraints/wdc_engine.sdc
 WDC8_TOP_SDC    ?= constraints/wdc_top.sdc
 
 WDC8_LAYOUT_VARS = CHECK_ENGINE=wdc8_engine CHECK_TOP=wdc8_top CHECK_ENGINE_COUNT=8 \
-  CHECK_ENGINE_DIR=$(WDC8_ENGINE_DIR) CHECK_TOP_DIR=$(WDC8_TOP_DIR) CHECK_TOP_SDC=$(WDC8_TOP_SDC) \
+  CHECK_ENGINE_DIR=$(WDC8_CHECK_ENGINE_DIR) CHECK_TOP_DIR=$(WDC8_CHECK_TOP_DIR) CHECK_TOP_SDC=$(WDC8_TOP_SDC) \
   CROSSTALK_SDC_wdc8_engine=$(WDC8_ENGINE_SDC) CHECK_ENGINE_CHAINS=6 CHECK_TOP_CHAINS=8 \
   CHECKS_DIR=$(WDC8_CHECKS_DIR)
 

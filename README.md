@@ -165,8 +165,8 @@ runs outside CI.
 BIST of all 32 macros, the four-state reset check, flat timing, SLVT share,
 engine utilization, chain balance and the crosstalk bound at both levels. The
 gate-level benches for eight engines are the patch `wdc8/gate.patch` over the
-copy of `tb/gate`. `WDC8_ENGINE_DIR` and `WDC8_TOP_DIR` name the layout
-folders, by default those of this build.
+copy of `tb/gate`. `WDC8_CHECK_ENGINE_DIR` and `WDC8_CHECK_TOP_DIR` name the
+layout folders, by default those of this build.
 
 `make handoff` writes each 1.0 level's hand-off folder (GDS, LEF, Liberty at
 SS, TT and FF, netlist, SPEF, an SDC for each mode and a STIL scan
