@@ -41,6 +41,7 @@ Run    Commit      Level        Stage       WNS (ps)   TNS (ps)    Hold (ps)   O
 013    68266a9     wdc_top_eco  sign-off    +20.1      0           +10.7       0         0      7,419
 013    bcdd736     wdc_top_eco  release     +20.1      0           +10.7       0         0      7,419
 014    5539482     wdc_top      partial     +5.1       0           +9.5        0         n/a    n/a
+020    8470bcb     wdc8_top     own checks  -145.5     -5,549.6    +8.8        n/a       n/a    n/a
 =====  ==========  ===========  ==========  =========  ==========  ==========  ========  =====  ===================
 
 Overflow and DRC are counted from global and detailed routing. Hold in the
@@ -66,6 +67,9 @@ the engine's whole run, and the 1.1 top's whole run with ``--record``,
 which added the ``wdc_top_eco`` rows to ``signoff.csv``. Run 014
 (``014_port_skew_trace.rst``) traced the top's port skew, and its row is
 the 1.0 top built with the change that it proposes, judged with ``--only
-clocks,slack,electrical``; that change is not in the flow. The sign-off
+clocks,slack,electrical``; that change is not in the flow. Run 020 (``020_wdc8_own_checks.rst``) ran
+the own checks on the first routed layouts of ``wdc8_engine`` and
+``wdc8_top``; its row gives flat timing across both levels (setup in func
+mode at SS, hold the worst of the eight sessions). The sign-off
 command writes the file with
 ``--record`` and holds later runs to it in its check ``record``.
