@@ -165,6 +165,30 @@ if {$role eq "top"} {
     set centre [new_buffer clock_trunk_spine $clock_root_buffer $spine_x $spine_y]
     [$centre findITerm A] connect [[$root findITerm Y] getNet]
 
+    # A level may put a buffer midway between the columns of each half
+    # between the spine buffer and the columns: four columns on one net
+    # from the centre took wires of 210 um each way, which repair then cut
+    # with small buffers, and the columns arrived 140 ps later on the
+    # routes than here (run 017)
+    set column_x [lsort -integer $column_x]
+    set column_drivers {}
+    if {[info exists trunk_halves] && $trunk_halves} {
+        set half_count [expr {[llength $column_x] / 2}]
+        foreach half {0 1} {
+            set xs [lrange $column_x [expr {$half * $half_count}] [expr {$half * $half_count + $half_count - 1}]]
+            set half_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+            set half_buffer [new_buffer clock_trunk_half_$half $clock_root_buffer $half_x $spine_y]
+            [$half_buffer findITerm A] connect [[$centre findITerm Y] getNet]
+            foreach x $xs {
+                lappend column_drivers $half_buffer
+            }
+        }
+    } else {
+        foreach x $column_x {
+            lappend column_drivers $centre
+        }
+    }
+
     set taps     {}
     set tap_x    {}
     set column_buffers {}
@@ -174,7 +198,7 @@ if {$role eq "top"} {
         set box [[lindex $column_engines 0] getBBox]
         set middle [expr {([$box xMin] + [$box xMax]) / 2}]
         set column [new_buffer clock_trunk_column_$index $clock_root_buffer $middle $spine_y]
-        [$column findITerm A] connect [[$centre findITerm Y] getNet]
+        [$column findITerm A] connect [[[lindex $column_drivers $index] findITerm Y] getNet]
         foreach engine $column_engines {
             [$engine findITerm clk] connect [[$column findITerm Y] getNet]
         }

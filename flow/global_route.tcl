@@ -78,7 +78,7 @@ if {$role eq "top"} {
                 set driver [$iterm getInst]
             }
         }
-        if {[$driver getName] in {clock_trunk_root clock_trunk_spine}} {
+        if {[$driver getName] in {clock_trunk_root clock_trunk_spine} || [string match clock_trunk_half_* [$driver getName]]} {
             return 0
         }
         set net [[$driver findITerm A] getNet]

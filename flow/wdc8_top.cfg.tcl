@@ -43,6 +43,10 @@ set pin_groups {
 # among these buffers, which brought the 1.0 top's port skew from 43.5 to
 # 21.1-25.6 ps (run 014)
 set gated_leaf_balance 1
+
+# The spine buffer drives a buffer in each half, which drives its two
+# columns
+set trunk_halves 1
 set clock_trim_buffers {BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R
                         BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 
