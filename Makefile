@@ -27,6 +27,15 @@ $(STAMP_DIR)/%.sha256: % FORCE
 FORCE:
 .PHONY: FORCE
 
+# No file is intermediate. Under .SECONDARY without prerequisites, make
+# 4.4 looks through a missing target into the stamps below it and takes
+# their FORCE for a change, so a stage that shares those stamps runs
+# again (the engine's synthesis shares the RTL's with the ECO sources).
+ifeq ($(filter notintermediate,$(.FEATURES)),)
+$(error GNU make 4.4 or later is needed, for .NOTINTERMEDIATE)
+endif
+.NOTINTERMEDIATE:
+
 
 include tools/tools.mk
 include tools/netlist_checks.mk

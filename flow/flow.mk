@@ -258,4 +258,3 @@ top-routed: engine-routed $(LAYOUT_DIR_wdc_top)/final.gds handoff-wdc_top $(TOP_
 
 .PHONY: pictures engine-views engine-placed top-placed ci-flow check-floorplan-fault early-inputs engine-routed top-routed \
         handoff-wdc_engine handoff-wdc_top timing-routed-wdc_engine timing-routed-wdc_top
-.SECONDARY:

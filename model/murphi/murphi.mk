@@ -70,7 +70,6 @@ murphi_grep     = $(foreach s,$(MURPHI_SET_$1),grep -q '^  $(call murphi_name,$s
 murphi_deadlock = $(if $(filter wdc_protocol,$(MURPHI_MODEL_$1)),stuck,stuttering)
 
 .PHONY: model model-faults murphi-tool
-.SECONDARY:
 
 model: $(addprefix murphi-run-,$(MURPHI_RUNS))
 
