@@ -100,7 +100,90 @@ signoff-eco:
 # ------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------
-test: model-check bench-signoff eco-bench ci-flow early-wdc_engine early-wdc_top early-wdc_top_eco
+# The newest configuration runs its bench, coverage and mutants, its
+# early runs and the placed flow of its main partition. The released
+# configurations keep their bench, coverage and early runs; their mutants
+# stand in the runs of record of their releases (runs 011 and 013).
+CI_NEWEST   = wdc_top_eco
+CI_RELEASED = $(filter-out $(CI_NEWEST),wdc_top wdc_top_eco)
+CI_CONFIGS  = $(CI_RELEASED) $(CI_NEWEST)
+
+BENCH_CHECKS_NEWEST   = lock,design,bench,coverage,mutants
+BENCH_CHECKS_RELEASED = lock,design,bench,coverage
+
+# Release 1.0
+CI_BENCH_wdc_top  = ci-bench-wdc_top
+CI_EARLY_wdc_top  = early-wdc_engine early-wdc_top
+CI_FLOW_wdc_top   = ci-flow
+CI_INPUTS_wdc_top = $(EARLY_INPUT_wdc_engine) $(EARLY_INPUT_wdc_top) engine-views $(BUILD_DIR)/wdc_top/power_sources.toml
+
+# Release 1.1, on the 1.0 engine
+CI_BENCH_wdc_top_eco  = ci-bench-wdc_top_eco
+CI_EARLY_wdc_top_eco  = early-wdc_top_eco
+CI_FLOW_wdc_top_eco   = ci-flow
+CI_INPUTS_wdc_top_eco = $(CI_INPUTS_wdc_top) eco-sources $(ECO_SYNTH_DIR)/synth.v
+
+# Release 2.0 becomes the newest (CI_NEWEST = wdc8_top) once its bench
+# target wdc8-bench, its early runs and the placed flow with the
+# equivalence proof of wdc8_engine exist
+CI_BENCH_wdc8_top  = wdc8-bench
+CI_EARLY_wdc8_top  = early-wdc8_engine early-wdc8_top
+CI_FLOW_wdc8_top   = ci-flow-wdc8
+CI_INPUTS_wdc8_top = $(CI_INPUTS_wdc_top_eco) wdc8-sources
+
+# Bench runs of one configuration
+BENCH_VARS_wdc_top     = $(EARLY_VARS_wdc_top)
+BENCH_VARS_wdc_top_eco = -D engine_views=$(BUILD_DIR)/wdc_engine/views -D eco_dir=$(BUILD_DIR)/wdc_top
+
+ci-bench-wdc_top: $(BUILD_DIR)/wdc_top/power_sources.toml
+ci-bench-wdc_top_eco: eco-sources $(BUILD_DIR)/wdc_top/power_sources.toml
+
+ci-bench-%:
+	$(PIN_CPUS) $(SIGNOFF) signoff/$*.toml --only $(if $(filter $*,$(CI_NEWEST)),$(BENCH_CHECKS_NEWEST),$(BENCH_CHECKS_RELEASED)) \
+	  $(BENCH_VARS_$*) --out $(BUILD_DIR)/signoff/ci_bench_$*
+
+# ------------------------------------------------------------
+# CI jobs
+# ------------------------------------------------------------
+# The inputs that two jobs share are built first, on every core, since
+# two makes that build one file at once would spoil it. The jobs then run
+# side by side, each on its own cores, and print their times.
+CI_ALL_CPUS      = 0-14
+CI_NEWEST_CPUS   = 0-7
+CI_RELEASED_CPUS = 8-9 10-11
+CI_FLOW_CPUS     = 12-13
+CI_EARLY_CPUS    = 14
+
+# $(1) job, $(2) cores, $(3) threads, $(4) targets, $(5) make jobs
+define ci_run
+@start=$$(date +%s); \
+taskset -c $(2) $(MAKE) --no-print-directory -k -j$(or $(5),1) CPUS=$(2) THREADS=$(3) $(4); status=$$?; \
+echo "CI $(1): $$(( $$(date +%s) - start )) s on cores $(2), exit $$status"; exit $$status
+endef
+
+ci-inputs:
+	$(call ci_run,inputs,$(CI_ALL_CPUS),15,$(sort $(foreach config,$(CI_CONFIGS),$(CI_INPUTS_$(config)))),4)
+
+ci-job-newest:
+	$(call ci_run,bench $(CI_NEWEST),$(CI_NEWEST_CPUS),8,$(CI_BENCH_$(CI_NEWEST)))
+
+ci-job-released-%:
+	$(if $(word $*,$(CI_RELEASED)),\
+	  $(call ci_run,bench $(word $*,$(CI_RELEASED)),$(word $*,$(CI_RELEASED_CPUS)),2,$(CI_BENCH_$(word $*,$(CI_RELEASED)))))
+
+ci-job-flow:
+	$(call ci_run,flow $(CI_NEWEST),$(CI_FLOW_CPUS),2,$(CI_FLOW_$(CI_NEWEST)))
+
+ci-job-early:
+	$(call ci_run,early runs and model,$(CI_EARLY_CPUS),1,$(foreach config,$(CI_CONFIGS),$(CI_EARLY_$(config))) model-check)
+
+CI_JOBS = ci-job-newest ci-job-released-1 ci-job-released-2 ci-job-flow ci-job-early
+
+test:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory ci-inputs && \
+	$(MAKE) --no-print-directory -k -j$(words $(CI_JOBS)) --output-sync=target $(CI_JOBS); status=$$?; \
+	echo "CI test: $$(( $$(date +%s) - start )) s, exit $$status"; exit $$status
 
 help:
 	@echo "make test      checks run on every landing"
@@ -111,4 +194,6 @@ help:
 	@echo "make model     protocol models (needs the rumur package)"
 	@echo "make cases     regenerate tests/cases from the reference model"
 
-.PHONY: help test signoff signoff-eco own-checks bench-signoff
+# The pattern rules ci-bench-% and ci-job-released-% give their targets'
+# recipes, so those targets are not phony
+.PHONY: help test signoff signoff-eco own-checks bench-signoff ci-inputs ci-job-newest ci-job-flow ci-job-early
