@@ -114,9 +114,6 @@ scale them by 1.25.
   only.
 - The SRAM models' fault code is repeated in two files, and the RTL's two
   SRAM wrappers are not factored, since the RTL is frozen.
-- Rebuilding in a kept `build/` sometimes synthesizes the engine again
-  after a `git pull` that touches none of its inputs; the results are the
-  same, byte for byte, and the cause was not found.
 
 ## Layout of the repository
 
@@ -137,13 +134,49 @@ scale them by 1.25.
 
 ## Building and testing
 
-The test command is `make test`. It runs the reference model's self-test, the
-sign-off command on the testbench, its coverage and its mutants (`signoff run
---only lock,design,bench,coverage,mutants`) for release 1.0 and, on the
-patched RTL and bench, for release 1.1 (`make eco-bench`), the engine's flow
-through placement with its floorplan check and an equivalence proof of the
-placed netlist, and `signoff run --early` on both levels and on the patched
-top's synthesized netlist. On 8 threads it took about 20 minutes in release 1.0; the release 1.1 bench adds one run of 156 s (`+test=errlog_saturation`, 65,535 error tiles), which the mutants check repeats, so `make test` now takes well over the 30-minute aim (over 80 minutes on 3 cores here); that stands as an open item.
+### Continuous integration
+
+CI runs `.ci/run` on a clean checkout, which calls `make test`. The newest
+configuration, now release 1.1 (`signoff/wdc_top_eco.toml`), runs the
+sign-off command on its bench, coverage and mutants, its early runs and
+the flow of its main partition, the engine, through global placement with
+the floorplan check, its fault target and the equivalence proof of the
+placed netlist. Release 1.0 (`signoff/wdc_top.toml`) keeps its bench,
+coverage and early runs. The reference model's self-test (`make
+model-check`) runs beside them. The mutants of a released configuration
+leave CI, because its RTL and bench are frozen and its release recorded
+them in its run of record (run 011 for 1.0, run 013 for 1.1), so a later
+landing cannot change them. `CI_NEWEST` in the Makefile names the newest
+configuration. Release 2.0 (`signoff/wdc8_top.toml`) takes its place once
+its bench target, its early runs and the placed flow of `wdc8_engine` with
+its equivalence proof exist, and 1.1 then keeps its bench, coverage and
+early runs alone.
+
+`make test` first builds the inputs that several checks share (the placed
+engine and top, the engine's views, the top's bump sources, the patched
+sources and the 1.1 top's netlist) on every core, and then runs five jobs
+side by side, each pinned to its own cores, as the following table shows.
+
+| Job | Cores | Threads | Targets |
+|---|---|---|---|
+| Newest configuration | 0-7 | 8 | bench, coverage and mutants (`ci-bench-wdc_top_eco`) |
+| First released configuration | 8-9 | 2 | bench and coverage (`ci-bench-wdc_top`) |
+| Second released configuration | 10-11 | 2 | bench and coverage, once 2.0 is the newest (`ci-bench-wdc_top_eco`) |
+| Flow | 12-13 | 2 | `ci-flow` |
+| Early runs and model | 14 | 1 | `signoff run --early` of every level, `make model-check` |
+
+Each job prints its time on a line of its own (`CI flow wdc_top_eco: N s on
+cores 12-13, exit 0`, for example), and `make test` closes
+with the total. The time of a clean-clone `.ci/run` with an empty `HOME`
+on the machine's 15 cores is given in the following table.
+
+| Commit | Configuration run in full | Time of `.ci/run` |
+|---|---|---|
+| not yet measured | release 1.1 | not yet measured |
+
+The rules need GNU make 4.4 or later, for `.NOTINTERMEDIATE`, which keeps a
+missing target from starting the engine's synthesis again in a kept
+`build/` after a pull (runs 012 and 013).
 
 `make signoff` builds both levels from the checkout to GDS (`make
 engine-routed top-routed`), runs the sign-off command on each, the engine
