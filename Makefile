@@ -125,7 +125,8 @@ CI_INPUTS_wdc_top_eco = $(CI_INPUTS_wdc_top) eco-sources $(ECO_SYNTH_DIR)/synth.
 
 # Release 2.0 becomes the newest (CI_NEWEST = wdc8_top) once its bench
 # target wdc8-bench, its early runs and the placed flow with the
-# equivalence proof of wdc8_engine exist
+# equivalence proof of wdc8_engine exist. The placed 2.0 levels then join
+# its inputs, because its bench and its early runs both read them.
 CI_BENCH_wdc8_top  = wdc8-bench
 CI_EARLY_wdc8_top  = early-wdc8_engine early-wdc8_top
 CI_FLOW_wdc8_top   = ci-flow-wdc8
@@ -147,37 +148,48 @@ ci-bench-%:
 # ------------------------------------------------------------
 # The inputs that two jobs share are built first, on every core, since
 # two makes that build one file at once would spoil it. The jobs then run
-# side by side, each on its own cores, and print their times.
-CI_ALL_CPUS      = 0-14
-CI_NEWEST_CPUS   = 0-7
-CI_RELEASED_CPUS = 8-9 10-11
-CI_FLOW_CPUS     = 12-13
-CI_EARLY_CPUS    = 14
+# side by side, each on its own cores: the newest configuration's bench,
+# each released configuration's bench with its early runs, and the flow
+# with the newest configuration's early runs and the model self-test.
+CI_ALL_CPUS    = 0-14
+CI_NEWEST_CPUS = 0-7
+CI_FLOW_CPUS   = 12-14
+ifeq ($(words $(CI_RELEASED)),1)
+CI_RELEASED_CPUS    = 8-11
+CI_RELEASED_THREADS = 4
+else
+CI_RELEASED_CPUS    = 8-9 10-11
+CI_RELEASED_THREADS = 2
+endif
 
-# $(1) job, $(2) cores, $(3) threads, $(4) targets, $(5) make jobs
+# One make a target, so that each prints its time; a failed target does
+# not stop the next. $(1) job, $(2) cores, $(3) threads, $(4) targets,
+# $(5) make jobs
 define ci_run
-@start=$$(date +%s); \
-taskset -c $(2) $(MAKE) --no-print-directory -k -j$(or $(5),1) CPUS=$(2) THREADS=$(3) $(4); status=$$?; \
-echo "CI $(1): $$(( $$(date +%s) - start )) s on cores $(2), exit $$status"; exit $$status
+@failed=""; start=$$(date +%s); \
+for target in $(4); do \
+  begin=$$(date +%s); \
+  taskset -c $(2) $(MAKE) --no-print-directory -j$(or $(5),1) CPUS=$(strip $(2)) THREADS=$(strip $(3)) $$target || failed="$$failed $$target"; \
+  echo "CI $(1) $$target: $$(( $$(date +%s) - begin )) s on cores $(2)"; \
+done; \
+echo "CI $(1): $$(( $$(date +%s) - start )) s on cores $(2)$${failed:+, failed:$$failed}"; \
+test -z "$$failed"
 endef
 
 ci-inputs:
-	$(call ci_run,inputs,$(CI_ALL_CPUS),15,$(sort $(foreach config,$(CI_CONFIGS),$(CI_INPUTS_$(config)))),4)
+	$(call ci_run,inputs,$(CI_ALL_CPUS),15,"$(sort $(foreach config,$(CI_CONFIGS),$(CI_INPUTS_$(config))))",4)
 
 ci-job-newest:
-	$(call ci_run,bench $(CI_NEWEST),$(CI_NEWEST_CPUS),8,$(CI_BENCH_$(CI_NEWEST)))
+	$(call ci_run,$(CI_NEWEST),$(CI_NEWEST_CPUS),8,$(CI_BENCH_$(CI_NEWEST)))
 
 ci-job-released-%:
-	$(if $(word $*,$(CI_RELEASED)),\
-	  $(call ci_run,bench $(word $*,$(CI_RELEASED)),$(word $*,$(CI_RELEASED_CPUS)),2,$(CI_BENCH_$(word $*,$(CI_RELEASED)))))
+	$(if $(word $*,$(CI_RELEASED)),$(call ci_run,$(word $*,$(CI_RELEASED)),$(word $*,$(CI_RELEASED_CPUS)),\
+	  $(CI_RELEASED_THREADS),$(CI_BENCH_$(word $*,$(CI_RELEASED))) $(CI_EARLY_$(word $*,$(CI_RELEASED)))))
 
 ci-job-flow:
-	$(call ci_run,flow $(CI_NEWEST),$(CI_FLOW_CPUS),2,$(CI_FLOW_$(CI_NEWEST)))
+	$(call ci_run,flow,$(CI_FLOW_CPUS),3,$(CI_FLOW_$(CI_NEWEST)) $(CI_EARLY_$(CI_NEWEST)) model-check)
 
-ci-job-early:
-	$(call ci_run,early runs and model,$(CI_EARLY_CPUS),1,$(foreach config,$(CI_CONFIGS),$(CI_EARLY_$(config))) model-check)
-
-CI_JOBS = ci-job-newest ci-job-released-1 ci-job-released-2 ci-job-flow ci-job-early
+CI_JOBS = ci-job-newest ci-job-released-1 ci-job-released-2 ci-job-flow
 
 test:
 	@start=$$(date +%s); \
@@ -196,4 +208,4 @@ help:
 
 # The pattern rules ci-bench-% and ci-job-released-% give their targets'
 # recipes, so those targets are not phony
-.PHONY: help test signoff signoff-eco own-checks bench-signoff ci-inputs ci-job-newest ci-job-flow ci-job-early
+.PHONY: help test signoff signoff-eco own-checks bench-signoff ci-inputs ci-job-newest ci-job-flow

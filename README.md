@@ -154,20 +154,20 @@ early runs alone.
 
 `make test` first builds the inputs that several checks share (the placed
 engine and top, the engine's views, the top's bump sources, the patched
-sources and the 1.1 top's netlist) on every core, and then runs five jobs
+sources and the 1.1 top's netlist) on every core, and then runs four jobs
 side by side, each pinned to its own cores, as the following table shows.
+A released configuration has cores 8-11 to itself while it is the only
+one, and cores 8-9 or 10-11 once there are two.
 
-| Job | Cores | Threads | Targets |
+| Job | Cores | Threads | Targets, in order |
 |---|---|---|---|
 | Newest configuration | 0-7 | 8 | bench, coverage and mutants (`ci-bench-wdc_top_eco`) |
-| First released configuration | 8-9 | 2 | bench and coverage (`ci-bench-wdc_top`) |
-| Second released configuration | 10-11 | 2 | bench and coverage, once 2.0 is the newest (`ci-bench-wdc_top_eco`) |
-| Flow | 12-13 | 2 | `ci-flow` |
-| Early runs and model | 14 | 1 | `signoff run --early` of every level, `make model-check` |
+| Release 1.0 | 8-11 | 4 | bench and coverage (`ci-bench-wdc_top`), `early-wdc_engine`, `early-wdc_top` |
+| Flow | 12-14 | 3 | `ci-flow`, the newest configuration's early runs (`early-wdc_top_eco`), `make model-check` |
 
-Each job prints its time on a line of its own (`CI flow wdc_top_eco: N s on
-cores 12-13, exit 0`, for example), and `make test` closes
-with the total. The time of a clean-clone `.ci/run` with an empty `HOME`
+Each target prints its time on a line of its own (`CI flow ci-flow: N s on
+cores 12-14`, for example), each job its total, and `make test` closes
+with the whole time. The time of a clean-clone `.ci/run` with an empty `HOME`
 on the machine's 15 cores is given in the following table.
 
 | Commit | Configuration run in full | Time of `.ci/run` |
