@@ -178,6 +178,8 @@ The rules need GNU make 4.4 or later, for `.NOTINTERMEDIATE`, which keeps a
 missing target from starting the engine's synthesis again in a kept
 `build/` after a pull (runs 012 and 013).
 
+### Sign-off and other targets
+
 `make signoff` builds both levels from the checkout to GDS (`make
 engine-routed top-routed`), runs the sign-off command on each, the engine
 first, and the project's own checks, which `make -j2 signoff CPUS=0-7
