@@ -124,13 +124,13 @@ CI_FLOW_wdc_top_eco   = ci-flow
 CI_INPUTS_wdc_top_eco = $(CI_INPUTS_wdc_top) eco-sources $(ECO_SYNTH_DIR)/synth.v
 
 # Release 2.0 becomes the newest (CI_NEWEST = wdc8_top) once its bench
-# target wdc8-bench, its early runs and the placed flow with the
-# equivalence proof of wdc8_engine exist. The placed 2.0 levels then join
-# its inputs, because its bench and its early runs both read them.
+# target wdc8-bench passes. Its bench and early runs read the placed 2.0
+# levels.
 CI_BENCH_wdc8_top  = wdc8-bench
 CI_EARLY_wdc8_top  = early-wdc8_engine early-wdc8_top
 CI_FLOW_wdc8_top   = ci-flow-wdc8
-CI_INPUTS_wdc8_top = $(CI_INPUTS_wdc_top_eco) wdc8-sources
+CI_INPUTS_wdc8_top = $(CI_INPUTS_wdc_top_eco) wdc8-sources $(EARLY_INPUT_wdc8_engine) $(EARLY_INPUT_wdc8_top) \
+                     wdc8-engine-views $(WDC8_TOP_PLACED)/power_sources.toml
 
 # Bench runs of one configuration
 BENCH_VARS_wdc_top     = $(EARLY_VARS_wdc_top)
