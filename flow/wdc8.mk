@@ -164,3 +164,21 @@ handoff-wdc8: handoff-wdc8_engine handoff-wdc8_top $(HANDOFF_DIR_wdc8_engine)/SH
 ci-flow-wdc8: wdc8-engine-placed equiv-wdc8_engine
 
 .PHONY: ci-flow-wdc8
+
+# ------------------------------------------------------------
+# Pictures of the final layouts
+# ------------------------------------------------------------
+# Copied into the documents by hand, as generated files
+$(WDC8_ENGINE_DIR)/final.png: $(WDC8_ENGINE_DIR)/final.def $(call src,flow/picture.tcl)
+	DESIGN=wdc8_engine RESULTS=$(@D) STAGE=final PLATFORM_DIR=$(PLATFORM_DIR) QT_QPA_PLATFORM=offscreen \
+	  $(PIN_CPUS) openroad -exit flow/picture.tcl > $(@D)/picture_final.log 2>&1 || { tail -20 $(@D)/picture_final.log; false; }
+
+$(WDC8_TOP_LATE)/final.png: $(WDC8_TOP_LATE)/final.def $(call src,flow/picture.tcl)
+	DESIGN=wdc8_top RESULTS=$(@D) STAGE=final PLATFORM_DIR=$(PLATFORM_DIR) ENGINE_VIEWS=$(WDC8_HANDOFF) QT_QPA_PLATFORM=offscreen \
+	  $(PIN_CPUS) openroad -exit flow/picture.tcl > $(@D)/picture_final.log 2>&1 || { tail -20 $(@D)/picture_final.log; false; }
+
+wdc8-pictures: $(WDC8_ENGINE_DIR)/final.png $(WDC8_TOP_LATE)/final.png
+	cp $(WDC8_ENGINE_DIR)/final.png doc/img/wdc8_engine_final.png
+	cp $(WDC8_TOP_LATE)/final.png doc/img/wdc8_top_final.png
+
+.PHONY: wdc8-pictures

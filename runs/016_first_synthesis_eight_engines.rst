@@ -150,7 +150,44 @@ clusters and the 64 groups, and grow by 0.2% in cells and 1.5% in area
 from six engines to eight. The top passes the allowance without any
 change of function.
 
-6 Not Checked
+6 Engine Placement
+==================
+
+The engine was placed from this netlist with the 1.x stage scripts and its
+own settings (``flow/wdc8_engine.cfg.tcl``, ``make wdc8-engine-placed
+THREADS=8``, commit ``d16118f``). The floorplan takes the height whose core,
+at the 1.x utilization target, is 10.125 um wider than high (plan 15.2). It
+gave a core of 130.79 x 120.96 um and a die of 131.22 x 121.50 um
+(15,943 um2, goal at most 16,150). The macros stand on the outer edge as in
+1.x, and a band of about 21 um of rows lies between their tops and the
+interface band. The floorplan check passed (lanes 50.0 um wide, reorder
+logic 30.6 um wide, 427 pins on the north edge, 161 port registers in the
+band).
+
+The paths that the reshaped floorplan moves were timed on both placed
+engines (``make timing-wdc_engine timing-wdc8_engine``, func at SS with
+ideal clocks and estimated wires; the worst path of each group):
+
+=============================================  ==========  ===========
+Paths                                          1.x (ps)    2.0 (ps)
+=============================================  ==========  ===========
+Lanes' bit-window loop (``window_q``)          +72.5       +56.1
+Fine-index read register into the offset add   +125.7      +83.7
+Fill into the input buffers (SRAM inputs)      +179.1      +259.1
+Input buffers' read register onwards           +297.8      +330.2
+Worst path of the level                        +1.9        +46.3
+Worst hold                                     +39.5       +39.3
+=============================================  ==========  ===========
+
+The lanes stand 50 um wide in place of 1.x's wider span and lose 16 ps in
+their bit-window loop and 42 ps from the fine-index register, with room to
+spare; the input buffers' fill and read gain from the buffers' nearness to
+the lanes. The 1.x engine's worst placed path is an output port
+(``fch_ar_addr[0]``), which the 2.0 engine's shorter interface edge takes
+to +46 ps. Routed, the engine closed at +28.2 ps setup and +11.9 ps hold
+in the layout tool's own extraction, at 55.7% utilization (run 019).
+
+7 Not Checked
 =============
 
 - The kept-hierarchy netlists serve the count alone. No logic crosses the
@@ -160,8 +197,8 @@ change of function.
   RTL beyond the synthesis tool's own self-check, which passed.
 - The sign-off command was not run. The comparison with 51,000 is made by
   hand from the synthesized standard cells.
-- The synthesis rules of both 2.0 tops read ``constraints/wdc_top.sdc``,
-  while ``designs/wdc8_top.json`` names ``constraints/wdc8_top.sdc``, which
-  the repository does not hold yet.
+- The design descriptions first named ``constraints/wdc8_top.sdc`` and
+  ``constraints/wdc8_engine.sdc``; they now name the 1.x constraints that
+  the 2.0 levels read (``09d440b``).
 - Placement, the clock trees, repair and scan were not run, so the cells
   that they add to the 2.0 top are not counted here.
