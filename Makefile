@@ -126,7 +126,7 @@ CI_INPUTS_wdc_top_eco = $(CI_INPUTS_wdc_top) eco-sources $(ECO_SYNTH_DIR)/synth.
 # Release 2.0 becomes the newest (CI_NEWEST = wdc8_top) once its bench
 # target wdc8-bench passes. Its bench and early runs read the placed 2.0
 # levels.
-CI_BENCH_wdc8_top  = wdc8-bench
+CI_BENCH_wdc8_top  = ci-bench-wdc8_top
 CI_EARLY_wdc8_top  = early-wdc8_engine early-wdc8_top
 CI_FLOW_wdc8_top   = ci-flow-wdc8
 CI_INPUTS_wdc8_top = $(CI_INPUTS_wdc_top_eco) wdc8-sources $(EARLY_INPUT_wdc8_engine) $(EARLY_INPUT_wdc8_top) \

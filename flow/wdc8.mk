@@ -23,10 +23,13 @@ $(WDC8_SOURCE_DIR)/rtl/applied: $(ECO_SOURCE_DIR)/rtl/applied $(call src,wdc8/rt
 	cd $(WDC8_SOURCE_DIR) && patch -p1 --no-backup-if-mismatch --batch < $(CURDIR)/wdc8/rtl.patch
 	touch $@
 
-$(WDC8_SOURCE_DIR)/tb/applied: $(ECO_SOURCE_DIR)/tb/applied $(call src,wdc8/tb.patch)
+# The second patch adds the runs that kill survivors 4 and 12 of the
+# second mutant draw
+$(WDC8_SOURCE_DIR)/tb/applied: $(ECO_SOURCE_DIR)/tb/applied $(call src,wdc8/tb.patch wdc8/tb_survivors.patch)
 	rm -rf $(@D) && mkdir -p $(WDC8_SOURCE_DIR)
 	cp -r $(ECO_SOURCE_DIR)/tb $(@D) && rm $(@D)/applied
 	cd $(WDC8_SOURCE_DIR) && patch -p1 --no-backup-if-mismatch --batch < $(CURDIR)/wdc8/tb.patch
+	cd $(WDC8_SOURCE_DIR) && patch -p1 --no-backup-if-mismatch --batch < $(CURDIR)/wdc8/tb_survivors.patch
 	touch $@
 
 wdc8-sources: $(WDC8_SOURCE_DIR)/rtl/applied $(WDC8_SOURCE_DIR)/tb/applied
@@ -158,6 +161,25 @@ handoff-wdc8: handoff-wdc8_engine handoff-wdc8_top $(HANDOFF_DIR_wdc8_engine)/SH
 	done
 
 .PHONY: handoff-wdc8
+
+# ------------------------------------------------------------
+# Bench, coverage and mutants of the eight-engine top
+# ------------------------------------------------------------
+# The configuration includes the bump sources of the top, so the bench
+# run reads those of the placed 2.0 top, as its early run does. The
+# second draw (WDC8_BENCH_FLAGS=--seed 2 or as the command takes it) goes
+# to a folder of its own.
+BENCH_VARS_wdc8_top = -D top_dir=$(WDC8_TOP_PLACED) -D engine_views=$(WDC8_ENGINE_VIEWS)
+WDC8_BENCH_OUT ?= $(BUILD_DIR)/signoff/bench_wdc8
+WDC8_BENCH_FLAGS ?=
+
+ci-bench-wdc8_top: wdc8-sources $(WDC8_TOP_PLACED)/power_sources.toml
+
+wdc8-bench: wdc8-sources $(WDC8_TOP_PLACED)/power_sources.toml
+	$(PIN_CPUS) $(SIGNOFF) signoff/wdc8_top.toml --only lock,design,bench,coverage,mutants \
+	  $(BENCH_VARS_wdc8_top) $(WDC8_BENCH_FLAGS) --out $(WDC8_BENCH_OUT)
+
+.PHONY: wdc8-bench
 
 # CI: the 2.0 engine through global placement, its floorplan check and the
 # equivalence of its placed netlist with the RTL
