@@ -6,6 +6,24 @@ source flow/stage.tcl
 
 open_stage cts.odb -repair -tree
 
+# A level may route the nets of the trunk, taps, clock gate feeders and
+# gated-tree roots that the tree stage builds as clock nets: on the
+# clock layers, and out of the repair's reach. Left as signal nets on the
+# 2.0 top, the feeder of cluster 2's gate and its root's net to four
+# leaves detoured through the channel of the clk trunk, took slew buffers
+# from the repair, and clocked the gated registers 150 ps after the
+# column's registers (run 021).
+if {[info exists own_clock_nets] && $own_clock_nets} {
+    set typed 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[regexp {^clock_(trunk|tap|gate_root|gate_feeder)_.*_clk$} [$net getName]] && [$net getSigType] ne "CLOCK"} {
+            $net setSigType CLOCK
+            incr typed
+        }
+    }
+    puts "global_route: $typed nets of the own clock buffers routed as clock nets"
+}
+
 # ------------------------------------------------------------
 # Global routing
 # ------------------------------------------------------------

@@ -47,6 +47,9 @@ set gated_leaf_balance 1
 # The spine buffer drives a buffer in each half, which drives its two
 # columns
 set trunk_halves 1
+
+# The nets of the trunk, taps, feeders and gated roots route as clock nets
+set own_clock_nets 1
 set clock_trim_buffers {BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R
                         BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 
