@@ -126,28 +126,45 @@ if {[info exists phase_clock_ports] && [llength $phase_clock_ports]} {
 # ------------------------------------------------------------
 # Hold in every mode
 # ------------------------------------------------------------
-remove_fillers
-set before [net_connections]
-global_route -start_incremental
+# A level may repair in more than one round, each on the wires that the
+# last one routed. On the 2.0 top the rerouted nets left three pins at
+# 0.357 ns of slew in sign-off (0.299 ns here), and a hold cell of 80 ps
+# on scan_in[48] into u_ahb_slave.hresp_q left it -1.1 ps of setup in
+# sign-off (+10.7 ps here) (run 021). From the second round on, the hold
+# repair keeps a level's setup margin in hand.
+set eco_round_count [expr {[info exists eco_rounds] ? $eco_rounds : 1}]
+for {set round 0} {$round < $eco_round_count} {incr round} {
+    if {$round > 0} {
+        extract
+        puts "eco: round [expr {$round + 1}] of $eco_round_count"
+    }
+    remove_fillers
+    set before [net_connections]
+    global_route -start_incremental
 
-# Slew on the extracted wires: the detailed router's detours left 17
-# scan-enable buffer inputs of the top at 0.41 ns, over the cells' 0.32 ns
-# (run 008). A level may keep a share of each slew limit in hand: the top's
-# scan-enable nets met the limit here and read up to 5% over it in
-# sign-off's extraction (run 010).
-repair_design -slew_margin [expr {[info exists eco_slew_margin] ? $eco_slew_margin : 0}]
+    # Slew on the extracted wires: the detailed router's detours left 17
+    # scan-enable buffer inputs of the top at 0.41 ns, over the cells' 0.32 ns
+    # (run 008). A level may keep a share of each slew limit in hand: the top's
+    # scan-enable nets met the limit here and read up to 5% over it in
+    # sign-off's extraction (run 010).
+    repair_design -slew_margin [expr {[info exists eco_slew_margin] ? $eco_slew_margin : 0}]
 
-# A level may ask for setup margin over this extraction, where its port
-# paths read worse in sign-off
-if {[info exists eco_setup_margin]} {
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+    # A level may ask for setup margin over this extraction, where its port
+    # paths read worse in sign-off
+    if {[info exists eco_setup_margin]} {
+        repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap
+    }
+    if {$round > 0 && [info exists eco_hold_setup_margin]} {
+        repair_hold $eco_hold_margin -setup_margin $eco_hold_setup_margin
+    } else {
+        repair_hold $eco_hold_margin
+    }
+    restore_port_buffers $port_buffer
+    detailed_placement
+    filler_placement $filler_cells
+    global_connect
+    route_changes $before
 }
-repair_hold $eco_hold_margin
-restore_port_buffers $port_buffer
-detailed_placement
-filler_placement $filler_cells
-global_connect
-route_changes $before
 
 check_placement -verbose
 foreach net {VDD VSS} {

@@ -122,7 +122,8 @@ proc coupled_hold_clock_pins {} {
     return $groups
 }
 
-proc repair_hold {margin} {
+# Further options go to the repair as given, e.g. -setup_margin
+proc repair_hold {margin args} {
     set groups {}
     if {[info exists ::coupled_hold_ends]} {
         set groups [coupled_hold_clock_pins]
@@ -135,7 +136,7 @@ proc repair_hold {margin} {
         }
         puts "repair_hold: $count clock pins keep more hold for coupling"
     }
-    repair_timing -hold -hold_margin $margin {*}[hold_repair_options]
+    repair_timing -hold -hold_margin $margin {*}[hold_repair_options] {*}$args
     foreach {pins uncertainty} $groups {
         unset_clock_uncertainty -hold $pins
     }

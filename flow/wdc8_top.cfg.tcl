@@ -70,3 +70,14 @@ set coupled_hold_ends {ports {m_axi_r* req*} 18}
 # buses keep the layer's own spacing.
 #set spaced_from    {u_axi_master.half_data_q*}
 set spaced_spacing *2
+
+# ------------------------------------------------------------
+# ECO on the extracted routes
+# ------------------------------------------------------------
+# A second round repairs on the wires that the first routed, and its hold
+# repair keeps 15 ps of setup, over the 11.8 ps by which sign-off read the
+# scan_in[48] path worse than this extraction; the slew margin is the
+# 20% by which sign-off read the worst rerouted net above it (run 021)
+set eco_rounds            2
+set eco_hold_setup_margin 15
+set eco_slew_margin       20
