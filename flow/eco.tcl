@@ -133,6 +133,28 @@ if {[info exists phase_clock_ports] && [llength $phase_clock_ports]} {
 # sign-off (+10.7 ps here) (run 021). From the second round on, the hold
 # repair keeps a level's setup margin in hand.
 set eco_round_count [expr {[info exists eco_rounds] ? $eco_rounds : 1}]
+
+# A level may give the hold cells on the latest path to an endpoint
+# another threshold voltage, which keeps their footprint and wires: pairs
+# of endpoint pin and cell. On the 2.0 top the repair's HB2xp67 on
+# scan_in[48] into u_ahb_slave.hresp_q stood where setup and hold leave a
+# window of 36 ps; the cell at LVT read +29.7 ps setup and +8.5 ps hold
+# here, against +10.8 ps and +25.7 ps at RVT (run 021)
+proc swap_hold_cell_flavors {pairs} {
+    foreach {endpoint master} $pairs {
+        set path [lindex [find_timing_paths -to [get_pins $endpoint] -path_delay max] 0]
+        foreach point [get_property $path points] {
+            set cell [get_cells -quiet -of_objects [get_property $point pin]]
+            if {$cell eq "" || ![string match HB* [get_property $cell ref_name]]} continue
+            set inst [$::block findInst [get_full_name $cell]]
+            if {[[$inst getMaster] getName] eq $master} continue
+            puts "eco: [get_full_name $cell] on the path to $endpoint from [[$inst getMaster] getName] to $master"
+            $inst swapMaster [[ord::get_db] findMaster $master]
+        }
+        puts [format "eco: %s at %.1f ps setup, %.1f ps hold" $endpoint \
+            [get_property [get_pins $endpoint] slack_max] [get_property [get_pins $endpoint] slack_min]]
+    }
+}
 for {set round 0} {$round < $eco_round_count} {incr round} {
     if {$round > 0} {
         extract
@@ -158,6 +180,9 @@ for {set round 0} {$round < $eco_round_count} {incr round} {
         repair_hold $eco_hold_margin -setup_margin $eco_hold_setup_margin
     } else {
         repair_hold $eco_hold_margin
+    }
+    if {$round == $eco_round_count - 1 && [info exists eco_hold_cell_flavors]} {
+        swap_hold_cell_flavors $eco_hold_cell_flavors
     }
     restore_port_buffers $port_buffer
     detailed_placement

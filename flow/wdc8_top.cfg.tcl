@@ -81,3 +81,8 @@ set spaced_spacing *2
 set eco_rounds            2
 set eco_hold_setup_margin 15
 set eco_slew_margin       20
+
+# The hold cell on scan_in[48] into u_ahb_slave.hresp_q at LVT: sign-off
+# read the path 11.8 ps worse in setup than the ECO stage, and its hold at
+# FF in shift at least 21.7 ps against 25.7 ps here (run 021)
+set eco_hold_cell_flavors {{u_ahb_slave.hresp_q$_SDFFE_PP0P_/SI} HB2xp67_ASAP7_75t_L}
