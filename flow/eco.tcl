@@ -191,6 +191,25 @@ for {set round 0} {$round < $eco_round_count} {incr round} {
     route_changes $before
 }
 
+# A level may repair slew once more on the wires that the last round
+# routed, with the hold cells barred as buffers: on the 2.0 top that
+# round's reroute left an HB1xp67 driving 20 um of the spine, whose load
+# read 0.349 ns here and 0.3203 ns in sign-off, against the limit of
+# 0.32 ns (run 021)
+if {[info exists eco_slew_after_hold] && $eco_slew_after_hold} {
+    extract
+    remove_fillers
+    set before [net_connections]
+    global_route -start_incremental
+    set_dont_use [get_lib_cells $hold_cells]
+    repair_design -slew_margin [expr {[info exists eco_slew_margin] ? $eco_slew_margin : 0}]
+    unset_dont_use [get_lib_cells $hold_cells]
+    detailed_placement
+    filler_placement $filler_cells
+    global_connect
+    route_changes $before
+}
+
 check_placement -verbose
 foreach net {VDD VSS} {
     check_power_grid -net $net

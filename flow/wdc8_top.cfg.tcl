@@ -86,3 +86,6 @@ set eco_slew_margin       20
 # read the path 11.8 ps worse in setup than the ECO stage, and its hold at
 # FF in shift at least 21.7 ps against 25.7 ps here (run 021)
 set eco_hold_cell_flavors {{u_ahb_slave.hresp_q$_SDFFE_PP0P_/SI} HB2xp67_ASAP7_75t_L}
+
+# Slew repaired once more after the last hold repair (run 021)
+set eco_slew_after_hold 1
