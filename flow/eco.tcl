@@ -184,6 +184,19 @@ for {set round 0} {$round < $eco_round_count} {incr round} {
     if {$round == $eco_round_count - 1 && [info exists eco_hold_cell_flavors]} {
         swap_hold_cell_flavors $eco_hold_cell_flavors
     }
+
+    # A level may give named cells another threshold voltage, with the
+    # same footprint: on the 2.0 top the clock-gating setup from ret3_ready
+    # to cluster 3's gate read -1.0 ps in sign-off and +7.2 ps here; at LVT
+    # the gate's setup time is shorter and it reads +25.8 ps, its registers
+    # clocked 12.7 ps earlier (run 021)
+    if {$round == $eco_round_count - 1 && [info exists eco_cell_flavors]} {
+        foreach {name master} $eco_cell_flavors {
+            set inst [$block findInst $name]
+            puts "eco: $name from [[$inst getMaster] getName] to $master"
+            $inst swapMaster [[ord::get_db] findMaster $master]
+        }
+    }
     restore_port_buffers $port_buffer
     detailed_placement
     filler_placement $filler_cells

@@ -89,3 +89,7 @@ set eco_hold_cell_flavors {{u_ahb_slave.hresp_q$_SDFFE_PP0P_/SI} HB2xp67_ASAP7_7
 
 # Slew repaired once more after the last hold repair (run 021)
 set eco_slew_after_hold 1
+
+# Cluster 3's clock gate at LVT, for its clock-gating setup from
+# ret3_ready (run 021)
+set eco_cell_flavors {{g_cluster[3].u_return_path.u_head_gate.u_icg} ICGx1_ASAP7_75t_L}
