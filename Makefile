@@ -83,12 +83,25 @@ own-checks: engine-routed top-routed
 	$(MAKE) -j1 CPUS=$(CHECK_CPUS) layout-checks layout-checks-fault
 
 # Both levels to GDS, the sign-off command on each, the engine first, and
-# the own checks; with -j2 the own checks run beside the top's sign-off run
+# the own checks; with -j2 the own checks run beside the top's sign-off run.
+# Then the 1.1 ECO, and release 2.0's two levels, whose whole runs write
+# their figures to runs/signoff.csv (WDC8_SIGNOFF_FLAGS) beside the flags
+# that every whole run takes.
+WDC8_SIGNOFF_FLAGS ?= --record
+
 signoff: signoff-wdc_engine
 	$(MAKE) -j1 top-routed
 	$(MAKE) signoff-wdc_top own-checks
 	$(MAKE) -j1 eco-routed
 	$(MAKE) signoff-wdc_top_eco eco-checks
+	$(MAKE) signoff-wdc8
+
+# Release 2.0 alone: both levels to GDS, the engine's whole run, then the
+# top's beside the own checks of both 2.0 layouts
+signoff-wdc8:
+	$(MAKE) -j1 wdc8-top-routed
+	$(MAKE) signoff-wdc8_engine SIGNOFF_FLAGS="$(SIGNOFF_FLAGS) $(WDC8_SIGNOFF_FLAGS)"
+	$(MAKE) signoff-wdc8_top wdc8-checks SIGNOFF_FLAGS="$(SIGNOFF_FLAGS) $(WDC8_SIGNOFF_FLAGS)"
 
 # Release 1.1 alone: the engine's sign-off run, whose DRC and LVS the
 # top's run takes for the engine's GDS, beside the ECO's layout from the
@@ -104,8 +117,8 @@ signoff-eco:
 # early runs and the placed flow of its main partition. The released
 # configurations keep their bench, coverage and early runs; their mutants
 # stand in the runs of record of their releases (runs 011 and 013).
-CI_NEWEST   = wdc_top_eco
-CI_RELEASED = $(filter-out $(CI_NEWEST),wdc_top wdc_top_eco)
+CI_NEWEST   = wdc8_top
+CI_RELEASED = $(filter-out $(CI_NEWEST),wdc_top wdc_top_eco wdc8_top)
 CI_CONFIGS  = $(CI_RELEASED) $(CI_NEWEST)
 
 BENCH_CHECKS_NEWEST   = lock,design,bench,coverage,mutants
@@ -123,9 +136,8 @@ CI_EARLY_wdc_top_eco  = early-wdc_top_eco
 CI_FLOW_wdc_top_eco   = ci-flow
 CI_INPUTS_wdc_top_eco = $(CI_INPUTS_wdc_top) eco-sources $(ECO_SYNTH_DIR)/synth.v
 
-# Release 2.0 becomes the newest (CI_NEWEST = wdc8_top) once its bench
-# target wdc8-bench passes. Its bench and early runs read the placed 2.0
-# levels.
+# Release 2.0, the newest: its bench and early runs read the placed 2.0
+# levels
 CI_BENCH_wdc8_top  = ci-bench-wdc8_top
 CI_EARLY_wdc8_top  = early-wdc8_engine early-wdc8_top
 CI_FLOW_wdc8_top   = ci-flow-wdc8
@@ -151,15 +163,16 @@ ci-bench-%:
 # side by side, each on its own cores: the newest configuration's bench,
 # each released configuration's bench with its early runs, and the flow
 # with the newest configuration's early runs and the model self-test.
-CI_ALL_CPUS    = 0-14
-CI_NEWEST_CPUS = 0-7
-CI_FLOW_CPUS   = 12-14
+CI_ALL_CPUS       = 0-14
+CI_NEWEST_CPUS    = 0-6
+CI_NEWEST_THREADS = 7
+CI_FLOW_CPUS      = 12-14
 ifeq ($(words $(CI_RELEASED)),1)
-CI_RELEASED_CPUS    = 8-11
-CI_RELEASED_THREADS = 4
+CI_RELEASED_CPUS    = 7-11
+CI_RELEASED_THREADS = 5
 else
-CI_RELEASED_CPUS    = 8-9 10-11
-CI_RELEASED_THREADS = 2
+CI_RELEASED_CPUS    = 7-9 10-11
+CI_RELEASED_THREADS = 3 2
 endif
 
 # One make a target, so that each prints its time; a failed target does
@@ -180,11 +193,11 @@ ci-inputs:
 	$(call ci_run,inputs,$(CI_ALL_CPUS),15,"$(sort $(foreach config,$(CI_CONFIGS),$(CI_INPUTS_$(config))))",4)
 
 ci-job-newest:
-	$(call ci_run,$(CI_NEWEST),$(CI_NEWEST_CPUS),8,$(CI_BENCH_$(CI_NEWEST)))
+	$(call ci_run,$(CI_NEWEST),$(CI_NEWEST_CPUS),$(CI_NEWEST_THREADS),$(CI_BENCH_$(CI_NEWEST)))
 
 ci-job-released-%:
 	$(if $(word $*,$(CI_RELEASED)),$(call ci_run,$(word $*,$(CI_RELEASED)),$(word $*,$(CI_RELEASED_CPUS)),\
-	  $(CI_RELEASED_THREADS),$(CI_BENCH_$(word $*,$(CI_RELEASED))) $(CI_EARLY_$(word $*,$(CI_RELEASED)))))
+	  $(word $*,$(CI_RELEASED_THREADS)),$(CI_BENCH_$(word $*,$(CI_RELEASED))) $(CI_EARLY_$(word $*,$(CI_RELEASED)))))
 
 ci-job-flow:
 	$(call ci_run,flow,$(CI_FLOW_CPUS),3,$(CI_FLOW_$(CI_NEWEST)) $(CI_EARLY_$(CI_NEWEST)) model-check)
@@ -199,7 +212,8 @@ test:
 
 help:
 	@echo "make test      checks run on every landing"
-	@echo "make signoff   every level from a clean checkout to GDS and sign-off, the 1.1 ECO included"
+	@echo "make signoff   every level from a clean checkout to GDS and sign-off, the 1.1 ECO and release 2.0 included"
+	@echo "make signoff-wdc8  release 2.0 alone: wdc8_engine and wdc8_top, whole runs with --record, and their own checks"
 	@echo "make signoff-eco  the 1.1 ECO alone, from the 1.0 top that it rebuilds when missing"
 	@echo "               (make -j2 signoff CPUS=0-7 CHECK_CPUS=8-14: own checks beside the top's run)"
 	@echo "make wdc8-checks  own checks of the release 2.0 layouts (WDC8_CHECK_ENGINE_DIR, WDC8_CHECK_TOP_DIR)"
@@ -208,4 +222,4 @@ help:
 
 # The pattern rules ci-bench-% and ci-job-released-% give their targets'
 # recipes, so those targets are not phony
-.PHONY: help test signoff signoff-eco own-checks bench-signoff ci-inputs ci-job-newest ci-job-flow
+.PHONY: help test signoff signoff-eco signoff-wdc8 own-checks bench-signoff ci-inputs ci-job-newest ci-job-flow
