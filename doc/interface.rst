@@ -234,6 +234,10 @@ register is non-posted. ``hreadyout`` stays low until the clk side
 acknowledges, so a read returns the value sampled in the clk domain when the
 clk side takes the read, and a write has taken effect in the clk domain when
 its response ends (for FINE and TABLE writes see section 6). With both clocks
+running and no access in the crossing before it, the clk side samples a
+read of STATUS, ERRLOG or ERRCOUNT at the fourth rising ``clk`` edge after
+the first rising ``hclk`` edge of the read's data phase (the release 2.0
+bench checks this edge). With both clocks
 running, such an access takes about 4 to 6 wait states and at most 16 hclk
 cycles. The edges after ``hresetn`` at which the slave takes its first transfer
 are given in WDC Specification, section 6.4.

@@ -771,6 +771,14 @@ three and 1.0 for each of two. One port carries at most 0.75 beat a cycle, so
 release 2.0 needs at least three clusters requesting. The workload uses all
 four, and the limits hold its figure at 32.0 or more (section 14.3).
 
+Three clusters are needed, but not always enough. The cycle model at eight
+engines (run 015) reaches 32.0 weights per cycle with four clusters from
+every start it tried, and with three clusters only when they start
+together: three clusters that start 8 or 32 cycles apart settle at 28.9 to
+29.2 weights per cycle, their ports at about 0.61 beat a cycle. Release 2.0
+states its rate of 32 weights per cycle for four clusters requesting; the
+bench measures 32.24 (run 018).
+
 9 Floorplan
 ===========
 
