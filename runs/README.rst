@@ -41,7 +41,15 @@ Run    Commit      Level        Stage       WNS (ps)   TNS (ps)    Hold (ps)   O
 013    68266a9     wdc_top_eco  sign-off    +20.1      0           +10.7       0         0      7,419
 013    bcdd736     wdc_top_eco  release     +20.1      0           +10.7       0         0      7,419
 014    5539482     wdc_top      partial     +5.1       0           +9.5        0         n/a    n/a
+015    2d6f6fa     model        throughput  n/a        n/a         n/a         n/a       n/a    n/a
+016    a3e5a7c     wdc8_top     synthesis   n/a        n/a         n/a         n/a       n/a    5,925.7
+016    a3e5a7c     wdc8_engine  synthesis   n/a        n/a         n/a         n/a       n/a    5,233.3
+017    4d1312e     wdc8_top     routed      +11.7      0           +21.5       2 edges   0      n/a
+018    ab3ea6b     wdc8_top     bench       n/a        n/a         n/a         n/a       n/a    n/a
+019    96db940     wdc8_engine  sign-off    +34.2      0           +11.0       0         0      6,406
+019    96db940     wdc8_top     sign-off    +1.0       0           +8.0        0         0      8,093
 020    8470bcb     wdc8_top     own checks  -145.5     -5,549.6    +8.8        n/a       n/a    n/a
+021    870cbf1     wdc8_top     partial     -1.1       -2.1        +5.9        0         n/a    n/a
 =====  ==========  ===========  ==========  =========  ==========  ==========  ========  =====  ===================
 
 Overflow and DRC are counted from global and detailed routing. Hold in the
@@ -70,6 +78,15 @@ the 1.0 top built with the change that it proposes, judged with ``--only
 clocks,slack,electrical``; that change is not in the flow. Run 020 (``020_wdc8_own_checks.rst``) ran
 the own checks on the first routed layouts of ``wdc8_engine`` and
 ``wdc8_top``; its row gives flat timing across both levels (setup in func
-mode at SS, hold the worst of the eight sessions). The sign-off
+mode at SS, hold the worst of the eight sessions). Runs 015 to 019 are
+those of release 2.0: the throughput model at eight engines
+(``015_throughput_eight_engines.rst``), the first synthesis with its count
+by unit (``016_first_synthesis_eight_engines.rst``, cell area without the
+engines' macros), the top's four builds (``017_top_placement_eight_engines.rst``,
+the layout tool's own figures after the ECO stage), the bench, coverage
+and mutants (``018_wdc8_bench.rst``) and the run of record
+(``019_wdc8_run_of_record.rst``). Run 021 (``021_wdc8_top_port_skew.rst``)
+found and mended the 2.0 top's port skew and its last misses; its row is
+build E, judged with ``--only slack,clocks,electrical``. The sign-off
 command writes the file with
 ``--record`` and holds later runs to it in its check ``record``.
