@@ -19,7 +19,7 @@ its measured results in WDC Results.
 The block has three releases. Release 1.1 adds an error log to the top
 (section 10) as a functional ECO on the routed top of release 1.0, and keeps
 its outline, pins and engines (WDC Specification, section 14.2). Release 2.0
-is another hard macro, ``wdc8_top``, of about 596.1 x 298.1 um with eight
+is another hard macro, ``wdc8_top``, of 594.59 x 298.35 um with eight
 engines, the top of release 1.1 at eight engines in an outline of its own
 (section 14). The following table gives what each release signs off and under
 which configuration.
@@ -53,7 +53,7 @@ which configuration.
      - Run 011, ``SIGNOFF PASS`` at both levels
      - Run 013, ``SIGNOFF PASS`` on the 1.1 top, the engine's run passing
        beside it (WDC Results, section 6)
-     - Run 019. Release 2.0 is not yet signed off
+     - Run 019: ``SIGNOFF PASS`` at both levels, the engine's ``--release`` run passing
 
 Every measured figure in these notes is that of release 1.0, from run 011,
 the run of record (the final layouts of both levels and their whole sign-off
@@ -639,8 +639,8 @@ what a chip that takes release 2.0 in place of release 1.x must change.
      - Release 2.0
    * - Hard macro
      - ``wdc_top``, 534.82 x 256.77 um (137,325 um2)
-     - ``wdc8_top``, about 596.1 x 298.1 um (about 177,700 um2), another
-       area than the die plan's committed one
+     - ``wdc8_top``, 594.59 x 298.35 um (177,396 um2), another area than
+       the die plan's committed one
    * - Engines and macros
      - 6 engines, 24 SRAM macros
      - 8 engines, 32 SRAM macros
@@ -652,7 +652,7 @@ what a chip that takes release 2.0 in place of release 1.x must change.
      - Section 14.2, on the same edges, with other places
    * - ``clk`` pin
      - South edge, x = 253.1 um
-     - South edge, x about 313 um
+     - South edge, x = 311.34 um
    * - Scan chains
      - 44, ports 0 to 43
      - 56, ports 0 to 55, top chains on 48 to 55
@@ -673,7 +673,7 @@ what a chip that takes release 2.0 in place of release 1.x must change.
      - 0 to 7, up to 288 bursts outstanding
    * - Full load
      - About 250 mW (run 011)
-     - About 330 mW, estimate
+     - 327.44 mW on the workload at TT (run 019), estimate
 
 Software tells the releases apart by the ID register (WDC Interface, section
 4.7) and the JTAG chain by the IDCODE's part number (section 5.1 there).
@@ -682,9 +682,9 @@ TAP needs no other change, except that it reads eight done bits and 32 fail
 bits of MBIST_STATUS and eight ``engine_idle`` bits.
 
 The figures of release 2.0 in this section are derived in WDC Specification,
-sections 9.4 to 11, and are not measured. They are
-checked on its routed layout, and a chip takes every place and outline from
-the hand-off LEF of release 2.0.
+sections 9.4 to 11, where they are not given as measured on the routed
+layout of run 019. A chip takes every place and outline from the hand-off
+LEF of release 2.0 (``build/wdc8_top/final_layout/handoff``).
 
 14.2 Pins
 ---------
@@ -724,20 +724,20 @@ its supply pins are about 23 VDD and 23 VSS straps on M6.
 ----------------------------
 
 The three clocks and their sources are those of section 3. The ``clk`` pin
-is at the centre of the engine array, x about 313 um on the south edge, and
-not at the die's centre, so that the tree reaches the west and east engines
-alike (WDC Specification, section 10). The insertion delays of release 2.0
-are measured on its routed layout in its run of record (run 019), and the
-chip's registers at the ports are clocked to those figures as in section 3.
-The figures of release 1.x do not apply to it.
+is at the centre of the engine array, x = 311.34 um on the south edge
+(the array's centre is at 312.33 um), and not at the die's centre, so that
+the tree reaches the west and east engines alike (WDC Specification,
+section 10). The mean clk arrival at the top's port registers, to which
+the chip's registers at the ports are clocked as in section 3, is
+565.2 ps at SS, 417.8 ps at TT and 331.6 ps at FF in run 019. The figures of release 1.x do not apply to it.
 
 The bump array over release 2.0 has 11 columns and 5 rows at a 50 um pitch,
 centred on the outline (x = 48.0 + 50i, y = 49.1 + 50j um), 55 bumps with VDD
 where ``i + j`` is even (28 VDD, 27 VSS). The mesh keeps the straps of
 section 4 over the new outline. The IR-drop limit and its shares of 0.3% in
-the engine and 2.1% in the top are those of release 1.x. Full load is about
-330 mW (an estimate), and the top's drop near its share is the first
-power-grid risk of release 2.0 (WDC Specification, section 11).
+the engine and 2.1% in the top are those of release 1.x. Full load is
+327.44 mW on the workload at TT (an estimate), and the static drop of the
+routed top is 1.647% (VDD) and 1.599% (VSS) of the top against its 2.1% share, with the engine's 0.171% and 0.169% (run 019).
 
 14.4 Scan and BIST
 ------------------
@@ -754,20 +754,18 @@ by the steps of section 6.2. In step 4 the tester reads MBIST_STATUS until
 the done bits of all eight engines are set, and in step 5 the block passes
 when all 32 fail bits are 0.
 
-14.5 Unchecked items
---------------------
+14.5 Checked and unchecked items
+--------------------------------
 
-The following items of release 2.0 are not yet checked:
+Run 019 measured the outline, pins, macro places, insertion delays, cell
+counts and IR drop of release 2.0 on its routed layouts, and run 018 its
+throughput of 32.24 weights per cycle and its request latency of 10
+cycles. The following items stay open:
 
-- The outline, pin places, macro places, track use of the spine and bump
-  array of this section and of WDC Specification, sections 9.4 to 11, are
-  derived, not measured. The routed layout decides them.
-- The top's cell count is an estimate until the first synthesis of
-  ``wdc8_top`` (WDC Specification, section 14.3).
-- The throughput of 32 weights per cycle and the latency of 11 cycles or less
-  are the sign-off goals. The bench of release 2.0 measures them (run 018).
-- The IR drop of the top at eight engines is estimated near its share and is
-  decided by the analysis of the routed top (run 019).
-- The crosstalk bound of release 1.1 failed at both levels. Release 2.0 is
-  laid out to meet it (WDC Specification, sections 9.5 and 13), and the bound
-  on its routed layouts decides whether it does.
+- The crosstalk bound fails at both 2.0 levels (run 019): the engine's
+  setup at coupling x2.0 by 79.3 ps, the top's by 276.9 ps and its hold at
+  x0.0 by 7.2 ps. The read-data broadcast's spacing rule of WDC
+  Specification, section 9.5, left the router with 78,308 markers and was
+  taken out (run 017). The engine's hold at its SRAM write data is met.
+- The top's setup (+1.0 ps), hold (+8.0 ps) and port skew (49.8 ps of
+  50 ps) pass with thin margins (run 019).

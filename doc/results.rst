@@ -15,7 +15,9 @@ figures come from.
 Sections 1 to 5 give release 1.0, which both levels signed off in run 011.
 Release 1.1 changes the top alone, and section 6 gives its figures. Every
 figure of sections 1 to 5 stays that of release 1.0. The engine is the same
-in both releases, so its figures there also hold for release 1.1.
+in both releases, so its figures there also hold for release 1.1. Release
+2.0, the eight-engine derivative with levels of its own, ``wdc8_engine``
+and ``wdc8_top``, is given in section 7.
 
 The script ``scripts/results_figures.py`` prints every figure of the tables
 of sections 1 to 5, in their order, from the sign-off output folder of each
@@ -1138,3 +1140,204 @@ project's own checks on the 1.1 top passed (scan shift through 44 chains,
 BIST on 24 macros, the four-state reset check, flat timing with setup
 +19.2 ps and hold +12.1 ps, SLVT share 3.47%, chain balance 3.8%), and each
 fault target failed as it must.
+
+7 Release 2.0
+=============
+
+Release 2.0 is the top of release 1.1, error log included, at eight
+engines, with the engine RTL of release 1.x reshaped to an outline of
+about 1:1 so that two rows of four give a top of about 2:1 (WDC Weight
+Decompressor Specification, section 15 of the plan it follows, and its
+own sections 9.4 to 11). Its levels are ``wdc8_engine`` and ``wdc8_top``,
+with sign-off configurations and locked limits of their own. The figures of
+this section come from run 019, the run of record of release 2.0 (commit
+``96db940``), unless a table names run 018 (bench, coverage and mutants) or
+run 021 (the top's port skew and last misses).
+
+7.1 Outlines and cells
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - ``wdc8_engine``
+     - ``wdc8_top``
+   * - Die (um)
+     - 131.22 x 121.50
+     - 594.59 x 298.35
+   * - Die area (um2), limit
+     - 15,943, at most 16,150
+     - 177,396, at most 180,000
+   * - Synthesized cells, limit with the 1.5 allowance
+     - 33,042 (engine's planned 48,000)
+     - 40,509 standard cells, 8 engines (planned 34,000, at most 51,000)
+   * - Registers
+     - 8,246
+     - 10,642
+   * - Routed utilization (own check, 55% to 56%)
+     - 55.70%
+     - 17.62% of the core (engines outside the count)
+   * - SRAM macros
+     - 4
+     - 32, in the eight engines
+
+7.2 Timing and clocks
+---------------------
+
+Setup and hold are the worst over the four modes at SS and FF, from the
+whole sign-off runs. The port skew is the largest distance of a clk port
+register's arrival from the mean of all of them, which sign-off holds to
+50 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - ``wdc8_engine``
+     - ``wdc8_top``
+   * - Setup, worst mode at SS (ps)
+     - +34.2
+     - +1.0
+   * - Hold, worst mode and corner (ps)
+     - +11.0 (FF)
+     - +8.0 (FF)
+   * - Port skew of clk at SS, TT, FF (ps)
+     - 11.1, 7.3, 8.1
+     - 49.8, 34.5, 25.0
+   * - Clock slew at TT, limit 60 ps (ps)
+     - 29.1
+     - 44.0
+   * - Mean clk arrival at the port registers, SS (ps)
+     - 307.2
+     - 565.2 (hclk 579.1)
+
+The engine's worst setup path runs inside the header parser
+(``words_q[11]`` to ``end_q[12]``). The top's worst setup path runs from ``ret1_ready`` to the clock gate of cluster 1's return path (a clock-gating check; the gate takes its clock about 200 ps before its registers), and its worst hold is inside cluster 1's return path (``store_q`` to ``head_q``) at FF. Both are under the closure aims of about +20 ps and +10 ps, and the port skew of 49.8 ps at SS is 0.2 ps under its limit: its earliest register is under cluster 3's clock gate, which the ECO stage put at LVT (run 021).
+
+Run 021 gives how the top's port skew came from 111.9 ps at SS on run
+017's last build to the figure above: the nets of the buffers that the
+tree stage places itself (trunk, taps, clock-gate feeders, gated roots)
+are routed as clock nets, and so kept from the repair's slew buffers and
+from detours through the congested channel of the clk trunk.
+
+7.3 Power and IR drop
+---------------------
+
+Power is that of the eight-engine workload run (``+test=workload``, func
+mode, TT), and IR drop the static analysis at that power, with the top fed
+from its bump array. Both rest on the typical-only SRAM views and are
+estimates, as in section 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``wdc8_engine``
+     - ``wdc8_top``
+   * - Power on the workload at TT (mW)
+     - 37.65 (25.77 in its macros)
+     - 327.44 (301.23 in the engines)
+   * - Static drop, VDD (share of the limit)
+     - 0.171% (0.3%)
+     - 1.647% (2.1%)
+   * - Static drop, VSS
+     - 0.169% (0.3%)
+     - 1.599% (2.1%)
+   * - Both levels, at 1.25 times full load (limit 3%)
+     - VDD (0.171% + 1.647%) x 1.25 = 2.27%, VSS (0.169% + 1.599%) x 1.25 = 2.21%
+     -
+
+7.4 Bench, coverage and mutants
+-------------------------------
+
+From run 018 (the top's configuration, ``make wdc8-bench``) and the
+engine's whole run in run 019. The bench keeps every run of release 1.1 at
+eight engines; the engine's leaves out the error log's saturation run,
+whose count is in the top (run 018, section 4).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``wdc8_engine``
+     - ``wdc8_top``
+   * - Weights per cycle (at least 32.0)
+     - 32.24
+     - 32.24
+   * - Request latency (at most 11 cycles)
+     - 10
+     - 10
+   * - Lines and branches covered
+     - 100% (902) and 100% (317)
+     - 100% (1,872) and 100% (768)
+   * - Mutants, default draw (bars 85% and 70%)
+     - 28 of 30 and 18 of 20
+     - 30 of 30 and 19 of 20
+   * - Mutants, ``--seed 2``
+     - not run
+     - 28 of 30 and 15 of 20
+
+7.5 Own checks
+--------------
+
+The project's own checks ran on the final 2.0 layouts of run 019 with
+``make wdc8-checks`` (``scripts/wdc8_checks.mk``), each with its fault
+target, which failed on its bad input as it must.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Check
+     - Result
+     - Figures
+   * - Scan shift, engine and top
+     - pass
+     - 6 engine chains of 1,374 to 1,375 shifts; 56 chains through the top
+   * - Memory BIST through the TAP
+     - pass
+     - 32 macros
+   * - Four-state reset, RTL and netlist
+     - pass
+     - every control output known after reset
+   * - Chain balance
+     - pass
+     - engine 1,374 to 1,375 flops (0.05%), top 8 chains of 1,321 (0.00%)
+   * - SLVT share (at most 25%)
+     - pass
+     - engine 2.48%, top 6.82%
+   * - Engine utilization (55% to 56%)
+     - pass
+     - 55.70%
+   * - Flat timing, both levels, 8 sessions
+     - pass
+     - setup +5.8 ps (func, capture, mbist at SS), hold +8.9 ps (shift at SS)
+   * - Crosstalk bound, both levels
+     - fail
+     - engine 3 of 16 sessions: setup -79.3 ps at coupling x2.0, hold +6.2 ps at x0.0 (the SRAM write-data hold of 1.x met); top 8 of 16: setup -276.9 ps (527 endpoints, a scan input of engine 3, the half registers of the read data and the configuration broadcast), hold -7.2 ps (22 endpoints, shift inputs of the return paths)
+
+7.6 Hand-off
+------------
+
+``make handoff-wdc8`` writes the hand-off folders of both 2.0 levels,
+``build/wdc8_engine/handoff`` and ``build/wdc8_top/final_layout/handoff``,
+12 files each with their checksums: GDS, LEF, Liberty at SS, TT and FF,
+netlist, SPEF, an SDC for each of the four modes and the STIL scan
+description (the top's: 8 chains of 1,321 flops and the 48 engine chains).
+
+7.7 Open items
+--------------
+
+The crosstalk bound (coupling doubled for setup at SS, removed for hold at
+FF) fails at both 2.0 levels, as it did at 1.x. The read-data broadcast's
+spacing rule of the plan routed with 78,308 markers left after two passes
+and was taken out (run 017), so the failing paths are listed by the check's
+report (``build/checks/wdc8_layout/crosstalk``), not repaired. The
+engine's hold at its SRAM write data, which missed by 3.9 ps in 1.x, is
+met at +6.2 ps by the repair stage's hold margin. The top's setup, hold
+and port skew stand under the closure aims (section 7.2).
