@@ -417,3 +417,25 @@ its coverage and mutants (018), and the run of record of release 2.0 (019).
      - ``make check-floorplan-wdc8_top``, which holds the clk pin's place, and
        the clock report's insertion delays at the eight engine clock pins
        (run 017)
+
+Status after the run of record of release 2.0 (run 019):
+
+- D1: the 2.0 top's die is 177,396 um2, under its 180,000 um2 goal.
+- D2: the spacing rule on the read-data broadcast left the detailed router
+  with 78,308 markers after two passes and was taken out (run 017). The
+  crosstalk bound fails on the top's setup at coupling x2.0 by 276.9 ps;
+  the failing paths are listed by ``make wdc8-checks``, not repaired. D2
+  stays open.
+- D3: the engine's hold at its SRAM write data is met under the bound
+  (+6.2 ps). At the top 22 endpoints fail it by up to 7.2 ps: scan inputs
+  of the return paths' registers and first registers of request port 2
+  (``g_port[2]``), despite the 8 ps of hold margin that the repair keeps at
+  the first registers of ``m_axi_r*`` and ``req*``. D3 stays open at the
+  top.
+- D4: the 2.0 top synthesized to 40,509 standard cells, under the 51,000
+  that sign-off allows (runs 016 and 019).
+- D5: the clk pin stands at x = 311.34 um, the array's centre at 312.33 um,
+  and the top's port skew met its limit at 49.8 ps (run 019). The clock
+  report gives the arrivals at the port registers; the insertion delays at
+  the eight engine clock pins are in the tree and global-route stages' logs
+  (``cts.log``, ``global_route.log``), not in a committed report.
