@@ -1319,7 +1319,7 @@ target, which failed on its bad input as it must.
      - setup +5.8 ps (func, capture, mbist at SS), hold +8.9 ps (shift at SS)
    * - Crosstalk bound, both levels
      - fail
-     - engine 3 of 16 sessions: setup -79.3 ps at coupling x2.0, hold +6.2 ps at x0.0 (the SRAM write-data hold of 1.x met); top 8 of 16: setup -276.9 ps (527 endpoints, a scan input of engine 3, the half registers of the read data and the configuration broadcast), hold -7.2 ps (22 endpoints, shift inputs of the return paths)
+     - engine 3 of 16 sessions: setup -79.3 ps at coupling x2.0, hold +6.2 ps at x0.0 (the SRAM write-data hold of 1.x met); top 8 of 16: setup -276.9 ps (527 endpoints, a scan input of engine 3, the half registers of the read data and the configuration broadcast), hold -7.2 ps (22 endpoints, scan inputs of the return paths' registers and first registers of request port 2)
 
 7.6 Hand-off
 ------------
