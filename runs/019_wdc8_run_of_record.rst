@@ -33,8 +33,7 @@ wrote their figures to ``runs/signoff.csv`` with ``--record``.
 This run is not a fresh clone with an empty ``build/``: the layouts were
 built in the kept folder, whose stamps redo a stage when its inputs'
 content changes. ``make signoff`` from a fresh clone, which builds and
-signs off all five levels, and ``signoff run --release`` on the two 2.0
-configurations were not run.
+signs off all five levels, was not run.
 
 2 Results
 =========
@@ -47,7 +46,10 @@ Both whole runs gave SIGNOFF PASS: ``wdc8_engine`` 28 checks passed,
 ``wdc8_top`` 29, with nothing on the pending list failing. A run of
 ``signoff run signoff/wdc8_engine.toml --release`` on the same build after
 the engine's figures were committed (commit ``a2472a9``, 17:41 to 18:40 on
-cores 8 to 11) gave SIGNOFF PASS, 29 passed, record 17 of 17.
+cores 8 to 11) gave SIGNOFF PASS, 29 passed, record 17 of 17, and
+``signoff run signoff/wdc8_top.toml --release`` after the top's figures were
+committed (commit ``5a7d852``, 18:54 to 20:15 on cores 0 to 7) SIGNOFF PASS,
+30 passed, record 19 of 19.
 
 =======================================  ======================  ======================
 Figure                                   ``wdc8_engine``         ``wdc8_top``

@@ -2,21 +2,29 @@
 
 WDC serves 32x32 INT8 weight tiles to the compute array of an edge NPU. Tiles
 are stored in LPDDR5 as canonical-Huffman streams, fetched over an AXI4 read
-master, decoded by six engine partitions of four lanes each and returned in
+master, decoded by engine partitions of four lanes each and returned in
 request order on four cluster ports. Tables and the tile index are loaded over
 AHB-Lite, and March C- memory BIST runs through an IEEE 1149.1 TAP. The block is
-implemented in ASAP7 at 1.0 GHz as two hardened levels, `wdc_engine` (placed six
-times, four SRAM macros each) and `wdc_top`. Release 1.1 adds an error log to
-the top (ERRLOG, ERRCOUNT, STATUS bit 9 `axi_error_seen`, ID revision 2) as a
-functional ECO on the routed top of release 1.0; the engine is unchanged.
+implemented in ASAP7 at 1.0 GHz as two hardened levels in three releases:
 
-![Release 1.1 top level: six engines in two rows of three around the spine](doc/img/wdc_top_eco_final.png)
+- Release 1.0: `wdc_engine` (placed six times, four SRAM macros each) and
+  `wdc_top`, six engines, 24 macros.
+- Release 1.1: an error log in the top (ERRLOG, ERRCOUNT, STATUS bit 9
+  `axi_error_seen`, ID revision 2) as a functional ECO on the routed top of
+  release 1.0; the engine is unchanged.
+- Release 2.0: the eight-engine derivative of release 1.1, `wdc8_engine`
+  (the same engine RTL, reshaped to 131.2 x 121.5 um) and `wdc8_top` (eight
+  engines in two rows of four, 32 macros, 594.6 x 298.4 um), which the
+  requirements plan: 32 weights per cycle.
 
-The picture shows the final top layout of release 1.1, drawn by
-`flow/picture.tcl` (`make eco-pictures`); `doc/img/wdc_top_eco_new_cells.png`
-shows only the cells that the ECO adds, in the spine,
+![Release 2.0 top level: eight engines in two rows of four around the spine](doc/img/wdc8_top_final.png)
+
+The picture shows the final top layout of release 2.0, drawn by
+`flow/picture.tcl` (`make wdc8-pictures`); `doc/img/wdc8_engine_final.png`
+shows its engine, `doc/img/wdc_top_eco_final.png` the top of release 1.1
+(`doc/img/wdc_top_eco_new_cells.png` only the cells that its ECO adds),
 `doc/img/wdc_top_final.png` the top of release 1.0 and
-`doc/img/wdc_engine_final.png` the engine. Measured results are in the
+`doc/img/wdc_engine_final.png` its engine. Measured results are in the
 results datasheet (`doc/results.rst`), integration rules and the hand-off
 views in the integration notes (`doc/integration.rst`), and the
 implementation tools in `tools/README.rst`.
@@ -27,6 +35,7 @@ implementation tools in `tools/README.rst`.
 |---|---|---|---|
 | 1.0 | `wdc_engine` and `wdc_top` | SIGNOFF PASS on both levels in the run of record and in `signoff run --release` (run 011) | `ffdf636`, figures `857889e` |
 | 1.1 | `wdc_top` with the error log, on the 1.0 engine | SIGNOFF PASS on the 1.1 top in the run of record (run 013), with the engine's whole run passing beside it; `signoff run --release` SIGNOFF PASS, 31 passed, record 19 of 19 (run 013) | `68266a9`, figures `bcdd736` |
+| 2.0 | `wdc8_engine` and `wdc8_top` | SIGNOFF PASS on both levels in the run of record (run 019); `signoff run --release` SIGNOFF PASS on `wdc8_engine` (29 passed, record 17 of 17), and on `wdc8_top` (30 passed, record 19 of 19) | layouts `44d2db3`, configurations `96db940`, figures `5a7d852` |
 
 Release 1.0's run of record (run 011) was a fresh clone of commit `ffdf636`
 with an empty `build/`, `make -j2 signoff SIGNOFF_FLAGS=--record THREADS=8
@@ -40,33 +49,57 @@ The committed `rtl/` and `tb/` stay those of release 1.0 (the RTL frozen at
 `16439e2`), so `make signoff` still builds and signs off 1.0; release 1.1's
 RTL and bench are the patches `eco/rtl.patch` and `eco/tb.patch`.
 
+Release 2.0 leaves every released file as it is. Its RTL is the patch
+`wdc8/rtl.patch` over a copy of the 1.1 sources (the engine and top renamed
+`wdc8_engine` and `wdc8_top`, `NUM_ENGINES` = 8, ID 0x5744_0803, IDCODE
+part number 0x5DC8), its bench `wdc8/tb.patch` and `wdc8/tb_survivors.patch`
+over a copy of the 1.1 bench, and its gate-level benches `wdc8/gate.patch`.
+Its levels use the stage scripts of release 1.x with level settings of
+their own (`flow/wdc8_engine.cfg.tcl`, `flow/wdc8_top.cfg.tcl`) and its own
+locked limits. The stage scripts gained steps that run only where a level
+sets them (`own_clock_nets`, `eco_rounds`, `eco_hold_setup_margin`,
+`eco_hold_cell_flavors`, `eco_cell_flavors`, `eco_slew_after_hold`, run
+021), which only `wdc8_top` does; the 2.0 engine came out byte for byte the
+same after each change, and the 1.x layouts were not built again to show
+the same for them. `make signoff-wdc8` builds both 2.0 levels, runs their whole
+sign-off runs with `--record` and the own checks of the 2.0 layouts.
+Release 2.0's run of record (run 019) built both layouts in the kept
+build folder with `make wdc8-top-routed THREADS=8`, ran the engine's and then
+the top's whole sign-off run with `--record` (SIGNOFF PASS, 28 and 29
+checks passed) and the own checks of both 2.0 layouts (`make wdc8-checks`).
+It was not a fresh clone: `make signoff` of all five levels from an empty
+`build/` was not run for this release.
+
 ## Targets and results
 
-Figures come from the runs of record, run 011 for release 1.0 and run 013
-for release 1.1 (`runs/011_run_of_record.rst`, `runs/013_release_1_1.rst`),
-unless a row names another source. The engine is the same in both
-releases.
+Figures come from the runs of record, run 011 for release 1.0, run 013
+for release 1.1 and run 019 for release 2.0 (`runs/011_run_of_record.rst`,
+`runs/013_release_1_1.rst`, `runs/019_wdc8_run_of_record.rst`), unless a
+row names another source. The 1.0 engine serves releases 1.0 and 1.1.
+Release 2.0 has limits of its own: the engine's equal the 1.0 engine's, and
+the top's hold 32.0 weights per cycle, 11 cycles of latency and a die area
+of at most 180,000 um2.
 
-| Target | Limit | Release 1.0 (run 011) | Release 1.1 top (run 013) | State |
-|---|---|---|---|---|
-| Setup at SS, all four modes | >= 0 ps (closure aim about +20 ps) | engine +33.2 ps, top +23.5 ps | top +20.1 ps | met |
-| Hold at SS and FF, all four modes | >= 0 ps (closure aim about +10 ps) | engine +10.5 ps, top +10.7 ps (both at FF) | top +10.7 ps (FF) | met |
-| Flat timing, both levels, 8 sessions | >= 0 ps | setup +27.3 ps, hold +12.1 ps | setup +19.2 ps, hold +12.1 ps | met |
-| SLVT share per level | <= 25% | engine 2.54%, top 3.61% | top 3.47% | met |
-| Request to `m_axi_arvalid` | <= 11 cycles | 10 cycles | 10 cycles | met |
-| Sustained weights per cycle | >= 24 (six engines) | 24.06 | 24.06 | met |
-| Engine utilization, routed | 56% (own check: 55% to 56%) | 55.61% | same engine | met |
-| Engine outline | <= 16,150 um2 | 158.33 x 100.71 um, 15,945 um2 | same engine | met |
-| Top outline | <= 138,900 um2, about 2:1, channels <= 10 um | 534.82 x 256.77 um, 137,325 um2 (2.08:1), 9.9 um | unchanged ([frozen] outline) | met |
-| Scan chains | 6 per engine, 8 top, within 10% | 1374 to 1375 and 1230 to 1231 flops | top 1231 to 1293 flops (3.8%) | met |
-| Scan shift (44 chains), BIST (24 macros), reset check on final netlists | pass | pass | pass | met |
-| Port skew at port registers | <= 50 ps | engine 10.1 ps, top 43.5 ps | top 42.8 ps | met |
-| Static IR drop per rail | <= 3% at 1.25x load | VDD 0.215% + 1.767% = 1.981%, 2.477% at 1.25x; VSS 0.231% + 1.824% = 2.055%, 2.569% at 1.25x | top VDD 1.770%, VSS 1.826%; with the engine's, 2.482% and 2.571% at 1.25x | met (estimate) |
-| Power, sustained workload at TT | estimate | engine 38.12 mW, top 250.45 mW with six engines | top 251.24 mW with six engines | estimate |
-| Cells per level | engine 48,000, top 34,000 (sign-off allows 1.5 times) | engine 33,042, top 35,503 synthesized | top 37,311 synthesized | met |
-| Cells added by the ECO | <= 3,700 (WDC Specification, section 14.2) | n/a | 2,602 (195 removed, 0 resized or moved) | met |
-| Coverage | 90% lines and branches | 100% and 100% | 100% and 100% | met |
-| Mutants | 26 of 30, 14 of 20 control | engine 28 and 18; top 30 and 19 | top 30 and 19 | met |
+| Target | Limit | Release 1.0 (run 011) | Release 1.1 top (run 013) | Release 2.0 (run 019) | State |
+|---|---|---|---|---|---|
+| Setup at SS, all four modes | >= 0 ps (closure aim about +20 ps) | engine +33.2 ps, top +23.5 ps | top +20.1 ps | engine +34.2 ps, top +1.0 ps | met, top under the aim |
+| Hold at SS and FF, all four modes | >= 0 ps (closure aim about +10 ps) | engine +10.5 ps, top +10.7 ps (both at FF) | top +10.7 ps (FF) | engine +11.0 ps, top +8.0 ps (both at FF) | met, top under the aim |
+| Flat timing, both levels, 8 sessions | >= 0 ps | setup +27.3 ps, hold +12.1 ps | setup +19.2 ps, hold +12.1 ps | setup +5.8 ps, hold +8.9 ps | met |
+| SLVT share per level | <= 25% | engine 2.54%, top 3.61% | top 3.47% | engine 2.48%, top 6.82% | met |
+| Request to `m_axi_arvalid` | <= 11 cycles | 10 cycles | 10 cycles | 10 cycles | met |
+| Sustained weights per cycle | >= 24 (six engines), >= 32 (eight) | 24.06 | 24.06 | 32.24 | met |
+| Engine utilization, routed | 56% (own check: 55% to 56%) | 55.61% | same engine | 55.70% | met |
+| Engine outline | <= 16,150 um2 | 158.33 x 100.71 um, 15,945 um2 | same engine | 131.22 x 121.50 um, 15,943 um2 | met |
+| Top outline | 1.x: <= 138,900 um2; 2.0: <= 180,000 um2; about 2:1, channels <= 10 um | 534.82 x 256.77 um, 137,325 um2 (2.08:1), 9.9 um | unchanged ([frozen] outline) | 594.59 x 298.35 um, 177,396 um2 (1.99:1), 9.9 um | met |
+| Scan chains | 6 per engine, 8 top, within 10% | 1374 to 1375 and 1230 to 1231 flops | top 1231 to 1293 flops (3.8%) | 1374 to 1375 and 1321 flops (0.00%) | met |
+| Scan shift (44 or 56 chains), BIST (24 or 32 macros), reset check on final netlists | pass | pass | pass | pass, 56 chains and 32 macros | met |
+| Port skew at port registers | <= 50 ps | engine 10.1 ps, top 43.5 ps | top 42.8 ps | engine 11.1 ps, top 49.8 ps | met, top 0.2 ps under |
+| Static IR drop per rail | <= 3% at 1.25x load | VDD 0.215% + 1.767% = 1.981%, 2.477% at 1.25x; VSS 0.231% + 1.824% = 2.055%, 2.569% at 1.25x | top VDD 1.770%, VSS 1.826%; with the engine's, 2.482% and 2.571% at 1.25x | VDD 0.171% + 1.647% = 1.818%, 2.27% at 1.25x; VSS 0.169% + 1.599% = 1.768%, 2.21% at 1.25x | met (estimate) |
+| Power, sustained workload at TT | estimate | engine 38.12 mW, top 250.45 mW with six engines | top 251.24 mW with six engines | engine 37.65 mW, top 327.44 mW with eight engines | estimate |
+| Cells per level | engine 48,000, top 34,000 (sign-off allows 1.5 times) | engine 33,042, top 35,503 synthesized | top 37,311 synthesized | engine 33,042, top 40,517 synthesized | met |
+| Cells added by the ECO | <= 3,700 (WDC Specification, section 14.2) | n/a | 2,602 (195 removed, 0 resized or moved) | n/a | met |
+| Coverage | 90% lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | met |
+| Mutants | 26 of 30, 14 of 20 control | engine 28 and 18; top 30 and 19 | top 30 and 19 | engine 28 and 18; top 30 and 19; top `--seed 2` 28 and 15 (run 018) | met |
 
 The engine count follows the specification's rule (the total nearest 209,000
 cells): trial synthesis gave 32,419 cells per engine, so six engines total
@@ -115,6 +148,38 @@ scale them by 1.25.
 - The SRAM models' fault code is repeated in two files, and the RTL's two
   SRAM wrappers are not factored, since the RTL is frozen.
 
+Release 2.0:
+
+- Thin margins on the 2.0 top in its run of record (run 019): setup
+  +1.0 ps (`ret1_ready` into cluster 1's clock gate), hold +8.0 ps at FF,
+  port skew 49.8 ps against 50 ps, all under the closure aims of about
+  +20 ps and +10 ps. Run 021 traces each last miss and its fix in the ECO
+  stage; a next build should widen them in the tree and routing stages.
+- Crosstalk bound on the 2.0 layouts (`make wdc8-checks`, run 019): the
+  engine fails 3 of 16 sessions (setup -79.3 ps at coupling x2.0; its hold
+  at the SRAM write data is met at +6.2 ps), the top 8 of 16 (setup
+  -276.9 ps at 527 endpoints: a scan input of engine 3, the read data's
+  half registers and the configuration broadcast; hold -7.2 ps at 22 endpoints, scan inputs of
+  the return paths' registers and first registers of request port 2). The spacing rule on the read-data broadcast
+  left the router with 78,308 markers and is out (run 017), so the paths
+  are listed, not repaired.
+- Mutants: the 2.0 top's default draw left one survivor (95, an idle
+  input buffer's enable, as 1.x's 94) and its second draw (`--seed 2`)
+  eight, of which six are open with no test and no reason that no port
+  shows them (run 018, `signoff/pending`). Both draws pass their bars.
+- The 1.1 bench's weaknesses: the OKAY outcome of an error-log access in
+  the first cycle after `rst_n` is still not reached (BASE writes are), and
+  the error log's saturation run takes 186 s against the bench's 40 s
+  budget; the engine's bench leaves it out (run 018).
+- The own checks ran on the run of record's layouts in the kept build
+  folder. `make signoff` from a fresh clone with an empty `build/`, which
+  builds and signs off all five levels, was not run for release 2.0, and
+  `signoff run --release` ran on both 2.0 configurations on the run of record's build (run 019).
+- The ECO stage's round of repairs in `flow/eco.tcl` repeats the
+  repair steps of the 1.1 ECO's script `flow/eco_route.tcl`, which stays as
+  released; the global-route stage's walks below a clock net
+  (`registers_below`, `leaf_buffers`) repeat each other's loop.
+
 ## Layout of the repository
 
 | Path | Content |
@@ -137,42 +202,45 @@ scale them by 1.25.
 ### Continuous integration
 
 CI runs `.ci/run` on a clean checkout, which calls `make test`. The newest
-configuration, now release 1.1 (`signoff/wdc_top_eco.toml`), runs the
-sign-off command on its bench, coverage and mutants, its early runs and
-the flow of its main partition, the engine, through global placement with
-the floorplan check, its fault target and the equivalence proof of the
-placed netlist. Release 1.0 (`signoff/wdc_top.toml`) keeps its bench,
-coverage and early runs. The reference model's self-test (`make
-model-check`) runs beside them. The mutants of a released configuration
-leave CI, because its RTL and bench are frozen and its release recorded
-them in its run of record (run 011 for 1.0, run 013 for 1.1), so a later
-landing cannot change them. `CI_NEWEST` in the Makefile names the newest
-configuration. Release 2.0 (`signoff/wdc8_top.toml`) takes its place once
-its bench target, its early runs and the placed flow of `wdc8_engine` with
-its equivalence proof exist, and 1.1 then keeps its bench, coverage and
-early runs alone.
+configuration, release 2.0 (`signoff/wdc8_top.toml`), runs the sign-off
+command on its bench, coverage and mutants, its early runs (`wdc8_engine`
+and `wdc8_top` on their placed layouts) and the flow of its main
+partition, `wdc8_engine`, through global placement with the floorplan
+check, its fault target and the equivalence proof of the placed netlist.
+Releases 1.0 (`signoff/wdc_top.toml`) and 1.1 (`signoff/wdc_top_eco.toml`)
+keep their bench, coverage and early runs. The reference model's
+self-test (`make model-check`) runs beside them. The mutants of a released
+configuration leave CI, because its RTL and bench are frozen and its
+release recorded them in its run of record (run 011 for 1.0, run 013 for
+1.1), so a later landing cannot change them. `CI_NEWEST` in the Makefile
+names the newest configuration. The 2.0 bench's saturation run of the
+error log (186 s of its 245 s) stays in what the mutants repeat: the
+sign-off command repeats every run of the bench for each mutant, and the
+run counts 65,533 error tiles to reach ERRCOUNT's limit, which no shorter
+stream does. It is an open item; it left the engine's bench (run 018).
 
 `make test` first builds the inputs that several checks share (the placed
-engine and top, the engine's views, the top's bump sources, the patched
-sources and the 1.1 top's netlist) on every core, and then runs four jobs
-side by side, each pinned to its own cores, as the following table shows.
-A released configuration has cores 8-11 to itself while it is the only
-one, and cores 8-9 or 10-11 once there are two.
+1.0 and 2.0 levels, the engines' placed views, the tops' bump sources, the
+patched sources and the 1.1 top's netlist) on every core, and then runs
+four jobs side by side, each pinned to its own cores, as the following
+table shows.
 
 | Job | Cores | Threads | Targets, in order |
 |---|---|---|---|
-| Newest configuration | 0-7 | 8 | bench, coverage and mutants (`ci-bench-wdc_top_eco`) |
-| Release 1.0 | 8-11 | 4 | bench and coverage (`ci-bench-wdc_top`), `early-wdc_engine`, `early-wdc_top` |
-| Flow | 12-14 | 3 | `ci-flow`, the newest configuration's early runs (`early-wdc_top_eco`), `make model-check` |
+| Newest configuration, 2.0 | 0-6 | 7 | bench, coverage and mutants (`ci-bench-wdc8_top`) |
+| Release 1.0 | 7-9 | 3 | bench and coverage (`ci-bench-wdc_top`), `early-wdc_engine`, `early-wdc_top` |
+| Release 1.1 | 10-11 | 2 | bench and coverage (`ci-bench-wdc_top_eco`), `early-wdc_top_eco` |
+| Flow | 12-14 | 3 | `ci-flow-wdc8`, the newest configuration's early runs (`early-wdc8_engine`, `early-wdc8_top`), `make model-check` |
 
-Each target prints its time on a line of its own (`CI flow ci-flow: N s on
-cores 12-14`, for example), each job its total, and `make test` closes
+Each target prints its time on a line of its own (`CI flow ci-flow-wdc8: N s
+on cores 12-14`, for example), each job its total, and `make test` closes
 with the whole time. The time of a clean-clone `.ci/run` with an empty `HOME`
 on the machine's 15 cores is given in the following table.
 
 | Commit | Configuration run in full | Time of `.ci/run` |
 |---|---|---|
-| not yet measured | release 1.1 | not yet measured |
+| `88f9f38` | release 1.1 | 1,382 s, by the CI of that landing |
+| `645ec9e` | release 2.0 | 2,618 s, exit 0: newest 2,536 s, 1.0 1,285 s, 1.1 740 s, flow 1,618 s; run beside a whole sign-off run on cores 0-7, which shared the newest job's cores, and for its first 25 minutes beside the own checks on cores 12-14, so not the time alone |
 
 The rules need GNU make 4.4 or later, for `.NOTINTERMEDIATE`, which keeps a
 missing target from starting the engine's synthesis again in a kept
@@ -195,6 +263,14 @@ ECO's layout (`make eco-routed`), its sign-off run and its own checks. Each
 own check has a fault target that must fail on a bad input. `make signoff`
 runs outside CI.
 
+`make signoff-wdc8` builds both release 2.0 levels to GDS (`make
+wdc8-top-routed`), runs the whole sign-off run of `wdc8_engine` and then
+that of `wdc8_top` beside the own checks of both 2.0 layouts, each whole
+run with `--record` (`WDC8_SIGNOFF_FLAGS`); `make signoff` ends with it.
+`make wdc8-bench` runs the 2.0 top's bench, coverage and mutants alone
+(`WDC8_BENCH_FLAGS` passes e.g. `--seed 2`, `WDC8_BENCH_OUT` the output
+folder), and `make handoff-wdc8` writes both 2.0 hand-off folders
+(`build/wdc8_engine/handoff`, `build/wdc8_top/final_layout/handoff`).
 `make wdc8-checks` runs the same own checks and fault targets on the release
 2.0 layouts, `wdc8_engine` and `wdc8_top`: scan shift through all 56 chains,
 BIST of all 32 macros, the four-state reset check, flat timing, SLVT share,
