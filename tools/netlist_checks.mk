@@ -190,6 +190,54 @@ reset-xcheck-fault:
 	  -nospecify,RESET XCHECK,$(RESET_DETAIL) --expect-fail --match-least '^RESET XCHECK: =1')
 
 # ------------------------------------------------------------
+# Error-log saturation run of release 2.0
+# ------------------------------------------------------------
+# The run counts 65,533 error tiles in 1.41 million clk cycles. It stands
+# outside the sign-off bench, whose mutants would repeat it in every run,
+# and takes seconds in this simulator. The bench reads its cases from the
+# project's root.
+SATURATION_DIR    ?= $(BUILD_DIR)/checks/saturation
+SATURATION_RTL    ?= $(WDC8_SOURCE_DIR)/rtl
+SATURATION_BENCH  ?= $(WDC8_SOURCE_DIR)/tb
+SATURATION_MODELS  = $(addprefix $(SATURATION_BENCH)/models/,fakeram_256x128.v fakeram_256x64.v ICGx1_ASAP7_75t_R.v)
+SATURATION_LIMIT  ?= 300
+SATURATION_DETAIL  = --detail 'errlog_saturation:' --detail '^(ERROR|FATAL)'
+
+# $(1) check, $(2) RTL folder, $(3) report options
+define saturation_run
+@printf '%s\n' $(abspath $(SATURATION_MODELS) $(addprefix $(2)/,$(notdir $(WDC8_TOP_SOURCES))) \
+  $(addprefix $(SATURATION_BENCH)/,$(notdir $(WDC8_BENCH_FILES)))) > $(SATURATION_DIR)/$(1)/files.f
+@start=$$(date +%s); \
+$(PIN_CPUS) timeout $(SATURATION_LIMIT) poppy sim --timescale 1ns/1ps --threads $(SIM_THREADS) \
+  -f $(SATURATION_DIR)/$(1)/files.f --top wdc_tb +test=errlog_saturation +period_ns=1 \
+  > $(SATURATION_DIR)/$(1)/sim.log 2>&1; \
+status=$$?; \
+python3 scripts/sim_report.py --name $(1) --log $(SATURATION_DIR)/$(1)/sim.log --status $$status \
+  --seconds $$(( $$(date +%s) - start )) --pass-line 'BENCH PASS' --fail-line 'BENCH FAIL' \
+  --input rtl=$(2) --report $(SATURATION_DIR)/$(1).rpt $(SATURATION_DETAIL) $(3)
+endef
+
+wdc8-saturation: wdc8-sources
+	@rm -rf $(SATURATION_DIR)/$@ $(SATURATION_DIR)/$@.rpt && mkdir -p $(SATURATION_DIR)/$@
+	$(call saturation_run,$@,$(SATURATION_RTL))
+
+# ERRCOUNT wraps instead of holding 0xFFFF, and the run must catch it
+# where the count passes its limit
+SATURATION_FAULT_FROM = assign count_total = count_sum[16] ? 16'hFFFF : count_sum[15:0];
+SATURATION_FAULT_TO   = assign count_total = count_sum[15:0];
+
+wdc8-saturation-fault: wdc8-sources
+	@rm -rf $(SATURATION_DIR)/$@ $(SATURATION_DIR)/$@.rpt && mkdir -p $(SATURATION_DIR)/$@
+	cp -r $(SATURATION_RTL) $(SATURATION_DIR)/$@/rtl
+	python3 -c 'import sys; path, old, new = sys.argv[1:]; text = open(path).read(); \
+	  assert text.count(old) == 1, "fault site not found"; open(path, "w").write(text.replace(old, new))' \
+	  $(SATURATION_DIR)/$@/rtl/wdc_error_log.sv "$(SATURATION_FAULT_FROM)" "$(SATURATION_FAULT_TO)"
+	$(call saturation_run,$@,$(SATURATION_DIR)/$@/rtl,--expect-fail \
+	  --match '^ERROR +[0-9.]+ ns: ERRCOUNT reads [0-9a-f]+$(comma) the error log model allows 0000ffff=1')
+
+.PHONY: wdc8-saturation wdc8-saturation-fault
+
+# ------------------------------------------------------------
 # All checks and all failure demonstrations
 # ------------------------------------------------------------
 netlist-checks: scan-shift-wdc_engine scan-shift-wdc_top bist-netlist reset-xcheck
