@@ -137,10 +137,11 @@ CI_FLOW_wdc_top_eco   = ci-flow
 CI_INPUTS_wdc_top_eco = $(CI_INPUTS_wdc_top) eco-sources $(ECO_SYNTH_DIR)/synth.v
 
 # Release 2.0, the newest: its bench and early runs read the placed 2.0
-# levels
+# levels. The error-log saturation run stands outside the sign-off bench.
 CI_BENCH_wdc8_top  = ci-bench-wdc8_top
 CI_EARLY_wdc8_top  = early-wdc8_engine early-wdc8_top
 CI_FLOW_wdc8_top   = ci-flow-wdc8
+CI_OWN_wdc8_top    = wdc8-saturation
 CI_INPUTS_wdc8_top = $(CI_INPUTS_wdc_top_eco) wdc8-sources $(EARLY_INPUT_wdc8_engine) $(EARLY_INPUT_wdc8_top) \
                      wdc8-engine-views $(WDC8_TOP_PLACED)/power_sources.toml
 
@@ -200,7 +201,7 @@ ci-job-released-%:
 	  $(word $*,$(CI_RELEASED_THREADS)),$(CI_BENCH_$(word $*,$(CI_RELEASED))) $(CI_EARLY_$(word $*,$(CI_RELEASED)))))
 
 ci-job-flow:
-	$(call ci_run,flow,$(CI_FLOW_CPUS),3,$(CI_FLOW_$(CI_NEWEST)) $(CI_EARLY_$(CI_NEWEST)) model-check)
+	$(call ci_run,flow,$(CI_FLOW_CPUS),3,$(CI_FLOW_$(CI_NEWEST)) $(CI_OWN_$(CI_NEWEST)) $(CI_EARLY_$(CI_NEWEST)) model-check)
 
 CI_JOBS = ci-job-newest ci-job-released-1 ci-job-released-2 ci-job-flow
 

@@ -98,8 +98,7 @@
    "+test=bist +sram_fault=g_engine[7].u_engine.u_inbuf1.u_macro +sram_fault_kind=nowrite +sram_fault_bit=63",
    "+test=traffic",
    "+test=errlog_capture",
-   "+test=errlog_resets",
-   "+test=errlog_saturation"
+   "+test=errlog_resets"
   ],
   "timescale": "1ns/1ps"
  },

@@ -11,6 +11,7 @@ WDC8_SOURCE_DIR = $(BUILD_DIR)/wdc8
 design_files = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(1).json"))["files"]))')
 WDC8_ENGINE_SOURCES ?= $(call design_files,wdc8_engine)
 WDC8_TOP_SOURCES    ?= $(call design_files,wdc8_top)
+WDC8_BENCH_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/wdc8_top.json"))["bench"]["files"]))')
 
 # ------------------------------------------------------------
 # Patched sources

@@ -60,12 +60,16 @@ wdc8-layout-checks:
 wdc8-crosstalk:
 	$(WDC8_MAKE) $(WDC8_LAYOUT_VARS) crosstalk crosstalk-fault crosstalk-top-fault
 
+# The error-log saturation run, which the sign-off bench leaves out
+wdc8-rtl-runs:
+	$(WDC8_MAKE) wdc8-saturation wdc8-saturation-fault
+
 # Every group runs, and the target fails if any of them failed
 wdc8-checks:
 	failed=""; \
-	for group in wdc8-netlist-checks wdc8-layout-checks wdc8-crosstalk; do \
+	for group in wdc8-rtl-runs wdc8-netlist-checks wdc8-layout-checks wdc8-crosstalk; do \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$group || failed="$$failed $$group"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "wdc8-checks: FAIL:$$failed"; false; else echo "wdc8-checks: PASS"; fi
 
-.PHONY: wdc8-gate-bench wdc8-netlist-checks wdc8-layout-checks wdc8-crosstalk wdc8-checks
+.PHONY: wdc8-gate-bench wdc8-rtl-runs wdc8-netlist-checks wdc8-layout-checks wdc8-crosstalk wdc8-checks
