@@ -82,19 +82,39 @@ own-checks: engine-routed top-routed
 	$(MAKE) -j1 CPUS=$(CHECK_CPUS) netlist-checks netlist-checks-fault
 	$(MAKE) -j1 CPUS=$(CHECK_CPUS) layout-checks layout-checks-fault
 
-# Both levels to GDS, the sign-off command on each, the engine first, and
-# the own checks; with -j2 the own checks run beside the top's sign-off run.
-# Then the 1.1 ECO, and release 2.0's two levels, whose whole runs write
-# their figures to runs/signoff.csv (WDC8_SIGNOFF_FLAGS) beside the flags
-# that every whole run takes.
+# Release 1.x: both levels to GDS, the sign-off command on each, the engine
+# first, and the own checks, which run beside the top's sign-off run under
+# -j. Then the 1.1 ECO. Release 2.0's whole runs write their figures to
+# runs/signoff.csv (WDC8_SIGNOFF_FLAGS) beside the flags that every whole
+# run takes.
 WDC8_SIGNOFF_FLAGS ?= --record
 
-signoff: signoff-wdc_engine
+signoff-1x: signoff-wdc_engine
 	$(MAKE) -j1 top-routed
 	$(MAKE) signoff-wdc_top own-checks
 	$(MAKE) -j1 eco-routed
 	$(MAKE) signoff-wdc_top_eco eco-checks
-	$(MAKE) signoff-wdc8
+
+# Every release. The two chains share only the patched sources, which are
+# built first, so that under -j4 they run side by side, each on its own
+# cores (make -j4 signoff SIGNOFF_1X_CPUS=0-6 SIGNOFF_WDC8_CPUS=7-14
+# WDC8_CHECK_CPUS=12-14, for example).
+SIGNOFF_1X_CPUS         ?= $(CPUS)
+SIGNOFF_1X_CHECK_CPUS   ?= $(SIGNOFF_1X_CPUS)
+SIGNOFF_WDC8_CPUS       ?= $(CPUS)
+SIGNOFF_WDC8_CHECK_CPUS ?= $(SIGNOFF_WDC8_CPUS)
+
+signoff:
+	$(MAKE) -j1 wdc8-sources
+	$(MAKE) signoff-chain-1x signoff-chain-wdc8
+
+signoff-chain-1x:
+	$(MAKE) CPUS=$(SIGNOFF_1X_CPUS) CHECK_CPUS=$(SIGNOFF_1X_CHECK_CPUS) signoff-1x
+
+signoff-chain-wdc8:
+	$(MAKE) CPUS=$(SIGNOFF_WDC8_CPUS) CHECK_CPUS=$(SIGNOFF_WDC8_CHECK_CPUS) signoff-wdc8
+
+.PHONY: signoff signoff-1x signoff-chain-1x signoff-chain-wdc8
 
 # Release 2.0 alone: both levels to GDS, the engine's whole run, then the
 # top's beside the own checks of both 2.0 layouts
@@ -213,7 +233,7 @@ test:
 
 help:
 	@echo "make test      checks run on every landing"
-	@echo "make signoff   every level from a clean checkout to GDS and sign-off, the 1.1 ECO and release 2.0 included"
+	@echo "make signoff   every level from a clean checkout to GDS and sign-off, the 1.1 ECO and release 2.0 included (-j4: side by side)"
 	@echo "make signoff-wdc8  release 2.0 alone: wdc8_engine and wdc8_top, whole runs with --record, and their own checks"
 	@echo "make signoff-eco  the 1.1 ECO alone, from the 1.0 top that it rebuilds when missing"
 	@echo "               (make -j2 signoff CPUS=0-7 CHECK_CPUS=8-14: own checks beside the top's run)"
