@@ -184,6 +184,44 @@ puts $out "Cells           [llength [get_cells -hierarchical *]] leaf and hierar
 puts $out "Annotation      $unannotated drivers without parasitics, all on nets without a load"
 puts $out "Port budgets    from the mean clock arrival at the top's own registers, [llength $engine_clock_pins] engine clock inputs cut while the SDC was read"
 puts $out "Derates         5% on cells and nets (SDC), 10% on the SRAMs ([join [lsort -unique [lmap cell $sram_cells { get_name $cell }]] {, }])"
+
+# Insertion delay at each engine's clock input (its first inner loads)
+# and at its registers, late and rising
+proc arrival_span {pins} {
+    set values {}
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+            lappend values $arrival
+        }
+    }
+    if {![llength $values]} {
+        error "flat_timing: no clock arrival at [get_full_name [lindex $pins 0]]"
+    }
+    set values [lsort -real $values]
+    list [lindex $values 0] [lindex $values end] [llength $values]
+}
+set engine_registers [dict create]
+foreach pin [all_registers -clock_pins] {
+    set pin_name [get_full_name $pin]
+    foreach name $engine_names {
+        if {[string first $name/ $pin_name] == 0} {
+            dict lappend engine_registers $name $pin
+        }
+    }
+}
+puts $out ""
+puts $out "Clock insertion delay at the engines, late and rising, in ps"
+puts $out [format "  %-24s %9s %9s %9s %9s" Engine "Input" "Reg min" "Reg max" "Registers"]
+foreach name $engine_names {
+    set inputs [get_pins -quiet -of_objects [get_nets -quiet $name/clk] -filter "direction == input"]
+    lassign [arrival_span $inputs] input_min input_max
+    if {![dict exists $engine_registers $name]} {
+        error "flat_timing: no register found in $name"
+    }
+    lassign [arrival_span [dict get $engine_registers $name]] register_min register_max register_count
+    puts $out [format "  %-24s %9.1f %9.1f %9.1f %9d" $name $input_max $register_min $register_max $register_count]
+}
 foreach {check delay} {setup max hold min} {
     lassign [split_worst $delay $engine_names] worst_engine worst_top failing_engine failing_top
     foreach {level worst failing} [list engines $worst_engine $failing_engine top $worst_top $failing_top] {
