@@ -213,11 +213,14 @@ self-test (`make model-check`) runs beside them. The mutants of a released
 configuration leave CI, because its RTL and bench are frozen and its
 release recorded them in its run of record (run 011 for 1.0, run 013 for
 1.1), so a later landing cannot change them. `CI_NEWEST` in the Makefile
-names the newest configuration. The 2.0 bench's saturation run of the
-error log (186 s of its 245 s) stays in what the mutants repeat: the
-sign-off command repeats every run of the bench for each mutant, and the
-run counts 65,533 error tiles to reach ERRCOUNT's limit, which no shorter
-stream does. It is an open item; it left the engine's bench (run 018).
+names the newest configuration. The error log's saturation run of 2.0
+(`make wdc8-saturation`) stands outside the sign-off bench, whose mutants
+would repeat it in every run: it counts 65,533 error tiles in 1.41 million
+clk cycles to reach ERRCOUNT's limit, which no shorter stream does, and
+takes about 10 s in the simulator against 186 s in the bench's simulator.
+It runs in CI's flow job and in `make wdc8-checks`, with a fault target in
+which ERRCOUNT wraps and the run fails at the limit
+(`make wdc8-saturation-fault`).
 
 `make test` first builds the inputs that several checks share (the placed
 1.0 and 2.0 levels, the engines' placed views, the tops' bump sources, the
@@ -230,7 +233,7 @@ table shows.
 | Newest configuration, 2.0 | 0-6 | 7 | bench, coverage and mutants (`ci-bench-wdc8_top`) |
 | Release 1.0 | 7-9 | 3 | bench and coverage (`ci-bench-wdc_top`), `early-wdc_engine`, `early-wdc_top` |
 | Release 1.1 | 10-11 | 2 | bench and coverage (`ci-bench-wdc_top_eco`), `early-wdc_top_eco` |
-| Flow | 12-14 | 3 | `ci-flow-wdc8`, the newest configuration's early runs (`early-wdc8_engine`, `early-wdc8_top`), `make model-check` |
+| Flow | 12-14 | 3 | `ci-flow-wdc8`, `wdc8-saturation`, the newest configuration's early runs (`early-wdc8_engine`, `early-wdc8_top`), `make model-check` |
 
 Each target prints its time on a line of its own (`CI flow ci-flow-wdc8: N s
 on cores 12-14`, for example), each job its total, and `make test` closes
@@ -241,6 +244,8 @@ on the machine's 15 cores is given in the following table.
 |---|---|---|
 | `88f9f38` | release 1.1 | 1,382 s, by the CI of that landing |
 | `645ec9e` | release 2.0 | 2,618 s, exit 0: newest 2,536 s, 1.0 1,285 s, 1.1 740 s, flow 1,618 s; run beside a whole sign-off run on cores 0-7, which shared the newest job's cores, and for its first 25 minutes beside the own checks on cores 12-14, so not the time alone |
+| `66314c1` | release 2.0 | 2,018 s, exit 0, by the CI of that landing; the saturation run still in the bench |
+| `bc5b0a4` | release 2.0 | 1,294 s, exit 0: inputs 47 s, newest 1,032 s, 1.0 1,209 s, 1.1 739 s, flow 1,246 s (`wdc8-saturation` 13 s); run beside a flat-timing run on cores 9-10 and simulations on cores 12-14, so not the time alone |
 
 The rules need GNU make 4.4 or later, for `.NOTINTERMEDIATE`, which keeps a
 missing target from starting the engine's synthesis again in a kept
@@ -248,33 +253,39 @@ missing target from starting the engine's synthesis again in a kept
 
 ### Sign-off and other targets
 
-`make signoff` builds both levels from the checkout to GDS (`make
-engine-routed top-routed`), runs the sign-off command on each, the engine
-first, and the project's own checks, which `make -j2 signoff CPUS=0-7
-CHECK_CPUS=8-14` runs beside the top's sign-off run (`SIGNOFF_FLAGS` passes
-`--record` or `--release` to the whole runs): `make netlist-checks` (scan shift
-through every chain, memory BIST of every macro and the four-state reset
-check, in simulation of the final netlists) and `make layout-checks` (flat
-timing across both levels in every mode at SS and FF, SLVT share, routed
-utilization and chain balance). It then builds the release 1.1 ECO and runs
-the sign-off command and the same own checks on it (`make eco-checks`).
-`make signoff-eco` runs release 1.1 alone: the engine's sign-off run, the
-ECO's layout (`make eco-routed`), its sign-off run and its own checks. Each
-own check has a fault target that must fail on a bad input. `make signoff`
-runs outside CI.
+`make signoff` builds and signs off every level of the three releases as
+two chains, which `make -j4 signoff` runs side by side after the patched
+sources that both read, each pinned to its own cores
+(`SIGNOFF_1X_CPUS`, `SIGNOFF_WDC8_CPUS`, and `SIGNOFF_1X_CHECK_CPUS`,
+`SIGNOFF_WDC8_CHECK_CPUS` for their own checks; `SIGNOFF_FLAGS` passes
+flags to every whole run). The release 1.x chain (`make signoff-1x`)
+builds the 1.0 engine to GDS and runs the sign-off command on it, then the
+1.0 top and its sign-off run beside the project's own checks: `make
+netlist-checks` (scan shift through every chain, memory BIST of every
+macro and the four-state reset check, in simulation of the final
+netlists) and `make layout-checks` (flat timing across both levels in
+every mode at SS and FF, SLVT share, routed utilization and chain
+balance). It then builds the release 1.1 ECO and runs the sign-off command
+and the same own checks on it (`make eco-checks`). The release 2.0 chain
+is `make signoff-wdc8`, below. `make signoff-eco` runs release 1.1 alone:
+the engine's sign-off run, the ECO's layout (`make eco-routed`), its
+sign-off run and its own checks. Each own check has a fault target that
+must fail on a bad input. `make signoff` runs outside CI.
 
 `make signoff-wdc8` builds both release 2.0 levels to GDS (`make
 wdc8-top-routed`), runs the whole sign-off run of `wdc8_engine` and then
 that of `wdc8_top` beside the own checks of both 2.0 layouts, each whole
-run with `--record` (`WDC8_SIGNOFF_FLAGS`); `make signoff` ends with it.
+run with `--record` (`WDC8_SIGNOFF_FLAGS`).
 `make wdc8-bench` runs the 2.0 top's bench, coverage and mutants alone
 (`WDC8_BENCH_FLAGS` passes e.g. `--seed 2`, `WDC8_BENCH_OUT` the output
 folder), and `make handoff-wdc8` writes both 2.0 hand-off folders
 (`build/wdc8_engine/handoff`, `build/wdc8_top/final_layout/handoff`).
 `make wdc8-checks` runs the same own checks and fault targets on the release
-2.0 layouts, `wdc8_engine` and `wdc8_top`: scan shift through all 56 chains,
-BIST of all 32 macros, the four-state reset check, flat timing, SLVT share,
-engine utilization, chain balance and the crosstalk bound at both levels. The
+2.0 layouts, `wdc8_engine` and `wdc8_top`, after the error log's saturation
+run on the RTL: scan shift through all 56 chains, BIST of all 32 macros,
+the four-state reset check, flat timing (with the clock insertion delay at
+each engine's clock pin), SLVT share, engine utilization, chain balance and
+the crosstalk bound at both levels. The
 gate-level benches for eight engines are the patch `wdc8/gate.patch` over the
 copy of `tb/gate`. `WDC8_CHECK_ENGINE_DIR` and `WDC8_CHECK_TOP_DIR` name the
 layout folders, by default those of this build.
