@@ -73,8 +73,16 @@ early-%:
 signoff-wdc_engine: engine-routed
 signoff-wdc_top: top-routed
 
+# Two top levels' whole runs beside the own checks ran out of the
+# machine's 48 GB, so the top levels take turns on a lock; an engine's run
+# and the own checks go on beside them
+TOP_LEVELS       = wdc_top wdc_top_eco wdc8_top
+TOP_SIGNOFF_LOCK = $(BUILD_DIR)/signoff/top_levels.lock
+
 signoff-%:
-	$(PIN_CPUS) $(SIGNOFF) signoff/$*.toml $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/$*
+	@mkdir -p $(BUILD_DIR)/signoff
+	$(PIN_CPUS) $(if $(filter $*,$(TOP_LEVELS)),flock $(TOP_SIGNOFF_LOCK)) $(SIGNOFF) signoff/$*.toml $(SIGNOFF_FLAGS) \
+	  --out $(BUILD_DIR)/signoff/$*
 
 # The project's own checks of the final netlists and layouts, on their own
 # cores
@@ -97,8 +105,9 @@ signoff-1x: signoff-wdc_engine
 
 # Every release. The two chains share only the patched sources, which are
 # built first, so that under -j4 they run side by side, each on its own
-# cores (make -j4 signoff SIGNOFF_1X_CPUS=0-6 SIGNOFF_WDC8_CPUS=7-14
-# WDC8_CHECK_CPUS=12-14, for example).
+# cores (make -j4 signoff SIGNOFF_1X_CPUS=0-6 SIGNOFF_1X_CHECK_CPUS=4-6
+# SIGNOFF_WDC8_CPUS=7-14 SIGNOFF_WDC8_CHECK_CPUS=12-14, for example). Their
+# top levels' whole runs take turns.
 SIGNOFF_1X_CPUS         ?= $(CPUS)
 SIGNOFF_1X_CHECK_CPUS   ?= $(SIGNOFF_1X_CPUS)
 SIGNOFF_WDC8_CPUS       ?= $(CPUS)

@@ -258,7 +258,9 @@ two chains, which `make -j4 signoff` runs side by side after the patched
 sources that both read, each pinned to its own cores
 (`SIGNOFF_1X_CPUS`, `SIGNOFF_WDC8_CPUS`, and `SIGNOFF_1X_CHECK_CPUS`,
 `SIGNOFF_WDC8_CHECK_CPUS` for their own checks; `SIGNOFF_FLAGS` passes
-flags to every whole run). The release 1.x chain (`make signoff-1x`)
+flags to every whole run). The whole runs of the three top levels take
+turns on a lock (`flock`, from util-linux), since two of them beside the
+own checks ran out of the machine's 48 GB (run 022). The release 1.x chain (`make signoff-1x`)
 builds the 1.0 engine to GDS and runs the sign-off command on it, then the
 1.0 top and its sign-off run beside the project's own checks: `make
 netlist-checks` (scan shift through every chain, memory BIST of every
