@@ -24,8 +24,8 @@ $(WDC8_SOURCE_DIR)/rtl/applied: $(ECO_SOURCE_DIR)/rtl/applied $(call src,wdc8/rt
 	cd $(WDC8_SOURCE_DIR) && patch -p1 --no-backup-if-mismatch --batch < $(CURDIR)/wdc8/rtl.patch
 	touch $@
 
-# The second patch adds the runs that kill survivors 4 and 12 of the
-# second mutant draw
+# The second patch adds the bench steps for the survivors of the second
+# mutant draws of releases 1.1 and 2.0
 $(WDC8_SOURCE_DIR)/tb/applied: $(ECO_SOURCE_DIR)/tb/applied $(call src,wdc8/tb.patch wdc8/tb_survivors.patch)
 	rm -rf $(@D) && mkdir -p $(WDC8_SOURCE_DIR)
 	cp -r $(ECO_SOURCE_DIR)/tb $(@D) && rm $(@D)/applied

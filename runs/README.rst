@@ -50,6 +50,7 @@ Run    Commit      Level        Stage       WNS (ps)   TNS (ps)    Hold (ps)   O
 019    96db940     wdc8_top     sign-off    +1.0       0           +8.0        0         0      8,093
 020    8470bcb     wdc8_top     own checks  -145.5     -5,549.6    +8.8        n/a       n/a    n/a
 021    870cbf1     wdc8_top     partial     -1.1       -2.1        +5.9        0         n/a    n/a
+022    cb1510a     wdc8_top     bench       n/a        n/a         n/a         n/a       n/a    n/a
 =====  ==========  ===========  ==========  =========  ==========  ==========  ========  =====  ===================
 
 Overflow and DRC are counted from global and detailed routing. Hold in the
@@ -87,6 +88,9 @@ the layout tool's own figures after the ECO stage), the bench, coverage
 and mutants (``018_wdc8_bench.rst``) and the run of record
 (``019_wdc8_run_of_record.rst``). Run 021 (``021_wdc8_top_port_skew.rst``)
 found and mended the 2.0 top's port skew and its last misses; its row is
-build E, judged with ``--only slack,clocks,electrical``. The sign-off
+build E, judged with ``--only slack,clocks,electrical``. Run 022
+(``022_wdc8_survivors.rst``) answered the survivors of the 2.0 top's
+second mutant draw with bench steps and reasons, on hand-made mutant
+copies in the simulator. The sign-off
 command writes the file with
 ``--record`` and holds later runs to it in its check ``record``.

@@ -165,12 +165,11 @@ Release 2.0:
   are listed, not repaired.
 - Mutants: the 2.0 top's default draw left one survivor (95, an idle
   input buffer's enable, as 1.x's 94) and its second draw (`--seed 2`)
-  eight, of which six are open with no test and no reason that no port
-  shows them (run 018, `signoff/pending`). Both draws pass their bars.
-- The 1.1 bench's weaknesses: the OKAY outcome of an error-log access in
-  the first cycle after `rst_n` is still not reached (BASE writes are), and
-  the error log's saturation run takes 186 s against the bench's 40 s
-  budget; the engine's bench leaves it out (run 018).
+  eight (run 018). Of the six that had no test or reason, new bench steps
+  catch 92 and 95 on hand-made copies, 4, 32 and 93 have their reasons in
+  `signoff/pending`, and 98 stays open for one of its readings (run 022).
+  The second draw has not been run again on the new bench. Both draws pass
+  their bars.
 - The own checks ran on the run of record's layouts in the kept build
   folder. `make signoff` from a fresh clone with an empty `build/`, which
   builds and signs off all five levels, was not run for release 2.0, and
