@@ -162,5 +162,13 @@ the count and ``axi_error_seen`` read 0 after every try.
 - Mutant 98 with one inverted entry is open for 55 of its 56 entries,
   and with both entries of the pair (2, 6) inverted it passes the axi
   run. The copies of mutant 98 ran the axi run only.
-- The mutated copies were run in the simulator only. Verilator ran the
-  true RTL.
+- Verilator did not run the new bench. Its build of the bench on the
+  true RTL (``--binary --timing``, one core, ``-O1``) spent over 60 CPU
+  minutes on the largest generated file alone, on a core shared with a
+  sign-off run, and had not finished when this record was written. The
+  same build of the bench before the change had not finished either, so
+  neither run time in Verilator is known. In the simulator the eleven
+  runs count 443,431 cycles (``FIGURE cycles``) against about 421,000
+  before, where the axi run's share is estimated because it failed there,
+  so the run time should grow by about 5%.
+- The mutated copies were run in the simulator only.
