@@ -155,20 +155,47 @@ STATUS read         0, 1                  ERROR, OKAY
 Each read that ended with OKAY returned the reset value 0, and the log,
 the count and ``axi_error_seen`` read 0 after every try.
 
-5 Not done
+5 Run time in Verilator
+=======================
+
+Verilator built the new bench on the true RTL (``--binary --timing``,
+``-O1``, one core) in 97 minutes, on a core shared with a sign-off run,
+and every one of the eleven runs ended with BENCH PASS. The following
+table gives the runs' times on that loaded core.
+
+===============================  ==========  ===========
+Run                              Cycles      Seconds
+===============================  ==========  ===========
+workload                         16,862      7.2
+latency                          8,105       2.0
+formats                          73,058      18.1
+axi                              19,988      5.2
+resets                           41,755      11.5
+jtag                             45,445      12.0
+bist, fine index of engine 0     10,438      2.6
+bist, input buffer 1, engine 7   10,438      2.5
+traffic                          50,605      13.0
+errlog_capture                   127,520     33.9
+errlog_resets                    41,842      12.0
+All eleven                       446,056     119.9
+===============================  ==========  ===========
+
+The new steps add about 7,000 cycles to the axi run, 1,200 to traffic
+and 14,400 to errlog_resets, about 5% of the cycles, so the eleven runs
+took about 114 s on this core before the change. Both figures are far
+over the sign-off bench's 40 s, which the runs already missed on a loaded
+machine in run 018 (59 s without the saturation run). On an idle core the
+times were not measured.
+
+6 Not done
 ==========
 
 - The sign-off command's mutants check was not run on the new bench.
 - Mutant 98 with one inverted entry is open for 55 of its 56 entries,
   and with both entries of the pair (2, 6) inverted it passes the axi
   run. The copies of mutant 98 ran the axi run only.
-- Verilator did not run the new bench. Its build of the bench on the
-  true RTL (``--binary --timing``, one core, ``-O1``) spent over 60 CPU
-  minutes on the largest generated file alone, on a core shared with a
-  sign-off run, and had not finished when this record was written. The
-  same build of the bench before the change had not finished either, so
-  neither run time in Verilator is known. In the simulator the eleven
-  runs count 443,431 cycles (``FIGURE cycles``) against about 421,000
-  before, where the axi run's share is estimated because it failed there,
-  so the run time should grow by about 5%.
+- Verilator ran the new bench on the true RTL only (section 5). Its build
+  of the old bench, for the time before the change, was stopped unfinished
+  after its largest generated file had taken over 40 CPU minutes, so the
+  time before is estimated from the cycle counts.
 - The mutated copies were run in the simulator only.
