@@ -53,7 +53,9 @@ which configuration.
      - Run 011, ``SIGNOFF PASS`` at both levels
      - Run 013, ``SIGNOFF PASS`` on the 1.1 top, the engine's run passing
        beside it (WDC Results, section 6)
-     - Run 019: ``SIGNOFF PASS`` at both levels, the engine's ``--release`` run passing
+     - Run 019: ``SIGNOFF PASS`` at both levels, and ``--release`` at both;
+       run 023 repeated the layouts byte for byte from a fresh clone, with
+       ``--release`` passing at both levels
 
 Every measured figure in these notes is that of release 1.0, from run 011,
 the run of record (the final layouts of both levels and their whole sign-off
@@ -760,7 +762,8 @@ when all 32 fail bits are 0.
 Run 019 measured the outline, pins, macro places, insertion delays, cell
 counts and IR drop of release 2.0 on its routed layouts, and run 018 its
 throughput of 32.24 weights per cycle and its request latency of 10
-cycles. The following items stay open:
+cycles. Run 023 built both levels again from a fresh clone, byte for byte
+the same, and gave the same figures. The following items stay open:
 
 - The crosstalk bound fails at both 2.0 levels (run 019): the engine's
   setup at coupling x2.0 by 79.3 ps, the top's by 276.9 ps and its hold at

@@ -1152,7 +1152,10 @@ own sections 9.4 to 11). Its levels are ``wdc8_engine`` and ``wdc8_top``,
 with sign-off configurations and locked limits of their own. The figures of
 this section come from run 019, the run of record of release 2.0 (commit
 ``96db940``), unless a table names run 018 (bench, coverage and mutants) or
-run 021 (the top's port skew and last misses).
+run 021 (the top's port skew and last misses). Run 023 built both levels
+again from a fresh clone of commit ``74f7ce1``, byte for byte the same
+layouts, and its ``signoff run --release`` of each level gave the same
+figures (records 17 of 17 and 19 of 19).
 
 7.1 Outlines and cells
 ----------------------
@@ -1280,7 +1283,7 @@ whose count is in the top (run 018, section 4).
      - 30 of 30 and 19 of 20
    * - Mutants, ``--seed 2``
      - not run
-     - 28 of 30 and 15 of 20
+     - 28 of 30 and 17 of 20 (run 022, on the bench with its new steps; 15 of 20 in run 018)
 
 7.5 Own checks
 --------------

@@ -20,10 +20,9 @@ reading, one copy each. A mutant in one engine was given to that engine
 alone through a parameter of the copy, so that the other seven engines
 stay true.
 
-The sign-off command was not run, so the second draw has not been drawn
-again on the new bench. Its figures stay those of run 018 (28 of 30 and
-15 of 20), and the survivors below are judged on the hand-made copies
-only.
+The sign-off command then drew the second draw again on the new bench
+(section 6). The survivors below were first judged on the hand-made
+copies.
 
 2 Results by survivor
 =====================
@@ -187,10 +186,32 @@ over the sign-off bench's 40 s, which the runs already missed on a loaded
 machine in run 018 (59 s without the saturation run). On an idle core the
 times were not measured.
 
-6 Not done
+6 Second draw on the new bench
+==============================
+
+``make wdc8-bench CPUS=7-13 THREADS=7 WDC8_BENCH_FLAGS="--seed 2"`` (the
+checks lock, design, bench, coverage and mutants of the 2.0 top's
+configuration, 01:17 to 01:45 UTC, commit ``b4912fb``) passed every item.
+The bench ran its eleven runs in 85 s in the sign-off command's simulator
+(69 s before the new steps, in run 023's ``--release`` run of the top), and
+coverage stayed at 100% of the lines and 99.9% of the branches.
+
+=============  ===================  ====================  =========================
+Draw           All (bar 85%)        Control (bar 70%)     Survivors
+=============  ===================  ====================  =========================
+run 018        28 of 30, 93.3%      15 of 20, 75%         all 4, 32; control 92,
+                                                          93, 95, 98, 102
+this run       28 of 30, 93.3%      17 of 20, 85%         all 4, 32; control 93,
+                                                          98, 102
+=============  ===================  ====================  =========================
+
+The command's notes name the same places as run 018 for the survivors
+that stay, so 92 and 95 are caught in the draw itself, as on the hand-made
+copies.
+
+7 Not done
 ==========
 
-- The sign-off command's mutants check was not run on the new bench.
 - Mutant 98 with one inverted entry is open for 55 of its 56 entries,
   and with both entries of the pair (2, 6) inverted it passes the axi
   run. The copies of mutant 98 ran the axi run only.

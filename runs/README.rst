@@ -50,7 +50,12 @@ Run    Commit      Level        Stage       WNS (ps)   TNS (ps)    Hold (ps)   O
 019    96db940     wdc8_top     sign-off    +1.0       0           +8.0        0         0      8,093
 020    8470bcb     wdc8_top     own checks  -145.5     -5,549.6    +8.8        n/a       n/a    n/a
 021    870cbf1     wdc8_top     partial     -1.1       -2.1        +5.9        0         n/a    n/a
-022    cb1510a     wdc8_top     bench       n/a        n/a         n/a         n/a       n/a    n/a
+022    b4912fb     wdc8_top     bench       n/a        n/a         n/a         n/a       n/a    n/a
+023    74f7ce1     wdc_engine   sign-off    +33.2      0           +10.5       0         0      6,394
+023    74f7ce1     wdc_top      sign-off    +23.5      0           +10.7       0         0      7,081
+023    74f7ce1     wdc_top_eco  sign-off    +20.1      0           +10.7       0         0      7,419
+023    74f7ce1     wdc8_engine  release     +34.2      0           +11.0       0         0      6,406
+023    74f7ce1     wdc8_top     release     +1.0       0           +8.0        0         0      8,093
 =====  ==========  ===========  ==========  =========  ==========  ==========  ========  =====  ===================
 
 Overflow and DRC are counted from global and detailed routing. Hold in the
@@ -91,6 +96,9 @@ found and mended the 2.0 top's port skew and its last misses; its row is
 build E, judged with ``--only slack,clocks,electrical``. Run 022
 (``022_wdc8_survivors.rst``) answered the survivors of the 2.0 top's
 second mutant draw with bench steps and reasons, on hand-made mutant
-copies in the simulator. The sign-off
+copies in the simulator, and drew the second draw again on the new bench.
+Run 023 (``023_fresh_clone_signoff.rst``) ran ``make signoff`` of all five
+levels from a fresh clone, with the runs that memory stopped run again in
+the same clone, and ``--release`` at both 2.0 levels. The sign-off
 command writes the file with
 ``--record`` and holds later runs to it in its check ``record``.

@@ -35,7 +35,7 @@ implementation tools in `tools/README.rst`.
 |---|---|---|---|
 | 1.0 | `wdc_engine` and `wdc_top` | SIGNOFF PASS on both levels in the run of record and in `signoff run --release` (run 011) | `ffdf636`, figures `857889e` |
 | 1.1 | `wdc_top` with the error log, on the 1.0 engine | SIGNOFF PASS on the 1.1 top in the run of record (run 013), with the engine's whole run passing beside it; `signoff run --release` SIGNOFF PASS, 31 passed, record 19 of 19 (run 013) | `68266a9`, figures `bcdd736` |
-| 2.0 | `wdc8_engine` and `wdc8_top` | SIGNOFF PASS on both levels in the run of record (run 019); `signoff run --release` SIGNOFF PASS on `wdc8_engine` (29 passed, record 17 of 17), and on `wdc8_top` (30 passed, record 19 of 19) | layouts `44d2db3`, configurations `96db940`, figures `5a7d852` |
+| 2.0 | `wdc8_engine` and `wdc8_top` | SIGNOFF PASS on both levels in the run of record (run 019); `signoff run --release` SIGNOFF PASS on `wdc8_engine` (29 passed, record 17 of 17), and on `wdc8_top` (30 passed, record 19 of 19), in run 019 and again on the build of a fresh clone's `make signoff` (run 023) | layouts `44d2db3`, configurations `96db940`, figures `5a7d852` |
 
 Release 1.0's run of record (run 011) was a fresh clone of commit `ffdf636`
 with an empty `build/`, `make -j2 signoff SIGNOFF_FLAGS=--record THREADS=8
@@ -60,15 +60,22 @@ locked limits. The stage scripts gained steps that run only where a level
 sets them (`own_clock_nets`, `eco_rounds`, `eco_hold_setup_margin`,
 `eco_hold_cell_flavors`, `eco_cell_flavors`, `eco_slew_after_hold`, run
 021), which only `wdc8_top` does; the 2.0 engine came out byte for byte the
-same after each change, and the 1.x layouts were not built again to show
-the same for them. `make signoff-wdc8` builds both 2.0 levels, runs their whole
+same after each change, and the 1.x layouts built again from a fresh
+clone gave the figures of their runs of record in every digit (run 023). `make signoff-wdc8` builds both 2.0 levels, runs their whole
 sign-off runs with `--record` and the own checks of the 2.0 layouts.
 Release 2.0's run of record (run 019) built both layouts in the kept
 build folder with `make wdc8-top-routed THREADS=8`, ran the engine's and then
 the top's whole sign-off run with `--record` (SIGNOFF PASS, 28 and 29
 checks passed) and the own checks of both 2.0 layouts (`make wdc8-checks`).
-It was not a fresh clone: `make signoff` of all five levels from an empty
-`build/` was not run for this release.
+It was not a fresh clone. Run 023 ran `make signoff` of all five levels from
+a fresh clone of `74f7ce1` with an empty `build/`: every level gave its
+release's figures again (the 2.0 DEFs byte for byte those of run 019), the 1.0 engine and top, the 2.0 engine (with
+`--record`) and the own checks of all three tops passed, and `signoff run
+--release` gave SIGNOFF PASS on `wdc8_engine` (29 passed, record 17 of 17)
+and `wdc8_top` (30 passed, record 19 of 19). The whole runs of the 2.0 and
+1.1 tops were killed when two top-level runs met and the machine ran out
+of memory, and were run again one at a time in the same build folder; the
+top levels' whole runs now take turns (run 023).
 
 ## Targets and results
 
@@ -166,14 +173,18 @@ Release 2.0:
 - Mutants: the 2.0 top's default draw left one survivor (95, an idle
   input buffer's enable, as 1.x's 94) and its second draw (`--seed 2`)
   eight (run 018). Of the six that had no test or reason, new bench steps
-  catch 92 and 95 on hand-made copies, 4, 32 and 93 have their reasons in
-  `signoff/pending`, and 98 stays open for one of its readings (run 022).
-  The second draw has not been run again on the new bench. Both draws pass
-  their bars.
-- The own checks ran on the run of record's layouts in the kept build
-  folder. `make signoff` from a fresh clone with an empty `build/`, which
-  builds and signs off all five levels, was not run for release 2.0, and
-  `signoff run --release` ran on both 2.0 configurations on the run of record's build (run 019).
+  catch 92 and 95, 4, 32 and 93 have their reasons in `signoff/pending`,
+  and 98 stays open: no run reaches the one cycle in which it shows for 55
+  of its 56 readings (run 022). The second draw on the new bench gives 28
+  of 30 and 17 of 20 (run 022). Both draws pass their bars.
+- `make signoff` from a fresh clone (run 023) did not end in one piece:
+  the 2.0 and 1.1 tops' whole runs were killed for memory beside the other
+  chain's top run, and were run again one at a time in the same clone.
+  The lock that now makes the top levels' runs take turns has not yet run
+  in one `make signoff` from a fresh clone.
+- The sign-off bench runs take 85 s in the sign-off command's simulator
+  with the steps of run 022 (69 s before them), against the 40 s that the
+  command asks for, so its gate runs and mutants are slow.
 - The ECO stage's round of repairs in `flow/eco.tcl` repeats the
   repair steps of the 1.1 ECO's script `flow/eco_route.tcl`, which stays as
   released; the global-route stage's walks below a clock net
@@ -259,7 +270,7 @@ sources that both read, each pinned to its own cores
 `SIGNOFF_WDC8_CHECK_CPUS` for their own checks; `SIGNOFF_FLAGS` passes
 flags to every whole run). The whole runs of the three top levels take
 turns on a lock (`flock`, from util-linux), since two of them beside the
-own checks ran out of the machine's 48 GB (run 022). The release 1.x chain (`make signoff-1x`)
+own checks ran out of the machine's 48 GB (run 023). The release 1.x chain (`make signoff-1x`)
 builds the 1.0 engine to GDS and runs the sign-off command on it, then the
 1.0 top and its sign-off run beside the project's own checks: `make
 netlist-checks` (scan shift through every chain, memory BIST of every
