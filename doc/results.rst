@@ -1282,7 +1282,7 @@ whose count is in the top (run 018, section 4).
      - 28 of 30 and 18 of 20
      - 30 of 30 and 19 of 20
    * - Mutants, ``--seed 2``
-     - not run
+     - 26 of 30 and 17 of 20 (run 022)
      - 28 of 30 and 17 of 20 (run 022, on the bench with its new steps; 15 of 20 in run 018)
 
 7.5 Own checks

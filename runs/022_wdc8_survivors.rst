@@ -209,9 +209,17 @@ The command's notes name the same places as run 018 for the survivors
 that stay, so 92 and 95 are caught in the draw itself, as on the hand-made
 copies.
 
+The engine's configuration had not drawn its second draw before. The
+same checks of ``signoff/wdc8_engine.toml`` with ``--seed 2`` (02:07 to
+02:13 UTC, cores 0 to 13, commit ``9df762a``) passed: 26 of 30 (86.7%)
+and 17 of 20 (85%), with 100% of the lines and branches covered and the
+bench's runs at 70 s. Its survivors 2, 3, 19 and 25 (all) and 90, 99 and
+108 (control) are listed in ``signoff/pending`` and were not analysed.
+
 7 Not done
 ==========
 
+- The seven survivors of the engine's second draw (section 6).
 - Mutant 98 with one inverted entry is open for 55 of its 56 entries,
   and with both entries of the pair (2, 6) inverted it passes the axi
   run. The copies of mutant 98 ran the axi run only.

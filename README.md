@@ -176,7 +176,10 @@ Release 2.0:
   catch 92 and 95, 4, 32 and 93 have their reasons in `signoff/pending`,
   and 98 stays open: no run reaches the one cycle in which it shows for 55
   of its 56 readings (run 022). The second draw on the new bench gives 28
-  of 30 and 17 of 20 (run 022). Both draws pass their bars.
+  of 30 and 17 of 20 (run 022). The 2.0 engine's second draw, drawn for
+  the first time, gives 26 of 30 and 17 of 20; its seven survivors are
+  listed in `signoff/pending` and not analysed (run 022). Every draw passes
+  its bars.
 - `make signoff` from a fresh clone (run 023) did not end in one piece:
   the 2.0 and 1.1 tops' whole runs were killed for memory beside the other
   chain's top run, and were run again one at a time in the same clone.
