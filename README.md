@@ -260,6 +260,7 @@ on the machine's 15 cores is given in the following table.
 | `66314c1` | release 2.0 | 2,018 s, exit 0, by the CI of that landing; the saturation run still in the bench |
 | `bc5b0a4` | release 2.0 | 1,294 s, exit 0: inputs 47 s, newest 1,032 s, 1.0 1,209 s, 1.1 739 s, flow 1,246 s (`wdc8-saturation` 13 s); run beside a flat-timing run on cores 9-10 and simulations on cores 12-14, so not the time alone |
 | `1edeb03` | release 2.0 | 1,203 s, exit 0, alone on the machine: inputs 49 s, newest 1,059 s, 1.0 1,153 s, 1.1 739 s, flow 1,119 s (`wdc8-saturation` 12 s) |
+| `e24e69f` | release 2.0 | 1,133 s, exit 0, alone on the machine: inputs 49 s, newest 996 s, 1.0 1,082 s, 1.1 660 s, flow 1,018 s |
 
 The rules need GNU make 4.4 or later, for `.NOTINTERMEDIATE`, which keeps a
 missing target from starting the engine's synthesis again in a kept
