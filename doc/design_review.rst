@@ -16,6 +16,8 @@ the first synthesis, which changed the engine count. E1 to E5 come from the
 same kind of review of the plan of release 1.1, the error log made as an ECO
 on the released top, before its design work. D1 to D5 come from the review of
 the plan of release 2.0, the eight-engine derivative, before its design work.
+X1 to X5 come from the review of the plan of release 2.1, the crosstalk and
+margin release of the eight-engine levels, before its design work.
 D1 leaves the plan as it was and is kept with its reason. Every case held for
 the design as it then stood. The table below gives each failing case, its severity, the
 fix or the reason for none, and the test or run that covers it.
@@ -417,6 +419,73 @@ its coverage and mutants (018), and the run of record of release 2.0 (019).
      - ``make check-floorplan-wdc8_top``, which holds the clk pin's place, and
        the clock report's insertion delays at the eight engine clock pins
        (run 017)
+   * - X1
+     - The half registers of the read data stand at x 107 to 145 and 388 to
+       427 um, and the feed rises near x 312 um, so each half's feed runs
+       beside its branch for 67 to 80 um. With both under doubled spacing
+       that stretch holds 528 return wires, 544 tracks of read data and 88
+       of the configuration broadcast, 1,160 of 1,223 usable tracks, and
+       leaves 63 to the spine logic.
+     - Serious
+     - Each half register gets its own M7 riser over the south engine row,
+       directly below it, so only the branches run along the spine, and the
+       track count is made for the worst stretch with both broadcasts (WDC
+       Weight Decompressor Specification, section 9.5). In the 2.0 layout
+       the skid buffer stands in the spine (x 190 to 309 um), not at the
+       south edge, and the half registers' hold muxes stood up to 150 um from
+       them (run 024).
+     - Global-route overflow of ``wdc8_top`` and the crosstalk bound on the
+       routed trials (runs 024 and 025)
+   * - X2
+     - Global route times with per-layer estimates and no coupling, detailed
+       routing does no timing, and the first extraction is in the ECO stage,
+       so a spacing rule moves no slack that the plan's judging point reads.
+       Run 017's rule showed 2 edges of overflow at global route and 78,308
+       markers after detailed routing.
+     - Serious
+     - Each candidate is routed to the end and extracted on a copy as the ECO
+       stage extracts, with the bound's sessions on it. The bound's x1.0
+       sessions were first set against sign-off: on the layout tool's own
+       extraction they differed by up to 62 ps, and the 2.1 levels extract
+       as sign-off does, from the DEF, in the ECO stage and for the final
+       parasitics, after which they agree within 0.4 ps (run 024).
+     - The run record of each trial with its bound figures (runs 024 and
+       025)
+   * - X3
+     - Before the ECO stage the flow times func only, and shift meets hold
+       only there. In 2.0 the ECO stage's first round added 1,820 hold cells,
+       left an HB1xp67 driving 20 um of the spine, and one gate swap moved
+       port skew from 42.9 to 49.8 ps.
+     - Serious
+     - The margin aims are read in all four modes on the ECO stage's first
+       extraction and on the final one, the bound runs after the ECO stage,
+       and the ECO stage's hold cells stay off the long spine nets and the
+       nets under a spacing rule.
+     - The run of record's figures in every mode before and after the ECO
+       stage
+   * - X4
+     - The fix of ``ret<c>_ready`` into the return path's head clock gate was
+       to be chosen on placed timing, which uses ideal clocks: the placed 2.0
+       top met +44.4 ps where global route read -57.5 ps, because the gate is
+       clocked about 200 ps before its registers. A gate at the port would
+       also stand about 140 um from its feeder.
+     - Serious
+     - Both variants, the two-entry output buffer at each return port and the
+       gate at the port, are built on copies through the tree stage and
+       global route with propagated clocks, the feeder's distance included,
+       and the choice is made there.
+     - The run record comparing the two, and the sign-off slack of the
+       ``ret<c>_ready`` paths
+   * - X5
+     - The 18 ps hold margin at the first registers of ``m_axi_r*`` and
+       ``req*`` was in every 2.0 build, yet the bound's hold failed at
+       -22.9 ps on 121 endpoints in one build and -7.2 ps on 22 in the next,
+       with covered and uncovered endpoints in both.
+     - Serious
+     - The ECO stage times hold on sign-off's extraction with the coupling
+       capacitance removed, as the bound does, in every mode, and repairs to
+       the aim there. The bound confirms on the final extraction.
+     - The bound's x0.0 sessions on the run of record
 
 Status after the run of record of release 2.0 (run 019):
 

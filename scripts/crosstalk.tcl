@@ -41,7 +41,7 @@ set names {}
 set coupled 0
 set coupled_sum 0.0
 set grounded_sum 0.0
-set probe ""
+set probes {}
 while {[gets $spef_in line] >= 0} {
     set head [lindex [split $line] 0]
     if {[string index $head 0] eq "*"} {
@@ -56,10 +56,10 @@ while {[gets $spef_in line] >= 0} {
                 set net_coupled 0.0
             }
             *END {
-                # A coupled net with a plain name, for the check after reading
+                # Coupled nets with plain names, for the check after reading
                 set name [dict get $names $net_index]
-                if {$probe eq "" && $net_coupled > 0 && [regexp {^[A-Za-z0-9_]+$} $name]} {
-                    set probe [list $name [expr {($net_ground + $coupling * $net_coupled) * $cap_unit}]]
+                if {[llength $probes] < 5000 && $net_coupled > 0 && [regexp {^[A-Za-z0-9_]+$} $name]} {
+                    lappend probes [list $name [expr {($net_ground + $coupling * $net_coupled) * $cap_unit}]]
                 }
             }
             default {
@@ -89,7 +89,7 @@ while {[gets $spef_in line] >= 0} {
 }
 close $spef_in
 close $spef_out
-if {!$coupled || $probe eq ""} {
+if {!$coupled || ![llength $probes]} {
     error "crosstalk: $::env(SPEF) has no coupling capacitors"
 }
 
@@ -107,9 +107,20 @@ read_verilog $::env(NETLIST)
 link_design $design
 
 # Each coupling capacitor is grounded at its own net. One net's wire
-# capacitance must come out as the scaled copy gives it.
+# capacitance must come out as the scaled copy gives it. A port's name
+# can't be asked for as a net.
 read_spef $copy
 file delete $copy
+set probe ""
+foreach candidate $probes {
+    if {[get_ports -quiet [lindex $candidate 0]] eq ""} {
+        set probe $candidate
+        break
+    }
+}
+if {$probe eq ""} {
+    error "crosstalk: no coupled net outside the ports to check the reading on"
+}
 lassign $probe name expected
 with_output_to_variable net_report [list report_net -digits 6 $name]
 if {![regexp {Wire capacitance: (?:[0-9.]+-)?([0-9.]+)} $net_report -> wire] || abs($wire - $expected) > 1e-4 * $expected} {
@@ -125,13 +136,13 @@ foreach line [split $annotation \n] {
     set name [string trim $line]
     if {$name eq "" || [string match Found* $name]} continue
     set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-        set pin [get_ports -quiet $name]
-    }
-    if {$pin eq ""} {
+    if {$pin ne ""} {
+        set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $name] ne ""} {
+        set net [get_nets -quiet $name]
+    } else {
         error "crosstalk: unannotated driver $name not found in the netlist"
     }
-    set net [get_nets -quiet -of_objects $pin]
     if {$net ne "" && [llength [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
                                     [get_ports -quiet -of_objects $net -filter "direction == output"]]]} {
         error "crosstalk: loaded driver $name has no parasitics"
@@ -209,6 +220,13 @@ close $out
 set paths [file rootname $report].paths
 report_checks -path_delay $delay -group_path_count 10 -endpoint_path_count 1 -format end > $paths
 report_checks -path_delay $delay -fields {slew cap fanout} -digits 1 >> $paths
+
+# Endpoints for the diagnosis by class: every endpoint within 300 ps of
+# failing, and the failing paths pin by pin
+report_checks -path_delay $delay -group_path_count $path_limit -endpoint_path_count 1 -slack_max 300 \
+    -format end -digits 1 > [file rootname $report].ends
+report_checks -path_delay $delay -group_path_count $path_limit -endpoint_path_count 1 -slack_max 0 \
+    -fields {cap slew} -format json > [file rootname $report].json
 
 puts $summary
 puts [format "crosstalk %s %s %s x%s: %d s" $design $mode $corner $coupling [expr {[clock seconds] - $started}]]
