@@ -486,9 +486,11 @@ if {$role eq "top"} {
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew
+coupled_signal_rc -placement
 repair_timing -setup -skip_pin_swap
 detailed_placement
 
+nominal_signal_rc -placement
 estimate_parasitics -placement
 repair_hold $hold_margin
 detailed_placement

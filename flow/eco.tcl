@@ -14,18 +14,33 @@ set ::clock_tree_built 1
 # in sign-off. Picked on wires not yet extracted, the register stood 18 ps
 # later at SS than sign-off's, and an input's hold in shift that met 15 ps
 # of margin here read -1.7 ps in sign-off (run 010).
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract
 
 # Every mode is timed here, func in the corners' own scenes and the others
 # in scenes of their own. The earlier stages close func alone, so that
 # shift, where clk and hclk run in phase, meets its hold only here.
 set ::SIGNOFF_MODE func
 read_sdc -mode func $sdc_file
+set ::timing_scenes $repair_corners
 foreach mode {shift capture mbist} {
     set ::SIGNOFF_MODE $mode
     read_sdc -mode $mode $sdc_file
     foreach corner $repair_corners {
         define_scene ${mode}_$corner -mode $mode -liberty [concat [cell_libraries $corner] [macro_libraries $corner]]
+        lappend ::timing_scenes ${mode}_$corner
+    }
+}
+
+# A level may time hold at one corner twice, as extracted and with the
+# coupling scaled as the crosstalk bound scales it, in every mode: in
+# shift the 2.1 top's crossings met +6.3 ps without the coupling and -44.1
+# ps with it (run 025)
+if {[info exists eco_hold_coupling]} {
+    set corner [lindex $eco_hold_coupling 0]
+    foreach mode {func shift capture mbist} {
+        set scene [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
+        define_scene ${scene}_uncoupled -mode $mode -liberty [concat [cell_libraries $corner] [macro_libraries $corner]]
+        lappend ::timing_scenes ${scene}_uncoupled
     }
 }
 source $platform/setRC.tcl
@@ -170,6 +185,14 @@ for {set round 0} {$round < $eco_round_count} {incr round} {
     # scan-enable nets met the limit here and read up to 5% over it in
     # sign-off's extraction (run 010).
     repair_design -slew_margin [expr {[info exists eco_slew_margin] ? $eco_slew_margin : 0}]
+
+    # A level may first repair setup with the slow corner's coupling scaled
+    # as the crosstalk bound scales it, to no margin
+    if {[info exists eco_setup_coupling]} {
+        read_extraction $eco_setup_coupling
+        repair_timing -setup -skip_pin_swap
+        read_extraction 1.0
+    }
 
     # A level may ask for setup margin over this extraction, where its port
     # paths read worse in sign-off

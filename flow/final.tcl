@@ -18,8 +18,15 @@ write_sdc $results/final.sdc
 # ------------------------------------------------------------
 # Extraction
 # ------------------------------------------------------------
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $results/final.spef
+# A level that times on sign-off's extraction writes that one
+if {[info exists def_extraction] && $def_extraction} {
+    exec env DESIGN=$design DEF=$results/final.def SPEF=$results/final.spef \
+        openroad -no_init -no_splash -exit flow/extract.tcl > $results/final_extract.log 2>@1
+    read_spef $results/final.spef
+} else {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $results/final.spef
+}
 
 # ------------------------------------------------------------
 # Reports

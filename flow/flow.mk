@@ -161,7 +161,7 @@ $(2)/final.odb: $(2)/routed.odb $(call src,flow/eco.tcl) $(3)
 
 $(2)/final.def: $(2)/final.odb ;
 
-$(2)/final.v: $(2)/final.odb $(call src,flow/final.tcl) $(3)
+$(2)/final.v: $(2)/final.odb $(call src,flow/final.tcl flow/extract.tcl) $(3)
 	$$(call run_late,$(1),final,$$(LAYOUT))
 
 $(2)/final.spef $(2)/final.sdc: $(2)/final.v ;

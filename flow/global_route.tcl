@@ -327,8 +327,10 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
+coupled_signal_rc -global_routing
 repair_design
 repair_timing -setup -skip_pin_swap
+nominal_signal_rc -global_routing
 repair_hold $route_hold_margin
 detailed_placement
 

@@ -160,6 +160,7 @@ proc macro_loads {net depth} {
 
 proc move_anchored_registers {} {
     set moved 0
+    set moved_inputs 0
     foreach inst [$::block getInsts] {
         set name [$inst getName]
         set anchored 0
@@ -185,16 +186,64 @@ proc move_anchored_registers {} {
             set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
             set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
         }
-        $inst setLocation [expr {int($x / [llength $pins])}] [expr {int($y / [llength $pins])}]
+        set x [expr {int($x / [llength $pins])}]
+        set y [expr {int($y / [llength $pins])}]
+        $inst setLocation $x $y
         incr moved
+
+        # A level may bring the gate that feeds the register's D, with the
+        # buffers between, to the register. Global placement left the 2.0
+        # top's read-data hold muxes up to 150 um from their registers, on
+        # the way to the skid buffer (run 024).
+        if {[info exists ::anchored_inputs] && $::anchored_inputs} {
+            incr moved_inputs [move_input_gate [$inst findITerm D] $x $y]
+        }
     }
-    puts "place: $moved registers moved to the centre of the macro pins they drive"
+    puts "place: $moved registers moved to the centre of the macro pins they drive, $moved_inputs cells feeding them"
+}
+
+# The gate that drives an input pin, and the buffers and inverters between,
+# moved to a point
+proc move_input_gate {input x y} {
+    set moved 0
+    while {$input ne "NULL" && [set net [$input getNet]] ne "NULL"} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL" || [[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]} break
+        $driver setLocation $x $y
+        incr moved
+        if {![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName]]} break
+        set input [$driver findITerm A]
+    }
+    return $moved
 }
 
 if {[info exists anchored_registers]} {
     move_anchored_registers
 }
 
+# A level may bring the enable logic of some clock gates to the gate. On
+# the 2.1 top the enable of each return path's head gate, which the late
+# port ready feeds, stood in the spine, 120 um from the gate and the port
+# beside it, and missed setup by 83 ps (run 025).
+if {[info exists anchored_enables]} {
+    set moved 0
+    foreach inst [$block getInsts] {
+        foreach pattern $anchored_enables {
+            if {[string match $pattern [$inst getName]]} {
+                lassign [$inst getLocation] x y
+                incr moved [move_input_gate [$inst findITerm ENA] $x $y]
+            }
+        }
+    }
+    puts "place: $moved cells of clock gate enables moved to their gates"
+}
+
+coupled_signal_rc -placement
 estimate_parasitics -placement
 repair_design
 
@@ -207,6 +256,7 @@ detailed_placement
 
 # Hold is repaired on ideal clocks here, mostly at input ports and SRAM
 # inputs, and again after the clock tree
+nominal_signal_rc -placement
 estimate_parasitics -placement
 repair_timing -hold
 if {[info exists interface_band]} {

@@ -304,6 +304,66 @@ proc route_changes {before} {
     return $changed
 }
 
+# A level may time its routed wires on the extraction that sign-off makes
+# from the DEF, as the crosstalk bound reads it (run 024). Scenes named
+# *_uncoupled read its coupling capacitance scaled by the factor of
+# eco_hold_coupling. The layout tool takes such a file scene by scene:
+# read for all scenes at once it stopped with an internal error.
 proc extract {} {
-    extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
+    if {![info exists ::def_extraction] || !$::def_extraction} {
+        extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
+        return
+    }
+    set def $::results/extract.def
+    write_def $def
+    exec env DESIGN=$::design DEF=$def SPEF=$::results/extract.spef openroad -no_init -no_splash \
+        -exit flow/extract.tcl > $::results/extract.log 2>@1
+    file delete $def
+    read_extraction 1.0
+}
+
+# The last extraction, with the coupling of the setup corner's scenes
+# scaled by a factor
+proc read_extraction {setup_factor} {
+    set spef $::results/extract.spef
+    set setup_corner [lindex $::repair_corners 0]
+    foreach scene [expr {[info exists ::timing_scenes] ? $::timing_scenes : $::repair_corners}] {
+        if {[string match *_uncoupled $scene]} {
+            read_spef -corner $scene -coupling_reduction_factor [lindex $::eco_hold_coupling 1] $spef
+        } elseif {[lindex [split $scene _] end] eq $setup_corner} {
+            read_spef -corner $scene -coupling_reduction_factor $setup_factor $spef
+        } else {
+            read_spef -corner $scene $spef
+        }
+    }
+}
+
+# ------------------------------------------------------------
+# Wire capacitance of setup repair
+# ------------------------------------------------------------
+# A level may repair setup and design rules on signal wires whose
+# capacitance is scaled by setup_coupling_scale, the share that the
+# crosstalk bound adds by doubling the coupling. Hold is repaired on the
+# platform's own values.
+proc coupled_signal_rc {estimate} {
+    if {![info exists ::setup_coupling_scale]} {
+        return
+    }
+    set rc [open $::platform/setRC.tcl]
+    foreach line [split [read $rc] \n] {
+        if {[regexp {^set_layer_rc -layer (M\d) -resistance (\S+) -capacitance (\S+)} $line -> layer ohms farads]} {
+            set_layer_rc -layer $layer -resistance $ohms -capacitance [expr {$farads * $::setup_coupling_scale}]
+        } elseif {[regexp {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $line -> ohms farads]} {
+            set_wire_rc -signal -resistance $ohms -capacitance [expr {$farads * $::setup_coupling_scale}]
+        }
+    }
+    close $rc
+    estimate_parasitics $estimate
+}
+
+proc nominal_signal_rc {estimate} {
+    if {[info exists ::setup_coupling_scale]} {
+        source $::platform/setRC.tcl
+        estimate_parasitics $estimate
+    }
 }

@@ -18,6 +18,11 @@ source flow/wdc_engine.cfg.tcl
 # interface band.
 set width_over_height 10.125
 
+# Repair for the crosstalk bound's doubled coupling adds about 2% of cell
+# area (run 025: 6,465 to 6,596 um2 routed, 56.8%), so the placed cells
+# take a smaller share of the core and the routed engine stays within 56%
+set target_utilization 0.520
+
 # ------------------------------------------------------------
 # Clock tree and repair
 # ------------------------------------------------------------
@@ -26,3 +31,22 @@ set width_over_height 10.125
 # 12 ps in hand (run 012). The macros' clock pins keep 8 ps more hold in
 # the repair stages, over the SDC's 10 ps.
 set coupled_hold_ends {pins *u_macro/clk 18}
+
+# ------------------------------------------------------------
+# Crosstalk
+# ------------------------------------------------------------
+# The crosstalk bound doubles the coupling capacitance for setup. The 2.0
+# engine's failing nets, from the reorder buffer's error flag to its
+# return registers, held 59% of their wire capacitance as coupling and
+# lost up to 200 ps (run 024). Setup and design rules are repaired with
+# the signal wires' capacitance raised by the share that the bound adds.
+set setup_coupling_scale 1.65
+
+# The ECO stage times on sign-off's extraction from the DEF, with hold at
+# FF at the bound's coupling of 0 (run 024)
+set def_extraction    1
+set eco_hold_coupling {FF 0.0}
+
+# The ECO stage repairs setup once with the slow corner's coupling
+# doubled, as the bound times it, before the repair to the setup margin
+set eco_setup_coupling 2.0

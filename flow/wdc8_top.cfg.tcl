@@ -60,16 +60,30 @@ set clock_trim_buffers {BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx6f_ASAP7_75t_R 
 set coupled_hold_ends {ports {m_axi_r* req*} 18}
 
 # ------------------------------------------------------------
-# Routing
+# Crosstalk
 # ------------------------------------------------------------
-# The read-data broadcast from each half's register to its four engines
-# is routed at twice each layer's spacing, since the crosstalk bound
-# failed on it by 140 ps in release 1.x (run 012). A 40 um spine has 833
-# M4 and 625 M6 tracks, and the broadcast's 256 nets at double spacing
-# take about 512 of them where they run side by side, so the other long
-# buses keep the layer's own spacing.
-#set spaced_from    {u_axi_master.half_data_q*}
-set spaced_spacing *2
+# The crosstalk bound doubles the coupling capacitance for setup. On the
+# 2.0 top its failing nets held 51 to 70% of their wire capacitance as
+# coupling in sign-off's extraction, and weak drivers on 80 to 170 um
+# wires lost up to 370 ps (run 024). Setup and design rules are repaired
+# with the signal wires' capacitance raised by that share, so that
+# drivers and repeaters are sized for the doubled coupling.
+set setup_coupling_scale 1.65
+
+# The read-data hold muxes stand at their half registers, and the enable
+# logic of each return path's head clock gate at the gate, beside the
+# port whose ready feeds it
+set anchored_inputs  1
+set anchored_enables {g_cluster*.u_return_path.u_head_gate.u_icg}
+
+# The ECO stage repairs setup once with the slow corner's coupling
+# doubled, as the bound times it, before the repair to the setup margin
+set eco_setup_coupling 2.0
+
+# The ECO stage times on sign-off's extraction from the DEF, with hold at
+# FF at the bound's coupling of 0 (run 024)
+set def_extraction    1
+set eco_hold_coupling {FF 0.0}
 
 # ------------------------------------------------------------
 # ECO on the extracted routes
@@ -82,14 +96,11 @@ set eco_rounds            2
 set eco_hold_setup_margin 15
 set eco_slew_margin       20
 
-# The hold cell on scan_in[48] into u_ahb_slave.hresp_q at LVT: sign-off
-# read the path 11.8 ps worse in setup than the ECO stage, and its hold at
-# FF in shift at least 21.7 ps against 25.7 ps here (run 021)
-set eco_hold_cell_flavors {{u_ahb_slave.hresp_q$_SDFFE_PP0P_/SI} HB2xp67_ASAP7_75t_L}
+# On sign-off's extraction the ECO stage aims at the closure margins:
+# setup +20 ps and hold +10 ps at the bound's coupling of 0, each with a
+# few ps for the wires that its own changes reroute
+set eco_setup_margin      25
+set eco_hold_margin       12
 
 # Slew repaired once more after the last hold repair (run 021)
 set eco_slew_after_hold 1
-
-# Cluster 3's clock gate at LVT, for its clock-gating setup from
-# ret3_ready (run 021)
-set eco_cell_flavors {{g_cluster[3].u_return_path.u_head_gate.u_icg} ICGx1_ASAP7_75t_L}
