@@ -19,16 +19,18 @@ WDC8_BENCH_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load
 # WDC8_RETURN_BUFFER=1 adds the two-entry output buffer at each return
 # port of the top (release 2.1 candidate). The setting is kept in a file
 # that changes only with it, so that switching it patches the sources
-# again.
-WDC8_RETURN_BUFFER       ?= 0
-WDC8_RETURN_BUFFER_PATCH  = $(if $(filter 1,$(WDC8_RETURN_BUFFER)),wdc8/rtl_return_buffer.patch)
+# again. The file is a prerequisite only once the option has been set in
+# the build folder, so that a folder that never sets it is not rebuilt.
+WDC8_RETURN_BUFFER         ?= 0
+WDC8_RETURN_BUFFER_PATCH    = $(if $(filter 1,$(WDC8_RETURN_BUFFER)),wdc8/rtl_return_buffer.patch)
+WDC8_RETURN_BUFFER_SETTING  = $(WDC8_SOURCE_DIR)/return_buffer.setting
 
-$(WDC8_SOURCE_DIR)/return_buffer.setting: FORCE
+$(WDC8_RETURN_BUFFER_SETTING): FORCE
 	@mkdir -p $(@D)
 	@echo $(WDC8_RETURN_BUFFER) | cmp -s - $@ || echo $(WDC8_RETURN_BUFFER) > $@
 
 $(WDC8_SOURCE_DIR)/rtl/applied: $(ECO_SOURCE_DIR)/rtl/applied $(call src,wdc8/rtl.patch $(WDC8_RETURN_BUFFER_PATCH)) \
-                                $(WDC8_SOURCE_DIR)/return_buffer.setting
+  $(if $(WDC8_RETURN_BUFFER_PATCH)$(wildcard $(WDC8_RETURN_BUFFER_SETTING)),$(WDC8_RETURN_BUFFER_SETTING))
 	rm -rf $(@D) && mkdir -p $(@D)
 	cp $(ECO_SOURCE_DIR)/rtl/*.sv $(@D)/
 	mv $(@D)/wdc_engine.sv $(@D)/wdc8_engine.sv
