@@ -40,12 +40,16 @@ $(WDC8_SOURCE_DIR)/rtl/applied: $(ECO_SOURCE_DIR)/rtl/applied $(call src,wdc8/rt
 	touch $@
 
 # The second patch adds the bench steps for the survivors of the second
-# mutant draws of releases 1.1 and 2.0
-$(WDC8_SOURCE_DIR)/tb/applied: $(ECO_SOURCE_DIR)/tb/applied $(call src,wdc8/tb.patch wdc8/tb_survivors.patch)
+# mutant draws of releases 1.1 and 2.0, the third those for the survivors
+# of the 2.0 engine's second draw
+WDC8_TB_PATCHES = wdc8/tb.patch wdc8/tb_survivors.patch wdc8/tb_survivors2.patch
+
+$(WDC8_SOURCE_DIR)/tb/applied: $(ECO_SOURCE_DIR)/tb/applied $(call src,$(WDC8_TB_PATCHES))
 	rm -rf $(@D) && mkdir -p $(WDC8_SOURCE_DIR)
 	cp -r $(ECO_SOURCE_DIR)/tb $(@D) && rm $(@D)/applied
-	cd $(WDC8_SOURCE_DIR) && patch -p1 --no-backup-if-mismatch --batch < $(CURDIR)/wdc8/tb.patch
-	cd $(WDC8_SOURCE_DIR) && patch -p1 --no-backup-if-mismatch --batch < $(CURDIR)/wdc8/tb_survivors.patch
+	for patch in $(WDC8_TB_PATCHES); do \
+	  (cd $(WDC8_SOURCE_DIR) && patch -p1 --no-backup-if-mismatch --batch < $(CURDIR)/$$patch) || exit 1; \
+	done
 	touch $@
 
 wdc8-sources: $(WDC8_SOURCE_DIR)/rtl/applied $(WDC8_SOURCE_DIR)/tb/applied

@@ -52,7 +52,7 @@ RTL and bench are the patches `eco/rtl.patch` and `eco/tb.patch`.
 Release 2.0 leaves every released file as it is. Its RTL is the patch
 `wdc8/rtl.patch` over a copy of the 1.1 sources (the engine and top renamed
 `wdc8_engine` and `wdc8_top`, `NUM_ENGINES` = 8, ID 0x5744_0803, IDCODE
-part number 0x5DC8), its bench `wdc8/tb.patch` and `wdc8/tb_survivors.patch`
+part number 0x5DC8), its bench `wdc8/tb.patch`, `wdc8/tb_survivors.patch` and `wdc8/tb_survivors2.patch`
 over a copy of the 1.1 bench, and its gate-level benches `wdc8/gate.patch`.
 Its levels use the stage scripts of release 1.x with level settings of
 their own (`flow/wdc8_engine.cfg.tcl`, `flow/wdc8_top.cfg.tcl`) and its own
