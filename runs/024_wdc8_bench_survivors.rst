@@ -251,22 +251,20 @@ without ``--seed 2``. Every item of the five checks passed in each.
 The following table gives each draw before this run (runs 019 and 022)
 and on its bench, with the command's own sum of the bench's runs.
 
-==================  ==============  ==============  ================================  ======
-Draw                All (bar 85%)   Control         Survivors                         Runs
-                                    (bar 70%)
-==================  ==============  ==============  ================================  ======
-engine, before      28 of 30        18 of 20        all 3, 13; control 95, 97         n/a
-engine, this run    28 of 30        18 of 20        all 3, 13; control 95, 97         51.1 s
-engine seed 2,      26 of 30        17 of 20        all 2, 3, 19, 25; control 90,     70.2 s
-before                                              99, 108
-engine seed 2,      28 of 30        19 of 20        all 19, 25; control 90            50.7 s
-this run
-top, before         30 of 30        19 of 20        control 95                        n/a
-top, this run       30 of 30        19 of 20        control 95                        53.9 s
-top seed 2, before  28 of 30        17 of 20        all 4, 32; control 93, 98, 102    85.3 s
-top seed 2,         28 of 30        18 of 20        all 4, 32; control 93, 102        61.1 s
-this run
-==================  ==============  ==============  ================================  ======
+==========================  ==========  ==========  ================================  ======
+Draw                        All (bar    Control     Survivors                         Runs
+                            85%)        (bar 70%)
+==========================  ==========  ==========  ================================  ======
+engine, before              28 of 30    18 of 20    all 3, 13; control 95, 97         n/a
+engine, this run            28 of 30    18 of 20    all 3, 13; control 95, 97         51.1 s
+engine seed 2, before       26 of 30    17 of 20    all 2, 3, 19, 25; control 90,     70.2 s
+                                                    99, 108
+engine seed 2, this run     28 of 30    19 of 20    all 19, 25; control 90            50.7 s
+top, before                 30 of 30    19 of 20    control 95                        n/a
+top, this run               30 of 30    19 of 20    control 95                        53.9 s
+top seed 2, before          28 of 30    17 of 20    all 4, 32; control 93, 98, 102    85.3 s
+top seed 2, this run        28 of 30    18 of 20    all 4, 32; control 93, 102        61.1 s
+==========================  ==========  ==========  ================================  ======
 
 Every survivor left stands in ``signoff/pending`` with its reason. The
 default draws leave the survivors of runs 008, 018 and 019 at the same
