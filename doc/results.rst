@@ -1279,11 +1279,11 @@ whose count is in the top (run 018, section 4).
      - 100% (902) and 100% (317)
      - 100% (1,872) and 100% (768)
    * - Mutants, default draw (bars 85% and 70%)
-     - 28 of 30 and 18 of 20 (the same in run 024)
-     - 30 of 30 and 19 of 20 (the same in run 024)
+     - 28 of 30 and 18 of 20 (the same in run 026)
+     - 30 of 30 and 19 of 20 (the same in run 026)
    * - Mutants, ``--seed 2``
-     - 28 of 30 and 19 of 20 (run 024; 26 of 30 and 17 of 20 in run 022)
-     - 28 of 30 and 18 of 20 (run 024; 17 of 20 in run 022, 15 of 20 in run 018)
+     - 28 of 30 and 19 of 20 (run 026; 26 of 30 and 17 of 20 in run 022)
+     - 28 of 30 and 18 of 20 (run 026; 17 of 20 in run 022, 15 of 20 in run 018)
 
 7.5 Own checks
 --------------

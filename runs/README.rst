@@ -56,8 +56,8 @@ Run    Commit      Level        Stage       WNS (ps)   TNS (ps)    Hold (ps)   O
 023    74f7ce1     wdc_top_eco  sign-off    +20.1      0           +10.7       0         0      7,419
 023    74f7ce1     wdc8_engine  release     +34.2      0           +11.0       0         0      6,406
 023    74f7ce1     wdc8_top     release     +1.0       0           +8.0        0         0      8,093
-024    1d4392f     wdc8_engine  bench       n/a        n/a         n/a         n/a       n/a    n/a
-024    1d4392f     wdc8_top     bench       n/a        n/a         n/a         n/a       n/a    n/a
+026    2a1d494     wdc8_engine  bench       n/a        n/a         n/a         n/a       n/a    n/a
+026    2a1d494     wdc8_top     bench       n/a        n/a         n/a         n/a       n/a    n/a
 =====  ==========  ===========  ==========  =========  ==========  ==========  ========  =====  ===================
 
 Overflow and DRC are counted from global and detailed routing. Hold in the
@@ -101,8 +101,8 @@ second mutant draw with bench steps and reasons, on hand-made mutant
 copies in the simulator, and drew the second draw again on the new bench.
 Run 023 (``023_fresh_clone_signoff.rst``) ran ``make signoff`` of all five
 levels from a fresh clone, with the runs that memory stopped run again in
-the same clone, and ``--release`` at both 2.0 levels. Run 024
-(``024_wdc8_bench_survivors.rst``) answered the survivors of the 2.0
+the same clone, and ``--release`` at both 2.0 levels. Run 026
+(``026_wdc8_bench_survivors.rst``) answered the survivors of the 2.0
 engine's second draw and survivor 98 of the top's with bench steps and
 reasons, shortened the bench's runs, and drew both 2.0 levels' draws
 again on the new bench. The sign-off

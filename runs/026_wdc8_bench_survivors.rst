@@ -1,10 +1,10 @@
 ..
    ============================================================
-   024_wdc8_bench_survivors.rst  Engine survivors, age pairs, run time
+   026_wdc8_bench_survivors.rst  Engine survivors, age pairs, run time
    ============================================================
 
 ================================================================
-Run 024: Engine Survivors, the Age of Each Pair and the Run Time
+Run 026: Engine Survivors, the Age of Each Pair and the Run Time
 ================================================================
 
 1 Runs
@@ -96,8 +96,8 @@ specification fixes that time for a tile that keeps the lane-supply rule:
 3 New bench steps
 =================
 
-The bench patch ``wdc8/tb_survivors2.patch`` (commits ``0f04a58`` and
-``7bbe0c7``) gained the steps below. Each fails on the mutated copy named
+The bench patch ``wdc8/tb_survivors2.patch`` (commits ``41f4d02`` and
+``43cdd05``) gained the steps below. Each fails on the mutated copy named
 with the message shown, and passes on the true RTL.
 
 .. list-table::
@@ -183,7 +183,7 @@ the project's root. Its builds of this run's first and last bench (its
 cores 12 to 14, one run to a core, each run of each build twice in turn,
 and the following table gives the mean of the two Verilator wall times.
 The bench before is that of commit ``5ae82f8``, with the steps of run 022,
-and the bench after that of commit ``1d4392f``.
+and the bench after that of commit ``2a1d494``.
 
 ===============================  ===========  ========  ===========  ========
 Run                              Cycles       Seconds   Cycles       Seconds
@@ -204,10 +204,10 @@ All eleven                       446,056      55.1      426,056      52.4
 ===============================  ===========  ========  ===========  ========
 
 The seconds vary by about 5% from one pass to the next. An earlier pass
-gave 58.4 s before, 60.3 s for the bench of commit ``7bbe0c7`` (459,861
-cycles) and 53.2 s for that of ``6200a72`` (417,576 cycles).
+gave 58.4 s before, 60.3 s for the bench of commit ``43cdd05`` (459,861
+cycles) and 53.2 s for that of ``08a19ea`` (417,576 cycles).
 
-The new steps of sections 3 and 4 added 13,805 cycles. Commit ``6200a72``
+The new steps of sections 3 and 4 added 13,805 cycles. Commit ``08a19ea``
 then took 42,285 cycles out without leaving out a step or a check. The
 formats run fetches tile 31 at its four lengths and queues the three error
 jobs behind a decoded tile on all eight engines at once, where it had done
@@ -218,13 +218,13 @@ cycles. errlog_resets wrote the whole configuration again after each
 error and the fine index keeps its SRAM contents, so only the coarse index
 of their groups is written now.
 
-The top's second draw on commit ``6200a72`` then let survivor 90 through
+The top's second draw on commit ``08a19ea`` then let survivor 90 through
 (``cand``'s select inverted in engine 3), which the formats run had caught
 before. It stalls an engine only while both decode contexts wait with the
 older tile in input buffer 0. An engine fills its buffers in turn, each
 tile in error taking one too, and the steps of section 3 give every
 engine an odd number of tiles, so the two-waiting-tiles step found the
-older tile in buffer 1 on every engine. Commit ``1d4392f`` runs that step
+older tile in buffer 1 on every engine. Commit ``2a1d494`` runs that step
 twice with one tile in error on every engine in between, and a probe on
 the true RTL found both contexts waiting with the older tile in each
 buffer on every engine. The second pass costs 8,480 cycles.
@@ -241,7 +241,7 @@ sweeps were not shortened.
 6 Draws on the new bench
 ========================
 
-The four draws ran on commit ``1d4392f`` on cores 12 to 14 (``-j 3``): the
+The four draws ran on commit ``2a1d494`` on cores 12 to 14 (``-j 3``): the
 engine's with ``signoff run signoff/wdc8_engine.toml --only
 lock,design,bench,coverage,mutants``, the top's with ``make -o
 build/wdc8_top/power_sources.toml wdc8-bench CPUS=12-14 THREADS=3``, with

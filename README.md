@@ -107,7 +107,7 @@ of at most 180,000 um2.
 | Cells per level | engine 48,000, top 34,000 (sign-off allows 1.5 times) | engine 33,042, top 35,503 synthesized | top 37,311 synthesized | engine 33,042, top 40,517 synthesized | met |
 | Cells added by the ECO | <= 3,700 (WDC Specification, section 14.2) | n/a | 2,602 (195 removed, 0 resized or moved) | n/a | met |
 | Coverage | 90% lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | met |
-| Mutants | 26 of 30, 14 of 20 control | engine 28 and 18; top 30 and 19 | top 30 and 19 | engine 28 and 18; top 30 and 19; `--seed 2` engine 28 and 19, top 28 and 18 (run 024) | met |
+| Mutants | 26 of 30, 14 of 20 control | engine 28 and 18; top 30 and 19 | top 30 and 19 | engine 28 and 18; top 30 and 19; `--seed 2` engine 28 and 19, top 28 and 18 (run 026) | met |
 
 The engine count follows the specification's rule (the total nearest 209,000
 cells): trial synthesis gave 32,419 cells per engine, so six engines total
@@ -174,10 +174,10 @@ Release 2.0:
 - Mutants: the 2.0 top's default draw left one survivor (95, an idle
   input buffer's enable, as 1.x's 94) and its second draw (`--seed 2`)
   eight (run 018). New bench steps catch 92 and 95 (run 022) and 98, in
-  every one of its 56 readings (run 024), and 4, 32, 93 and 102 have
+  every one of its 56 readings (run 026), and 4, 32, 93 and 102 have
   their reasons in `signoff/pending`. The 2.0 engine's second draw left
   seven survivors (run 022): new bench steps catch 2, 3, 99 and 108, and
-  19, 25 and 90 have their reasons (run 024). On the bench of run 024 the
+  19, 25 and 90 have their reasons (run 026). On the bench of run 026 the
   second draws give the engine 28 of 30 and 19 of 20 and the top 28 of 30
   and 18 of 20, and every draw passes its bars.
 - `make signoff` from a fresh clone (run 023) did not end in one piece:
@@ -189,7 +189,7 @@ Release 2.0:
   simulator, one run to a core (55.1 s for the bench of run 022 measured
   the same way, 85 s in the command's own sum on a loaded machine), against
   the 40 s that the command asks for all runs together, so its gate runs
-  and mutants are slow. Each run alone takes at most 15.4 s (run 024).
+  and mutants are slow. Each run alone takes at most 15.4 s (run 026).
 - The ECO stage's round of repairs in `flow/eco.tcl` repeats the
   repair steps of the 1.1 ECO's script `flow/eco_route.tcl`, which stays as
   released; the global-route stage's walks below a clock net
