@@ -31,18 +31,22 @@ foreach mode {shift capture mbist} {
     }
 }
 
-# A level may time hold at one corner twice, as extracted and with the
-# coupling scaled as the crosstalk bound scales it, in every mode: in
-# shift the 2.1 top's crossings met +6.3 ps without the coupling and -44.1
-# ps with it (run 025)
-if {[info exists eco_hold_coupling]} {
-    set corner [lindex $eco_hold_coupling 0]
-    foreach mode {func shift capture mbist} {
-        set scene [expr {$mode eq "func" ? $corner : "${mode}_$corner"}]
-        define_scene ${scene}_uncoupled -mode $mode -liberty [concat [cell_libraries $corner] [macro_libraries $corner]]
-        lappend ::timing_scenes ${scene}_uncoupled
+# A level may time a corner twice, as extracted and with the coupling
+# scaled as the crosstalk bound scales it, in every mode. Timed with the
+# coupling removed only, the 2.1 top's crossings met +6.3 ps of hold in
+# shift and -44.1 ps as extracted (run 025). Twin scenes at SS with the
+# coupling doubled let the hold repair on a scan input pad for hold at
+# x0.0 until its setup at x2.0 missed by 253 ps (run 025), so setup at
+# the bound's coupling is repaired once before the rounds instead.
+if {[info exists eco_bound_coupling]} {
+    foreach {corner factor} $eco_bound_coupling {
+        foreach mode {func shift capture mbist} {
+            define_scene ${mode}_${corner}_bound -mode $mode -liberty [concat [cell_libraries $corner] [macro_libraries $corner]]
+            lappend ::timing_scenes ${mode}_${corner}_bound
+        }
     }
 }
+
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 unset_dont_use [get_lib_cells $hold_cells]
@@ -170,6 +174,24 @@ proc swap_hold_cell_flavors {pairs} {
             [get_property [get_pins $endpoint] slack_max] [get_property [get_pins $endpoint] slack_min]]
     }
 }
+
+# A level may first repair setup with the slow corner's coupling scaled
+# as the crosstalk bound scales it, to no margin, and route and extract
+# the result before the rounds. Read again over the repaired nets, the
+# extraction before the repair left stale wires on 1,212 of them (run 025).
+if {[info exists eco_setup_coupling]} {
+    extract $eco_setup_coupling
+    remove_fillers
+    set before [net_connections]
+    global_route -start_incremental
+    repair_timing -setup -skip_pin_swap
+    detailed_placement
+    filler_placement $filler_cells
+    global_connect
+    route_changes $before
+    extract
+}
+
 for {set round 0} {$round < $eco_round_count} {incr round} {
     if {$round > 0} {
         extract
@@ -185,14 +207,6 @@ for {set round 0} {$round < $eco_round_count} {incr round} {
     # scan-enable nets met the limit here and read up to 5% over it in
     # sign-off's extraction (run 010).
     repair_design -slew_margin [expr {[info exists eco_slew_margin] ? $eco_slew_margin : 0}]
-
-    # A level may first repair setup with the slow corner's coupling scaled
-    # as the crosstalk bound scales it, to no margin
-    if {[info exists eco_setup_coupling]} {
-        read_extraction $eco_setup_coupling
-        repair_timing -setup -skip_pin_swap
-        read_extraction 1.0
-    }
 
     # A level may ask for setup margin over this extraction, where its port
     # paths read worse in sign-off

@@ -50,24 +50,41 @@ if {$role eq "top"} {
     set block [ord::get_db_block]
     estimate_parasitics -global_routing
 
-    # Register clock pins below a clock net, through buffers, not through gates
-    proc registers_below {net} {
-        set pins {}
-        set nets [list $net]
+    # Register clock pins below a clock net, through buffers, not through
+    # gates, and the buffers there whose own net reaches registers; with
+    # stop_at_leaves the walk ends at those buffers
+    proc clock_fanout {net stop_at_leaves} {
+        set pins   {}
+        set leaves {}
+        set nets   [list $net]
         while {[llength $nets]} {
             set nets [lassign $nets net]
             foreach iterm [$net getITerms] {
                 if {![$iterm isInputSignal]} continue
                 set inst [$iterm getInst]
-                set master [[$inst getMaster] getName]
                 if {[$inst findITerm SI] ne "NULL"} {
                     lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-                } elseif {[regexp {^BUF} $master]} {
-                    lappend nets [[$inst findITerm Y] getNet]
+                } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
+                    set output [[$inst findITerm Y] getNet]
+                    set leaf 0
+                    foreach load [$output getITerms] {
+                        if {[$load isInputSignal] && [[$load getInst] findITerm SI] ne "NULL"} {
+                            set leaf 1
+                        }
+                    }
+                    if {$leaf && $stop_at_leaves} {
+                        lappend leaves $inst
+                    } else {
+                        lappend nets $output
+                    }
                 }
             }
         }
-        return $pins
+        return [list $pins $leaves]
+    }
+
+    proc registers_below {net} {
+        return [lindex [clock_fanout $net 0] 0]
     }
 
     # Column buffer that a tap or feeder hangs on, through its delays
@@ -160,29 +177,7 @@ if {$role eq "top"} {
     # Leaf buffers below a net, through buffers: those whose own net
     # reaches registers
     proc leaf_buffers {net} {
-        set leaves {}
-        set nets [list $net]
-        while {[llength $nets]} {
-            set nets [lassign $nets net]
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} continue
-                set inst [$iterm getInst]
-                if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
-                set output [[$inst findITerm Y] getNet]
-                set leaf 0
-                foreach load [$output getITerms] {
-                    if {[$load isInputSignal] && [[$load getInst] findITerm SI] ne "NULL"} {
-                        set leaf 1
-                    }
-                }
-                if {$leaf} {
-                    lappend leaves $inst
-                } else {
-                    lappend nets $output
-                }
-            }
-        }
-        return $leaves
+        return [lindex [clock_fanout $net 1] 1]
     }
 
     # The size of a buffer that clocks its registers nearest a target
@@ -328,7 +323,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 coupled_signal_rc -global_routing
-repair_design
+repair_design {*}[wire_length_options]
 repair_timing -setup -skip_pin_swap
 nominal_signal_rc -global_routing
 repair_hold $route_hold_margin

@@ -141,21 +141,53 @@ if {[info exists interface_band]} {
 # Registers at the centre of the macro pins they drive
 # ------------------------------------------------------------
 # A level may name registers that stand at the centre of the macro pins
-# their outputs reach, through buffers and inverters. Global placement
+# and output ports their outputs reach, through buffers and inverters, or
+# failing those, of the input ports that reach their D. Global placement
 # put the 2.0 top's east read-data register among the west one's, pulled
 # by its one source on the south edge against its four engines (run 017).
 proc macro_loads {net depth} {
     set pins {}
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT"} {
+            lappend pins $bterm
+        }
+    }
     foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         if {[[$inst getMaster] isBlock]} {
             lappend pins $iterm
-        } elseif {$depth > 0 && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        } elseif {$depth > 0 && [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
             lappend pins {*}[macro_loads [[$inst findITerm Y] getNet] [expr {$depth - 1}]]
         }
     }
     return $pins
+}
+
+# Input ports that reach an input pin through up to depth gates
+proc port_sources {input depth} {
+    set net [$input getNet]
+    if {$net eq "NULL"} {
+        return {}
+    }
+    set found {}
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} {
+            lappend found $bterm
+        }
+    }
+    if {$depth > 0} {
+        foreach iterm [$net getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {![$iterm isOutputSignal] || [$master isSequential] || [$master isBlock]} continue
+            foreach other [[$iterm getInst] getITerms] {
+                if {[$other isInputSignal]} {
+                    lappend found {*}[port_sources $other [expr {$depth - 1}]]
+                }
+            }
+        }
+    }
+    return [lsort -unique $found]
 }
 
 proc move_anchored_registers {} {
@@ -177,7 +209,10 @@ proc move_anchored_registers {} {
             }
         }
         if {![llength $pins]} {
-            error "place: register $name reaches no macro pin"
+            set pins [port_sources [$inst findITerm D] 8]
+        }
+        if {![llength $pins]} {
+            error "place: register $name reaches no macro pin or port"
         }
         set x 0.0
         set y 0.0
@@ -226,26 +261,42 @@ if {[info exists anchored_registers]} {
     move_anchored_registers
 }
 
-# A level may bring the enable logic of some clock gates to the gate. On
-# the 2.1 top the enable of each return path's head gate, which the late
-# port ready feeds, stood in the spine, 120 um from the gate and the port
-# beside it, and missed setup by 83 ps (run 025).
-if {[info exists anchored_enables]} {
+# A level may bring some clock gates to the centre of the registers that
+# they clock, and their enable logic to the gate. On the 2.1 top global
+# placement left each return path's head gate beside its port, 120 um
+# from its registers in the spine, and its enable logic in the spine:
+# the enable missed setup by 83 ps (run 025). With the gate and its enable
+# beside the port, the gated registers were clocked 104 ps late.
+if {[info exists anchored_gates]} {
     set moved 0
     foreach inst [$block getInsts] {
-        foreach pattern $anchored_enables {
-            if {[string match $pattern [$inst getName]]} {
-                lassign [$inst getLocation] x y
-                incr moved [move_input_gate [$inst findITerm ENA] $x $y]
+        foreach pattern $anchored_gates {
+            if {![string match $pattern [$inst getName]]} continue
+            set x 0.0
+            set y 0.0
+            set count 0
+            foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+                if {![$iterm isInputSignal]} continue
+                lassign [[$iterm getInst] getLocation] register_x register_y
+                set x [expr {$x + $register_x}]
+                set y [expr {$y + $register_y}]
+                incr count
             }
+            if {!$count} {
+                error "place: clock gate [$inst getName] clocks no register"
+            }
+            set x [expr {int($x / $count)}]
+            set y [expr {int($y / $count)}]
+            $inst setLocation $x $y
+            incr moved [move_input_gate [$inst findITerm ENA] $x $y]
         }
     }
-    puts "place: $moved cells of clock gate enables moved to their gates"
+    puts "place: clock gates moved to their registers, with $moved cells of their enables"
 }
 
 coupled_signal_rc -placement
 estimate_parasitics -placement
-repair_design
+repair_design {*}[wire_length_options]
 
 detailed_placement
 check_placement -verbose

@@ -306,36 +306,30 @@ proc route_changes {before} {
 
 # A level may time its routed wires on the extraction that sign-off makes
 # from the DEF, as the crosstalk bound reads it (run 024). Scenes named
-# *_uncoupled read its coupling capacitance scaled by the factor of
-# eco_hold_coupling. The layout tool takes such a file scene by scene:
-# read for all scenes at once it stopped with an internal error.
-proc extract {} {
+# *_bound read its coupling capacitance scaled by their corner's factor in
+# eco_bound_coupling, and the setup corner's own scenes by setup_factor.
+# The layout tool takes such a file scene by scene: read for all scenes at
+# once it stopped with an internal error.
+proc extract {{setup_factor 1.0}} {
     if {![info exists ::def_extraction] || !$::def_extraction} {
         extract_parasitics -for_timing -ext_model_file $::platform/rcx_patterns.rules
         return
     }
-    set def $::results/extract.def
-    write_def $def
-    exec env DESIGN=$::design DEF=$def SPEF=$::results/extract.spef openroad -no_init -no_splash \
-        -exit flow/extract.tcl > $::results/extract.log 2>@1
-    file delete $def
-    read_extraction 1.0
-}
-
-# The last extraction, with the coupling of the setup corner's scenes
-# scaled by a factor
-proc read_extraction {setup_factor} {
+    set def  $::results/extract.def
     set spef $::results/extract.spef
-    set setup_corner [lindex $::repair_corners 0]
+    write_def $def
+    exec env DESIGN=$::design DEF=$def SPEF=$spef openroad -no_init -no_splash -exit flow/extract.tcl \
+        > $::results/extract.log 2>@1
     foreach scene [expr {[info exists ::timing_scenes] ? $::timing_scenes : $::repair_corners}] {
-        if {[string match *_uncoupled $scene]} {
-            read_spef -corner $scene -coupling_reduction_factor [lindex $::eco_hold_coupling 1] $spef
-        } elseif {[lindex [split $scene _] end] eq $setup_corner} {
+        if {[regexp {_(\w+)_bound$} $scene -> corner]} {
+            read_spef -corner $scene -coupling_reduction_factor [dict get $::eco_bound_coupling $corner] $spef
+        } elseif {[lindex [split $scene _] end] eq [lindex $::repair_corners 0]} {
             read_spef -corner $scene -coupling_reduction_factor $setup_factor $spef
         } else {
             read_spef -corner $scene $spef
         }
     }
+    file delete $def $spef
 }
 
 # ------------------------------------------------------------
@@ -359,6 +353,14 @@ proc coupled_signal_rc {estimate} {
     }
     close $rc
     estimate_parasitics $estimate
+}
+
+# A level may bound the length of a wire between repeaters
+proc wire_length_options {} {
+    if {[info exists ::max_wire_length]} {
+        return [list -max_wire_length $::max_wire_length]
+    }
+    return {}
 }
 
 proc nominal_signal_rc {estimate} {

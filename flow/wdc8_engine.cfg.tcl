@@ -42,11 +42,9 @@ set coupled_hold_ends {pins *u_macro/clk 18}
 # the signal wires' capacitance raised by the share that the bound adds.
 set setup_coupling_scale 1.65
 
-# The ECO stage times on sign-off's extraction from the DEF, with hold at
-# FF at the bound's coupling of 0 (run 024)
-set def_extraction    1
-set eco_hold_coupling {FF 0.0}
-
-# The ECO stage repairs setup once with the slow corner's coupling
-# doubled, as the bound times it, before the repair to the setup margin
+# The ECO stage times on sign-off's extraction from the DEF, hold at FF
+# also with the coupling removed, and repairs setup once with the
+# coupling doubled, as the bound times them (runs 024 and 025)
+set def_extraction     1
+set eco_bound_coupling {FF 0.0}
 set eco_setup_coupling 2.0

@@ -18,8 +18,10 @@ set engine_count 8
 set scan_port_first [expr {6 * $engine_count}]
 
 # Each half's read-data register stands at the centre of its four
-# engines' fetch pins
-set anchored_registers {u_axi_master.half_data_q*}
+# engines' fetch pins. The request ports' tile registers stand at their
+# pins: from the spine, 130 um away, the req<c>_tile paths met +7.3 ps at
+# x1.0 and -93.6 ps with the coupling doubled (run 025).
+set anchored_registers {u_axi_master.half_data_q* g_port*.u_port.entry_q* g_port*.u_port.fresh_group_q*}
 
 # ------------------------------------------------------------
 # Pins
@@ -70,20 +72,25 @@ set coupled_hold_ends {ports {m_axi_r* req*} 18}
 # drivers and repeaters are sized for the doubled coupling.
 set setup_coupling_scale 1.65
 
-# The read-data hold muxes stand at their half registers, and the enable
-# logic of each return path's head clock gate at the gate, beside the
-# port whose ready feeds it
-set anchored_inputs  1
-set anchored_enables {g_cluster*.u_return_path.u_head_gate.u_icg}
+# Repeaters on every long wire, a segment at most 60 um apart. A segment
+# of 60 um of M4 behind a BUFx4 takes about 47 ps at SS with the coupling
+# doubled and 36 ps without, so the 500 um from the west edge's scan
+# inputs to engine column 3 take about 390 ps at x2.0. Without the bound
+# on length, the repairs left single nets of 100 to 390 um, among them
+# the reset's and the scan ports' (run 025).
+set max_wire_length 60
 
-# The ECO stage repairs setup once with the slow corner's coupling
-# doubled, as the bound times it, before the repair to the setup margin
+# The read-data hold muxes stand at their half registers, and each return
+# path's head clock gate with its enable logic at the gated registers
+set anchored_inputs 1
+set anchored_gates  {g_cluster*.u_return_path.u_head_gate.u_icg}
+
+# The ECO stage times on sign-off's extraction from the DEF, hold at FF
+# also with the coupling removed, and repairs setup once with the
+# coupling doubled, as the bound times them (runs 024 and 025)
+set def_extraction     1
+set eco_bound_coupling {FF 0.0}
 set eco_setup_coupling 2.0
-
-# The ECO stage times on sign-off's extraction from the DEF, with hold at
-# FF at the bound's coupling of 0 (run 024)
-set def_extraction    1
-set eco_hold_coupling {FF 0.0}
 
 # ------------------------------------------------------------
 # ECO on the extracted routes
