@@ -508,3 +508,24 @@ Status after the run of record of release 2.0 (run 019):
   report gives the arrivals at the port registers; the insertion delays at
   the eight engine clock pins are in the tree and global-route stages' logs
   (``cts.log``, ``global_route.log``), not in a committed report.
+
+Status after the trials of release 2.1 (runs 024 and 025):
+
+- X1: the read-data feed and branches pass the crosstalk bound without a
+  spacing rule once the repairs size drivers and repeaters for the
+  doubled coupling and the hold muxes stand at their half registers, so
+  no rule is applied and the risers are not built. The skid buffer stands
+  in the spine, not at the south edge (run 024).
+- X2: every trial was routed to the end and extracted as sign-off
+  extracts, and the bound ran on each (run 025).
+- X3: the margins were read on the final extraction of each trial. The
+  top's setup at x1.0 stays under the aim of +20 ps (+1.3 to +10.1 ps), so
+  X3 stays open.
+- X4: both variants were built through global route, and a third was
+  taken: the gate at the centre of its gated registers with its enable
+  logic beside it (run 025, section 4). The ready paths still miss the
+  bound at x2.0 by up to 31.8 ps (trial K).
+- X5: the ECO stage times hold at FF as extracted and with the coupling
+  removed, in every mode, and the bound's hold sessions pass at both
+  levels in trials C, G and H. In trial K one scan input into the AHB
+  slave missed hold by 70.1 ps where its setup window is narrow.

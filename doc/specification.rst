@@ -1102,6 +1102,36 @@ West   JTAG (5 pins), AHB-Lite with ``hclk`` and ``hresetn`` (115) and
 The west edge holds 234 pins against 210 in release 1.x, because the scan
 ports grow from 88 to 112.
 
+9.7 Release 2.1 layouts
+-----------------------
+
+Release 2.1 keeps the function, the pins and the floorplan structure of
+release 2.0 and builds both eight-engine levels again, with the crosstalk
+bound of section 13 designed into the layout. The coupled share of the
+failing nets' wire capacitance is 60 to 70% in sign-off's extraction, so
+the bound adds about 65% to their wire capacitance (run 024). The repairs
+of the placement, tree and global route stages therefore time setup and
+design rules with the signal wires' capacitance raised by 65%, and the
+ECO stage times on sign-off's extraction, repairing setup once with the
+coupling doubled and hold at FF both as extracted and with the coupling
+removed.
+
+The added repair buffers and larger drivers take about 2% more cell area
+in the engine (run 025). The engine's placed cells are therefore sized
+at 52.0% of its free core area, which gives an outline of 131.81 x
+122.31 um (16,122 um2, within 16,150 um2) and 55.9% routed. The top's
+outline follows from the engine's by section 9.5.
+
+At the top, every long wire has repeaters at most 60 um apart: a segment
+of 60 um of M4 behind a BUFx4 takes about 47 ps at SS with the coupling
+doubled, so the 500 um from the west edge's scan inputs to engine column
+3 take about 390 ps. The read data's hold muxes stand at their half
+registers, the request ports' tile registers at their pins, and each
+return path's head clock gate at the centre of its gated registers with
+its enable logic beside it. The read-data broadcast and the configuration
+broadcast pass the bound without a spacing rule in the trials of run 025,
+so the spine keeps its 40 um and no rule is applied.
+
 10 Clock structure
 ==================
 
@@ -1376,6 +1406,9 @@ by 4.3 to 5.0 ps at the first registers of input ports (``m_axi_rdata``,
 ``req2_tile``) and by 3.9 ps at the engine's SRAM write data (run 012). The
 repair stage's hold margin on those endpoints is therefore raised to cover the
 coupled share of their nets, and the bound confirms it at both levels.
+Release 2.1 answers the bound with the repairs of section 9.7 in place of the
+spacing rule, and its ECO stage times hold with the coupling removed as the
+bound does, in every mode.
 
 14 Sign-off
 ===========

@@ -16,6 +16,10 @@ implemented in ASAP7 at 1.0 GHz as two hardened levels in three releases:
   (the same engine RTL, reshaped to 131.2 x 121.5 um) and `wdc8_top` (eight
   engines in two rows of four, 32 macros, 594.6 x 298.4 um), which the
   requirements plan: 32 weights per cycle.
+- Release 2.1, in progress: new layouts of both eight-engine levels with
+  the same function, in which the project's crosstalk bound and the
+  closure margins are designed into the placement, tree, routing and ECO
+  stages (runs 024 and 025). It is not yet signed off.
 
 ![Release 2.0 top level: eight engines in two rows of four around the spine](doc/img/wdc8_top_final.png)
 
@@ -48,6 +52,16 @@ the 1.0 top and a goal of at most 3,700 added cells). In the run of record (run 
 The committed `rtl/` and `tb/` stay those of release 1.0 (the RTL frozen at
 `16439e2`), so `make signoff` still builds and signs off 1.0; release 1.1's
 RTL and bench are the patches `eco/rtl.patch` and `eco/tb.patch`.
+
+Release 2.1 changes the layout scripts' settings of the eight-engine
+levels (`flow/wdc8_engine.cfg.tcl`, `flow/wdc8_top.cfg.tcl`) and adds
+stage steps that only those levels set, so this checkout's `make
+signoff-wdc8` builds the 2.1 layouts; the release 1.x layouts come out
+byte for byte as before (run 025). Release 2.0 is built from its release
+commit, in a work tree of its own with an empty `build/`:
+
+    git worktree add ../wdc-2.0 74f7ce1
+    cd ../wdc-2.0 && make signoff-wdc8
 
 Release 2.0 leaves every released file as it is. Its RTL is the patch
 `wdc8/rtl.patch` over a copy of the 1.1 sources (the engine and top renamed
@@ -92,6 +106,7 @@ of at most 180,000 um2.
 |---|---|---|---|---|---|
 | Setup at SS, all four modes | >= 0 ps (closure aim about +20 ps) | engine +33.2 ps, top +23.5 ps | top +20.1 ps | engine +34.2 ps, top +1.0 ps | met, top under the aim |
 | Hold at SS and FF, all four modes | >= 0 ps (closure aim about +10 ps) | engine +10.5 ps, top +10.7 ps (both at FF) | top +10.7 ps (FF) | engine +11.0 ps, top +8.0 ps (both at FF) | met, top under the aim |
+| Crosstalk bound, 16 sessions a level (coupling x2.0 for setup at SS, x0.0 for hold at FF) | >= 0 ps (own check) | engine hold -3.9 ps; top setup -140.6 ps, hold -4.3 ps (run 012) | top setup -139.7 ps, hold -5.0 ps (run 012) | engine 3 of 16 fail, setup -106.9 ps; top 8 of 16, setup -358.2 ps, hold -18.3 ps (run 024, sign-off's extraction) | open; 2.1 trials: engine passes 16 of 16, top 13 of 16 at best (run 025) |
 | Flat timing, both levels, 8 sessions | >= 0 ps | setup +27.3 ps, hold +12.1 ps | setup +19.2 ps, hold +12.1 ps | setup +5.8 ps, hold +8.9 ps | met |
 | SLVT share per level | <= 25% | engine 2.54%, top 3.61% | top 3.47% | engine 2.48%, top 6.82% | met |
 | Request to `m_axi_arvalid` | <= 11 cycles | 10 cycles | 10 cycles | 10 cycles | met |
@@ -163,14 +178,12 @@ Release 2.0:
   port skew 49.8 ps against 50 ps, all under the closure aims of about
   +20 ps and +10 ps. Run 021 traces each last miss and its fix in the ECO
   stage; a next build should widen them in the tree and routing stages.
-- Crosstalk bound on the 2.0 layouts (`make wdc8-checks`, run 019): the
-  engine fails 3 of 16 sessions (setup -79.3 ps at coupling x2.0; its hold
-  at the SRAM write data is met at +6.2 ps), the top 8 of 16 (setup
-  -276.9 ps at 527 endpoints: a scan input of engine 3, the read data's
-  half registers and the configuration broadcast; hold -7.2 ps at 22 endpoints, scan inputs of
-  the return paths' registers and first registers of request port 2). The spacing rule on the read-data broadcast
-  left the router with 78,308 markers and is out (run 017), so the paths
-  are listed, not repaired.
+- Crosstalk bound on the 2.0 layouts: on sign-off's own extraction (run
+  024) the engine fails 3 of 16 sessions (setup -106.9 ps at x2.0) and the
+  top 8 of 16 (setup -358.2 ps at 966 endpoints, hold -18.3 ps at 64
+  endpoints). The figures of run 019 (-79.3 ps, -276.9 ps and -7.2 ps) were
+  read on the layout tool's own extraction, whose x1.0 sessions differed
+  from sign-off by up to 62 ps (run 024). Release 2.1 answers them.
 - Mutants: the 2.0 top's default draw left one survivor (95, an idle
   input buffer's enable, as 1.x's 94) and its second draw (`--seed 2`)
   eight (run 018). New bench steps catch 92 and 95 (run 022) and 98, in
@@ -192,8 +205,30 @@ Release 2.0:
   and mutants are slow. Each run alone takes at most 15.4 s (run 026).
 - The ECO stage's round of repairs in `flow/eco.tcl` repeats the
   repair steps of the 1.1 ECO's script `flow/eco_route.tcl`, which stays as
-  released; the global-route stage's walks below a clock net
-  (`registers_below`, `leaf_buffers`) repeat each other's loop.
+  released.
+
+Release 2.1, in progress (runs 024 to 026):
+
+- The engine passes the crosstalk bound in all 16 sessions (setup +66.7 ps
+  at x2.0 and +73.2 ps at x1.0, hold +12.0 ps at x0.0 and +12.1 ps at x1.0,
+  port skew 9.4 ps, 55.9% routed in 131.81 x 122.31 um), trial C of run 025.
+  Its whole sign-off run has not been made.
+- The top does not yet pass the bound. The flow of commit `7194d39`
+  (trial L of run 025) passes 13 of 16 sessions: setup at x2.0 misses by
+  89.3 ps at 15 endpoints (a scan input into the AHB slave whose setup and
+  hold windows are narrow, two `ret1_data` outputs, eight input ports'
+  first registers, three ready paths, one return-data select); setup at
+  x1.0 is +17.2 ps against the aim of +20 ps, hold +12.1 ps. Its sign-off
+  run with `--only slack,clocks,electrical` passes slack and fails port
+  skew (52.0 ps at SS, 56.5 ps at FF, limit 50 ps) and slew at 15 pins
+  (0.355 ns against 0.32 ns, a length-rule repeater in a scan-enable
+  tree). The 2.0 top signs off; the 2.1 top does not yet.
+- The bound's shift sessions leave the registers behind clock gates
+  untimed (`signoff/pending`, run 024).
+- The sign-off bench's runs take 52.4 s together against the command's
+  40 s; each run alone takes at most 15.4 s (run 026).
+- Release 2.1's `make signoff` from a fresh clone, the `--record` runs and
+  `--release` have not been made.
 
 ## Layout of the repository
 
@@ -263,6 +298,7 @@ on the machine's 15 cores is given in the following table.
 | `bc5b0a4` | release 2.0 | 1,294 s, exit 0: inputs 47 s, newest 1,032 s, 1.0 1,209 s, 1.1 739 s, flow 1,246 s (`wdc8-saturation` 13 s); run beside a flat-timing run on cores 9-10 and simulations on cores 12-14, so not the time alone |
 | `1edeb03` | release 2.0 | 1,203 s, exit 0, alone on the machine: inputs 49 s, newest 1,059 s, 1.0 1,153 s, 1.1 739 s, flow 1,119 s (`wdc8-saturation` 12 s) |
 | `e24e69f` | release 2.0 | 1,133 s, exit 0, alone on the machine: inputs 49 s, newest 996 s, 1.0 1,082 s, 1.1 660 s, flow 1,018 s |
+| `7194d39` | release 2.0 bench, 2.1 flow | 1,021 s, exit 0: inputs 49 s, newest 972 s, 1.0 911 s, 1.1 547 s, flow 877 s; run beside a layout trial on cores 0-7, so not the time alone |
 
 The rules need GNU make 4.4 or later, for `.NOTINTERMEDIATE`, which keeps a
 missing target from starting the engine's synthesis again in a kept
