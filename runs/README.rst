@@ -56,6 +56,10 @@ Run    Commit      Level        Stage       WNS (ps)   TNS (ps)    Hold (ps)   O
 023    74f7ce1     wdc_top_eco  sign-off    +20.1      0           +10.7       0         0      7,419
 023    74f7ce1     wdc8_engine  release     +34.2      0           +11.0       0         0      6,406
 023    74f7ce1     wdc8_top     release     +1.0       0           +8.0        0         0      8,093
+024    5344541     wdc8_engine  bound x2.0  -106.9     n/a         +1.7        n/a       n/a    n/a
+024    5344541     wdc8_top     bound x2.0  -358.2     n/a         -18.3       n/a       n/a    n/a
+025    7194d39     wdc8_engine  bound       +73.2      0           +12.0       n/a       0      6,594
+025    7194d39     wdc8_top     partial     +17.6      0           +12.3       n/a       0      8,944
 026    2a1d494     wdc8_engine  bench       n/a        n/a         n/a         n/a       n/a    n/a
 026    2a1d494     wdc8_top     bench       n/a        n/a         n/a         n/a       n/a    n/a
 =====  ==========  ===========  ==========  =========  ==========  ==========  ========  =====  ===================
@@ -101,7 +105,14 @@ second mutant draw with bench steps and reasons, on hand-made mutant
 copies in the simulator, and drew the second draw again on the new bench.
 Run 023 (``023_fresh_clone_signoff.rst``) ran ``make signoff`` of all five
 levels from a fresh clone, with the runs that memory stopped run again in
-the same clone, and ``--release`` at both 2.0 levels. Run 026
+the same clone, and ``--release`` at both 2.0 levels. Run 024
+(``024_wdc8_crosstalk_diagnosis.rst``) classed the crosstalk bound's
+failing paths on the 2.0 layouts; its rows are the bound at x2.0 (WNS)
+and x0.0 (hold) on sign-off's extraction. Run 025
+(``025_wdc8_crosstalk_trials.rst``) built the release 2.1 trials; its
+rows are trial L, the engine by its bound sessions at x1.0 and x0.0, the
+top by ``--only slack,clocks,electrical`` (clocks and electrical failed).
+Run 026
 (``026_wdc8_bench_survivors.rst``) answered the survivors of the 2.0
 engine's second draw and survivor 98 of the top's with bench steps and
 reasons, shortened the bench's runs, and drew both 2.0 levels' draws
