@@ -21,22 +21,39 @@ WDC8_BENCH_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load
 # that changes only with it, so that switching it patches the sources
 # again. The file is a prerequisite only once the option has been set in
 # the build folder, so that a folder that never sets it is not rebuilt.
+#
+# Release 2.1 takes the fixes of wdc8/rtl_fixes.patch at the top's ports
+# and status registers: outputs held by the synchronized resets, a
+# quarter of the slots to each cluster, the table status of a slot being
+# written, the TAP's update stages on the falling tck edge, and BIST fail
+# bits cleared only at a start. WDC8_RTL_FIXES=0 leaves them out and gives
+# release 2.0's RTL. The return buffer applies only to the RTL without
+# the fixes.
 WDC8_RETURN_BUFFER         ?= 0
+WDC8_RTL_FIXES             ?= 1
 WDC8_RETURN_BUFFER_PATCH    = $(if $(filter 1,$(WDC8_RETURN_BUFFER)),wdc8/rtl_return_buffer.patch)
-WDC8_RETURN_BUFFER_SETTING  = $(WDC8_SOURCE_DIR)/return_buffer.setting
+WDC8_RTL_FIXES_PATCH        = $(if $(filter 1,$(WDC8_RTL_FIXES)),wdc8/rtl_fixes.patch)
+WDC8_RTL_SETTING            = $(WDC8_SOURCE_DIR)/rtl.setting
 
-$(WDC8_RETURN_BUFFER_SETTING): FORCE
+ifneq ($(WDC8_RETURN_BUFFER_PATCH),)
+ifneq ($(WDC8_RTL_FIXES_PATCH),)
+$(error WDC8_RETURN_BUFFER=1 needs WDC8_RTL_FIXES=0)
+endif
+endif
+
+$(WDC8_RTL_SETTING): FORCE
 	@mkdir -p $(@D)
-	@echo $(WDC8_RETURN_BUFFER) | cmp -s - $@ || echo $(WDC8_RETURN_BUFFER) > $@
+	@echo buffer=$(WDC8_RETURN_BUFFER) fixes=$(WDC8_RTL_FIXES) | cmp -s - $@ || echo buffer=$(WDC8_RETURN_BUFFER) fixes=$(WDC8_RTL_FIXES) > $@
 
-$(WDC8_SOURCE_DIR)/rtl/applied: $(ECO_SOURCE_DIR)/rtl/applied $(call src,wdc8/rtl.patch $(WDC8_RETURN_BUFFER_PATCH)) \
-  $(if $(WDC8_RETURN_BUFFER_PATCH)$(wildcard $(WDC8_RETURN_BUFFER_SETTING)),$(WDC8_RETURN_BUFFER_SETTING))
+$(WDC8_SOURCE_DIR)/rtl/applied: $(ECO_SOURCE_DIR)/rtl/applied \
+  $(call src,wdc8/rtl.patch $(WDC8_RTL_FIXES_PATCH) $(WDC8_RETURN_BUFFER_PATCH)) $(WDC8_RTL_SETTING)
 	rm -rf $(@D) && mkdir -p $(@D)
 	cp $(ECO_SOURCE_DIR)/rtl/*.sv $(@D)/
 	mv $(@D)/wdc_engine.sv $(@D)/wdc8_engine.sv
 	mv $(@D)/wdc_top.sv $(@D)/wdc8_top.sv
-	cd $(WDC8_SOURCE_DIR) && patch -p1 --no-backup-if-mismatch --batch < $(CURDIR)/wdc8/rtl.patch
-	$(if $(WDC8_RETURN_BUFFER_PATCH),cd $(WDC8_SOURCE_DIR) && patch -p1 --no-backup-if-mismatch --batch < $(CURDIR)/$(WDC8_RETURN_BUFFER_PATCH))
+	for patch in wdc8/rtl.patch $(WDC8_RTL_FIXES_PATCH) $(WDC8_RETURN_BUFFER_PATCH); do \
+	  (cd $(WDC8_SOURCE_DIR) && patch -p1 --no-backup-if-mismatch --batch < $(CURDIR)/$$patch) || exit 1; \
+	done
 	touch $@
 
 # The second patch adds the bench steps for the survivors of the second
