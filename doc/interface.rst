@@ -188,10 +188,10 @@ tiles are returned in the order of acceptance.
 ----------------
 
 A beat is transferred at a rising clk edge where ``ret<c>_valid`` and
-``ret<c>_ready`` are both high. While ``ret<c>_valid`` is high and the beat is
-not taken, the data, ``ret<c>_last`` and ``ret<c>_err`` stay stable. Every tile
-is 64 beats in the order 0 to 63, and ``ret<c>_last`` is high on beat 63
-only. ``ret<c>_err`` has the same value on all 64 beats of a tile.
+``ret<c>_ready`` are both high. ``ret<c>_valid`` stays high until its beat is
+taken, and the data, ``ret<c>_last`` and ``ret<c>_err`` stay stable while it
+waits. Every tile is 64 beats in the order 0 to 63, and ``ret<c>_last`` is
+high on beat 63 only. ``ret<c>_err`` has the same value on all 64 beats of a tile.
 ``ret<c>_valid`` may fall between beats of a tile and between tiles.
 
 ``ret<c>_ready`` may be held low for any time. It delays only the tiles of its
@@ -236,11 +236,11 @@ clk side takes the read, and a write has taken effect in the clk domain when
 its response ends (for FINE and TABLE writes see section 6). With both clocks
 running and no access in the crossing before it, the clk side samples a
 read of STATUS, ERRLOG or ERRCOUNT at the fourth rising ``clk`` edge after
-the first rising ``hclk`` edge of the read's data phase (the release 2.0
-bench checks this edge). With both clocks
-running, such an access takes about 4 to 6 wait states and at most 16 hclk
-cycles. The edges after ``hresetn`` at which the slave takes its first transfer
-are given in WDC Specification, section 6.4.
+the first rising ``hclk`` edge that follows the read's address phase (the
+release 2.0 bench checks this edge). With both clocks running, such an access
+takes about 5 to 8 wait states and at most 16 hclk cycles. The edges after
+``hresetn`` at which the slave takes its first transfer are given in WDC
+Specification, section 6.4.
 
 3 Engine ports
 ==============
@@ -533,10 +533,10 @@ one cycle, the bit is set.
      - RO
      - 0
      - Bit ``c`` is 1 while any accepted request or dispatched tile whose
-       table select is ``c`` has not been fully returned. A request counts
-       from the second clk edge after its acceptance to the first clk edge
-       after its last beat has been transferred at its return port
-       (section 6.4)
+       table select is ``c`` has not been fully returned. A STATUS read
+       sampled at clk edge S counts a request for A + 2 <= S <= L + 1, A
+       being the edge at which it was accepted and L the edge at which its
+       last beat was taken at its return port (section 6.4)
    * - 8
      - tile_error_seen
      - W1C
@@ -554,9 +554,12 @@ one cycle, the bit is set.
      - engine_idle
      - RO
      - 0x3F, 0xFF in release 2.0
-     - Bit ``e`` is engine ``e``'s ``sts_idle``, registered. In release 1.x
-       bits 22 and 23 belong to absent engines and read 0. In release 2.0
-       every bit has its engine
+     - Bit ``e`` is 0 from 4 clk cycles after engine ``e`` issues a tile's
+       first read address while the engine fetches, decodes or holds a tile,
+       and 1 within 12 clk cycles after the last beat of its last tile is
+       taken at its port. Otherwise, and during a BIST run, its value is
+       free. In release 1.x bits 22 and 23 belong to absent engines and
+       read 0. In release 2.0 every bit has its engine
    * - others
      -
      - RO
@@ -752,6 +755,9 @@ Bits   Field                Release 1.x  Release 2.0
 0      Fixed                1            1
 =====  ===================  ===========  ===========
 
+The manufacturer code 0x000 is a placeholder and not a JEP106 identity. The
+owner's code replaces it before tape-out.
+
 Data registers shift least significant bit first, from ``tdi`` towards
 ``tdo``. ``tdo`` changes on the falling edge of tck and is 0 outside the
 Shift-IR and Shift-DR states. Test-Logic-Reset, entered through ``trst_n`` or
@@ -794,11 +800,12 @@ or resource, or states that their order is free.
 6.1 Several clusters
 --------------------
 
-The scheduler dispatches at most one request a cycle, round robin among the
-clusters whose queue head can be dispatched. A head can be dispatched when its
-cluster holds fewer than 16 slots and an engine has a free slot. Within a
-cluster the tiles are returned in request order. The order between clusters is
-free.
+The scheduler dispatches at most one request every three cycles, round robin
+among the clusters whose queue head can be dispatched, in increasing cluster
+number starting after the cluster last granted. A head can be dispatched when
+its cluster holds fewer than 16 slots and an engine has a free slot. Within a
+cluster the tiles are returned in request order. The order between clusters
+is free.
 
 Two clusters can hold slots in one engine at the same time. The engine fetches
 and decodes its tiles in dispatch order, whatever their clusters, and its
@@ -845,10 +852,9 @@ returned as 64 beats in its place, and the block goes on.
 ``table_busy[c]`` tells software when copy ``c`` may be written. Each
 request's table select is read from its group's BASE entry in the cycle after
 its acceptance and is kept with the request, so a request counts only against
-its own copy. A STATUS read that returns ``table_busy[c]`` = 0 shows that, at
-the clk edge when the read was sampled, no request with select ``c`` that was
-accepted two or more cycles earlier was still queued, dispatched, decoded or
-being returned. Copy ``c`` is written only after such a read, and while no tile
+its own copy. A STATUS read that returns ``table_busy[c]`` = 0 shows that it
+counted no request with select ``c`` at the clk edge at which it was sampled
+(section 4.2). Copy ``c`` is written only after such a read, and while no tile
 of a group with select ``c`` is requested until the write is complete. A tile
 accepted 32 or more clk cycles after the last TABLE write's response decodes
 with the new table. Requests of groups with the other select do not hold copy
@@ -893,14 +899,23 @@ clk-domain register is any register but ID.
    * - Condition
      - ID register
      - clk-domain register
-   * - ``rst_n`` low, or less than 14 ns after it rises (until the hclk side
-       sees the clk side running)
+   * - ``rst_n`` low
      - OKAY, served
      - ERROR, no effect
+   * - Address phase less than 14 ns after ``rst_n`` rises
+     - OKAY, served
+     - ERROR with no effect, or served
+   * - Address phase 14 ns or more after ``rst_n`` rises
+     - OKAY, served
+     - Served
    * - ``rst_n`` falls while an access waits for the clk side
      -
-     - ERROR within 4 hclk cycles. The clk registers are at their reset values
-       afterwards, whether or not a write was performed
+     - ERROR, with HRESP high from the fourth rising hclk edge after the fall
+       at the latest, so that the transfer ends by the sixth (each one edge
+       later when the fall lands inside the setup window of the first). The
+       clk registers are at their reset values afterwards, whether or not a
+       write was performed. An access that the clk side has already executed
+       may end OKAY instead, a read with its value from before the reset
    * - ``hresetn`` low
      - Not taken, OKAY
      - Not taken, OKAY
@@ -933,7 +948,9 @@ accepted tile finish. Tiles in the request queues are dispatched, and every
 accepted tile is fetched, decoded and returned intact in its cluster's order.
 BIST starts only when the block is empty. A request presented during the drain
 or the run waits, with ``req<c>_ready`` low, and is accepted once the run has
-ended.
+ended. Software presents no request from the start until the fine index is
+loaded again. A request accepted before then returns undefined weights or an
+error tile, as 64 beats in its place.
 
 During ``bist_busy``, STATUS, ERRLOG, ERRCOUNT, BASE, GLEN and TABLE
 accesses are served as usual. A FINE write may be lost and does not disturb

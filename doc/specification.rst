@@ -185,12 +185,12 @@ units (12 bits, at most 32 x 67 = 2,144). The fine index holds a 16-bit offset
 ``offset[t]`` in units for each of the 2,048 tiles.
 
 The stream of tile ``t`` starts at byte ``16*base[g] + 16*offset[t]``, taken
-modulo 2\ :sup:`32`. Its fetch length in units is
-``offset[t+1] - offset[t]``, except for the last tile of a group
-(``t%32 == 31``), whose length is ``glen[g] - offset[t]``. Each group's entry
-therefore describes its own layer's data, and groups of different layers may
-lie anywhere in memory. The first tile of every group must have offset 0. The
-block does not check this.
+modulo 2\ :sup:`32`, and its bursts continue modulo 2\ :sup:`32`. Its fetch
+length in units is ``offset[t+1] - offset[t]``, except for the last tile of a
+group (``t%32 == 31``), whose length is ``glen[g] - offset[t]``. Each
+group's entry therefore describes its own layer's data, and groups of
+different layers may lie anywhere in memory. The first tile of every group
+must have offset 0. The block does not check this.
 
 A fetch length of 0, one over 67 units, or a subtraction that goes negative is
 a format error. Such a tile is not fetched. A fetch longer than the stream is
@@ -237,11 +237,12 @@ The top contains the following units.
        table select of each queued request is read from the coarse index in
        the cycle after acceptance and kept with the request.
    * - Scheduler
-     - Takes one request a cycle, round robin among the clusters whose queue
-       head can be dispatched. It dispatches to the engine with the fewest
-       occupied reorder slots that has a free slot (the lowest engine number
-       among equals) and records the engine and slot in the cluster's order
-       queue.
+     - Takes at most one request every three cycles, round robin among the
+       clusters whose queue head can be dispatched, in increasing cluster
+       number starting after the cluster last granted. It dispatches to the
+       engine with the fewest occupied reorder slots that has a free slot
+       (the lowest engine number among equals) and records the engine and
+       slot in the cluster's order queue.
    * - Coarse index
      - 64 entries of base, table select and group length, in flops. The base
        and group length of the tile's group are read at dispatch.
@@ -649,8 +650,8 @@ The request ports open only when every engine has left reset. The first six
 rising clk edges after ``rst_n`` rises never accept a request, the eighth and
 later accept one whenever the port's queue has room, and the seventh depends
 on the phase of the release. After ``rst_n`` rises, clk-domain AHB accesses
-end with ERROR until the hclk side sees the clk side running, at most 14 ns
-later, and are served after that.
+end with ERROR until the hclk side sees the clk side running. WDC Interface,
+section 6.7, gives the outcome by the time of the access's address phase.
 
 The AHB slave takes a transfer only when its hclk logic is out of reset. The
 first two rising hclk edges after ``hresetn`` rises never take a transfer, the
@@ -1308,8 +1309,9 @@ and data registers are given in WDC Interface, section 5.
 
 Each engine runs March C- on its four macros in parallel at 1.0 GHz, with
 solid backgrounds of all zeros and all ones, so all 24 macros are tested at
-once. March C- makes 10 operations a word, 2,560 a macro, so a run takes about
-2.6 us. The sequence is:
+once. March C- makes 10 operations a word, 2,560 a macro. The request ports
+reopen 2,560 to 2,600 clk cycles after the last beat of the drain, or after
+the start when no tile is in flight. The sequence is:
 
 1. The MBIST_CTRL start bit rises. Its rising edge, after the synchronizer,
    closes the request ports and sets ``index_invalid`` and ``bist_busy``. It
