@@ -16,13 +16,13 @@ AHB-Lite and tested over JTAG on its west edge. Its ports are given in WDC
 Interface, section 1, its timing budgets in WDC Specification, section 13, and
 its measured results in WDC Results.
 
-The block has three releases. Release 1.1 adds an error log to the top
-(section 10) as a functional ECO on the routed top of release 1.0, and keeps
-its outline, pins and engines (WDC Specification, section 14.2). Release 2.0
-is another hard macro, ``wdc8_top``, of 594.59 x 298.35 um with eight
-engines, the top of release 1.1 at eight engines in an outline of its own
-(section 14). The following table gives what each release signs off and under
-which configuration.
+The block has three signed-off releases. Release 1.1 adds an error log to
+the top (section 10) as a functional ECO on the routed top of release 1.0,
+and keeps its outline, pins and engines (WDC Specification, section 14.2).
+Release 2.0 is another hard macro, ``wdc8_top``, of 594.59 x 298.35 um with
+eight engines, the top of release 1.1 at eight engines in an outline of its
+own (section 14). The following table gives what each release signs off and
+under which configuration.
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +60,9 @@ which configuration.
 Every measured figure in these notes is that of release 1.0, from run 011,
 the run of record (the final layouts of both levels and their whole sign-off
 runs), unless the text names another run or release. Sections 2 to 13 hold
-for release 2.0 except where section 14 gives otherwise.
+for release 2.0 except where section 14 gives otherwise. Release 2.1, a new
+layout of the eight-engine levels with five changes at the top's ports and
+status registers, is given in section 15.
 
 2 Pins
 ======
@@ -108,7 +110,11 @@ final DEF of run 011 shows. Over its 158.33 um width, the fetch and credit pins
 scan pins (121) x = 57.0 to 101.3, and the release, return and slot-state pins
 (142) x = 113.0 to 147.9. Its supply pins are 19 VDD and 19 VSS straps on M6.
 
-Every functional output of the block is driven by a flop inside it.
+Every functional output of the block is driven by a flop inside it. The
+handshake outputs ``req<c>_ready``, ``ret<c>_valid``, ``m_axi_arvalid``,
+``m_axi_rready``, ``s_ahb_hreadyout`` and ``s_ahb_hresp`` also pass one gate
+with the block's synchronized reset, so they change at the fall of ``rst_n``
+or ``hresetn`` without a clock edge (WDC Specification, section 6.3).
 
 Release 1.1 keeps the outline, every pin with its layer and place, and the
 pin order of release 1.0, so this section holds for both releases. The
@@ -203,6 +209,9 @@ chip's reset logic must also follow these rules:
 
 - ``rst_n`` is the memory controller's AXI reset as well, since AXI requires
   one reset for both ends of the interface.
+- The cluster logic that samples ``req<c>_ready`` and ``ret<c>_valid`` is in
+  reset whenever ``rst_n`` falls, because both ports fall at that instant and
+  not at a clk edge (section 2).
 - The AHB master places no address phase for the block before the first edge
   after ``hresetn`` at which the block takes a transfer (WDC Interface,
   section 6.7).
@@ -772,3 +781,27 @@ the same, and gave the same figures. The following items stay open:
   taken out (run 017). The engine's hold at its SRAM write data is met.
 - The top's setup (+1.0 ps), hold (+8.0 ps) and port skew (49.8 ps of
   50 ps) pass with thin margins (run 019).
+
+15 Release 2.1
+==============
+
+Release 2.1 lays out ``wdc8_engine`` and ``wdc8_top`` again (WDC
+Specification, section 9.7). Its ports, pin edges, register map, ID register,
+IDCODE and test access are those of release 2.0, and a chip takes its outline
+and pin places from its own hand-off LEF. Its top RTL changes five behaviours
+at the ports and status registers, which WDC Specification, section 3.5,
+lists with what the earlier releases do instead. These notes and WDC
+Interface give the behaviour of release 2.1.
+
+A chip that takes release 1.0, 1.1 or 2.0 must also observe the following:
+
+- At most one cluster holds its return ready low for long. Two clusters that
+  stop taking their tiles can hold every reorder slot, and the other
+  clusters' requests then wait.
+- ``rst_n`` stays high from the BIST start until MBIST_STATUS has been read
+  in step 4 of section 6.2, because a ``rst_n`` in between can clear the fail
+  bits while the TAP still shows the run done, and a failed run then reads
+  as passed.
+- A request, return beat or AXI handshake can still complete at the first
+  rising clk edge after ``rst_n`` falls, and belongs to the traffic that the
+  reset discards.

@@ -19,6 +19,11 @@ behind them. Its ``scan_in`` and ``scan_out`` are 56 bits wide (section 1.6),
 and its AXI IDs name engines 0 to 7. Its pin edges are given in WDC
 Specification, section 9.6.
 
+Release 2.1 has the ports, registers, ID and IDCODE of release 2.0, and every
+figure that this document gives for release 2.0 holds for it. The rules of
+this document are those of release 2.1. WDC Specification, section 3.5, lists
+the behaviours in which releases 1.0, 1.1 and 2.0 differ from them.
+
 1.1 Request ports
 -----------------
 
@@ -74,6 +79,7 @@ Port                   Dir    Width  Clock  Function
 ``m_axi_rlast``        in     1      clk    Last beat of a burst
 ``m_axi_rvalid``       in     1      clk    Beat valid
 ``m_axi_rready``       out    1      clk    Beat taken, driven by a flop
+                                            gated by the clk reset
 =====================  =====  =====  =====  ===================================
 
 1.4 AHB-Lite slave
@@ -176,13 +182,14 @@ Port                   Dir    Width  Function
 A request is accepted at a rising clk edge where ``req<c>_valid`` and
 ``req<c>_ready`` are both high. Once raised, ``req<c>_valid`` stays high and
 ``req<c>_tile`` stays stable until the request is accepted. ``req<c>_ready``
-comes from a flop and does not depend on ``req<c>_valid``. It is low while the
-port's two-entry queue is full, while the clk domain is in reset and until
-every engine has left reset (WDC Specification, section 6.4), and from the
-start of a BIST request until the BIST run ends.
+comes from a flop gated by the synchronized clk reset and does not depend on
+``req<c>_valid``. It is low while the port's two-entry queue is full, from
+the fall of ``rst_n`` until every engine has left reset (WDC Specification,
+section 6.4), and from a BIST start (section 5.2) until the BIST run ends.
 
-A cluster can have up to 16 tiles dispatched and 2 more in its queue. Its
-tiles are returned in the order of acceptance.
+A cluster can have up to ``NUM_ENGINES`` tiles dispatched (8 with eight
+engines), a quarter of the reorder slots, and 2 more in its queue. Its tiles
+are returned in the order of acceptance.
 
 2.2 Return ports
 ----------------
@@ -190,12 +197,14 @@ tiles are returned in the order of acceptance.
 A beat is transferred at a rising clk edge where ``ret<c>_valid`` and
 ``ret<c>_ready`` are both high. ``ret<c>_valid`` stays high until its beat is
 taken, and the data, ``ret<c>_last`` and ``ret<c>_err`` stay stable while it
-waits. Every tile is 64 beats in the order 0 to 63, and ``ret<c>_last`` is
-high on beat 63 only. ``ret<c>_err`` has the same value on all 64 beats of a tile.
-``ret<c>_valid`` may fall between beats of a tile and between tiles.
+waits. A fall of ``rst_n`` is the exception, since ``ret<c>_valid`` is low
+from that fall. Every tile is 64 beats in the order 0 to 63, and
+``ret<c>_last`` is high on beat 63 only. ``ret<c>_err`` has the same value on
+all 64 beats of a tile. ``ret<c>_valid`` may fall between beats of a tile and
+between tiles.
 
 ``ret<c>_ready`` may be held low for any time. It delays only the tiles of its
-own cluster, which hold at most 16 reorder slots.
+own cluster, which hold at most a quarter of the reorder slots (section 2.1).
 
 2.3 AXI4 read master
 --------------------
@@ -217,8 +226,9 @@ ID must return in order, as AXI requires, and beats of different IDs may be
 interleaved. A beat whose RID names no engine (6 to 15, or 8 to 15 in release
 2.0) is taken and dropped, so that it cannot block the channel.
 ``m_axi_rready`` may fall at any time, whenever the engine of the next beat has
-no free fill-FIFO entry. No beat of an issued burst is dropped. During reset
-``m_axi_arvalid`` and ``m_axi_rready`` are low.
+no free fill-FIFO entry. No beat of an issued burst is dropped.
+``m_axi_arvalid`` and ``m_axi_rready`` are low from the fall of ``rst_n``
+until the clk domain leaves reset.
 
 2.4 AHB-Lite slave
 ------------------
@@ -729,7 +739,8 @@ Software therefore takes the engine count from bits 15:8 when the revision is
 ----------------
 
 The TAP follows IEEE 1149.1 with a 4-bit instruction register. Capture-IR loads
-4'b0001, and Test-Logic-Reset selects IDCODE. The instructions are listed
+4'b0001, Update-IR loads the shifted instruction at the falling tck edge in
+that state, and Test-Logic-Reset selects IDCODE. The instructions are listed
 below.
 
 ==============  ======  ===========  ==========================================
@@ -767,9 +778,12 @@ five rising tck edges with ``tms`` high, clears the start bit.
 --------------
 
 Capture-DR loads the present start bit, and Update-DR sets it to the shifted
-value. A BIST run is requested by a rising edge of the start bit, so the bit is
-written 0 and then 1. A rising edge while ``bist_busy`` is 1 is ignored. The
-sequence of a run is given in WDC Specification, section 12.3.
+value at the falling tck edge in that state. A BIST run is requested by a
+rising edge of the start bit, so the bit is written 0 and then 1. The request
+ports close about four clk cycles after the falling tck edge that raises the
+bit (synchronizer, edge register and port register). A rising edge while
+``bist_busy`` is 1 is ignored. The sequence of a run is given in WDC
+Specification, section 12.3.
 
 5.3 MBIST_STATUS
 ----------------
@@ -789,7 +803,9 @@ reads 0 while its engine's done bit is 0. A Capture-DR 4 or more tck cycles
 after the Update-DR that raised the start bit already sees the done bits
 cleared. In release 1.x done bits 7:6 and fail bits 39:32 belong to engines
 6 and 7, which are absent, and read 0. In release 2.0 every bit has its engine
-and macro. ``rst_n`` clears the done bits.
+and macro. ``rst_n`` clears the done bits only. The fail bits are cleared
+only at a BIST start, at the same clk edge as the done bits, so MBIST_STATUS
+never shows a failed run as passed.
 
 6 Shared resources and ordering
 ===============================
@@ -803,16 +819,18 @@ or resource, or states that their order is free.
 The scheduler dispatches at most one request every three cycles, round robin
 among the clusters whose queue head can be dispatched, in increasing cluster
 number starting after the cluster last granted. A head can be dispatched when
-its cluster holds fewer than 16 slots and an engine has a free slot. Within a
-cluster the tiles are returned in request order. The order between clusters
-is free.
+its cluster holds fewer than ``NUM_ENGINES`` slots and an engine has a free
+slot. Within a cluster the tiles are returned in request order. The order
+between clusters is free.
 
 Two clusters can hold slots in one engine at the same time. The engine fetches
 and decodes its tiles in dispatch order, whatever their clusters, and its
 return streamer serves the slots with pending beat requests round robin. A
 cluster that holds its ready low therefore delays only its own tiles, and
 another cluster's tile in the same engine is returned at up to 0.75 beat a
-cycle while the engine decodes.
+cycle while the engine decodes. Each cluster holds at most a quarter of the
+slots, so clusters that stop taking their tiles always leave slots to the
+others.
 
 6.2 The same tile requested twice
 ---------------------------------
@@ -917,8 +935,8 @@ clk-domain register is any register but ID.
        write was performed. An access that the clk side has already executed
        may end OKAY instead, a read with its value from before the reset
    * - ``hresetn`` low
-     - Not taken, OKAY
-     - Not taken, OKAY
+     - Not taken. HREADYOUT high and OKAY from the fall
+     - Not taken. HREADYOUT high and OKAY from the fall
    * - Address phase at the first or second rising hclk edge after
        ``hresetn`` rises
      - Not taken, OKAY, reads 0

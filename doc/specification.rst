@@ -72,6 +72,10 @@ cells, and the block about 314,000 with the top's estimate. The count follows
 from the eight engines of the requirements and corrects the planned 209,000
 cells. It is neither padded nor cut.
 
+Release 2.1 lays out both eight-engine levels again with the crosstalk bound
+designed in (section 9.7), and its top RTL changes five behaviours at the
+ports and status registers (section 3.5).
+
 2 Data format
 =============
 
@@ -247,9 +251,10 @@ The top contains the following units.
      - 64 entries of base, table select and group length, in flops. The base
        and group length of the tile's group are read at dispatch.
    * - Order queues (4)
-     - The request order of each cluster, 16 entries each. A cluster holds
-       at most 16 reorder slots, so a cluster that stops taking its tiles
-       leaves at least 8 slots to the others.
+     - The request order of each cluster, ``NUM_ENGINES`` entries each, the
+       most reorder slots that one cluster may hold. A cluster therefore
+       holds at most a quarter of the slots, so clusters that stop taking
+       their tiles always leave slots to the others.
    * - Return paths (4)
      - Pull the beats of the tile at the head of each order queue from its
        engine, one request per beat, and carry them over an AND-OR bus to an
@@ -282,20 +287,22 @@ The top contains the following units.
    * - Reset synchronizers
      - One per clock domain, with a bypass in test mode.
 
-A request is dispatched when its cluster holds fewer than 16 slots and an
-engine has a free slot. The top dispatches only into free slots, so an engine's
-dispatch queue never overflows. A slot is occupied from dispatch until the last
-beat of its tile has arrived at the return path.
+A request is dispatched when its cluster holds fewer than ``NUM_ENGINES``
+slots and an engine has a free slot. The top dispatches only into free slots,
+so an engine's dispatch queue never overflows. A slot is occupied from
+dispatch until the last beat of its tile has arrived at the return path.
 
 Each request's table select is read from the coarse index in the cycle after
 its acceptance. It is carried through the port queue and the dispatch to the
 engine, which decodes the tile with that copy. ``table_busy[c]`` is set while
 any accepted request or dispatched tile whose select is ``c`` has not been
-fully returned, which is until its last beat has left its return port. If
-software rewrites the table select of a BASE entry while requests of that
-group are queued, those requests keep the select that they read, and the old
-copy stays busy until they have returned. Their base and group length are
-still read at dispatch.
+fully returned, which is until its last beat has left its return port. A
+slot's select is written a cycle after the slot is taken, so in that cycle the
+slot counts only through the arbitration register, which holds its request's
+select. If software rewrites the table select of a BASE entry while requests
+of that group are queued, those requests keep the select that they read, and
+the old copy stays busy until they have returned. Their base and group length
+are still read at dispatch.
 
 The request, dispatch, release and return protocol is model-checked at two
 clusters, two engines and two slots each, for order, loss, duplication and
@@ -407,7 +414,7 @@ Release 2.0 builds every unit that the engine count sizes at eight engines.
 Nothing else in the function changes. The fields that software reads
 (STATUS ``engine_idle``, MBIST_STATUS and the error log's engine number)
 already had room for eight engines in release 1.x. The following table gives
-the units whose size changes.
+the units whose size changes from the six engines of release 1.x to eight.
 
 .. list-table::
    :header-rows: 1
@@ -415,13 +422,12 @@ the units whose size changes.
 
    * - Unit
      - Release 1.x, six engines
-     - Release 2.0, eight engines
+     - Eight engines
    * - Scheduler
-     - 24 reorder slots. A cluster that stops taking its tiles leaves at
-       least 8 to the others
-     - 32 reorder slots. A cluster that stops taking its tiles leaves at
-       least 16 to the others. The order queues keep their 16 entries and
-       3-bit engine field
+     - 24 reorder slots. A cluster holds at most 16, so one that stops
+       taking its tiles leaves at least 8 to the others
+     - 32 reorder slots, of which a cluster holds at most 8. The order
+       queues have 8 entries and a 3-bit engine field
    * - AXI read master
      - Fetch state, pacing and credits for 6 engines, a 6 x 6 age matrix,
        ARID 0 to 5
@@ -449,6 +455,50 @@ The derivative is selected without a change to the released files. Its top
 which is the released engine RTL under a name of its own, so that the
 netlists of both releases can stand side by side. The ID register and the
 JTAG IDCODE tell the releases apart (WDC Interface, sections 4.7 and 5.1).
+
+3.5 Release 2.1
+---------------
+
+Release 2.1 has the engine RTL of release 2.0 and its top RTL with five
+changes at the ports and status registers. Its ports, registers, ID register
+and IDCODE are those of release 2.0, so software cannot tell the two apart.
+This specification and WDC Interface give the behaviour of release 2.1. The
+following table gives what releases 1.0, 1.1 and 2.0 do instead.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Behaviour of release 2.1
+     - Releases 1.0, 1.1 and 2.0
+   * - Port handshake outputs closed from the fall of ``rst_n`` and
+       ``hresetn`` (section 6.4)
+     - ``req<c>_ready``, ``ret<c>_valid``, ``m_axi_arvalid``,
+       ``m_axi_rready``, HREADYOUT and HRESP come straight from flops. They
+       keep their values from before the reset until the first rising edge
+       of their clock after the fall, so a handshake can still complete at
+       that edge, and a waiting AHB transfer still sees HREADYOUT low there
+   * - A cluster holds at most a quarter of the slots (section 3.1)
+     - A cluster holds at most 16 slots. Two clusters that stop taking their
+       tiles can hold every slot (24 with six engines, 32 with eight), and
+       the other clusters' requests then wait until one of the two takes its
+       tiles again
+   * - A slot being written counts in ``table_busy`` only through the
+       arbitration register (section 3.1)
+     - In the cycle after a dispatch into a slot whose previous tile used
+       the other copy, the slot also counts with that tile's select. That
+       copy's bit can then read 1 with no tile of it in flight, which only
+       delays software that polls for 0
+   * - The latched instruction and the MBIST_CTRL start bit load at the
+       falling tck edge in Update-IR and Update-DR (WDC Interface, section 5)
+     - Both load at the rising tck edge that leaves Update-IR or Update-DR,
+       half a tck period later, so a BIST start also closes the request
+       ports half a tck period later
+   * - BIST fail bits cleared only at a BIST start (section 6.3)
+     - ``rst_n`` clears the fail bits together with the done bits. The TAP
+       sees the done bits two tck edges late, so a Capture-DR of
+       MBIST_STATUS in those two tck cycles after ``rst_n`` falls can read
+       every done bit set and no fail bit after a failing run
 
 4 Decode lane
 =============
@@ -579,6 +629,12 @@ Each domain has its own active-low reset input (``rst_n`` for clk,
   exception.
 - The synchronized reset is ORed into every clock-gate enable, so that gated
   flops are clocked while in reset.
+- The port handshake outputs ``req<c>_ready``, ``ret<c>_valid``,
+  ``m_axi_arvalid`` and ``m_axi_rready`` are gated low by the synchronized
+  clk reset, and HREADYOUT is forced high and HRESP to OKAY by the
+  synchronized hclk reset. Because the synchronizer asserts at once, the
+  ports close at the fall of the reset input, before the flops behind them
+  clear at the next clock edge.
 - The TAP's flops are cleared asynchronously by ``trst_n``, because JTAG is
   often idle with tck stopped.
 
@@ -605,7 +661,9 @@ The configuration crossing follows these rules:
 BIST start crosses from tck to clk through a two-flop synchronizer and acts on
 its rising edge. The edge register resets to 1, so a start left high does not
 start BIST again after ``rst_n``. The done state crosses back to tck through a
-synchronizer and qualifies the fail bits.
+synchronizer and qualifies the fail bits. ``rst_n`` clears the done bits only.
+The fail bits are cleared at a BIST start, at the same clk edge as the done
+bits, and are written when each engine's run ends.
 
 6.4 Reset of one domain
 -----------------------
@@ -625,17 +683,18 @@ table gives what a reset of one domain alone does.
      - All clk logic of the top and the engines, which includes the request
        queues, scheduler, order queues, return paths, AXI master, coarse
        index, code tables, STATUS, ERRLOG, ERRCOUNT, the crossing's clk side
-       and BIST control. Accepted tiles are lost. SRAM contents stay, and
-       ``index_invalid`` is set.
+       and BIST control except its fail bits. Accepted tiles are lost. SRAM
+       contents stay, and ``index_invalid`` is set.
      - ``req<c>_ready``, ``ret<c>_valid``, ``m_axi_arvalid`` and
-       ``m_axi_rready`` are low. AHB accesses to clk-domain registers end with
-       ERROR, and the ID register answers.
+       ``m_axi_rready`` are low from the fall of ``rst_n``. AHB accesses to
+       clk-domain registers end with ERROR, and the ID register answers.
      - An AHB access waiting for the clk side ends with ERROR. A BIST run
        stops and its done bits read 0. The TAP is not affected.
    * - ``hresetn``
      - The AHB slave and the crossing's hclk side. The clk side clears its
        crossing state through its synchronizer.
-     - HREADYOUT is high, HRESP is OKAY and no transfer is taken.
+     - From the fall of ``hresetn``, HREADYOUT is high, HRESP is OKAY and
+       no transfer is taken.
      - The clk domain runs on with all its state, the error log included. A
        clk-domain write that the clk side has already taken is completed
        whole, and one it has not taken is dropped. A read of ERRLOG or
@@ -1106,11 +1165,12 @@ ports grow from 88 to 112.
 9.7 Release 2.1 layouts
 -----------------------
 
-Release 2.1 keeps the function, the pins and the floorplan structure of
-release 2.0 and builds both eight-engine levels again, with the crosstalk
-bound of section 13 designed into the layout. The coupled share of the
-failing nets' wire capacitance is 60 to 70% in sign-off's extraction, so
-the bound adds about 65% to their wire capacitance (run 024). The repairs
+Release 2.1 keeps the pins and the floorplan structure of release 2.0, and
+its function except for the changes of section 3.5. It builds both
+eight-engine levels again, with the crosstalk bound of section 13 designed
+into the layout. The coupled share of the failing nets' wire capacitance is
+60 to 70% in sign-off's extraction, so the bound adds about 65% to their wire
+capacitance (run 024). The repairs
 of the placement, tree and global route stages therefore time setup and
 design rules with the signal wires' capacitance raised by 65%, and the
 ECO stage times on sign-off's extraction, repairing setup once with the
@@ -1394,10 +1454,11 @@ the registers.
 Every functional output of the top is driven by a flop, ``m_axi_rready``
 included. Every path between clock domains ends in a two-flop synchronizer or
 in a register qualified by one, and is bounded to 1.0 ns with no hold check.
-The raw reset inputs are bounded in the same way outside shift. Each arm of
-the reset synchronizer's test bypass is a gate of its own, so that no gate
-reads the raw reset outside test mode. SLVT cells are at most 25%
-of each level's cells.
+The raw reset inputs are bounded in the same way outside shift, their paths
+through the synchronizers to the gated port outputs of section 6.3 included.
+Each arm of the reset synchronizer's test bypass is a gate of its own, so
+that no gate reads the raw reset outside test mode. SLVT cells are at most
+25% of each level's cells.
 
 Release 2.0 keeps these budgets and rules at both levels. Its layout is also
 held to the project's crosstalk bound, in which coupling is doubled for setup
@@ -1469,6 +1530,9 @@ testbench ``wdc8/tb.patch`` over a copy of the release 1.1 testbench, both in
 ``build/wdc8`` (``make wdc8-sources``). The patch renames the engine and the
 top and sets ``NUM_ENGINES``, the ID and the IDCODE. A further RTL change
 needs a reason from a report.
+
+Release 2.1 applies ``wdc8/rtl_fixes.patch`` over that RTL for the changes of
+section 3.5, and ``WDC8_RTL_FIXES=0`` builds the RTL of release 2.0 again.
 
 14.2 Release 1.1 ECO
 --------------------
