@@ -32,7 +32,8 @@ allocation and dispatches only into free slots. The engine raises
 ``sts_done`` for a slot when its tile is complete. The return path of the
 cluster pulls the beats of the tile at the head of its order queue with
 ``rel_beat``, one request per beat, within its credits. The top frees the
-slot when the last beat has arrived. A cluster holds at most 16 slots,
+slot when the last beat has arrived. A cluster holds at most its share of
+the slots, the slots divided by the clusters,
 and no two engines deliver to one cluster in the same cycle. A memory
 test request closes the request ports and waits until the block is empty.
 
@@ -88,9 +89,9 @@ The model runs with the sizes below.
 +----------------------------+-------+----------------------------+
 | Reorder slots per engine   | 2     | 4                          |
 +----------------------------+-------+----------------------------+
-| Slots per cluster (cap)    | 2     | 16                         |
+| Slots per cluster (cap)    | 2     | 8                          |
 +----------------------------+-------+----------------------------+
-| Order queue entries        | 2     | 16                         |
+| Order queue entries        | 2     | 8                          |
 +----------------------------+-------+----------------------------+
 | Request port queue         | 2     | 2                          |
 +----------------------------+-------+----------------------------+
@@ -99,7 +100,8 @@ The model runs with the sizes below.
 | Return credits per cluster | 2     | set by the return path     |
 +----------------------------+-------+----------------------------+
 
-The cap keeps the design's ratio of half the slots per cluster. Two beats
+The cap is the design's share of the slots divided by the clusters, which
+is half of them at two clusters and a quarter at four. Two beats
 per tile keep a first and a last beat, which is all that the release and
 free rules distinguish. Tags are counted modulo 8 and kept relative to the
 next tile that the cluster expects, so that states that differ only by a
@@ -471,7 +473,7 @@ The models leave out the following, and the testbench covers it.
   64 beats with ``ret_err`` like any other tile, are not told apart.
 * Table selects, ``table_busy`` and configuration writes.
 * Resets. Every run starts from reset and never resets again.
-* Tiles of 64 beats, engines of four slots, clusters of 16 slots and four
+* Tiles of 64 beats, engines of four slots, clusters of 8 slots and four
   clusters. The sizes of section 2.2 apply to both models.
 * In the cycle-level model, one read register of the SRAM wrapper and
   one of the two ``rel_beat`` registers. The first shortens the path that
@@ -525,15 +527,15 @@ The following table gives what each property covers at eight engines.
 | Stalled cluster  | Depends on the cap against the slots, as below       |
 +------------------+------------------------------------------------------+
 
-The models keep the cap at half the slots (2 of 4). At eight engines the
-design has the same ratio (16 of 32), and at six it has 16 of 24. One
-stalled cluster of four therefore leaves the other three 16 slots at eight
-engines and 8 at six. Two stalled clusters can hold every slot (32 at
-eight engines, 24 at six), and the other two clusters then wait until a
-stalled cluster takes its beats again. No tile is lost and the block goes
-on when the ports are ready, but the stalled clusters then delay the tiles
-of the others. Neither model has more than two clusters, so this case is
-not checked, and testbench case 5 stalls one cluster only.
+The models keep the cap at the slots divided by the clusters (2 of 4 at
+two clusters), which is the design's rule: 8 of 32 at eight engines. Any
+three stalled clusters of four therefore leave the fourth 8 slots, and
+its tiles return whatever the others' ready does. Neither model has more
+than two clusters, so the case of several stalled clusters is checked by
+the testbench only (the traffic run). Releases 1.0, 1.1 and 2.0 capped a
+cluster at 16 slots, the order queue's depth, so two stalled clusters
+could hold every slot (32 at eight engines, 24 at six) and keep the other
+clusters' tiles waiting; the models did not cover that case.
 
 For release 2.0 the unchanged models were run again with one checker
 thread and a limit of 1,800 s per run (``make model MURPHI_THREADS=1

@@ -7,7 +7,7 @@
 -- ------------------------------------------------------------
 -- The input decoding of the clock rule assumes two clusters and two
 -- engines. A tile is two beats. The order queue holds CAP entries, as
--- the full design's holds the 16-slot cap.
+-- the design's holds a cluster's share of the slots.
 
 const
   CLUSTERS   : 2;
