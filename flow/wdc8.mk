@@ -58,8 +58,8 @@ $(WDC8_SOURCE_DIR)/rtl/applied: $(ECO_SOURCE_DIR)/rtl/applied \
 
 # The second patch adds the bench steps for the survivors of the second
 # mutant draws of releases 1.1 and 2.0, the third those for the survivors
-# of the 2.0 engine's second draw
-WDC8_TB_PATCHES = wdc8/tb.patch wdc8/tb_survivors.patch wdc8/tb_survivors2.patch
+# of the 2.0 engine's second draw, the fourth those for the port fixes
+WDC8_TB_PATCHES = wdc8/tb.patch wdc8/tb_survivors.patch wdc8/tb_survivors2.patch wdc8/tb_fixes.patch
 
 $(WDC8_SOURCE_DIR)/tb/applied: $(ECO_SOURCE_DIR)/tb/applied $(call src,$(WDC8_TB_PATCHES))
 	rm -rf $(@D) && mkdir -p $(WDC8_SOURCE_DIR)
