@@ -17,7 +17,11 @@ same kind of review of the plan of release 1.1, the error log made as an ECO
 on the released top, before its design work. D1 to D5 come from the review of
 the plan of release 2.0, the eight-engine derivative, before its design work.
 X1 to X5 come from the review of the plan of release 2.1, the crosstalk and
-margin release of the eight-engine levels, before its design work.
+margin release of the eight-engine levels, before its design work. P1 to P5
+are faults found at the eight-engine top's ports after release 2.0 and
+checked against the requirements, the specification, the interface,
+IEEE 1149.1, AXI4 and AHB-Lite; every release up to 2.0 has them, and
+release 2.1 fixes them (WDC Specification, section 3.5).
 D1 leaves the plan as it was and is kept with its reason. Every case held for
 the design as it then stood. The table below gives each failing case, its severity, the
 fix or the reason for none, and the test or run that covers it.
@@ -486,6 +490,52 @@ its coverage and mutants (018), and the run of record of release 2.0 (019).
        capacitance removed, as the bound does, in every mode, and repairs to
        the aim there. The bound confirms on the final extraction.
      - The bound's x0.0 sessions on the run of record
+
+   * - P1
+     - ``req<c>_ready``, ``ret<c>_valid``, ``m_axi_arvalid`` and
+       ``m_axi_rready`` still showed their values from before the reset at
+       the first clk edge after ``rst_n`` fell, and HREADYOUT stayed low for
+       an hclk edge after ``hresetn`` fell, since they came straight from
+       flops with synchronous resets.
+     - Minor
+     - Each output is gated with its synchronized reset, which is asserted
+       at once.
+     - test=resets, both resets falling mid-cycle in traffic and in a
+       waiting access (run 028)
+   * - P2
+     - Two clusters that hold their ready low took all 32 slots, 16 each,
+       and a third cluster's tile was never dispatched.
+     - Serious
+     - A cluster holds at most a quarter of the slots (8 of 32), the depth
+       of its order queue.
+     - test=traffic, clusters 0 and 1 held and a tile of cluster 2 within
+       16 cycles of its time alone, and the slot-limit steps at the quarter
+       (run 028)
+   * - P3
+     - ``table_busy`` read 1 for a copy with no tile in flight in the cycle
+       after a dispatch into a slot last used by that copy.
+     - Minor
+     - In that cycle the slot counts only through the arbitration register,
+       which holds its request's select.
+     - test=traffic, STATUS read at every phase of the dispatches (run 028)
+   * - P4
+     - The TAP loaded the MBIST_CTRL start bit and its instruction at the
+       rising tck edge that leaves Update-DR and Update-IR, half a period
+       late.
+     - Minor
+     - Both load on the falling tck edge, in flops cleared by ``trst_n``.
+       The instruction's edge is not seen at any port, so only the start
+       bit is tested.
+     - test=jtag, request ports closed within five clk edges of the falling
+       edge in Update-DR at 50 and 12.5 MHz (run 028)
+   * - P5
+     - ``rst_n`` cleared the BIST fail bits with the done bits, so
+       MBIST_STATUS could show a failed run as passed while the TAP still
+       saw the done bits.
+     - Minor
+     - The fail bits clear only at a BIST start.
+     - test=bist, ``rst_n`` falling 8 ns before the capture edge of
+       MBIST_STATUS after a failing run (run 028)
 
 Status after the run of record of release 2.0 (run 019):
 

@@ -105,7 +105,9 @@ if {$role eq "top"} {
     }
 
     # A late buffer without delays moves up the trunk, to the input of the
-    # buffer that drives it, which takes that buffer's delay off its branch
+    # buffer that drives it, which takes that buffer's delay off its branch.
+    # Only a column buffer or its delays may be passed: a gated leaf stays
+    # on its tree's root.
     proc hoist_input {buffer} {
         set input [$buffer findITerm A]
         foreach iterm [[$input getNet] getITerms] {
@@ -113,7 +115,7 @@ if {$role eq "top"} {
                 set driver [$iterm getInst]
             }
         }
-        if {[$driver getName] in {clock_trunk_root clock_trunk_spine} || [string match clock_trunk_half_* [$driver getName]]} {
+        if {![string match clock_trunk_column_* [$driver getName]]} {
             return 0
         }
         set net [[$driver findITerm A] getNet]
@@ -239,52 +241,62 @@ if {$role eq "top"} {
 
     # The top's registers of each column with its engines' registers, and
     # the gated registers with their column's registers
-    for {set round 0} {$round < $clock_delay_limit} {incr round} {
-        set steps {}
-        foreach tap $taps {
-            set column [dict get $column_name [$tap getName]]
-            set target [expr {[mean_arrival [dict get $engine_pins $column]] + $engine_latency}]
-            set tap_pins [registers_below [[$tap findITerm Y] getNet]]
-            dict set column_registers $column $tap_pins
-            lappend steps $tap [mean_arrival $tap_pins] $target
-        }
-        foreach feeder $feeders {
-            set column [dict get $column_name [$feeder getName]]
-            set gate_pins {}
-            foreach iterm [[[$feeder findITerm Y] getNet] getITerms] {
-                if {[$iterm isInputSignal]} {
-                    lappend gate_pins {*}[registers_below [[[$iterm getInst] findITerm GCLK] getNet]]
-                }
+    proc balance_trees {} {
+        global taps feeders column_name engine_pins column_registers engine_latency clock_delay_limit
+        for {set round 0} {$round < $clock_delay_limit} {incr round} {
+            set steps {}
+            foreach tap $taps {
+                set column [dict get $column_name [$tap getName]]
+                set target [expr {[mean_arrival [dict get $engine_pins $column]] + $engine_latency}]
+                set tap_pins [registers_below [[$tap findITerm Y] getNet]]
+                dict set column_registers $column $tap_pins
+                lappend steps $tap [mean_arrival $tap_pins] $target
             }
-            lappend steps $feeder [mean_arrival $gate_pins] [mean_arrival [dict get $column_registers $column]]
-        }
-
-        # A level that balances its gated leaves clocks each leaf of a
-        # gated tree with the tree's latest leaf that has no delay buffers.
-        # The root's net of a return path reaches both the spine and the
-        # north strip, and its leaves spread by up to 39 ps (run 014). The
-        # feeder above still sets the tree's mean.
-        if {$::measured_band} {
             foreach feeder $feeders {
+                set column [dict get $column_name [$feeder getName]]
+                set gate_pins {}
                 foreach iterm [[[$feeder findITerm Y] getNet] getITerms] {
-                    if {![$iterm isInputSignal]} continue
-                    set leaf_arrivals {}
-                    set latest 0.0
-                    foreach leaf [leaf_buffers [[[$iterm getInst] findITerm GCLK] getNet]] {
-                        set have [mean_arrival [registers_below [[$leaf findITerm Y] getNet]]]
-                        lappend leaf_arrivals $leaf $have
-                        if {![llength [delay_chain $leaf]]} {
-                            set latest [expr {max($latest, $have)}]
+                    if {[$iterm isInputSignal]} {
+                        lappend gate_pins {*}[registers_below [[[$iterm getInst] findITerm GCLK] getNet]]
+                    }
+                }
+                lappend steps $feeder [mean_arrival $gate_pins] [mean_arrival [dict get $column_registers $column]]
+            }
+
+            # A level that balances its gated leaves clocks each leaf of a
+            # gated tree with the tree's latest leaf that has no delay buffers,
+            # but never later than the column's registers. The root's net of a
+            # return path reaches both the spine and the north strip, and its
+            # leaves spread by up to 39 ps (run 014). One leaf that read 190 ps
+            # late on the incremental routes gave every other leaf of its tree
+            # six delay buffers, and read on time once routed again, so that
+            # the tree's registers spread by 200 ps (run 029). The feeder above
+            # still sets the tree's mean.
+            if {$::measured_band} {
+                foreach feeder $feeders {
+                    set column_target [mean_arrival [dict get $column_registers [dict get $column_name [$feeder getName]]]]
+                    foreach iterm [[[$feeder findITerm Y] getNet] getITerms] {
+                        if {![$iterm isInputSignal]} continue
+                        set leaf_arrivals {}
+                        set latest 0.0
+                        foreach leaf [leaf_buffers [[[$iterm getInst] findITerm GCLK] getNet]] {
+                            set have [mean_arrival [registers_below [[$leaf findITerm Y] getNet]]]
+                            lappend leaf_arrivals $leaf $have
+                            if {![llength [delay_chain $leaf]]} {
+                                set latest [expr {max($latest, $have)}]
+                            }
+                        }
+                        set latest [expr {min($latest, $column_target)}]
+                        foreach {leaf have} $leaf_arrivals {
+                            lappend steps $leaf $have $latest
                         }
                     }
-                    foreach {leaf have} $leaf_arrivals {
-                        lappend steps $leaf $have $latest
-                    }
                 }
             }
+            if {![balance_step tree $steps]} break
         }
-        if {![balance_step tree $steps]} break
     }
+    balance_trees
 
     # Then each gated leaf takes the size that clocks its registers nearest
     # the column's registers, which moves it by about -13 to +14 ps, against
@@ -312,6 +324,10 @@ if {$role eq "top"} {
             global_route -end_incremental {*}$congestion_option
             estimate_parasitics -global_routing
         }
+
+        # The sizes change the leaves' loads and the routes around them, so
+        # the trees are balanced once more on the routes that they leave
+        balance_trees
     }
 }
 
@@ -323,7 +339,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 coupled_signal_rc -global_routing
-repair_design {*}[wire_length_options]
+repair_design_with_length_rule
 repair_timing -setup -skip_pin_swap
 nominal_signal_rc -global_routing
 repair_hold $route_hold_margin

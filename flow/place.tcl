@@ -296,7 +296,7 @@ if {[info exists anchored_gates]} {
 
 coupled_signal_rc -placement
 estimate_parasitics -placement
-repair_design {*}[wire_length_options]
+repair_design_with_length_rule
 
 detailed_placement
 check_placement -verbose

@@ -355,12 +355,45 @@ proc coupled_signal_rc {estimate} {
     estimate_parasitics $estimate
 }
 
-# A level may bound the length of a wire between repeaters
+# A level may bound the length of a wire between repeaters. The
+# scan-enable tree keeps the spans that scan stitching gave it: a length
+# repeater in one of its leaves drove the whole leaf at 0.355 ns, over the
+# cells' 0.32 ns (run 025).
 proc wire_length_options {} {
     if {[info exists ::max_wire_length]} {
         return [list -max_wire_length $::max_wire_length]
     }
     return {}
+}
+
+proc scan_enable_nets {} {
+    set nets {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match scan_enable_buffer_* [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend nets [$iterm getNet]
+            }
+        }
+    }
+    return $nets
+}
+
+proc repair_design_with_length_rule {} {
+    set kept {}
+    if {[info exists ::max_wire_length]} {
+        set kept [scan_enable_nets]
+    }
+    foreach net $kept {
+        $net setDoNotTouch 1
+    }
+    repair_design {*}[wire_length_options]
+    foreach net $kept {
+        $net setDoNotTouch 0
+    }
+    if {[llength $kept]} {
+        puts "stage: [llength $kept] scan-enable nets kept out of the length rule"
+    }
 }
 
 proc nominal_signal_rc {estimate} {
