@@ -734,9 +734,14 @@ module wdc_tb;
     int     total;
     int     first;
     int     last;
+    int     periods;
     longint start_cycle;
     real    bits;
+    real    period;
+    real    shortest;
+    real    longest;
     real    weights_per_cycle;
+    longint starts [$];
     int unsigned light [$];
 
     load_case(case_name);
@@ -754,19 +759,45 @@ module wdc_tb;
 
     start_cycle = scoreboard.cycle;
     scoreboard.completions.delete();
+    for (int engine = 0; engine < ENGINES; engine++)
+      scoreboard.fetch_start_cycles[engine].delete();
     request_random(per_cluster, good_tiles);
     wait_drain("workload");
 
-    // Steady-state window of whole tiles, an eighth dropped at each end
-    total = scoreboard.completions.size();
-    first = total / 8;
-    last  = total - total / 8 - 1;
-    weights_per_cycle = 1024.0 * (last - first)
-                        / real'(scoreboard.completions[last] - scoreboard.completions[first]);
-    note($sformatf("workload: %0d tiles, window of %0d tiles over %0d cycles", total, last - first,
-                   scoreboard.completions[last] - scoreboard.completions[first]));
+    // Each engine's tile period between its own fetch starts, over whole
+    // periods with an eighth of its tiles dropped at each end. A window over
+    // the completions of all engines holds a number of their periods that
+    // depends on its phase, and reads up to 2% high.
+    total   = scoreboard.completions.size();
+    periods = 0;
+    weights_per_cycle = 0.0;
+    for (int engine = 0; engine < engine_count; engine++) begin
+      starts = scoreboard.fetch_start_cycles[engine];
+      first  = starts.size() / 8;
+      last   = starts.size() - first - 1;
+      if (first == 0)
+        fail($sformatf("workload: engine %0d started %0d fetches, fewer than the 8 of a steady state", engine,
+                       starts.size()));
+      period = real'(starts[last] - starts[first]) / (last - first);
+      weights_per_cycle += 1024.0 / period;
+      periods += last - first;
+      if (engine == 0 || period < shortest)
+        shortest = period;
+      if (engine == 0 || period > longest)
+        longest = period;
+    end
+    note($sformatf("workload: %0d tiles, %0d periods of %0.2f to %0.2f cycles on %0d engines, %0.3f weights per cycle",
+                   total, periods, shortest, longest, engine_count, weights_per_cycle));
     $display("FIGURE weights_per_cycle %0.2f", weights_per_cycle);
     $display("FIGURE cycles %0d", scoreboard.last_return_cycle - start_cycle);
+
+    // At most four weights per cycle per engine. The check reads the figure
+    // as printed, since a fetch start can lag the release of its input
+    // buffer by a few cycles, and a lag that shrinks inside an engine's
+    // window shortens the window by as much.
+    if ($rtoi(weights_per_cycle * 100.0 + 0.5) > 400 * engine_count)
+      fail($sformatf("workload: %0.3f weights per cycle, above the %0d that %0d engines allow",
+                     weights_per_cycle, 4 * engine_count, engine_count));
   endtask
 
   // ==========================================================

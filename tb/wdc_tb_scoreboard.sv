@@ -78,6 +78,7 @@ module wdc_tb_scoreboard
   int      engine_left [ENGINES];
   int      engine_last_tile [ENGINES];
   longint  fetch_starts;
+  longint  fetch_start_cycles [ENGINES][$];
   longint  shared_engine_events;
   int      table_in_flight [2];
   bit      both_tables_in_flight;
@@ -275,6 +276,7 @@ module wdc_tb_scoreboard
         fail($sformatf("engine %0d fetches tile %0d, which is not waiting for a fetch", engine, tile));
       fetch_pending[tile]--;
       fetch_starts++;
+      fetch_start_cycles[engine].push_back(cycle);
       tile_engine[tile] = engine;
       if (engine_last_tile[engine] >= 0
           && tile_outstanding[engine_last_tile[engine]] > 0
