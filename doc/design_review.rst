@@ -88,7 +88,7 @@ its coverage and mutants (018), and the run of record of release 2.0 (019).
        throughput model then showed that engines started apart lose decode
        cycles with a 4-beat fill FIFO, and that a second tile per buffer makes
        it worse. The fill FIFO holds six beats with six credits.
-     - test=workload, ``weights_per_cycle`` of 24.06 in run 007, held by the
+     - test=workload, ``weights_per_cycle`` of 24.00 in run 027, held by the
        top's sign-off goal. The throughput model (run 002 of the run
        records) runs only with ``make throughput``, outside ``make test``
        and ``make signoff``

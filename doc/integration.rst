@@ -760,9 +760,9 @@ when all 32 fail bits are 0.
 --------------------------------
 
 Run 019 measured the outline, pins, macro places, insertion delays, cell
-counts and IR drop of release 2.0 on its routed layouts, and run 018 its
-throughput of 32.24 weights per cycle and its request latency of 10
-cycles. Run 023 built both levels again from a fresh clone, byte for byte
+counts and IR drop of release 2.0 on its routed layouts, run 018 its
+request latency of 10 cycles and run 027 its throughput of 32.00 weights
+per cycle. Run 023 built both levels again from a fresh clone, byte for byte
 the same, and gave the same figures. The following items stay open:
 
 - The crosstalk bound fails at both 2.0 levels (run 019): the engine's

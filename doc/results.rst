@@ -17,7 +17,8 @@ Release 1.1 changes the top alone, and section 6 gives its figures. Every
 figure of sections 1 to 5 stays that of release 1.0. The engine is the same
 in both releases, so its figures there also hold for release 1.1. Release
 2.0, the eight-engine derivative with levels of its own, ``wdc8_engine``
-and ``wdc8_top``, is given in section 7.
+and ``wdc8_top``, is given in section 7. Section 8 gives the sustained rate
+of every release.
 
 The script ``scripts/results_figures.py`` prints every figure of the tables
 of sections 1 to 5, in their order, from the sign-off output folder of each
@@ -574,7 +575,7 @@ its registers at the engines' internal latency (WDC Specification, section
 The figures of this section come from run 011, from sign-off's power analysis
 of the workload run (``+test=workload``, func mode, TT corner) and from its
 static IR analysis at that power. The workload keeps all six engines decoding at the
-sustained rate, 24.06 weights per cycle in the same run, which is full load.
+sustained rate (section 8), which is full load.
 The SRAMs' power is what their typical Liberty views and the estimates of WDC
 Specification, section 11, give, so every figure of this section is an
 estimate.
@@ -1135,7 +1136,8 @@ figures beside those of the tables above: static drop VDD 1.770% and VSS
 1.826% of the top (limit 2.1%), 251.24 mW on the workload at TT (an
 estimate, as in section 3), DRC on 281 of 1,404 windows with no marker,
 mutants 30 of 30 and 19 of 20, coverage of lines and branches 100%, and
-the bench's 24.06 weights per cycle and 10 cycles of request latency. The
+the bench's 10 cycles of request latency (its sustained rate is given in
+section 8). The
 project's own checks on the 1.1 top passed (scan shift through 44 chains,
 BIST on 24 macros, the four-state reset check, flat timing with setup
 +19.2 ps and hold +12.1 ps, SLVT share 3.47%, chain balance 3.8%), and each
@@ -1260,7 +1262,8 @@ estimates, as in section 3.
 From run 018 (the top's configuration, ``make wdc8-bench``) and the
 engine's whole run in run 019. The bench keeps every run of release 1.1 at
 eight engines; the engine's leaves out the error log's saturation run,
-whose count is in the top (run 018, section 4).
+whose count is in the top (run 018, section 4). The workload's sustained
+rate is given in section 8.
 
 .. list-table::
    :header-rows: 1
@@ -1269,9 +1272,6 @@ whose count is in the top (run 018, section 4).
    * - Figure
      - ``wdc8_engine``
      - ``wdc8_top``
-   * - Weights per cycle (at least 32.0)
-     - 32.24
-     - 32.24
    * - Request latency (at most 11 cycles)
      - 10
      - 10
@@ -1344,3 +1344,64 @@ report (``build/checks/wdc8_layout/crosstalk``), not repaired. The
 engine's hold at its SRAM write data, which missed by 3.9 ps in 1.x, is
 met at +6.2 ps by the repair stage's hold margin. The top's setup, hold
 and port skew stand under the closure aims (section 7.2).
+
+8 Sustained rate
+================
+
+The figures of this section come from run 027. The workload run of the
+testbench (``+test=workload``, 128 requests on each of the four clusters,
+tiles of 2.68 coded bits per weight on average) ran on the RTL of each
+release with that release's own bench. The figure is the sum over the
+engines of 1,024 weights divided by each engine's tile period, which is
+taken over whole periods between the engine's fetch starts at the AXI
+port (WDC Specification, section 14). Engines of 256 cycles a tile allow
+4 weights per cycle each, and the bench fails above that.
+
+The following table gives the figure of each release in the simulator and
+in Verilator, in which the sign-off command runs the bench. The figure is
+printed to two decimals, and the unrounded value of the bench's note
+follows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 11 27 9 9 22 22
+
+   * - Release
+     - RTL
+     - Engines
+     - Goal
+     - Simulator
+     - Verilator
+   * - 1.0
+     - ``rtl/``
+     - 6
+     - 24.0
+     - 24.00 (24.000)
+     - 24.00 (23.997)
+   * - 1.1
+     - ``make eco-sources``
+     - 6
+     - 24.0
+     - 24.00 (24.000)
+     - 24.00 (23.997)
+   * - 2.0
+     - ``make wdc8-sources WDC8_RTL_FIXES=0``
+     - 8
+     - 32.0
+     - 32.00 (32.000)
+     - 32.00 (31.998)
+   * - 2.1
+     - ``make wdc8-sources``
+     - 8
+     - 32.0
+     - 32.00 (31.998)
+     - 32.00 (31.995)
+
+Every engine's period lies between 255.96 and 256.23 cycles. Release 2.1
+gives each cluster a quarter of the slots. In the workload every cluster
+then has 10 requests outstanding, 8 in slots and 2 in its port queue, so
+a dispatch waits at times for a slot of its own cluster to free. In the
+simulator three of its engines lose 1, 1 and 3 cycles over their windows
+of 47 periods. Its figure meets the goal of 32.0 only at the two printed
+decimals. In Verilator it is 31.995017, which prints as 32.00 with
+0.000017 to spare.

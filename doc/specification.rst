@@ -776,8 +776,11 @@ engines (run 015) reaches 32.0 weights per cycle with four clusters from
 every start it tried, and with three clusters only when they start
 together: three clusters that start 8 or 32 cycles apart settle at 28.9 to
 29.2 weights per cycle, their ports at about 0.61 beat a cycle. Release 2.0
-states its rate of 32 weights per cycle for four clusters requesting; the
-bench measures 32.24 (run 018).
+states its rate of 32 weights per cycle for four clusters requesting.
+
+The testbench's workload run, with four clusters requesting, measures 24.00
+weights per cycle on the six-engine releases 1.0 and 1.1 and 32.00 on the
+eight-engine releases 2.0 and 2.1 (run 027).
 
 9 Floorplan
 ===========
@@ -1422,10 +1425,13 @@ testbench, and its power is that of the top's workload run.
 The testbench prints two figures, which the top's limits hold to the
 specification:
 
-- ``FIGURE weights_per_cycle``, printed by the workload run, is the number of
-  weights out of all engines over a steady-state window of whole tiles,
-  divided by the window's cycles. The limits hold it at 24 or more, six
-  engines at four weights per cycle each.
+- ``FIGURE weights_per_cycle``, printed by the workload run, is the sum over
+  the engines of 1,024 weights divided by the engine's tile period. Each
+  period is taken in the steady state over whole periods between the
+  engine's fetch starts, the first bursts of its tiles on the AR channel.
+  The limits hold it at 24 or more, six engines at four weights per cycle
+  each, and the testbench fails when it is above four weights per cycle
+  for each engine.
 - ``FIGURE request_latency_cycles`` is the largest uncontended latency from an
   accepted request to ``m_axi_arvalid``. It is held at 11 or less.
 
