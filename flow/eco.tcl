@@ -71,16 +71,57 @@ report_worst_slack -min
 report_tns -min
 
 # ------------------------------------------------------------
-# Phase of the clocks that run with clk in shift
+# Delay chains cut on the extraction
 # ------------------------------------------------------------
-# The clock tree stage delays these trees by estimated wires, which make
-# clk's tree slower than it routes. The chain of delay buffers is cut
-# short at the stage that brings the registers closest to clk's.
+# Cuts a chain of delay buffers, nearest the source first, at the stage
+# that brings the registers behind it closest to their target, gap being
+# how late they are now. Returns the stages kept and the gap expected.
+proc cut_delay_chain {chain gap} {
+    set last   [lindex $chain end]
+    set end_at [get_property [get_pins [$last getName]/Y] arrival_max_rise]
+    set best   [llength $chain]
+    set best_gap $gap
+    for {set stage 0} {$stage < [llength $chain]} {incr stage} {
+        if {$stage == 0} {
+            set at [get_property [get_pins [[lindex $chain 0] getName]/A] arrival_max_rise]
+        } else {
+            set at [get_property [get_pins [[lindex $chain [expr {$stage - 1}]] getName]/Y] arrival_max_rise]
+        }
+        set new_gap [expr {$gap - ($end_at - $at)}]
+        if {abs($new_gap) < abs($best_gap)} {
+            set best $stage
+            set best_gap $new_gap
+        }
+    }
+    if {$best < [llength $chain]} {
+        set loads {}
+        foreach iterm [[[$last findITerm Y] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+                $iterm disconnect
+            }
+        }
+        set net [[[lindex $chain $best] findITerm A] getNet]
+        foreach inst [lrange $chain $best end] {
+            set output [[$inst findITerm Y] getNet]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+        }
+        foreach iterm $loads {
+            $iterm connect $net
+        }
+    }
+    return [list $best $best_gap]
+}
+
+# Phase of the clocks that run with clk in shift. The clock tree stage
+# delays these trees by estimated wires, which make clk's tree slower than
+# it routes. The chain of delay buffers is cut short at the stage that
+# brings the registers closest to clk's.
 if {[info exists phase_clock_ports] && [llength $phase_clock_ports]} {
     remove_fillers
     set before [net_connections]
     global_route -start_incremental
-
     set clk_pins [register_clock_pins clk]
     foreach port $phase_clock_ports {
         set chain {}
@@ -93,48 +134,10 @@ if {[info exists phase_clock_ports] && [llength $phase_clock_ports]} {
             puts [format "eco: %s has no delay buffers, its registers %.0f ps from clk's" $port $gap]
             continue
         }
-
-        # Arrival at the output of each stage, the port's own net first
-        set last   [lindex $chain end]
-        set end_at [get_property [get_pins [$last getName]/Y] arrival_max_rise]
-        set best   [llength $chain]
-        set best_gap $gap
-        for {set stage 0} {$stage < [llength $chain]} {incr stage} {
-            if {$stage == 0} {
-                set at [get_property [get_pins [[lindex $chain 0] getName]/A] arrival_max_rise]
-            } else {
-                set at [get_property [get_pins [[lindex $chain [expr {$stage - 1}]] getName]/Y] arrival_max_rise]
-            }
-            set new_gap [expr {$gap - ($end_at - $at)}]
-            if {abs($new_gap) < abs($best_gap)} {
-                set best $stage
-                set best_gap $new_gap
-            }
-        }
-
-        # Loads move to the input of the first buffer that goes
-        if {$best < [llength $chain]} {
-            set loads {}
-            foreach iterm [[[$last findITerm Y] getNet] getITerms] {
-                if {[$iterm isInputSignal]} {
-                    lappend loads $iterm
-                    $iterm disconnect
-                }
-            }
-            set net [[[lindex $chain $best] findITerm A] getNet]
-            foreach inst [lrange $chain $best end] {
-                set output [[$inst findITerm Y] getNet]
-                odb::dbInst_destroy $inst
-                odb::dbNet_destroy $output
-            }
-            foreach iterm $loads {
-                $iterm connect $net
-            }
-        }
+        lassign [cut_delay_chain $chain $gap] best best_gap
         puts [format "eco: %s, %d of %d delay buffers kept, its registers %.0f ps from clk's, %.0f ps expected" \
             $port $best [llength $chain] $gap $best_gap]
     }
-
     detailed_placement
     filler_placement $filler_cells
     global_connect
@@ -142,15 +145,49 @@ if {[info exists phase_clock_ports] && [llength $phase_clock_ports]} {
     extract
 }
 
-# ------------------------------------------------------------
-# Hold in every mode
-# ------------------------------------------------------------
-# A level may repair in more than one round, each on the wires that the
-# last one routed. On the 2.0 top the rerouted nets left three pins at
-# 0.357 ns of slew in sign-off (0.299 ns here), and a hold cell of 80 ps
-# on scan_in[48] into u_ahb_slave.hresp_q left it -1.1 ps of setup in
-# sign-off (+10.7 ps here) (run 021). From the second round on, the hold
-# repair keeps a level's setup margin in hand.
+# A level may cut the delay chains in front of its gated leaves on the
+# extraction. Global route read the far leaves of cluster 2's gated tree
+# up to 190 ps late, so the near leaves took three delay buffers each;
+# routed and extracted, those leaves' registers stood 80 to 100 ps after
+# the far ones, and 64 ps from the port registers' mean in sign-off
+# (run 029). Each chain is cut at the stage that brings its registers
+# closest to the mean of the top's registers on clk.
+if {[info exists eco_gated_leaf_cut] && $eco_gated_leaf_cut} {
+    remove_fillers
+    set before [net_connections]
+    global_route -start_incremental
+    set target [mean_arrival [register_clock_pins clk]]
+    set leaves {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^clock_gate_leaf_[0-9]+_[0-9]+$} [$inst getName]]} {
+            lappend leaves $inst
+        }
+    }
+    foreach inst $leaves {
+        set chain {}
+        for {set index 0} {[set delay [$block findInst [$inst getName]_delay_$index]] ne "NULL"} {incr index} {
+            lappend chain $delay
+        }
+        if {![llength $chain]} continue
+        set pins {}
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            set pin [get_pins -quiet [[$iterm getInst] getName]/CLK]
+            if {[$iterm isInputSignal] && $pin ne ""} {
+                lappend pins $pin
+            }
+        }
+        set gap [expr {[mean_arrival $pins] - $target}]
+        lassign [cut_delay_chain $chain $gap] best best_gap
+        puts [format "eco: %s, %d of %d delay buffers kept, its registers %.0f ps from the top's mean, %.0f ps expected" \
+            [$inst getName] $best [llength $chain] $gap $best_gap]
+    }
+    detailed_placement
+    filler_placement $filler_cells
+    global_connect
+    route_changes $before
+    extract
+}
+
 set eco_round_count [expr {[info exists eco_rounds] ? $eco_rounds : 1}]
 
 # A level may give the hold cells on the latest path to an endpoint

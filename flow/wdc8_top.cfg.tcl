@@ -111,3 +111,7 @@ set eco_hold_margin       12
 
 # Slew repaired once more after the last hold repair (run 021)
 set eco_slew_after_hold 1
+
+# The delay chains of the gated leaves are cut on the extraction, where
+# the far leaves of cluster 2's tree read on time (run 029)
+set eco_gated_leaf_cut 1
