@@ -62,6 +62,7 @@ Run    Commit      Level        Stage       WNS (ps)   TNS (ps)    Hold (ps)   O
 025    7194d39     wdc8_top     partial     +17.6      0           +12.3       n/a       0      8,944
 026    2a1d494     wdc8_engine  bench       n/a        n/a         n/a         n/a       n/a    n/a
 026    2a1d494     wdc8_top     bench       n/a        n/a         n/a         n/a       n/a    n/a
+028    5f9a5ff     wdc8_top     bench       n/a        n/a         n/a         n/a       n/a    n/a
 =====  ==========  ===========  ==========  =========  ==========  ==========  ========  =====  ===================
 
 Overflow and DRC are counted from global and detailed routing. Hold in the
@@ -116,6 +117,9 @@ Run 026
 (``026_wdc8_bench_survivors.rst``) answered the survivors of the 2.0
 engine's second draw and survivor 98 of the top's with bench steps and
 reasons, shortened the bench's runs, and drew both 2.0 levels' draws
-again on the new bench. The sign-off
+again on the new bench. Run 028 (``028_port_fixes_bench.rst``) added the
+bench steps for the fixes at the 2.0 top's ports and status registers,
+each failing on release 2.0's RTL, and moved the bench's slot limit of a
+cluster to a quarter of the slots. The sign-off
 command writes the file with
 ``--record`` and holds later runs to it in its check ``record``.
