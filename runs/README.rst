@@ -63,6 +63,7 @@ Run    Commit      Level        Stage       WNS (ps)   TNS (ps)    Hold (ps)   O
 026    2a1d494     wdc8_engine  bench       n/a        n/a         n/a         n/a       n/a    n/a
 026    2a1d494     wdc8_top     bench       n/a        n/a         n/a         n/a       n/a    n/a
 027    60ed95c     all tops     bench       n/a        n/a         n/a         n/a       n/a    n/a
+028    5f9a5ff     wdc8_top     bench       n/a        n/a         n/a         n/a       n/a    n/a
 =====  ==========  ===========  ==========  =========  ==========  ==========  ========  =====  ===================
 
 Overflow and DRC are counted from global and detailed routing. Hold in the
@@ -120,5 +121,10 @@ reasons, shortened the bench's runs, and drew both 2.0 levels' draws
 again on the new bench. Run 027 (``027_sustained_rate.rst``) measured the
 sustained rate of the tops of releases 1.0, 1.1, 2.0 and 2.1 in the
 workload run, with the old and the new estimator of the bench. The sign-off
+=======
+again on the new bench. Run 028 (``028_port_fixes_bench.rst``) added the
+bench steps for the fixes at the 2.0 top's ports and status registers,
+each failing on release 2.0's RTL, and moved the bench's slot limit of a
+cluster to a quarter of the slots. The sign-off
 command writes the file with
 ``--record`` and holds later runs to it in its check ``record``.
