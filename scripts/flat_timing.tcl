@@ -60,13 +60,13 @@ foreach line [split $annotation \n] {
     set pin_name [string trim $line]
     if {$pin_name eq "" || [string match Found* $pin_name]} continue
     set pin [get_pins -quiet $pin_name]
-    if {$pin eq ""} {
-        set pin [get_ports -quiet $pin_name]
-    }
-    if {$pin eq ""} {
+    if {$pin ne ""} {
+        set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $pin_name] ne ""} {
+        set net [get_nets -quiet $pin_name]
+    } else {
         error "flat_timing: unannotated driver $pin_name not found in the netlist"
     }
-    set net [get_nets -quiet -of_objects $pin]
     set loads 0
     if {$net ne ""} {
         set loads [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] \
