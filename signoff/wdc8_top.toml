@@ -19,3 +19,9 @@ name = "wdc8_engine"
 lef  = "$engine_views/wdc8_engine.lef"
 gds  = "$engine_views/wdc8_engine.gds"
 lib  = { slow = "$engine_views/wdc8_engine_SS.lib", typical = "$engine_views/wdc8_engine_TT.lib", fast = "$engine_views/wdc8_engine_FF.lib" }
+
+[[crossing]]
+scheme = "static"
+from   = ["u_bist_ctrl.tap_fail_q"]
+to     = ["u_tap.dr_shift_q"]
+reason = "the BIST fail flags change only at a BIST start, whose done flags clear at the same edge; the start comes from an Update-DR of MBIST_CTRL, and a Capture-DR of MBIST_STATUS needs an instruction scan first, long after the TAP sees the done flags clear through their synchronizer; rst_n leaves the fail flags as they are"

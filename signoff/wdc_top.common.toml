@@ -162,8 +162,3 @@ scheme = "qualified"
 from   = ["u_cfg_crossing.read_data_c_q"]
 reason = "the held read data, taken on the hclk side only when the synchronized acknowledge arrives"
 
-[[crossing]]
-scheme = "static"
-from   = ["u_bist_ctrl.tap_fail_q"]
-to     = ["u_tap.dr_shift_q"]
-reason = "the BIST fail flags hold still from BIST done until the next start, which only the TAP gives, and MBIST_STATUS carries the synchronized done flag beside them"
