@@ -579,3 +579,16 @@ Status after the trials of release 2.1 (runs 024 and 025):
   removed, in every mode, and the bound's hold sessions pass at both
   levels in trials C, G and H. In trial K one scan input into the AHB
   slave missed hold by 70.1 ps where its setup window is narrow.
+
+Status after the run of record of release 2.1 (run 029):
+
+- P1 to P5: each bench step of run 028 fails on release 2.0's RTL and
+  passes on release 2.1's, and the whole sign-off runs of both 2.1 levels
+  ran the bench with these steps. P4's instruction update is not tested,
+  since no port shows it.
+- X3: the top's setup at SS is +12.2 ps on sign-off's extraction, still
+  under the aim of +20 ps, and its port skew 50.3 ps at SS, over the aim of
+  45 ps and 0.3 ps over the limit (``signoff/pending``). X3 stays open.
+- X4: the ready path from ``ret2_ready`` into cluster 2's head clock gate
+  is among the top's worst setup paths; the bound at x2.0 still fails at
+  the top (60 endpoints, -76.6 ps).

@@ -18,7 +18,9 @@ figure of sections 1 to 5 stays that of release 1.0. The engine is the same
 in both releases, so its figures there also hold for release 1.1. Release
 2.0, the eight-engine derivative with levels of its own, ``wdc8_engine``
 and ``wdc8_top``, is given in section 7. Section 8 gives the sustained rate
-of every release.
+of every release, and section 9 release 2.1, the new layouts of both
+eight-engine levels with the fixes at the top's ports and status
+registers.
 
 The script ``scripts/results_figures.py`` prints every figure of the tables
 of sections 1 to 5, in their order, from the sign-off output folder of each
@@ -1405,3 +1407,130 @@ simulator three of its engines lose 1, 1 and 3 cycles over their windows
 of 47 periods. Its figure meets the goal of 32.0 only at the two printed
 decimals. In Verilator it is 31.995017, which prints as 32.00 with
 0.000017 to spare.
+
+9 Release 2.1
+=============
+
+Release 2.1 builds both eight-engine levels again. Its top RTL is that of
+release 2.0 with the five fixes of WDC Specification, section 3.5
+(``wdc8/rtl_fixes.patch``), its engine RTL is unchanged, and its layout
+stages carry the crosstalk and margin changes of runs 024, 025 and 029.
+The figures of this section come from run 029's run of record, a fresh
+clone of commit ``27635ef``, unless a row names another source. Its whole
+sign-off runs were still running at the close of run 029 (section 9.4).
+The sustained rate is given in section 8, and the bench steps of the five
+fixes in run 028.
+
+9.1 Outlines, cells and timing
+------------------------------
+
+Setup and hold of the top are read on sign-off's extraction in the
+crosstalk bound's sessions at coupling x1.0, whose figures equal
+sign-off's (run 024); the sign-off run's slack check passed all 87 items.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``wdc8_engine``
+     - ``wdc8_top``
+   * - Die (um), area (um2), limit
+     - 131.81 x 122.31, 16,122, at most 16,150
+     - 596.97 x 299.97, 179,072, at most 180,000
+   * - Cells after routing, SLVT share
+     - 40,893, 3.38%
+     - 63,293 (engines outside the count), 14.93%
+   * - Routed utilization (own check, 55% to 56%)
+     - 55.95%
+     - n/a
+   * - Scan chains
+     - 6 of 1,374 to 1,375 flops
+     - 8 of 1,299 to 1,300 flops
+   * - Setup, worst mode at SS (ps)
+     - +73.2
+     - +12.2
+   * - Hold, worst mode and corner (ps)
+     - +12.1 (FF)
+     - +12.9 (FF), +12.2 with the coupling removed
+   * - Port skew of clk (ps), limit 50
+     - 9.4
+     - 50.3 at SS (one of 1,032 port registers over, ``signoff/pending``); TT and FF pass
+
+The engine's figures come from the whole sign-off run of a fresh clone of
+commit ``e222360`` (SIGNOFF PASS, 28 checks passed), whose engine DEF is
+byte for byte that of the run of record.
+
+9.2 Crosstalk bound
+-------------------
+
+The following table gives the bound's worst slack in ps over the four
+modes, with the failing endpoints in parentheses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - Setup SS x2.0
+     - Setup SS x1.0
+     - Hold FF x0.0
+     - Hold FF x1.0
+   * - ``wdc8_engine``
+     - +66.7
+     - +73.2
+     - +12.0
+     - +12.1
+   * - ``wdc8_top``
+     - -76.6 (60)
+     - +12.2
+     - +12.2
+     - +12.9
+
+The top's 60 endpoints at x2.0 in func mode are the read-data skid
+registers behind ``m_axi_rdata`` (25), the request ports' registers
+(21), the return paths' control registers and head clock gates (11), two
+dispatch inputs of the engines, and ``scan_in[48]`` into the
+configuration crossing (-76.6 ps), whose bound of 1.0 ns in func and hold
+in shift leave a narrow window.
+
+9.3 Own checks
+--------------
+
+The own checks ran on the run of record's layouts with ``make
+wdc8-checks``. Flat timing stopped there on a port without parasitics and
+ran again with the fix of commit ``1ae199b`` (run 029, section 5).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Check
+     - Result
+     - Figures
+   * - Error log saturation, scan shift, memory BIST, four-state reset
+     - pass
+     - 56 chains, 32 macros, each with its fault target failing
+   * - Chain balance, SLVT share, engine utilization
+     - pass
+     - as in section 9.1
+   * - Flat timing, both levels
+     - 7 of 8 pass
+     - setup +10.8 ps (func and capture at SS), hold +12.1 ps (FF); mbist at SS had not ended at the close of run 029
+   * - Crosstalk bound
+     - fail
+     - engine 16 of 16 sessions pass, top 13 of 16 (section 9.2)
+
+9.4 Open items
+--------------
+
+- The top's port skew at SS is 50.3 ps, 0.3 ps over its limit, at one
+  register of ``clock_tap_2``'s tree (``signoff/pending``).
+- The top fails the crosstalk bound's setup at x2.0 (section 9.2), and its
+  setup at x1.0 stays under the closure aim of +20 ps.
+- The whole sign-off runs of both levels at commit ``27635ef`` had not
+  ended when run 029 closed: the top's had passed every check but
+  clocks, with mutants and DRC still running; the engine's had passed
+  every check it had reached, with bench, mutants and DRC still running.
+  The figures of ``--record`` and ``signoff run --release`` are therefore
+  not given.

@@ -1194,7 +1194,15 @@ registers, the request ports' tile registers at their pins, and each
 return path's head clock gate at the centre of its gated registers with
 its enable logic beside it. The read-data broadcast and the configuration
 broadcast pass the bound without a spacing rule in the trials of run 025,
-so the spine keeps its 40 um and no rule is applied.
+so the spine keeps its 40 um and no rule is applied. The scan-enable tree
+keeps the spans that scan stitching gives it and stays out of the length
+rule.
+
+Each return path's gated tree spans up to 90 x 90 um below its gate. Its
+leaves are balanced with delay buffers on the global routes, which read
+the far leaves of cluster 2 up to 190 ps late, and the ECO stage cuts each
+leaf's delay chain again on its extraction, at the stage that brings the
+leaf's registers closest to the mean of the top's registers (run 029).
 
 10 Clock structure
 ==================

@@ -64,6 +64,8 @@ Run    Commit      Level        Stage       WNS (ps)   TNS (ps)    Hold (ps)   O
 026    2a1d494     wdc8_top     bench       n/a        n/a         n/a         n/a       n/a    n/a
 027    60ed95c     all tops     bench       n/a        n/a         n/a         n/a       n/a    n/a
 028    5f9a5ff     wdc8_top     bench       n/a        n/a         n/a         n/a       n/a    n/a
+029    e222360     wdc8_engine  signoff     +73.2      0           +12.1       n/a       0      6,535
+029    27635ef     wdc8_top     partial     +12.2      0           +12.9       n/a       n/a    n/a
 =====  ==========  ===========  ==========  =========  ==========  ==========  ========  =====  ===================
 
 Overflow and DRC are counted from global and detailed routing. Hold in the
@@ -120,11 +122,13 @@ engine's second draw and survivor 98 of the top's with bench steps and
 reasons, shortened the bench's runs, and drew both 2.0 levels' draws
 again on the new bench. Run 027 (``027_sustained_rate.rst``) measured the
 sustained rate of the tops of releases 1.0, 1.1, 2.0 and 2.1 in the
-workload run, with the old and the new estimator of the bench. The sign-off
-=======
-again on the new bench. Run 028 (``028_port_fixes_bench.rst``) added the
+workload run, with the old and the new estimator of the bench. Run 028
+(``028_port_fixes_bench.rst``) added the
 bench steps for the fixes at the 2.0 top's ports and status registers,
 each failing on release 2.0's RTL, and moved the bench's slot limit of a
-cluster to a quarter of the slots. The sign-off
-command writes the file with
+cluster to a quarter of the slots. Run 029
+(``029_wdc8_port_fixes_layout.rst``) laid out both eight-engine levels
+with the port fixes, cut the gated leaves' delay chains on the
+extraction, and made release 2.1's run of record; its rows are the
+whole sign-off runs. The sign-off command writes the file with
 ``--record`` and holds later runs to it in its check ``record``.

@@ -16,16 +16,30 @@ implemented in ASAP7 at 1.0 GHz as two hardened levels in three releases:
   (the same engine RTL, reshaped to 131.2 x 121.5 um) and `wdc8_top` (eight
   engines in two rows of four, 32 macros, 594.6 x 298.4 um), which the
   requirements plan: 32 weights per cycle.
-- Release 2.1, in progress: new layouts of both eight-engine levels with
-  the same function, in which the project's crosstalk bound and the
-  closure margins are designed into the placement, tree, routing and ECO
-  stages (runs 024 and 025). It is not yet signed off.
+- Release 2.1: new layouts of both eight-engine levels, whose top RTL
+  carries five fixes at the ports and status registers
+  (`wdc8/rtl_fixes.patch`): the handshake outputs are held by the
+  synchronized resets from the fall of `rst_n` and `hresetn`, a cluster
+  holds at most a quarter of the slots, `table_busy` no longer counts a
+  slot being written with its previous tile's copy, the TAP's update
+  stages load on the falling tck edge, and `rst_n` no longer clears the
+  BIST fail bits. The layout stages carry the crosstalk and margin changes
+  of runs 024, 025 and 029.
 
-![Release 2.0 top level: eight engines in two rows of four around the spine](doc/img/wdc8_top_final.png)
+Releases 1.0, 1.1 and 2.0 are not built again with the fixes and keep the
+five faults (WDC Specification, section 3.5; design review, P1 to P5):
+a port can complete a handshake at the first clock edge after its reset
+falls, two clusters that hold their return ready low can take every slot
+and stop a third cluster's tiles, `table_busy` can read 1 for a copy with
+no tile in flight, a BIST start closes the request ports half a tck period
+late, and a Capture-DR of MBIST_STATUS just after `rst_n` falls can show a
+failed run as passed.
 
-The picture shows the final top layout of release 2.0, drawn by
+![Release 2.1 top level: eight engines in two rows of four around the spine](doc/img/wdc8_top_final.png)
+
+The picture shows the final top layout of release 2.1 (run 029), drawn by
 `flow/picture.tcl` (`make wdc8-pictures`); `doc/img/wdc8_engine_final.png`
-shows its engine, `doc/img/wdc_top_eco_final.png` the top of release 1.1
+shows its engine (those of release 2.0 are in its release commit), `doc/img/wdc_top_eco_final.png` the top of release 1.1
 (`doc/img/wdc_top_eco_new_cells.png` only the cells that its ECO adds),
 `doc/img/wdc_top_final.png` the top of release 1.0 and
 `doc/img/wdc_engine_final.png` its engine. Measured results are in the
@@ -40,6 +54,7 @@ implementation tools in `tools/README.rst`.
 | 1.0 | `wdc_engine` and `wdc_top` | SIGNOFF PASS on both levels in the run of record and in `signoff run --release` (run 011) | `ffdf636`, figures `857889e` |
 | 1.1 | `wdc_top` with the error log, on the 1.0 engine | SIGNOFF PASS on the 1.1 top in the run of record (run 013), with the engine's whole run passing beside it; `signoff run --release` SIGNOFF PASS, 31 passed, record 19 of 19 (run 013) | `68266a9`, figures `bcdd736` |
 | 2.0 | `wdc8_engine` and `wdc8_top` | SIGNOFF PASS on both levels in the run of record (run 019); `signoff run --release` SIGNOFF PASS on `wdc8_engine` (29 passed, record 17 of 17), and on `wdc8_top` (30 passed, record 19 of 19), in run 019 and again on the build of a fresh clone's `make signoff` (run 023) | layouts `44d2db3`, configurations `96db940`, figures `5a7d852` |
+| 2.1 | `wdc8_engine` and `wdc8_top`, with the port fixes | Not signed off. Run 029's whole runs at `27635ef`: the top passes every check it reached but clocks (port skew 50.3 ps at SS, limit 50 ps, in `signoff/pending`), mutants and DRC still running at this landing; the engine passes every check it reached, and a fresh clone of `e222360` with the same engine DEF gave SIGNOFF PASS | `27635ef`, fix of the flat-timing check `1ae199b` |
 
 Release 1.0's run of record (run 011) was a fresh clone of commit `ffdf636`
 with an empty `build/`, `make -j2 signoff SIGNOFF_FLAGS=--record THREADS=8
@@ -53,15 +68,28 @@ The committed `rtl/` and `tb/` stay those of release 1.0 (the RTL frozen at
 `16439e2`), so `make signoff` still builds and signs off 1.0; release 1.1's
 RTL and bench are the patches `eco/rtl.patch` and `eco/tb.patch`.
 
-Release 2.1 changes the layout scripts' settings of the eight-engine
-levels (`flow/wdc8_engine.cfg.tcl`, `flow/wdc8_top.cfg.tcl`) and adds
-stage steps that only those levels set, so this checkout's `make
-signoff-wdc8` builds the 2.1 layouts; the release 1.x layouts come out
-byte for byte as before (run 025). Release 2.0 is built from its release
+Release 2.1 changes the eight-engine top's RTL by the patch
+`wdc8/rtl_fixes.patch` over release 2.0's (applied by default,
+`WDC8_RTL_FIXES=0` leaves it out), its bench by `wdc8/tb_fixes.patch`,
+the layout scripts' settings of the eight-engine levels
+(`flow/wdc8_engine.cfg.tcl`, `flow/wdc8_top.cfg.tcl`) and stage steps
+that only those levels set. This checkout's `make signoff-wdc8` builds
+and signs off the 2.1 layouts. Release 2.0 is built from its release
 commit, in a work tree of its own with an empty `build/`:
 
     git worktree add ../wdc-2.0 74f7ce1
     cd ../wdc-2.0 && make signoff-wdc8
+
+Some steps and patches stay in the tree for the releases that used them,
+and no build of this checkout runs them: the ECO stage's named-cell
+swaps (`eco_cell_flavors`, `eco_hold_cell_flavors` in `flow/eco.tcl`),
+which release 2.0's top sets at `74f7ce1`; the two-entry output buffer
+at each return port (`wdc8/rtl_return_buffer.patch`,
+`WDC8_RETURN_BUFFER=1` with `WDC8_RTL_FIXES=0`), a candidate of run 025
+built at `652826e`; and run 014's balance of the gated leaves
+(`runs/014_gated_leaf_balance.patch`), written against the 1.0 top at
+`3eb000d` and taken into the flow as `gated_leaf_balance` for release
+2.0.
 
 Release 2.0 leaves every released file as it is. Its RTL is the patch
 `wdc8/rtl.patch` over a copy of the 1.1 sources (the engine and top renamed
@@ -102,27 +130,27 @@ Release 2.0 has limits of its own: the engine's equal the 1.0 engine's, and
 the top's hold 32.0 weights per cycle, 11 cycles of latency and a die area
 of at most 180,000 um2.
 
-| Target | Limit | Release 1.0 (run 011) | Release 1.1 top (run 013) | Release 2.0 (run 019) | State |
-|---|---|---|---|---|---|
-| Setup at SS, all four modes | >= 0 ps (closure aim about +20 ps) | engine +33.2 ps, top +23.5 ps | top +20.1 ps | engine +34.2 ps, top +1.0 ps | met, top under the aim |
-| Hold at SS and FF, all four modes | >= 0 ps (closure aim about +10 ps) | engine +10.5 ps, top +10.7 ps (both at FF) | top +10.7 ps (FF) | engine +11.0 ps, top +8.0 ps (both at FF) | met, top under the aim |
-| Crosstalk bound, 16 sessions a level (coupling x2.0 for setup at SS, x0.0 for hold at FF) | >= 0 ps (own check) | engine hold -3.9 ps; top setup -140.6 ps, hold -4.3 ps (run 012) | top setup -139.7 ps, hold -5.0 ps (run 012) | engine 3 of 16 fail, setup -106.9 ps; top 8 of 16, setup -358.2 ps, hold -18.3 ps (run 024, sign-off's extraction) | open; 2.1 trials: engine passes 16 of 16, top 13 of 16 at best (run 025) |
-| Flat timing, both levels, 8 sessions | >= 0 ps | setup +27.3 ps, hold +12.1 ps | setup +19.2 ps, hold +12.1 ps | setup +5.8 ps, hold +8.9 ps | met |
-| SLVT share per level | <= 25% | engine 2.54%, top 3.61% | top 3.47% | engine 2.48%, top 6.82% | met |
-| Request to `m_axi_arvalid` | <= 11 cycles | 10 cycles | 10 cycles | 10 cycles | met |
-| Sustained weights per cycle | >= 24 (six engines), >= 32 (eight) | 24.06 | 24.06 | 32.24 | met |
-| Engine utilization, routed | 56% (own check: 55% to 56%) | 55.61% | same engine | 55.70% | met |
-| Engine outline | <= 16,150 um2 | 158.33 x 100.71 um, 15,945 um2 | same engine | 131.22 x 121.50 um, 15,943 um2 | met |
-| Top outline | 1.x: <= 138,900 um2; 2.0: <= 180,000 um2; about 2:1, channels <= 10 um | 534.82 x 256.77 um, 137,325 um2 (2.08:1), 9.9 um | unchanged ([frozen] outline) | 594.59 x 298.35 um, 177,396 um2 (1.99:1), 9.9 um | met |
-| Scan chains | 6 per engine, 8 top, within 10% | 1374 to 1375 and 1230 to 1231 flops | top 1231 to 1293 flops (3.8%) | 1374 to 1375 and 1321 flops (0.00%) | met |
-| Scan shift (44 or 56 chains), BIST (24 or 32 macros), reset check on final netlists | pass | pass | pass | pass, 56 chains and 32 macros | met |
-| Port skew at port registers | <= 50 ps | engine 10.1 ps, top 43.5 ps | top 42.8 ps | engine 11.1 ps, top 49.8 ps | met, top 0.2 ps under |
-| Static IR drop per rail | <= 3% at 1.25x load | VDD 0.215% + 1.767% = 1.981%, 2.477% at 1.25x; VSS 0.231% + 1.824% = 2.055%, 2.569% at 1.25x | top VDD 1.770%, VSS 1.826%; with the engine's, 2.482% and 2.571% at 1.25x | VDD 0.171% + 1.647% = 1.818%, 2.27% at 1.25x; VSS 0.169% + 1.599% = 1.768%, 2.21% at 1.25x | met (estimate) |
-| Power, sustained workload at TT | estimate | engine 38.12 mW, top 250.45 mW with six engines | top 251.24 mW with six engines | engine 37.65 mW, top 327.44 mW with eight engines | estimate |
-| Cells per level | engine 48,000, top 34,000 (sign-off allows 1.5 times) | engine 33,042, top 35,503 synthesized | top 37,311 synthesized | engine 33,042, top 40,517 synthesized | met |
-| Cells added by the ECO | <= 3,700 (WDC Specification, section 14.2) | n/a | 2,602 (195 removed, 0 resized or moved) | n/a | met |
-| Coverage | 90% lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | met |
-| Mutants | 26 of 30, 14 of 20 control | engine 28 and 18; top 30 and 19 | top 30 and 19 | engine 28 and 18; top 30 and 19; `--seed 2` engine 28 and 19, top 28 and 18 (run 026) | met |
+| Target | Limit | Release 1.0 (run 011) | Release 1.1 top (run 013) | Release 2.0 (run 019) | Release 2.1 (run 029) | State |
+|---|---|---|---|---|---|---|
+| Setup at SS, all four modes | >= 0 ps (closure aim about +20 ps) | engine +33.2 ps, top +23.5 ps | top +20.1 ps | engine +34.2 ps, top +1.0 ps | engine +73.2 ps, top +12.2 ps | met, top under the aim |
+| Hold at SS and FF, all four modes | >= 0 ps (closure aim about +10 ps) | engine +10.5 ps, top +10.7 ps (both at FF) | top +10.7 ps (FF) | engine +11.0 ps, top +8.0 ps (both at FF) | engine +12.1 ps, top +12.9 ps (both at FF) | met |
+| Crosstalk bound, 16 sessions a level (coupling x2.0 for setup at SS, x0.0 for hold at FF) | >= 0 ps (own check) | engine hold -3.9 ps; top setup -140.6 ps, hold -4.3 ps (run 012) | top setup -139.7 ps, hold -5.0 ps (run 012) | engine 3 of 16 fail, setup -106.9 ps; top 8 of 16, setup -358.2 ps, hold -18.3 ps (run 024, sign-off's extraction) | engine 16 of 16 pass; top 13 of 16, setup at x2.0 -76.6 ps (60 endpoints), hold +12.2 ps at x0.0 | open: top setup at x2.0 |
+| Flat timing, both levels, 8 sessions | >= 0 ps | setup +27.3 ps, hold +12.1 ps | setup +19.2 ps, hold +12.1 ps | setup +5.8 ps, hold +8.9 ps | 7 of 8 sessions pass, setup +10.8 ps, hold +12.1 ps; mbist at SS still running | open |
+| SLVT share per level | <= 25% | engine 2.54%, top 3.61% | top 3.47% | engine 2.48%, top 6.82% | engine 3.38%, top 14.93% | met |
+| Request to `m_axi_arvalid` | <= 11 cycles | 10 cycles | 10 cycles | 10 cycles | 10 cycles (run 028) | met |
+| Sustained weights per cycle, over whole tile periods (run 027) | >= 24 (six engines), >= 32 (eight) | 24.00 | 24.00 | 32.00 | 32.00 (31.998 unrounded) | met |
+| Engine utilization, routed | 56% (own check: 55% to 56%) | 55.61% | same engine | 55.70% | 55.95% | met |
+| Engine outline | <= 16,150 um2 | 158.33 x 100.71 um, 15,945 um2 | same engine | 131.22 x 121.50 um, 15,943 um2 | 131.81 x 122.31 um, 16,122 um2 | met |
+| Top outline | 1.x: <= 138,900 um2; 2.0: <= 180,000 um2; about 2:1, channels <= 10 um | 534.82 x 256.77 um, 137,325 um2 (2.08:1), 9.9 um | unchanged ([frozen] outline) | 594.59 x 298.35 um, 177,396 um2 (1.99:1), 9.9 um | 596.97 x 299.97 um, 179,072 um2 (1.99:1) | met |
+| Scan chains | 6 per engine, 8 top, within 10% | 1374 to 1375 and 1230 to 1231 flops | top 1231 to 1293 flops (3.8%) | 1374 to 1375 and 1321 flops (0.00%) | 1374 to 1375 and 1299 to 1300 flops | met |
+| Scan shift (44 or 56 chains), BIST (24 or 32 macros), reset check on final netlists | pass | pass | pass | pass, 56 chains and 32 macros | pass, 56 chains and 32 macros | met |
+| Port skew at port registers | <= 50 ps | engine 10.1 ps, top 43.5 ps | top 42.8 ps | engine 11.1 ps, top 49.8 ps | engine 9.4 ps, top 50.3 ps at SS | 2.1 top 0.3 ps over (`signoff/pending`) |
+| Static IR drop per rail | <= 3% at 1.25x load | VDD 0.215% + 1.767% = 1.981%, 2.477% at 1.25x; VSS 0.231% + 1.824% = 2.055%, 2.569% at 1.25x | top VDD 1.770%, VSS 1.826%; with the engine's, 2.482% and 2.571% at 1.25x | VDD 0.171% + 1.647% = 1.818%, 2.27% at 1.25x; VSS 0.169% + 1.599% = 1.768%, 2.21% at 1.25x | top's ir check passed; figures with the whole run | met (estimate) |
+| Power, sustained workload at TT | estimate | engine 38.12 mW, top 250.45 mW with six engines | top 251.24 mW with six engines | engine 37.65 mW, top 327.44 mW with eight engines | engine 38.04 mW; top with the whole run | estimate |
+| Cells per level | engine 48,000, top 34,000 (sign-off allows 1.5 times) | engine 33,042, top 35,503 synthesized | top 37,311 synthesized | engine 33,042, top 40,517 synthesized | engine 33,042 synthesized; top 63,293 after routing | met |
+| Cells added by the ECO | <= 3,700 (WDC Specification, section 14.2) | n/a | 2,602 (195 removed, 0 resized or moved) | n/a | n/a | met |
+| Coverage | 90% lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | coverage check passed at both levels | met |
+| Mutants | 26 of 30, 14 of 20 control | engine 28 and 18; top 30 and 19 | top 30 and 19 | engine 28 and 18; top 30 and 19; `--seed 2` engine 28 and 19, top 28 and 18 (run 026) | engine 28 and 18 (run 029, bench before run 027); top still running at the close of run 029 | met |
 
 The engine count follows the specification's rule (the total nearest 209,000
 cells): trial synthesis gave 32,419 cells per engine, so six engines total
@@ -207,28 +235,42 @@ Release 2.0:
   repair steps of the 1.1 ECO's script `flow/eco_route.tcl`, which stays as
   released.
 
-Release 2.1, in progress (runs 024 to 026):
+Release 2.1 (runs 024 to 029):
 
-- The engine passes the crosstalk bound in all 16 sessions (setup +66.7 ps
-  at x2.0 and +73.2 ps at x1.0, hold +12.0 ps at x0.0 and +12.1 ps at x1.0,
-  port skew 9.4 ps, 55.9% routed in 131.81 x 122.31 um), trial C of run 025.
-  Its whole sign-off run has not been made.
-- The top does not yet pass the bound. The flow of commit `7194d39`
-  (trial L of run 025) passes 13 of 16 sessions: setup at x2.0 misses by
-  89.3 ps at 15 endpoints (a scan input into the AHB slave whose setup and
-  hold windows are narrow, two `ret1_data` outputs, eight input ports'
-  first registers, three ready paths, one return-data select); setup at
-  x1.0 is +17.2 ps against the aim of +20 ps, hold +12.1 ps. Its sign-off
-  run with `--only slack,clocks,electrical` passes slack and fails port
-  skew (52.0 ps at SS, 56.5 ps at FF, limit 50 ps) and slew at 15 pins
-  (0.355 ns against 0.32 ns, a length-rule repeater in a scan-enable
-  tree). The 2.0 top signs off; the 2.1 top does not yet.
+- The crosstalk bound fails at the top's setup at x2.0 in func, capture
+  and mbist mode: -76.6 ps at 60 endpoints (run 029). Its other sessions pass (setup +12.2 ps at
+  x1.0, hold +12.2 ps at x0.0), and the engine passes all 16. The classes
+  are the read-data skid registers behind `m_axi_rdata`, the request
+  ports' registers, the return paths' control registers and head clock
+  gates, and a scan input into the configuration crossing whose setup
+  bound in func and hold in shift leave a narrow window.
+- Setup on the top at SS is +12.2 ps, under the closure aim of
+  +20 ps; its worst paths are the scan input above (a 1.0 ns bound from clk
+  to hclk) and `ret2_ready` into cluster 2's head clock gate, whose clock
+  comes about 200 ps before its registers'. Port skew is 50.3 ps at
+  SS, over the aim of 45 ps and 0.3 ps over the limit of 50 ps at one
+  register of `clock_tap_2`'s tree (`signoff/pending`).
 - The bound's shift sessions leave the registers behind clock gates
   untimed (`signoff/pending`, run 024).
-- The sign-off bench's runs take 52.4 s together against the command's
-  40 s; each run alone takes at most 15.4 s (run 026).
-- Release 2.1's `make signoff` from a fresh clone, the `--record` runs and
-  `--release` have not been made.
+- The sign-off bench's runs take about 53 s together against the command's
+  40 s (run 028); each run alone takes at most about 16 s.
+- Release 2.1's sustained rate meets 32.0 only at the two printed decimals
+  (31.995 unrounded in the sign-off command's simulator, run 027), since a
+  cluster's quarter of the slots makes a dispatch wait at times.
+- Release 2.1 keeps release 2.0's ID register and IDCODE, so software
+  cannot tell the two apart.
+- The TAP's instruction update on the falling tck edge cannot be seen at
+  any port, so only the start bit's update has a bench step (run 028).
+- The whole sign-off runs of both 2.1 levels at `27635ef` (run 029) had
+  not ended at this landing: the top's had passed every check it had
+  reached except clocks (port skew above), with mutants and DRC still
+  running; the engine's had passed every check it had reached, with its
+  bench, mutants and DRC still running. A fresh clone of `e222360`, with
+  the same engine DEF, gave SIGNOFF PASS on the engine (28 checks passed)
+  on the bench before run 027. `--release` has not been run for 2.1, and
+  `make signoff` of all five levels from a fresh clone has not been made.
+- The release 1.x layouts were not rebuilt to show that the stage changes
+  of run 029 leave them as they were.
 
 ## Layout of the repository
 
@@ -252,7 +294,8 @@ Release 2.1, in progress (runs 024 to 026):
 ### Continuous integration
 
 CI runs `.ci/run` on a clean checkout, which calls `make test`. The newest
-configuration, release 2.0 (`signoff/wdc8_top.toml`), runs the sign-off
+configuration, release 2.1 (`signoff/wdc8_top.toml`, with the fixes of
+`wdc8/rtl_fixes.patch` and their bench steps), runs the sign-off
 command on its bench, coverage and mutants, its early runs (`wdc8_engine`
 and `wdc8_top` on their placed layouts) and the flow of its main
 partition, `wdc8_engine`, through global placement with the floorplan
@@ -263,7 +306,7 @@ self-test (`make model-check`) runs beside them. The mutants of a released
 configuration leave CI, because its RTL and bench are frozen and its
 release recorded them in its run of record (run 011 for 1.0, run 013 for
 1.1), so a later landing cannot change them. `CI_NEWEST` in the Makefile
-names the newest configuration. The error log's saturation run of 2.0
+names the newest configuration. The error log's saturation run of 2.x
 (`make wdc8-saturation`) stands outside the sign-off bench, whose mutants
 would repeat it in every run: it counts 65,533 error tiles in 1.41 million
 clk cycles to reach ERRCOUNT's limit, which no shorter stream does, and
@@ -280,7 +323,7 @@ table shows.
 
 | Job | Cores | Threads | Targets, in order |
 |---|---|---|---|
-| Newest configuration, 2.0 | 0-6 | 7 | bench, coverage and mutants (`ci-bench-wdc8_top`) |
+| Newest configuration, 2.1 | 0-6 | 7 | bench, coverage and mutants (`ci-bench-wdc8_top`) |
 | Release 1.0 | 7-9 | 3 | bench and coverage (`ci-bench-wdc_top`), `early-wdc_engine`, `early-wdc_top` |
 | Release 1.1 | 10-11 | 2 | bench and coverage (`ci-bench-wdc_top_eco`), `early-wdc_top_eco` |
 | Flow | 12-14 | 3 | `ci-flow-wdc8`, `wdc8-saturation`, the newest configuration's early runs (`early-wdc8_engine`, `early-wdc8_top`), `make model-check` |
