@@ -188,6 +188,180 @@ if {[info exists eco_gated_leaf_cut] && $eco_gated_leaf_cut} {
     extract
 }
 
+# ------------------------------------------------------------
+# Late port registers moved to an earlier leaf
+# ------------------------------------------------------------
+# Midway between the early and late arrival of a rising edge of the clock
+# at each register clock pin, at one scene, as sign-off's port skew reads
+# it, by the register's name in the database
+proc clock_arrivals {clock pins scene} {
+    set arrivals [dict create]
+    foreach pin $pins {
+        with_output_to_variable text [list report_arrival -scene $scene -digits 4 $pin]
+        if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+            error "eco: no rising $clock arrival at [get_full_name $pin]: $text"
+        }
+        dict set arrivals [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName] [expr {($early + $late) / 2}]
+    }
+    return $arrivals
+}
+
+# Standard cells with a clock pin that the ports reach, or that reach the
+# ports, through combinational cells only
+proc port_register_names {ports} {
+    set registers [dict create]
+    set seen [dict create]
+    set queue {}
+    foreach port $ports {
+        set bterm [$::block findBTerm $port]
+        set net [$bterm getNet]
+        if {$net ne "NULL"} {
+            lappend queue [list [expr {[$bterm getIoType] eq "INPUT"}] $net]
+        }
+    }
+    # Forward from an input over each net's loads, back from an output over
+    # each net's driver
+    while {[llength $queue]} {
+        lassign [lindex $queue end] forward net
+        set queue [lrange $queue 0 end-1]
+        if {[dict exists $seen $forward,[$net getId]]} continue
+        dict set seen $forward,[$net getId] 1
+        foreach iterm [$net getITerms] {
+            if {$forward ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock]} continue
+            if {[$master findMTerm CLK] ne "NULL"} {
+                dict set registers [$inst getName] 1
+                continue
+            }
+            foreach next [$inst getITerms] {
+                if {($forward ? [$next isOutputSignal] : [$next isInputSignal]) && [$next getNet] ne "NULL"} {
+                    lappend queue [list $forward [$next getNet]]
+                }
+            }
+        }
+    }
+    return [dict keys $registers]
+}
+
+# Driver instance of a net, or NULL for a port
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+
+# Whether a clock net is reached from the clock port through buffers alone
+proc ungated_clock_net {net port} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {[$net getBTerms] ne "" && [lsearch -exact [lmap b [$net getBTerms] {$b getName}] $port] >= 0} { return 1 }
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} { return 0 }
+        if {![string match BUF* [[$driver getMaster] getName]]} { return 0 }
+        set input [$driver findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} { return 0 }
+        set net [$input getNet]
+    }
+    return 0
+}
+
+# Moves each port register of the clock whose arrival lies more than aim
+# after the mean of the clock's registers to the ungated clock net within
+# radius (um) whose registers stand latest within target of the mean, so
+# that its port paths lose no more slack than the skew asks
+proc move_late_port_registers {clock ports aim target radius scene} {
+    set pins [register_clock_pins $clock]
+    set arrivals [clock_arrivals $clock $pins $scene]
+    set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+    set dbu [$::block getDbUnitsPerMicron]
+    # Ungated clock nets with their registers' mean arrival
+    set nets [dict create]
+    dict for {name time} $arrivals {
+        set net [[[$::block findInst $name] findITerm CLK] getNet]
+        dict lappend nets [$net getName] $time
+    }
+    set leaves {}
+    dict for {name times} $nets {
+        set net [$::block findNet $name]
+        if {![ungated_clock_net $net $clock]} continue
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} continue
+        lappend leaves [list $name [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] {*}[$driver getLocation]]
+    }
+    set registers [port_register_names $ports]
+    set latest -1e9
+    set counted 0
+    set moved 0
+    foreach reg $registers {
+        set inst [$::block findInst $reg]
+        set clock_iterm [$inst findITerm CLK]
+        if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} continue
+        if {![dict exists $arrivals $reg]} continue
+        incr counted
+        set at [dict get $arrivals $reg]
+        set latest [expr {max($latest, $at - $mean)}]
+        if {$at - $mean <= $aim} continue
+        set net [$clock_iterm getNet]
+        if {![ungated_clock_net $net $clock]} {
+            puts [format "eco: %s %.1f ps after the mean, on a gated clock net, not moved" $reg [expr {$at - $mean}]]
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set best ""
+        foreach leaf $leaves {
+            lassign $leaf name time lx ly
+            if {$name eq [$net getName]} continue
+            set distance [expr {(abs($lx - $x) + abs($ly - $y)) / double($dbu)}]
+            if {$distance > $radius || $time - $mean > $target || $mean - $time > $target} continue
+            if {$best eq "" || $time > [lindex $best 1] || ($time == [lindex $best 1] && $distance < [lindex $best 2])} {
+                set best [list $name $time $distance]
+            }
+        }
+        if {$best eq ""} {
+            puts [format "eco: %s %.1f ps after the mean, no clock net within %.0f um and the target" $reg [expr {$at - $mean}] $radius]
+            continue
+        }
+        lassign $best name time distance
+        $clock_iterm disconnect
+        $clock_iterm connect [$::block findNet $name]
+        incr moved
+        puts [format "eco: %s moved from %s (%.1f ps after the mean) to %s (%.1f ps), %.1f um away" \
+            $reg [$net getName] [expr {$at - $mean}] $name [expr {$time - $mean}] $distance]
+    }
+    puts [format "eco: %d port registers of %s, mean arrival of its registers %.1f ps, latest %.1f ps after it, %d moved" \
+        $counted $clock $mean $latest $moved]
+    return $moved
+}
+
+# A level may move the port registers that stand later than its port skew
+# aim after the mean clock arrival onto a nearby leaf within the target:
+# eco_port_skew {clock scene aim target radius}, in ps and um, and
+# eco_held_ports, the ports that no port budget times (clocks, resets and
+# the test controls). The tree stage balances each tap's registers as a
+# whole to its column's engines, so that one leaf of clock_tap_2 stood
+# 50.3 ps after the mean in sign-off at SS (run 029). The leaf taken is
+# the latest within the target, since the input paths into these registers
+# were timed against their late clock.
+if {[info exists eco_port_skew]} {
+    lassign $eco_port_skew skew_clock skew_scene skew_aim skew_target skew_radius
+    set skew_ports {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $eco_held_ports} continue
+        lappend skew_ports [$bterm getName]
+    }
+    remove_fillers
+    set before [net_connections]
+    global_route -start_incremental
+    move_late_port_registers $skew_clock $skew_ports $skew_aim $skew_target $skew_radius $skew_scene
+    detailed_placement
+    filler_placement $filler_cells
+    global_connect
+    route_changes $before
+    extract
+}
+
 set eco_round_count [expr {[info exists eco_rounds] ? $eco_rounds : 1}]
 
 # A level may give the hold cells on the latest path to an endpoint

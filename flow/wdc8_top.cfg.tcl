@@ -115,3 +115,10 @@ set eco_slew_after_hold 1
 # The delay chains of the gated leaves are cut on the extraction, where
 # the far leaves of cluster 2's tree read on time (run 029)
 set eco_gated_leaf_cut 1
+
+# Port registers later than 45 ps after the mean clock arrival at SS, the
+# port skew aim, move to the latest leaf within 25 um that stands no more
+# than 40 ps after it. The wire to the new leaf and the repairs after the
+# move took up to 8 ps of the 10 ps below the limit (run 030).
+set eco_port_skew  {clk SS 45 40 25}
+set eco_held_ports {clk hclk tck rst_n hresetn trst_n scan_en test_mode}
