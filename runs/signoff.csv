@@ -1,19 +1,19 @@
 name,figure,value
 wdc8_engine,bench_cycles,16862
 wdc8_engine,bench_request_latency_cycles,10
-wdc8_engine,bench_weights_per_cycle,32.24
-wdc8_engine,cell_area_um2,6406.41
-wdc8_engine,core_area_um2,15820.1
-wdc8_engine,die_area_um2,15943.2
+wdc8_engine,bench_weights_per_cycle,32
+wdc8_engine,cell_area_um2,6534.6
+wdc8_engine,core_area_um2,15998.4
+wdc8_engine,die_area_um2,16122.2
 wdc8_engine,excepted_endpoints,0
 wdc8_engine,exceptions,2
-wdc8_engine,hold_slack_ns,0.011026
+wdc8_engine,hold_slack_ns,0.012084
 wdc8_engine,period_ns,1
-wdc8_engine,power_mw,37.6542
-wdc8_engine,setup_slack_ns,0.034151
+wdc8_engine,power_mw,38.0382
+wdc8_engine,setup_slack_ns,0.073177
 wdc8_engine,synth_cells,33042
 wdc8_engine,timed_endpoints,68850
-wdc8_engine,wire_length_um,286064
+wdc8_engine,wire_length_um,289195
 wdc8_top,bench_cycles,16862
 wdc8_top,bench_request_latency_cycles,10
 wdc8_top,bench_weights_per_cycle,32.24
