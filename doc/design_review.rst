@@ -580,7 +580,7 @@ Status after the trials of release 2.1 (runs 024 and 025):
   levels in trials C, G and H. In trial K one scan input into the AHB
   slave missed hold by 70.1 ps where its setup window is narrow.
 
-Status after the run of record of release 2.1 (run 029):
+Status after run 029:
 
 - P1 to P5: each bench step of run 028 fails on release 2.0's RTL and
   passes on release 2.1's, and the whole sign-off runs of both 2.1 levels
@@ -588,7 +588,16 @@ Status after the run of record of release 2.1 (run 029):
   since no port shows it.
 - X3: the top's setup at SS is +12.2 ps on sign-off's extraction, still
   under the aim of +20 ps, and its port skew 50.3 ps at SS, over the aim of
-  45 ps and 0.3 ps over the limit (``signoff/pending``). X3 stays open.
+  45 ps and 0.3 ps over the limit. X3 stays open.
 - X4: the ready path from ``ret2_ready`` into cluster 2's head clock gate
   is among the top's worst setup paths; the bound at x2.0 still fails at
   the top (60 endpoints, -76.6 ps).
+
+Status after run 030:
+
+- X3: the ECO stage moves the late port registers onto earlier leaves. The
+  top's port skew at SS is 48.0 ps, under the limit and still over the aim
+  of 45 ps, and its setup at SS +8.4 ps. X3 stays open for the aims.
+- X4: ``ret2_ready`` into cluster 2's head clock gate is the top's worst
+  setup path (+8.4 ps), and the bound at x2.0 still fails at the top (64
+  endpoints, -76.7 ps).

@@ -1414,19 +1414,18 @@ decimals. In Verilator it is 31.995017, which prints as 32.00 with
 Release 2.1 builds both eight-engine levels again. Its top RTL is that of
 release 2.0 with the five fixes of WDC Specification, section 3.5
 (``wdc8/rtl_fixes.patch``), its engine RTL is unchanged, and its layout
-stages carry the crosstalk and margin changes of runs 024, 025 and 029.
-The figures of this section come from run 029's run of record, a fresh
-clone of commit ``27635ef``, unless a row names another source. Its whole
-sign-off runs were still running at the close of run 029 (section 9.4).
-The sustained rate is given in section 8, and the bench steps of the five
+stages carry the crosstalk and margin changes of runs 024, 025, 029 and
+030. The figures of this section come from run 030's whole sign-off runs
+in fresh clones (the engine at commit ``cf5e493`` and again with
+``--release``, the top at commit ``46f93eb``), whose engine and top DEFs
+are the same byte for byte, unless a row names another source. The
+sustained rate is given in section 8, and the bench steps of the five
 fixes in run 028.
 
 9.1 Outlines, cells and timing
 ------------------------------
 
-Setup and hold of the top are read on sign-off's extraction in the
-crosstalk bound's sessions at coupling x1.0, whose figures equal
-sign-off's (run 024); the sign-off run's slack check passed all 87 items.
+The following table gives the main figures of both levels.
 
 .. list-table::
    :header-rows: 1
@@ -1437,10 +1436,10 @@ sign-off's (run 024); the sign-off run's slack check passed all 87 items.
      - ``wdc8_top``
    * - Die (um), area (um2), limit
      - 131.81 x 122.31, 16,122, at most 16,150
-     - 596.97 x 299.97, 179,072, at most 180,000
+     - 596.97 x 299.97, 179,073, at most 180,000
    * - Cells after routing, SLVT share
      - 40,893, 3.38%
-     - 63,293 (engines outside the count), 14.93%
+     - 63,297 (engines outside the count), 14.91%
    * - Routed utilization (own check, 55% to 56%)
      - 55.95%
      - n/a
@@ -1449,17 +1448,25 @@ sign-off's (run 024); the sign-off run's slack check passed all 87 items.
      - 8 of 1,299 to 1,300 flops
    * - Setup, worst mode at SS (ps)
      - +73.2
-     - +12.2
+     - +8.4
    * - Hold, worst mode and corner (ps)
      - +12.1 (FF)
-     - +12.9 (FF), +12.2 with the coupling removed
+     - +13.0 (FF), +12.2 with the coupling removed
    * - Port skew of clk (ps), limit 50
      - 9.4
-     - 50.3 at SS (one of 1,032 port registers over, ``signoff/pending``); TT and FF pass
-
-The engine's figures come from the whole sign-off run of a fresh clone of
-commit ``e222360`` (SIGNOFF PASS, 28 checks passed), whose engine DEF is
-byte for byte that of the run of record.
+     - 48.0 at SS, 35.9 at TT, 29.8 at FF
+   * - Clock slew (ps)
+     - 28.4
+     - 38.1
+   * - Power at TT, sustained workload (mW)
+     - 38.04
+     - 331.35 with eight engines
+   * - Static IR drop, VDD and VSS
+     - 0.171%, 0.169%
+     - 0.171% and 0.169% in the engine, 1.633% and 1.489% at the top
+   * - Mutants caught, all and control
+     - 28 of 30, 18 of 20
+     - 30 of 30, 19 of 20
 
 9.2 Crosstalk bound
 -------------------
@@ -1482,24 +1489,22 @@ modes, with the failing endpoints in parentheses.
      - +12.0
      - +12.1
    * - ``wdc8_top``
-     - -76.6 (60)
+     - -76.7 (64)
+     - +8.4
      - +12.2
-     - +12.2
-     - +12.9
+     - +13.0
 
-The top's 60 endpoints at x2.0 in func mode are the read-data skid
-registers behind ``m_axi_rdata`` (25), the request ports' registers
-(21), the return paths' control registers and head clock gates (11), two
-dispatch inputs of the engines, and ``scan_in[48]`` into the
-configuration crossing (-76.6 ps), whose bound of 1.0 ns in func and hold
-in shift leave a narrow window.
+The top's failing endpoints at x2.0 in func mode are the read-data skid
+registers behind ``m_axi_rdata``, the request ports' registers, the
+return paths' control registers and head clock gates, two dispatch inputs
+of the engines, and ``scan_in[48]`` into the configuration crossing, whose
+bound of 1.0 ns in func and hold in shift leave a narrow window.
 
 9.3 Own checks
 --------------
 
-The own checks ran on the run of record's layouts with ``make
-wdc8-checks``. Flat timing stopped there on a port without parasitics and
-ran again with the fix of commit ``1ae199b`` (run 029, section 5).
+The own checks ran with ``make wdc8-checks`` beside the top's first whole
+run of run 030, on the same layouts.
 
 .. list-table::
    :header-rows: 1
@@ -1515,8 +1520,8 @@ ran again with the fix of commit ``1ae199b`` (run 029, section 5).
      - pass
      - as in section 9.1
    * - Flat timing, both levels
-     - 7 of 8 pass
-     - setup +10.8 ps (func and capture at SS), hold +12.1 ps (FF); mbist at SS had not ended at the close of run 029
+     - pass
+     - 8 of 8 sessions, setup +7.9 ps (func, capture and mbist at SS), hold +12.1 ps (FF)
    * - Crosstalk bound
      - fail
      - engine 16 of 16 sessions pass, top 13 of 16 (section 9.2)
@@ -1524,13 +1529,10 @@ ran again with the fix of commit ``1ae199b`` (run 029, section 5).
 9.4 Open items
 --------------
 
-- The top's port skew at SS is 50.3 ps, 0.3 ps over its limit, at one
-  register of ``clock_tap_2``'s tree (``signoff/pending``).
 - The top fails the crosstalk bound's setup at x2.0 (section 9.2), and its
   setup at x1.0 stays under the closure aim of +20 ps.
-- The whole sign-off runs of both levels at commit ``27635ef`` had not
-  ended when run 029 closed: the top's had passed every check but
-  clocks, with mutants and DRC still running; the engine's had passed
-  every check it had reached, with bench, mutants and DRC still running.
-  The figures of ``--record`` and ``signoff run --release`` are therefore
-  not given.
+- The top's port skew at SS, 48.0 ps, meets the limit of 50 ps and not the
+  aim of 45 ps.
+- Both levels give SIGNOFF PASS in their runs of record, and the engine
+  in ``signoff run --release`` (29 passed, record 17 of 17). The top's
+  ``--release`` run had not ended when run 030 closed.

@@ -1203,6 +1203,9 @@ leaves are balanced with delay buffers on the global routes, which read
 the far leaves of cluster 2 up to 190 ps late, and the ECO stage cuts each
 leaf's delay chain again on its extraction, at the stage that brings the
 leaf's registers closest to the mean of the top's registers (run 029).
+The same stage moves each port register of clk that stands more than
+45 ps after that mean at SS onto the latest ungated leaf within 25 um that
+stands no more than 40 ps after it (run 030).
 
 10 Clock structure
 ==================

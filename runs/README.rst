@@ -66,6 +66,10 @@ Run    Commit      Level        Stage       WNS (ps)   TNS (ps)    Hold (ps)   O
 028    5f9a5ff     wdc8_top     bench       n/a        n/a         n/a         n/a       n/a    n/a
 029    e222360     wdc8_engine  signoff     +73.2      0           +12.1       n/a       0      6,535
 029    27635ef     wdc8_top     partial     +12.2      0           +12.9       n/a       n/a    n/a
+030    cf5e493     wdc8_engine  sign-off    +73.2      0           +12.1       0         0      6,535
+030    f213b7e     wdc8_engine  release     +73.2      0           +12.1       0         0      6,535
+030    fdba890     wdc8_top     partial     +8.4       0           +13.0       0         0      8,528
+030    46f93eb     wdc8_top     sign-off    +8.4       0           +13.0       0         0      8,528
 =====  ==========  ===========  ==========  =========  ==========  ==========  ========  =====  ===================
 
 Overflow and DRC are counted from global and detailed routing. Hold in the
@@ -129,6 +133,11 @@ each failing on release 2.0's RTL, and moved the bench's slot limit of a
 cluster to a quarter of the slots. Run 029
 (``029_wdc8_port_fixes_layout.rst``) laid out both eight-engine levels
 with the port fixes, cut the gated leaves' delay chains on the
-extraction, and made release 2.1's run of record; its rows are the
-whole sign-off runs. The sign-off command writes the file with
+extraction, and started release 2.1's run of record; its rows are the
+whole sign-off runs, which had not ended. Run 030
+(``030_wdc8_top_port_skew_eco.rst``) moved the top's late port registers
+onto earlier leaves in the ECO stage and made release 2.1's runs of
+record in fresh clones; the top's partial row is its first whole run,
+which failed only on a stale pending row and on the engine's run missing
+from its clone. The sign-off command writes the file with
 ``--record`` and holds later runs to it in its check ``record``.

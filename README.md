@@ -24,7 +24,7 @@ implemented in ASAP7 at 1.0 GHz as two hardened levels in three releases:
   slot being written with its previous tile's copy, the TAP's update
   stages load on the falling tck edge, and `rst_n` no longer clears the
   BIST fail bits. The layout stages carry the crosstalk and margin changes
-  of runs 024, 025 and 029.
+  of runs 024, 025, 029 and 030.
 
 Releases 1.0, 1.1 and 2.0 are not built again with the fixes and keep the
 five faults (WDC Specification, section 3.5; design review, P1 to P5):
@@ -37,7 +37,7 @@ failed run as passed.
 
 ![Release 2.1 top level: eight engines in two rows of four around the spine](doc/img/wdc8_top_final.png)
 
-The picture shows the final top layout of release 2.1 (run 029), drawn by
+The picture shows the final top layout of release 2.1 (run 030), drawn by
 `flow/picture.tcl` (`make wdc8-pictures`); `doc/img/wdc8_engine_final.png`
 shows its engine (those of release 2.0 are in its release commit), `doc/img/wdc_top_eco_final.png` the top of release 1.1
 (`doc/img/wdc_top_eco_new_cells.png` only the cells that its ECO adds),
@@ -54,7 +54,7 @@ implementation tools in `tools/README.rst`.
 | 1.0 | `wdc_engine` and `wdc_top` | SIGNOFF PASS on both levels in the run of record and in `signoff run --release` (run 011) | `ffdf636`, figures `857889e` |
 | 1.1 | `wdc_top` with the error log, on the 1.0 engine | SIGNOFF PASS on the 1.1 top in the run of record (run 013), with the engine's whole run passing beside it; `signoff run --release` SIGNOFF PASS, 31 passed, record 19 of 19 (run 013) | `68266a9`, figures `bcdd736` |
 | 2.0 | `wdc8_engine` and `wdc8_top` | SIGNOFF PASS on both levels in the run of record (run 019); `signoff run --release` SIGNOFF PASS on `wdc8_engine` (29 passed, record 17 of 17), and on `wdc8_top` (30 passed, record 19 of 19), in run 019 and again on the build of a fresh clone's `make signoff` (run 023) | layouts `44d2db3`, configurations `96db940`, figures `5a7d852` |
-| 2.1 | `wdc8_engine` and `wdc8_top`, with the port fixes | Not signed off. Run 029's whole runs at `27635ef`: the top passes every check it reached but clocks (port skew 50.3 ps at SS, limit 50 ps, in `signoff/pending`), mutants and DRC still running at this landing; the engine passes every check it reached, and a fresh clone of `e222360` with the same engine DEF gave SIGNOFF PASS | `27635ef`, fix of the flat-timing check `1ae199b` |
+| 2.1 | `wdc8_engine` and `wdc8_top`, with the port fixes | SIGNOFF PASS on both levels in the runs of record (run 030): the engine in a fresh clone of `cf5e493` with `--record` (28 passed), then with `signoff run --release` (29 passed, record 17 of 17); the top in a fresh clone of `46f93eb` with `--record` (29 passed). `signoff run --release` on the top had not ended at this landing | layouts `fdba890`, figures `f213b7e` and `2068e6c` |
 
 Release 1.0's run of record (run 011) was a fresh clone of commit `ffdf636`
 with an empty `build/`, `make -j2 signoff SIGNOFF_FLAGS=--record THREADS=8
@@ -123,34 +123,35 @@ top levels' whole runs now take turns (run 023).
 ## Targets and results
 
 Figures come from the runs of record, run 011 for release 1.0, run 013
-for release 1.1 and run 019 for release 2.0 (`runs/011_run_of_record.rst`,
-`runs/013_release_1_1.rst`, `runs/019_wdc8_run_of_record.rst`), unless a
-row names another source. The 1.0 engine serves releases 1.0 and 1.1.
+for release 1.1, run 019 for release 2.0 and run 030 for release 2.1
+(`runs/011_run_of_record.rst`, `runs/013_release_1_1.rst`,
+`runs/019_wdc8_run_of_record.rst`, `runs/030_wdc8_top_port_skew_eco.rst`),
+unless a row names another source. The 1.0 engine serves releases 1.0 and 1.1.
 Release 2.0 has limits of its own: the engine's equal the 1.0 engine's, and
 the top's hold 32.0 weights per cycle, 11 cycles of latency and a die area
 of at most 180,000 um2.
 
-| Target | Limit | Release 1.0 (run 011) | Release 1.1 top (run 013) | Release 2.0 (run 019) | Release 2.1 (run 029) | State |
+| Target | Limit | Release 1.0 (run 011) | Release 1.1 top (run 013) | Release 2.0 (run 019) | Release 2.1 (run 030) | State |
 |---|---|---|---|---|---|---|
-| Setup at SS, all four modes | >= 0 ps (closure aim about +20 ps) | engine +33.2 ps, top +23.5 ps | top +20.1 ps | engine +34.2 ps, top +1.0 ps | engine +73.2 ps, top +12.2 ps | met, top under the aim |
-| Hold at SS and FF, all four modes | >= 0 ps (closure aim about +10 ps) | engine +10.5 ps, top +10.7 ps (both at FF) | top +10.7 ps (FF) | engine +11.0 ps, top +8.0 ps (both at FF) | engine +12.1 ps, top +12.9 ps (both at FF) | met |
-| Crosstalk bound, 16 sessions a level (coupling x2.0 for setup at SS, x0.0 for hold at FF) | >= 0 ps (own check) | engine hold -3.9 ps; top setup -140.6 ps, hold -4.3 ps (run 012) | top setup -139.7 ps, hold -5.0 ps (run 012) | engine 3 of 16 fail, setup -106.9 ps; top 8 of 16, setup -358.2 ps, hold -18.3 ps (run 024, sign-off's extraction) | engine 16 of 16 pass; top 13 of 16, setup at x2.0 -76.6 ps (60 endpoints), hold +12.2 ps at x0.0 | open: top setup at x2.0 |
-| Flat timing, both levels, 8 sessions | >= 0 ps | setup +27.3 ps, hold +12.1 ps | setup +19.2 ps, hold +12.1 ps | setup +5.8 ps, hold +8.9 ps | 7 of 8 sessions pass, setup +10.8 ps, hold +12.1 ps; mbist at SS still running | open |
-| SLVT share per level | <= 25% | engine 2.54%, top 3.61% | top 3.47% | engine 2.48%, top 6.82% | engine 3.38%, top 14.93% | met |
+| Setup at SS, all four modes | >= 0 ps (closure aim about +20 ps) | engine +33.2 ps, top +23.5 ps | top +20.1 ps | engine +34.2 ps, top +1.0 ps | engine +73.2 ps, top +8.4 ps | met, top under the aim |
+| Hold at SS and FF, all four modes | >= 0 ps (closure aim about +10 ps) | engine +10.5 ps, top +10.7 ps (both at FF) | top +10.7 ps (FF) | engine +11.0 ps, top +8.0 ps (both at FF) | engine +12.1 ps, top +13.0 ps (both at FF) | met |
+| Crosstalk bound, 16 sessions a level (coupling x2.0 for setup at SS, x0.0 for hold at FF) | >= 0 ps (own check) | engine hold -3.9 ps; top setup -140.6 ps, hold -4.3 ps (run 012) | top setup -139.7 ps, hold -5.0 ps (run 012) | engine 3 of 16 fail, setup -106.9 ps; top 8 of 16, setup -358.2 ps, hold -18.3 ps (run 024, sign-off's extraction) | engine 16 of 16 pass; top 13 of 16, setup at x2.0 -76.7 ps (64 endpoints), hold +12.2 ps at x0.0 | open: top setup at x2.0 |
+| Flat timing, both levels, 8 sessions | >= 0 ps | setup +27.3 ps, hold +12.1 ps | setup +19.2 ps, hold +12.1 ps | setup +5.8 ps, hold +8.9 ps | 8 of 8 sessions pass, setup +7.9 ps, hold +12.1 ps | met |
+| SLVT share per level | <= 25% | engine 2.54%, top 3.61% | top 3.47% | engine 2.48%, top 6.82% | engine 3.38%, top 14.91% | met |
 | Request to `m_axi_arvalid` | <= 11 cycles | 10 cycles | 10 cycles | 10 cycles | 10 cycles (run 028) | met |
 | Sustained weights per cycle, over whole tile periods (run 027) | >= 24 (six engines), >= 32 (eight) | 24.00 | 24.00 | 32.00 | 32.00 (31.998 unrounded) | met |
 | Engine utilization, routed | 56% (own check: 55% to 56%) | 55.61% | same engine | 55.70% | 55.95% | met |
 | Engine outline | <= 16,150 um2 | 158.33 x 100.71 um, 15,945 um2 | same engine | 131.22 x 121.50 um, 15,943 um2 | 131.81 x 122.31 um, 16,122 um2 | met |
-| Top outline | 1.x: <= 138,900 um2; 2.0: <= 180,000 um2; about 2:1, channels <= 10 um | 534.82 x 256.77 um, 137,325 um2 (2.08:1), 9.9 um | unchanged ([frozen] outline) | 594.59 x 298.35 um, 177,396 um2 (1.99:1), 9.9 um | 596.97 x 299.97 um, 179,072 um2 (1.99:1) | met |
+| Top outline | 1.x: <= 138,900 um2; 2.0: <= 180,000 um2; about 2:1, channels <= 10 um | 534.82 x 256.77 um, 137,325 um2 (2.08:1), 9.9 um | unchanged ([frozen] outline) | 594.59 x 298.35 um, 177,396 um2 (1.99:1), 9.9 um | 596.97 x 299.97 um, 179,073 um2 (1.99:1) | met |
 | Scan chains | 6 per engine, 8 top, within 10% | 1374 to 1375 and 1230 to 1231 flops | top 1231 to 1293 flops (3.8%) | 1374 to 1375 and 1321 flops (0.00%) | 1374 to 1375 and 1299 to 1300 flops | met |
 | Scan shift (44 or 56 chains), BIST (24 or 32 macros), reset check on final netlists | pass | pass | pass | pass, 56 chains and 32 macros | pass, 56 chains and 32 macros | met |
-| Port skew at port registers | <= 50 ps | engine 10.1 ps, top 43.5 ps | top 42.8 ps | engine 11.1 ps, top 49.8 ps | engine 9.4 ps, top 50.3 ps at SS | 2.1 top 0.3 ps over (`signoff/pending`) |
-| Static IR drop per rail | <= 3% at 1.25x load | VDD 0.215% + 1.767% = 1.981%, 2.477% at 1.25x; VSS 0.231% + 1.824% = 2.055%, 2.569% at 1.25x | top VDD 1.770%, VSS 1.826%; with the engine's, 2.482% and 2.571% at 1.25x | VDD 0.171% + 1.647% = 1.818%, 2.27% at 1.25x; VSS 0.169% + 1.599% = 1.768%, 2.21% at 1.25x | top's ir check passed; figures with the whole run | met (estimate) |
-| Power, sustained workload at TT | estimate | engine 38.12 mW, top 250.45 mW with six engines | top 251.24 mW with six engines | engine 37.65 mW, top 327.44 mW with eight engines | engine 38.04 mW; top with the whole run | estimate |
-| Cells per level | engine 48,000, top 34,000 (sign-off allows 1.5 times) | engine 33,042, top 35,503 synthesized | top 37,311 synthesized | engine 33,042, top 40,517 synthesized | engine 33,042 synthesized; top 63,293 after routing | met |
+| Port skew at port registers | <= 50 ps | engine 10.1 ps, top 43.5 ps | top 42.8 ps | engine 11.1 ps, top 49.8 ps | engine 9.4 ps, top 48.0 ps at SS | met, top over the aim of 45 ps |
+| Static IR drop per rail | <= 3% at 1.25x load | VDD 0.215% + 1.767% = 1.981%, 2.477% at 1.25x; VSS 0.231% + 1.824% = 2.055%, 2.569% at 1.25x | top VDD 1.770%, VSS 1.826%; with the engine's, 2.482% and 2.571% at 1.25x | VDD 0.171% + 1.647% = 1.818%, 2.27% at 1.25x; VSS 0.169% + 1.599% = 1.768%, 2.21% at 1.25x | VDD 0.171% + 1.633% = 1.804%, 2.26% at 1.25x; VSS 0.169% + 1.489% = 1.658%, 2.07% at 1.25x | met (estimate) |
+| Power, sustained workload at TT | estimate | engine 38.12 mW, top 250.45 mW with six engines | top 251.24 mW with six engines | engine 37.65 mW, top 327.44 mW with eight engines | engine 38.04 mW, top 331.35 mW with eight engines | estimate |
+| Cells per level | engine 48,000, top 34,000 (sign-off allows 1.5 times) | engine 33,042, top 35,503 synthesized | top 37,311 synthesized | engine 33,042, top 40,517 synthesized | engine 33,042, top 40,713 synthesized (63,297 after routing) | met |
 | Cells added by the ECO | <= 3,700 (WDC Specification, section 14.2) | n/a | 2,602 (195 removed, 0 resized or moved) | n/a | n/a | met |
-| Coverage | 90% lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | coverage check passed at both levels | met |
-| Mutants | 26 of 30, 14 of 20 control | engine 28 and 18; top 30 and 19 | top 30 and 19 | engine 28 and 18; top 30 and 19; `--seed 2` engine 28 and 19, top 28 and 18 (run 026) | engine 28 and 18 (run 029, bench before run 027); top still running at the close of run 029 | met |
+| Coverage | 90% lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | engine 100% and 100%, top 100% and 99.87% | met |
+| Mutants | 26 of 30, 14 of 20 control | engine 28 and 18; top 30 and 19 | top 30 and 19 | engine 28 and 18; top 30 and 19; `--seed 2` engine 28 and 19, top 28 and 18 (run 026) | engine 28 and 18; top 30 and 19 | met |
 
 The engine count follows the specification's rule (the total nearest 209,000
 cells): trial synthesis gave 32,419 cells per engine, so six engines total
@@ -235,21 +236,23 @@ Release 2.0:
   repair steps of the 1.1 ECO's script `flow/eco_route.tcl`, which stays as
   released.
 
-Release 2.1 (runs 024 to 029):
+Release 2.1 (runs 024 to 030):
 
 - The crosstalk bound fails at the top's setup at x2.0 in func, capture
-  and mbist mode: -76.6 ps at 60 endpoints (run 029). Its other sessions pass (setup +12.2 ps at
+  and mbist mode: -76.7 ps at 64 endpoints (run 030). Its other sessions pass (setup +8.4 ps at
   x1.0, hold +12.2 ps at x0.0), and the engine passes all 16. The classes
   are the read-data skid registers behind `m_axi_rdata`, the request
   ports' registers, the return paths' control registers and head clock
   gates, and a scan input into the configuration crossing whose setup
   bound in func and hold in shift leave a narrow window.
-- Setup on the top at SS is +12.2 ps, under the closure aim of
-  +20 ps; its worst paths are the scan input above (a 1.0 ns bound from clk
-  to hclk) and `ret2_ready` into cluster 2's head clock gate, whose clock
-  comes about 200 ps before its registers'. Port skew is 50.3 ps at
-  SS, over the aim of 45 ps and 0.3 ps over the limit of 50 ps at one
-  register of `clock_tap_2`'s tree (`signoff/pending`).
+- Setup on the top at SS is +8.4 ps, under the closure aim of +20 ps. Its
+  worst paths are `ret2_ready` into cluster 2's head clock gate (+8.4 ps),
+  whose clock comes about 200 ps before its registers', `ret3_ready` into
+  cluster 3's `last_pending_q` (+8.5 ps) and the scan input above (+13.1
+  ps, a 1.0 ns bound from clk to hclk). Port skew is 48.0 ps at SS, under
+  the limit of 50 ps and over the aim of 45 ps: the ECO stage moves the
+  port registers later than 45 ps onto an earlier leaf, and the clock wire
+  to the new leaf gave back up to 8 ps (run 030).
 - The bound's shift sessions leave the registers behind clock gates
   untimed (`signoff/pending`, run 024).
 - The sign-off bench's runs take about 53 s together against the command's
@@ -261,16 +264,11 @@ Release 2.1 (runs 024 to 029):
   cannot tell the two apart.
 - The TAP's instruction update on the falling tck edge cannot be seen at
   any port, so only the start bit's update has a bench step (run 028).
-- The whole sign-off runs of both 2.1 levels at `27635ef` (run 029) had
-  not ended at this landing: the top's had passed every check it had
-  reached except clocks (port skew above), with mutants and DRC still
-  running; the engine's had passed every check it had reached, with its
-  bench, mutants and DRC still running. A fresh clone of `e222360`, with
-  the same engine DEF, gave SIGNOFF PASS on the engine (28 checks passed)
-  on the bench before run 027. `--release` has not been run for 2.1, and
-  `make signoff` of all five levels from a fresh clone has not been made.
-- The release 1.x layouts were not rebuilt to show that the stage changes
-  of run 029 leave them as they were.
+- `signoff run --release` on the 2.1 top had not ended at this landing,
+  and `make signoff` of all five levels from one fresh clone has not been
+  made for 2.1. The own checks ran beside the top's first whole run, in a
+  clone whose layouts are the same byte for byte (run 030). The release
+  1.x layouts built again at `46f93eb` are byte for byte those of run 023.
 
 ## Layout of the repository
 
