@@ -471,6 +471,45 @@ if {[info exists eco_slew_after_hold] && $eco_slew_after_hold} {
     route_changes $before
 }
 
+# ------------------------------------------------------------
+# Functional change from its cones
+# ------------------------------------------------------------
+# A level may build a change of its RTL into the repaired layout: the
+# fan-in cones of the changed registers, from the mended RTL's netlist
+# (ECO_CONES, written by scripts/eco_cones.py), take the place of the old
+# ones, and the old logic that nothing else reads is removed. It comes
+# last, so that every earlier step repeats the layout before the change,
+# and only the design rules are repaired after it.
+if {[info exists ::env(ECO_CONES)] && $::env(ECO_CONES) ne ""} {
+    source flow/eco_common.tcl
+    set db [ord::get_db]
+    source $::env(ECO_CONES)
+    if {[llength $eco_new_registers]} {
+        error "eco: the change adds [llength $eco_new_registers] registers, which this step does not build"
+    }
+    remove_fillers
+    set before [net_connections]
+    global_route -start_incremental
+    set added [eco_add_cone_cells $eco_cells]
+    set removed [eco_remove_dead_logic [eco_reconnect_registers $eco_changed_registers]]
+    puts "eco: [llength $added] cone cells added, [llength $eco_changed_registers] registers\
+          reconnected, [llength $removed] cells removed"
+    eco_place_new_cells $added
+    legalize_new_cells $added
+    repair_design -slew_margin [expr {[info exists eco_slew_margin] ? $eco_slew_margin : 0}]
+    detailed_placement
+    filler_placement $filler_cells
+    global_connect
+    route_changes $before
+    extract
+
+    # Worst paths through the new cells, for the log
+    set new_pins [get_pins -of_objects [get_cells [lmap inst $added {$inst getName}]] -filter "direction == output"]
+    foreach delay {max min} {
+        report_checks -path_delay $delay -through $new_pins -format end -group_path_count 5
+    }
+}
+
 check_placement -verbose
 foreach net {VDD VSS} {
     check_power_grid -net $net

@@ -29,11 +29,21 @@ WDC8_BENCH_FILES    ?= $(shell python3 -c 'import json; print(" ".join(json.load
 # bits cleared only at a start. WDC8_RTL_FIXES=0 leaves them out and gives
 # release 2.0's RTL. The return buffer applies only to the RTL without
 # the fixes.
+#
+# The table status mend of wdc8/rtl_table_busy.patch comes with the fixes.
+# The 2.1 top is laid out from the RTL without it (layout_rtl), and the
+# ECO stage builds the mend into the routed top from a synthesis of the
+# mended RTL, so that the layout of run 030 stays as it was.
 WDC8_RETURN_BUFFER         ?= 0
 WDC8_RTL_FIXES             ?= 1
 WDC8_RETURN_BUFFER_PATCH    = $(if $(filter 1,$(WDC8_RETURN_BUFFER)),wdc8/rtl_return_buffer.patch)
 WDC8_RTL_FIXES_PATCH        = $(if $(filter 1,$(WDC8_RTL_FIXES)),wdc8/rtl_fixes.patch)
+WDC8_TABLE_BUSY_PATCH       = $(if $(filter 1,$(WDC8_RTL_FIXES)),wdc8/rtl_table_busy.patch)
+WDC8_LAYOUT_PATCHES         = wdc8/rtl.patch $(WDC8_RTL_FIXES_PATCH) $(WDC8_RETURN_BUFFER_PATCH)
+WDC8_RTL_PATCHES            = $(WDC8_LAYOUT_PATCHES) $(WDC8_TABLE_BUSY_PATCH)
 WDC8_RTL_SETTING            = $(WDC8_SOURCE_DIR)/rtl.setting
+WDC8_LAYOUT_SOURCE_DIR      = $(WDC8_SOURCE_DIR)/layout_rtl
+WDC8_TOP_LAYOUT_SOURCES     = $(patsubst $(WDC8_SOURCE_DIR)/rtl/%,$(WDC8_LAYOUT_SOURCE_DIR)/%,$(WDC8_TOP_SOURCES))
 
 ifneq ($(WDC8_RETURN_BUFFER_PATCH),)
 ifneq ($(WDC8_RTL_FIXES_PATCH),)
@@ -45,16 +55,25 @@ $(WDC8_RTL_SETTING): FORCE
 	@mkdir -p $(@D)
 	@echo buffer=$(WDC8_RETURN_BUFFER) fixes=$(WDC8_RTL_FIXES) | cmp -s - $@ || echo buffer=$(WDC8_RETURN_BUFFER) fixes=$(WDC8_RTL_FIXES) > $@
 
-$(WDC8_SOURCE_DIR)/rtl/applied: $(ECO_SOURCE_DIR)/rtl/applied \
-  $(call src,wdc8/rtl.patch $(WDC8_RTL_FIXES_PATCH) $(WDC8_RETURN_BUFFER_PATCH)) $(WDC8_RTL_SETTING)
-	rm -rf $(@D) && mkdir -p $(@D)
-	cp $(ECO_SOURCE_DIR)/rtl/*.sv $(@D)/
-	mv $(@D)/wdc_engine.sv $(@D)/wdc8_engine.sv
-	mv $(@D)/wdc_top.sv $(@D)/wdc8_top.sv
-	for patch in wdc8/rtl.patch $(WDC8_RTL_FIXES_PATCH) $(WDC8_RETURN_BUFFER_PATCH); do \
-	  (cd $(WDC8_SOURCE_DIR) && patch -p1 --no-backup-if-mismatch --batch < $(CURDIR)/$$patch) || exit 1; \
-	done
-	touch $@
+# $(1) patches. Each tree is patched in a folder of its own, named rtl as
+# the patches name it, and then moved into place.
+define wdc8_patched_rtl
+rm -rf $(@D) $(@D).work && mkdir -p $(@D).work/rtl
+cp $(ECO_SOURCE_DIR)/rtl/*.sv $(@D).work/rtl/
+mv $(@D).work/rtl/wdc_engine.sv $(@D).work/rtl/wdc8_engine.sv
+mv $(@D).work/rtl/wdc_top.sv $(@D).work/rtl/wdc8_top.sv
+for patch in $(1); do \
+  (cd $(@D).work && patch -p1 --no-backup-if-mismatch --batch < $(CURDIR)/$$patch) || exit 1; \
+done
+mv $(@D).work/rtl $(@D) && rmdir $(@D).work
+touch $@
+endef
+
+$(WDC8_SOURCE_DIR)/rtl/applied: $(ECO_SOURCE_DIR)/rtl/applied $(call src,$(WDC8_RTL_PATCHES)) $(WDC8_RTL_SETTING)
+	$(call wdc8_patched_rtl,$(WDC8_RTL_PATCHES))
+
+$(WDC8_LAYOUT_SOURCE_DIR)/applied: $(ECO_SOURCE_DIR)/rtl/applied $(call src,$(WDC8_LAYOUT_PATCHES)) $(WDC8_RTL_SETTING)
+	$(call wdc8_patched_rtl,$(WDC8_LAYOUT_PATCHES))
 
 # The second patch adds the bench steps for the survivors of the second
 # mutant draws of releases 1.1 and 2.0, the third those for the survivors
@@ -69,7 +88,7 @@ $(WDC8_SOURCE_DIR)/tb/applied: $(ECO_SOURCE_DIR)/tb/applied $(call src,$(WDC8_TB
 	done
 	touch $@
 
-wdc8-sources: $(WDC8_SOURCE_DIR)/rtl/applied $(WDC8_SOURCE_DIR)/tb/applied
+wdc8-sources: $(WDC8_SOURCE_DIR)/rtl/applied $(WDC8_LAYOUT_SOURCE_DIR)/applied $(WDC8_SOURCE_DIR)/tb/applied
 
 # ============================================================
 # Layout stages
@@ -143,6 +162,22 @@ $(WDC8_TOP_LATE)/%: ROUTED_ENGINE = $(WDC8_HANDOFF)
 $(eval $(call late_rules,wdc8_engine,$(WDC8_ENGINE_DIR),$(WDC8_ENGINE_INPUTS)))
 $(eval $(call late_rules,wdc8_top,$(WDC8_TOP_LATE),$(WDC8_TOP_INPUTS)))
 
+# Table status mend of release 2.1 as a functional ECO: the fan-in cones of
+# the changed registers from the mended RTL's netlist, which the ECO stage
+# builds into the routed top before its repairs
+WDC8_ECO_SYNTH = $(BUILD_DIR)/wdc8_top/eco_synth/synth.v
+WDC8_ECO_CONES = $(if $(WDC8_TABLE_BUSY_PATCH),$(WDC8_TOP_LATE)/cones.tcl)
+
+$(WDC8_TOP_LATE)/cones.tcl: $(WDC8_ECO_SYNTH) $(WDC8_TOP_LATE)/synth.v $(WDC8_HANDOFF)/wdc8_engine.lef \
+                            $(call src,scripts/eco_cones.py wdc8/changed_registers.txt)
+	mkdir -p $(@D)
+	python3 scripts/eco_cones.py --netlist $< --layout-netlist $(WDC8_TOP_LATE)/synth.v \
+	  --changed wdc8/changed_registers.txt --block-lef wdc8_engine=$(WDC8_HANDOFF)/wdc8_engine.lef \
+	  --no-new-registers --out $@
+
+$(WDC8_TOP_LATE)/final.odb: $(WDC8_ECO_CONES)
+$(WDC8_TOP_LATE)/final.odb: LATE_ENV += ECO_CONES=$(WDC8_ECO_CONES)
+
 # Bump sources of the top, placed for the bench and early runs, routed for
 # the whole run
 $(WDC8_TOP_PLACED)/power_sources.toml: $(WDC8_TOP_PLACED)/placed.odb $(call src,flow/power_sources.tcl) $(WDC8_TOP_INPUTS)
@@ -172,7 +207,7 @@ wdc8-top-routed: wdc8-engine-routed $(WDC8_TOP_LATE)/final.gds handoff-wdc8_top 
 
 # Not phony, so that the pattern rule signoff-% gives its recipe
 signoff-wdc8_engine: wdc8-engine-routed wdc8-sources
-signoff-wdc8_top: wdc8-top-routed wdc8-sources
+signoff-wdc8_top: wdc8-top-routed wdc8-sources $(WDC8_ECO_SYNTH)
 
 .PHONY: wdc8-sources wdc8-engine-views wdc8-engine-placed wdc8-top-placed wdc8-engine-routed wdc8-top-routed \
         handoff-wdc8_engine handoff-wdc8_top timing-routed-wdc8_engine timing-routed-wdc8_top

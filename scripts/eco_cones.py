@@ -121,6 +121,8 @@ def main():
     parser.add_argument("--layout-netlist", required=True, help="netlist of the routed database")
     parser.add_argument("--changed", required=True, help="globs of the new registers and of released registers whose logic changes")
     parser.add_argument("--block-lef", action="append", default=[], help="MASTER=LEF of a hardened block")
+    parser.add_argument("--no-new-registers", action="store_true",
+                        help="fail when the resynthesized netlist has a register that the layout lacks")
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -159,6 +161,8 @@ def main():
             fail(f"the register pattern '{glob}' matches no register of the resynthesized netlist")
         changed.update(name for name in matched if base_name(name) in released)
     changed = sorted(changed - set(new_registers))
+    if args.no_new_registers and new_registers:
+        fail(f"{len(new_registers)} registers are not in the layout, such as {new_registers[0]}")
 
     # Reference to the routed database's net that a boundary net stands for
     def reference(net):

@@ -7,9 +7,13 @@ design = "designs/wdc8_top.json"
 [vars]
 engine_views = "build/wdc8_engine/handoff"
 top_dir      = "build/wdc8_top/final_layout"
+eco_synth    = "build/wdc8_top/eco_synth"
 
+# Release 2.1 is laid out from its RTL before the table status mend, which
+# the ECO stage builds into the routed top, so the synthesized netlist is
+# that of the mended RTL
 [files]
-synth = "$top_dir/synth.v"
+synth = "$eco_synth/synth.v"
 def   = "$top_dir/final.def"
 gds   = "$top_dir/final.gds"
 
@@ -24,4 +28,4 @@ lib  = { slow = "$engine_views/wdc8_engine_SS.lib", typical = "$engine_views/wdc
 scheme = "static"
 from   = ["u_bist_ctrl.tap_fail_q"]
 to     = ["u_tap.dr_shift_q"]
-reason = "the BIST fail flags change only at a BIST start, whose done flags clear at the same edge; the start comes from an Update-DR of MBIST_CTRL, and a Capture-DR of MBIST_STATUS needs an instruction scan first, long after the TAP sees the done flags clear through their synchronizer; rst_n leaves the fail flags as they are"
+reason = "an engine's BIST fail flags change only at a BIST start, whose done flags clear at the same edge, and at the clk edge at which that engine's done flag rises at the end of its run. A Capture-DR of MBIST_STATUS after a start needs an instruction scan first, long after the TAP sees the done flags clear through their synchronizer. At the end of a run the TAP still sees the engine's done flag low through its two-flop synchronizer and gates the engine's fail flags with it, so the changing flags reach the shift register only as 0, and they pass once the synchronized flag is high, at least a tck period after they settled. rst_n leaves the fail flags as they are"
