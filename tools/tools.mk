@@ -65,7 +65,13 @@ $(BUILD_DIR)/wdc_top_eco/synth.v: $(BUILD_DIR)/eco/rtl/applied $(call src,constr
 $(BUILD_DIR)/wdc8_engine/synth.v: $(BUILD_DIR)/wdc8/rtl/applied $(call src,constraints/wdc_engine.sdc tools/synth.tcl)
 	$(call synthesize,wdc8_engine,$(WDC8_ENGINE_SOURCES),constraints/wdc_engine.sdc,$(SRAM_LIBS),)
 
-$(BUILD_DIR)/wdc8_top/synth.v: $(BUILD_DIR)/wdc8/rtl/applied $(call src,constraints/wdc_top.sdc tools/synth.tcl) $(BUILD_DIR)/wdc8_engine/views/wdc8_engine_SS.lib
+# The 2.1 top is laid out from its RTL before the table status mend, and
+# the mended RTL's netlist gives the ECO its cones and sign-off its
+# synthesized netlist
+$(BUILD_DIR)/wdc8_top/synth.v: $(BUILD_DIR)/wdc8/layout_rtl/applied $(call src,constraints/wdc_top.sdc tools/synth.tcl) $(BUILD_DIR)/wdc8_engine/views/wdc8_engine_SS.lib
+	$(call synthesize,wdc8_top,$(WDC8_TOP_LAYOUT_SOURCES),constraints/wdc_top.sdc,$(BUILD_DIR)/wdc8_engine/views/wdc8_engine_SS.lib,wdc8_engine)
+
+$(BUILD_DIR)/wdc8_top/eco_synth/synth.v: $(BUILD_DIR)/wdc8/rtl/applied $(call src,constraints/wdc_top.sdc tools/synth.tcl) $(BUILD_DIR)/wdc8_engine/views/wdc8_engine_SS.lib
 	$(call synthesize,wdc8_top,$(WDC8_TOP_SOURCES),constraints/wdc_top.sdc,$(BUILD_DIR)/wdc8_engine/views/wdc8_engine_SS.lib,wdc8_engine)
 
 # ------------------------------------------------------------
@@ -149,7 +155,7 @@ COUNT_UNITS ?= wdc_req_port wdc_scheduler wdc_coarse_index wdc_order_queue wdc_r
 ENGINE_VIEW_wdc_top_eco ?= $(BUILD_DIR)/wdc_engine/views/wdc_engine_SS.lib
 ENGINE_VIEW_wdc8_top    ?= $(BUILD_DIR)/wdc8_engine/views/wdc8_engine_SS.lib
 FLAT_SYNTH_wdc_top_eco  ?= $(BUILD_DIR)/wdc_top_eco/synth.v
-FLAT_SYNTH_wdc8_top     ?= $(BUILD_DIR)/wdc8_top/synth.v
+FLAT_SYNTH_wdc8_top     ?= $(BUILD_DIR)/wdc8_top/eco_synth/synth.v
 
 COUNT_TOP_wdc_top_eco     = wdc_top
 COUNT_TOP_wdc8_top        = wdc8_top
