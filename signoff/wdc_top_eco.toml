@@ -243,4 +243,4 @@ max    = 3700
 scheme = "static"
 from   = ["u_bist_ctrl.tap_fail_q"]
 to     = ["u_tap.dr_shift_q"]
-reason = "the BIST fail flags hold still from BIST done until the next start, which only the TAP gives, and MBIST_STATUS carries the synchronized done flag beside them"
+reason = "the BIST fail flags hold still from BIST done until the next start, which only the TAP gives, and MBIST_STATUS carries the synchronized done flag beside them. This holds except in the two tck cycles after a rst_n, which clears the fail flags together with the done flags while the TAP still sees the done flags set (WDC Specification, section 3.5)"
