@@ -77,8 +77,10 @@ $(WDC8_LAYOUT_SOURCE_DIR)/applied: $(ECO_SOURCE_DIR)/rtl/applied $(call src,$(WD
 
 # The second patch adds the bench steps for the survivors of the second
 # mutant draws of releases 1.1 and 2.0, the third those for the survivors
-# of the 2.0 engine's second draw, the fourth those for the port fixes
-WDC8_TB_PATCHES = wdc8/tb.patch wdc8/tb_survivors.patch wdc8/tb_survivors2.patch wdc8/tb_fixes.patch
+# of the 2.0 engine's second draw, the fourth those for the port fixes,
+# the fifth the table status step at a change of copy
+WDC8_TB_PATCHES = wdc8/tb.patch wdc8/tb_survivors.patch wdc8/tb_survivors2.patch wdc8/tb_fixes.patch \
+                  wdc8/tb_table_busy.patch
 
 $(WDC8_SOURCE_DIR)/tb/applied: $(ECO_SOURCE_DIR)/tb/applied $(call src,$(WDC8_TB_PATCHES))
 	rm -rf $(@D) && mkdir -p $(WDC8_SOURCE_DIR)
