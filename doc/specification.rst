@@ -299,10 +299,13 @@ any accepted request or dispatched tile whose select is ``c`` has not been
 fully returned, which is until its last beat has left its return port. A
 slot's select is written a cycle after the slot is taken, so in that cycle the
 slot counts only through the arbitration register, which holds its request's
-select. If software rewrites the table select of a BASE entry while requests
-of that group are queued, those requests keep the select that they read, and
-the old copy stays busy until they have returned. Their base and group length
-are still read at dispatch.
+select. Once its slot is released, a tile counts through a select kept for
+its cluster until its last beat has left the port. That select is written at
+the edge that releases the slot, so until that edge the tile counts only
+through its slot. If software rewrites the table select of a BASE entry while
+requests of that group are queued, those requests keep the select that they
+read, and the old copy stays busy until they have returned. Their base and
+group length are still read at dispatch.
 
 The request, dispatch, release and return protocol is model-checked at two
 clusters, two engines and two slots each, for order, loss, duplication and
@@ -483,12 +486,17 @@ following table gives what releases 1.0, 1.1 and 2.0 do instead.
        tiles can hold every slot (24 with six engines, 32 with eight), and
        the other clusters' requests then wait until one of the two takes its
        tiles again
-   * - A slot being written counts in ``table_busy`` only through the
-       arbitration register (section 3.1)
+   * - ``table_busy`` counts each request and tile with its own select
+       only. A slot being written counts only through the arbitration
+       register, and a tile whose last beat has arrived only through its
+       slot until the slot is released (section 3.1)
      - In the cycle after a dispatch into a slot whose previous tile used
-       the other copy, the slot also counts with that tile's select. That
-       copy's bit can then read 1 with no tile of it in flight, which only
-       delays software that polls for 0
+       the other copy, the slot also counts with that tile's select. In the
+       last cycle before a slot is released, its cluster also counts with
+       the select of the cluster's previous tile, once for each cluster at
+       each change of copy. That copy's bit can then read 1 at one clk
+       edge with no tile of it in flight, which only delays software that
+       polls for 0
    * - The latched instruction and the MBIST_CTRL start bit load at the
        falling tck edge in Update-IR and Update-DR (WDC Interface, section 5)
      - Both load at the rising tck edge that leaves Update-IR or Update-DR,
@@ -831,12 +839,10 @@ three and 1.0 for each of two. One port carries at most 0.75 beat a cycle, so
 release 2.0 needs at least three clusters requesting. The workload uses all
 four, and the limits hold its figure at 32.0 or more (section 14.3).
 
-Three clusters are needed, but not always enough. The cycle model at eight
-engines (run 015) reaches 32.0 weights per cycle with four clusters from
-every start it tried, and with three clusters only when they start
-together: three clusters that start 8 or 32 cycles apart settle at 28.9 to
-29.2 weights per cycle, their ports at about 0.61 beat a cycle. Release 2.0
-states its rate of 32 weights per cycle for four clusters requesting.
+Three clusters are needed, but not enough. With three clusters requesting,
+release 2.1 sustains about 26 weights per cycle, since a cluster holds at most
+a quarter of the slots (run 031). The rate of 32 weights per cycle is stated
+for four clusters requesting.
 
 The testbench's workload run, with four clusters requesting, measures 24.00
 weights per cycle on the six-engine releases 1.0 and 1.1 and 32.00 on the
@@ -1207,6 +1213,15 @@ The same stage moves each port register of clk that stands more than
 45 ps after that mean at SS onto the latest ungated leaf within 25 um that
 stands no more than 40 ps after it (run 030).
 
+The table status of a freed slot (section 3.5) enters the routed top as a
+functional ECO, the last step of the ECO stage. The fan-in cones of the two
+``table_busy`` registers, taken from a synthesis of the mended RTL, replace
+the old cones, the old logic that nothing else reads is removed, and only
+the design rules are repaired after the change, so that every earlier stage
+gives the layout of run 030 again. Synthesized and laid out again as a
+whole, the mended RTL gave another netlist whose top missed setup by 73 ps
+at cluster 2's head clock gate and the port skew limit by 13 ps (run 031).
+
 10 Clock structure
 ==================
 
@@ -1548,8 +1563,12 @@ testbench ``wdc8/tb.patch`` over a copy of the release 1.1 testbench, both in
 top and sets ``NUM_ENGINES``, the ID and the IDCODE. A further RTL change
 needs a reason from a report.
 
-Release 2.1 applies ``wdc8/rtl_fixes.patch`` over that RTL for the changes of
-section 3.5, and ``WDC8_RTL_FIXES=0`` builds the RTL of release 2.0 again.
+Release 2.1 applies ``wdc8/rtl_fixes.patch`` and ``wdc8/rtl_table_busy.patch``
+over that RTL for the changes of section 3.5, and ``WDC8_RTL_FIXES=0`` builds
+the RTL of release 2.0 again. The second patch holds the table status of a
+freed slot, which came after the 2.1 top was laid out. The top is laid out
+from the RTL without it (``build/wdc8/layout_rtl``), and the ECO stage builds
+it into the routed top (section 9.7).
 
 14.2 Release 1.1 ECO
 --------------------
