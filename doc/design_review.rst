@@ -513,11 +513,17 @@ its coverage and mutants (018), and the run of record of release 2.0 (019).
        (run 028)
    * - P3
      - ``table_busy`` read 1 for a copy with no tile in flight in the cycle
-       after a dispatch into a slot last used by that copy.
+       after a dispatch into a slot last used by that copy, and in the last
+       cycle before a slot is released, where its cluster counted with the
+       select of its previous tile.
      - Minor
-     - In that cycle the slot counts only through the arbitration register,
-       which holds its request's select.
-     - test=traffic, STATUS read at every phase of the dispatches (run 028)
+     - In the first cycle the slot counts only through the arbitration
+       register, which holds its request's select (run 028). In the second
+       the cluster's pending term does not count, and the slot counts with
+       its own select (run 031).
+     - test=traffic, STATUS read at every phase of the dispatches (run 028),
+       and sampled from 6 cycles before to 1 cycle after each tile's last
+       beat at every change of copy on all four ports (run 031)
    * - P4
      - The TAP loaded the MBIST_CTRL start bit and its instruction at the
        rising tck edge that leaves Update-DR and Update-IR, half a period
@@ -601,3 +607,12 @@ Status after run 030:
 - X4: ``ret2_ready`` into cluster 2's head clock gate is the top's worst
   setup path (+8.4 ps), and the bound at x2.0 still fails at the top (64
   endpoints, -76.7 ps).
+
+Status after run 031:
+
+- P3: the pending term of a released slot counts only from the edge that
+  releases the slot. The new traffic step fails on the RTL before the
+  mend and passes after it, and the mend enters the routed top as a
+  functional ECO of 165 cone cells.
+- X3: the top's setup at SS is +8.4 ps and its port skew 47.9 ps, as in
+  run 030. X3 stays open for the aims.

@@ -789,8 +789,10 @@ Release 2.1 lays out ``wdc8_engine`` and ``wdc8_top`` again (WDC
 Specification, section 9.7). Its ports, pin edges, register map, ID register,
 IDCODE and test access are those of release 2.0, and a chip takes its outline
 (596.97 x 299.97 um, its engine 131.81 x 122.31 um) and pin places from its
-own hand-off LEF (``make handoff-wdc8``). Its sign-off state is given in WDC
-Results, section 9. Its top RTL changes five behaviours
+own hand-off LEF (``make handoff-wdc8``). The table status mend of WDC
+Specification, section 3.5, enters its routed top as a functional ECO, so
+the outline and pins stay those of run 030. Its sign-off state is given in
+WDC Results, section 9. Its top RTL changes five behaviours
 at the ports and status registers, which WDC Specification, section 3.5,
 lists with what the earlier releases do instead. These notes and WDC
 Interface give the behaviour of release 2.1.

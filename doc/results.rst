@@ -1413,12 +1413,13 @@ decimals. In Verilator it is 31.995017, which prints as 32.00 with
 
 Release 2.1 builds both eight-engine levels again. Its top RTL is that of
 release 2.0 with the five fixes of WDC Specification, section 3.5
-(``wdc8/rtl_fixes.patch``), its engine RTL is unchanged, and its layout
-stages carry the crosstalk and margin changes of runs 024, 025, 029 and
-030. The figures of this section come from run 030's whole sign-off runs
-in fresh clones (the engine at commit ``cf5e493`` and again with
-``--release``, the top at commit ``46f93eb``), whose engine and top DEFs
-are the same byte for byte, unless a row names another source. The
+(``wdc8/rtl_fixes.patch``, ``wdc8/rtl_table_busy.patch``), its engine RTL
+is unchanged, and its layout stages carry the crosstalk and margin changes
+of runs 024, 025, 029 and 030. The table status of a released slot enters
+the routed top as a functional ECO (run 031). The figures of this section
+come from run 031's ``signoff run --release`` of both levels in one ``make
+signoff`` from a fresh clone of commit ``8404ba9`` (engine DEF
+``dc2bcd37``, top DEF ``0c30fdc4``), unless a row names another source. The
 sustained rate is given in section 8, and the bench steps of the five
 fixes in run 028.
 
@@ -1439,7 +1440,7 @@ The following table gives the main figures of both levels.
      - 596.97 x 299.97, 179,073, at most 180,000
    * - Cells after routing, SLVT share
      - 40,893, 3.38%
-     - 63,297 (engines outside the count), 14.91%
+     - 63,398 (engines outside the count), 14.91%
    * - Routed utilization (own check, 55% to 56%)
      - 55.95%
      - n/a
@@ -1451,16 +1452,16 @@ The following table gives the main figures of both levels.
      - +8.4
    * - Hold, worst mode and corner (ps)
      - +12.1 (FF)
-     - +13.0 (FF), +12.2 with the coupling removed
+     - +13.1 (FF), +12.2 with the coupling removed (run 030)
    * - Port skew of clk (ps), limit 50
      - 9.4
-     - 48.0 at SS, 35.9 at TT, 29.8 at FF
+     - 47.9 at SS, 35.9 at TT, 29.8 at FF
    * - Clock slew (ps)
      - 28.4
      - 38.1
    * - Power at TT, sustained workload (mW)
      - 38.04
-     - 331.35 with eight engines
+     - 331.36 with eight engines
    * - Static IR drop, VDD and VSS
      - 0.171%, 0.169%
      - 0.171% and 0.169% in the engine, 1.633% and 1.489% at the top
@@ -1503,8 +1504,10 @@ bound of 1.0 ns in func and hold in shift leave a narrow window.
 9.3 Own checks
 --------------
 
-The own checks ran with ``make wdc8-checks`` beside the top's first whole
-run of run 030, on the same layouts.
+The own checks ran with ``make wdc8-checks`` beside the top's whole run in
+run 031's ``make signoff``. The crosstalk bound's top sessions had not ended
+when run 031 closed, so its row gives run 030's figures, on the layout
+before the ECO.
 
 .. list-table::
    :header-rows: 1
@@ -1521,18 +1524,20 @@ run of run 030, on the same layouts.
      - as in section 9.1
    * - Flat timing, both levels
      - pass
-     - 8 of 8 sessions, setup +7.9 ps (func, capture and mbist at SS), hold +12.1 ps (FF)
+     - 8 of 8 sessions, setup +7.7 ps (func, capture and mbist at SS), hold +12.1 ps (FF)
    * - Crosstalk bound
      - fail
-     - engine 16 of 16 sessions pass, top 13 of 16 (section 9.2)
+     - engine 16 of 16 sessions pass (run 031), top 13 of 16 (run 030, section 9.2)
 
 9.4 Open items
 --------------
 
 - The top fails the crosstalk bound's setup at x2.0 (section 9.2), and its
   setup at x1.0 stays under the closure aim of +20 ps.
-- The top's port skew at SS, 48.0 ps, meets the limit of 50 ps and not the
+- The top's port skew at SS, 47.9 ps, meets the limit of 50 ps and not the
   aim of 45 ps.
-- Both levels give SIGNOFF PASS in their runs of record, and the engine
-  in ``signoff run --release`` (29 passed, record 17 of 17). The top's
-  ``--release`` run had not ended when run 030 closed.
+- The engine gives SIGNOFF PASS in ``signoff run --release`` (29 passed,
+  record 17 of 17, run 031). The top's ``--release`` run meets every limit
+  and fails the record check alone, with 1,746 endpoints under exceptions
+  against the 1,742 recorded in run 030; the ECO's cone cells add them. Its
+  figures are to be recorded again and the run repeated.

@@ -70,6 +70,8 @@ Run    Commit      Level        Stage       WNS (ps)   TNS (ps)    Hold (ps)   O
 030    f213b7e     wdc8_engine  release     +73.2      0           +12.1       0         0      6,535
 030    fdba890     wdc8_top     partial     +8.4       0           +13.0       0         0      8,528
 030    46f93eb     wdc8_top     sign-off    +8.4       0           +13.0       0         0      8,528
+031    8404ba9     wdc8_engine  release     +73.2      0           +12.1       0         0      6,535
+031    8404ba9     wdc8_top     release     +8.4       0           +13.1       0         0      8,535
 =====  ==========  ===========  ==========  =========  ==========  ==========  ========  =====  ===================
 
 Overflow and DRC are counted from global and detailed routing. Hold in the
@@ -139,5 +141,9 @@ whole sign-off runs, which had not ended. Run 030
 onto earlier leaves in the ECO stage and made release 2.1's runs of
 record in fresh clones; the top's partial row is its first whole run,
 which failed only on a stale pending row and on the engine's run missing
-from its clone. The sign-off command writes the file with
+from its clone. Run 031 (``031_table_busy_eco.rst``) built the table
+status mend into the routed 2.1 top as a functional ECO, added its bench
+step, measured the rate with three clusters, and ran ``make signoff`` of
+all five levels from a fresh clone with ``--release`` at the 2.1 levels.
+The sign-off command writes the file with
 ``--record`` and holds later runs to it in its check ``record``.

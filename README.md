@@ -18,13 +18,14 @@ implemented in ASAP7 at 1.0 GHz as two hardened levels in three releases:
   requirements plan: 32 weights per cycle.
 - Release 2.1: new layouts of both eight-engine levels, whose top RTL
   carries five fixes at the ports and status registers
-  (`wdc8/rtl_fixes.patch`): the handshake outputs are held by the
-  synchronized resets from the fall of `rst_n` and `hresetn`, a cluster
-  holds at most a quarter of the slots, `table_busy` no longer counts a
-  slot being written with its previous tile's copy, the TAP's update
+  (`wdc8/rtl_fixes.patch`, `wdc8/rtl_table_busy.patch`): the handshake
+  outputs are held by the synchronized resets from the fall of `rst_n` and
+  `hresetn`, a cluster holds at most a quarter of the slots, `table_busy`
+  counts each request and tile with its own copy only, the TAP's update
   stages load on the falling tck edge, and `rst_n` no longer clears the
   BIST fail bits. The layout stages carry the crosstalk and margin changes
-  of runs 024, 025, 029 and 030.
+  of runs 024, 025, 029 and 030, and the table status of a released slot
+  enters the routed top as a functional ECO (run 031).
 
 Releases 1.0, 1.1 and 2.0 are not built again with the fixes and keep the
 five faults (WDC Specification, section 3.5; design review, P1 to P5):
@@ -37,7 +38,7 @@ failed run as passed.
 
 ![Release 2.1 top level: eight engines in two rows of four around the spine](doc/img/wdc8_top_final.png)
 
-The picture shows the final top layout of release 2.1 (run 030), drawn by
+The picture shows the final top layout of release 2.1 (run 031), drawn by
 `flow/picture.tcl` (`make wdc8-pictures`); `doc/img/wdc8_engine_final.png`
 shows its engine (those of release 2.0 are in its release commit), `doc/img/wdc_top_eco_final.png` the top of release 1.1
 (`doc/img/wdc_top_eco_new_cells.png` only the cells that its ECO adds),
@@ -54,7 +55,7 @@ implementation tools in `tools/README.rst`.
 | 1.0 | `wdc_engine` and `wdc_top` | SIGNOFF PASS on both levels in the run of record and in `signoff run --release` (run 011) | `ffdf636`, figures `857889e` |
 | 1.1 | `wdc_top` with the error log, on the 1.0 engine | SIGNOFF PASS on the 1.1 top in the run of record (run 013), with the engine's whole run passing beside it; `signoff run --release` SIGNOFF PASS, 31 passed, record 19 of 19 (run 013) | `68266a9`, figures `bcdd736` |
 | 2.0 | `wdc8_engine` and `wdc8_top` | SIGNOFF PASS on both levels in the run of record (run 019); `signoff run --release` SIGNOFF PASS on `wdc8_engine` (29 passed, record 17 of 17), and on `wdc8_top` (30 passed, record 19 of 19), in run 019 and again on the build of a fresh clone's `make signoff` (run 023) | layouts `44d2db3`, configurations `96db940`, figures `5a7d852` |
-| 2.1 | `wdc8_engine` and `wdc8_top`, with the port fixes | SIGNOFF PASS on both levels in the runs of record (run 030): the engine in a fresh clone of `cf5e493` with `--record` (28 passed), then with `signoff run --release` (29 passed, record 17 of 17); the top in a fresh clone of `46f93eb` with `--record` (29 passed). `signoff run --release` on the top had not ended at this landing | layouts `fdba890`, figures `f213b7e` and `2068e6c` |
+| 2.1 | `wdc8_engine` and `wdc8_top`, with the port fixes and the table status ECO | One `make -j4 signoff` from a fresh clone of `8404ba9` with `WDC8_SIGNOFF_FLAGS=--release` (run 031): `signoff run --release` SIGNOFF PASS on `wdc8_engine` (29 passed, record 17 of 17); on `wdc8_top` SIGNOFF FAIL on the record check alone (29 passed, record 18 of 19: 1,746 excepted endpoints against the 1,742 that run 030 recorded, which the ECO's cone cells add), every limit met. The top's figures have not been recorded again and its `--release` run has not been repeated | layouts `73afcef`, bench `8404ba9` |
 
 Release 1.0's run of record (run 011) was a fresh clone of commit `ffdf636`
 with an empty `build/`, `make -j2 signoff SIGNOFF_FLAGS=--record THREADS=8
@@ -68,12 +69,17 @@ The committed `rtl/` and `tb/` stay those of release 1.0 (the RTL frozen at
 `16439e2`), so `make signoff` still builds and signs off 1.0; release 1.1's
 RTL and bench are the patches `eco/rtl.patch` and `eco/tb.patch`.
 
-Release 2.1 changes the eight-engine top's RTL by the patch
-`wdc8/rtl_fixes.patch` over release 2.0's (applied by default,
-`WDC8_RTL_FIXES=0` leaves it out), its bench by `wdc8/tb_fixes.patch`,
-the layout scripts' settings of the eight-engine levels
-(`flow/wdc8_engine.cfg.tcl`, `flow/wdc8_top.cfg.tcl`) and stage steps
-that only those levels set. This checkout's `make signoff-wdc8` builds
+Release 2.1 changes the eight-engine top's RTL by the patches
+`wdc8/rtl_fixes.patch` and `wdc8/rtl_table_busy.patch` over release 2.0's
+(applied by default, `WDC8_RTL_FIXES=0` leaves both out), its bench by
+`wdc8/tb_fixes.patch` and `wdc8/tb_table_busy.patch`, the layout scripts'
+settings of the eight-engine levels (`flow/wdc8_engine.cfg.tcl`,
+`flow/wdc8_top.cfg.tcl`) and stage steps that only those levels set. The
+top is laid out from the RTL without the second patch
+(`build/wdc8/layout_rtl`), whose change the ECO stage's last step builds
+into the routed top from the mended RTL's netlist
+(`build/wdc8_top/eco_synth`, `scripts/eco_cones.py`), so the layout
+before that step is run 030's byte for byte. This checkout's `make signoff-wdc8` builds
 and signs off the 2.1 layouts. Release 2.0 is built from its release
 commit, in a work tree of its own with an empty `build/`:
 
@@ -123,33 +129,34 @@ top levels' whole runs now take turns (run 023).
 ## Targets and results
 
 Figures come from the runs of record, run 011 for release 1.0, run 013
-for release 1.1, run 019 for release 2.0 and run 030 for release 2.1
+for release 1.1, run 019 for release 2.0 and run 031 for release 2.1
 (`runs/011_run_of_record.rst`, `runs/013_release_1_1.rst`,
-`runs/019_wdc8_run_of_record.rst`, `runs/030_wdc8_top_port_skew_eco.rst`),
-unless a row names another source. The 1.0 engine serves releases 1.0 and 1.1.
+`runs/019_wdc8_run_of_record.rst`, `runs/031_table_busy_eco.rst`),
+unless a row names another source; release 2.1's figures come from run 031's
+`--release` runs, whose engine figures equal run 030's in every digit. The 1.0 engine serves releases 1.0 and 1.1.
 Release 2.0 has limits of its own: the engine's equal the 1.0 engine's, and
 the top's hold 32.0 weights per cycle, 11 cycles of latency and a die area
 of at most 180,000 um2.
 
-| Target | Limit | Release 1.0 (run 011) | Release 1.1 top (run 013) | Release 2.0 (run 019) | Release 2.1 (run 030) | State |
+| Target | Limit | Release 1.0 (run 011) | Release 1.1 top (run 013) | Release 2.0 (run 019) | Release 2.1 (run 031) | State |
 |---|---|---|---|---|---|---|
 | Setup at SS, all four modes | >= 0 ps (closure aim about +20 ps) | engine +33.2 ps, top +23.5 ps | top +20.1 ps | engine +34.2 ps, top +1.0 ps | engine +73.2 ps, top +8.4 ps | met, top under the aim |
-| Hold at SS and FF, all four modes | >= 0 ps (closure aim about +10 ps) | engine +10.5 ps, top +10.7 ps (both at FF) | top +10.7 ps (FF) | engine +11.0 ps, top +8.0 ps (both at FF) | engine +12.1 ps, top +13.0 ps (both at FF) | met |
-| Crosstalk bound, 16 sessions a level (coupling x2.0 for setup at SS, x0.0 for hold at FF) | >= 0 ps (own check) | engine hold -3.9 ps; top setup -140.6 ps, hold -4.3 ps (run 012) | top setup -139.7 ps, hold -5.0 ps (run 012) | engine 3 of 16 fail, setup -106.9 ps; top 8 of 16, setup -358.2 ps, hold -18.3 ps (run 024, sign-off's extraction) | engine 16 of 16 pass; top 13 of 16, setup at x2.0 -76.7 ps (64 endpoints), hold +12.2 ps at x0.0 | open: top setup at x2.0 |
-| Flat timing, both levels, 8 sessions | >= 0 ps | setup +27.3 ps, hold +12.1 ps | setup +19.2 ps, hold +12.1 ps | setup +5.8 ps, hold +8.9 ps | 8 of 8 sessions pass, setup +7.9 ps, hold +12.1 ps | met |
+| Hold at SS and FF, all four modes | >= 0 ps (closure aim about +10 ps) | engine +10.5 ps, top +10.7 ps (both at FF) | top +10.7 ps (FF) | engine +11.0 ps, top +8.0 ps (both at FF) | engine +12.1 ps, top +13.1 ps (both at FF) | met |
+| Crosstalk bound, 16 sessions a level (coupling x2.0 for setup at SS, x0.0 for hold at FF) | >= 0 ps (own check) | engine hold -3.9 ps; top setup -140.6 ps, hold -4.3 ps (run 012) | top setup -139.7 ps, hold -5.0 ps (run 012) | engine 3 of 16 fail, setup -106.9 ps; top 8 of 16, setup -358.2 ps, hold -18.3 ps (run 024, sign-off's extraction) | engine 16 of 16 pass; top 13 of 16, setup at x2.0 -76.7 ps (64 endpoints), hold +12.2 ps at x0.0 (run 030; the top's bound of run 031 had not ended) | open: top setup at x2.0 |
+| Flat timing, both levels, 8 sessions | >= 0 ps | setup +27.3 ps, hold +12.1 ps | setup +19.2 ps, hold +12.1 ps | setup +5.8 ps, hold +8.9 ps | 8 of 8 sessions pass, setup +7.7 ps, hold +12.1 ps | met |
 | SLVT share per level | <= 25% | engine 2.54%, top 3.61% | top 3.47% | engine 2.48%, top 6.82% | engine 3.38%, top 14.91% | met |
-| Request to `m_axi_arvalid` | <= 11 cycles | 10 cycles | 10 cycles | 10 cycles | 10 cycles (run 028) | met |
-| Sustained weights per cycle, over whole tile periods (run 027) | >= 24 (six engines), >= 32 (eight) | 24.00 | 24.00 | 32.00 | 32.00 (31.998 unrounded) | met |
+| Request to `m_axi_arvalid` | <= 11 cycles | 10 cycles | 10 cycles | 10 cycles | 10 cycles (run 031) | met |
+| Sustained weights per cycle, over whole tile periods (run 027) | >= 24 (six engines), >= 32 (eight) | 24.00 | 24.00 | 32.00 | 32.00 (run 031; 31.998 unrounded, run 027) | met |
 | Engine utilization, routed | 56% (own check: 55% to 56%) | 55.61% | same engine | 55.70% | 55.95% | met |
 | Engine outline | <= 16,150 um2 | 158.33 x 100.71 um, 15,945 um2 | same engine | 131.22 x 121.50 um, 15,943 um2 | 131.81 x 122.31 um, 16,122 um2 | met |
 | Top outline | 1.x: <= 138,900 um2; 2.0: <= 180,000 um2; about 2:1, channels <= 10 um | 534.82 x 256.77 um, 137,325 um2 (2.08:1), 9.9 um | unchanged ([frozen] outline) | 594.59 x 298.35 um, 177,396 um2 (1.99:1), 9.9 um | 596.97 x 299.97 um, 179,073 um2 (1.99:1) | met |
 | Scan chains | 6 per engine, 8 top, within 10% | 1374 to 1375 and 1230 to 1231 flops | top 1231 to 1293 flops (3.8%) | 1374 to 1375 and 1321 flops (0.00%) | 1374 to 1375 and 1299 to 1300 flops | met |
 | Scan shift (44 or 56 chains), BIST (24 or 32 macros), reset check on final netlists | pass | pass | pass | pass, 56 chains and 32 macros | pass, 56 chains and 32 macros | met |
-| Port skew at port registers | <= 50 ps | engine 10.1 ps, top 43.5 ps | top 42.8 ps | engine 11.1 ps, top 49.8 ps | engine 9.4 ps, top 48.0 ps at SS | met, top over the aim of 45 ps |
+| Port skew at port registers | <= 50 ps | engine 10.1 ps, top 43.5 ps | top 42.8 ps | engine 11.1 ps, top 49.8 ps | engine 9.4 ps, top 47.9 ps at SS | met, top over the aim of 45 ps |
 | Static IR drop per rail | <= 3% at 1.25x load | VDD 0.215% + 1.767% = 1.981%, 2.477% at 1.25x; VSS 0.231% + 1.824% = 2.055%, 2.569% at 1.25x | top VDD 1.770%, VSS 1.826%; with the engine's, 2.482% and 2.571% at 1.25x | VDD 0.171% + 1.647% = 1.818%, 2.27% at 1.25x; VSS 0.169% + 1.599% = 1.768%, 2.21% at 1.25x | VDD 0.171% + 1.633% = 1.804%, 2.26% at 1.25x; VSS 0.169% + 1.489% = 1.658%, 2.07% at 1.25x | met (estimate) |
-| Power, sustained workload at TT | estimate | engine 38.12 mW, top 250.45 mW with six engines | top 251.24 mW with six engines | engine 37.65 mW, top 327.44 mW with eight engines | engine 38.04 mW, top 331.35 mW with eight engines | estimate |
-| Cells per level | engine 48,000, top 34,000 (sign-off allows 1.5 times) | engine 33,042, top 35,503 synthesized | top 37,311 synthesized | engine 33,042, top 40,517 synthesized | engine 33,042, top 40,713 synthesized (63,297 after routing) | met |
-| Cells added by the ECO | <= 3,700 (WDC Specification, section 14.2) | n/a | 2,602 (195 removed, 0 resized or moved) | n/a | n/a | met |
+| Power, sustained workload at TT | estimate | engine 38.12 mW, top 250.45 mW with six engines | top 251.24 mW with six engines | engine 37.65 mW, top 327.44 mW with eight engines | engine 38.04 mW, top 331.36 mW with eight engines | estimate |
+| Cells per level | engine 48,000, top 34,000 (sign-off allows 1.5 times) | engine 33,042, top 35,503 synthesized | top 37,311 synthesized | engine 33,042, top 40,517 synthesized | engine 33,042, top 40,107 synthesized from the mended RTL (63,398 after routing) | met |
+| Cells added by the ECO | <= 3,700 (WDC Specification, section 14.2) | n/a | 2,602 (195 removed, 0 resized or moved) | n/a | 165 cone cells and 2 buffers, 66 removed, 1 resized (table status) | met |
 | Coverage | 90% lines and branches | 100% and 100% | 100% and 100% | 100% and 100% | engine 100% and 100%, top 100% and 99.87% | met |
 | Mutants | 26 of 30, 14 of 20 control | engine 28 and 18; top 30 and 19 | top 30 and 19 | engine 28 and 18; top 30 and 19; `--seed 2` engine 28 and 19, top 28 and 18 (run 026) | engine 28 and 18; top 30 and 19 | met |
 
@@ -236,7 +243,7 @@ Release 2.0:
   repair steps of the 1.1 ECO's script `flow/eco_route.tcl`, which stays as
   released.
 
-Release 2.1 (runs 024 to 030):
+Release 2.1 (runs 024 to 031):
 
 - The crosstalk bound fails at the top's setup at x2.0 in func, capture
   and mbist mode: -76.7 ps at 64 endpoints (run 030). Its other sessions pass (setup +8.4 ps at
@@ -249,14 +256,16 @@ Release 2.1 (runs 024 to 030):
   worst paths are `ret2_ready` into cluster 2's head clock gate (+8.4 ps),
   whose clock comes about 200 ps before its registers', `ret3_ready` into
   cluster 3's `last_pending_q` (+8.5 ps) and the scan input above (+13.1
-  ps, a 1.0 ns bound from clk to hclk). Port skew is 48.0 ps at SS, under
+  ps, a 1.0 ns bound from clk to hclk). Port skew is 47.9 ps at SS, under
   the limit of 50 ps and over the aim of 45 ps: the ECO stage moves the
   port registers later than 45 ps onto an earlier leaf, and the clock wire
-  to the new leaf gave back up to 8 ps (run 030).
+  to the new leaf gave back up to 8 ps (runs 030 and 031).
 - The bound's shift sessions leave the registers behind clock gates
   untimed (`signoff/pending`, run 024).
 - The sign-off bench's runs take about 53 s together against the command's
-  40 s (run 028); each run alone takes at most about 16 s.
+  40 s (run 028), and the change-of-copy step adds 10.9% to the traffic
+  run's cycles (72.4 s in the command's own sum in run 031, on a loaded
+  machine); each run alone takes at most about 19 s.
 - Release 2.1's sustained rate meets 32.0 only at the two printed decimals
   (31.995 unrounded in the sign-off command's simulator, run 027), since a
   cluster's quarter of the slots makes a dispatch wait at times.
@@ -264,11 +273,20 @@ Release 2.1 (runs 024 to 030):
   cannot tell the two apart.
 - The TAP's instruction update on the falling tck edge cannot be seen at
   any port, so only the start bit's update has a bench step (run 028).
-- `signoff run --release` on the 2.1 top had not ended at this landing,
-  and `make signoff` of all five levels from one fresh clone has not been
-  made for 2.1. The own checks ran beside the top's first whole run, in a
-  clone whose layouts are the same byte for byte (run 030). The release
-  1.x layouts built again at `46f93eb` are byte for byte those of run 023.
+- The 2.1 top's `signoff run --release` (run 031) fails on the record
+  check alone: the ECO's cone cells put 1,746 endpoints under exceptions,
+  against the 1,742 of run 030's record, which the check holds exactly. Its
+  figures need a run with `--record` and then the `--release` run again.
+  The engine passes `--release` with run 030's record.
+- `make -j4 signoff` ran from a fresh clone of `8404ba9` (run 031): the 1.0
+  engine and top and the 2.1 engine gave SIGNOFF PASS, the 2.1 top the
+  record failure above, and the 1.1 top's whole run had not ended at this
+  landing. The 2.1 layouts' own checks passed up to the crosstalk bound,
+  whose top sessions had not ended.
+- The table status mend is a functional ECO on the routed top of run 030.
+  Laid out again from the mended RTL, the top missed setup by 73.2 ps and
+  port skew by 13.4 ps (run 031), so a later full build of the top must
+  close again.
 
 ## Layout of the repository
 
