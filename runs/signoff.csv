@@ -17,20 +17,20 @@ wdc8_engine,wire_length_um,289195
 wdc8_top,bench_cycles,16862
 wdc8_top,bench_request_latency_cycles,10
 wdc8_top,bench_weights_per_cycle,32
-wdc8_top,cell_area_um2,8527.7
+wdc8_top,cell_area_um2,8534.61
 wdc8_top,core_area_um2,179073
 wdc8_top,die_area_um2,179073
-wdc8_top,excepted_endpoints,1742
+wdc8_top,excepted_endpoints,1746
 wdc8_top,exceptions,15
-wdc8_top,hold_slack_ns,0.012953
+wdc8_top,hold_slack_ns,0.013053
 wdc8_top,max_delays_ns,1
 wdc8_top,multicycles,19
 wdc8_top,period_ns,1
-wdc8_top,power_mw,331.353
+wdc8_top,power_mw,331.356
 wdc8_top,setup_slack_ns,0.008361
-wdc8_top,synth_cells,40713
-wdc8_top,timed_endpoints,94119
-wdc8_top,wire_length_um,918975
+wdc8_top,synth_cells,40107
+wdc8_top,timed_endpoints,94121
+wdc8_top,wire_length_um,920966
 wdc_engine,bench_cycles,22370
 wdc_engine,bench_request_latency_cycles,10
 wdc_engine,bench_weights_per_cycle,24.06
