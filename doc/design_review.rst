@@ -616,3 +616,11 @@ Status after run 031:
   functional ECO of 165 cone cells.
 - X3: the top's setup at SS is +8.4 ps and its port skew 47.9 ps, as in
   run 030. X3 stays open for the aims.
+
+Status after run 032:
+
+- X4: the bound at x2.0 fails at 65 top endpoints (-76.7 ps). The 65th is
+  the ECO's ``u_scheduler.table_busy_q[0]`` at -66.3 ps, which meets setup
+  by +95.0 ps at x1.0.
+- The 2.1 top's figures of the ECO layout are recorded, and both 2.1
+  levels give SIGNOFF PASS in ``signoff run --release``.

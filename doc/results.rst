@@ -1145,6 +1145,12 @@ BIST on 24 macros, the four-state reset check, flat timing with setup
 +19.2 ps and hold +12.1 ps, SLVT share 3.47%, chain balance 3.8%), and each
 fault target failed as it must.
 
+Run 032 ran the 1.1 top's whole run again on the build of a fresh clone's
+``make signoff`` (run 031). Every figure and the record (19 of 19) were
+those of run 013, and the own checks passed again, but ``gatesim`` failed:
+the final netlist's ``errlog_saturation`` run, 1 ms of simulated time at
+about 1.0 us a second, gave no verdict within the command's 20 minutes.
+
 7 Release 2.0
 =============
 
@@ -1417,9 +1423,13 @@ release 2.0 with the five fixes of WDC Specification, section 3.5
 is unchanged, and its layout stages carry the crosstalk and margin changes
 of runs 024, 025, 029 and 030. The table status of a released slot enters
 the routed top as a functional ECO (run 031). The figures of this section
-come from run 031's ``signoff run --release`` of both levels in one ``make
+come from the ``signoff run --release`` runs on the build of one ``make
 signoff`` from a fresh clone of commit ``8404ba9`` (engine DEF
-``dc2bcd37``, top DEF ``0c30fdc4``), unless a row names another source. The
+``dc2bcd37``, top DEF ``0c30fdc4``): the engine's in run 031, and the
+top's in run 032, after its figures of the ECO layout were recorded,
+unless a row names another source. Both give SIGNOFF PASS: the engine with
+29 checks passed and record 17 of 17, the top with 30 passed and record 19
+of 19. The
 sustained rate is given in section 8, and the bench steps of the five
 fixes in run 028.
 
@@ -1490,24 +1500,26 @@ modes, with the failing endpoints in parentheses.
      - +12.0
      - +12.1
    * - ``wdc8_top``
-     - -76.7 (64)
+     - -76.7 (65)
      - +8.4
      - +12.2
-     - +13.0
+     - +13.1
 
 The top's failing endpoints at x2.0 in func mode are the read-data skid
 registers behind ``m_axi_rdata``, the request ports' registers, the
 return paths' control registers and head clock gates, two dispatch inputs
 of the engines, and ``scan_in[48]`` into the configuration crossing, whose
-bound of 1.0 ns in func and hold in shift leave a narrow window.
+bound of 1.0 ns in func and hold in shift leave a narrow window. The ECO
+adds one: ``u_scheduler.table_busy_q[0]`` at -66.3 ps, where a cone
+inverter of the smallest size drives 17.5 fF with a slew of 272 ps at
+doubled coupling; at x1.0 the endpoint meets setup by +95.0 ps (run 032).
 
 9.3 Own checks
 --------------
 
 The own checks ran with ``make wdc8-checks`` beside the top's whole run in
-run 031's ``make signoff``. The crosstalk bound's top sessions had not ended
-when run 031 closed, so its row gives run 030's figures, on the layout
-before the ECO.
+run 031's ``make signoff``; the crosstalk bound's top sessions ended after
+run 031's record was written and are given in run 032.
 
 .. list-table::
    :header-rows: 1
@@ -1527,7 +1539,7 @@ before the ECO.
      - 8 of 8 sessions, setup +7.7 ps (func, capture and mbist at SS), hold +12.1 ps (FF)
    * - Crosstalk bound
      - fail
-     - engine 16 of 16 sessions pass (run 031), top 13 of 16 (run 030, section 9.2)
+     - engine 16 of 16 sessions pass, top 13 of 16 (section 9.2)
 
 9.4 Open items
 --------------
@@ -1536,8 +1548,3 @@ before the ECO.
   setup at x1.0 stays under the closure aim of +20 ps.
 - The top's port skew at SS, 47.9 ps, meets the limit of 50 ps and not the
   aim of 45 ps.
-- The engine gives SIGNOFF PASS in ``signoff run --release`` (29 passed,
-  record 17 of 17, run 031). The top's ``--release`` run meets every limit
-  and fails the record check alone, with 1,746 endpoints under exceptions
-  against the 1,742 recorded in run 030; the ECO's cone cells add them. Its
-  figures are to be recorded again and the run repeated.

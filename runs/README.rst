@@ -72,6 +72,8 @@ Run    Commit      Level        Stage       WNS (ps)   TNS (ps)    Hold (ps)   O
 030    46f93eb     wdc8_top     sign-off    +8.4       0           +13.0       0         0      8,528
 031    8404ba9     wdc8_engine  release     +73.2      0           +12.1       0         0      6,535
 031    8404ba9     wdc8_top     release     +8.4       0           +13.1       0         0      8,535
+032    e3f4812     wdc8_top     release     +8.4       0           +13.1       0         0      8,535
+032    e3f4812     wdc_top_eco  sign-off    +20.1      0           +10.7       0         0      7,419
 =====  ==========  ===========  ==========  =========  ==========  ==========  ========  =====  ===================
 
 Overflow and DRC are counted from global and detailed routing. Hold in the
@@ -145,5 +147,10 @@ from its clone. Run 031 (``031_table_busy_eco.rst``) built the table
 status mend into the routed 2.1 top as a functional ECO, added its bench
 step, measured the rate with three clusters, and ran ``make signoff`` of
 all five levels from a fresh clone with ``--release`` at the 2.1 levels.
+Run 032 (``032_release_2_1_record.rst``) recorded the 2.1 top's figures of
+the ECO layout with ``--record`` over the groups that give them, repeated
+its ``--release`` run, and ran the 1.1 top's whole run of that ``make
+signoff`` again in the same clone; that row's run failed ``gatesim`` by a
+time-out, its figures those of run 013.
 The sign-off command writes the file with
 ``--record`` and holds later runs to it in its check ``record``.

@@ -53,9 +53,9 @@ implementation tools in `tools/README.rst`.
 | Release | What it signs off | Sign-off | Commit |
 |---|---|---|---|
 | 1.0 | `wdc_engine` and `wdc_top` | SIGNOFF PASS on both levels in the run of record and in `signoff run --release` (run 011) | `ffdf636`, figures `857889e` |
-| 1.1 | `wdc_top` with the error log, on the 1.0 engine | SIGNOFF PASS on the 1.1 top in the run of record (run 013), with the engine's whole run passing beside it; `signoff run --release` SIGNOFF PASS, 31 passed, record 19 of 19 (run 013) | `68266a9`, figures `bcdd736` |
+| 1.1 | `wdc_top` with the error log, on the 1.0 engine | SIGNOFF PASS on the 1.1 top in the run of record (run 013), with the engine's whole run passing beside it; `signoff run --release` SIGNOFF PASS, 31 passed, record 19 of 19 (run 013). Its whole run on the build of run 031's `make signoff` fails `gatesim` by a time-out (run 032, open items) | `68266a9`, figures `bcdd736` |
 | 2.0 | `wdc8_engine` and `wdc8_top` | SIGNOFF PASS on both levels in the run of record (run 019); `signoff run --release` SIGNOFF PASS on `wdc8_engine` (29 passed, record 17 of 17), and on `wdc8_top` (30 passed, record 19 of 19), in run 019 and again on the build of a fresh clone's `make signoff` (run 023) | layouts `44d2db3`, configurations `96db940`, figures `5a7d852` |
-| 2.1 | `wdc8_engine` and `wdc8_top`, with the port fixes and the table status ECO | One `make -j4 signoff` from a fresh clone of `8404ba9` with `WDC8_SIGNOFF_FLAGS=--release` (run 031): `signoff run --release` SIGNOFF PASS on `wdc8_engine` (29 passed, record 17 of 17); on `wdc8_top` SIGNOFF FAIL on the record check alone (29 passed, record 18 of 19: 1,746 excepted endpoints against the 1,742 that run 030 recorded, which the ECO's cone cells add), every limit met. The top's figures have not been recorded again and its `--release` run has not been repeated | layouts `73afcef`, bench `8404ba9` |
+| 2.1 | `wdc8_engine` and `wdc8_top`, with the port fixes and the table status ECO | `signoff run --release` SIGNOFF PASS on `wdc8_engine` (29 passed, record 17 of 17, run 031) and on `wdc8_top` (30 passed, record 19 of 19, run 032), both on the build of a fresh clone's `make -j4 signoff` (run 031). The top's figures of the ECO layout were recorded first (run 032), since the ECO's cone cells had put 1,746 endpoints under exceptions against the 1,742 of run 030's record | layouts `73afcef`, bench `8404ba9`, figures `e3f4812` |
 
 Release 1.0's run of record (run 011) was a fresh clone of commit `ffdf636`
 with an empty `build/`, `make -j2 signoff SIGNOFF_FLAGS=--record THREADS=8
@@ -132,17 +132,18 @@ Figures come from the runs of record, run 011 for release 1.0, run 013
 for release 1.1, run 019 for release 2.0 and run 031 for release 2.1
 (`runs/011_run_of_record.rst`, `runs/013_release_1_1.rst`,
 `runs/019_wdc8_run_of_record.rst`, `runs/031_table_busy_eco.rst`),
-unless a row names another source; release 2.1's figures come from run 031's
-`--release` runs, whose engine figures equal run 030's in every digit. The 1.0 engine serves releases 1.0 and 1.1.
+unless a row names another source; release 2.1's figures come from the
+`--release` runs of runs 031 (engine, whose figures equal run 030's in
+every digit) and 032 (top, on run 031's build, `runs/032_release_2_1_record.rst`). The 1.0 engine serves releases 1.0 and 1.1.
 Release 2.0 has limits of its own: the engine's equal the 1.0 engine's, and
 the top's hold 32.0 weights per cycle, 11 cycles of latency and a die area
 of at most 180,000 um2.
 
-| Target | Limit | Release 1.0 (run 011) | Release 1.1 top (run 013) | Release 2.0 (run 019) | Release 2.1 (run 031) | State |
+| Target | Limit | Release 1.0 (run 011) | Release 1.1 top (run 013) | Release 2.0 (run 019) | Release 2.1 (runs 031 and 032) | State |
 |---|---|---|---|---|---|---|
 | Setup at SS, all four modes | >= 0 ps (closure aim about +20 ps) | engine +33.2 ps, top +23.5 ps | top +20.1 ps | engine +34.2 ps, top +1.0 ps | engine +73.2 ps, top +8.4 ps | met, top under the aim |
 | Hold at SS and FF, all four modes | >= 0 ps (closure aim about +10 ps) | engine +10.5 ps, top +10.7 ps (both at FF) | top +10.7 ps (FF) | engine +11.0 ps, top +8.0 ps (both at FF) | engine +12.1 ps, top +13.1 ps (both at FF) | met |
-| Crosstalk bound, 16 sessions a level (coupling x2.0 for setup at SS, x0.0 for hold at FF) | >= 0 ps (own check) | engine hold -3.9 ps; top setup -140.6 ps, hold -4.3 ps (run 012) | top setup -139.7 ps, hold -5.0 ps (run 012) | engine 3 of 16 fail, setup -106.9 ps; top 8 of 16, setup -358.2 ps, hold -18.3 ps (run 024, sign-off's extraction) | engine 16 of 16 pass; top 13 of 16, setup at x2.0 -76.7 ps (64 endpoints), hold +12.2 ps at x0.0 (run 030; the top's bound of run 031 had not ended) | open: top setup at x2.0 |
+| Crosstalk bound, 16 sessions a level (coupling x2.0 for setup at SS, x0.0 for hold at FF) | >= 0 ps (own check) | engine hold -3.9 ps; top setup -140.6 ps, hold -4.3 ps (run 012) | top setup -139.7 ps, hold -5.0 ps (run 012) | engine 3 of 16 fail, setup -106.9 ps; top 8 of 16, setup -358.2 ps, hold -18.3 ps (run 024, sign-off's extraction) | engine 16 of 16 pass; top 13 of 16, setup at x2.0 -76.7 ps (65 endpoints, one of them the ECO's `table_busy_q[0]` at -66.3 ps), hold +12.2 ps at x0.0 | open: top setup at x2.0 |
 | Flat timing, both levels, 8 sessions | >= 0 ps | setup +27.3 ps, hold +12.1 ps | setup +19.2 ps, hold +12.1 ps | setup +5.8 ps, hold +8.9 ps | 8 of 8 sessions pass, setup +7.7 ps, hold +12.1 ps | met |
 | SLVT share per level | <= 25% | engine 2.54%, top 3.61% | top 3.47% | engine 2.48%, top 6.82% | engine 3.38%, top 14.91% | met |
 | Request to `m_axi_arvalid` | <= 11 cycles | 10 cycles | 10 cycles | 10 cycles | 10 cycles (run 031) | met |
@@ -243,15 +244,18 @@ Release 2.0:
   repair steps of the 1.1 ECO's script `flow/eco_route.tcl`, which stays as
   released.
 
-Release 2.1 (runs 024 to 031):
+Release 2.1 (runs 024 to 032):
 
 - The crosstalk bound fails at the top's setup at x2.0 in func, capture
-  and mbist mode: -76.7 ps at 64 endpoints (run 030). Its other sessions pass (setup +8.4 ps at
+  and mbist mode: -76.7 ps at 65 endpoints (run 031). Its other sessions pass (setup +8.4 ps at
   x1.0, hold +12.2 ps at x0.0), and the engine passes all 16. The classes
   are the read-data skid registers behind `m_axi_rdata`, the request
   ports' registers, the return paths' control registers and head clock
   gates, and a scan input into the configuration crossing whose setup
-  bound in func and hold in shift leave a narrow window.
+  bound in func and hold in shift leave a narrow window. The ECO adds
+  `u_scheduler.table_busy_q[0]` (-66.3 ps), whose cone ends in an INVx1
+  driving 17.5 fF, since the ECO step repairs against the layout's own
+  extraction; it meets setup by +95.0 ps at x1.0 (run 032).
 - Setup on the top at SS is +8.4 ps, under the closure aim of +20 ps. Its
   worst paths are `ret2_ready` into cluster 2's head clock gate (+8.4 ps),
   whose clock comes about 200 ps before its registers', `ret3_ready` into
@@ -273,16 +277,23 @@ Release 2.1 (runs 024 to 031):
   cannot tell the two apart.
 - The TAP's instruction update on the falling tck edge cannot be seen at
   any port, so only the start bit's update has a bench step (run 028).
-- The 2.1 top's `signoff run --release` (run 031) fails on the record
-  check alone: the ECO's cone cells put 1,746 endpoints under exceptions,
-  against the 1,742 of run 030's record, which the check holds exactly. Its
-  figures need a run with `--record` and then the `--release` run again.
-  The engine passes `--release` with run 030's record.
-- `make -j4 signoff` ran from a fresh clone of `8404ba9` (run 031): the 1.0
-  engine and top and the 2.1 engine gave SIGNOFF PASS, the 2.1 top the
-  record failure above, and the 1.1 top's whole run had not ended at this
-  landing. The 2.1 layouts' own checks passed up to the crosstalk bound,
-  whose top sessions had not ended.
+- `make signoff` has not run in one piece from a fresh clone with the top
+  levels taking turns. Run 031's `make -j4 signoff` from a fresh clone of
+  `8404ba9` built every level and gave SIGNOFF PASS on the 1.0 engine, the
+  1.0 top and the 2.1 engine, and the own checks of the 1.0 and 2.1
+  layouts passed but for the 2.1 top's crosstalk bound above; the 1.1
+  top's whole run was stopped with the session. In the same clone, run
+  032 recorded the 2.1 top's figures and its `--release` run gave SIGNOFF
+  PASS, the 1.1 layout's own checks passed, and the 1.1 top's whole run
+  failed `gatesim` in both of its runs that reached it (below). The top levels' whole runs take about four
+  hours one after another, and two side by side used 44.0 of the
+  machine's 47 GB (run 032).
+- The 1.1 top's whole run fails `gatesim` (run 032): the final netlist's
+  `errlog_saturation` run, 1 ms of simulated time at about 1.0 us a
+  second, gives no verdict within the command's 20 minutes, from every
+  start. In the run with the machine to itself the synthesized netlist's
+  runs of the same test took 720 to 775 s and passed. The 1.1 top gave SIGNOFF PASS with this check in runs 013
+  and 023.
 - The table status mend is a functional ECO on the routed top of run 030.
   Laid out again from the mended RTL, the top missed setup by 73.2 ps and
   port skew by 13.4 ps (run 031), so a later full build of the top must
