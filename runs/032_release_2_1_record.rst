@@ -3,9 +3,9 @@
    032_release_2_1_record.rst  Release 2.1's record and --release run
    ============================================================
 
-==============================================================
+=================================================================
 Run 032: Release 2.1's Record, Its --release Run and make signoff
-==============================================================
+=================================================================
 
 1 Purpose
 =========
