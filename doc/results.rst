@@ -1149,7 +1149,8 @@ Run 032 ran the 1.1 top's whole run again on the build of a fresh clone's
 ``make signoff`` (run 031). Every figure and the record (19 of 19) were
 those of run 013, and the own checks passed again, but ``gatesim`` failed:
 the final netlist's ``errlog_saturation`` run, 1 ms of simulated time at
-about 1.0 us a second, gave no verdict within the command's 20 minutes.
+about 1.0 us a second, gave no verdict within the command's 20 minutes,
+also in a ``gatesim`` run with a core to each simulation.
 
 7 Release 2.0
 =============

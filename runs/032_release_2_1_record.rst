@@ -44,8 +44,8 @@ Commit             Command                                                     R
                    to 7, beside the run above and outside the lock             (memory, section 4)
 ``e3f4812``        ``make signoff-wdc_top_eco CPUS=0-14 THREADS=15``, after    SIGNOFF FAIL, 30 passed,
                    the ``--release`` run                                       failed gatesim (section 4)
-``e3f4812``        ``signoff run -j 8 signoff/wdc_top_eco.toml --only          had not ended when this record
-                   gatesim`` on CPUs 0 to 7, alone                             was written
+``e3f4812``        ``signoff run -j 8 signoff/wdc_top_eco.toml --only          FAIL, 23 of 24, the same item
+                   gatesim`` on CPUs 0 to 7, alone                             (section 4)
 =================  ==========================================================  ====================================
 
 ``make eco-routed`` found the 1.1 layout of run 031's build up to date and
@@ -166,8 +166,23 @@ passed this check, ran the same netlists; the bench has changed since run
 023 in commit ``60ed95c`` (run 027), whose scoreboard records the cycle of
 every fetch start in every run.
 
-A run of ``gatesim`` alone on eight cores, with nothing else on the
-machine, had not ended when this record was written.
+A run of ``gatesim`` alone (``--only gatesim``, eight simulations at a
+time on CPUs 0 to 7, nothing else on the machine, load average about 4 of
+15 cores) failed the same item in 1,830 s:
+
+::
+
+    FAIL  gatesim      23 of 24 items passed, 1830 s
+            fail final/test=errlog_saturation: fails from seed1, seed2, seed3,
+            ones: no verdict after 20 minutes
+
+Its synthesized netlist's ``errlog_saturation`` runs took 689 to 722 s at
+1.96 to 2.05 us a second. The final netlist's four runs, each on a core of
+its own, had no verdict at 1,200 s, so the time-out does not come from
+load: on this machine the final netlist's run of this test takes longer
+than the command allows. The command's ``patience`` setting of a top level
+multiplies its time-outs; the configuration of release 1.1 sets none, and
+was left as released.
 
 5 Own checks
 ============
@@ -222,7 +237,8 @@ delays.
   run fails ``gatesim`` by the time-out above, so ``make signoff`` ends
   with an error.
 - No change was made for the time-out: the configuration of release 1.1
-  and its bench stay as released.
+  and its bench stay as released. Whether the final netlist's run passes
+  with more time (``patience``) was not tried.
 - The ECO's ``table_busy_q[0]`` path was not repaired for the crosstalk
   bound; the bound's setup at x2.0 stays open at the top.
 - The record run renewed the figures of the groups that give them, not

@@ -289,11 +289,14 @@ Release 2.1 (runs 024 to 032):
   hours one after another, and two side by side used 44.0 of the
   machine's 47 GB (run 032).
 - The 1.1 top's whole run fails `gatesim` (run 032): the final netlist's
-  `errlog_saturation` run, 1 ms of simulated time at about 1.0 us a
-  second, gives no verdict within the command's 20 minutes, from every
-  start. In the run with the machine to itself the synthesized netlist's
-  runs of the same test took 720 to 775 s and passed. The 1.1 top gave SIGNOFF PASS with this check in runs 013
-  and 023.
+  `errlog_saturation` run, 1 ms of simulated time, gives no verdict within
+  the command's 20 minutes from any start, also in a `gatesim` run alone
+  with a core to each simulation. The synthesized netlist's runs of the
+  same test take 689 to 775 s and pass. The 1.1 top gave SIGNOFF PASS with
+  this check in runs 013 and 023; the bench has changed since in
+  `60ed95c`. The configuration of release 1.1 sets no `patience`, the
+  command's multiplier of a top level's time-outs, and was left as
+  released.
 - The table status mend is a functional ECO on the routed top of run 030.
   Laid out again from the mended RTL, the top missed setup by 73.2 ps and
   port skew by 13.4 ps (run 031), so a later full build of the top must
