@@ -14,7 +14,7 @@ Run 031's ``signoff run --release`` of the 2.1 top met every limit and
 failed the record check alone: the ECO's cone cells put 1,746 endpoints
 under the constraints' exceptions, against the 1,742 that run 030 had
 recorded. Its ``make signoff`` from a fresh clone had not ended: the 1.1
-top's whole run and its own checks were stopped with the session. This run
+top's whole run and its own checks were stopped before they ended. This run
 records the 2.1 top's figures of the ECO layout, repeats its
 ``--release`` run, and runs the rest of that ``make signoff`` in the same
 clone. No design file, script or configuration changed; the layouts are

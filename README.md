@@ -282,7 +282,7 @@ Release 2.1 (runs 024 to 032):
   `8404ba9` built every level and gave SIGNOFF PASS on the 1.0 engine, the
   1.0 top and the 2.1 engine, and the own checks of the 1.0 and 2.1
   layouts passed but for the 2.1 top's crosstalk bound above; the 1.1
-  top's whole run was stopped with the session. In the same clone, run
+  top's whole run was stopped before it ended. In the same clone, run
   032 recorded the 2.1 top's figures and its `--release` run gave SIGNOFF
   PASS, the 1.1 layout's own checks passed, and the 1.1 top's whole run
   failed `gatesim` in both of its runs that reached it (below). The top levels' whole runs take about four
