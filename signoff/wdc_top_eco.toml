@@ -1,6 +1,11 @@
 include = ["signoff/wdc_top.limits.toml", "signoff/wdc_top.common.toml", "$eco_dir/power_sources.toml"]
 name = "wdc_top_eco"
 design = "designs/wdc_top_eco.json"
+# Every tool's time-out doubled: in run 032 the final netlist's
+# errlog_saturation run (1 ms of simulated time at about 1 us a second)
+# gave no verdict within the single time-out, alone on the machine, while
+# the synthesized netlist's run ended in 689 to 722 s
+patience = 2
 
 # Release 1.1: the error log as a functional ECO on the routed 1.0 top. The
 # bench run in CI gives the placed engine's views and the placed top's
