@@ -79,10 +79,17 @@ signoff-wdc_top: top-routed
 TOP_LEVELS       = wdc_top wdc_top_eco wdc8_top
 TOP_SIGNOFF_LOCK = $(BUILD_DIR)/signoff/top_levels.lock
 
+# While one top level's run holds the lock, the other chain's cores are
+# free but for its own checks (run 033): SIGNOFF_TOP_CPUS and
+# SIGNOFF_TOP_JOBS give the top levels' runs a CPU set and a job count of
+# their own, by default the chain's CPUS and THREADS
+SIGNOFF_TOP_CPUS ?=
+SIGNOFF_TOP_JOBS ?= $(THREADS)
+
 signoff-%:
 	@mkdir -p $(BUILD_DIR)/signoff
-	$(PIN_CPUS) $(if $(filter $*,$(TOP_LEVELS)),flock $(TOP_SIGNOFF_LOCK)) $(SIGNOFF) signoff/$*.toml $(SIGNOFF_FLAGS) \
-	  --out $(BUILD_DIR)/signoff/$*
+	$(if $(filter $*,$(TOP_LEVELS)),taskset -c $(or $(SIGNOFF_TOP_CPUS),$(CPUS)) flock $(TOP_SIGNOFF_LOCK) signoff run -j $(SIGNOFF_TOP_JOBS),$(PIN_CPUS) $(SIGNOFF)) \
+	  signoff/$*.toml $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/$*
 
 # The project's own checks of the final netlists and layouts, on their own
 # cores
