@@ -624,3 +624,11 @@ Status after run 032:
   by +95.0 ps at x1.0.
 - The 2.1 top's figures of the ECO layout are recorded, and both 2.1
   levels give SIGNOFF PASS in ``signoff run --release``.
+
+Status after run 033:
+
+- One ``make signoff`` from a fresh clone gave SIGNOFF PASS at four of
+  the five levels, both 2.1 levels under ``--release``; the 1.1 top's
+  whole run, the last in turn on the lock, was stopped before it ended.
+  The 2.1 top's crosstalk bound at x2.0 (X4, 65 endpoints, -76.7 ps) is
+  the one own check that fails, and stands in ``signoff/pending``.

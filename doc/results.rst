@@ -1150,7 +1150,12 @@ Run 032 ran the 1.1 top's whole run again on the build of a fresh clone's
 those of run 013, and the own checks passed again, but ``gatesim`` failed:
 the final netlist's ``errlog_saturation`` run, 1 ms of simulated time at
 about 1.0 us a second, gave no verdict within the command's 20 minutes,
-also in a ``gatesim`` run with a core to each simulation.
+also in a ``gatesim`` run with a core to each simulation. With
+``patience = 2`` in the 1.1 configuration (commit ``3e9db3c``), which
+doubles every tool's time-out of that level, the 1.1 top's whole run in
+one ``make signoff`` from a fresh clone was stopped before it ended, with
+every check that had ended passing, ``gatesim`` among them: 24 of 24
+items in 3,994 s (run 033).
 
 7 Release 2.0
 =============
@@ -1430,7 +1435,9 @@ signoff`` from a fresh clone of commit ``8404ba9`` (engine DEF
 top's in run 032, after its figures of the ECO layout were recorded,
 unless a row names another source. Both give SIGNOFF PASS: the engine with
 29 checks passed and record 17 of 17, the top with 30 passed and record 19
-of 19. The
+of 19. One ``make -j4 signoff`` from a fresh clone of commit ``3e9db3c``
+built both levels again byte for byte and gave the same figures in every
+digit, with both ``--release`` runs passing (run 033). The
 sustained rate is given in section 8, and the bench steps of the five
 fixes in run 028.
 
@@ -1520,7 +1527,9 @@ doubled coupling; at x1.0 the endpoint meets setup by +95.0 ps (run 032).
 
 The own checks ran with ``make wdc8-checks`` beside the top's whole run in
 run 031's ``make signoff``; the crosstalk bound's top sessions ended after
-run 031's record was written and are given in run 032.
+run 031's record was written and are given in run 032. Run 033's ``make
+signoff`` ran them again with the same results in every figure; the
+crosstalk bound's miss ends that run with an error.
 
 .. list-table::
    :header-rows: 1
@@ -1546,6 +1555,8 @@ run 031's record was written and are given in run 032.
 --------------
 
 - The top fails the crosstalk bound's setup at x2.0 (section 9.2), and its
-  setup at x1.0 stays under the closure aim of +20 ps.
+  setup at x1.0 stays under the closure aim of +20 ps. The bound is one of
+  the project's own checks, so by the requirements' rule the design is not
+  signed off; the miss stands in ``signoff/pending``.
 - The top's port skew at SS, 47.9 ps, meets the limit of 50 ps and not the
   aim of 45 ps.

@@ -74,6 +74,10 @@ Run    Commit      Level        Stage       WNS (ps)   TNS (ps)    Hold (ps)   O
 031    8404ba9     wdc8_top     release     +8.4       0           +13.1       0         0      8,535
 032    e3f4812     wdc8_top     release     +8.4       0           +13.1       0         0      8,535
 032    e3f4812     wdc_top_eco  sign-off    +20.1      0           +10.7       0         0      7,419
+033    3e9db3c     wdc_engine   sign-off    +33.2      0           +10.5       0         0      6,394
+033    3e9db3c     wdc8_engine  release     +73.2      0           +12.1       0         0      6,535
+033    3e9db3c     wdc_top      sign-off    +23.5      0           +10.7       0         0      7,081
+033    3e9db3c     wdc8_top     release     +8.4       0           +13.1       0         0      8,535
 =====  ==========  ===========  ==========  =========  ==========  ==========  ========  =====  ===================
 
 Overflow and DRC are counted from global and detailed routing. Hold in the
@@ -151,6 +155,9 @@ Run 032 (``032_release_2_1_record.rst``) recorded the 2.1 top's figures of
 the ECO layout with ``--record`` over the groups that give them, repeated
 its ``--release`` run, and ran the 1.1 top's whole run of that ``make
 signoff`` again in the same clone; that row's run failed ``gatesim`` by a
-time-out, its figures those of run 013.
+time-out, its figures those of run 013. Run 033 (``033_make_signoff.rst``) ran
+``make signoff`` of all five levels from a fresh clone, with the 1.1
+top's time-outs doubled and ``--release`` at the 2.1 levels; the 1.1
+top's whole run was stopped before it ended.
 The sign-off command writes the file with
 ``--record`` and holds later runs to it in its check ``record``.

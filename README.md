@@ -52,10 +52,22 @@ implementation tools in `tools/README.rst`.
 
 | Release | What it signs off | Sign-off | Commit |
 |---|---|---|---|
-| 1.0 | `wdc_engine` and `wdc_top` | SIGNOFF PASS on both levels in the run of record and in `signoff run --release` (run 011) | `ffdf636`, figures `857889e` |
-| 1.1 | `wdc_top` with the error log, on the 1.0 engine | SIGNOFF PASS on the 1.1 top in the run of record (run 013), with the engine's whole run passing beside it; `signoff run --release` SIGNOFF PASS, 31 passed, record 19 of 19 (run 013). Its whole run on the build of run 031's `make signoff` fails `gatesim` by a time-out (run 032, open items) | `68266a9`, figures `bcdd736` |
+| 1.0 | `wdc_engine` and `wdc_top` | SIGNOFF PASS on both levels in the run of record and in `signoff run --release` (run 011), and again in one `make signoff` from a fresh clone of `3e9db3c` (run 033) | `ffdf636`, figures `857889e` |
+| 1.1 | `wdc_top` with the error log, on the 1.0 engine | SIGNOFF PASS on the 1.1 top in the run of record (run 013), with the engine's whole run passing beside it; `signoff run --release` SIGNOFF PASS, 31 passed, record 19 of 19 (run 013). Its whole run on the build of run 031's `make signoff` failed `gatesim` by a time-out (run 032); with `patience = 2` in its configuration its whole run in one `make signoff` from a fresh clone was stopped before it ended, with every check that had ended passing, `gatesim` included (run 033) | `68266a9`, figures `bcdd736`, configuration `3e9db3c` |
 | 2.0 | `wdc8_engine` and `wdc8_top` | SIGNOFF PASS on both levels in the run of record (run 019); `signoff run --release` SIGNOFF PASS on `wdc8_engine` (29 passed, record 17 of 17), and on `wdc8_top` (30 passed, record 19 of 19), in run 019 and again on the build of a fresh clone's `make signoff` (run 023) | layouts `44d2db3`, configurations `96db940`, figures `5a7d852` |
-| 2.1 | `wdc8_engine` and `wdc8_top`, with the port fixes and the table status ECO | `signoff run --release` SIGNOFF PASS on `wdc8_engine` (29 passed, record 17 of 17, run 031) and on `wdc8_top` (30 passed, record 19 of 19, run 032), both on the build of a fresh clone's `make -j4 signoff` (run 031). The top's figures of the ECO layout were recorded first (run 032), since the ECO's cone cells had put 1,746 endpoints under exceptions against the 1,742 of run 030's record | layouts `73afcef`, bench `8404ba9`, figures `e3f4812` |
+| 2.1 | `wdc8_engine` and `wdc8_top`, with the port fixes and the table status ECO | `signoff run --release` SIGNOFF PASS on `wdc8_engine` (29 passed, record 17 of 17, run 031) and on `wdc8_top` (30 passed, record 19 of 19, run 032), both on the build of a fresh clone's `make -j4 signoff` (run 031), and again both in one `make -j4 signoff` from a fresh clone of `3e9db3c`, which built every level byte for byte as before (run 033). The top's figures of the ECO layout were recorded first (run 032), since the ECO's cone cells had put 1,746 endpoints under exceptions against the 1,742 of run 030's record | layouts `73afcef`, bench `8404ba9`, figures `e3f4812` |
+
+By the requirements' rule the design is signed off when one `make signoff`
+gives SIGNOFF PASS at every level and the project's own checks pass. One
+`make -j4 signoff` from a fresh clone of `3e9db3c` (run 033) gave SIGNOFF
+PASS at four of the five levels (the 1.0 engine and top, and both
+2.1 levels under `--release`), and every own check passed but the 2.1
+top's crosstalk bound (setup at x2.0 at SS, -76.7 ps at 65 endpoints),
+which ends its release 2.1 chain with an error. The 1.1 top's whole run
+was stopped before it ended, with every check that had ended passing. The
+design is therefore not signed off;
+that miss stands in `signoff/pending` with its figure
+(`wdc8_top_crosstalk_x2_setup`).
 
 Release 1.0's run of record (run 011) was a fresh clone of commit `ffdf636`
 with an empty `build/`, `make -j2 signoff SIGNOFF_FLAGS=--record THREADS=8
@@ -233,8 +245,8 @@ Release 2.0:
 - `make signoff` from a fresh clone (run 023) did not end in one piece:
   the 2.0 and 1.1 tops' whole runs were killed for memory beside the other
   chain's top run, and were run again one at a time in the same clone.
-  The lock that now makes the top levels' runs take turns has not yet run
-  in one `make signoff` from a fresh clone.
+  The lock that now makes the top levels' runs take turns ran in one
+  `make signoff` from a fresh clone in run 033.
 - The sign-off bench's runs take 52.4 s together in the sign-off command's
   simulator, one run to a core (55.1 s for the bench of run 022 measured
   the same way, 85 s in the command's own sum on a loaded machine), against
@@ -244,7 +256,7 @@ Release 2.0:
   repair steps of the 1.1 ECO's script `flow/eco_route.tcl`, which stays as
   released.
 
-Release 2.1 (runs 024 to 032):
+Release 2.1 (runs 024 to 033):
 
 - The crosstalk bound fails at the top's setup at x2.0 in func, capture
   and mbist mode: -76.7 ps at 65 endpoints (run 031). Its other sessions pass (setup +8.4 ps at
@@ -277,26 +289,28 @@ Release 2.1 (runs 024 to 032):
   cannot tell the two apart.
 - The TAP's instruction update on the falling tck edge cannot be seen at
   any port, so only the start bit's update has a bench step (run 028).
-- `make signoff` has not run in one piece from a fresh clone with the top
-  levels taking turns. Run 031's `make -j4 signoff` from a fresh clone of
-  `8404ba9` built every level and gave SIGNOFF PASS on the 1.0 engine, the
-  1.0 top and the 2.1 engine, and the own checks of the 1.0 and 2.1
-  layouts passed but for the 2.1 top's crosstalk bound above; the 1.1
-  top's whole run was stopped before it ended. In the same clone, run
-  032 recorded the 2.1 top's figures and its `--release` run gave SIGNOFF
-  PASS, the 1.1 layout's own checks passed, and the 1.1 top's whole run
-  failed `gatesim` in both of its runs that reached it (below). The top levels' whole runs take about four
-  hours one after another, and two side by side used 44.0 of the
-  machine's 47 GB (run 032).
-- The 1.1 top's whole run fails `gatesim` (run 032): the final netlist's
-  `errlog_saturation` run, 1 ms of simulated time, gives no verdict within
-  the command's 20 minutes from any start, also in a `gatesim` run alone
-  with a core to each simulation. The synthesized netlist's runs of the
-  same test take 689 to 775 s and pass. The 1.1 top gave SIGNOFF PASS with
-  this check in runs 013 and 023; the bench has changed since in
-  `60ed95c`. The configuration of release 1.1 sets no `patience`, the
-  command's multiplier of a top level's time-outs, and was left as
-  released.
+- `make signoff` has not run in one piece. Run 033's `make -j4 signoff`
+  from a fresh clone of `3e9db3c` built every layout byte for byte as in
+  runs 031 and 032 and gave SIGNOFF PASS at four of the five levels (both
+  2.1 levels under `--release`), every own check passing but the 2.1
+  top's crosstalk bound above. The 1.1 top's whole run, the last of the
+  three top levels' runs that take turns on the lock, started 4 h 45 min
+  after the start and was stopped 69 minutes in, before it ended, with every
+  check that had ended passing. The 1.0 and 2.1 tops' runs took 98 and
+  134 minutes, and while one of them held the lock the other chain's
+  cores idled but for its own checks. `SIGNOFF_TOP_CPUS` and
+  `SIGNOFF_TOP_JOBS` now give the top levels' runs a CPU set and job
+  count of their own, so that each can take the whole machine in its
+  turn; that has not been run yet.
+- The 1.1 top's `gatesim` timed out in run 032: the final netlist's
+  `errlog_saturation` run, 1 ms of simulated time, gave no verdict within
+  the command's 20 minutes, also alone on the machine, while the
+  synthesized netlist's runs of the same test took 689 to 775 s. The
+  bench has changed since runs 013 and 023 in `60ed95c`. Its configuration
+  now sets `patience = 2` (commit `3e9db3c`), which doubles every tool's
+  time-out of that level. With it, `gatesim` passed 24 of 24 items in the
+  1.1 top's whole run of run 033, in 3,994 s, before that run was
+  stopped.
 - The table status mend is a functional ECO on the routed top of run 030.
   Laid out again from the mended RTL, the top missed setup by 73.2 ps and
   port skew by 13.4 ps (run 031), so a later full build of the top must
@@ -386,7 +400,9 @@ sources that both read, each pinned to its own cores
 `SIGNOFF_WDC8_CHECK_CPUS` for their own checks; `SIGNOFF_FLAGS` passes
 flags to every whole run). The whole runs of the three top levels take
 turns on a lock (`flock`, from util-linux), since two of them beside the
-own checks ran out of the machine's 48 GB (run 023). The release 1.x chain (`make signoff-1x`)
+own checks ran out of the machine's 48 GB (run 023). `SIGNOFF_TOP_CPUS` and
+`SIGNOFF_TOP_JOBS` set the CPU set and job count of those three runs (by
+default the chain's `CPUS` and `THREADS`). The release 1.x chain (`make signoff-1x`)
 builds the 1.0 engine to GDS and runs the sign-off command on it, then the
 1.0 top and its sign-off run beside the project's own checks: `make
 netlist-checks` (scan shift through every chain, memory BIST of every
